@@ -1,0 +1,210 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the block's requirements
+alone. Concrete cases were worked through it step by step, its budgets were
+recomputed, and only faults that could be shown with a failing case were kept.
+Findings R1 to R11 changed the plan. A second review of the corrected plan
+found six more cases (S1 to S6), and each changed it again. The specification
+holds the result.
+
+Runs named "bench run" are runs of the top-level testbench
+(``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A block of 256 coded bits gave 122, 164 or 165, 186, 207 and 218
+       information bits for the five rates, none of them whole bytes, and at
+       2/3 the 256th bit was an X whose Y is never sent. The model and the RTL
+       would disagree on the last byte of every packet.
+     - high
+     - Fixed step counts S = 128, 170, 192, 213, 224, a payload of
+       floor((S - 6) / 8) = 15, 20, 23, 25, 27 bytes, zero pad bits ahead of
+       the tail, and a 2/3 filler bit that the decoder ignores.
+     - bench run ``rates`` against the model, bench run ``workload``
+   * - R2
+     - A core stop longer than 131 cycles overflowed the 16-entry sample FIFO.
+       The monitor never fired because ``clk_sample`` kept running, so the
+       dropped samples shifted every later channel slot of the frame with the
+       gap flag clear.
+     - high
+     - The FIFO drops on full and raises a sticky overrun, handled as a gap.
+       The core declares its input a gap before it grants a stop.
+     - bench run ``stop_restart`` with core stops shorter and longer than 131
+       cycles, bench run ``sample_loss``
+   * - R3
+     - A reset of one domain alone left the two halves of a crossing apart.
+       ``rst_out_n`` alone with 300 bytes written and 290 read sent entries 0
+       to 299 again, 290 of them already delivered. ``rst_core_n`` alone
+       showed more entries pending than the buffer holds. A short
+       ``rst_sample_n`` let the core read stale entries. A core reset left the
+       decoder on reset rates while the register file read back others.
+     - high
+     - Both sides of a crossing restart together from 0 (in the form settled
+       by S2), contents are flushed and marked as a gap, no port accepts a
+       transfer in reset, and the core reloads its configuration after reset.
+     - bench runs ``reset_core``, ``reset_sample``, ``reset_out``,
+       ``reset_reg``, each in mid-traffic with an access in the first cycle
+       after the reset
+   * - R4
+     - The stop controllers ran on the ungated root clock, about 0.1 ns after
+       the pin, while gated sinks sat behind the root gate, three or more
+       buffer levels and a fine-grain gate (1.2 to 2.0 ns). Core skew would be
+       about 1.9 ns and ``clk_out`` skew about 1.6 ns, against 0.6 ns.
+     - high
+     - Each controller is clocked through an always-enabled twin of its root
+       gate, so its flops are ordinary leaves of the domain's tree.
+     - skew and insertion script on the routed database, every domain
+   * - R5
+     - Decoding runs a frame behind reception. A rate change applied at once
+       decoded the previous frame's 128-step block as 224 steps, and a change
+       landing mid-block ended the block early, so traceback no longer started
+       at the tail. Both gave wrong packets with the gap flag clear.
+     - medium
+     - Rates and enables are latched into a frame descriptor at each UW and
+       travel with the bank pair. A write that reaches the core before the UW
+       of frame F applies from F.
+     - bench run ``config_midframe``
+   * - R6
+     - After a retune the synchronizer could lock while the decoder still held
+       both pairs. The new frame overwrote symbols of a frame still being
+       decoded, with the gap flag clear.
+     - medium
+     - The partial frame is discarded without decoding and its pair is freed
+       at once. A new frame goes only into a free pair. Each channel has a
+       gap-pending bit.
+     - bench run ``stop_restart`` with sample stops during decoding, bench
+       run ``sample_loss``
+   * - R7
+     - With ``out_ready`` held low, the output buffer filled partway through a
+       packet. The header and part of the payload were stored, the packet left
+       short with the gap flag clear, and later losses went unmarked.
+     - medium
+     - A packet enters the buffer only when all of it fits, and the decoder
+       stalls until it does. Each channel has a gap-pending bit. The rule for
+       a frame that finds no free pair is settled by S5.
+     - bench run ``backpressure``
+   * - R8
+     - Gray pointers were bounded by one destination period. The output
+       buffer write pointer can step every 8.49 ns but was allowed 37.04 ns
+       into ``clk_out``, so a capture could see a pointer several steps wide
+       and read an entry before it was written. The FIFO read pointer into
+       ``clk_sample`` had the same fault.
+     - medium
+     - Every Gray pointer bus is bounded by the smaller of its two periods.
+       Handshake-qualified data keeps one destination period.
+     - the SDC, sign-off's ``constrained``, ``exceptions`` and ``crossings``
+       checks
+   * - R9
+     - The throughput figure could not show that the decoder covers the
+       stream. Timed at the output port it can never reach 12.6 Mbit/s, since
+       the stream carries less payload than that. A busy-cycle rate passed
+       even when stalls pushed decoding past the point where the next frame
+       needs the pair.
+     - medium
+     - ``decode_mbps`` is the worst frame's payload bits over its decode
+       cycles. The run also prints ``decode_margin_cycles`` and fails on any
+       negative margin.
+     - bench run ``workload``, sign-off's ``goals`` check
+   * - R10
+     - The Viterbi channel held about 205,000 um2 of logic in 290,000 to
+       322,000 um2 after halos (64 to 71%) before SRAM hold padding. The
+       deinterleaver channel was 53 to 83% full while the output band was at
+       23%. The placer would push ACS cells out of their channel.
+     - medium
+     - Survivor 0 moved to y 670 (Viterbi channel 551 um high), banks 0 and 1
+       to y 812 (deinterleaver channel 200 um high), and SRAM hold padding was
+       added to the area estimate.
+     - placement density map, floorplan check in CI
+   * - R11
+     - The setup uncertainty of ``clk_sample`` and ``clk_out`` was 2.083 and
+       1.111 ns, below 3% of their periods (2.0833 and 1.1111 ns).
+     - low
+     - Set to 2.084 and 1.112 ns.
+     - sign-off's ``sdc`` check
+   * - not taken
+     - The size limit should be 32,000 cells, and skew and insertion delay
+       should be bars in the limits file.
+     - none
+     - Not a fault. The cell limit is a ceiling at twice the estimate,
+       because synthesis settings alone move the count by about half. The
+       design is sized to 32,000 cells through ``ACS_UNITS``, and the README
+       reports the count. Skew and insertion delay are measured by the
+       project's script over every sink, SRAM clock pins included, which
+       sign-off's clock figures leave out.
+     - sign-off's ``size`` check, skew and insertion script
+   * - S1
+     - The gap flag came out of order with the loss. Pending bits were set at
+       the moment of the loss, so the frame then being decoded (received whole
+       before the loss) sent its packets with ``gap = 1`` and cleared the bits.
+       The first packets after the lost frame came out clean.
+     - high
+     - A loss is recorded in the descriptor of the next frame stored
+       (``loss_before``), and the gap-pending bits are set only when decoding
+       of that frame begins.
+     - bench runs ``sample_loss`` and ``stop_restart``
+   * - S2
+     - A foreign reset cleared a running partner asynchronously. ``rst_core_n``
+       alone cleared ``out_valid`` and the read pointer at any point of a
+       ``clk_out`` cycle. A byte being taken could be lost or taken twice, the
+       clear could not be timed against ``clk_out``, and the two pointers still
+       restarted at different times.
+     - high
+     - A foreign reset is a request that the running partner handles
+       synchronously. Each side of a crossing has an ``active`` flag seen by
+       the other. The running side clears its own half, holds a presented byte
+       until it is taken, and restarts through a four-phase handshake. Only the
+       sample domain on clock loss is reset asynchronously, because its clock
+       has stopped.
+     - bench runs ``reset_core``, ``reset_sample``, ``reset_out``,
+       ``reset_reg``, sign-off's ``crossings`` check
+   * - S3
+     - An output stop repeated a byte or never acknowledged. If the gate closed
+       with a byte presented, the transport decoder could take it at the last
+       edge and see it again after the restart. If new bytes kept being loaded,
+       or ``out_ready`` fell, idle was never reached.
+     - high
+     - After the request no new byte is loaded, and idle is tested only then.
+       The transport decoder keeps ``out_ready`` high until the acknowledge.
+     - bench run ``stop_restart`` with output stops inside packets, bench run
+       ``registers``
+   * - S4
+     - Old samples completed a UW after a core stop. Samples held in the FIFO
+       from before the stop, and the filter and correlator history, joined the
+       samples after the restart. The correlator could score a UW across the
+       join and store a frame at a false position with a clean descriptor.
+     - high
+     - Every core restart flushes the FIFO and clears the filter and
+       correlator history. An overrun stores a discontinuity bit with the
+       first sample accepted after the drop, which the core treats as an input
+       gap.
+     - bench runs ``stop_restart`` and ``sample_loss``
+   * - S5
+     - Two rules conflicted when both pairs were occupied. One dropped a new
+       frame that found no free pair, the other dropped the remaining blocks of
+       a draining frame when the next frame needed its pair. With one pair
+       stalled on a full output buffer and the other full, a UW met both.
+     - medium
+     - The new frame is dropped whole and the stalled frame finishes. Blocks
+       are never dropped.
+     - bench run ``backpressure``
+   * - S6
+     - The stop-restart run could pass with no packet decoded. Stops at random
+       phase, 20 of each clock in 100,000 core cycles (about 2.9 frames),
+       abort every frame in reception, so nothing is compared and nothing can
+       fail.
+     - medium
+     - The run follows a schedule. Whole frames are received undisturbed,
+       and the stops fall while their blocks are decoded and sent. The run
+       fails unless at least 16 packets are compared across stops of each
+       clock.
+     - bench run ``stop_restart``

@@ -1,0 +1,614 @@
+=======================
+Wigeon-DEMOD interface
+=======================
+
+The block has three data interfaces, each on its own clock and die edge. The
+tuner drives samples on the west edge with a forwarded clock, the transport
+decoder takes a valid/ready byte stream on the east edge, and the host reaches
+the register map on the north edge. Clocks, resets and test pins are on the
+south edge. The four clocks are mutually asynchronous.
+
+Every port is sampled or launched on the rising edge of its clock. Every input
+is registered in its own domain before any logic, and every output comes
+straight from a flop. The constraints assume an ``sg13g2_buf_4`` driver and a
+15 fF load on every port. Block-level behaviour that these protocols rest on
+(frame format, gaps, clock stop and resets) is specified in
+``doc/specification.rst``.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 12 8 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Timing (``func``) and use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - 8.4918 ns (117.76 MHz), SoC PLL
+   * - ``clk_sample``
+     - in
+     - 1
+     -
+     - south
+     - 69.444 ns (14.4 MHz nominal), forwarded by the tuner
+   * - ``clk_out``
+     - in
+     - 1
+     -
+     - south
+     - 37.037 ns (27 MHz), from the transport decoder
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - south
+     - 20.0 ns (50 MHz), from the host
+   * - ``rst_core_n``, ``rst_sample_n``, ``rst_out_n``, ``rst_reg_n``
+     - in
+     - 1 each
+     - asynchronous
+     - south
+     - active low, asserted asynchronously, released through the domain's
+       synchronizer
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - south
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - south
+     - chain inputs. In ``shift`` input delay 1 ns min, 10 ns max.
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - south
+     - chain outputs, output delay 10 ns in ``shift``. Driven 0 in the RTL,
+       connected when the chains are stitched.
+   * - ``sample_i``, ``sample_q``
+     - in
+     - 10 each
+     - ``clk_sample``
+     - west
+     - two's complement. Input delay 4 ns min, 30 ns max after
+       ``clk_sample`` at its pin.
+   * - ``sample_valid``
+     - in
+     - 1
+     - ``clk_sample``
+     - west
+     - as ``sample_i``
+   * - ``out_data``
+     - out
+     - 8
+     - ``clk_out``
+     - east
+     - output delay 15 ns
+   * - ``out_sop``
+     - out
+     - 1
+     - ``clk_out``
+     - east
+     - output delay 15 ns
+   * - ``out_channel``
+     - out
+     - 4
+     - ``clk_out``
+     - east
+     - output delay 15 ns
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_out``
+     - east
+     - output delay 15 ns
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk_out``
+     - east
+     - input delay 17 ns
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``clk_reg``
+     - north
+     - byte address, word aligned. Input delay 10 ns.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - north
+     - input delay 10 ns
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1 each
+     - ``clk_reg``
+     - north
+     - input delay 10 ns
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - north
+     - output delay 9 ns
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - north
+     - output delay 9 ns
+
+In ``shift`` mode all four clocks run at 40 ns (25 MHz). ``test_mode`` and
+``scan_en`` must be 0 in functional operation.
+
+
+Sample input
+============
+
+A sample is taken at a rising edge of ``clk_sample`` at which ``sample_valid``
+is 1. ``sample_i`` and ``sample_q`` are 10-bit two's complement. The tuner
+sends two samples per symbol (14.4 Msample/s nominal) and may hold
+``sample_valid`` low in any cycle. There is no back-pressure. The core takes at
+most one sample every 8 core cycles, so the average rate must stay at or below
+14.72 Msample/s. Above that the sample FIFO overruns and the lost samples are
+marked as a gap.
+
+Samples are discarded, and become part of a marked gap, while any of these
+holds:
+
+- The sample domain or the core is in reset, or the crossing has not yet
+  restarted after such a reset.
+- The core is stopped, or a core stop is requested. The FIFO fills in about
+  131 core cycles and then drops samples.
+- ``CONTROL.RX_ENABLE`` is 0.
+- The sample clock has been declared lost and its reset is not yet released.
+
+The sample clock may stop at any time without notice. The core declares the
+loss within 64 core cycles, and recovers when edges return.
+
+
+Output stream
+=============
+
+The output is a byte stream under valid/ready rules. A byte is transferred at a
+rising edge of ``clk_out`` at which ``out_valid`` and ``out_ready`` are both 1.
+Once ``out_valid`` is 1 it stays 1, and ``out_data``, ``out_sop`` and
+``out_channel`` stay unchanged, until the byte is transferred. The only
+exception is a reset of the output domain. ``out_valid`` does not depend on
+``out_ready`` in the same cycle. The block sends at most one byte a cycle, and
+``out_valid`` may be low between any two bytes, inside a packet as well.
+
+Each decoded block leaves as one packet.
+
+.. list-table:: Packet
+   :header-rows: 1
+
+   * - Byte
+     - ``out_sop``
+     - ``out_data``
+     - ``out_channel``
+   * - 0 (header)
+     - 1
+     - ``{gap, seq[6:0]}``
+     - channel
+   * - 1 to P
+     - 0
+     - payload, first decoded bit in bit 7 of byte 1
+     - channel
+
+P is 15, 20, 23, 25 or 27 for rates 1/2, 2/3, 3/4, 5/6 and 7/8, taken from the
+channel's rate in the descriptor of the packet's frame. A packet has no end
+marker, and its length follows from that rate.
+
+- ``seq`` is the 7-bit sequence number of the packet's frame. It counts every
+  UW found from 0 after a core reset, so frames that were dropped show as
+  skipped numbers.
+- ``gap`` is 1 on the first packet of a channel after anything of that channel
+  was lost (see the specification's gap rules). After a core or output reset
+  the first packet of every channel carries ``gap = 1``.
+- Packets leave in frame order, and within a frame in channel order 0 to 15.
+  Disabled channels send nothing. Packets of two frames never interleave.
+- A packet is never cut short in normal operation or by a clock stop. It can be
+  cut short only by a reset of the core or output domain, and every channel's
+  next packet then carries ``gap = 1``.
+
+
+Register port
+=============
+
+Transfer
+--------
+
+The host raises ``reg_req`` with ``reg_addr``, ``reg_write`` and, for a write,
+``reg_wdata``, and holds them all stable until ``reg_ack``. ``reg_ack`` is 1
+for exactly one ``clk_reg`` cycle, at most four cycles after the first edge
+that samples ``reg_req`` high. For a read, ``reg_rdata`` is valid in that
+cycle. Its value in other cycles is not specified. The host then drops
+``reg_req`` for at least one cycle before the next transfer. Addresses are
+word aligned (``reg_addr[1:0] = 0``).
+
+A register access never waits on ``clk_core`` or ``clk_out``. The register file
+copies the whole configuration into the core by a handshake, and copies the
+core's status back the same way. While the core clock runs, a completed write
+reaches the core within 1 us, and a read returns core state at most 1 us old.
+Only the latest value of a register is copied, so the core may never see a
+value that was overwritten within that time.
+
+Register map
+------------
+
+Unused bits read 0 and ignore writes. Writes to read-only registers and to
+unused addresses are ignored, reads of unused addresses return 0, and every
+transfer is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 14 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x57440001
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - [0] ``RX_ENABLE``, [1] ``STATUS_CLEAR``
+   * - 0x008
+     - ``STOP_REQUEST``
+     - RW
+     - 0x00000000
+     - [0] ``CORE_STOP_REQ``, [1] ``OUT_STOP_REQ``
+   * - 0x00C
+     - ``STOP_STATUS``
+     - RO
+     - 0x00000000
+     - [0] ``CORE_STOP_ACK``, [1] ``OUT_STOP_ACK``
+   * - 0x010
+     - ``CHANNEL_CFG0``
+     - RW
+     - 0x88888888
+     - channels 0 to 7, channel ``c`` in ``[4c+3:4c]``
+   * - 0x014
+     - ``CHANNEL_CFG1``
+     - RW
+     - 0x88888888
+     - channels 8 to 15, channel ``c`` in ``[4(c-8)+3:4(c-8)]``
+   * - 0x018
+     - ``CARRIER_FREQ``
+     - RW
+     - 0x00000000
+     - carrier NCO step per sample, 2^32 is one turn
+   * - 0x01C
+     - ``TIMING_STEP``
+     - RW
+     - 0x80000000
+     - timing NCO step per sample, 2^32 is one symbol (0x80000000 is two
+       samples per symbol)
+   * - 0x020
+     - ``LOOP_GAINS``
+     - RW
+     - 0x00008442
+     - [3:0] carrier Kp shift, [7:4] carrier Ki shift, [11:8] timing Kp
+       shift, [15:12] timing Ki shift
+   * - 0x024
+     - ``UW_THRESHOLD``
+     - RW
+     - 0x0000003A
+     - [6:0] UW score threshold (58 of 64)
+   * - 0x028
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - [0] ``FRAME_LOCK``, [1] ``SAMPLE_CLOCK_PRESENT``, [2]
+       ``CORE_ACTIVE``, [3] ``OUT_ACTIVE``, [14:8] last ``SEQ``
+   * - 0x02C
+     - ``EVENTS``
+     - RO, sticky
+     - 0x00000000
+     - [0] ``FIFO_OVERRUN``, [1] ``SAMPLE_CLOCK_LOSS``, [2]
+       ``FRAME_DROPPED``, [3] ``UW_LOST``, [4] ``OUTPUT_FLUSHED``, [5]
+       ``CORE_RESTARTED``
+   * - 0x030
+     - ``FRAME_COUNT``
+     - RO
+     - 0x00000000
+     - frames found
+   * - 0x034
+     - ``PACKET_COUNT``
+     - RO
+     - 0x00000000
+     - packets written into the output buffer
+   * - 0x038
+     - ``DECODE_CYCLES``
+     - RO
+     - 0x00000000
+     - core cycles from the start of the last decoded frame's first block to
+       its last packet written
+   * - 0x03C
+     - ``DECODE_BITS``
+     - RO
+     - 0x00000000
+     - payload bits of that frame, 8P for each enabled block
+   * - 0x040
+     - ``DECODE_MARGIN``
+     - RO
+     - 0x7FFFFFFF
+     - least margin, in signed core cycles, between the end of a frame's
+       decoding and the UW that next needs its bank pair. The reset value
+       means that nothing has been measured.
+
+Fields
+------
+
+.. list-table:: ``CONTROL``
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``RX_ENABLE``
+     - 1 runs the front end. 0 holds it as an input gap: samples are
+       discarded, the partial frame is aborted and no new frame is stored.
+       Stored frames are still decoded and sent.
+   * - 1
+     - ``STATUS_CLEAR``
+     - writing 1 clears every ``EVENTS`` bit. It clears itself and reads 0.
+
+A write to ``CONTROL`` also writes ``RX_ENABLE``, so the host writes its
+current value with every clear. Likewise a write to ``STOP_REQUEST`` sets both
+requests, so the host keeps the other request's current value.
+
+.. list-table:: Channel field (4 bits a channel)
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 3
+     - ``ENABLE``
+     - 1 decodes and sends the channel
+   * - 2:0
+     - ``RATE``
+     - 0 = 1/2, 1 = 2/3, 2 = 3/4, 3 = 5/6, 4 = 7/8. 5 to 7 behave as 7/8.
+
+Rates and enables are latched per frame at its UW. A write whose copy reaches
+the core before the UW of frame F applies from frame F, so a write in mid-frame
+applies from the next UW. A write completed less than 1 us before a UW may
+apply from that frame or the next one. ``CARRIER_FREQ``, ``TIMING_STEP``,
+``LOOP_GAINS`` and ``UW_THRESHOLD`` take effect when their copy arrives.
+
+.. list-table:: ``STATUS``
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``FRAME_LOCK``
+     - the frame synchronizer is locked to the UW
+   * - 1
+     - ``SAMPLE_CLOCK_PRESENT``
+     - the sample clock monitor sees edges
+   * - 2
+     - ``CORE_ACTIVE``
+     - the core is out of reset and its clock is not stopped
+   * - 3
+     - ``OUT_ACTIVE``
+     - the output domain is out of reset and its clock is not stopped
+   * - 14:8
+     - ``SEQ``
+     - sequence number of the last UW found
+
+.. list-table:: ``EVENTS`` (each bit set by its cause, cleared by ``STATUS_CLEAR``)
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Cause
+   * - 0
+     - ``FIFO_OVERRUN``
+     - the sample FIFO dropped a sample because it was full
+   * - 1
+     - ``SAMPLE_CLOCK_LOSS``
+     - the monitor declared the sample clock lost
+   * - 2
+     - ``FRAME_DROPPED``
+     - no bank pair was free at a UW, and the frame was dropped whole
+   * - 3
+     - ``UW_LOST``
+     - the expected UW was not found, and the synchronizer returned to search
+   * - 4
+     - ``OUTPUT_FLUSHED``
+     - the output buffer was flushed by a reset of the output domain
+   * - 5
+     - ``CORE_RESTARTED``
+     - the core restarted after a stop
+
+``STATUS``, ``EVENTS`` causes from the core, and the counters (``FRAME_COUNT``
+to ``DECODE_MARGIN``) arrive with the status copy. The counters restart from
+their reset values on a core reset. After a register reset they read their
+reset values until the next copy arrives, which then shows the core's counts.
+During a core stop the FIFO fills and may overrun. Whether ``FIFO_OVERRUN`` is
+set then is not specified, because the whole input is already a gap.
+
+
+Clock stop and restart
+======================
+
+The core and output clocks can each be stopped by the SoC. The block closes
+its own root gate first, so the source clock is stopped only when nothing is in
+flight across a crossing.
+
+Core
+----
+
+1. Write ``STOP_REQUEST.CORE_STOP_REQ = 1``.
+2. Read ``STOP_STATUS`` until ``CORE_STOP_ACK = 1``. Before it closes the gate,
+   the core halts its input and declares a gap, completes any packet it has
+   started and lets any open register handshake finish. The acknowledge
+   follows within 5 us of the write.
+3. Stop ``clk_core`` at its source if wanted.
+4. To restart, start ``clk_core`` at its source first.
+5. Write ``CORE_STOP_REQ = 0``.
+6. ``CORE_STOP_ACK`` returns to 0 once the gate has opened. The core flushes
+   the sample FIFO, clears the front-end history, sets
+   ``EVENTS.CORE_RESTARTED`` and searches for the UW. Decoding of stored frames
+   continues where it stopped.
+
+Samples from the request to the restart are lost, with the frame then in
+reception, and marked as a gap. No decoded byte is lost or repeated.
+
+Output
+------
+
+1. Write ``STOP_REQUEST.OUT_STOP_REQ = 1``. The transport decoder keeps
+   ``out_ready`` high until the acknowledge.
+2. Read ``STOP_STATUS`` until ``OUT_STOP_ACK = 1``. After the request no new
+   byte is loaded. Once the byte on the port has been taken, ``out_valid``
+   falls and the gate closes.
+3. Stop ``clk_out`` at its source if wanted.
+4. To restart, start ``clk_out`` at its source first.
+5. Write ``OUT_STOP_REQ = 0``.
+6. ``OUT_STOP_ACK`` returns to 0 and the stream resumes with the next byte,
+   inside a packet if the stop fell there.
+
+While the output is stopped the core keeps decoding until the output buffer is
+full and then stalls. If the stop lasts until both bank pairs are full, new
+frames are dropped whole and marked as a gap.
+
+If ``out_ready`` stays low after the request, the acknowledge waits. The byte
+on the port is never dropped or repeated.
+
+
+Resets
+======
+
+At power-up all four resets are asserted. They may be released in any order,
+each after at least two cycles of its clock. A domain leaves reset on the
+second or third rising edge of its clock after its pin rises, so a domain whose
+clock is not running stays in reset until the clock starts. The block starts
+once the core, sample and register domains are out of reset and the core holds
+its first configuration copy. The output domain may follow at any time.
+
+The effect of each domain's reset alone is given in the specification under
+"Resets". At the ports it looks as follows.
+
+.. list-table:: Ports while the logic behind them is in reset
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Port
+     - In reset
+     - After the reset ends
+   * - samples
+     - Ignored while the sample domain or the core is in reset, and until the
+       crossing has restarted.
+     - Samples are taken again from the first cycle after the crossing has
+       restarted. The frame synchronizer searches for the UW, and the first
+       packet of each channel carries ``gap = 1``.
+   * - output
+     - ``rst_out_n``: ``out_valid`` is 0, ``out_ready`` is ignored and the
+       buffer is flushed. ``rst_core_n``: the byte on the port is held until
+       it is taken, then ``out_valid`` stays 0.
+     - ``out_valid`` stays 0 until a new whole packet has been written.
+   * - register
+     - ``rst_reg_n``: no ``reg_ack`` is given and requests wait. A core or
+       output reset does not affect the port.
+     - A request raised during the reset, or in the first cycle after it,
+       is acknowledged within four cycles after the domain leaves reset.
+       Every register reads its reset value.
+
+A register reset clears both stop requests. A stopped domain then shows
+``*_STOP_ACK = 1`` again once the acknowledge has been synchronized, and it
+restarts as in step 6 above as soon as its clock runs.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Register write while a core stop is pending or the core is stopped
+     - Accepted and acknowledged as usual. No configuration copy is started
+       while a core stop is requested, so the value reaches the core after the
+       restart.
+   * - Status read while the core is stopped or in reset
+     - Returns the last copy taken before the stop or reset. ``CORE_ACTIVE``
+       reads 0.
+   * - Configuration write in mid-frame
+     - Applies from the next UW. Within 1 us before a UW, it applies from
+       that frame or the next one.
+   * - Two writes to one register within 1 us
+     - The core may see only the later value.
+   * - ``out_ready`` falls while ``out_valid`` is 1
+     - The byte, ``out_sop`` and ``out_channel`` are held until
+       ``out_ready`` returns.
+   * - Output stop request during a packet
+     - The packet pauses after the byte on the port is taken, and resumes
+       with its next byte after the restart.
+   * - Core stop request while a packet is being written
+     - The packet is completed before the gate closes, or is not started.
+       Decoding resumes after the restart.
+   * - Both stop requests together, in one write or one after the other
+     - Each is granted on its own conditions. The acknowledges may come in
+       either order, and the restarts may be done in either order.
+   * - A stop request cleared before its acknowledge, by a write or a
+       register reset
+     - The request is withdrawn. The gate stays open, or opens again at
+       once, and the acknowledge may pulse. A withdrawn core stop still costs
+       the input gap and a restart.
+   * - ``STATUS_CLEAR`` in the same cycle as a new event
+     - The event wins, and its bit reads 1 after the clear. Bits without a
+       new event read 0.
+   * - ``EVENTS`` read in the same cycle as a new event
+     - The order is free. The read may show the bit either way, and a later
+       read shows it set.
+   * - ``rst_reg_n`` during a register transfer
+     - The transfer is lost. No ``reg_ack`` is given, or the acknowledge is
+       cut short. Registers hold their reset values, and the host repeats the
+       transfer after the reset.
+   * - ``rst_core_n`` or ``rst_out_n`` during a register transfer
+     - The transfer completes normally.
+   * - ``rst_out_n`` while a byte is presented
+     - ``out_valid`` falls at once. A byte is transferred only at an edge at
+       which ``out_valid`` is still 1. The rest of the buffer is lost, and
+       ``OUTPUT_FLUSHED`` is set.
+   * - ``rst_core_n`` while a byte is presented
+     - The byte stays presented until it is taken, then the buffer is
+       flushed. The packet on the port ends early, and the first packet of
+       every channel after the reset carries ``gap = 1``.
+   * - ``rst_sample_n`` or ``rst_core_n`` while samples arrive
+     - The samples are dropped as part of the gap.

@@ -1,0 +1,1048 @@
+==========================
+Wigeon-DEMOD specification
+==========================
+
+Wigeon-DEMOD is the QPSK demodulator and punctured Viterbi decoder of a
+satellite radio receiver. It takes 10-bit I and Q samples from the tuner at two
+samples per symbol (7.2 Msym/s), recovers carrier, symbol timing and frames,
+deinterleaves 16 channels, decodes each channel with a rate-1/2,
+constraint-length-7 Viterbi decoder and hands the decoded bytes to the
+transport decoder. It is built in IHP SG13G2 as one block named
+``wigeon_demod``, with the core at 117.76 MHz, about 32,000 cells and seven
+SRAMs in four clock domains.
+
+We implement the block flat. At 32,000 cells a partition saves no run time,
+and it would add views, budgets and a second share of the IR drop. There is
+one level, one limits file (``signoff/wigeon_demod.limits.toml``) and one
+layout. The names of ports, clocks, modes and the level are fixed, because the
+limits file uses them.
+
+Every cell count, area, delay and utilization in this document is an estimate
+derived here. No run has measured any of them yet. Measured figures are kept
+in ``runs/``, each with the run that produced it.
+
+The ports, registers and the protocols seen at the boundary are specified in
+``doc/interface.rst``.
+
+
+Data path
+=========
+
+Data flows from the west edge to the east edge. Samples cross from the sample
+clock into the core through a small asynchronous FIFO. The demodulator turns
+them into soft symbols, and the frame synchronizer writes each frame into a
+pair of deinterleaver banks. The decoder reads a full pair back one channel at
+a time, decodes one block per channel and writes each block as a packet into
+the output buffer, which the output port drains on its own clock. The register
+file runs on the host clock and exchanges configuration and status with the
+core through handshakes, so a register access never waits on a stopped clock.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 14 10 30 8
+
+   * - Unit
+     - Module
+     - Instance
+     - Clock
+     - Function
+     - Cells (est.)
+   * - Sample capture and FIFO
+     - ``sample_capture``, ``sample_fifo``
+     - ``u_capture``, ``u_fifo``
+     - sample, core
+     - input registers, 16 x 21-bit asynchronous FIFO in flops, Gray pointers
+     - 900
+   * - Sample clock monitor
+     - ``sample_clock_monitor``
+     - ``u_monitor``
+     - core
+     - toggle detector, loss declared within 64 core cycles
+     - 150
+   * - Carrier NCO and derotator
+     - ``nco_derotator``
+     - in ``u_demod``
+     - core
+     - 32-bit phase accumulator, sine and cosine table, complex multiplier
+     - 2,500
+   * - Matched filter
+     - ``rrc_filter``
+     - in ``u_demod``
+     - core
+     - root-raised-cosine, roll-off 0.35, 2 samples per symbol, 33 symmetric
+       taps, multipliers shared over the 8 core cycles of a sample
+     - 4,500
+   * - Timing recovery
+     - ``timing_recovery``
+     - in ``u_demod``
+     - core
+     - cubic Farrow interpolator, Gardner detector, PI loop filter, timing NCO
+     - 3,500
+   * - Carrier loop
+     - ``carrier_loop``
+     - in ``u_demod``
+     - core
+     - Costas detector for QPSK, PI loop filter driving the carrier NCO
+     - 800
+   * - Soft decisions
+     - ``soft_quantizer``
+     - in ``u_demod``
+     - core
+     - amplitude estimate, 4-bit soft I and Q
+     - 600
+   * - Frame synchronizer
+     - ``frame_sync``
+     - in ``u_demod``
+     - core
+     - unique-word correlator over four rotations, frame and channel counters,
+       frame descriptor
+     - 2,000
+   * - Deinterleaver
+     - ``deinterleaver``
+     - ``u_deint``
+     - core
+     - four 256x32 banks, written in arrival order, read per channel
+     - 1,200
+   * - Depuncturer and branch metrics
+     - ``depuncturer``, ``branch_metric``
+     - in ``u_viterbi``
+     - core
+     - rates 1/2 to 7/8 with erasures, four branch metrics per step
+     - 800
+   * - ACS array
+     - ``acs_array``, ``acs_unit``
+     - in ``u_viterbi``
+     - core
+     - ``ACS_UNITS`` radix-2 units, 64 path metrics, modulo arithmetic
+     - 6,500
+   * - Viterbi control and traceback
+     - ``viterbi_control``, ``traceback``
+     - in ``u_viterbi``
+     - core
+     - survivor writes, traceback from state 0
+     - 1,800
+   * - Packetizer
+     - ``packetizer``
+     - ``u_packetizer``
+     - core
+     - bit-order reversal, header byte, packet framing, gap-pending bits
+     - 1,600
+   * - Output buffer
+     - ``output_buffer``
+     - ``u_outbuf``
+     - core, out
+     - two-port 512x32 SRAM, Gray pointers, valid/ready port
+     - 900
+   * - Register file
+     - ``register_file``
+     - ``u_regs``
+     - register
+     - register map, configuration and status handshakes
+     - 3,000
+   * - Clock and reset control
+     - ``clock_control``, ``reset_sync``, ``clock_gate``
+     - ``u_clock``
+     - all
+     - root gates, stop controllers, reset synchronizers, crossing resets
+     - 500
+
+The demodulator units sit in the wrapper ``demodulator`` (``u_demod``) and the
+decoder units in ``viterbi_decoder`` (``u_viterbi``), which also holds the two
+survivor banks. The estimates add up to about 31,250 cells before clock tree,
+hold and repair buffers, and to about 32,000 after them.
+
+``ACS_UNITS`` is the sizing parameter of ``viterbi_decoder``. It must divide
+the 64 states, so it takes 8, 16 or 32. We plan 16, which gives four core
+cycles per trellis step. After the first synthesis it is set to the value
+whose cell count comes nearest 32,000. Any of the three meets the throughput
+below.
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers
+(``sram_1p_256x32``, ``sram_1p_256x64``, ``sram_2p_512x32``, ``clock_gate``,
+``sync_cell``). Every SRAM output is registered before any logic, because the
+slow-corner read access is 5.15 ns for the single-port macros and 6.56 ns for
+the two-port macro, against the 8.49 ns core period.
+
+
+Code, mapping and soft decisions
+================================
+
+The channel code is the one of DVB-S that "New DVB standard for DSNG and
+contribution satellite links" (EBU Technical Review, Autumn 1998) describes in
+section 5, "Channel coding and modulation", with its Figures 1 and 2: a rate-1/2
+mother code of constraint length 7 (64 states), punctured to 2/3, 3/4, 5/6 or
+7/8 and mapped onto QPSK with root-raised-cosine shaping of roll-off 0.35. The
+encoder, puncturing, mapping and decoder rules below are bit exact. The
+reference model (``model/``) and the RTL must give the same decoded bits for
+the same soft values.
+
+Encoder
+-------
+
+- Generators 171 octal (output X) and 133 octal (output Y).
+- With state ``s[5:0]`` and input bit ``u``, the register is
+  ``r = {u, s[5:0]}``, ``X = ^(r & 7'o171)`` and ``Y = ^(r & 7'o133)``. The
+  next state is ``{u, s[5:1]}``.
+- Every block starts in state 0 and ends in state 0 through its six tail bits.
+
+Puncturing and mapping
+----------------------
+
+The patterns are those of DVB-S. A 1 keeps the bit, a 0 deletes it, and the
+pattern restarts at the first step of every block.
+
+.. list-table:: Puncturing
+   :header-rows: 1
+
+   * - Rate
+     - Code
+     - X pattern
+     - Y pattern
+     - Transmitted order per period
+   * - 1/2
+     - 0
+     - 1
+     - 1
+     - X1 Y1
+   * - 2/3
+     - 1
+     - 1 0
+     - 1 1
+     - X1 Y1 Y2
+   * - 3/4
+     - 2
+     - 1 0 1
+     - 1 1 0
+     - X1 Y1 Y2 X3
+   * - 5/6
+     - 3
+     - 1 0 1 0 1
+     - 1 1 0 1 0
+     - X1 Y1 Y2 X3 Y4 X5
+   * - 7/8
+     - 4
+     - 1 0 0 0 1 0 1
+     - 1 1 1 1 0 1 0
+     - X1 Y1 Y2 Y3 Y4 X5 Y6 X7
+
+Rate codes 5, 6 and 7 behave as 7/8.
+
+The kept bits of a block form one serial stream. Within a step, X comes before
+Y. Stream bits are paired into symbols in order, with the even-numbered bit on
+I and the odd-numbered bit on Q. Bit 0 maps to +1 and bit 1 to -1.
+
+Soft decisions
+--------------
+
+- A soft value is 4 bits unsigned. 0 is a confident 0 (large positive
+  amplitude) and 15 a confident 1.
+- The quantizer gives ``s = clamp(round(7.5 - 7.5 x / A), 0, 15)``, where
+  ``A`` is the amplitude estimate (the running mean of ``|I|`` and ``|Q|``)
+  times a scale. The model uses 1.25 times a 32-symbol mean. The RTL may use
+  another scale and states it, because the front end is not bit exact.
+- The hard decision is the MSB of the soft value (1 for negative amplitude).
+- Negating a soft value gives ``15 - s``. A rotation by +90 degrees maps
+  ``(I, Q)`` to ``(-Q, I)``, so soft ``(sI, sQ)`` becomes ``(15 - sQ, sI)``.
+
+Viterbi decoder
+---------------
+
+- Branch metric of one step, with soft value ``a`` for X and ``b`` for Y:
+  ``cost(bit, s) = bit ? 15 - s : s``, and an erased bit costs 0 under both
+  hypotheses. ``bm = cost(x, a) + cost(y, b)`` lies in 0 to 30 (5 bits).
+- Path metrics are 10 bits, kept modulo 1024 with no explicit normalization.
+  The spread between any two metrics stays below 512 (at most 128 from the
+  start values plus 6 x 30 from the branches), so the sign of the 10-bit
+  difference orders them exactly.
+- For new state ``n``, the predecessors are ``p0 = {n[4:0], 0}`` and
+  ``p1 = {n[4:0], 1}``, and the input bit is ``n[5]``. The candidates are
+  ``c0`` and ``c1``, each the predecessor's metric plus the branch metric of its
+  transition. The decision is ``d = 1`` when ``(c1 - c0) mod 1024 >= 512``
+  (``c1`` strictly smaller), else 0, and the new metric is ``d ? c1 : c0``.
+- At step 0, state 0 starts at 0 and every other state at 128.
+- The survivor word of step ``t`` holds the decision of state ``n`` in bit
+  ``n``.
+- Traceback starts in state 0 after step ``S - 1``. For ``t`` from ``S - 1``
+  down to 0, ``u_t = state[5]``, ``d = survivor[t][state]`` and
+  ``state = {state[4:0], d}``.
+
+
+Frame format
+============
+
+A frame is a 32-symbol unique word (UW) followed by 2,048 data symbols. That is
+2,080 symbols, 288.9 us or about 34,020 core cycles (16.356 core cycles a
+symbol).
+
+- UW symbol ``j`` (0 to 31, sent first to last) carries bit ``31 - j`` of
+  ``32'h1ACFFC1D`` on I and bit ``31 - j`` of ``32'hB5E39A27`` on Q, mapped as
+  above.
+- Data symbol ``n`` (0 to 2047) belongs to channel ``n mod 16``. The ``k``-th
+  symbol of channel ``c`` (``k`` from 0 to 127) is data symbol ``16k + c``.
+  Each channel owns 128 symbols, which is 256 coded bits.
+
+The frame synchronizer correlates the hard decisions of the last 32 symbols
+against the UW in all four rotations. The score is the number of matching
+bits (0 to 64). It locks on the first score at or above the threshold
+(``UW_THRESHOLD``, reset 58), keeps that rotation and rotates every data symbol
+of the frame by it, which resolves the QPSK phase ambiguity. The next UW is
+expected right after data symbol 2047. If its score reaches the threshold at
+the kept rotation, or failing that at another rotation, the frames continue.
+Otherwise the synchronizer reports ``UW_LOST`` and returns to search.
+
+The 7-bit frame sequence number counts every UW found, from 0 after a core
+reset, whether the frame is then decoded or not. Loop frequencies and gains
+have register presets, so a run can lock within its first frame.
+
+
+Blocks and decoder schedule
+===========================
+
+Each channel's 128 symbols carry one code block, encoded from state 0 and
+punctured with the channel's rate from the block's first step.
+
+.. list-table:: Block sizes
+   :header-rows: 1
+
+   * - Rate
+     - Steps S
+     - Information bits S - 6
+     - Payload P (bytes)
+     - Zero pad bits
+     - Coded bits sent
+   * - 1/2
+     - 128
+     - 122
+     - 15
+     - 2
+     - 256
+   * - 2/3
+     - 170
+     - 164
+     - 20
+     - 4
+     - 255 and one filler
+   * - 3/4
+     - 192
+     - 186
+     - 23
+     - 2
+     - 256
+   * - 5/6
+     - 213
+     - 207
+     - 25
+     - 7
+     - 256
+   * - 7/8
+     - 224
+     - 218
+     - 27
+     - 2
+     - 256
+
+- The payload is ``P = floor((S - 6) / 8)`` bytes, sent MSB first (``u_0`` is
+  bit 7 of byte 0). Information bits beyond the last whole byte are zeros, and
+  the last six steps are the zero tail.
+- At rate 2/3 the 170 steps give 255 coded bits. The 256th bit (Q of the
+  channel's symbol 127) is a filler that the transmitter sends as 0 and the
+  decoder ignores.
+- The largest block (224 steps) fits one 256x64 survivor bank.
+
+The decoder takes a full bank pair with its frame descriptor and decodes
+channels 0 to 15 in order, skipping disabled channels. One block takes
+``S x 64 / ACS_UNITS`` cycles in the ACS array (4S at 16 units). The survivor
+banks alternate per block, so the traceback of block ``b`` (at most 224 reads,
+one a cycle) and the packet write run on one bank while the ACS array fills
+the other with block ``b + 1``. Traceback yields the bits last first, and the
+packetizer restores their order.
+
+Each block leaves as one packet of ``P + 1`` bytes. The first byte is the
+header ``{gap, seq[6:0]}`` and carries start-of-packet. Every byte of the packet
+carries the channel number. The packetizer starts a packet only when the output
+buffer has room for all ``P + 1`` bytes, and otherwise stalls the decoder.
+
+
+Configuration and the frame descriptor
+======================================
+
+Code rate and enable are set per channel in ``CHANNEL_CFG0`` and
+``CHANNEL_CFG1``. The register file copies the whole configuration into a
+shadow in the core by a request and acknowledge handshake. At each UW the frame
+synchronizer latches the rates and enables from the shadow into a 72-bit frame
+descriptor, ``{loss_before, seq[6:0], enables[15:0], rates[47:0]}`` (rate of
+channel ``c`` at ``[3c+2:3c]``). The descriptor travels with the frame's bank
+pair, so a block is always decoded with the settings of its own frame.
+
+- A write whose copy reaches the core before the UW of frame F applies from
+  frame F. A write in mid-frame therefore applies from the next UW.
+- A completed write reaches the shadow within 1 us while the core clock runs.
+  A write that completes less than 1 us before a UW may apply from that frame
+  or the next one.
+- The other configuration fields take effect when their copy arrives.
+- While a core stop is requested no new copy is started, so writes made then
+  reach the core after the restart.
+- After a core reset the core takes a fresh copy before the front end starts.
+  After a register reset the core takes a fresh copy of the reset values.
+- A disabled channel is not decoded and sends nothing.
+
+
+Gaps
+====
+
+Input is lost on a sample clock loss, a sample FIFO overrun, a core stop,
+``RX_ENABLE`` low, a reset of the sample or core domain, and while the
+synchronizer searches again after a lost UW. Frames are lost when no bank pair
+is free at their UW, and packets when the output buffer is flushed. Every loss
+is handled by the same rules.
+
+- The partial frame that lost samples is discarded without decoding, and its
+  bank pair is free again at once.
+- A new frame is written only into a free pair. When neither pair is free at
+  the UW, the new frame is dropped whole (``FRAME_DROPPED``) and the frame that
+  holds the decoder finishes. Blocks are never dropped.
+- A FIFO overrun drops the sample and stores a discontinuity bit with the
+  first sample accepted after the drop. The core treats that bit as an input
+  gap.
+- A loss of input or of a whole frame is recorded in the descriptor of the next
+  frame stored (``loss_before``). The 16 gap-pending bits are set when decoding
+  of that frame begins, not at the time of the loss, because decoding runs one
+  frame behind reception.
+- An output flush sets every gap-pending bit at once, because the packets it
+  lost were decoded before the packets still to come.
+- A packet's header carries its channel's gap-pending bit as it was at packet
+  start, and the bit clears as that packet is written.
+
+The result is that after any loss the first packet of every enabled channel
+carries gap = 1, in output order, and missing frames show as skipped sequence
+numbers.
+
+
+Throughput
+==========
+
+At rate 7/8 on all 16 channels a frame needs 16 x 224 = 3,584 trellis steps.
+At 16 units that is 14,336 core cycles of ACS work, against 34,020 cycles of
+frame time. At 8 units it is 28,672 cycles, still inside a frame.
+
+.. list-table:: Decode load per frame, all 16 channels enabled (estimates)
+   :header-rows: 1
+
+   * - Rate
+     - Steps
+     - Payload bits
+     - ACS cycles at 16 units
+     - ACS cycles at 8 units
+   * - 1/2
+     - 2,048
+     - 1,920
+     - 8,192
+     - 16,384
+   * - 2/3
+     - 2,720
+     - 2,560
+     - 10,880
+     - 21,760
+   * - 3/4
+     - 3,072
+     - 2,944
+     - 12,288
+     - 24,576
+   * - 5/6
+     - 3,408
+     - 3,200
+     - 13,632
+     - 27,264
+   * - 7/8
+     - 3,584
+     - 3,456
+     - 14,336
+     - 28,672
+
+At 7/8 the stream carries 12.6 Mbit/s of decoded bits (7.2 Msym/s x 2 x 7/8)
+before the UW, tails and pad bits are taken out. Of these, 3,456 payload bits a
+frame (11.96 Mbit/s) reach the output.
+
+The sustained workload (bench run ``workload``: rate 7/8, all 16 channels,
+full sample rate) prints two figures.
+
+- ``FIGURE decode_mbps`` is the payload bits of a frame (``DECODE_BITS``)
+  over the core cycles from the start of its first block to its last packet
+  written (``DECODE_CYCLES``), at 117.76 MHz, taking the worst frame. It must
+  reach 12.6 Mbit/s. At 7/8 this means a frame decodes in at most 32,300
+  cycles. We expect about 14,600 cycles and 27.9 Mbit/s at 16 units (ACS work
+  plus the last traceback and packet), and about 14.1 Mbit/s at 8 units.
+- ``FIGURE decode_margin_cycles`` is the least margin between the end of a
+  frame's decoding and the UW that next needs its bank pair. That UW ends
+  2,112 symbols (about 34,540 cycles) after the frame's last data symbol, so we
+  expect about 19,900 cycles at 16 units. The run fails if any margin is
+  negative.
+
+
+Memories
+========
+
+.. list-table:: SRAMs
+   :header-rows: 1
+   :widths: 22 28 14 26 10
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+     - Clock
+   * - ``u_deint/bank0`` to ``bank3``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - soft symbols, four a word (byte ``n mod 4`` of word ``n / 4`` holds
+       ``{soft_q, soft_i}`` of data symbol ``n``). Banks 0 and 1 hold one
+       frame, banks 2 and 3 the other.
+     - core
+   * - ``u_viterbi/survivor0``, ``survivor1``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 64 decision bits a trellis step, one block a bank, alternating per block
+     - core
+   * - ``u_outbuf/ram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - one byte an entry, ``{channel[3:0], sop, data[7:0]}`` in bits 12 to 0.
+       Port A writes on the core clock, port B reads on the output clock.
+     - core, out
+
+The macro sits inside each wrapper as ``u_macro`` (for example
+``u_deint/bank0/u_macro``). The seven macros cover 534,965 um2. BIST inputs are
+tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, and the macros take no
+part in scan. Channel ``c``'s symbol ``k`` lies in word ``4k + floor(c / 4)``
+of its pair, so a channel is read with a stride of four words (column order of
+the 128 x 16 frame). The output buffer holds 512 bytes, one frame at 7/8
+(16 x 28 = 448 bytes) with 64 to spare.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Source
+     - Domain
+   * - ``clk_core``
+     - 8.4918 ns (117.76 MHz)
+     - 0.255 ns
+     - SoC PLL
+     - demodulator, decoder, packetizer, core side of every crossing
+   * - ``clk_sample``
+     - 69.444 ns (14.4 MHz nominal)
+     - 2.084 ns
+     - forwarded by the tuner with its data, stops on a retune
+     - sample capture, FIFO write side
+   * - ``clk_out``
+     - 37.037 ns (27 MHz)
+     - 1.112 ns
+     - transport decoder, stops while it sleeps
+     - output buffer read side, output port
+   * - ``clk_reg``
+     - 20.0 ns (50 MHz)
+     - 0.6 ns
+     - host
+     - register file
+
+The four clocks are mutually asynchronous. Setup uncertainty is 3% of each
+period and hold uncertainty 50 ps.
+
+Root gates and stop controllers
+-------------------------------
+
+Each clock has one glitch-free latch-based gate (``clock_gate`` around
+``sg13g2_slgcp_1``) at its root, and synthesis infers fine-grain gates below
+it. The sample and register root gates are always enabled and are kept so that
+all four trees have the same structure.
+
+The core and output clocks stop and restart through a request bit and an
+acknowledge bit in the register map. Each stop controller is clocked through an
+always-enabled twin of its root gate, so its registers are ordinary leaves of
+the domain's tree and keep within the domain's skew. The controller takes the
+synchronized request, waits until its crossings are idle and then clears the
+root gate's enable. The acknowledge is that enable, inverted and synchronized
+into ``clk_reg``.
+
+- Core idle means that the input has been halted and declared a gap (the
+  partial frame is aborted and FIFO reads stop), that no output buffer write or
+  pointer change is in flight (a packet is either complete or not started) and
+  that no register handshake is open.
+- Output idle is tested only after the request has stopped the loading of new
+  bytes into the output register. It means that ``out_valid`` is low (the
+  presented byte was accepted) and the read pointer has settled. The transport
+  decoder keeps ``out_ready`` high until the acknowledge.
+- On every core restart the core flushes the sample FIFO and its overrun state,
+  clears the filter, interpolator, loop and correlator history and searches
+  again. Samples from before the stop can never complete a UW.
+- Decoding, stored frames and buffered packets survive a stop of either clock.
+  A core stop loses only the input of its gap. A long output stop can still
+  cost whole frames by the gap rules below.
+
+Sample clock loss
+-----------------
+
+The sample domain toggles a bit on every clock edge. The core synchronizes it
+and declares loss after 40 core cycles without a change. With at most three
+cycles in the synchronizer, loss is declared within 43 core cycles of the last
+edge, inside the specification's 64. A sample clock below about 2.9 MHz would
+also be declared lost. On loss the core asserts reset into the sample domain
+(asynchronously, since its clock has stopped), flushes the FIFO read side,
+holds both loop integrators and aborts the partial frame as a gap. The toggle
+keeps running while the domain is held in this reset, so the return of edges
+is seen. The sample reset is then released through the sample domain's own
+synchronizer, and the frame synchronizer searches again.
+
+Resets
+------
+
+Each domain has its own active-low reset pin (``rst_core_n``,
+``rst_sample_n``, ``rst_out_n``, ``rst_reg_n``), asserted asynchronously and
+released through a two-stage synchronizer of that domain. Datapath registers
+that need no reset have none, so that the core reset tree reaches only control
+state.
+
+A reset from another domain is never applied asynchronously to a running
+domain. The only exception is the sample domain on clock loss, whose clock has
+stopped. Instead each crossing has an ``active`` flag on each side,
+synchronized to the other side. A side that sees its partner inactive clears
+its own side of the crossing synchronously (pointers to 0, packet in progress
+abandoned, a presented output byte held until it is accepted), keeps the
+crossing idle and waits until the partner is active again and has seen the
+flush. The restart is a four-phase handshake, so both pointers start from 0
+together.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - Pin
+     - Own domain
+     - Running partners
+     - Seen outside
+   * - ``rst_sample_n``
+     - capture registers and FIFO write side
+     - core flushes its FIFO side and declares an input gap
+     - samples ignored, the frame in reception is lost, gap on the next
+       packet of each channel
+   * - ``rst_core_n``
+     - all core state: front end, deinterleaver pairs, decoder, gap-pending
+       bits, counters, configuration shadow
+     - sample side drops samples, output side finishes the presented byte and
+       flushes the buffer, register side abandons any open handshake and keeps
+       the last status copy
+     - stored frames and buffered packets are lost, sequence numbers restart
+       at 0, the first packet of each channel carries gap = 1, configuration
+       reloaded before the front end starts
+   * - ``rst_out_n``
+     - output buffer read side and output register
+     - core abandons the packet in progress, clears its side, sets every
+       gap-pending bit and stalls until the restart
+     - ``out_valid`` low at once, buffered packets lost, ``OUTPUT_FLUSHED``
+   * - ``rst_reg_n``
+     - register file and every register
+     - core and output keep running on their last configuration copy, stop
+       controllers see both requests cleared, core takes a fresh copy of the
+       reset values afterwards
+     - no ``reg_ack`` during reset, registers at reset values
+
+``out_valid`` stays low and ``reg_ack`` is never given while the logic behind
+the port is in reset.
+
+Crossings
+---------
+
+Every control bit and every Gray pointer bit that crosses a domain goes
+through its own ``sync_cell`` (two flops). Data words cross without
+synchronizers, held stable by the pointer or handshake that qualifies them.
+Every crossing path has ``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``. A Gray pointer bus is
+bounded by the smaller of its two periods, so that consecutive steps cannot
+overtake each other in the bus. Handshake-qualified data and single control
+bits are bounded by one destination period.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+     - Max delay
+   * - FIFO write pointer
+     - sample, core
+     - Gray
+     - 8.4918 ns
+   * - FIFO read pointer
+     - core, sample
+     - Gray
+     - 8.4918 ns
+   * - FIFO words
+     - sample, core
+     - qualified by the write pointer
+     - 8.4918 ns
+   * - Sample toggle
+     - sample, core
+     - single bit
+     - 8.4918 ns
+   * - Output buffer write pointer
+     - core, out
+     - Gray
+     - 8.4918 ns
+   * - Output buffer read pointer
+     - out, core
+     - Gray
+     - 8.4918 ns
+   * - Configuration shadow
+     - register, core
+     - request and acknowledge, data held
+     - 8.4918 ns
+   * - Status copy
+     - core, register
+     - request and acknowledge, data held
+     - 20.0 ns
+   * - Stop requests
+     - register, core and out
+     - single bits
+     - 8.4918 ns, 37.037 ns
+   * - Stop acknowledges, output events
+     - core and out, register
+     - single bits
+     - 20.0 ns
+   * - Active flags
+     - every pair, both ways
+     - single bits, four-phase
+     - one destination period
+   * - Sample loss reset
+     - core, sample
+     - asynchronous assertion, released by the sample synchronizer
+     - 69.444 ns
+
+Recovery and removal are timed on every asynchronous reset pin at both corners,
+with no exception on reset release.
+
+Modes and scan
+--------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns (25 MHz) on all four, 1.2 ns setup uncertainty
+
+In test mode every clock gate is forced on, the reset synchronizers pass the
+reset pins straight through, and the sample clock monitor and stop controllers
+are held idle. The block has full scan. There are eight chains, each inside one
+domain, so that no shift path crosses domains.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+   * - 0 to 4
+     - core, flops shared evenly
+   * - 5
+     - sample
+   * - 6
+     - output
+   * - 7
+     - register
+
+Chains are stitched by location after global placement. A chain never ends on
+a synchronizer's first stage. The SRAMs and the root gate latches are not in
+any chain.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The first estimate is 790,000 um2 of standard cells after tree and repair
+(32,000 cells at about 24.7 um2 each) and 534,965 um2 of SRAM, 1,325,000 um2 in
+total. At 56% utilization, counting cells and macros over the core area, that
+needs 2,366,000 um2. We take the outline from the macro stack, which comes
+within 1% of that. The core width is the 1,095 um front end plus a 784.48 um
+survivor bank, and the height is the top of deinterleaver banks 2 and 3 at
+1,249.78 um. So the core is 1,880 x 1,250 um (2,350,000 um2, ratio 1.50, 56.4%
+on the estimate) inside a 1,940 x 1,310 um die with a 30 um margin on every
+side. The outline is resized from the routed cell area at RTL freeze.
+
+Macros
+------
+
+SRAM pins all lie on one long edge, on Metal2, and the SRAMs block Metal1 to
+Metal4. Every SRAM therefore sits in a horizontal strip at R0 or MX with its
+pins facing a logic channel, and none is rotated. Positions are the lower-left
+corner of the placed outline in core coordinates.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Macro
+     - Position (um)
+     - Orientation
+     - Pins face
+   * - deinterleaver bank 2, bank 3
+     - (0, 1131), (437, 1131)
+     - R0
+     - south, into the deinterleaver channel
+   * - deinterleaver bank 0, bank 1
+     - (0, 812), (437, 812)
+     - MX
+     - north, into the deinterleaver channel
+   * - survivor 1
+     - (1095, 0)
+     - MX
+     - north, into the Viterbi channel
+   * - survivor 0
+     - (1095, 670)
+     - R0
+     - south, into the Viterbi channel
+   * - output buffer
+     - (1194, 1030)
+     - R0
+     - south, into the output band
+
+Macros keep a halo of 20 to 40 um. The gap between banks 2 and 3 (and between
+banks 0 and 1) is 20.36 um. Soft placement blockages keep the placer out of
+SRAM channel mouths where congestion shows.
+
+Regions
+-------
+
+The logic estimates use the average cell area of 24.7 um2.
+
+.. list-table:: Regions (estimates)
+   :header-rows: 1
+   :widths: 20 28 24 14 14
+
+   * - Region
+     - Extent (um)
+     - Contents
+     - Logic (um2)
+     - Density after halos
+   * - Front end
+     - x 0 to 1,095, y 0 to 812
+     - capture, FIFO, monitor, demodulator, frame synchronizer, clock control
+     - 381,000
+     - about 45%
+   * - Deinterleaver channel
+     - x 0 to 854, y 931 to 1,131 (200 um high)
+     - bank control, depuncturer, branch metrics
+     - 49,000
+     - 36 to 48%
+   * - Viterbi channel
+     - x 1,095 to 1,880, y 119 to 670 (551 um high)
+     - ACS array, path metrics, control, traceback
+     - 205,000
+     - 51 to 55%
+   * - Output band
+     - x 1,095 to 1,880, y 789 to 1,030
+     - packetizer, output buffer control, ``clk_out`` domain
+     - 62,000
+     - 39 to 49%
+   * - Register file
+     - x 854 to 1,095 from y 812 up, and x 1,095 to 1,194 from y 1,030 up
+     - register file, under the north pin window
+     - 74,000
+     - about 65%, spreading south into the front end
+
+The samples enter low on the west edge, and the DSP chain runs east and north
+to the frame synchronizer below the deinterleaver stack. The all-to-all
+path-metric exchange stays inside the Viterbi channel on Metal1 to Metal4 and
+never crosses an SRAM. SRAM hold padding (see the budgets) falls mostly in the
+Viterbi and deinterleaver channels.
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Count
+     - Ports
+     - Placement
+   * - west
+     - 21
+     - ``sample_i``, ``sample_q``, ``sample_valid``
+     - low on the edge, beside the capture registers
+   * - east
+     - 15
+     - ``out_data``, ``out_sop``, ``out_channel``, ``out_valid``,
+       ``out_ready``
+     - within the output band, y 789 to 1,030
+   * - north
+     - 79
+     - ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write``, ``reg_rdata``,
+       ``reg_ack``
+     - window x 854 to 1,194, pitch about 4.3 um
+   * - south
+     - 26
+     - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x 0 to 1,095, ``clk_sample`` near the south-west corner, ``clk_core``
+       near x 1,000
+
+Power grid
+----------
+
+The grid uses Metal1 followpins along the rows, horizontal Metal5 straps and
+vertical TopMetal1 straps. The block's supply pins (VDD and VSS) are the
+TopMetal1 straps, which run the full height of the core. TopMetal2 is left to
+the chip. Each SRAM gets Metal5 straps across its Metal4 supply pins. Over the
+SRAMs, Metal5 straps are kept narrow and sparse, because Metal5 is the only
+signal layer there. Signals use Metal1 to Metal5.
+
+The grid is fed at the points where the chip's TopMetal2 straps cross the
+block's TopMetal1 straps. The block's IR analysis places its sources there.
+
+
+Budgets
+=======
+
+Core cycle
+----------
+
+The core period is 8.4918 ns. Setup uncertainty (0.255 ns) leaves 8.237 ns.
+With 5% OCV (late derate on launch clock and data, early on capture clock) and
+up to 2.4 ns of clock path below the common root, the clock paths cost up to
+0.24 ns more. After flop setup, about 7.5 ns remain for logic and wire at the
+slow corner (1.08 V, 125 C), including scan muxes and clock gates. At
+placement the slow-corner WNS must be within 5% of the period (0.42 ns) before
+routing starts.
+
+ACS loop
+--------
+
+Each add-compare-select completes in one core cycle, because its result feeds
+the next step. The loop is two 10-bit adds in parallel, a 10-bit compare and a
+select, plus the metric exchange wire across the Viterbi channel. We estimate
+about 6 ns at the slow corner, which leaves about 1.5 ns of the 7.5 ns.
+
+Carrier loop
+------------
+
+The Costas correction reaches the derotator at most eight core cycles after the
+phase detector sees the symbol. That is within one sample period (8.18 core
+cycles). An RTL assertion checks it.
+
+Sample FIFO
+-----------
+
+Samples arrive every 8.18 core cycles, so the 16-entry FIFO fills in about 131
+core cycles when the core stops reading. The core pops at most one sample every
+8 core cycles, which covers a sample clock up to 14.72 MHz with valid on every
+cycle.
+
+Core reset
+----------
+
+The core reset release must reach every core register within one cycle at the
+slow corner (recovery) and meet removal at the fast corner (1.32 V, -40 C). The
+synchronizer is placed near the die center and drives a buffered tree. The far
+flops lie up to about 1.6 mm (Manhattan) from the center, and we estimate the
+release at about 2 ns at the slow corner, well inside 8.2 ns. Removal needs
+the release to arrive after the capture clock. With up to 0.6 ns of skew and
+50 ps of uncertainty, the shortest release branch must be about 0.75 ns at the
+fast corner, so near flops may need padding on their branch.
+
+Clock trees
+-----------
+
+The core insertion delay must be at most 2.7 ns, to balance with the SoC's
+other core-clock blocks, and the skew at most 0.6 ns within each domain, SRAM
+clock pins included. The core's far sinks lie about 2.2 mm (Manhattan) from
+``clk_core`` near x 1,000 on the south edge. Grown outward from the pin, the
+tree would leave the sinks near the pin at least 0.5 ns ahead of the far
+corners, most of the skew limit, before any local imbalance. The core tree
+therefore has a planned trunk on the upper signal layers from the pin to the
+die center (about 0.7 mm), and balanced branches of at most about 1.6 mm from
+there.
+
+.. list-table:: Core insertion delay at the slow corner (estimate)
+   :header-rows: 1
+
+   * - Stage
+     - Delay (ns)
+   * - root gate
+     - 0.3
+   * - trunk and branch wire, 2.2 mm buffered
+     - 0.55
+   * - four buffer levels
+     - 1.0
+   * - fine-grain gate
+     - 0.3
+   * - leaf wire
+     - 0.2
+   * - total
+     - 2.35
+
+The stop controllers' twin gates keep their flops on the same tree depth (R4 in
+``doc/design_review.rst``). Insertion and skew are measured by the project's
+script on the routed database, over every sink of each domain.
+
+SRAM hold
+---------
+
+The SRAM data and address inputs need about 0.85 to 0.91 ns of hold at the
+slow corner, about 1.0 ns with skew and uncertainty. So up to 280 inputs need
+delay cells, one or two of about 0.6 ns each (roughly 9,000 um2), which the
+area estimate carries.
+
+Ports
+-----
+
+The port budgets are wide against their periods. They leave the following
+room inside the block.
+
+.. list-table:: Port budgets (func)
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Room inside the block
+   * - samples
+     - input 4 ns min, 30 ns max after ``clk_sample`` at its pin
+     - about 37 ns plus the sample tree's insertion for setup. Hold needs the
+       sample insertion at the fast corner below about 3.5 ns.
+   * - ``out_data``, ``out_sop``, ``out_channel``, ``out_valid``
+     - output 15 ns
+     - 20.9 ns for insertion, clock-to-output and wire
+   * - ``out_ready``
+     - input 17 ns
+     - 18.9 ns plus insertion to the first register
+   * - ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write``
+     - input 10 ns
+     - 9.4 ns plus insertion to the first register
+   * - ``reg_rdata``, ``reg_ack``
+     - output 9 ns
+     - 10.4 ns for insertion, clock-to-output and wire
+
+Every input is registered in its own domain before any logic, and every output
+comes straight from a flop.
+
+IR drop
+-------
+
+The static drop must stay within 2.5% of the supply on each rail (30 mV of
+the nominal 1.2 V), with the grid fed at the TopMetal1 straps where the chip's
+TopMetal2 straps cross them. This limit is the block's share of the chip's
+budget, since the drops of the two levels add.
