@@ -1,0 +1,280 @@
+// Decoded byte buffer from the core clock to the output stream port.
+module output_buffer (
+    // WRITE SIDE (core_clk)
+    input  wire        core_clk,
+    input  wire        core_rst_n,
+    input  wire        ob_write,
+    input  wire [12:0] ob_wdata,
+    input  wire        ob_commit,
+    output wire [9:0]  ob_room,
+    output wire        ob_flush,
+    output wire        ob_busy,
+    output wire        ev_output_flushed,
+
+    // READ SIDE (out_clk)
+    input  wire        out_clk,
+    input  wire        out_rst_n,
+    input  wire        out_hold,
+    output wire        out_idle,
+    input  wire        out_ready,
+    output wire [7:0]  out_data,
+    output wire        out_sop,
+    output wire [3:0]  out_channel,
+    output wire        out_valid
+);
+
+    localparam [9:0] CAPACITY = 10'd512;
+
+    // The link states follow the same rules as in the sample FIFO: (0,0) after a reset,
+    // (1,0) flushed and waiting, (1,1) running. Pointers are cleared only on entering (1,0).
+
+    reg        core_ready;
+    reg        core_run;
+    reg  [9:0] commit_gray;
+    reg        out_link_ready;
+    reg        out_run;
+    reg  [9:0] read_gray;
+
+    // WRITE SIDE LINK
+    reg        out_ready_seen;
+    wire       out_ready_sync;
+    wire       out_run_sync;
+
+    sync_cell #(.RESET_VALUE(1'b1)) u_out_ready_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (out_link_ready),
+        .q     (out_ready_sync)
+    );
+
+    sync_cell #(.RESET_VALUE(1'b1)) u_out_run_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (out_run),
+        .q     (out_run_sync)
+    );
+
+    wire core_enter_ready = ~core_ready & ~out_run_sync;
+    wire core_enter_run   = core_ready & ~core_run & out_ready_sync & out_ready_seen;
+    wire core_leave_run   = core_run & ~out_ready_sync;
+    wire core_clear       = core_enter_ready | core_leave_run;
+
+    reg  flush_reg;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            core_ready     <= 1'b0;
+            core_run       <= 1'b0;
+            out_ready_seen <= 1'b0;
+            flush_reg      <= 1'b0;
+        end else begin
+            core_ready     <= core_ready | core_enter_ready;
+            core_run       <= (core_run | core_enter_run) & ~core_leave_run;
+            out_ready_seen <= out_ready_sync;
+            flush_reg      <= core_leave_run;
+        end
+    end
+
+    // WRITE POINTERS
+    reg  [9:0] write_bin;                   // next entry, including the packet in progress
+    reg  [9:0] commit_bin;                  // end of the packet being committed
+    reg  [9:0] read_bin_core;
+    reg  [9:0] room_reg;
+    wire [9:0] read_gray_sync;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : g_read_gray_sync
+            sync_cell u_sync (
+                .clk   (core_clk),
+                .rst_n (core_rst_n),
+                .d     (read_gray[bit_index]),
+                .q     (read_gray_sync[bit_index])
+            );
+        end
+    endgenerate
+
+    wire [9:0] read_bin_sync;
+
+    generate
+        for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : g_read_gray_decode
+            assign read_bin_sync[bit_index] = ^read_gray_sync[9:bit_index];
+        end
+    endgenerate
+
+    wire       accept     = core_run & ob_write;
+    wire [9:0] write_next = write_bin + {9'd0, accept};
+    wire [9:0] occupancy  = write_next - read_bin_core;
+
+    always @(posedge core_clk) begin
+        if (core_clear)
+            write_bin <= 10'd0;
+        else
+            write_bin <= write_next;
+    end
+
+    always @(posedge core_clk) begin
+        read_bin_core <= read_bin_sync;
+        if (ob_commit)
+            commit_bin <= write_next;
+    end
+
+    // SRAM WRITE AND COMMIT
+    // Writes and the commit are registered once, so the Gray pointer moves in the same cycle
+    // as the last entry of the packet reaches the SRAM and never ahead of it.
+    reg        ram_write_enable;
+    reg  [8:0] ram_write_addr;
+    reg [12:0] ram_write_data;
+    reg        commit_pending;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            ram_write_enable <= 1'b0;
+            commit_pending   <= 1'b0;
+            room_reg         <= 10'd0;
+        end else begin
+            ram_write_enable <= accept;
+            commit_pending   <= core_run & ob_commit;
+            room_reg         <= core_run ? CAPACITY - occupancy : 10'd0;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        ram_write_addr <= write_bin[8:0];
+        ram_write_data <= ob_wdata;
+    end
+
+    always @(posedge core_clk) begin
+        if (core_clear)
+            commit_gray <= 10'd0;
+        else if (commit_pending & core_run)
+            commit_gray <= commit_bin ^ (commit_bin >> 1);
+    end
+
+    // The room also counts a write made in this cycle, so a packet may open right after one.
+    assign ob_room           = room_reg - {9'd0, accept};
+    assign ob_flush          = flush_reg;
+    assign ev_output_flushed = flush_reg;
+    assign ob_busy           = ob_commit | ram_write_enable | commit_pending;
+
+    // OVERFLOW CHECK
+    write_within_room : assert property (
+        @(posedge core_clk)
+        accept |-> (room_reg != 10'd0)
+    );
+
+    // BUFFER MEMORY
+    wire        read_enable;
+    reg  [9:0]  read_bin;
+    wire [31:0] ram_read_data;
+
+    sram_2p_512x32 ram (
+        .write_clk    (core_clk),
+        .write_enable (ram_write_enable),
+        .write_addr   (ram_write_addr),
+        .write_data   ({19'd0, ram_write_data}),
+        .read_clk     (out_clk),
+        .read_enable  (read_enable),
+        .read_addr    (read_bin[8:0]),
+        .read_data    (ram_read_data)
+    );
+
+    // READ SIDE LINK
+    reg        core_ready_seen;
+    wire       core_ready_sync;
+    wire       core_run_sync;
+
+    sync_cell #(.RESET_VALUE(1'b1)) u_core_ready_sync (
+        .clk   (out_clk),
+        .rst_n (out_rst_n),
+        .d     (core_ready),
+        .q     (core_ready_sync)
+    );
+
+    sync_cell #(.RESET_VALUE(1'b1)) u_core_run_sync (
+        .clk   (out_clk),
+        .rst_n (out_rst_n),
+        .d     (core_run),
+        .q     (core_run_sync)
+    );
+
+    reg  valid_reg;
+    // A byte already on the port stays there until it is taken, also across a link restart.
+    wire out_enter_ready = ~out_link_ready & ~core_run_sync;
+    wire out_enter_run   = out_link_ready & ~out_run & core_ready_sync & core_ready_seen;
+    wire out_leave_run   = out_run & ~core_ready_sync;
+    wire out_clear       = out_enter_ready | out_leave_run;
+
+    always @(posedge out_clk or negedge out_rst_n) begin
+        if (!out_rst_n) begin
+            out_link_ready  <= 1'b0;
+            out_run         <= 1'b0;
+            core_ready_seen <= 1'b0;
+        end else begin
+            out_link_ready  <= out_link_ready | out_enter_ready;
+            out_run         <= (out_run | out_enter_run) & ~out_leave_run;
+            core_ready_seen <= core_ready_sync;
+        end
+    end
+
+    // READ POINTER AND READ-AHEAD
+    // The SRAM output holds a fetched entry until the output register can take it.
+    reg         fetched;
+    reg  [7:0]  data_reg;
+    reg         sop_reg;
+    reg  [3:0]  channel_reg;
+    wire [9:0]  commit_gray_sync;
+
+    generate
+        for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : g_commit_gray_sync
+            sync_cell u_sync (
+                .clk   (out_clk),
+                .rst_n (out_rst_n),
+                .d     (commit_gray[bit_index]),
+                .q     (commit_gray_sync[bit_index])
+            );
+        end
+    endgenerate
+
+    wire       present   = out_run & core_ready_sync & ~out_hold;
+    wire       load      = present & fetched & (~valid_reg | out_ready);
+    assign     read_enable = present & (read_gray != commit_gray_sync) & (~fetched | load);
+    wire [9:0] read_next = read_bin + 10'd1;
+
+    always @(posedge out_clk) begin
+        if (out_clear) begin
+            read_bin  <= 10'd0;
+            read_gray <= 10'd0;
+        end else if (read_enable) begin
+            read_bin  <= read_next;
+            read_gray <= read_next ^ (read_next >> 1);
+        end
+    end
+
+    always @(posedge out_clk or negedge out_rst_n) begin
+        if (!out_rst_n) begin
+            fetched   <= 1'b0;
+            valid_reg <= 1'b0;
+        end else begin
+            fetched   <= ~out_clear & (read_enable | (fetched & ~load));
+            valid_reg <= load | (valid_reg & ~out_ready);
+        end
+    end
+
+    always @(posedge out_clk) begin
+        if (load) begin
+            data_reg    <= ram_read_data[7:0];
+            sop_reg     <= ram_read_data[8];
+            channel_reg <= ram_read_data[12:9];
+        end
+    end
+
+    assign out_idle    = ~valid_reg;
+    assign out_valid   = valid_reg;
+    assign out_data    = data_reg;
+    assign out_sop     = sop_reg;
+    assign out_channel = channel_reg;
+
+    wire [18:0] unused_read_bits = ram_read_data[31:13];
+
+endmodule
