@@ -1,0 +1,142 @@
+// Time-shared ACS array with the 64 path metrics and their exchange.
+module acs_array #(
+    parameter ACS_UNITS = 16
+) (
+    input  wire                    clk,
+    input  wire                    init,             // load the block's start metrics
+    input  wire                    enable,           // compute one group of states
+    input  wire [64/ACS_UNITS-1:0] group,            // one-hot
+    input  wire [19:0]             branch_metrics,   // {bm11, bm10, bm01, bm00}, index 2X+Y
+    output reg  [ACS_UNITS-1:0]    decisions         // {states 32+j, states j} of the group
+);
+
+    localparam GROUPS = 64 / ACS_UNITS;
+    localparam HALF   = ACS_UNITS / 2;               // butterflies per group
+    localparam ROW    = ACS_UNITS * 10;
+    localparam STAGE  = HALF * 10;
+    localparam STAGES = GROUPS / 2;
+
+    // Code 2X+Y of the branch from predecessor 2j into state j (input bit 0).
+    function [1:0] branch_code;
+        input integer butterfly;
+        integer register;
+        begin
+            register    = 2 * butterfly;
+            branch_code = {^(register & 'o171), ^(register & 'o133)};
+        end
+    endfunction
+
+    wire [639:0]            metrics;                 // state s at [10s +: 10] at the start of a step
+    reg  [STAGES*STAGE-1:0] delayed;                 // upper results waiting for their slots
+    reg  [ROW-1:0]          read_row;
+    wire [STAGE-1:0]        new_lower;
+    wire [STAGE-1:0]        new_upper;
+    wire [HALF-1:0]         decision_lower;
+    wire [HALF-1:0]         decision_upper;
+
+    integer g;
+    integer i;
+
+    // METRIC EXCHANGE
+    // Group g reads states g*ACS_UNITS and up, which hold the predecessors of its butterflies.
+    always @(*) begin
+        read_row = {ROW{1'b0}};
+        for (g = 0; g < GROUPS; g = g + 1)
+            read_row = read_row | ({ROW{group[g]}} & metrics[g*ROW +: ROW]);
+    end
+
+    // BUTTERFLIES
+    genvar b;
+    generate
+        for (b = 0; b < HALF; b = b + 1) begin : butterfly
+            reg  [1:0] code;
+            wire [1:0] code_other = ~code;
+            wire [4:0] branch_same;
+            wire [4:0] branch_other;
+
+            always @(*) begin
+                code = 2'd0;
+                for (g = 0; g < GROUPS; g = g + 1)
+                    code = code | ({2{group[g]}} & branch_code(g * HALF + b));
+            end
+
+            assign branch_same  = branch_metrics[5*code +: 5];
+            assign branch_other = branch_metrics[5*code_other +: 5];
+
+            acs_unit lower (
+                .metric0  (read_row[20*b +: 10]),
+                .metric1  (read_row[20*b+10 +: 10]),
+                .branch0  (branch_same),
+                .branch1  (branch_other),
+                .metric   (new_lower[10*b +: 10]),
+                .decision (decision_lower[b])
+            );
+
+            acs_unit upper (
+                .metric0  (read_row[20*b +: 10]),
+                .metric1  (read_row[20*b+10 +: 10]),
+                .branch0  (branch_other),
+                .branch1  (branch_same),
+                .metric   (new_upper[10*b +: 10]),
+                .decision (decision_upper[b])
+            );
+        end
+    endgenerate
+
+    // METRIC WRITE-BACK
+    // State j < 32 goes to a slot that its own group or an earlier one has read. State 32+j
+    // would overwrite a metric that group GROUPS/2 + source/2 has not read yet, so it waits
+    // in a delay line and is written in that group. Only the last group writes it directly.
+    genvar n;
+    generate
+        for (n = 0; n < 32; n = n + 1) begin : slot
+            localparam SOURCE = n / HALF;
+            localparam LANE   = n % HALF;
+            localparam TAP    = STAGES - 1 - (SOURCE + 1) / 2;
+
+            reg [9:0] lower;
+            reg [9:0] upper;
+
+            always @(posedge clk) begin
+                if (init)
+                    lower <= (n == 0) ? 10'd0 : 10'd128;
+                else if (enable & group[SOURCE])
+                    lower <= new_lower[10*LANE +: 10];
+            end
+
+            if (SOURCE == GROUPS - 1) begin : direct
+                always @(posedge clk) begin
+                    if (init)
+                        upper <= 10'd128;
+                    else if (enable & group[SOURCE])
+                        upper <= new_upper[10*LANE +: 10];
+                end
+            end else begin : waiting
+                always @(posedge clk) begin
+                    if (init)
+                        upper <= 10'd128;
+                    else if (enable & group[STAGES + SOURCE / 2])
+                        upper <= delayed[STAGE*TAP + 10*LANE +: 10];
+                end
+            end
+
+            assign metrics[10*n +: 10]       = lower;
+            assign metrics[320 + 10*n +: 10] = upper;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (enable) begin
+            delayed[0 +: STAGE] <= new_upper;
+            for (i = 1; i < STAGES; i = i + 1)
+                delayed[STAGE*i +: STAGE] <= delayed[STAGE*(i-1) +: STAGE];
+        end
+    end
+
+    // DECISIONS
+    always @(posedge clk) begin
+        if (enable)
+            decisions <= {decision_upper, decision_lower};
+    end
+
+endmodule

@@ -1,0 +1,281 @@
+// Soft-decision deinterleaver over two bank pairs, written per frame and read per channel.
+module deinterleaver (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // FRAME INPUT
+    input  wire        fs_frame_start,
+    input  wire [71:0] fs_descriptor,
+    input  wire        fs_sym_valid,
+    input  wire [10:0] fs_sym_index,
+    input  wire [7:0]  fs_sym_data,
+    input  wire        fs_frame_end,
+    input  wire        fs_frame_abort,
+
+    // DECODER SIDE
+    output wire        frame_ready,
+    output wire [71:0] frame_descriptor,
+    input  wire        frame_done,
+    input  wire        read_request,
+    input  wire [3:0]  read_channel,
+    input  wire [6:0]  read_index,
+    output reg         read_valid,
+    output reg  [7:0]  read_data,
+
+    // MARGIN AND STATUS
+    output reg         margin_valid,
+    output reg  [20:0] margin_cycles,     // signed
+    output reg         ev_frame_dropped
+);
+
+    localparam FREE    = 2'd0;
+    localparam FILLING = 2'd1;
+    localparam FULL    = 2'd2;
+
+    localparam AGE_MAX = 20'hFFFFF;
+
+    // PAIR STATE
+    reg [1:0]  pair_state [0:1];
+    reg [71:0] descriptor [0:1];
+    reg        last_fill;                 // pair that took the latest frame
+    reg        head;                      // oldest full pair, read by the decoder
+    reg        loss_pending;              // loss not yet written into a descriptor
+
+    wire prefer      = ~last_fill;
+    wire prefer_free = (pair_state[prefer] == FREE);
+    wire other_free  = (pair_state[last_fill] == FREE);
+    wire take        = fs_frame_start & (prefer_free | other_free);
+    wire take_pair   = prefer_free ? prefer : last_fill;
+    wire drop        = fs_frame_start & ~prefer_free & ~other_free;
+    wire filling     = (pair_state[last_fill] == FILLING);
+    wire fill_end    = fs_frame_end & filling;
+    wire fill_abort  = fs_frame_abort & filling;
+
+    assign frame_ready      = (pair_state[head] == FULL);
+    assign frame_descriptor = descriptor[head];
+
+    genvar p;
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : pair
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    pair_state[p] <= FREE;
+                else if (take & (take_pair == p))
+                    pair_state[p] <= FILLING;
+                else if (fill_end & (last_fill == p))
+                    pair_state[p] <= FULL;
+                else if (fill_abort & (last_fill == p))
+                    pair_state[p] <= FREE;
+                else if (frame_done & (head == p))
+                    pair_state[p] <= FREE;
+            end
+
+            always @(posedge clk) begin
+                if (take & (take_pair == p))
+                    descriptor[p] <= {fs_descriptor[71] | loss_pending, fs_descriptor[70:0]};
+            end
+        end
+    endgenerate
+
+    // Dropped and aborted frames are recorded as a loss in the next frame stored.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_fill        <= 1'b1;
+            head             <= 1'b0;
+            loss_pending     <= 1'b0;
+            ev_frame_dropped <= 1'b0;
+        end else begin
+            ev_frame_dropped <= drop;
+            if (take)
+                last_fill <= take_pair;
+            if (frame_done)
+                head <= ~head;
+            else if (fill_end & (pair_state[head] != FULL))
+                head <= last_fill;
+            if (drop | fill_abort)
+                loss_pending <= 1'b1;
+            else if (take)
+                loss_pending <= 1'b0;
+        end
+    end
+
+    // SYMBOL WRITES
+    // Symbol n goes to word n/4, byte n%4 of bank (pair base + n/1024).
+    reg        write_valid;
+    reg [1:0]  write_bank;
+    reg [7:0]  write_address;
+    reg [3:0]  write_lane;
+    reg [7:0]  write_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            write_valid <= 1'b0;
+        else
+            write_valid <= fs_sym_valid & filling;
+    end
+
+    always @(posedge clk) begin
+        if (fs_sym_valid) begin
+            write_bank    <= {last_fill, fs_sym_index[10]};
+            write_address <= fs_sym_index[9:2];
+            write_lane    <= 4'b0001 << fs_sym_index[1:0];
+            write_data    <= fs_sym_data;
+        end
+    end
+
+    // DECODER READS
+    // Channel c, symbol k is data symbol 16k + c. The request is registered before the
+    // banks, and the word is captured before the byte select, so read_valid follows
+    // read_request by four cycles.
+    reg        bank_read;
+    reg [1:0]  read_bank;
+    reg [7:0]  read_address;
+    reg        returning;
+    reg [1:0]  return_bank;
+    reg [1:0]  return_lane;
+    reg        captured;
+    reg [1:0]  captured_bank;
+    reg [1:0]  captured_lane;
+    reg [31:0] capture [0:3];
+    wire [31:0] bank_rdata [0:3];
+    wire [3:0] write_here;
+    wire [3:0] read_here;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_read  <= 1'b0;
+            returning  <= 1'b0;
+            captured   <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            bank_read  <= read_request;
+            returning  <= bank_read;
+            captured   <= returning;
+            read_valid <= captured;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_request) begin
+            read_bank    <= {head, read_index[6]};
+            read_address <= {read_index[5:0], read_channel[3:2]};
+            return_lane  <= read_channel[1:0];
+        end
+        if (bank_read)
+            return_bank <= read_bank;
+        if (returning) begin
+            captured_bank <= return_bank;
+            captured_lane <= return_lane;
+        end
+        if (captured)
+            read_data <= capture[captured_bank][8*captured_lane +: 8];
+    end
+
+    // BANKS
+    genvar b;
+    generate
+        for (b = 0; b < 4; b = b + 1) begin : bank
+            assign write_here[b] = write_valid & (write_bank == b);
+            assign read_here[b]  = bank_read & (read_bank == b);
+
+            always @(posedge clk) begin
+                if (returning & (return_bank == b))
+                    capture[b] <= bank_rdata[b];
+            end
+        end
+    endgenerate
+
+    sram_1p_256x32 bank0 (
+        .clk    (clk),
+        .enable (write_here[0] | read_here[0]),
+        .write  (write_here[0]),
+        .addr   (write_here[0] ? write_address : read_address),
+        .wdata  ({4{write_data}}),
+        .wmask  ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
+        .rdata  (bank_rdata[0])
+    );
+
+    sram_1p_256x32 bank1 (
+        .clk    (clk),
+        .enable (write_here[1] | read_here[1]),
+        .write  (write_here[1]),
+        .addr   (write_here[1] ? write_address : read_address),
+        .wdata  ({4{write_data}}),
+        .wmask  ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
+        .rdata  (bank_rdata[1])
+    );
+
+    sram_1p_256x32 bank2 (
+        .clk    (clk),
+        .enable (write_here[2] | read_here[2]),
+        .write  (write_here[2]),
+        .addr   (write_here[2] ? write_address : read_address),
+        .wdata  ({4{write_data}}),
+        .wmask  ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
+        .rdata  (bank_rdata[2])
+    );
+
+    sram_1p_256x32 bank3 (
+        .clk    (clk),
+        .enable (write_here[3] | read_here[3]),
+        .write  (write_here[3]),
+        .addr   (write_here[3] ? write_address : read_address),
+        .wdata  ({4{write_data}}),
+        .wmask  ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
+        .rdata  (bank_rdata[3])
+    );
+
+    // DECODE MARGIN
+    // A pair freed by the decoder ages until the next unique word claims it. A unique
+    // word that finds no free pair starts a late count, closed as a negative margin
+    // when the decoder frees the next pair.
+    reg [19:0] age [0:1];
+    reg [1:0]  aging;
+    reg [19:0] late;
+    reg        late_running;
+
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : margin
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    aging[p] <= 1'b0;
+                else if (frame_done & (head == p))
+                    aging[p] <= ~late_running;
+                else if (take & (take_pair == p))
+                    aging[p] <= 1'b0;
+            end
+
+            always @(posedge clk) begin
+                if (frame_done & (head == p))
+                    age[p] <= 20'd0;
+                else if (aging[p] & (age[p] != AGE_MAX))
+                    age[p] <= age[p] + 20'd1;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_running <= 1'b0;
+            margin_valid <= 1'b0;
+        end else begin
+            margin_valid <= (take & aging[take_pair]) | (frame_done & late_running);
+            if (frame_done)
+                late_running <= 1'b0;
+            else if (drop)
+                late_running <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (frame_done & late_running)
+            margin_cycles <= -{1'b0, late};
+        else if (take)
+            margin_cycles <= {1'b0, age[take_pair]};
+        if (drop & ~late_running)
+            late <= 20'd0;
+        else if (late_running & (late != AGE_MAX))
+            late <= late + 20'd1;
+    end
+
+endmodule

@@ -1,0 +1,220 @@
+// K=7 Viterbi decoder for punctured rates 1/2 to 7/8, one block per channel and frame.
+module viterbi_decoder #(
+    parameter ACS_UNITS = 16
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // DEINTERLEAVER SIDE
+    input  wire        frame_ready,
+    input  wire [71:0] frame_descriptor,
+    output wire        frame_done,
+    output wire        read_request,
+    output wire [3:0]  read_channel,
+    output wire [6:0]  read_index,
+    input  wire        read_valid,
+    input  wire [7:0]  read_data,
+    input  wire        margin_valid,
+    input  wire [20:0] margin_cycles,     // signed
+
+    // PACKETIZER SIDE
+    output wire        frame_begin,
+    output wire        frame_parity,
+    input  wire        block_ready,
+    output wire        block_start,
+    output wire [3:0]  block_channel,
+    output wire [2:0]  block_rate,
+    output wire [6:0]  block_seq,
+    output wire        block_loss,
+    output wire        block_first,
+    output wire        block_last,
+    output wire        block_parity,
+    output wire        decoded_valid,
+    output wire        decoded_bit,
+    output wire        decoded_last,
+
+    // STATUS
+    output wire [31:0] st_decode_margin
+);
+
+    localparam GROUPS = 64 / ACS_UNITS;
+
+    wire                 symbols_start;
+    wire [3:0]           symbols_channel;
+    wire [2:0]           symbols_rate;
+    wire                 step_valid;
+    wire [3:0]           step_x;
+    wire [3:0]           step_y;
+    wire                 step_keep_x;
+    wire                 step_keep_y;
+    wire                 step_ready;
+    wire                 consume;
+    wire                 metrics_valid;
+    wire [19:0]          branch_metrics;
+    wire                 acs_init;
+    wire                 acs_enable;
+    wire [GROUPS-1:0]    acs_group;
+    wire [ACS_UNITS-1:0] decisions;
+    wire [1:0]           survivor_write;
+    wire [7:0]           survivor_address;
+    wire [GROUPS-1:0]    survivor_group;
+    wire                 traceback_start;
+    wire                 traceback_bank;
+    wire [7:0]           traceback_last_step;
+    wire [1:0]           survivor_read;
+    wire [7:0]           traceback_address;
+    wire [63:0]          survivor_data0;
+    wire [63:0]          survivor_data1;
+
+    // CONTROL
+    viterbi_control #(
+        .ACS_UNITS (ACS_UNITS)
+    ) u_control (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .frame_ready         (frame_ready),
+        .frame_descriptor    (frame_descriptor),
+        .frame_done          (frame_done),
+        .symbols_start       (symbols_start),
+        .symbols_channel     (symbols_channel),
+        .symbols_rate        (symbols_rate),
+        .metrics_valid       (metrics_valid),
+        .consume             (consume),
+        .acs_init            (acs_init),
+        .acs_enable          (acs_enable),
+        .acs_group           (acs_group),
+        .survivor_write      (survivor_write),
+        .survivor_address    (survivor_address),
+        .survivor_group      (survivor_group),
+        .traceback_start     (traceback_start),
+        .traceback_bank      (traceback_bank),
+        .traceback_last_step (traceback_last_step),
+        .decoded_last        (decoded_last),
+        .frame_begin         (frame_begin),
+        .frame_parity        (frame_parity),
+        .block_ready         (block_ready),
+        .block_start         (block_start),
+        .block_channel       (block_channel),
+        .block_rate          (block_rate),
+        .block_seq           (block_seq),
+        .block_loss          (block_loss),
+        .block_first         (block_first),
+        .block_last          (block_last),
+        .block_parity        (block_parity)
+    );
+
+    // SYMBOLS TO BRANCH METRICS
+    depuncturer u_depuncturer (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .start        (symbols_start),
+        .channel      (symbols_channel),
+        .rate         (symbols_rate),
+        .read_request (read_request),
+        .read_channel (read_channel),
+        .read_index   (read_index),
+        .read_valid   (read_valid),
+        .read_data    (read_data),
+        .step_valid   (step_valid),
+        .step_x       (step_x),
+        .step_y       (step_y),
+        .step_keep_x  (step_keep_x),
+        .step_keep_y  (step_keep_y),
+        .step_ready   (step_ready)
+    );
+
+    branch_metric u_branch_metric (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .step_valid     (step_valid),
+        .step_x         (step_x),
+        .step_y         (step_y),
+        .step_keep_x    (step_keep_x),
+        .step_keep_y    (step_keep_y),
+        .step_ready     (step_ready),
+        .consume        (consume),
+        .metrics_valid  (metrics_valid),
+        .branch_metrics (branch_metrics)
+    );
+
+    // ADD-COMPARE-SELECT
+    acs_array #(
+        .ACS_UNITS (ACS_UNITS)
+    ) u_acs (
+        .clk            (clk),
+        .init           (acs_init),
+        .enable         (acs_enable),
+        .group          (acs_group),
+        .branch_metrics (branch_metrics),
+        .decisions      (decisions)
+    );
+
+    // SURVIVOR BANKS
+    // Each bank holds one block. The decisions of a group are replicated over the word
+    // and the group's bit mask selects their place, so no assembly register is needed.
+    wire [63:0] survivor_wdata = {{GROUPS{decisions[ACS_UNITS-1:ACS_UNITS/2]}},
+                                  {GROUPS{decisions[ACS_UNITS/2-1:0]}}};
+    wire [31:0] group_mask;
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : mask
+            assign group_mask[g*ACS_UNITS/2 +: ACS_UNITS/2] = {(ACS_UNITS/2){survivor_group[g]}};
+        end
+    endgenerate
+
+    sram_1p_256x64 survivor0 (
+        .clk    (clk),
+        .enable (survivor_write[0] | survivor_read[0]),
+        .write  (survivor_write[0]),
+        .addr   (survivor_write[0] ? survivor_address : traceback_address),
+        .wdata  (survivor_wdata),
+        .wmask  ({group_mask, group_mask}),
+        .rdata  (survivor_data0)
+    );
+
+    sram_1p_256x64 survivor1 (
+        .clk    (clk),
+        .enable (survivor_write[1] | survivor_read[1]),
+        .write  (survivor_write[1]),
+        .addr   (survivor_write[1] ? survivor_address : traceback_address),
+        .wdata  (survivor_wdata),
+        .wmask  ({group_mask, group_mask}),
+        .rdata  (survivor_data1)
+    );
+
+    // TRACEBACK
+    traceback u_traceback (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .start            (traceback_start),
+        .bank             (traceback_bank),
+        .last_step        (traceback_last_step),
+        .survivor_read    (survivor_read),
+        .survivor_address (traceback_address),
+        .survivor_data0   (survivor_data0),
+        .survivor_data1   (survivor_data1),
+        .decoded_valid    (decoded_valid),
+        .decoded_bit      (decoded_bit),
+        .decoded_last     (decoded_last)
+    );
+
+    // DECODE MARGIN
+    // The least margin is kept as 21 bits plus a flag, and reads as the largest
+    // positive value until the first measurement.
+    reg        margin_seen;
+    reg [20:0] margin_least;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            margin_seen  <= 1'b0;
+            margin_least <= 21'd0;
+        end else if (margin_valid & (~margin_seen | ($signed(margin_cycles) < $signed(margin_least)))) begin
+            margin_seen  <= 1'b1;
+            margin_least <= margin_cycles;
+        end
+    end
+
+    assign st_decode_margin = margin_seen ? {{11{margin_least[20]}}, margin_least} : 32'h7FFFFFFF;
+
+endmodule
