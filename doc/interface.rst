@@ -315,7 +315,7 @@ transfer is acknowledged.
    * - 0x020
      - ``LOOP_GAINS``
      - RW
-     - 0x00008442
+     - 0x0000C3C6
      - [3:0] carrier Kp shift, [7:4] carrier Ki shift, [11:8] timing Kp
        shift, [15:12] timing Ki shift
    * - 0x024
