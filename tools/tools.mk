@@ -1,0 +1,79 @@
+BUILD ?= build
+THREADS ?= 4
+
+# DESIGN
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c "import json; v = json.load(open('$(DESIGN_JSON)'))$(1); print(' '.join(map(str, v)) if isinstance(v, list) else v)")
+DESIGN_TOP := $(call design_field,['top'])
+DESIGN_RTL := $(call design_field,['files'])
+DESIGN_INCLUDES := $(call design_field,['inc'])
+DESIGN_MACROS := $(call design_field,['macros'])
+DESIGN_SDC := $(call design_field,['flow']['sdc'])
+DESIGN_CLOCKS := $(shell python3 -c "import json; print(' '.join(c['port'] for c in json.load(open('$(DESIGN_JSON)'))['clocks']))")
+BENCH_TOP := $(call design_field,['bench']['top'])
+BENCH_FILES := $(call design_field,['bench']['files'])
+BENCH_INCLUDES := $(call design_field,['bench']['inc'])
+BENCH_TIMESCALE := $(call design_field,['bench']['timescale'])
+
+# KIT VIEWS
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS_SLOW := $(foreach macro,$(DESIGN_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+MACRO_MODELS := $(foreach macro,$(DESIGN_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
+SYNTH_HINTS := $(SYNTH_DIR)/hints
+SYNTH_CLOCK_GATE ?= sg13g2_lgcp_1
+SYNTH_EFFORT ?= medium
+
+SYNTH_ENV = SYNTH_TOP='$(DESIGN_TOP)' SYNTH_FILES='$(DESIGN_RTL)' SYNTH_INCLUDES='$(DESIGN_INCLUDES)' \
+    SYNTH_LIBS='$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' SYNTH_LEFS='$(TECH_LEF)' \
+    SYNTH_SDC='$(DESIGN_SDC)' SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT='$(SYNTH_DIR)' \
+    SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+$(SYNTH_NETLIST): $(DESIGN_RTL) $(DESIGN_SDC) $(DESIGN_JSON) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $@"
+	@$(SYNTH_ENV) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@# A constraint that failed or matched nothing is only a warning to synthesis.
+	@if grep -q 'SDC-002' $(SYNTH_DIR)/synth.log; then grep 'SDC-002' $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; fi
+	@grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@echo "synthesis: cells by unit"
+	@$(SYNTH_ENV) SYNTH_UNITS=1 gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth_units.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth_units.log; rm -f $@; exit 1; }
+	@cat $(SYNTH_DIR)/cells_by_unit.rpt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# EQUIVALENCE
+EQUIV_NETLIST ?= $(BUILD)/flow/3_place.v
+EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_WALL_S ?= 3600
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	tclsh tools/equiv.tcl -top '$(DESIGN_TOP)' -rtl '$(DESIGN_RTL)' -includes '$(DESIGN_INCLUDES)' \
+	    -libs '$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' -clocks '$(DESIGN_CLOCKS)' -hints '$(SYNTH_HINTS)' \
+	    -netlist '$(EQUIV_NETLIST)' -out '$(EQUIV_DIR)' -threads $(THREADS) -wall $(EQUIV_WALL_S)
+
+# SIMULATION
+SIM_TEST ?= workload
+SIM_SEED ?= 1
+SIM_DIR ?= $(BUILD)/sim
+
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --threads $(THREADS) --seed $(SIM_SEED) \
+	    -DFUNCTIONAL $(addprefix -I,$(DESIGN_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) \
+	    $(DESIGN_RTL) $(BENCH_FILES) +test=$(SIM_TEST) > $(SIM_DIR)/$(SIM_TEST).log 2>&1; \
+	status=$$?; tail -n 20 $(SIM_DIR)/$(SIM_TEST).log; exit $$status
