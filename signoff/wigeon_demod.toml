@@ -1,4 +1,4 @@
-include = "signoff/wigeon_demod.limits.toml"
+include = ["signoff/wigeon_demod.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
 [files]
