@@ -1,6 +1,6 @@
 // QPSK demodulator and punctured Viterbi decoder with four asynchronous clock domains.
 module wigeon_demod #(
-    parameter ACS_UNITS = 16
+    parameter ACS_UNITS = 8
 ) (
     // CLOCKS
     input  wire        clk_core,
