@@ -197,6 +197,7 @@ set synchronizers {
     clk_out    clk_core   u_outbuf*g_read_gray_sync*first_stage*
     clk_out    clk_core   u_outbuf*u_out_ready_sync*first_stage*
     clk_out    clk_core   u_outbuf*u_out_run_sync*first_stage*
+    clk_out    clk_core   u_outbuf*u_core_lost_sync*first_stage*
     clk_reg    clk_core   u_regs*u_reg_ready_sync*first_stage*
     clk_reg    clk_core   u_regs*u_reg_run_sync*first_stage*
     clk_reg    clk_core   u_regs*u_config_request_sync*first_stage*

@@ -448,7 +448,8 @@ apply from that frame or the next one. ``CARRIER_FREQ``, ``TIMING_STEP``,
      - the expected UW was not found, and the synchronizer returned to search
    * - 4
      - ``OUTPUT_FLUSHED``
-     - the output buffer was flushed by a reset of the output domain
+     - the output buffer was flushed by a reset of the output domain. A core
+       reset alone does not set it.
    * - 5
      - ``CORE_RESTARTED``
      - the core restarted after a stop

@@ -652,6 +652,12 @@ together.
        reset values afterwards
      - no ``reg_ack`` during reset, registers at reset values
 
+A core reset alone clears the gap-pending bits with the rest of the core. The
+output side, which saw the link running, records the lost core and reports it
+when the link restarts, and the core then sets every gap-pending bit as for an
+output flush, without ``OUTPUT_FLUSHED``. At power-up the link has never run,
+so the first packet of each channel carries gap = 0.
+
 ``out_valid`` stays low and ``reg_ack`` is never given while the logic behind
 the port is in reset.
 
@@ -718,6 +724,10 @@ bits are bounded by one destination period.
      - every pair, both ways
      - single bits, four-phase
      - one destination period
+   * - Output buffer core lost
+     - out, core
+     - single bit
+     - 8.4918 ns
    * - Sample loss reset
      - core, sample
      - asynchronous assertion, released by the sample synchronizer

@@ -33,6 +33,7 @@ module output_buffer (
     reg  [9:0] commit_gray;
     reg        out_link_ready;
     reg        out_run;
+    reg        core_lost;
     reg  [9:0] read_gray;
 
     // WRITE SIDE LINK
@@ -54,24 +55,42 @@ module output_buffer (
         .q     (out_run_sync)
     );
 
+    // The read side raises core_lost when a running core drops out and holds it until the link
+    // runs again, so it stays low at power-up. Its rising edge flushes without OUTPUT_FLUSHED.
+    reg        core_lost_seen;
+    wire       core_lost_sync;
+
+    sync_cell u_core_lost_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (core_lost),
+        .q     (core_lost_sync)
+    );
+
     wire core_enter_ready = ~core_ready & ~out_run_sync;
     wire core_enter_run   = core_ready & ~core_run & out_ready_sync & out_ready_seen;
     wire core_leave_run   = core_run & ~out_ready_sync;
     wire core_clear       = core_enter_ready | core_leave_run;
+    wire core_was_reset   = core_lost_sync & ~core_lost_seen;
 
     reg  flush_reg;
+    reg  out_reset_reg;                     // flush caused by an output reset
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             core_ready     <= 1'b0;
             core_run       <= 1'b0;
             out_ready_seen <= 1'b0;
+            core_lost_seen <= 1'b0;
             flush_reg      <= 1'b0;
+            out_reset_reg  <= 1'b0;
         end else begin
             core_ready     <= core_ready | core_enter_ready;
             core_run       <= (core_run | core_enter_run) & ~core_leave_run;
             out_ready_seen <= out_ready_sync;
-            flush_reg      <= core_leave_run;
+            core_lost_seen <= core_lost_sync;
+            flush_reg      <= core_leave_run | core_was_reset;
+            out_reset_reg  <= core_leave_run;
         end
     end
 
@@ -154,7 +173,7 @@ module output_buffer (
     // The room also counts a write made in this cycle, so a packet may open right after one.
     assign ob_room           = room_reg - {9'd0, accept};
     assign ob_flush          = flush_reg;
-    assign ev_output_flushed = flush_reg;
+    assign ev_output_flushed = out_reset_reg;
     assign ob_busy           = ob_commit | ram_write_enable | commit_pending;
 
     // OVERFLOW CHECK
@@ -210,10 +229,12 @@ module output_buffer (
             out_link_ready  <= 1'b0;
             out_run         <= 1'b0;
             core_ready_seen <= 1'b0;
+            core_lost       <= 1'b0;
         end else begin
             out_link_ready  <= out_link_ready | out_enter_ready;
             out_run         <= (out_run | out_enter_run) & ~out_leave_run;
             core_ready_seen <= core_ready_sync;
+            core_lost       <= (core_lost | out_leave_run) & ~out_enter_run;
         end
     end
 

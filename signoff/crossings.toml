@@ -7,7 +7,7 @@ reason = "Gray-coded FIFO pointers, one two-flop synchronizer for each bit"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_ready", "u_fifo.write_run", "u_fifo.read_ready", "u_fifo.read_run",
-        "u_outbuf.core_ready", "u_outbuf.core_run", "u_outbuf.out_link_ready", "u_outbuf.out_run",
+        "u_outbuf.core_ready", "u_outbuf.core_run", "u_outbuf.out_link_ready", "u_outbuf.out_run", "u_outbuf.core_lost",
         "u_regs.core_link_ready", "u_regs.core_link_run", "u_regs.reg_link_ready", "u_regs.reg_link_run"]
 reason = "link states of the sample FIFO, output buffer and register handshakes, which step one bit at a time"
 
