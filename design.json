@@ -81,7 +81,7 @@
     "files": ["tb/tb_wigeon_demod.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=rates", "+test=stop_restart", "+test=reset_core",
                  "+test=reset_sample", "+test=reset_out", "+test=reset_reg", "+test=config_midframe",
