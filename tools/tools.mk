@@ -54,6 +54,10 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# The tree builder trades skew for slack unless it is bounded. Without the bound the core
+# skew was 0.74 to 0.78 ns and the output skew about 1.0 ns, against 0.6 ns allowed.
+export CTS_TOOL_ARGS = -max_skew 0.45
+
 # EQUIVALENCE
 EQUIV_NETLIST ?= $(BUILD)/flow/3_place.v
 EQUIV_DIR ?= $(BUILD)/equiv
