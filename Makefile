@@ -1,0 +1,181 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/config.mk
+
+FLOW_DIR = $(BUILD)/flow
+NETLIST = $(SYNTH_NETLIST)
+SDC = $(firstword $(DESIGN_SDC))
+MODE = flow
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+export DESIGN = $(DESIGN_TOP)
+export FLOW_DIR NETLIST SDC MODE
+
+# STAGE SETTINGS
+# Each stage records the contents of its inputs and the values of its settings in a .sum
+# file, which is rewritten only when they change. A stage therefore runs again after a
+# change of content, and a new date alone does nothing.
+KIT_SETTINGS = PNR PLATFORM_DIR SRAM_DIR PLATFORM_TECH_LEF PLATFORM_CELL_LEF MACRO_CELLS SLOW_LIB_FILES FAST_LIB_FILES \
+  RC_SCRIPT SITE DONT_USE_CELLS MODE
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) DIE_AREA CORE_AREA UTILIZATION_TARGET MACRO_HALO PIN_LAYER_HORIZONTAL \
+  PIN_LAYER_VERTICAL REGISTER_PIN_WINDOW GRID_RAIL_WIDTH GRID_TOP_WIDTH GRID_TOP_PITCH GRID_TOP_OFFSET \
+  GRID_M5_WIDTH GRID_M5_PITCH GRID_M5_OFFSET SRAM_M5_WIDTH SRAM_M5_PITCH SRAM_M5_OFFSET
+SCAN_SETTINGS = $(KIT_SETTINGS) SCAN_FLOPS CLOCK_GATE_CELLS SCAN_CHAINS SCAN_OUT_BUFFER SCAN_BAND \
+  SYNC_FIRST_STAGE
+PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_SETTINGS = $(PLACE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN \
+  CTS_TOOL_ARGS
+GRT_SETTINGS = $(CTS_SETTINGS) MIN_CLOCK_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN
+ROUTE_SETTINGS = $(GRT_SETTINGS) FILL_CELLS
+FINAL_SETTINGS = $(ROUTE_SETTINGS) RCX_RULES
+CONSTRAINT_FILES = $(wildcard constraints/*)
+
+define stage_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); $(PNR) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "$(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"
+	@grep -E '^(core|utilization|macros|supplies|constraints|scan|worst slack|tns)[: ]' $(FLOW_DIR)/logs/$(1).log || true
+endef
+
+.PHONY: FORCE floorplan place cts route final views image check-floorplan check-floorplan-bad early bench-check ci \
+  signoff clean
+
+# FLOORPLAN, PINS AND POWER GRID
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+
+$(FLOW_DIR)/1_floorplan.sum: $(NETLIST) $(CONSTRAINT_FILES) flow/common.tcl flow/floorplan.tcl flow/pins.tcl \
+  flow/pdn.tcl FORCE
+	$(call stage_sum,$(FLOORPLAN_SETTINGS))
+
+$(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/1_floorplan.sum
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+
+# SCAN FLOPS
+$(FLOW_DIR)/2_1_scan.sum: $(FLOW_DIR)/1_floorplan.odb $(CONSTRAINT_FILES) flow/common.tcl flow/scan_replace.tcl FORCE
+	$(call stage_sum,$(SCAN_SETTINGS))
+
+$(FLOW_DIR)/2_1_scan.odb $(FLOW_DIR)/2_1_scan.def &: $(FLOW_DIR)/2_1_scan.sum
+	$(call run_stage,2_1_scan,flow/scan_replace.tcl)
+
+# FIRST GLOBAL PLACEMENT AND SCAN CHAINS
+$(FLOW_DIR)/2_2_stitch.sum: $(FLOW_DIR)/2_1_scan.odb $(CONSTRAINT_FILES) flow/common.tcl flow/scan_stitch.tcl FORCE
+	$(call stage_sum,$(SCAN_SETTINGS) CORE_RESET_SYNC PLACE_DENSITY)
+
+$(FLOW_DIR)/2_2_stitch.odb $(FLOW_DIR)/2_2_stitch.def $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/2_2_stitch.sum
+	$(call run_stage,2_2_stitch,flow/scan_stitch.tcl)
+
+# PLACEMENT
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_2_stitch.odb $(CONSTRAINT_FILES) flow/common.tcl flow/place.tcl FORCE
+	$(call stage_sum,$(PLACE_SETTINGS))
+
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.sum
+	$(call run_stage,3_place,flow/place.tcl)
+
+# CLOCK TREES
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_cts.sum: $(FLOW_DIR)/3_place.odb $(CONSTRAINT_FILES) flow/common.tcl flow/cts.tcl FORCE
+	$(call stage_sum,$(CTS_SETTINGS))
+
+$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.sum
+	$(call run_stage,4_cts,flow/cts.tcl)
+
+# ROUTING
+route: $(FLOW_DIR)/5_2_route.odb
+
+$(FLOW_DIR)/5_1_grt.sum: $(FLOW_DIR)/4_cts.odb $(CONSTRAINT_FILES) flow/common.tcl flow/grt.tcl FORCE
+	$(call stage_sum,$(GRT_SETTINGS))
+
+$(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_1_grt.def &: $(FLOW_DIR)/5_1_grt.sum
+	$(call run_stage,5_1_grt,flow/grt.tcl)
+
+$(FLOW_DIR)/5_2_route.sum: $(FLOW_DIR)/5_1_grt.odb $(CONSTRAINT_FILES) flow/common.tcl flow/route.tcl FORCE
+	$(call stage_sum,$(ROUTE_SETTINGS))
+
+$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def &: $(FLOW_DIR)/5_2_route.sum
+	$(call run_stage,5_2_route,flow/route.tcl)
+
+# FINAL LAYOUT
+final: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.sum: $(FLOW_DIR)/5_2_route.odb $(CONSTRAINT_FILES) flow/common.tcl flow/final.tcl FORCE
+	$(call stage_sum,$(FINAL_SETTINGS))
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
+  $(FLOW_DIR)/6_final.sum
+	$(call run_stage,6_final,flow/final.tcl)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ > $(FLOW_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/6_gds.log; exit 1; }
+	@tail -n 1 $(FLOW_DIR)/logs/6_gds.log
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own corner, in functional mode.
+VIEW_DIR = $(BUILD)/views
+VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .v .spef .lef .sdc _slow.lib _typ.lib _fast.lib)
+views: $(VIEWS)
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/common.tcl flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	CORNERS=$* MODE=func VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).sdc: $(VIEW_DIR)/$(DESIGN_TOP)_typ.lib
+
+$(VIEW_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# EQUIVALENCE
+equiv: $(FLOW_DIR)/3_place.v
+
+# CHECKS AND PICTURES
+image: $(FLOW_DIR)/3_place.png
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def scripts/layout_image.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_MAPS=$(FLOW_DIR)/reports/$* QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_image.tcl > $(FLOW_DIR)/logs/$*_image.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/$*_image.log; exit 1; }
+
+check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt
+	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# A floorplan with a rotated macro and a register pin on the south edge must fail the check.
+check-floorplan-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=/dev/null CHECK_SETTINGS=flow/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1 \
+	  && { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; } || true
+	grep -F 'u_deint/bank1/u_macro has orientation R90, not MX' $(FLOW_DIR)/logs/check_floorplan_bad.log
+	grep -F 'port reg_ack is on the bottom edge, not top' $(FLOW_DIR)/logs/check_floorplan_bad.log
+
+# SIGN-OFF CHECKS
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+
+ci: bench-check place check-floorplan check-floorplan-bad equiv early
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN_TOP)
+
+clean:
+	rm -rf $(FLOW_DIR) $(VIEW_DIR)

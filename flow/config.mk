@@ -1,0 +1,83 @@
+# KIT
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PLATFORM_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export PLATFORM_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_CELLS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export MACRO_LEFS = $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(macro).lef)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export RC_SCRIPT = $(PLATFORM_DIR)/setRC.tcl
+export SITE = CoreSite
+# Clock gates stay as instantiated, and repair never brings in a flop.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
+
+# FLOORPLAN
+# The core is 3,917 sites by 331 rows (1,880.16 x 1,251.18 um). Its origin sits on the
+# Metal1 to Metal5 track grid, and on a whole row from the die edge, so that cell pins
+# fall on tracks.
+export DIE_AREA = 0 0 1940 1310
+export CORE_AREA = 29.76 30.24 1909.92 1281.42
+export UTILIZATION_TARGET = 56
+export MACRO_HALO = 20
+
+# PINS
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export REGISTER_PIN_WINDOW = 854 1194
+
+# POWER GRID
+export GRID_RAIL_WIDTH = 0.44
+export GRID_TOP_WIDTH = 2.2
+export GRID_TOP_PITCH = 75.6
+export GRID_TOP_OFFSET = 13.6
+export GRID_M5_WIDTH = 1.6
+export GRID_M5_PITCH = 90.72
+# Core Metal5 straps lie midway between two rails (5.5 rows up, then every 24 rows).
+# A strap over a rail blocks that rail's via stack to TopMetal1.
+export GRID_M5_OFFSET = 20.79
+export SRAM_M5_WIDTH = 1.0
+export SRAM_M5_PITCH = 40
+export SRAM_M5_OFFSET = 15
+
+# SCAN
+export SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+             sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export CLOCK_GATE_CELLS = sg13g2_slgcp_1 sg13g2_lgcp_1
+export SCAN_CHAINS = clk_core:5 clk_sample:1 clk_out:1 clk_reg:1
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_BAND = 40
+export SYNC_FIRST_STAGE = *first_stage*
+
+# PLACEMENT
+export CORE_RESET_SYNC = u_clock/u_core_reset
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds the tree too, so a leaf cluster holds 8 sinks at most.
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+# Hold into the SRAMs' data and address pins needs a margin at the slow corner.
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_TOOL_ARGS ?=
+
+# ROUTING
+# Clock nets stay off Metal2, which the cells' pins and the SRAM pin escapes crowd.
+export MIN_CLOCK_LAYER = Metal3
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# FINAL
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(macro).gds)
+export GDS_ALLOW_EMPTY = ^RM_IHPSG13_[12]P_BITKIT_16x2_
