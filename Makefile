@@ -165,6 +165,64 @@ check-floorplan-bad:
 	grep -F 'u_deint/bank1/u_macro has orientation R90, not MX' $(FLOW_DIR)/logs/check_floorplan_bad.log
 	grep -F 'port reg_ack is on the bottom edge, not top' $(FLOW_DIR)/logs/check_floorplan_bad.log
 
+# CLOCK TREES AND UTILIZATION
+CLOCK_REPORT = $(FLOW_DIR)/reports/6_final_clocks.txt
+UTILIZATION_REPORT = $(FLOW_DIR)/reports/6_final_utilization.txt
+UTILIZATION_BOUNDS ?= --min 52 --max 60
+
+.PHONY: clock-report clock-report-bad clock-report-tight utilization utilization-check utilization-bad
+
+# The report is kept on a miss too, so these targets are phony rather than file targets.
+clock-report: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_REPORT=$(CLOCK_REPORT) \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report.log 2>&1 || status=$$?; \
+	  sed -n '/^Clock insertion\|^clock report:/,$$p' $(FLOW_DIR)/logs/clock_report.log; exit $$status
+
+# A clock whose port reaches no sink must fail the clock report.
+clock-report-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	CLOCK_DEF=tests/cases/clock_no_sinks.def CLOCK_SPEF=tests/cases/clock_no_sinks.spef SDC=tests/cases/clock_no_sinks.sdc \
+	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_no_sinks.txt $(OPENROAD) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/logs/clock_report_bad.log 2>&1 \
+	  && { echo "clock-report-bad: the report passed a clock without sinks"; exit 1; } || true
+	grep -F 'MISS: clk_sample reaches no sink' $(FLOW_DIR)/logs/clock_report_bad.log
+	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_bad.log
+
+# Limits far inside the routed trees must fail the clock report.
+clock-report-tight: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
+	@mkdir -p $(FLOW_DIR)/logs
+	CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl \
+	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_limits_tight.txt $(OPENROAD) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/logs/clock_report_tight.log 2>&1 \
+	  && { echo "clock-report-tight: the report passed limits that no tree meets"; exit 1; } || true
+	grep -F 'MISS: clk_core skew' $(FLOW_DIR)/logs/clock_report_tight.log
+	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_tight.log
+
+utilization: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(FLOW_DIR)/logs
+	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=flow/config.mk UTILIZATION_REPORT=$(UTILIZATION_REPORT) \
+	  $(OPENROAD) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization.log 2>&1 \
+	  || { tail -n 10 $(FLOW_DIR)/logs/utilization.log; exit 1; }
+	@cat $(UTILIZATION_REPORT)
+
+utilization-check: $(FLOW_DIR)/3_place.def
+	@mkdir -p $(FLOW_DIR)/logs
+	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=flow/config.mk UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' \
+	  $(OPENROAD) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization_check.log 2>&1 \
+	  || { tail -n 12 $(FLOW_DIR)/logs/utilization_check.log; exit 1; }
+	@grep -E '^utilization' $(FLOW_DIR)/logs/utilization_check.log
+
+# A core that is nearly empty must fail the utilization bounds.
+utilization-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	UTILIZATION_DEF=tests/cases/utilization_sparse.def UTILIZATION_SETTINGS=flow/config.mk \
+	  UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' $(OPENROAD) scripts/utilization.tcl \
+	  > $(FLOW_DIR)/logs/utilization_bad.log 2>&1 \
+	  && { echo "utilization-bad: the bounds passed a nearly empty core"; exit 1; } || true
+	grep -F 'is below the bound of' $(FLOW_DIR)/logs/utilization_bad.log
+	grep -F 'utilization bound: FAIL' $(FLOW_DIR)/logs/utilization_bad.log
+
 # SIGN-OFF CHECKS
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -172,7 +230,7 @@ bench-check:
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-ci: bench-check place check-floorplan check-floorplan-bad equiv early
+ci: bench-check place check-floorplan check-floorplan-bad utilization-check utilization-bad clock-report-bad equiv early
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN_TOP)

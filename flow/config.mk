@@ -17,18 +17,18 @@ export SITE = CoreSite
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
 
 # FLOORPLAN
-# The core is 3,917 sites by 331 rows (1,880.16 x 1,251.18 um). Its origin sits on the
-# Metal1 to Metal5 track grid, and on a whole row from the die edge, so that cell pins
-# fall on tracks.
-export DIE_AREA = 0 0 1940 1310
-export CORE_AREA = 29.76 30.24 1909.92 1281.42
+# The core is 3,821 sites by 323 rows (1,834.08 x 1,220.94 um), sized for 56% from the
+# routed cell area of the first full run. Its origin sits on the Metal1 to Metal5 track
+# grid, and on a whole row from the die edge, so that cell pins fall on tracks.
+export DIE_AREA = 0 0 1894 1280
+export CORE_AREA = 29.76 30.24 1863.84 1251.18
 export UTILIZATION_TARGET = 56
 export MACRO_HALO = 20
 
 # PINS
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal2
-export REGISTER_PIN_WINDOW = 854 1194
+export REGISTER_PIN_WINDOW = 854 1148
 
 # POWER GRID
 export GRID_RAIL_WIDTH = 0.44

@@ -29,16 +29,18 @@ puts [format "core: %.2f x %.2f um at (%.2f, %.2f), %d rows" \
   [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] [llength [$block getRows]]]
 
 # MACROS
-# Positions are the floorplan's, in um from the core origin. Every SRAM keeps its pin
+# Positions are the floorplan's, in um from the core origin, after the outline was sized
+# for 56%: the right-hand SRAMs stay on the east edge of the core and the top row on its
+# north edge, and the deinterleaver channel keeps its 200 um. Every SRAM keeps its pin
 # edge (the bottom edge at R0) toward a logic channel, so nothing is rotated.
 set macro_plan {
-  u_deint/bank2/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0  1131  R0
-  u_deint/bank3/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437  1131  R0
-  u_deint/bank0/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0   812  MX
-  u_deint/bank1/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437   812  MX
-  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1095     0  MX
-  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1095   670  R0
-  u_outbuf/ram/u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist  1194  1030  R0
+  u_deint/bank2/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0  1099  R0
+  u_deint/bank3/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437  1099  R0
+  u_deint/bank0/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0   781  MX
+  u_deint/bank1/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437   781  MX
+  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1049     0  MX
+  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1049   641  R0
+  u_outbuf/ram/u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist  1148   998  R0
 }
 
 set macros {}

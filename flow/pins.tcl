@@ -27,12 +27,12 @@ proc edge_window {edge from to} {
 set fixed_pins {
   clk_sample    40
   rst_sample_n  56
-  rst_core_n   984
-  clk_core    1000
-  rst_reg_n   1040
-  clk_reg     1050
-  rst_out_n   1070
-  clk_out     1080
+  rst_core_n   964
+  clk_core     980
+  rst_reg_n    996
+  clk_reg     1008
+  rst_out_n   1020
+  clk_out     1032
 }
 foreach {name x} $fixed_pins {
   place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr {$core_x + $x}] $die_y] \
@@ -50,7 +50,7 @@ set_io_pin_constraint -pin_names [port_names {sample_valid sample_i[*] sample_q[
 
 # OUTPUT STREAM
 # The output band lies between survivor bank 0 and the output buffer.
-set_io_pin_constraint -pin_names [port_names {out_*}] -region [edge_window right 820 1000]
+set_io_pin_constraint -pin_names [port_names {out_*}] -region [edge_window right 790 970]
 
 # REGISTER PORT
 # The window lies between deinterleaver bank 3 and the output buffer.
