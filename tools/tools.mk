@@ -81,3 +81,64 @@ sim:
 	    -DFUNCTIONAL $(addprefix -I,$(DESIGN_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) \
 	    $(DESIGN_RTL) $(BENCH_FILES) +test=$(SIM_TEST) > $(SIM_DIR)/$(SIM_TEST).log 2>&1; \
 	status=$$?; tail -n 20 $(SIM_DIR)/$(SIM_TEST).log; exit $$status
+
+# SCAN SHIFT AND X CHECKS
+# Both run the simulator in four states from X, with the kit's cell and SRAM models. Only a
+# run that ends with its PASS line passes.
+SCAN_NETLIST ?= $(BUILD)/flow/3_place.v
+SCAN_CHAIN_LIST ?= $(BUILD)/flow/scan_chains.txt
+SCAN_DIR ?= $(BUILD)/scan
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_DIR ?= $(BUILD)/xcheck
+CHECK_WALL_S ?= 300
+
+CHECK_SIM = timeout $(CHECK_WALL_S) poppy sim --timescale 1ns/1ps --threads $(THREADS) --seed 1 -DFUNCTIONAL -nospecify \
+    $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS))
+
+# $(call check_run,LOG,PASS LINE,ARGUMENTS)
+define check_run
+	@mkdir -p $(dir $(1))
+	@status=0; $(CHECK_SIM) $(3) > $(1) 2>&1 || status=$$?; \
+	grep -E '^(scan-check|x-check): ' $(1) | grep -v ' read 0x' || true; \
+	if [ $$status -eq 124 ]; then echo "$(1): timed out after $(CHECK_WALL_S) s"; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(2)' $(1); then tail -n 20 $(1); echo "failed, see $(1)"; exit 1; fi
+endef
+
+# $(call check_fails,LOG,EXPECTED LINE,ARGUMENTS)
+define check_fails
+	@mkdir -p $(dir $(1))
+	@status=0; $(CHECK_SIM) $(3) > $(1) 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+	grep -E '$(2)' $(1) || { tail -n 20 $(1); echo "$(1): the check failed without the expected message"; exit 1; }
+endef
+
+.PHONY: scan-check scan-check-bad x-check x-check-bad
+
+$(SCAN_DIR)/chain_lengths.txt: $(SCAN_CHAIN_LIST) scripts/scan_chain_lengths.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chain_lengths.py --clocks 'clk_core clk_sample clk_out clk_reg' $< $@
+
+scan-check: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt
+	$(call check_run,$(SCAN_DIR)/scan_check.log,scan-check: PASS,--top scan_shift_tb $(SCAN_NETLIST) \
+	    tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chain_lengths.txt)
+
+# A copy of the netlist with one flop of chain 6 bypassed must fail as too short.
+scan-check-bad: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt
+	@mkdir -p $(SCAN_DIR)/bad
+	python3 scripts/scan_skip_flop.py --chain-list $(SCAN_CHAIN_LIST) --chain 6 --position 30 $(SCAN_NETLIST) \
+	    $(SCAN_DIR)/bad/netlist.v
+	$(call check_fails,$(SCAN_DIR)/bad/scan_check.log,chain 6 \(clk_out\) FAILED: [0-9]+ flops .*too short,\
+	    --top scan_shift_tb $(SCAN_DIR)/bad/netlist.v tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chain_lengths.txt)
+
+x-check: $(DESIGN_RTL) $(XCHECK_NETLIST)
+	@echo "x-check: RTL"
+	$(call check_run,$(XCHECK_DIR)/rtl.log,x-check: PASS,--top x_check_tb $(DESIGN_RTL) tests/scan/x_check_tb.sv)
+	@echo "x-check: $(XCHECK_NETLIST)"
+	$(call check_run,$(XCHECK_DIR)/netlist.log,x-check: PASS,--top x_check_tb $(XCHECK_NETLIST) tests/scan/x_check_tb.sv)
+
+# The output buffer without the reset of out_run must fail on an unknown out_valid.
+x-check-bad:
+	@mkdir -p $(XCHECK_DIR)/bad
+	python3 scripts/drop_reset.py rtl/output_buffer.v out_run $(XCHECK_DIR)/bad/output_buffer.v
+	$(call check_fails,$(XCHECK_DIR)/bad/rtl.log,x-check: out_valid = [xX] at,--top x_check_tb \
+	    $(filter-out rtl/output_buffer.v,$(DESIGN_RTL)) $(XCHECK_DIR)/bad/output_buffer.v tests/scan/x_check_tb.sv)
