@@ -1,0 +1,96 @@
+Outline sized for 56% utilization
+=================================
+
+The specification asks for 56% utilization (standard cells plus macros
+over the core) in a rectangle near 1.5:1. The first pass routed 720,712
+um2 of cells and 534,965 um2 of SRAM in a 2,352,419 um2 core (53.4%).
+At 56% that area needs a core of 2,242,000 um2, which is 1,834 x 1,223
+um at 1.5:1.
+
+We set the core to 3,821 sites by 323 rows (1,834.08 x 1,220.94 um, ratio
+1.502) inside a 1,894 x 1,280 um die, keeping the core origin on the
+track grid. The SRAMs keep their edges: survivor banks and the output
+buffer stay on the east edge of the core, the top deinterleaver row on
+the north edge, and the deinterleaver channel keeps its 198.7 um. The
+Viterbi channel shrinks from 550 to 524 um and the output band keeps
+about 237 um. The register pin window becomes x 854 to 1,148 (between
+deinterleaver bank 3 and the output buffer), and the south clock and
+reset pins move west of survivor bank 1.
+
+The first try placed clk_out, clk_reg and rst_out_n at 1,050 to 1,080 um
+along the south edge, beyond the new free stretch (0 to 1,049 um), and
+the floorplan check failed on them:
+
+::
+
+   MISS: port clk_out lies 1080.0 um along the bottom edge, outside 0 to 1049 um
+   MISS: port clk_reg lies 1050.2 um along the bottom edge, outside 0 to 1049 um
+   MISS: port rst_out_n lies 1069.9 um along the bottom edge, outside 0 to 1049 um
+
+They moved to 964 to 1,032 um, with clk_core at 980 um. The second try
+(ACS_UNITS = 8) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Utilization
+   * - placement (ideal clocks)
+     - +1.042
+     - 0
+     - n/a
+     - 55.1%
+   * - clock trees
+     - +1.755
+     - 0
+     - +0.100
+     -
+   * - final, extracted
+     - +1.756
+     - 0
+     - +0.061
+     - 56.19%
+
+The worst setup path after routing runs through the timing recovery's
+multiplier (``u_demod.u_timing.operand_q`` to ``product_q``, 6.1 ns of
+logic). The project's clock report on the routed layout, SRAM clock pins
+included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Insertion min (ns)
+     - Insertion max (ns)
+     - Skew (ns)
+   * - clk_core
+     - 5,080 (7 SRAM)
+     - 1.211
+     - 1.633
+     - 0.422
+   * - clk_sample
+     - 390
+     - 0.891
+     - 0.899
+     - 0.008
+   * - clk_out
+     - 71 (1 SRAM)
+     - 0.890
+     - 1.233
+     - 0.342
+   * - clk_reg
+     - 583
+     - 0.979
+     - 1.002
+     - 0.023
+
+The SRAM clock pins arrive earliest in both of their domains and set the
+skew. The core trunk was left to the tree builder: its insertion delay
+of 1.63 ns is well inside the 2.7 ns limit, so no hand-built trunk was
+needed. The global router left a few edges one track over capacity in
+the Viterbi channel, between the ACS slots, which the detailed router
+resolved with no violation.
