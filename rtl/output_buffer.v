@@ -276,16 +276,18 @@ module output_buffer (
         if (!out_rst_n) begin
             fetched   <= 1'b0;
             valid_reg <= 1'b0;
+            sop_reg   <= 1'b0;
         end else begin
             fetched   <= ~out_clear & (read_enable | (fetched & ~load));
             valid_reg <= load | (valid_reg & ~out_ready);
+            if (load)
+                sop_reg <= ram_read_data[8];
         end
     end
 
     always @(posedge out_clk) begin
         if (load) begin
             data_reg    <= ram_read_data[7:0];
-            sop_reg     <= ram_read_data[8];
             channel_reg <= ram_read_data[12:9];
         end
     end

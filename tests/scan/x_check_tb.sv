@@ -105,8 +105,9 @@ module x_check_tb;
   );
 
   // CHECKS
-  // out_data, out_sop and out_channel are payload, held with the byte, so they are checked
-  // only while out_valid is 1. reg_rdata is checked while reg_ack is 1.
+  // out_sop marks a packet's first byte and has a reset, so it is checked at all times.
+  // out_data and out_channel are payload, held with the byte, so they are checked only
+  // while out_valid is 1. reg_rdata is checked while reg_ack is 1.
   logic released = 1'b0;
   int   out_cycles = 0;
   int   reg_cycles = 0;
@@ -130,10 +131,10 @@ module x_check_tb;
     if (out_cycles >= SETTLE_CYCLES) begin
       out_samples++;
       if ($isunknown(out_valid)) unknown("out_valid", 32'(out_valid), "clk_out", out_cycles);
+      if ($isunknown(out_sop)) unknown("out_sop", 32'(out_sop), "clk_out", out_cycles);
       if (out_valid === 1'b1) begin
         bytes_seen++;
         if ($isunknown(out_data)) unknown("out_data", 32'(out_data), "clk_out", out_cycles);
-        if ($isunknown(out_sop)) unknown("out_sop", 32'(out_sop), "clk_out", out_cycles);
         if ($isunknown(out_channel)) unknown("out_channel", 32'(out_channel), "clk_out", out_cycles);
       end
     end
