@@ -46,7 +46,7 @@ foreach sdc $::env(SYNTH_SDC) {
     read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 }
 
-# The root gates and their always-enabled twins are the cells inside the clock_gate wrapper.
+# Every clock gate, root, twin and fine-grain, is the cell inside the clock_gate wrapper.
 set root_gates [get_cells -hierarchical *u_cell]
 if {[llength $root_gates] == 0} {
     error "no instantiated clock gate found"
