@@ -2,6 +2,7 @@
 module carrier_loop (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_mode,
     input  wire               clear,
     input  wire               hold,
     input  wire               in_valid,
@@ -20,8 +21,19 @@ module carrier_loop (
     wire signed [13:0] term_q = in_i[12] ? -14'(in_q) : 14'(in_q);
     wire signed [13:0] term_i = in_q[12] ? -14'(in_i) : 14'(in_i);
     wire               detect = in_valid & ~hold;
+    reg                error_valid;
+    reg                term_valid;
+    reg                filter_valid;
+    wire               loop_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_loop (
+        .clk         (clk),
+        .enable      (clear | hold | in_valid | error_valid | term_valid | filter_valid),
+        .test_enable (test_mode),
+        .gated_clk   (loop_clk)
+    );
+
+    always @(posedge loop_clk) begin
         if (detect) begin
             phase_error <= term_q - term_i;
         end
@@ -31,10 +43,6 @@ module carrier_loop (
     // A clear zeroes the filter but lets a correction in flight complete, so
     // that every detector output reaches the NCO. While held, the adjust is
     // reloaded every cycle with the integrator alone.
-    reg error_valid;
-    reg term_valid;
-    reg filter_valid;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_valid  <= 1'b0;
@@ -63,14 +71,14 @@ module carrier_loop (
     wire signed [28:0] integral_shifted = scaled_error >>> ki_shift;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge clk) begin
+    always @(posedge loop_clk) begin
         if (error_valid) begin
             proportional_term <= proportional_shifted[22:0];
             integral_term     <= integral_shifted[22:0];
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge loop_clk) begin
         if (clear) begin
             proportional <= 23'sd0;
             integrator   <= 23'sd0;
@@ -82,7 +90,7 @@ module carrier_loop (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge loop_clk) begin
         if (clear) begin
             adjust <= 23'sd0;
         end else if (filter_valid | hold) begin

@@ -2,6 +2,7 @@
 module deinterleaver (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     // FRAME INPUT
     input  wire        fs_frame_start,
@@ -70,8 +71,18 @@ module deinterleaver (
                     pair_state[p] <= FREE;
             end
 
-            always @(posedge clk) begin
-                if (take & (take_pair == p))
+            wire descriptor_load = take & (take_pair == p);
+            wire descriptor_clk;
+
+            clock_gate u_gate_descriptor (
+                .clk         (clk),
+                .enable      (descriptor_load),
+                .test_enable (test_mode),
+                .gated_clk   (descriptor_clk)
+            );
+
+            always @(posedge descriptor_clk) begin
+                if (descriptor_load)
                     descriptor[p] <= {fs_descriptor[71] | loss_pending, fs_descriptor[70:0]};
             end
         end
@@ -106,6 +117,7 @@ module deinterleaver (
     reg [7:0]  write_address;
     reg [3:0]  write_lane;
     reg [7:0]  write_data;
+    wire       write_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -114,7 +126,14 @@ module deinterleaver (
             write_valid <= fs_sym_valid & filling;
     end
 
-    always @(posedge clk) begin
+    clock_gate u_gate_write (
+        .clk         (clk),
+        .enable      (fs_sym_valid),
+        .test_enable (test_mode),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk) begin
         if (fs_sym_valid) begin
             write_bank    <= {last_fill, fs_sym_index[10]};
             write_address <= fs_sym_index[9:2];
@@ -155,18 +174,41 @@ module deinterleaver (
         end
     end
 
-    always @(posedge clk) begin
+    wire request_clk;
+    wire read_data_clk;
+
+    clock_gate u_gate_request (
+        .clk         (clk),
+        .enable      (read_request),
+        .test_enable (test_mode),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
         if (read_request) begin
             read_bank    <= {head, read_index[6]};
             read_address <= {read_index[5:0], read_channel[3:2]};
             return_lane  <= read_channel[1:0];
         end
+    end
+
+    always @(posedge clk) begin
         if (bank_read)
             return_bank <= read_bank;
         if (returning) begin
             captured_bank <= return_bank;
             captured_lane <= return_lane;
         end
+    end
+
+    clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (captured),
+        .test_enable (test_mode),
+        .gated_clk   (read_data_clk)
+    );
+
+    always @(posedge read_data_clk) begin
         if (captured)
             read_data <= capture[captured_bank][8*captured_lane +: 8];
     end
@@ -178,8 +220,18 @@ module deinterleaver (
             assign write_here[b] = write_valid & (write_bank == b);
             assign read_here[b]  = bank_read & (read_bank == b);
 
-            always @(posedge clk) begin
-                if (returning & (return_bank == b))
+            wire capture_load = returning & (return_bank == b);
+            wire capture_clk;
+
+            clock_gate u_gate_capture (
+                .clk         (clk),
+                .enable      (capture_load),
+                .test_enable (test_mode),
+                .gated_clk   (capture_clk)
+            );
+
+            always @(posedge capture_clk) begin
+                if (capture_load)
                     capture[b] <= bank_rdata[b];
             end
         end
@@ -245,8 +297,18 @@ module deinterleaver (
                     aging[p] <= 1'b0;
             end
 
-            always @(posedge clk) begin
-                if (frame_done & (head == p))
+            wire age_clear = frame_done & (head == p);
+            wire age_clk;
+
+            clock_gate u_gate_age (
+                .clk         (clk),
+                .enable      (age_clear | aging[p]),
+                .test_enable (test_mode),
+                .gated_clk   (age_clk)
+            );
+
+            always @(posedge age_clk) begin
+                if (age_clear)
                     age[p] <= 20'd0;
                 else if (aging[p] & (age[p] != AGE_MAX))
                     age[p] <= age[p] + 20'd1;
@@ -267,11 +329,32 @@ module deinterleaver (
         end
     end
 
-    always @(posedge clk) begin
+    wire margin_load = (frame_done & late_running) | take;
+    wire margin_clk;
+    wire late_clk;
+
+    clock_gate u_gate_margin (
+        .clk         (clk),
+        .enable      (margin_load),
+        .test_enable (test_mode),
+        .gated_clk   (margin_clk)
+    );
+
+    always @(posedge margin_clk) begin
         if (frame_done & late_running)
             margin_cycles <= -{1'b0, late};
         else if (take)
             margin_cycles <= {1'b0, age[take_pair]};
+    end
+
+    clock_gate u_gate_late (
+        .clk         (clk),
+        .enable      (drop | late_running),
+        .test_enable (test_mode),
+        .gated_clk   (late_clk)
+    );
+
+    always @(posedge late_clk) begin
         if (drop & ~late_running)
             late <= 20'd0;
         else if (late_running & (late != AGE_MAX))

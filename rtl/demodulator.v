@@ -4,6 +4,7 @@ module demodulator (
     /* verilator lint_off SYNCASYNCNET */
     input  wire        rst_n,               // also sampled by the latency assertion
     /* verilator lint_on SYNCASYNCNET */
+    input  wire        test_mode,
 
     // SAMPLE INPUT
     input  wire        pop_valid,
@@ -63,6 +64,7 @@ module demodulator (
     nco_derotator u_derotator (
         .clk                  (clk),
         .rst_n                (rst_n),
+        .test_mode            (test_mode),
         .clear                (clear),
         .in_valid             (pop_valid),
         .in_i                 (pop_i),
@@ -83,6 +85,7 @@ module demodulator (
     rrc_filter u_filter (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .clear     (clear),
         .in_valid  (derotated_valid),
         .in_i      (derotated_i),
@@ -100,6 +103,7 @@ module demodulator (
     timing_recovery u_timing (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_mode   (test_mode),
         .clear       (clear),
         .hold        (front_hold),
         .in_valid    (filtered_valid),
@@ -117,6 +121,7 @@ module demodulator (
     carrier_loop u_carrier (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .clear        (clear),
         .hold         (front_hold),
         .in_valid     (symbol_valid),
@@ -156,6 +161,7 @@ module demodulator (
     soft_quantizer u_quantizer (
         .clk       (clk),
         .rst_n     (rst_n),
+        .test_mode (test_mode),
         .clear     (clear),
         .in_valid  (symbol_valid),
         .in_i      (symbol_i),
@@ -169,6 +175,7 @@ module demodulator (
     frame_sync u_frame_sync (
         .clk            (clk),
         .rst_n          (rst_n),
+        .test_mode      (test_mode),
         .clear          (clear),
         .input_gap      (input_gap),
         .stop_pending   (stop_pending),

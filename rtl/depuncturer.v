@@ -2,6 +2,7 @@
 module depuncturer (
     input  wire       clk,
     input  wire       rst_n,
+    input  wire       test_mode,
 
     // BLOCK CONTROL
     input  wire       start,
@@ -102,7 +103,16 @@ module depuncturer (
     end
 
     // The index register holds the last symbol requested, so it starts at 127.
-    always @(posedge clk) begin
+    wire request_clk;
+
+    clock_gate u_gate_request (
+        .clk         (clk),
+        .enable      (start | issue),
+        .test_enable (test_mode),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
         if (start) begin
             block_rate   <= rate;
             read_channel <= channel;
@@ -112,7 +122,16 @@ module depuncturer (
     end
 
     // SYMBOL FIFO
-    always @(posedge clk) begin
+    wire fifo_clk;
+
+    clock_gate u_gate_fifo (
+        .clk         (clk),
+        .enable      (read_valid),
+        .test_enable (test_mode),
+        .gated_clk   (fifo_clk)
+    );
+
+    always @(posedge fifo_clk) begin
         if (read_valid)
             fifo[write_pointer] <= read_data;
     end
@@ -155,7 +174,16 @@ module depuncturer (
             step_valid <= 1'b0;
     end
 
-    always @(posedge clk) begin
+    wire step_clk;
+
+    clock_gate u_gate_step (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (test_mode),
+        .gated_clk   (step_clk)
+    );
+
+    always @(posedge step_clk) begin
         if (advance) begin
             step_x      <= first;
             step_y      <= keep_x ? second : first;

@@ -2,6 +2,7 @@
 module frame_sync (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
     input  wire        clear,
     input  wire        input_gap,
     input  wire        stop_pending,
@@ -34,8 +35,16 @@ module frame_sync (
     // symbol of the unique word.
     reg [31:0] history_i;
     reg [31:0] history_q;
+    wire       history_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_history (
+        .clk         (clk),
+        .enable      (halt | in_valid),
+        .test_enable (test_mode),
+        .gated_clk   (history_clk)
+    );
+
+    always @(posedge history_clk) begin
         if (halt) begin
             history_i <= 32'd0;
             history_q <= 32'd0;
@@ -73,6 +82,14 @@ module frame_sync (
     reg [5:0] count_1_q;
     reg [6:0] score_0;
     reg [6:0] score_1;
+    wire      correlator_clk;
+
+    clock_gate u_gate_correlator (
+        .clk         (clk),
+        .enable      (count_valid | score_valid),
+        .test_enable (test_mode),
+        .gated_clk   (correlator_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,7 +107,7 @@ module frame_sync (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge correlator_clk) begin
         if (count_valid) begin
             count_0_i <= population(match_0_i);
             count_0_q <= population(match_0_q);
@@ -126,7 +143,6 @@ module frame_sync (
         if (!rst_n) begin
             frame_lock  <= 1'b0;
             position    <= 12'd0;
-            frame_count <= 32'd0;
             loss        <= 1'b0;
             any_frame   <= 1'b0;
             frame_start <= 1'b0;
@@ -147,7 +163,6 @@ module frame_sync (
             end else if (decide & found) begin
                 frame_lock  <= 1'b1;
                 position    <= 12'd0;
-                frame_count <= frame_count + 32'd1;
                 loss        <= 1'b0;
                 any_frame   <= 1'b1;
                 frame_start <= 1'b1;
@@ -163,8 +178,8 @@ module frame_sync (
     end
 
     // DESCRIPTOR
-    // Loss and sequence number are status and are reset, the channel
-    // settings are sampled at each unique word.
+    // Loss, sequence number and frame count are status and are reset, the
+    // channel settings are sampled at each unique word.
     wire [15:0] enables;
     wire [47:0] rates;
     genvar c;
@@ -178,16 +193,26 @@ module frame_sync (
 
     reg [7:0]  descriptor_status;
     reg [63:0] descriptor_channels;
+    wire       descriptor_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_gate_descriptor (
+        .clk         (clk),
+        .enable      (decision_valid),
+        .test_enable (test_mode),
+        .gated_clk   (descriptor_clk)
+    );
+
+    always @(posedge descriptor_clk or negedge rst_n) begin
         if (!rst_n) begin
             descriptor_status <= 8'd0;
+            frame_count       <= 32'd0;
         end else if (~halt & decide & found) begin
             descriptor_status <= {loss, frame_count[6:0]};
+            frame_count       <= frame_count + 32'd1;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge descriptor_clk) begin
         if (~halt & decide & found) begin
             descriptor_channels <= {enables, rates};
             rotation            <= best_rotation;
@@ -202,7 +227,7 @@ module frame_sync (
     wire [3:0] first_rail  = rotation[0] ? in_q : in_i;
     wire [3:0] second_rail = rotation[0] ? in_i : in_q;
 
-    always @(posedge clk) begin
+    always @(posedge history_clk) begin
         if (in_valid & frame_lock) begin
             sym_index <= position[10:0];
             sym_data  <= {second_rail ^ {4{rotation[1]}}, first_rail ^ {4{rotation[1] ^ rotation[0]}}};

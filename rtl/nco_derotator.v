@@ -2,6 +2,7 @@
 module nco_derotator (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_mode,
     input  wire               clear,
     input  wire               in_valid,
     input  wire signed [9:0]  in_i,
@@ -33,8 +34,24 @@ module nco_derotator (
     // PHASE ACCUMULATOR
     reg [31:0] frequency;
     reg [31:0] phase;
+    wire       frequency_clk;
+    wire       phase_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_frequency (
+        .clk         (clk),
+        .enable      (clear | carrier_adjust_valid),
+        .test_enable (test_mode),
+        .gated_clk   (frequency_clk)
+    );
+
+    clock_gate u_gate_phase (
+        .clk         (clk),
+        .enable      (clear | in_valid),
+        .test_enable (test_mode),
+        .gated_clk   (phase_clk)
+    );
+
+    always @(posedge frequency_clk) begin
         if (clear) begin
             frequency <= carrier_freq;
         end else if (carrier_adjust_valid) begin
@@ -42,7 +59,7 @@ module nco_derotator (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge phase_clk) begin
         if (clear) begin
             phase <= 32'd0;
         end else if (in_valid) begin
@@ -54,7 +71,7 @@ module nco_derotator (
     reg signed [9:0] sample_i;
     reg signed [9:0] sample_q;
 
-    always @(posedge clk) begin
+    always @(posedge phase_clk) begin
         if (in_valid) begin
             sample_i <= in_i;
             sample_q <= in_q;
@@ -69,8 +86,16 @@ module nco_derotator (
     reg [9:0] sine_magnitude;
     reg signed [10:0] table_value;
     wire [7:0] table_index = table_address[8] ? ~table_address[7:0] : table_address[7:0];
+    wire       table_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_table (
+        .clk         (clk),
+        .enable      (in_valid | step[0] | step[1]),
+        .test_enable (test_mode),
+        .gated_clk   (table_clk)
+    );
+
+    always @(posedge table_clk) begin
         if (in_valid) begin
             table_address <= phase[31:22];
         end else if (step[0]) begin
@@ -339,7 +364,7 @@ module nco_derotator (
         endcase
     end
 
-    always @(posedge clk) begin
+    always @(posedge table_clk) begin
         if (step[0] | step[1]) begin
             table_value <= table_address[9] ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
         end
@@ -356,22 +381,46 @@ module nco_derotator (
     wire signed [20:0] sum_i = product_i + sine_q;
     wire signed [20:0] sum_q = product_q - sine_i;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire               product_clk;
+    wire               sine_clk;
+    wire               output_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_product (
+        .clk         (clk),
+        .enable      (step[1] | step[2]),
+        .test_enable (test_mode),
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_gate_sine (
+        .clk         (clk),
+        .enable      (step[2]),
+        .test_enable (test_mode),
+        .gated_clk   (sine_clk)
+    );
+
+    clock_gate u_gate_output (
+        .clk         (clk),
+        .enable      (step[3]),
+        .test_enable (test_mode),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge product_clk) begin
         if (step[1] | step[2]) begin
             product_i <= sample_i * table_value;
             product_q <= sample_q * table_value;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge sine_clk) begin
         if (step[2]) begin
             sine_i <= product_i;
             sine_q <= product_q;
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge output_clk) begin
         if (step[3]) begin
             out_i <= sum_i[20:9];
             out_q <= sum_q[20:9];

@@ -11,6 +11,9 @@ module output_buffer (
     output wire        ob_busy,
     output wire        ev_output_flushed,
 
+    // TEST
+    input  wire        test_mode,
+
     // READ SIDE (out_clk)
     input  wire        out_clk,
     input  wire        out_rst_n,
@@ -132,8 +135,20 @@ module output_buffer (
             write_bin <= write_next;
     end
 
+    wire commit_clk;
+
     always @(posedge core_clk) begin
         read_bin_core <= read_bin_sync;
+    end
+
+    clock_gate u_gate_commit (
+        .clk         (core_clk),
+        .enable      (ob_commit),
+        .test_enable (test_mode),
+        .gated_clk   (commit_clk)
+    );
+
+    always @(posedge commit_clk) begin
         if (ob_commit)
             commit_bin <= write_next;
     end
@@ -285,7 +300,17 @@ module output_buffer (
         end
     end
 
-    always @(posedge out_clk) begin
+    // The byte gate opens on a registered superset of load, which keeps out_ready off its enable.
+    wire byte_clk;
+
+    clock_gate u_gate_byte (
+        .clk         (out_clk),
+        .enable      (present & fetched),
+        .test_enable (test_mode),
+        .gated_clk   (byte_clk)
+    );
+
+    always @(posedge byte_clk) begin
         if (load) begin
             data_reg    <= ram_read_data[7:0];
             channel_reg <= ram_read_data[12:9];

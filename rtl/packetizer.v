@@ -2,6 +2,7 @@
 module packetizer (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     // DECODER SIDE
     input  wire        frame_begin,
@@ -113,14 +114,35 @@ module packetizer (
         end
     end
 
-    always @(posedge clk) begin
+    wire block_clk;
+    wire byte_clk;
+
+    clock_gate u_gate_block (
+        .clk         (clk),
+        .enable      (block_start),
+        .test_enable (test_mode),
+        .gated_clk   (block_clk)
+    );
+
+    always @(posedge block_clk) begin
         if (block_start) begin
-            channel <= block_channel;
-            seq     <= block_seq;
-            payload <= block_payload;
-            last    <= block_last;
-            parity  <= block_parity;
+            channel    <= block_channel;
+            seq        <= block_seq;
+            payload    <= block_payload;
+            last       <= block_last;
+            parity     <= block_parity;
+            frame_bits <= (block_first ? 12'd0 : frame_bits) + {4'd0, block_payload, 3'd0};
         end
+    end
+
+    clock_gate u_gate_byte (
+        .clk         (clk),
+        .enable      (open_packet | packet_busy),
+        .test_enable (test_mode),
+        .gated_clk   (byte_clk)
+    );
+
+    always @(posedge byte_clk) begin
         if (open_packet) begin
             remaining <= payload;
             ob_wdata  <= {channel, 1'b1, gap_pending[channel], seq};
@@ -133,7 +155,16 @@ module packetizer (
     // DECODED BITS
     // Traceback delivers u_t last step first, so after a block u_t sits at bit t and
     // bytes leave from the bottom, first bit as MSB.
-    always @(posedge clk) begin
+    wire bits_clk;
+
+    clock_gate u_gate_bits (
+        .clk         (clk),
+        .enable      (decoded_valid | packet_busy),
+        .test_enable (test_mode),
+        .gated_clk   (bits_clk)
+    );
+
+    always @(posedge bits_clk) begin
         if (decoded_valid)
             bits <= {bits[214:0], decoded_bit};
         else if ((state == WRITE) & ~closing)
@@ -143,7 +174,19 @@ module packetizer (
     // GAP FLAGS
     // The header takes the channel's pending bit. A packet is only abandoned on a flush,
     // which sets every bit again.
-    always @(posedge clk or negedge rst_n) begin
+    // Gates in front of reset registers also open during reset. A reset that is already low at
+    // time zero gives no negedge in a two-state simulator, so the registers take their reset value
+    // from a clock edge instead.
+    wire gap_clk;
+
+    clock_gate u_gate_gap (
+        .clk         (clk),
+        .enable      (ob_flush | block_start | open_packet | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (gap_clk)
+    );
+
+    always @(posedge gap_clk or negedge rst_n) begin
         if (!rst_n)
             gap_pending <= 16'd0;
         else if (ob_flush | (block_start & block_loss))
@@ -158,25 +201,47 @@ module packetizer (
     always @(posedge clk) begin
         frame_cycles[0] <= (frame_begin & ~frame_parity) ? 32'd0 : frame_cycles[0] + 32'd1;
         frame_cycles[1] <= (frame_begin &  frame_parity) ? 32'd0 : frame_cycles[1] + 32'd1;
-        if (block_start)
-            frame_bits <= (block_first ? 12'd0 : frame_bits) + {4'd0, block_payload, 3'd0};
     end
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            packet_written <= 1'b0;
+        else
+            packet_written <= closing & ~ob_flush;
+    end
+
+    wire frame_status_clk;
+    wire packet_count_clk;
+
+    clock_gate u_gate_frame_status (
+        .clk         (clk),
+        .enable      ((packet_busy & last) | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (frame_status_clk)
+    );
+
+    always @(posedge frame_status_clk or negedge rst_n) begin
         if (!rst_n) begin
             decode_bits      <= 12'd0;
             st_decode_cycles <= 32'd0;
-            st_packet_count  <= 32'd0;
-            packet_written   <= 1'b0;
-        end else begin
-            if ((abandon | closing) & last) begin
-                st_decode_cycles <= frame_cycles[parity];
-                decode_bits      <= frame_bits;
-            end
-            packet_written <= closing & ~ob_flush;
-            if (packet_written)
-                st_packet_count <= st_packet_count + 32'd1;
+        end else if ((abandon | closing) & last) begin
+            st_decode_cycles <= frame_cycles[parity];
+            decode_bits      <= frame_bits;
         end
+    end
+
+    clock_gate u_gate_packet_count (
+        .clk         (clk),
+        .enable      (packet_written | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (packet_count_clk)
+    );
+
+    always @(posedge packet_count_clk or negedge rst_n) begin
+        if (!rst_n)
+            st_packet_count <= 32'd0;
+        else if (packet_written)
+            st_packet_count <= st_packet_count + 32'd1;
     end
 
 endmodule

@@ -10,6 +10,9 @@ module register_file (
     output wire [31:0] reg_rdata,
     output wire        reg_ack,
 
+    // TEST
+    input  wire        test_mode,
+
     // CLOCK STOP (reg_clk)
     output wire        core_stop_request,
     output wire        out_stop_request,
@@ -148,30 +151,95 @@ module register_file (
         if (!reg_rst_n) begin
             rx_enable_reg    <= 1'b1;
             stop_request_reg <= 2'b00;
-            channel_cfg0_reg <= CHANNEL_CFG_RESET;
-            channel_cfg1_reg <= CHANNEL_CFG_RESET;
-            carrier_freq_reg <= CARRIER_FREQ_RESET;
-            timing_step_reg  <= TIMING_STEP_RESET;
-            loop_gains_reg   <= LOOP_GAINS_RESET;
             uw_threshold_reg <= UW_THRESHOLD_RESET;
         end else begin
             if (write_control)
                 rx_enable_reg <= wdata_reg[0];
             if (write_stop_request)
                 stop_request_reg <= wdata_reg[1:0];
-            if (write_channel_cfg0)
-                channel_cfg0_reg <= wdata_reg;
-            if (write_channel_cfg1)
-                channel_cfg1_reg <= wdata_reg;
-            if (write_carrier_freq)
-                carrier_freq_reg <= wdata_reg;
-            if (write_timing_step)
-                timing_step_reg <= wdata_reg;
-            if (write_loop_gains)
-                loop_gains_reg <= wdata_reg[15:0];
             if (write_uw_threshold)
                 uw_threshold_reg <= wdata_reg[6:0];
         end
+    end
+
+    // Gated registers keep their own load enable, so the function never rests on a gate.
+    // Gates in front of reset registers also open during reset. A reset that is already low at
+    // time zero gives no negedge in a two-state simulator, so the registers take their reset value
+    // from a clock edge instead.
+    wire channel_cfg0_clk;
+    wire channel_cfg1_clk;
+    wire carrier_freq_clk;
+    wire timing_step_clk;
+    wire loop_gains_clk;
+
+    clock_gate u_gate_channel_cfg0 (
+        .clk         (reg_clk),
+        .enable      (write_channel_cfg0 | ~reg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (channel_cfg0_clk)
+    );
+
+    clock_gate u_gate_channel_cfg1 (
+        .clk         (reg_clk),
+        .enable      (write_channel_cfg1 | ~reg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (channel_cfg1_clk)
+    );
+
+    clock_gate u_gate_carrier_freq (
+        .clk         (reg_clk),
+        .enable      (write_carrier_freq | ~reg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (carrier_freq_clk)
+    );
+
+    clock_gate u_gate_timing_step (
+        .clk         (reg_clk),
+        .enable      (write_timing_step | ~reg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (timing_step_clk)
+    );
+
+    clock_gate u_gate_loop_gains (
+        .clk         (reg_clk),
+        .enable      (write_loop_gains | ~reg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (loop_gains_clk)
+    );
+
+    always @(posedge channel_cfg0_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            channel_cfg0_reg <= CHANNEL_CFG_RESET;
+        else if (write_channel_cfg0)
+            channel_cfg0_reg <= wdata_reg;
+    end
+
+    always @(posedge channel_cfg1_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            channel_cfg1_reg <= CHANNEL_CFG_RESET;
+        else if (write_channel_cfg1)
+            channel_cfg1_reg <= wdata_reg;
+    end
+
+    always @(posedge carrier_freq_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            carrier_freq_reg <= CARRIER_FREQ_RESET;
+        else if (write_carrier_freq)
+            carrier_freq_reg <= wdata_reg;
+    end
+
+    always @(posedge timing_step_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            timing_step_reg <= TIMING_STEP_RESET;
+        else if (write_timing_step)
+            timing_step_reg <= wdata_reg;
+    end
+
+    always @(posedge loop_gains_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            loop_gains_reg <= LOOP_GAINS_RESET;
+        else if (write_loop_gains)
+            loop_gains_reg <= wdata_reg[15:0];
     end
 
     assign core_stop_request = stop_request_reg[0];
@@ -242,7 +310,16 @@ module register_file (
             config_request <= reg_link_run & (config_start | (config_request & ~config_ack_sync));
     end
 
-    always @(posedge reg_clk) begin
+    wire transfer_clk;
+
+    clock_gate u_gate_transfer (
+        .clk         (reg_clk),
+        .enable      (config_start),
+        .test_enable (test_mode),
+        .gated_clk   (transfer_clk)
+    );
+
+    always @(posedge transfer_clk) begin
         if (config_start)
             config_transfer <= {rx_enable_reg, channel_cfg1_reg, channel_cfg0_reg, carrier_freq_reg,
                                 timing_step_reg, loop_gains_reg, uw_threshold_reg};
@@ -276,8 +353,16 @@ module register_file (
     reg [31:0] decode_bits_reg;
     reg [31:0] decode_margin_reg;
     reg [5:0]  events_reg;
+    wire       status_clk;
 
-    always @(posedge reg_clk or negedge reg_rst_n) begin
+    clock_gate u_gate_status (
+        .clk         (reg_clk),
+        .enable      (status_capture | ~reg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (status_clk)
+    );
+
+    always @(posedge status_clk or negedge reg_rst_n) begin
         if (!reg_rst_n) begin
             frame_lock_reg     <= 1'b0;
             sample_present_reg <= 1'b0;
@@ -330,16 +415,27 @@ module register_file (
 
     reg        ack_reg;
     reg [31:0] rdata_reg;
+    wire       read_data_clk;
 
     always @(posedge reg_clk or negedge reg_rst_n) begin
-        if (!reg_rst_n) begin
-            ack_reg   <= 1'b0;
-            rdata_reg <= 32'd0;
-        end else begin
+        if (!reg_rst_n)
+            ack_reg <= 1'b0;
+        else
             ack_reg <= access;
-            if (access)
-                rdata_reg <= read_value;
-        end
+    end
+
+    clock_gate u_gate_read_data (
+        .clk         (reg_clk),
+        .enable      (access | ~reg_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (read_data_clk)
+    );
+
+    always @(posedge read_data_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            rdata_reg <= 32'd0;
+        else if (access)
+            rdata_reg <= read_value;
     end
 
     assign reg_ack   = ack_reg;
@@ -397,20 +493,32 @@ module register_file (
 
     reg                    shadow_valid;
     reg [CONFIG_WIDTH-1:0] shadow;
+    wire                   shadow_clk;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             config_ack   <= 1'b0;
             shadow_valid <= 1'b0;
-            shadow       <= {1'b1, CHANNEL_CFG_RESET, CHANNEL_CFG_RESET, CARRIER_FREQ_RESET, TIMING_STEP_RESET,
-                             LOOP_GAINS_RESET, UW_THRESHOLD_RESET};
         end else begin
             config_ack <= core_link_run & config_request_sync;
-            if (config_capture) begin
+            if (config_capture)
                 shadow_valid <= 1'b1;
-                shadow       <= config_transfer;
-            end
         end
+    end
+
+    clock_gate u_gate_shadow (
+        .clk         (core_clk),
+        .enable      (config_capture | ~core_rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (shadow_clk)
+    );
+
+    always @(posedge shadow_clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            shadow <= {1'b1, CHANNEL_CFG_RESET, CHANNEL_CFG_RESET, CARRIER_FREQ_RESET, TIMING_STEP_RESET,
+                       LOOP_GAINS_RESET, UW_THRESHOLD_RESET};
+        else if (config_capture)
+            shadow <= config_transfer;
     end
 
     assign cfg_valid        = shadow_valid;
@@ -447,7 +555,16 @@ module register_file (
         end
     end
 
-    always @(posedge core_clk) begin
+    wire snapshot_clk;
+
+    clock_gate u_gate_snapshot (
+        .clk         (core_clk),
+        .enable      (status_start),
+        .test_enable (test_mode),
+        .gated_clk   (snapshot_clk)
+    );
+
+    always @(posedge snapshot_clk) begin
         if (status_start)
             status_snapshot <= {st_frame_lock, ~sample_lost, st_seq, st_frame_count, st_packet_count,
                                 st_decode_cycles, st_decode_bits, st_decode_margin, events_pending | events_now};

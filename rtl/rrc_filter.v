@@ -2,6 +2,7 @@
 module rrc_filter (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_mode,
     input  wire               clear,
     input  wire               in_valid,
     input  wire signed [11:0] in_i,
@@ -12,11 +13,21 @@ module rrc_filter (
 );
 
     // DELAY LINE
+    // Registers behind a fine-grain gate keep their own enables, so the gates
+    // save power but take no part in the function.
     reg signed [11:0] taps_i [0:30];     // tap 0 is the newest sample
     reg signed [11:0] taps_q [0:30];
+    wire              taps_clk;
     integer n;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_taps (
+        .clk         (clk),
+        .enable      (clear | in_valid),
+        .test_enable (test_mode),
+        .gated_clk   (taps_clk)
+    );
+
+    always @(posedge taps_clk) begin
         if (clear) begin
             for (n = 0; n < 31; n = n + 1) begin
                 taps_i[n] <= 12'sd0;
@@ -131,8 +142,17 @@ module rrc_filter (
     reg               pair_valid;
     reg               pair_first;
     reg               pair_last;
+    reg               product_valid;
+    wire              mac_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_mac (
+        .clk         (clk),
+        .enable      (read_busy | pair_valid | product_valid),
+        .test_enable (test_mode),
+        .gated_clk   (mac_clk)
+    );
+
+    always @(posedge mac_clk) begin
         if (read_busy) begin
             pair_a_i      <= near_a_i + far_a_i;
             pair_a_q      <= near_a_q + far_a_q;
@@ -150,11 +170,10 @@ module rrc_filter (
     reg signed [16:0] product_a_q;
     reg signed [21:0] product_b_i;
     reg signed [21:0] product_b_q;
-    reg               product_valid;
     reg               product_first;
     reg               product_last;
 
-    always @(posedge clk) begin
+    always @(posedge mac_clk) begin
         if (pair_valid) begin
             product_a_i   <= pair_a_i * coefficient_a;
             product_a_q   <= pair_a_q * coefficient_a;
@@ -192,14 +211,23 @@ module rrc_filter (
     wire signed [21:0] total_q = base_q + 22'(product_a_q) + product_b_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always @(posedge clk) begin
+    always @(posedge mac_clk) begin
         if (product_valid) begin
             accumulator_i <= total_i;
             accumulator_q <= total_q;
         end
     end
 
-    always @(posedge clk) begin
+    wire output_clk;
+
+    clock_gate u_gate_output (
+        .clk         (clk),
+        .enable      (product_valid & product_last),
+        .test_enable (test_mode),
+        .gated_clk   (output_clk)
+    );
+
+    always @(posedge output_clk) begin
         if (product_valid & product_last) begin
             out_i <= total_i[21:10];
             out_q <= total_q[21:10];

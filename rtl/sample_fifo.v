@@ -7,6 +7,9 @@ module sample_fifo (
     input  wire [9:0] capture_i,
     input  wire [9:0] capture_q,
 
+    // TEST
+    input  wire       test_mode,
+
     // READ SIDE (core_clk)
     input  wire       core_clk,
     input  wire       core_rst_n,
@@ -108,10 +111,26 @@ module sample_fifo (
         end
     end
 
-    always @(posedge sample_clk) begin
-        if (store)
-            storage[write_bin[3:0]] <= {write_gap, capture_q, capture_i};
-    end
+    // ENTRY STORE
+    genvar entry_index;
+    generate
+        for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1) begin : g_entry
+            wire entry_write = store & (write_bin[3:0] == entry_index);
+            wire entry_clk;
+
+            clock_gate u_gate_entry (
+                .clk         (sample_clk),
+                .enable      (entry_write),
+                .test_enable (test_mode),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (entry_write)
+                    storage[entry_index] <= {write_gap, capture_q, capture_i};
+            end
+        end
+    endgenerate
 
     // READ SIDE LINK
     reg        write_ready_seen;
@@ -206,7 +225,16 @@ module sample_fifo (
         end
     end
 
-    always @(posedge core_clk) begin
+    wire pop_clk;
+
+    clock_gate u_gate_pop (
+        .clk         (core_clk),
+        .enable      (pop),
+        .test_enable (test_mode),
+        .gated_clk   (pop_clk)
+    );
+
+    always @(posedge pop_clk) begin
         if (pop) begin
             pop_i_reg   <= entry[9:0];
             pop_q_reg   <= entry[19:10];

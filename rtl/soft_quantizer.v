@@ -2,6 +2,7 @@
 module soft_quantizer (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_mode,
     input  wire               clear,
     input  wire               in_valid,
     input  wire signed [12:0] in_i,
@@ -17,6 +18,14 @@ module soft_quantizer (
     reg [12:0] magnitude_q;
     reg        negative_i;
     reg        negative_q;
+    wire       amplitude_clk;
+
+    clock_gate u_gate_amplitude (
+        .clk         (clk),
+        .enable      (clear | in_valid | magnitude_valid | out_valid),
+        .test_enable (test_mode),
+        .gated_clk   (amplitude_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -31,7 +40,7 @@ module soft_quantizer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge amplitude_clk) begin
         if (in_valid) begin
             magnitude_i <= in_i[12] ? 13'(-in_i) : 13'(in_i);
             magnitude_q <= in_q[12] ? 13'(-in_q) : 13'(in_q);
@@ -45,13 +54,13 @@ module soft_quantizer (
     reg [13:0] magnitude_sum;
     reg [18:0] average;
 
-    always @(posedge clk) begin
+    always @(posedge amplitude_clk) begin
         if (magnitude_valid) begin
             magnitude_sum <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge amplitude_clk) begin
         if (clear) begin
             average <= 19'd0;
         end else if (out_valid) begin
@@ -103,7 +112,7 @@ module soft_quantizer (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge amplitude_clk) begin
         if (magnitude_valid) begin
             out_i <= {negative_i, negative_i ? level_i : ~level_i};
             out_q <= {negative_q, negative_q ? level_q : ~level_q};

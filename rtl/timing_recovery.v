@@ -2,6 +2,7 @@
 module timing_recovery (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_mode,
     input  wire               clear,
     input  wire               hold,
     input  wire               in_valid,
@@ -20,9 +21,17 @@ module timing_recovery (
     // so each one is computed a sample after the timing NCO has placed it.
     reg signed [11:0] window_i [0:3];
     reg signed [11:0] window_q [0:3];
+    wire              window_clk;
     integer n;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_window (
+        .clk         (clk),
+        .enable      (clear | in_valid),
+        .test_enable (test_mode),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk) begin
         if (clear) begin
             for (n = 0; n < 4; n = n + 1) begin
                 window_i[n] <= 12'sd0;
@@ -63,7 +72,7 @@ module timing_recovery (
     wire [1:0]  crossings = phase_sum[32:31];
     wire [15:0] overshoot = phase_sum[30:15];
 
-    always @(posedge clk) begin
+    always @(posedge window_clk) begin
         if (clear) begin
             phase <= 32'd0;
         end else if (in_valid) begin
@@ -89,7 +98,7 @@ module timing_recovery (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge window_clk) begin
         if (in_valid) begin
             pending_first_strobe <= phase[31];
             pending_mu           <= ~overshoot;
@@ -118,7 +127,7 @@ module timing_recovery (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge window_clk) begin
         if (in_valid) begin
             active_first_strobe <= pending_first_strobe;
             mu_fraction         <= pending_mu;
@@ -154,8 +163,16 @@ module timing_recovery (
     reg signed [15:0] coefficient1_q;
     reg signed [11:0] coefficient0_i;
     reg signed [11:0] coefficient0_q;
+    wire              coefficient_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_coefficients (
+        .clk         (clk),
+        .enable      (step[0]),
+        .test_enable (test_mode),
+        .gated_clk   (coefficient_clk)
+    );
+
+    always @(posedge coefficient_clk) begin
         if (step[0]) begin
             coefficient3_i <= c3_i[14:0];
             coefficient3_q <= c3_q[14:0];
@@ -181,8 +198,16 @@ module timing_recovery (
     wire signed [35:0] full_product_i = operand_mu * operand_i;
     wire signed [35:0] full_product_q = operand_mu * operand_q;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire               horner_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_horner (
+        .clk         (clk),
+        .enable      (|step[7:0]),
+        .test_enable (test_mode),
+        .gated_clk   (horner_clk)
+    );
+
+    always @(posedge horner_clk) begin
         if (|step[7:1]) begin
             product_i <= full_product_i[33:16];
             product_q <= full_product_q[33:16];
@@ -201,7 +226,7 @@ module timing_recovery (
     wire signed [17:0] horner_sum_i = addend_i + product_i;
     wire signed [17:0] horner_sum_q = addend_q + product_q;
 
-    always @(posedge clk) begin
+    always @(posedge horner_clk) begin
         if (|step[6:0]) begin
             operand_mu <= step[0]           ? {2'b00, pending_mu} :
                           step[1] | step[3] ? mu_a :
@@ -228,6 +253,14 @@ module timing_recovery (
     reg                second_strobe;
     wire               emit_a = step[7] & (active_count != 2'd0);
     wire               emit_b = step[8] & second_pending;
+    wire               interpolant_clk;
+
+    clock_gate u_gate_interpolant (
+        .clk         (clk),
+        .enable      (step[7] | emit_b),
+        .test_enable (test_mode),
+        .gated_clk   (interpolant_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -242,7 +275,7 @@ module timing_recovery (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge interpolant_clk) begin
         if (step[7]) begin
             second_strobe <= ~active_first_strobe;
         end
@@ -260,8 +293,16 @@ module timing_recovery (
     reg  signed [12:0] previous_i;
     reg  signed [12:0] previous_q;
     wire               symbol = interpolant_valid & interpolant_strobe;
+    wire               history_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_history (
+        .clk         (clk),
+        .enable      (clear | interpolant_valid),
+        .test_enable (test_mode),
+        .gated_clk   (history_clk)
+    );
+
+    always @(posedge history_clk) begin
         if (clear) begin
             middle_i   <= 13'sd0;
             middle_q   <= 13'sd0;
@@ -278,7 +319,7 @@ module timing_recovery (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge history_clk) begin
         if (symbol) begin
             out_i <= interpolant_i;
             out_q <= interpolant_q;
@@ -296,8 +337,16 @@ module timing_recovery (
     reg  signed [26:0] detector_product;
     reg  signed [26:0] detector_product_i;
     reg  signed [27:0] timing_error;
+    wire               detector_clk;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_detector (
+        .clk         (clk),
+        .enable      (symbol | out_valid | detector_step[0] | detector_step[1]),
+        .test_enable (test_mode),
+        .gated_clk   (detector_clk)
+    );
+
+    always @(posedge detector_clk) begin
         if (symbol) begin
             detector_middle       <= middle_i;
             detector_middle_q     <= middle_q;
@@ -322,7 +371,7 @@ module timing_recovery (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge detector_clk) begin
         if (out_valid | detector_step[0]) begin
             detector_product <= detector_middle * detector_difference;
         end
@@ -350,6 +399,14 @@ module timing_recovery (
     wire signed [39:0]  proportional_shifted = scaled_error >>> kp_shift;
     wire signed [39:0]  integral_shifted = scaled_error >>> ki_shift;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire                loop_clk;
+
+    clock_gate u_gate_loop (
+        .clk         (clk),
+        .enable      (clear | hold | error_valid | term_valid),
+        .test_enable (test_mode),
+        .gated_clk   (loop_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -364,14 +421,14 @@ module timing_recovery (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge loop_clk) begin
         if (error_valid) begin
             proportional_term <= proportional_shifted[31:0];
             integral_term     <= integral_shifted[31:0];
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge loop_clk) begin
         if (clear) begin
             proportional <= 32'sd0;
             integrator   <= 32'sd0;

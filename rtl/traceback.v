@@ -2,6 +2,7 @@
 module traceback (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     // CONTROL
     input  wire        start,
@@ -42,7 +43,16 @@ module traceback (
             survivor_read <= 2'b00;
     end
 
-    always @(posedge clk) begin
+    wire address_clk;
+
+    clock_gate u_gate_address (
+        .clk         (clk),
+        .enable      (start | reading),
+        .test_enable (test_mode),
+        .gated_clk   (address_clk)
+    );
+
+    always @(posedge address_clk) begin
         if (start) begin
             survivor_address <= last_step;
             captured_bank    <= bank;
@@ -66,10 +76,32 @@ module traceback (
     end
 
     // Read data is captured straight from the macro outputs, before any logic.
-    always @(posedge clk) begin
-        if (returning & ~captured_bank)
+    wire capture0_load = returning & ~captured_bank;
+    wire capture1_load = returning & captured_bank;
+    wire capture0_clk;
+    wire capture1_clk;
+
+    clock_gate u_gate_capture0 (
+        .clk         (clk),
+        .enable      (capture0_load),
+        .test_enable (test_mode),
+        .gated_clk   (capture0_clk)
+    );
+
+    clock_gate u_gate_capture1 (
+        .clk         (clk),
+        .enable      (capture1_load),
+        .test_enable (test_mode),
+        .gated_clk   (capture1_clk)
+    );
+
+    always @(posedge capture0_clk) begin
+        if (capture0_load)
             capture0 <= survivor_data0;
-        if (returning & captured_bank)
+    end
+
+    always @(posedge capture1_clk) begin
+        if (capture1_load)
             capture1 <= survivor_data1;
     end
 

@@ -4,6 +4,7 @@ module viterbi_control #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    test_mode,
 
     // FRAMES
     input  wire                    frame_ready,
@@ -135,7 +136,6 @@ module viterbi_control #(
             frame_active <= 1'b0;
             frame_done   <= 1'b0;
             frame_parity <= 1'b0;
-            remaining    <= 16'd0;
             first_block  <= 1'b0;
             loss_pending <= 1'b0;
             frame_begin  <= 1'b0;
@@ -147,17 +147,35 @@ module viterbi_control #(
             else if (latch_frame) begin
                 frame_active <= 1'b1;
                 frame_parity <= ~frame_parity;
-                remaining    <= frame_descriptor[63:48];
                 first_block  <= 1'b1;
-            end else if (start_block) begin
-                remaining   <= remaining_next;
+            end else if (start_block)
                 first_block <= 1'b0;
-            end
             if (latch_frame & frame_descriptor[71])
                 loss_pending <= 1'b1;
             else if (start_trace)
                 loss_pending <= 1'b0;
         end
+    end
+
+    // CHANNELS LEFT IN THE FRAME
+    // The gate also opens during reset, so that a two-state simulator loads the reset value even
+    // when the reset is low from time zero and never falls.
+    wire remaining_clk;
+
+    clock_gate u_gate_remaining (
+        .clk         (clk),
+        .enable      (latch_frame | start_block | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (remaining_clk)
+    );
+
+    always @(posedge remaining_clk or negedge rst_n) begin
+        if (!rst_n)
+            remaining <= 16'd0;
+        else if (latch_frame & ~frame_done)
+            remaining <= frame_descriptor[63:48];
+        else if (start_block)
+            remaining <= remaining_next;
     end
 
     // ACS SEQUENCE
@@ -182,11 +200,31 @@ module viterbi_control #(
         end
     end
 
-    always @(posedge clk) begin
+    wire step_clk;
+    wire address_clk;
+
+    clock_gate u_gate_step (
+        .clk         (clk),
+        .enable      (start_block | consume),
+        .test_enable (test_mode),
+        .gated_clk   (step_clk)
+    );
+
+    always @(posedge step_clk) begin
         if (start_block)
             step <= 8'd0;
         else if (consume)
             step <= step + 8'd1;
+    end
+
+    clock_gate u_gate_address (
+        .clk         (clk),
+        .enable      (acs_enable),
+        .test_enable (test_mode),
+        .gated_clk   (address_clk)
+    );
+
+    always @(posedge address_clk) begin
         if (acs_enable)
             survivor_address <= step;
     end
@@ -208,8 +246,18 @@ module viterbi_control #(
                     bank_state[i] <= FREE;
             end
 
-            always @(posedge clk) begin
-                if (start_block & (acs_bank == i)) begin
+            wire info_load = start_block & (acs_bank == i);
+            wire info_clk;
+
+            clock_gate u_gate_info (
+                .clk         (clk),
+                .enable      (info_load),
+                .test_enable (test_mode),
+                .gated_clk   (info_clk)
+            );
+
+            always @(posedge info_clk) begin
+                if (info_load) begin
                     info_channel[i] <= channel;
                     info_rate[i]    <= channel_rate;
                     info_seq[i]     <= frame_descriptor[70:64];
@@ -232,7 +280,16 @@ module viterbi_control #(
         end
     end
 
-    always @(posedge clk) begin
+    wire block_clk;
+
+    clock_gate u_gate_block (
+        .clk         (clk),
+        .enable      (start_trace),
+        .test_enable (test_mode),
+        .gated_clk   (block_clk)
+    );
+
+    always @(posedge block_clk) begin
         if (start_trace) begin
             block_channel <= info_channel[trace_bank];
             block_rate    <= info_rate[trace_bank];

@@ -4,6 +4,7 @@ module viterbi_decoder #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        test_mode,
 
     // DEINTERLEAVER SIDE
     input  wire        frame_ready,
@@ -72,6 +73,7 @@ module viterbi_decoder #(
     ) u_control (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .test_mode           (test_mode),
         .frame_ready         (frame_ready),
         .frame_descriptor    (frame_descriptor),
         .frame_done          (frame_done),
@@ -107,6 +109,7 @@ module viterbi_decoder #(
     depuncturer u_depuncturer (
         .clk          (clk),
         .rst_n        (rst_n),
+        .test_mode    (test_mode),
         .start        (symbols_start),
         .channel      (symbols_channel),
         .rate         (symbols_rate),
@@ -187,6 +190,7 @@ module viterbi_decoder #(
     traceback u_traceback (
         .clk              (clk),
         .rst_n            (rst_n),
+        .test_mode        (test_mode),
         .start            (traceback_start),
         .bank             (traceback_bank),
         .last_step        (traceback_last_step),
@@ -204,8 +208,19 @@ module viterbi_decoder #(
     // positive value until the first measurement.
     reg        margin_seen;
     reg [20:0] margin_least;
+    wire       margin_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The gate also opens during reset, so that a two-state simulator loads the reset value even
+    // when the reset is low from time zero and never falls.
+
+    clock_gate u_gate_margin (
+        .clk         (clk),
+        .enable      (margin_valid | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (margin_clk)
+    );
+
+    always @(posedge margin_clk or negedge rst_n) begin
         if (!rst_n) begin
             margin_seen  <= 1'b0;
             margin_least <= 21'd0;

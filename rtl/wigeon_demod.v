@@ -220,6 +220,7 @@ module wigeon_demod #(
         .capture_valid     (capture_valid),
         .capture_i         (capture_i),
         .capture_q         (capture_q),
+        .test_mode         (test_mode),
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
         .hold              (front_hold),
@@ -244,6 +245,7 @@ module wigeon_demod #(
     demodulator u_demod (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .pop_valid        (pop_valid),
         .pop_i            (pop_i),
         .pop_q            (pop_q),
@@ -274,6 +276,7 @@ module wigeon_demod #(
     deinterleaver u_deint (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .fs_frame_start   (fs_frame_start),
         .fs_descriptor    (fs_descriptor),
         .fs_sym_valid     (fs_sym_valid),
@@ -300,6 +303,7 @@ module wigeon_demod #(
     ) u_viterbi (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .frame_ready      (frame_ready),
         .frame_descriptor (frame_descriptor),
         .frame_done       (frame_done),
@@ -331,6 +335,7 @@ module wigeon_demod #(
     packetizer u_packetizer (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .test_mode        (test_mode),
         .frame_begin      (frame_begin),
         .frame_parity     (frame_parity),
         .block_ready      (block_ready),
@@ -368,6 +373,7 @@ module wigeon_demod #(
         .ob_flush          (ob_flush),
         .ob_busy           (ob_busy),
         .ev_output_flushed (ev_output_flushed),
+        .test_mode         (test_mode),
         .out_clk           (out_clk),
         .out_rst_n         (out_rst_n),
         .out_hold          (out_hold),
@@ -389,6 +395,7 @@ module wigeon_demod #(
         .reg_write          (reg_write),
         .reg_rdata          (reg_rdata),
         .reg_ack            (reg_ack),
+        .test_mode          (test_mode),
         .core_stop_request  (core_stop_request),
         .out_stop_request   (out_stop_request),
         .core_stop_ack      (core_stop_ack),
