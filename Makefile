@@ -49,7 +49,7 @@ define run_stage
 	@grep -E '^(core|utilization|macros|supplies|constraints|scan|worst slack|tns)[: ]' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: FORCE floorplan place cts route final views image check-floorplan check-floorplan-bad early bench-check ci \
+.PHONY: FORCE floorplan place cts route final views image readme-image check-floorplan check-floorplan-bad early bench-check ci \
   signoff clean
 
 # FLOORPLAN, PINS AND POWER GRID
@@ -151,6 +151,12 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def scripts/layout_image.tcl
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$@ LAYOUT_MAPS=$(FLOW_DIR)/reports/$* QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_image.tcl > $(FLOW_DIR)/logs/$*_image.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/$*_image.log; exit 1; }
+
+# The README's picture, rendered from the final layout and committed.
+readme-image: $(FLOW_DIR)/6_final.def scripts/layout_image.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=doc/layout.png LAYOUT_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_image.tcl > $(FLOW_DIR)/logs/readme_image.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/readme_image.log; exit 1; }
 
 check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt
 	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk \

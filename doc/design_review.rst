@@ -10,7 +10,9 @@ found six more cases (S1 to S6), and each changed it again. The specification
 holds the result.
 
 Runs named "bench run" are runs of the top-level testbench
-(``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``).
+(``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``). Positions and sizes
+in the rows are those of the planned outline. The specification gives the
+built floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,7 @@ Runs named "bench run" are runs of the top-level testbench
      - high
      - Each controller is clocked through an always-enabled twin of its root
        gate, so its flops are ordinary leaves of the domain's tree.
-     - skew and insertion script on the routed database, every domain
+     - ``make clock-report`` on the routed layout, every domain
    * - R5
      - Decoding runs a frame behind reception. A rate change applied at once
        decoded the previous frame's 128-step block as 224 steps, and a change
@@ -124,7 +126,7 @@ Runs named "bench run" are runs of the top-level testbench
      - Survivor 0 moved to y 670 (Viterbi channel 551 um high), banks 0 and 1
        to y 812 (deinterleaver channel 200 um high), and SRAM hold padding was
        added to the area estimate.
-     - placement density map, floorplan check in CI
+     - ``make check-floorplan`` in CI, placement density map
    * - R11
      - The setup uncertainty of ``clk_sample`` and ``clk_out`` was 2.083 and
        1.111 ns, below 3% of their periods (2.0833 and 1.1111 ns).
@@ -137,11 +139,11 @@ Runs named "bench run" are runs of the top-level testbench
      - none
      - Not a fault. The cell limit is a ceiling at twice the estimate,
        because synthesis settings alone move the count by about half. The
-       design is sized to 32,000 cells through ``ACS_UNITS``, and the README
-       reports the count. Skew and insertion delay are measured by the
-       project's script over every sink, SRAM clock pins included, which
+       design is sized toward 32,000 cells through ``ACS_UNITS``, and the
+       README reports the count. Skew and insertion delay are measured by
+       ``make clock-report`` over every sink, SRAM clock pins included, which
        sign-off's clock figures leave out.
-     - sign-off's ``size`` check, skew and insertion script
+     - sign-off's ``size`` check, ``make clock-report``
    * - S1
      - The gap flag came out of order with the loss. Pending bits were set at
        the moment of the loss, so the frame then being decoded (received whole

@@ -2,11 +2,12 @@
 Integration notes
 ==================
 
-``wigeon_demod`` is one flat hard block in IHP SG13G2, with a die of about
-1,940 x 1,310 um and seven SRAMs inside. The outline is an estimate until it is
-resized from the routed cell area at RTL freeze. The block is not signed off
-until its run records in ``runs/`` say so, and every figure below that is not
-a limit of the specification is an estimate until a run record gives it.
+``wigeon_demod`` is one flat hard block in IHP SG13G2, with a die of
+1,894 x 1,280 um and seven SRAMs inside. The core is 1,834.08 x 1,220.94 um
+with its origin at (29.76, 30.24) um. The outline was resized for 56%
+utilization at RTL freeze (``runs/outline.rst``). The block is signed off only
+when its run record in ``runs/`` says so, and every figure below that is not a
+limit of the specification names the run that gave it.
 
 Views
 =====
@@ -22,16 +23,19 @@ Views
      - abstract with pins, obstructions on Metal1 to TopMetal1, and the
        supply pins
    * - Liberty
-     - block timing model, one for each sign-off corner: slow (1.08 V,
-       125 C) and fast (1.32 V, -40 C)
+     - block timing model in the ``func`` mode, one for each corner: slow
+       (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
    * - netlist
      - final gate-level Verilog, scan chains stitched
    * - SPEF
      - parasitics extracted from the final layout
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - constraints of the ``func`` mode, written with the timing model. The
+       source constraints (``constraints/wigeon_demod.sdc``) also hold the
+       ``shift`` mode.
 
-All views are built by the Makefile from a clean checkout. None is committed.
+``make views`` builds all of them from a clean checkout into ``build/views``.
+None is committed.
 
 Pins and layers
 ===============
@@ -44,30 +48,34 @@ Pins and layers
      - Ports
    * - west
      - 21
-     - sample bus
+     - sample bus, in the window 40 to 240 um
    * - east
      - 15
-     - output byte stream
+     - output byte stream, in the window 790 to 970 um
    * - north
      - 79
-     - register port, in the window x 854 to 1,194 um of the core
+     - register port, in the window 854 to 1,148 um
    * - south
      - 26
-     - clocks, resets, test and scan
+     - clocks and resets at 40 to 56 um and 964 to 1,032 um, test and scan
+       in the window 120 to 800 um
 
-The LEF gives each pin's layer and position. Signals inside the block use
-Metal1 to Metal5, and its grid uses Metal5 and TopMetal1. Only TopMetal2 is
-free for the chip over the block.
+Windows are measured along the edge from the core origin. The specification
+lists each clock and reset position under "Floorplan", "Pins". The LEF gives
+each pin's layer and position. Signals inside the block use Metal1 to Metal5,
+and its grid uses Metal5 and TopMetal1. Only TopMetal2 is free for the chip
+over the block.
 
 Power
 =====
 
-The block's supply pins (VDD and VSS) are its vertical TopMetal1 straps, which
-run the full height of the core. The chip's TopMetal2 straps should run east to
-west across the block and cross every TopMetal1 strap, with vias at each
-crossing. The block's IR analysis feeds the grid at those crossings.
-A coarser TopMetal2 pitch over the block than the one assumed there raises the
-block's drop, and the block must then be rechecked.
+The block's supply pins (VDD and VSS) are its vertical TopMetal1 straps,
+2.2 um wide at a 75.6 um pitch, which run the full height of the core. The
+chip's TopMetal2 straps should run east to west across the block and cross
+every TopMetal1 strap, with vias at each crossing. The block's IR analysis
+feeds the grid at those crossings. A coarser TopMetal2 pitch over the block
+than the one assumed there raises the block's drop, and the block must then be
+rechecked.
 
 The block's limit is 2.5% of the supply on each rail, static. That is its
 share of the chip's IR budget, because the chip's own drop down to the feed
@@ -81,8 +89,9 @@ Each has a root gate inside the block.
 
 - ``clk_core`` has a target insertion delay of at most 2.7 ns, from its pin to
   every sink (SRAM clock pins included), for balancing with the SoC's other
-  core-clock blocks. The measured value for balancing is in the run record of
-  the clock tree, not in this note.
+  core-clock blocks. The routed layout of ``runs/outline.rst`` gave 1.211 to
+  1.633 ns, before the fine-grain clock gates were added. The value to balance
+  against is the one in the sign-off run's record.
 - Skew is at most 0.6 ns within each domain. The other three clocks have no
   insertion target.
 - The sample interface is source synchronous. Its budget (data 4 ns min,
@@ -92,7 +101,8 @@ Each has a root gate inside the block.
   ``clk_out``. The register port budget is 10 ns for inputs and 9 ns for
   outputs on ``clk_reg``.
 
-In functional mode ``test_mode`` and ``scan_en`` are tied to 0. In ``shift``
+In functional mode ``test_mode``, ``scan_en`` and every ``scan_in`` are tied
+to 0. In ``shift``
 mode all four clocks run at 25 MHz, and the eight chains map to domains as the
 specification lists.
 

@@ -8,18 +8,20 @@ samples per symbol (7.2 Msym/s), recovers carrier, symbol timing and frames,
 deinterleaves 16 channels, decodes each channel with a rate-1/2,
 constraint-length-7 Viterbi decoder and hands the decoded bytes to the
 transport decoder. It is built in IHP SG13G2 as one block named
-``wigeon_demod``, with the core at 117.76 MHz, about 32,000 cells and seven
+``wigeon_demod``, with the core at 117.76 MHz, about 38,000 cells and seven
 SRAMs in four clock domains.
 
-We implement the block flat. At 32,000 cells a partition saves no run time,
+We implement the block flat. At this size a partition saves no run time,
 and it would add views, budgets and a second share of the IR drop. There is
 one level, one limits file (``signoff/wigeon_demod.limits.toml``) and one
 layout. The names of ports, clocks, modes and the level are fixed, because the
 limits file uses them.
 
-Every cell count, area, delay and utilization in this document is an estimate
-derived here. No run has measured any of them yet. Measured figures are kept
-in ``runs/``, each with the run that produced it.
+The cell counts, areas, delays and utilizations derived in this document are
+the plan's estimates. Measured figures are kept in ``runs/``, each with the run
+that produced it. Where a run has measured a figure, this document gives it
+beside the estimate and names the run. The sign-off run is recorded on its
+own.
 
 The ports, registers and the protocols seen at the boundary are specified in
 ``doc/interface.rst``.
@@ -46,7 +48,7 @@ core through handshakes, so a register access never waits on a stopped clock.
      - Instance
      - Clock
      - Function
-     - Cells (est.)
+     - Cells (plan's est.)
    * - Sample capture and FIFO
      - ``sample_capture``, ``sample_fifo``
      - ``u_capture``, ``u_fifo``
@@ -151,10 +153,20 @@ decoder units in ``viterbi_decoder`` (``u_viterbi``), which also holds the two
 survivor banks. The estimates add up to about 31,250 cells before clock tree,
 hold and repair buffers, and to about 32,000 after them.
 
+Synthesis gives 37,756 cells at ``ACS_UNITS = 8`` (``runs/size.rst``). The
+demodulator takes about 22,000 of them against 13,900 estimated, and the
+timing recovery alone about 9,000 with its two 18 x 18 multipliers and the
+detector multiplier. The 32,000 cells are the plan's estimate, and no unit
+was padded or cut to approach them.
+
 ``ACS_UNITS`` is the sizing parameter of ``viterbi_decoder``. It must divide
-the 64 states, so it takes 8, 16 or 32. We plan 16, which gives four core
-cycles per trellis step. After the first synthesis it is set to the value
-whose cell count comes nearest 32,000. Any of the three meets the throughput
+the 64 states, so it takes 8, 16 or 32. The plan took 16 (four core cycles per
+trellis step) and left the value to be set after the first synthesis, to the
+one whose cell count comes nearest 32,000. Synthesis gave 37,756, 38,556 and
+40,045 cells at 8, 16 and 32 units (``runs/size.rst``). Because the
+demodulator sets the size, the parameter moves the total by only about 2,300
+cells between its ends. The value 8 comes nearest, so ``ACS_UNITS`` is 8, with
+eight core cycles per trellis step. Any of the three meets the throughput
 below.
 
 SRAMs, clock gates and synchronizers are instantiated only through wrappers
@@ -351,7 +363,7 @@ punctured with the channel's rate from the block's first step.
 
 The decoder takes a full bank pair with its frame descriptor and decodes
 channels 0 to 15 in order, skipping disabled channels. One block takes
-``S x 64 / ACS_UNITS`` cycles in the ACS array (4S at 16 units). The survivor
+``S x 64 / ACS_UNITS`` cycles in the ACS array (8S at 8 units). The survivor
 banks alternate per block, so the traceback of block ``b`` (at most 224 reads,
 one a cycle) and the packet write run on one bank while the ACS array fills
 the other with block ``b + 1``. Traceback yields the bits last first, and the
@@ -422,8 +434,8 @@ Throughput
 ==========
 
 At rate 7/8 on all 16 channels a frame needs 16 x 224 = 3,584 trellis steps.
-At 16 units that is 14,336 core cycles of ACS work, against 34,020 cycles of
-frame time. At 8 units it is 28,672 cycles, still inside a frame.
+At the 8 units built that is 28,672 core cycles of ACS work, against 34,020
+cycles of frame time. The plan's 16 units would need 14,336.
 
 .. list-table:: Decode load per frame, all 16 channels enabled (estimates)
    :header-rows: 1
@@ -431,33 +443,33 @@ frame time. At 8 units it is 28,672 cycles, still inside a frame.
    * - Rate
      - Steps
      - Payload bits
-     - ACS cycles at 16 units
      - ACS cycles at 8 units
+     - ACS cycles at 16 units (plan)
    * - 1/2
      - 2,048
      - 1,920
-     - 8,192
      - 16,384
+     - 8,192
    * - 2/3
      - 2,720
      - 2,560
-     - 10,880
      - 21,760
+     - 10,880
    * - 3/4
      - 3,072
      - 2,944
-     - 12,288
      - 24,576
+     - 12,288
    * - 5/6
      - 3,408
      - 3,200
-     - 13,632
      - 27,264
+     - 13,632
    * - 7/8
      - 3,584
      - 3,456
-     - 14,336
      - 28,672
+     - 14,336
 
 At 7/8 the stream carries 12.6 Mbit/s of decoded bits (7.2 Msym/s x 2 x 7/8)
 before the UW, tails and pad bits are taken out. Of these, 3,456 payload bits a
@@ -470,13 +482,29 @@ full sample rate) prints two figures.
   over the core cycles from the start of its first block to its last packet
   written (``DECODE_CYCLES``), at 117.76 MHz, taking the worst frame. It must
   reach 12.6 Mbit/s. At 7/8 this means a frame decodes in at most 32,300
-  cycles. We expect about 14,600 cycles and 27.9 Mbit/s at 16 units (ACS work
-  plus the last traceback and packet), and about 14.1 Mbit/s at 8 units.
+  cycles. The plan expected about 27.9 Mbit/s at 16 units (ACS work plus the
+  last traceback and packet) and about 14.1 Mbit/s at 8 units.
 - ``FIGURE decode_margin_cycles`` is the least margin between the end of a
   frame's decoding and the UW that next needs its bank pair. That UW ends
-  2,112 symbols (about 34,540 cycles) after the frame's last data symbol, so we
-  expect about 19,900 cycles at 16 units. The run fails if any margin is
-  negative.
+  2,112 symbols (about 34,540 cycles) after the frame's last data symbol. The
+  plan expected about 19,900 cycles at 16 units. The run fails if any margin
+  is negative.
+
+At 8 units, bench run ``workload`` (16 payload channels at rate 7/8)
+measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Bound
+   * - ``decode_mbps``
+     - 14.0
+     - at least 12.6
+   * - ``decode_margin_cycles``
+     - 5,724
+     - at least 0
 
 
 Memories
@@ -558,9 +586,41 @@ Root gates and stop controllers
 -------------------------------
 
 Each clock has one glitch-free latch-based gate (``clock_gate`` around
-``sg13g2_slgcp_1``) at its root, and synthesis infers fine-grain gates below
-it. The sample and register root gates are always enabled and are kept so that
-all four trees have the same structure.
+``sg13g2_slgcp_1``) at its root. The sample and register root gates are always
+enabled and are kept so that all four trees have the same structure.
+
+Below the root gates, 82 fine-grain gates of the same wrapper are instantiated
+in the RTL, in front of register groups that load less often than every
+cycle. The plan had synthesis infer them, but synthesis gates no register
+whose clock passes an instantiated cell, and every register sits behind a root
+gate. About thirty trial builds with other settings and constraints inferred
+none (the tool notes in ``tools/log_excerpts.rst``, "Synthesis").
+
+.. list-table:: Fine-grain clock gates
+   :header-rows: 1
+
+   * - Units
+     - Gates
+     - Gated flops
+   * - demodulator
+     - 21
+     - 2,374 of its 2,507
+   * - register file, sample FIFO entries, output buffer, deinterleaver,
+       decoder control, traceback, packetizer
+     - 61
+     - 2,253
+   * - whole block
+     - 82
+     - about 4,600 of 6,116
+
+- The test enable of every gate is ``test_mode``, so every gate is open in
+  scan shift.
+- Each register keeps its own enable, so the function does not depend on the
+  gate.
+- A gate in front of registers with an asynchronous reset also opens while its
+  domain is in reset. The reset value then loads even in a two-state
+  simulation that starts in reset.
+- No synchronizer, Gray pointer or link-state flop is gated.
 
 The core and output clocks stop and restart through a request bit and an
 acknowledge bit in the register map. Each stop controller is clocked through an
@@ -659,7 +719,12 @@ output flush, without ``OUTPUT_FLUSHED``. At power-up the link has never run,
 so the first packet of each channel carries gap = 0.
 
 ``out_valid`` stays low and ``reg_ack`` is never given while the logic behind
-the port is in reset.
+the port is in reset. Every control output (``out_valid``, ``out_sop``,
+``reg_ack``) comes from a flop with a reset, ``out_sop`` resetting to 0, so
+none is unknown after reset. ``make x-check`` runs the RTL and the synthesized
+netlist from an unknown state and checks the control outputs at every cycle
+after reset, and ``out_data``, ``out_channel`` and ``reg_rdata`` while their
+byte or access is valid.
 
 Crossings
 ---------
@@ -785,15 +850,39 @@ Floorplan
 Outline
 -------
 
-The first estimate is 790,000 um2 of standard cells after tree and repair
-(32,000 cells at about 24.7 um2 each) and 534,965 um2 of SRAM, 1,325,000 um2 in
-total. At 56% utilization, counting cells and macros over the core area, that
-needs 2,366,000 um2. We take the outline from the macro stack, which comes
-within 1% of that. The core width is the 1,095 um front end plus a 784.48 um
-survivor bank, and the height is the top of deinterleaver banks 2 and 3 at
-1,249.78 um. So the core is 1,880 x 1,250 um (2,350,000 um2, ratio 1.50, 56.4%
-on the estimate) inside a 1,940 x 1,310 um die with a 30 um margin on every
-side. The outline is resized from the routed cell area at RTL freeze.
+The plan's first estimate was 790,000 um2 of standard cells after tree and
+repair (32,000 cells at about 24.7 um2 each) and 534,965 um2 of SRAM,
+1,325,000 um2 in total. At 56% utilization, counting cells and macros over the
+core area, that needs 2,366,000 um2. The plan took the outline from the macro
+stack, which comes within 1% of that. The core width was the 1,095 um front
+end plus a 784.48 um survivor bank, and the height the top of deinterleaver
+banks 2 and 3 at 1,249.78 um. So the planned core was 1,880 x 1,250 um inside
+a 1,940 x 1,310 um die. The first full pass used that outline
+(``runs/first_pass.rst``).
+
+At RTL freeze we resized the outline from the routed cell area of that pass.
+It routed 720,712 um2 of cells beside the 534,965 um2 of SRAM, 1,255,677 um2
+in all and 53.4% of the planned core. At 56% this needs 2,242,000 um2, which is
+1,834 x 1,223 um at 1.5:1.
+
+.. list-table:: Outline as built
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 1,894 x 1,280 um
+   * - core
+     - 1,834.08 x 1,220.94 um (3,821 sites x 323 rows, ratio 1.502)
+   * - core origin
+     - (29.76, 30.24) um, on the Metal1 to Metal5 track grid and a whole
+       number of rows from the die edge
+   * - routed utilization
+     - 56.19% at ``ACS_UNITS = 8`` (``runs/outline.rst``)
+
+The macro stack still fits the outline. The survivor banks end 0.80 um inside
+the east edge of the core and banks 2 and 3 end 2.18 um below its north edge.
+The 56.19% was measured before the fine-grain clock gates were instantiated.
 
 Macros
 ------
@@ -801,7 +890,10 @@ Macros
 SRAM pins all lie on one long edge, on Metal2, and the SRAMs block Metal1 to
 Metal4. Every SRAM therefore sits in a horizontal strip at R0 or MX with its
 pins facing a logic channel, and none is rotated. Positions are the lower-left
-corner of the placed outline in core coordinates.
+corner of the placed outline in core coordinates, as built after snapping to
+sites and rows. They keep the plan's arrangement, moved with the smaller
+outline so that the right-hand SRAMs stay on the east edge and the top row on
+the north edge.
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -811,66 +903,77 @@ corner of the placed outline in core coordinates.
      - Orientation
      - Pins face
    * - deinterleaver bank 2, bank 3
-     - (0, 1131), (437, 1131)
+     - (0, 1099.98), (436.80, 1099.98)
      - R0
      - south, into the deinterleaver channel
    * - deinterleaver bank 0, bank 1
-     - (0, 812), (437, 812)
+     - (0, 782.46), (436.80, 782.46)
      - MX
      - north, into the deinterleaver channel
    * - survivor 1
-     - (1095, 0)
+     - (1048.80, 0)
      - MX
      - north, into the Viterbi channel
    * - survivor 0
-     - (1095, 670)
+     - (1048.80, 642.60)
      - R0
      - south, into the Viterbi channel
    * - output buffer
-     - (1194, 1030)
+     - (1148.16, 997.92)
      - R0
      - south, into the output band
 
-Macros keep a halo of 20 to 40 um. The gap between banks 2 and 3 (and between
-banks 0 and 1) is 20.36 um. Soft placement blockages keep the placer out of
-SRAM channel mouths where congestion shows.
+Every macro keeps a halo of 20 um, and the rows are cut back by it. This keeps
+cells off the pin edge and leaves the Metal2 pin escapes free. The gap between
+banks 2 and 3 (and between banks 0 and 1) is 20.16 um. No placement blockage
+was needed. The global router left only a few edges one track over capacity,
+in the Viterbi channel between the ACS slots, and the detailed router resolved
+them with no violation (``runs/outline.rst``).
 
 Regions
 -------
 
-The logic estimates use the average cell area of 24.7 um2.
+The extents are those of the built floorplan (``runs/outline.rst``). The
+logic and density figures are the plan's estimates, made on the planned
+outline with the average cell area of 24.7 um2. Since then the front end has
+narrowed from 1,095 to 1,048.80 um, the Viterbi channel has dropped from 551
+to 523.8 um in height, and synthesis gave a larger demodulator and a smaller
+decoder than estimated, so the densities are a guide only. No run record
+gives the density by region. The placement density map (``make image``) shows
+it.
 
-.. list-table:: Regions (estimates)
+.. list-table:: Regions
    :header-rows: 1
    :widths: 20 28 24 14 14
 
    * - Region
-     - Extent (um)
+     - Extent as built (um)
      - Contents
-     - Logic (um2)
-     - Density after halos
+     - Logic, plan (um2)
+     - Density after halos, plan
    * - Front end
-     - x 0 to 1,095, y 0 to 812
+     - x 0 to 1,048.80, y 0 to 782.46
      - capture, FIFO, monitor, demodulator, frame synchronizer, clock control
      - 381,000
      - about 45%
    * - Deinterleaver channel
-     - x 0 to 854, y 931 to 1,131 (200 um high)
+     - x 0 to 853.44, y 901.24 to 1,099.98 (198.7 um high)
      - bank control, depuncturer, branch metrics
      - 49,000
      - 36 to 48%
    * - Viterbi channel
-     - x 1,095 to 1,880, y 119 to 670 (551 um high)
+     - x 1,048.80 to 1,834.08, y 118.78 to 642.60 (523.8 um high)
      - ACS array, path metrics, control, traceback
      - 205,000
      - 51 to 55%
    * - Output band
-     - x 1,095 to 1,880, y 789 to 1,030
+     - x 1,048.80 to 1,834.08, y 761.38 to 997.92
      - packetizer, output buffer control, ``clk_out`` domain
      - 62,000
      - 39 to 49%
    * - Register file
-     - x 854 to 1,095 from y 812 up, and x 1,095 to 1,194 from y 1,030 up
+     - x 853.44 to 1,048.80 from y 782.46 up, and x 1,048.80 to 1,148.16
+       from y 997.92 up
      - register file, under the north pin window
      - 74,000
      - about 65%, spreading south into the front end
@@ -884,6 +987,9 @@ Viterbi and deinterleaver channels.
 Pins
 ----
 
+Pin windows and positions are in um from the core origin, measured along the
+edge.
+
 .. list-table:: Pins by edge
    :header-rows: 1
 
@@ -894,32 +1000,81 @@ Pins
    * - west
      - 21
      - ``sample_i``, ``sample_q``, ``sample_valid``
-     - low on the edge, beside the capture registers
+     - window 40 to 240, beside the capture registers
    * - east
      - 15
      - ``out_data``, ``out_sop``, ``out_channel``, ``out_valid``,
        ``out_ready``
-     - within the output band, y 789 to 1,030
+     - window 790 to 970, within the output band (761.38 to 997.92)
    * - north
      - 79
      - ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write``, ``reg_rdata``,
        ``reg_ack``
-     - window x 854 to 1,194, pitch about 4.3 um
+     - window 854 to 1,148, between bank 3 and the output buffer, pitch
+       about 3.6 um
    * - south
      - 26
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - x 0 to 1,095, ``clk_sample`` near the south-west corner, ``clk_core``
-       near x 1,000
+     - west of survivor bank 1 (0 to 1,048.80), as listed below
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Pins
+     - Position
+   * - ``clk_sample``, ``rst_sample_n``
+     - 40, 56
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - window 120 to 800
+   * - ``rst_core_n``, ``clk_core``
+     - 964, 980
+   * - ``rst_reg_n``, ``clk_reg``
+     - 996, 1,008
+   * - ``rst_out_n``, ``clk_out``
+     - 1,020, 1,032
+
+``clk_sample`` enters beside the capture registers. ``clk_core`` enters near
+the middle of its domain, and ``clk_out`` and ``clk_reg`` at the east end of
+the free stretch, nearest the output band and the register file.
 
 Power grid
 ----------
 
-The grid uses Metal1 followpins along the rows, horizontal Metal5 straps and
-vertical TopMetal1 straps. The block's supply pins (VDD and VSS) are the
-TopMetal1 straps, which run the full height of the core. TopMetal2 is left to
-the chip. Each SRAM gets Metal5 straps across its Metal4 supply pins. Over the
-SRAMs, Metal5 straps are kept narrow and sparse, because Metal5 is the only
-signal layer there. Signals use Metal1 to Metal5.
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - Metal1
+     - horizontal
+     - 0.44
+     - one row
+     - followpins along the rows
+   * - Metal5
+     - horizontal
+     - 1.6
+     - 90.72 (24 rows)
+     - core straps, midway between two rails
+   * - Metal5
+     - horizontal
+     - 1.0
+     - 40
+     - SRAM straps across the Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 2.2
+     - 75.6
+     - straps over the full core height, the block's supply pins
+
+The core Metal5 straps lie midway between two rails, because a strap over a
+rail would block that rail's via stack to TopMetal1. Over the SRAMs the Metal5
+straps are kept narrow and sparse, because Metal5 is the only signal layer
+there. The block's supply pins (VDD and VSS) are the TopMetal1 straps, and
+nothing of the block lies on TopMetal2, which is left to the chip. Signals use
+Metal1 to Metal5.
 
 The grid is fed at the points where the chip's TopMetal2 straps cross the
 block's TopMetal1 straps. The block's IR analysis places its sources there.
@@ -968,7 +1123,7 @@ Core reset
 The core reset release must reach every core register within one cycle at the
 slow corner (recovery) and meet removal at the fast corner (1.32 V, -40 C). The
 synchronizer is placed near the die center and drives a buffered tree. The far
-flops lie up to about 1.6 mm (Manhattan) from the center, and we estimate the
+flops lie up to about 1.5 mm (Manhattan) from the center, and we estimate the
 release at about 2 ns at the slow corner, well inside 8.2 ns. Removal needs
 the release to arrive after the capture clock. With up to 0.6 ns of skew and
 50 ps of uncertainty, the shortest release branch must be about 0.75 ns at the
@@ -980,14 +1135,14 @@ Clock trees
 The core insertion delay must be at most 2.7 ns, to balance with the SoC's
 other core-clock blocks, and the skew at most 0.6 ns within each domain, SRAM
 clock pins included. The core's far sinks lie about 2.2 mm (Manhattan) from
-``clk_core`` near x 1,000 on the south edge. Grown outward from the pin, the
+``clk_core`` at 980 um on the south edge. Grown outward from the pin, the
 tree would leave the sinks near the pin at least 0.5 ns ahead of the far
-corners, most of the skew limit, before any local imbalance. The core tree
-therefore has a planned trunk on the upper signal layers from the pin to the
-die center (about 0.7 mm), and balanced branches of at most about 1.6 mm from
-there.
+corners, most of the skew limit, before any local imbalance. The plan
+therefore gave the core tree a hand-built trunk on the upper signal layers from
+the pin to the die center (about 0.7 mm), with balanced branches of at most
+about 1.6 mm from there.
 
-.. list-table:: Core insertion delay at the slow corner (estimate)
+.. list-table:: Core insertion delay at the slow corner (plan's estimate)
    :header-rows: 1
 
    * - Stage
@@ -1005,9 +1160,38 @@ there.
    * - total
      - 2.35
 
+We did not build the trunk. The tree builder, bounded for skew, gave the core
+tree 1.633 ns of insertion at most against the 2.7 ns limit on the routed
+layout (``runs/outline.rst``), and every domain's skew stayed inside 0.6 ns. A
+hand-built trunk would have added a flow step and bought margin that was not
+needed. That layout predates the fine-grain clock gates, which add a gate
+level in front of most sinks, so the sign-off run measures the trees again.
+
+.. list-table:: Clock trees as routed, SRAM clock pins included (``runs/outline.rst``)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - 1.211 to 1.633
+     - 0.422
+   * - ``clk_sample``
+     - 0.891 to 0.899
+     - 0.008
+   * - ``clk_out``
+     - 0.890 to 1.233
+     - 0.342
+   * - ``clk_reg``
+     - 0.979 to 1.002
+     - 0.023
+
+The SRAM clock pins arrive earliest in the core and output domains and set
+their skew.
+
 The stop controllers' twin gates keep their flops on the same tree depth (R4 in
-``doc/design_review.rst``). Insertion and skew are measured by the project's
-script on the routed database, over every sink of each domain.
+``doc/design_review.rst``). Insertion and skew are measured by ``make
+clock-report`` on the routed layout, over every sink of each domain.
 
 SRAM hold
 ---------

@@ -1,0 +1,57 @@
+Runs
+====
+
+One line for each run that decided something. Setup figures are at the
+slow corner (1.08 V, 125 C) and hold at the worst corner, from the flow's
+own reports unless the line names a sign-off run. Overflow is the global
+router's, against the real track capacity. DRC is the detailed router's
+count. Area is the placed standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - synthesis at 8, 16 and 32 ACS units
+     - size.rst
+     - synthesis
+     - +0.22 / +0.17 / +0.26 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 585,263 / 593,548 / 608,070 (synthesis)
+   * - first pass, plan outline, 16 units
+     - first_pass.rst
+     - GDS; sign-off groups one at a time
+     - +1.460
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 720,712
+   * - outline for 56%, 8 units
+     - outline.rst
+     - GDS
+     - +1.756
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 723,234
+   * - fine-grain clock gates
+     - clock_gating.rst
+     - GDS
+     - +1.598
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 733,600
