@@ -85,7 +85,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=rates", "+test=stop_restart", "+test=reset_core",
                  "+test=reset_sample", "+test=reset_out", "+test=reset_reg", "+test=config_midframe",
-                 "+test=backpressure", "+test=registers", "+test=sample_loss"]
+                 "+test=backpressure", "+test=registers", "+test=sample_loss", "+test=weak_signal"]
   },
   "spec": "doc/specification.rst",
   "model": "model/wigeon_model.py",

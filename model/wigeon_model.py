@@ -658,20 +658,30 @@ def _case_configs(name):
         return [_uniform_config(0xC)] * 2 + [changed] * 2
     if name == "reset":
         return [_uniform_config(0xA)] * CASE_FRAMES
+    if name == "weak":
+        return [_uniform_config(0x8)] * CASE_FRAMES
     raise KeyError(name)
 
 
 CASE_NAMES = ("workload", "rates", "stop", "config", "reset")
 
+# A weak, noisy signal at rate 1/2. Its hard decisions have errors, so it stays out of CASE_NAMES
+# and their symbol checks, and is written only if the model decodes it. The longer lead-in lets the
+# loops settle before the first unique word at this level.
+WEAK_CASES = {"weak": {"es_n0_db": 4.5, "scale": 12.0, "lead_in": 1280}}
+
 
 def generate_case(name):
     """Transmitted stream, samples and expected output of one vector case.
 
-    The stream is 320 random lead-in symbols, the case's frames and 48 random tail symbols that
-    flush the filters. The tail holds no unique word, so a testbench that replays the file sees
-    the synchronizer lose the frame at the end and find frame 0 again after the lead-in.
+    The stream is a random lead-in (320 symbols, or the weak case's own), the case's frames and 48
+    random tail symbols that flush the filters. The tail holds no unique word, so a testbench that
+    replays the file sees the synchronizer lose the frame at the end and find frame 0 again after
+    the lead-in.
     """
-    key = CASE_NAMES.index(name) + 1
+    key = (CASE_NAMES + tuple(WEAK_CASES)).index(name) + 1
+    setting = {"es_n0_db": ES_N0_DB, "scale": SAMPLE_SCALE, "lead_in": LEAD_IN_SYMBOLS}
+    setting.update(WEAK_CASES.get(name, {}))
     configs = _case_configs(name)
     draw = Random(key, 0).uniform(2)
     channel = {
@@ -679,11 +689,12 @@ def generate_case(name):
         "rate_offset_ppm": 20.0 if key % 2 else -20.0,
         "frequency_hz": 500.0 if key % 2 else -500.0,
         "phase": 2.0 * math.pi * float(draw[1]),
-        "es_n0_db": ES_N0_DB,
-        "scale": SAMPLE_SCALE,
+        "es_n0_db": setting["es_n0_db"],
+        "scale": setting["scale"],
     }
 
-    pieces = [Random(key, 1).bits(2 * LEAD_IN_SYMBOLS).reshape(LEAD_IN_SYMBOLS, 2)]
+    lead_in = setting["lead_in"]
+    pieces = [Random(key, 1).bits(2 * lead_in).reshape(lead_in, 2)]
     payloads = []
     for frame in range(len(configs)):
         blocks = []
@@ -699,8 +710,8 @@ def generate_case(name):
     pieces.append(Random(key, 3).bits(2 * TAIL_SYMBOLS).reshape(TAIL_SYMBOLS, 2))
     symbols = np.concatenate(pieces)
 
-    uw_starts = [LEAD_IN_SYMBOLS + frame * FRAME_SYMBOLS for frame in range(len(configs))]
-    frames_end = LEAD_IN_SYMBOLS + len(configs) * FRAME_SYMBOLS
+    uw_starts = [lead_in + frame * FRAME_SYMBOLS for frame in range(len(configs))]
+    frames_end = lead_in + len(configs) * FRAME_SYMBOLS
     _check_no_false_uw(symbols, uw_starts)
 
     samples_i, samples_q, peak = transmit(symbols, channel, Random(key, 4))

@@ -638,6 +638,8 @@ module tb_wigeon_demod;
   // OUTPUT PORT
   int   ready_percent = 100;
   bit   ready_hold_low = 1'b0;
+  int   hold_after_frame = -1;      // out_ready falls once this packet has been taken
+  int   hold_after_channel = 0;
   bit   ready_force_high = 1'b0;
   bit   out_quiet = 1'b0;           // an output stop is acknowledged
   int   out_release_edges = 0;
@@ -686,6 +688,11 @@ module tb_wigeon_demod;
         burst_best = burst;
     end else begin
       burst = 0;
+    end
+
+    if (hold_after_frame >= 0 && got[hold_after_frame][hold_after_channel] != 0) begin
+      ready_hold_low = 1'b1;
+      hold_after_frame = -1;
     end
 
     if (ready_force_high)
@@ -1233,9 +1240,13 @@ module tb_wigeon_demod;
   // OUTPUT BACK-PRESSURE
   task automatic run_backpressure();
     int dropped;
+    realtime release_time;
+    logic [31:0] value;
+    real late_least;
+    real late_most;
 
     // Frame 3 finds both bank pairs busy, so the loss shows on the frame after it.
-    start_stream(5);
+    start_stream(6);
     dropped = 3;
     want_present[dropped] = 2;
     want_gap[dropped] = 2;
@@ -1250,12 +1261,53 @@ module tb_wigeon_demod;
     #($urandom_range(20000) / 10.0);
     burst_best = 0;
     ready_hold_low = 1'b0;
+    release_time = $realtime;
     note("out_ready released");
+
+    // A second hold starts once channel 10 of frame 2 has left, while the
+    // port keeps up with the decoder. The 18 packets that the buffer then
+    // takes end with channel 12 of frame 4, so frame 4 finishes its ACS work
+    // with its last blocks waiting, and frame 5 is stored before the hold
+    // ends. Frame 5's first block then cannot start at once.
+    hold_after_frame = 2;
+    hold_after_channel = 10;
+
     #(30000.0);
     note($sformatf("longest run of back-to-back bytes after the release: %0d", burst_best));
     reg_wait(A_EVENTS, 32'h1 << EV_FRAME_DROPPED, 32'h1 << EV_FRAME_DROPPED, 5000.0,
              "EVENTS.FRAME_DROPPED after the hold");
+
+    while (!ready_hold_low)
+      #(100.0);
+    note("out_ready held low after channel 10 of frame 2");
+
+    // No UW follows frame 5, so it is the last frame decoded.
+    wait_samples(frame_uw[dropped + 2] + FRAME_SAMPLES + 200);
+    stream_on = 1'b0;
+    #($urandom_range(20000) / 10.0);
+    ready_hold_low = 1'b0;
+    note("out_ready released after frame 5 was stored");
     wait_required();
+
+    #(STATUS_AGE_NS + 500.0);
+    report_frame[0] = dropped + 2;
+    reg_read(A_DECODE_CYCLES, value);
+    report_cycles[0] = int'(value);
+    reg_read(A_DECODE_BITS, value);
+    report_bits[0] = int'(value);
+    decode_reports = 1;
+    check_decode_reports();
+
+    // The dropped frame's UW found no free pair. The pair came free when
+    // frame 1's decoding ended, after the first release and before frame 1's
+    // last byte, so the least margin is that negative wait.
+    late_least = (release_time - uw_end_time[dropped]) / core_period - 3000.0;
+    late_most = (frame_last_byte(1) - uw_end_time[dropped]) / core_period;
+    reg_read(A_DECODE_MARGIN, value);
+    note($sformatf("DECODE_MARGIN %0d core cycles after the dropped frame", $signed(value)));
+    if (real'($signed(value)) > -late_least || real'($signed(value)) < -late_most)
+      fail($sformatf("DECODE_MARGIN %0d core cycles, the dropped frame's wait seen at the ports gives %0.0f to %0.0f",
+                     $signed(value), -late_most, -late_least));
   endtask
 
   // STOP AND RESTART
@@ -1426,6 +1478,10 @@ module tb_wigeon_demod;
     reg_expect(A_DECODE_BITS, 32'hFFFF_FFFF, 32'h0, "DECODE_BITS after the core reset");
     reg_expect(A_DECODE_MARGIN, 32'hFFFF_FFFF, NO_MARGIN, "DECODE_MARGIN after the core reset");
     wait_required();
+
+    // Frames 2 and 3 took one pair each, and no UW has needed a pair again.
+    #(STATUS_AGE_NS + 500.0);
+    reg_expect(A_DECODE_MARGIN, 32'hFFFF_FFFF, NO_MARGIN, "DECODE_MARGIN after two frames stored since the core reset");
   endtask
 
   task automatic run_reset_out();
@@ -1457,30 +1513,22 @@ module tb_wigeon_demod;
     wait_required();
   endtask
 
-  task automatic run_reset_reg();
+  // A read raised just before rst_reg_n falls stands in the first cycle
+  // after the reset and is answered once the reset synchronizer lets go.
+  task automatic read_across_reg_reset(input logic [11:0] addr, output logic [31:0] data, output bit answered);
     int cycles;
-    logic [31:0] data;
-    logic [31:0] packets_before;
-
-    start_stream(3);
-    ready_percent = 80;
-
-    wait_packets(0, 4);
-    reg_read(A_PACKET_COUNT, packets_before);
-    note("read of ID started, rst_reg_n asserted before its acknowledge");
+    note($sformatf("read of address %h started, rst_reg_n asserted before its acknowledge", addr));
     @(posedge clk_reg);
     #(DRIVE_DELAY);
     reg_req = 1'b1;
     reg_write = 1'b0;
-    reg_addr = A_ID;
+    reg_addr = addr;
     #(1.0 + $urandom_range(1500) / 100.0);
     disturbances++;
     rst_reg_n = 1'b0;
     #((3.0 + $urandom_range(700) / 100.0) * reg_period);
     rst_reg_n = 1'b1;
 
-    // the request stands in the first cycle after the reset and is answered
-    // once the reset synchronizer lets go
     cycles = 0;
     do begin
       @(posedge clk_reg);
@@ -1488,14 +1536,28 @@ module tb_wigeon_demod;
       cycles++;
     end while (ack_sampled !== 1'b1 && cycles < 50);
     data = rdata_sampled;
+    answered = ack_sampled === 1'b1;
     reg_req = 1'b0;
-    note($sformatf("read of ID answered %0d clk_reg cycles after rst_reg_n rose", cycles));
+    note($sformatf("read of address %h answered %0d clk_reg cycles after rst_reg_n rose", addr, cycles));
     if (ack_sampled !== 1'b1)
       fail("no reg_ack for the request standing after the register reset");
     else if (cycles > ACK_CYCLES + 4)
       fail($sformatf("reg_ack seen %0d cycles after rst_reg_n rose, limit %0d (release on the third edge, then %0d cycles)",
                      cycles, ACK_CYCLES + 4, ACK_CYCLES));
-    else if (data !== ID_VALUE)
+  endtask
+
+  task automatic run_reset_reg();
+    logic [31:0] data;
+    logic [31:0] packets_before;
+    bit answered;
+
+    start_stream(3);
+    ready_percent = 80;
+
+    wait_packets(0, 4);
+    reg_read(A_PACKET_COUNT, packets_before);
+    read_across_reg_reset(A_ID, data, answered);
+    if (answered && data !== ID_VALUE)
       fail($sformatf("ID read after the register reset gives %h", data));
 
     reg_expect(A_CHANNEL_CFG0, 32'hFFFF_FFFF, 32'h8888_8888, "CHANNEL_CFG0 after the register reset");
@@ -1503,6 +1565,19 @@ module tb_wigeon_demod;
     write_channels(frame_cfg[1]);
     if (sample_pos > frame_uw[2] - 2 * UW_SAMPLES)
       fail("the register reset came too late to restore frame 2's configuration");
+
+    // A second reset once frame 0 is decoded, with a read of DECODE_BITS
+    // standing: no status copy can have arrived by the acknowledge, so the
+    // read gives the reset value.
+    wait_packets(0, frame_packet_count(0));
+    #(STATUS_AGE_NS + 500.0);
+    reg_expect(A_DECODE_BITS, 32'hFFFF_FFFF, frame_bits(0), "DECODE_BITS after frame 0");
+    read_across_reg_reset(A_DECODE_BITS, data, answered);
+    if (answered && data !== 32'd0)
+      fail($sformatf("DECODE_BITS read standing over the register reset gives %0d, not its reset value", data));
+    write_channels(frame_cfg[1]);
+    if (sample_pos > frame_uw[2] - 2 * UW_SAMPLES)
+      fail("the second register reset came too late to restore frame 2's configuration");
 
     // the next status copy shows the core's counts again
     #(STATUS_AGE_NS + 500.0);
@@ -1669,6 +1744,27 @@ module tb_wigeon_demod;
     #(STATUS_AGE_NS + 500.0);
     reg_expect(A_EVENTS, 32'h3F, 32'h0, "EVENTS after STATUS_CLEAR and one status age");
 
+    // Test mode opens every clock gate and holds the stop controllers and the
+    // sample clock monitor idle. The register map works as before.
+    test_mode = 1'b1;
+    note("test_mode high with scan_en low and every clock running");
+    reg_write32(A_CHANNEL_CFG1, 32'h2468_ACE1);
+    reg_expect(A_CHANNEL_CFG1, 32'hFFFF_FFFF, 32'h2468_ACE1, "CHANNEL_CFG1 written in test mode");
+    reg_write32(A_CHANNEL_CFG1, 32'h8888_8888);
+    reg_write32(A_STOP_REQUEST, 32'h3);
+    #(CORE_ACK_NS);
+    reg_expect(A_STOP_STATUS, 32'h3, 32'h0, "STOP_STATUS after both stop requests in test mode");
+    reg_write32(A_STOP_REQUEST, 32'h0);
+    sample_run = 1'b0;
+    #(LOSS_CYCLES * core_period + STATUS_AGE_NS + 500.0);
+    reg_expect(A_STATUS, 32'h2, 32'h2, "STATUS.SAMPLE_CLOCK_PRESENT with clk_sample stopped in test mode");
+    sample_run = 1'b1;
+    #(500.0);
+    test_mode = 1'b0;
+    #(STATUS_AGE_NS + 500.0);
+    reg_expect(A_EVENTS, 32'h3F, 32'h0, "EVENTS after the test mode phase");
+    reg_expect(A_STOP_STATUS, 32'h3, 32'h0, "STOP_STATUS after the test mode phase");
+
     reg_read(A_STATUS, data);
     note($sformatf("STATUS %h, slowest acknowledge %0d clk_reg cycles", data, ack_slowest));
   endtask
@@ -1762,12 +1858,27 @@ module tb_wigeon_demod;
     wait_required();
   endtask
 
+  // WEAK SIGNAL
+  // The case is a weak, noisy signal that the reference model decodes without
+  // error. A front-end fault that spoils the soft decisions, or that only
+  // shows at a low input level, turns into byte errors here.
+  task automatic run_weak_signal();
+    start_stream(frame_total);
+    ready_percent = 100;
+    wait_required();
+
+    // the tail after the last frame holds no UW
+    reg_wait(A_EVENTS, 32'h3F, 32'h1 << EV_UW_LOST, 5000.0, "EVENTS after the last frame of the case");
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, frame_total, "FRAME_COUNT after the weak signal");
+  endtask
+
   // RUN
-  localparam int RUNS = 11;
+  localparam int RUNS = 12;
   string  run_names [0:RUNS-1] = '{"workload", "rates", "stop_restart", "reset_core", "reset_sample", "reset_out",
-                                   "reset_reg", "config_midframe", "backpressure", "registers", "sample_loss"};
+                                   "reset_reg", "config_midframe", "backpressure", "registers", "sample_loss",
+                                   "weak_signal"};
   string  run_cases [0:RUNS-1] = '{"workload", "rates", "stop", "reset", "reset", "reset",
-                                   "reset", "config", "workload", "", "stop"};
+                                   "reset", "config", "workload", "", "stop", "weak"};
   int     run_id = -1;
   bit     go = 1'b0;
   string  test_name = "workload";
@@ -1938,6 +2049,15 @@ module tb_wigeon_demod;
     wait (go);
     if (run_id == 11) begin
       run_sample_loss();
+      #(2000.0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (go);
+    if (run_id == 12) begin
+      run_weak_signal();
       #(2000.0);
       finish_run();
     end
