@@ -195,9 +195,11 @@ module frame_sync (
     reg [63:0] descriptor_channels;
     wire       descriptor_clk;
 
+    // The gate also opens during reset, so that a reset already low at time zero loads the
+    // reset values from a clock edge in a two-state simulation.
     clock_gate u_gate_descriptor (
         .clk         (clk),
-        .enable      (decision_valid),
+        .enable      (decision_valid | ~rst_n),
         .test_enable (test_mode),
         .gated_clk   (descriptor_clk)
     );

@@ -87,7 +87,7 @@ module viterbi_control #(
     reg        frame_active;
     reg [15:0] remaining;                // enabled channels whose block has not started
     reg        first_block;
-    reg        loss_pending;             // loss not yet handed to the packetizer
+    reg        loss_pending;             // loss not yet taken by a first block
 
     // ACS STATE
     reg [1:0]  phase;
@@ -101,6 +101,7 @@ module viterbi_control #(
     reg [2:0]  info_rate    [0:1];
     reg [6:0]  info_seq     [0:1];
     reg        info_first   [0:1];
+    reg        info_loss    [0:1];
     reg        info_last    [0:1];
     reg        info_parity  [0:1];
 
@@ -150,9 +151,12 @@ module viterbi_control #(
                 first_block  <= 1'b1;
             end else if (start_block)
                 first_block <= 1'b0;
+            // A loss travels with the first block of its frame, so that the gap flag
+            // never lands on packets of the frame before it. A frame with no enabled
+            // channel passes its loss on to the next one.
             if (latch_frame & frame_descriptor[71])
                 loss_pending <= 1'b1;
-            else if (start_trace)
+            else if (start_block & first_block)
                 loss_pending <= 1'b0;
         end
     end
@@ -262,6 +266,7 @@ module viterbi_control #(
                     info_rate[i]    <= channel_rate;
                     info_seq[i]     <= frame_descriptor[70:64];
                     info_first[i]   <= first_block;
+                    info_loss[i]    <= first_block & loss_pending;
                     info_last[i]    <= (remaining_next == 16'd0);
                     info_parity[i]  <= frame_parity;
                 end
@@ -294,7 +299,7 @@ module viterbi_control #(
             block_channel <= info_channel[trace_bank];
             block_rate    <= info_rate[trace_bank];
             block_seq     <= info_seq[trace_bank];
-            block_loss    <= loss_pending;
+            block_loss    <= info_loss[trace_bank];
             block_first   <= info_first[trace_bank];
             block_last    <= info_last[trace_bank];
             block_parity  <= info_parity[trace_bank];
