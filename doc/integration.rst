@@ -3,7 +3,7 @@ Integration notes
 ==================
 
 ``wigeon_demod`` is one flat hard block in IHP SG13G2, with a die of
-1,894 x 1,280 um and seven SRAMs inside. The core is 1,834.08 x 1,220.94 um
+1,903.6 x 1,287.56 um and seven SRAMs inside. The core is 1,843.68 x 1,228.50 um
 with its origin at (29.76, 30.24) um. The outline was resized for 56%
 utilization at RTL freeze (``runs/outline.rst``). The block is signed off only
 when its run record in ``runs/`` says so, and every figure below that is not a
@@ -54,7 +54,7 @@ Pins and layers
      - output byte stream, in the window 790 to 970 um
    * - north
      - 79
-     - register port, in the window 854 to 1,148 um
+     - register port, in the window 854 to 1,157 um
    * - south
      - 26
      - clocks and resets at 40 to 56 um and 964 to 1,032 um, test and scan

@@ -863,7 +863,9 @@ a 1,940 x 1,310 um die. The first full pass used that outline
 At RTL freeze we resized the outline from the routed cell area of that pass.
 It routed 720,712 um2 of cells beside the 534,965 um2 of SRAM, 1,255,677 um2
 in all and 53.4% of the planned core. At 56% this needs 2,242,000 um2, which is
-1,834 x 1,223 um at 1.5:1.
+1,834 x 1,223 um at 1.5:1 (``runs/outline.rst``). The fine-grain clock gates
+then raised the routed cell area to 733,600 um2 (56.65% of that core), so the
+core grew once more, by 20 sites and 2 rows.
 
 .. list-table:: Outline as built
    :header-rows: 1
@@ -871,18 +873,17 @@ in all and 53.4% of the planned core. At 56% this needs 2,242,000 um2, which is
    * - Item
      - Value
    * - die
-     - 1,894 x 1,280 um
+     - 1,903.6 x 1,287.56 um
    * - core
-     - 1,834.08 x 1,220.94 um (3,821 sites x 323 rows, ratio 1.502)
+     - 1,843.68 x 1,228.50 um (3,841 sites x 325 rows, ratio 1.501)
    * - core origin
      - (29.76, 30.24) um, on the Metal1 to Metal5 track grid and a whole
        number of rows from the die edge
    * - routed utilization
-     - 56.19% at ``ACS_UNITS = 8`` (``runs/outline.rst``)
+     - 56.12% with the fine-grain clock gates (``runs/outline.rst``)
 
-The macro stack still fits the outline. The survivor banks end 0.80 um inside
+The macro stack still fits the outline. The survivor banks end 0.32 um inside
 the east edge of the core and banks 2 and 3 end 2.18 um below its north edge.
-The 56.19% was measured before the fine-grain clock gates were instantiated.
 
 Macros
 ------
@@ -903,23 +904,23 @@ the north edge.
      - Orientation
      - Pins face
    * - deinterleaver bank 2, bank 3
-     - (0, 1099.98), (436.80, 1099.98)
+     - (0, 1107.54), (436.80, 1107.54)
      - R0
      - south, into the deinterleaver channel
    * - deinterleaver bank 0, bank 1
-     - (0, 782.46), (436.80, 782.46)
+     - (0, 790.02), (436.80, 790.02)
      - MX
      - north, into the deinterleaver channel
    * - survivor 1
-     - (1048.80, 0)
+     - (1058.88, 0)
      - MX
      - north, into the Viterbi channel
    * - survivor 0
-     - (1048.80, 642.60)
+     - (1058.88, 642.60)
      - R0
      - south, into the Viterbi channel
    * - output buffer
-     - (1148.16, 997.92)
+     - (1156.80, 1005.48)
      - R0
      - south, into the output band
 
@@ -936,7 +937,7 @@ Regions
 The extents are those of the built floorplan (``runs/outline.rst``). The
 logic and density figures are the plan's estimates, made on the planned
 outline with the average cell area of 24.7 um2. Since then the front end has
-narrowed from 1,095 to 1,048.80 um, the Viterbi channel has dropped from 551
+narrowed from 1,095 to 1,058.88 um, the Viterbi channel has dropped from 551
 to 523.8 um in height, and synthesis gave a larger demodulator and a smaller
 decoder than estimated, so the densities are a guide only. No run record
 gives the density by region. The placement density map (``make image``) shows
@@ -952,7 +953,7 @@ it.
      - Logic, plan (um2)
      - Density after halos, plan
    * - Front end
-     - x 0 to 1,048.80, y 0 to 782.46
+     - x 0 to 1,058.88, y 0 to 790.02
      - capture, FIFO, monitor, demodulator, frame synchronizer, clock control
      - 381,000
      - about 45%
@@ -962,18 +963,18 @@ it.
      - 49,000
      - 36 to 48%
    * - Viterbi channel
-     - x 1,048.80 to 1,834.08, y 118.78 to 642.60 (523.8 um high)
+     - x 1,058.88 to 1,843.68, y 118.78 to 642.60 (523.8 um high)
      - ACS array, path metrics, control, traceback
      - 205,000
      - 51 to 55%
    * - Output band
-     - x 1,048.80 to 1,834.08, y 761.38 to 997.92
+     - x 1,058.88 to 1,843.68, y 761.38 to 1,005.48
      - packetizer, output buffer control, ``clk_out`` domain
      - 62,000
      - 39 to 49%
    * - Register file
-     - x 853.44 to 1,048.80 from y 782.46 up, and x 1,048.80 to 1,148.16
-       from y 997.92 up
+     - x 853.44 to 1,058.88 from y 790.02 up, and x 1,058.88 to 1,156.80
+       from y 1,005.48 up
      - register file, under the north pin window
      - 74,000
      - about 65%, spreading south into the front end
@@ -1005,17 +1006,17 @@ edge.
      - 15
      - ``out_data``, ``out_sop``, ``out_channel``, ``out_valid``,
        ``out_ready``
-     - window 790 to 970, within the output band (761.38 to 997.92)
+     - window 790 to 970, within the output band (761.38 to 1,005.48)
    * - north
      - 79
      - ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write``, ``reg_rdata``,
        ``reg_ack``
-     - window 854 to 1,148, between bank 3 and the output buffer, pitch
+     - window 854 to 1,157, between bank 3 and the output buffer, pitch
        about 3.6 um
    * - south
      - 26
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - west of survivor bank 1 (0 to 1,048.80), as listed below
+     - west of survivor bank 1 (0 to 1,058.88), as listed below
 
 .. list-table:: South edge
    :header-rows: 1

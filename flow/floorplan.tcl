@@ -34,13 +34,13 @@ puts [format "core: %.2f x %.2f um at (%.2f, %.2f), %d rows" \
 # north edge, and the deinterleaver channel keeps its 200 um. Every SRAM keeps its pin
 # edge (the bottom edge at R0) toward a logic channel, so nothing is rotated.
 set macro_plan {
-  u_deint/bank2/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0  1099  R0
-  u_deint/bank3/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437  1099  R0
-  u_deint/bank0/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0   781  MX
-  u_deint/bank1/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437   781  MX
-  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1049     0  MX
-  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1049   641  R0
-  u_outbuf/ram/u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist  1148   998  R0
+  u_deint/bank2/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0  1107  R0
+  u_deint/bank3/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437  1107  R0
+  u_deint/bank0/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0   790  MX
+  u_deint/bank1/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437   790  MX
+  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1059     0  MX
+  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1059   643  R0
+  u_outbuf/ram/u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist  1157  1005  R0
 }
 
 set macros {}

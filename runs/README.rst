@@ -55,3 +55,12 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 733,600
+   * - second resize for 56% with the clock gates
+     - outline.rst
+     - GDS
+     - +1.520
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 736,142

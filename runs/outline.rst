@@ -94,3 +94,43 @@ of 1.63 ns is well inside the 2.7 ns limit, so no hand-built trunk was
 needed. The global router left a few edges one track over capacity in
 the Viterbi channel, between the ACS slots, which the detailed router
 resolved with no violation.
+
+Second resize, with the fine-grain clock gates
+----------------------------------------------
+
+The 82 fine-grain clock gates (``runs/clock_gating.rst``) and the deeper
+trees behind them raised the routed cell area to 733,600 um2, and the
+utilization of the 1,834 x 1,221 um core to 56.65%. The core grew by 20
+sites and 2 rows to 1,843.68 x 1,228.50 um (3,841 sites by 325 rows,
+ratio 1.501) inside a 1,903.6 x 1,287.56 um die. The macros moved with
+the edges as before: survivor banks at x 1,058.88, the output buffer at
+(1,156.80, 1,005.48), deinterleaver banks at y 790.02 and 1,107.54. The
+register pin window is now x 854 to 1,157.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1,834 x 1,221 um core
+     - 1,843.68 x 1,228.50 um core
+   * - routed utilization
+     - 56.65%
+     - 56.12%
+   * - setup WNS after routing (ns)
+     - +1.598
+     - +1.520
+   * - hold WNS after routing (ns)
+     - +0.075
+     - +0.083
+   * - core insertion, max (ns)
+     - 1.829
+     - 1.928
+   * - core skew (ns)
+     - 0.521
+     - 0.434
+   * - output skew (ns)
+     - 0.381
+     - 0.371
+
+The floorplan check passed on the placed layout. These are the flow's
+own figures; the sign-off run on this outline is recorded separately.
