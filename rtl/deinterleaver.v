@@ -37,7 +37,7 @@ module deinterleaver (
 
     // PAIR STATE
     reg [1:0]  pair_state [0:1];
-    reg [71:0] descriptor [0:1];
+    reg [143:0] descriptor;                 // one 72-bit word a pair, written under its own gate
     reg        last_fill;                 // pair that took the latest frame
     reg        head;                      // oldest full pair, read by the decoder
     reg        loss_pending;              // loss not yet written into a descriptor
@@ -53,7 +53,7 @@ module deinterleaver (
     wire fill_abort  = fs_frame_abort & filling;
 
     assign frame_ready      = (pair_state[head] == FULL);
-    assign frame_descriptor = descriptor[head];
+    assign frame_descriptor = descriptor[72*head +: 72];
 
     genvar p;
     generate
@@ -83,7 +83,7 @@ module deinterleaver (
 
             always @(posedge descriptor_clk) begin
                 if (descriptor_load)
-                    descriptor[p] <= {fs_descriptor[71] | loss_pending, fs_descriptor[70:0]};
+                    descriptor[72*p +: 72] <= {fs_descriptor[71] | loss_pending, fs_descriptor[70:0]};
             end
         end
     endgenerate
@@ -155,7 +155,7 @@ module deinterleaver (
     reg        captured;
     reg [1:0]  captured_bank;
     reg [1:0]  captured_lane;
-    reg [31:0] capture [0:3];
+    reg [127:0] capture;                    // one 32-bit word a bank, written under its own gate
     wire [31:0] bank_rdata [0:3];
     wire [3:0] write_here;
     wire [3:0] read_here;
@@ -210,7 +210,7 @@ module deinterleaver (
 
     always @(posedge read_data_clk) begin
         if (captured)
-            read_data <= capture[captured_bank][8*captured_lane +: 8];
+            read_data <= capture[32*captured_bank + 8*captured_lane +: 8];
     end
 
     // BANKS
@@ -232,7 +232,7 @@ module deinterleaver (
 
             always @(posedge capture_clk) begin
                 if (capture_load)
-                    capture[b] <= bank_rdata[b];
+                    capture[32*b +: 32] <= bank_rdata[b];
             end
         end
     endgenerate
@@ -281,7 +281,7 @@ module deinterleaver (
     // A pair freed by the decoder ages until the next unique word claims it. A unique
     // word that finds no free pair starts a late count, closed as a negative margin
     // when the decoder frees the next pair.
-    reg [19:0] age [0:1];
+    reg [39:0] age;                         // one 20-bit count a pair, counted under its own gate
     reg [1:0]  aging;
     reg [19:0] late;
     reg        late_running;
@@ -309,9 +309,9 @@ module deinterleaver (
 
             always @(posedge age_clk) begin
                 if (age_clear)
-                    age[p] <= 20'd0;
-                else if (aging[p] & (age[p] != AGE_MAX))
-                    age[p] <= age[p] + 20'd1;
+                    age[20*p +: 20] <= 20'd0;
+                else if (aging[p] & (age[20*p +: 20] != AGE_MAX))
+                    age[20*p +: 20] <= age[20*p +: 20] + 20'd1;
             end
         end
     endgenerate
@@ -344,7 +344,7 @@ module deinterleaver (
         if (frame_done & late_running)
             margin_cycles <= -{1'b0, late};
         else if (take)
-            margin_cycles <= {1'b0, age[take_pair]};
+            margin_cycles <= {1'b0, age[20*take_pair +: 20]};
     end
 
     clock_gate u_gate_late (

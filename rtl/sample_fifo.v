@@ -112,25 +112,21 @@ module sample_fifo (
     end
 
     // ENTRY STORE
-    genvar entry_index;
-    generate
-        for (entry_index = 0; entry_index < 16; entry_index = entry_index + 1) begin : g_entry
-            wire entry_write = store & (write_bin[3:0] == entry_index);
-            wire entry_clk;
+    // One gate serves all sixteen entries, so that the store stays a single array written
+    // from one process.
+    wire storage_clk;
 
-            clock_gate u_gate_entry (
-                .clk         (sample_clk),
-                .enable      (entry_write),
-                .test_enable (test_mode),
-                .gated_clk   (entry_clk)
-            );
+    clock_gate u_gate_storage (
+        .clk         (sample_clk),
+        .enable      (store),
+        .test_enable (test_mode),
+        .gated_clk   (storage_clk)
+    );
 
-            always @(posedge entry_clk) begin
-                if (entry_write)
-                    storage[entry_index] <= {write_gap, capture_q, capture_i};
-            end
-        end
-    endgenerate
+    always @(posedge storage_clk) begin
+        if (store)
+            storage[write_bin[3:0]] <= {write_gap, capture_q, capture_i};
+    end
 
     // READ SIDE LINK
     reg        write_ready_seen;

@@ -97,13 +97,15 @@ module viterbi_control #(
     reg [1:0]  bank_state [0:1];
 
     // BLOCK INFORMATION PER BANK
-    reg [3:0]  info_channel [0:1];
-    reg [2:0]  info_rate    [0:1];
-    reg [6:0]  info_seq     [0:1];
-    reg        info_first   [0:1];
-    reg        info_loss    [0:1];
-    reg        info_last    [0:1];
-    reg        info_parity  [0:1];
+    // Block information of both survivor banks, one field a bank. The fields are flat
+    // words, not arrays, because each bank's half is written under its own clock gate.
+    reg [7:0]  info_channel;
+    reg [5:0]  info_rate;
+    reg [13:0] info_seq;
+    reg [1:0]  info_first;
+    reg [1:0]  info_loss;
+    reg [1:0]  info_last;
+    reg [1:0]  info_parity;
 
     wire [3:0]  channel        = lowest_channel(remaining);
     wire [15:0] remaining_next = remaining & (remaining - 16'd1);
@@ -112,7 +114,7 @@ module viterbi_control #(
     wire latch_frame  = ~frame_active & frame_ready;
     wire start_block  = frame_active & ~frame_done & (remaining != 16'd0) & (phase == IDLE)
                         & (bank_state[acs_bank] == FREE);
-    wire finish_block = consume & (step == last_step_of(info_rate[acs_bank]));
+    wire finish_block = consume & (step == last_step_of(info_rate[3*acs_bank +: 3]));
     wire start_trace  = (bank_state[trace_bank] == WRITTEN) & (bank_state[~trace_bank] != TRACING)
                         & block_ready;
 
@@ -129,7 +131,7 @@ module viterbi_control #(
 
     assign traceback_start     = start_trace;
     assign traceback_bank      = trace_bank;
-    assign traceback_last_step = last_step_of(info_rate[trace_bank]);
+    assign traceback_last_step = last_step_of(info_rate[3*trace_bank +: 3]);
 
     // FRAMES
     always @(posedge clk or negedge rst_n) begin
@@ -262,9 +264,9 @@ module viterbi_control #(
 
             always @(posedge info_clk) begin
                 if (info_load) begin
-                    info_channel[i] <= channel;
-                    info_rate[i]    <= channel_rate;
-                    info_seq[i]     <= frame_descriptor[70:64];
+                    info_channel[4*i +: 4] <= channel;
+                    info_rate[3*i +: 3]    <= channel_rate;
+                    info_seq[7*i +: 7]     <= frame_descriptor[70:64];
                     info_first[i]   <= first_block;
                     info_loss[i]    <= first_block & loss_pending;
                     info_last[i]    <= (remaining_next == 16'd0);
@@ -296,9 +298,9 @@ module viterbi_control #(
 
     always @(posedge block_clk) begin
         if (start_trace) begin
-            block_channel <= info_channel[trace_bank];
-            block_rate    <= info_rate[trace_bank];
-            block_seq     <= info_seq[trace_bank];
+            block_channel <= info_channel[4*trace_bank +: 4];
+            block_rate    <= info_rate[3*trace_bank +: 3];
+            block_seq     <= info_seq[7*trace_bank +: 7];
             block_loss    <= info_loss[trace_bank];
             block_first   <= info_first[trace_bank];
             block_last    <= info_last[trace_bank];
