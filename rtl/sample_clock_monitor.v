@@ -68,7 +68,7 @@ module sample_clock_monitor (
     end
 
     loss_within_64_cycles : assert property (
-        @(posedge clk) disable iff (test_mode)
+        @(posedge clk) disable iff (test_mode || !rst_n)
         (checker_quiet >= 7'd64) |-> sample_lost
     );
 
