@@ -402,6 +402,7 @@ module tb_wigeon_demod;
   realtime got_time [0:MAX_FRAMES-1][0:15];
   int      seq_seen [0:MAX_FRAMES-1];
   int      frame_packets [0:MAX_FRAMES-1];
+  int      frame_gaps [0:MAX_FRAMES-1];     // packets of the frame that carry the gap flag
   int      last_packet_frame = -1;
   int      last_packet_channel = 15;
   int      packets_total = 0;
@@ -498,8 +499,10 @@ module tb_wigeon_demod;
     last_packet_frame = f;
     last_packet_channel = c;
 
-    if (gap)
+    if (gap) begin
       packets_with_gap++;
+      frame_gaps[f]++;
+    end
     last_frame[c] = f;
     chan_loss[c] = truncated;
     chan_mark[c] = disturbances;
@@ -596,6 +599,7 @@ module tb_wigeon_demod;
     for (int f = 0; f < MAX_FRAMES; f++) begin
       seq_seen[f] = -1;
       frame_packets[f] = 0;
+      frame_gaps[f] = 0;
       frame_end_time[f] = 1.0e18;
       uw_end_time[f] = 1.0e18;
       want_present[f] = 2;
@@ -1000,6 +1004,14 @@ module tb_wigeon_demod;
       #(500.0);
   endtask
 
+  // Returns just after the clk_sample edge that takes sample number position.
+  task automatic wait_sample_edge(input int position);
+    while (sample_pos <= position) begin
+      @(posedge clk_sample);
+      #(1.0);
+    end
+  endtask
+
   task automatic wait_packets(input int f, input int count);
     while (frame_packets[f] < count)
       #(50.0);
@@ -1244,11 +1256,13 @@ module tb_wigeon_demod;
     logic [31:0] value;
     real late_least;
     real late_most;
+    logic [31:0] stalled;
 
-    // Frame 3 finds both bank pairs busy, so the loss shows on the frame after it.
+    // Frame 3 finds both bank pairs busy, so the loss shows on the frame
+    // after it. The frame is dropped whole and none of its packets may leave.
     start_stream(6);
     dropped = 3;
-    want_present[dropped] = 2;
+    want_present[dropped] = 0;
     want_gap[dropped] = 2;
     want_gap[dropped + 1] = 1;
     ready_percent = 100;
@@ -1257,7 +1271,17 @@ module tb_wigeon_demod;
       #(20.0);
     ready_hold_low = 1'b1;
     note("out_ready held low");
+
+    // Across the dropped frame's UW the decoder has written all of frame 0
+    // and part of frame 1, and it writes nothing more while frame 2 waits.
+    wait_samples(frame_uw[dropped] - 300);
+    reg_read(A_PACKET_COUNT, stalled);
     wait_samples(frame_uw[dropped] + UW_SAMPLES + 600);
+    reg_expect(A_PACKET_COUNT, 32'hFFFF_FFFF, stalled, "PACKET_COUNT while the decoder is stalled");
+    note($sformatf("PACKET_COUNT %0d across the dropped frame's UW", stalled));
+    if (int'(stalled) <= frame_packet_count(0) || int'(stalled) >= frame_packet_count(0) + frame_packet_count(1))
+      fail($sformatf("PACKET_COUNT %0d at the dropped frame's UW, frame 1 should be partly decoded", stalled));
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, dropped + 1, "FRAME_COUNT counts the dropped frame's UW");
     #($urandom_range(20000) / 10.0);
     burst_best = 0;
     ready_hold_low = 1'b0;
@@ -1781,19 +1805,51 @@ module tb_wigeon_demod;
     real least_returned;
     real limit;
     int losses;
+    int first_repeat;      // found by search after the case's last frame
+    int clean;             // stored whole before the second clock loss
+    int cut;               // loses its samples
+    int marked;            // carries that loss
+    int stale;             // its unique word is split by a core stop
+    int next_found;
+    int packets_per_buffer;
+    int hold_channel;
+    int written_at_release;
+    int written_before;
+    logic [31:0] data;
 
     least_declared = 1.0e9;
     least_returned = 1.0e9;
     lost = frame_total >= 5 ? 1 : 0;
     overrun = lost + 2;
-    repeat_case(overrun + 2);
-    expect_frames(0, overrun + 1, 1, 0, 1'b1);
+    first_repeat = frame_total;
+    clean = first_repeat + 1;
+    cut = clean + 1;
+    marked = clean + 2;
+    stale = 2 * frame_total;
+    next_found = stale + 1;
+    repeat_case(next_found + 2);
+    expect_frames(0, next_found, 1, 0, 1'b1);
     want_present[lost] = 2;
     want_gap[lost] = 2;
     want_gap[lost + 1] = 1;
     want_present[overrun] = 2;
     want_gap[overrun] = 2;
     want_gap[overrun + 1] = 1;
+    want_gap[first_repeat] = 1;
+    want_present[cut] = 0;
+    want_gap[marked] = 1;
+    want_present[stale] = 0;
+    want_gap[next_found] = 1;
+    want_seq[next_found] = stale;
+
+    // The repeats must leave a stretch without a UW ahead of the first
+    // repeated frame and ahead of the split UW.
+    if (frame_uw[first_repeat] - frame_uw[first_repeat - 1] < FRAME_SAMPLES + 2 * UW_SAMPLES ||
+        frame_uw[stale] - frame_uw[stale - 1] < FRAME_SAMPLES + 2 * UW_SAMPLES)
+      fail("sample_loss: the case leaves no gap between its last frame and its repeat");
+    for (int c = 0; c < 16; c++)
+      if (exp_len[clean][c] != exp_len[clean][0] || exp_len[clean][c] == 0)
+        fail("sample_loss: the held-output step needs every channel enabled at one rate");
     bring_up();
     write_channels(frame_cfg[0]);
     ready_percent = 90;
@@ -1855,7 +1911,89 @@ module tb_wigeon_demod;
     sample_period = 69.444;
     reg_wait(A_EVENTS, 32'h1 << EV_FIFO_OVERRUN, 32'h1 << EV_FIFO_OVERRUN, 20000.0, "EVENTS.FIFO_OVERRUN");
     reg_expect(A_EVENTS, 32'h1 << EV_SAMPLE_LOSS, 32'h0, "EVENTS.SAMPLE_CLOCK_LOSS after an overrun with the clock running");
+
+    // OUTPUT HELD ACROSS TWO FRAMES
+    // out_ready falls once channel hold_channel of the frame before the
+    // first repeat has left. The buffer then takes the rest of that frame,
+    // the whole first repeat and all but the last three blocks of the clean
+    // frame, so those three blocks still wait when the marked frame is
+    // stored. The hold ends before the split UW, which is far enough ahead
+    // for the three blocks to finish.
+    packets_per_buffer = 512 / (exp_len[clean][0] + 1);
+    hold_channel = 15 - (packets_per_buffer - 16 - 13);
+    if (hold_channel < 0 || hold_channel > 15)
+      fail($sformatf("sample_loss: %0d packets fill the output buffer, too many to hold three blocks back",
+                     packets_per_buffer));
+    hold_after_frame = first_repeat - 1;
+    hold_after_channel = hold_channel;
+
+    // SAMPLE CLOCK LOSS BEHIND A STORED FRAME
+    // The clean frame is whole and decoding when the clock stops 64 data
+    // symbols into the next frame. The clean frame keeps gap = 0, the cut
+    // frame is lost after its UW was counted, and the marked frame carries
+    // the flag on every channel.
+    wait_samples(frame_uw[cut] - 400);
+    reg_write32(A_CONTROL, 32'h3);
+    reg_expect(A_EVENTS, 32'h1 << EV_SAMPLE_LOSS, 32'h0, "EVENTS.SAMPLE_CLOCK_LOSS after STATUS_CLEAR");
+    wait_sample_edge(frame_uw[cut] + UW_SAMPLES + 128);
+    sample_run = 1'b0;
+    disturbances++;
+    note($sformatf("clk_sample stopped after data symbol 63 of frame %0d; frame %0d ended %0.0f core cycles ago with %0d packets out",
+                   cut, clean, ($realtime - frame_end_time[clean]) / core_period, frame_packets[clean]));
+    if (frames_ended <= clean)
+      fail($sformatf("sample_loss: frame %0d was not whole when the clock stopped", clean));
+    reg_wait(A_STATUS, 32'h2, 32'h0, 5000.0, "STATUS.SAMPLE_CLOCK_PRESENT after the clock stops behind a stored frame");
+    #(1000.0);
+    sample_run = 1'b1;
+    reg_wait(A_STATUS, 32'h2, 32'h2, 5000.0, "STATUS.SAMPLE_CLOCK_PRESENT after the clock returns");
+    reg_expect(A_EVENTS, 32'h1 << EV_SAMPLE_LOSS, 32'h1 << EV_SAMPLE_LOSS, "EVENTS.SAMPLE_CLOCK_LOSS behind a stored frame");
+
+    wait_samples(frame_uw[marked] + UW_SAMPLES + 200);
+    #(STATUS_AGE_NS + 500.0);
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, marked + 1, "FRAME_COUNT counts the UW of the frame lost after it");
+
+    // The marked frame is stored whole while the clean frame's last blocks
+    // wait. PACKET_COUNT now tells how many of the clean frame's packets are
+    // written, once the earlier frames' packets are known at the end.
+    wait_samples(frame_uw[marked] + FRAME_SAMPLES + 100);
+    if (hold_after_frame >= 0)
+      fail("sample_loss: out_ready was never held low");
+    reg_read(A_PACKET_COUNT, data);
+    written_at_release = int'(data);
+    ready_hold_low = 1'b0;
+    note($sformatf("out_ready released with frame %0d stored; PACKET_COUNT %0d", marked, written_at_release));
+
+    // CORE STOP INSIDE A UNIQUE WORD
+    // The request reaches the core with about 24 of the 32 UW symbols at
+    // the port, and the clock stays stopped well past the 131 cycles in
+    // which the sample FIFO fills. Neither the held samples nor the
+    // correlator history may complete the UW after the restart, so no frame
+    // is counted until the next true UW.
+    wait_samples(frame_uw[stale] - 200);
+    reg_write32(A_CONTROL, 32'h3);
+    wait_sample_edge(frame_uw[stale] + 46);
+    note($sformatf("core stop requested inside the UW of frame %0d", stale));
+    core_stop(FIFO_CYCLES + 60);
+    #(STATUS_AGE_NS + 2000.0);
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, stale, "FRAME_COUNT after a core restart inside a UW");
+    reg_expect(A_EVENTS, 32'h1 << EV_CORE_RESTARTED, 32'h1 << EV_CORE_RESTARTED, "EVENTS.CORE_RESTARTED");
+    wait_samples(frame_uw[next_found] + UW_SAMPLES + 200);
+    #(STATUS_AGE_NS + 500.0);
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, stale + 1, "FRAME_COUNT after the first UW past the core stop");
+
     wait_required();
+
+    written_before = 0;
+    for (int f = 0; f < clean; f++)
+      written_before += frame_packets[f];
+    note($sformatf("frame %0d had %0d of its %0d packets written when frame %0d was stored",
+                   clean, written_at_release - written_before, frame_packet_count(clean), marked));
+    if (written_at_release - written_before >= frame_packet_count(clean))
+      fail($sformatf("sample_loss: frame %0d was decoded whole before frame %0d was stored, the gap placement went untested",
+                     clean, marked));
+    for (int f = clean; f <= next_found; f++)
+      note($sformatf("frame %0d: %0d packets, %0d with the gap flag, sequence number %0d",
+                     f, frame_packets[f], frame_gaps[f], seq_seen[f]));
   endtask
 
   // WEAK SIGNAL
@@ -1926,7 +2064,7 @@ module tb_wigeon_demod;
     case (test_name)
       "workload":        watchdog_ns = 2.0e6;
       "backpressure":    watchdog_ns = 3.0e6;
-      "sample_loss":     watchdog_ns = 2.5e6;
+      "sample_loss":     watchdog_ns = 4.0e6;
       "registers":       watchdog_ns = 3.0e5;
       default:           watchdog_ns = 2.0e6;
     endcase
