@@ -73,7 +73,10 @@ The block's supply pins (VDD and VSS) are its vertical TopMetal1 straps,
 2.2 um wide at a 75.6 um pitch, which run the full height of the core. The
 chip's TopMetal2 straps should run east to west across the block and cross
 every TopMetal1 strap, with vias at each crossing. The block's IR analysis
-feeds the grid at those crossings. A coarser TopMetal2 pitch over the block
+feeds the grid at those crossings, taking TopMetal2 straps every 150 um,
+VDD at y = 100, 400, 700 and 1,000 um and VSS at y = 250, 550, 850 and
+1,150 um (96 VDD and 100 VSS feed points, written into the sign-off
+configuration by ``scripts/feed_points.py``). A coarser TopMetal2 pitch over the block
 than the one assumed there raises the block's drop, and the block must then be
 rechecked.
 

@@ -1078,7 +1078,10 @@ nothing of the block lies on TopMetal2, which is left to the chip. Signals use
 Metal1 to Metal5.
 
 The grid is fed at the points where the chip's TopMetal2 straps cross the
-block's TopMetal1 straps. The block's IR analysis places its sources there.
+block's TopMetal1 straps. The block's IR analysis places its sources there,
+taking the chip's straps to run east to west every 150 um, VDD at y = 100,
+400, 700 and 1,000 um and VSS at y = 250, 550, 850 and 1,150 um. A net is
+fed only where its own straps cross.
 
 
 Budgets
