@@ -238,8 +238,10 @@ early: $(FLOW_DIR)/3_place.def
 
 ci: bench-check place check-floorplan check-floorplan-bad utilization-check utilization-bad clock-report-bad equiv early
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
 
 clean:
 	rm -rf $(FLOW_DIR) $(VIEW_DIR)
