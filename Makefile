@@ -127,7 +127,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner, in functional mode.
 VIEW_DIR = $(BUILD)/views
-VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .v .spef .lef .sdc _slow.lib _typ.lib _fast.lib)
+VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib)
 views: $(VIEWS)
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/common.tcl flow/views.tcl
@@ -135,7 +135,12 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spe
 	CORNERS=$* MODE=func VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).sdc: $(VIEW_DIR)/$(DESIGN_TOP)_typ.lib
+$(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc: $(VIEW_DIR)/$(DESIGN_TOP)_typ.lib
+
+$(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/common.tcl flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	CORNERS=typ MODE=shift VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_shift.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/views_shift.log; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
 	@mkdir -p $(VIEW_DIR)
@@ -231,7 +236,7 @@ utilization-bad:
 
 # SIGN-OFF CHECKS
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early

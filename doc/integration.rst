@@ -30,9 +30,10 @@ Views
    * - SPEF
      - parasitics extracted from the final layout
    * - SDC
-     - constraints of the ``func`` mode, written with the timing model. The
-       source constraints (``constraints/wigeon_demod.sdc``) also hold the
-       ``shift`` mode.
+     - constraints of each mode as read on the layout, ``func``
+       (``wigeon_demod_func.sdc``, written with the timing model) and
+       ``shift`` (``wigeon_demod_shift.sdc``). The source constraints are
+       ``constraints/wigeon_demod.sdc``, which selects the mode by ``MODE``.
 
 ``make views`` builds all of them from a clean checkout into ``build/views``.
 None is committed.

@@ -5,11 +5,16 @@ set_propagated_clock [all_clocks]
 read_spef [flow_file 6_final.spef]
 
 # VIEWS
-set corner [lindex $corners 0]
+# A session of the shift mode writes only that mode's constraints, as read on the layout.
 set views $::env(VIEW_DIR)
 file mkdir $views
+if {$::env(MODE) eq "shift"} {
+  write_sdc -no_timestamp [file join $views $::env(DESIGN)_shift.sdc]
+  exit
+}
+set corner [lindex $corners 0]
 write_timing_model -scene $corner -library_name $::env(DESIGN)_$corner [file join $views $::env(DESIGN)_$corner.lib]
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $::env(DESIGN).lef]
-  write_sdc -no_timestamp [file join $views $::env(DESIGN).sdc]
+  write_sdc -no_timestamp [file join $views $::env(DESIGN)_func.sdc]
 }
