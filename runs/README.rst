@@ -64,3 +64,12 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 736,142
+   * - whole sign-off run, clean checkout
+     - signoff_run.rst
+     - sign-off, OPEN on mutants only
+     - +1.707 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 0
+     - 0
+     - 730,868
