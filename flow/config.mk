@@ -17,11 +17,12 @@ export SITE = CoreSite
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
 
 # FLOORPLAN
-# The core is 3,841 sites by 325 rows (1,843.68 x 1,228.50 um), sized for 56% from the
-# routed cell area with the fine-grain clock gates. Its origin sits on the Metal1 to Metal5
-# track grid, and on a whole row from the die edge, so that cell pins fall on tracks.
-export DIE_AREA = 0 0 1903.6 1287.56
-export CORE_AREA = 29.76 30.24 1873.44 1258.74
+# The core is 3,837 sites by 325 rows (1,841.76 x 1,228.50 um), sized for 56% from the
+# cell area of the first whole sign-off run (730,868 um2 of cells beside 534,965 um2 of
+# SRAM). Its origin sits on the Metal1 to Metal5 track grid, and on a whole row from the
+# die edge, so that cell pins fall on tracks.
+export DIE_AREA = 0 0 1901.68 1287.56
+export CORE_AREA = 29.76 30.24 1871.52 1258.74
 export UTILIZATION_TARGET = 56
 export MACRO_HALO = 20
 

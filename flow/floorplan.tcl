@@ -38,9 +38,9 @@ set macro_plan {
   u_deint/bank3/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437  1107  R0
   u_deint/bank0/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0   790  MX
   u_deint/bank1/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437   790  MX
-  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1059     0  MX
-  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1059   643  R0
-  u_outbuf/ram/u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist  1157  1005  R0
+  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1057     0  MX
+  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1057   643  R0
+  u_outbuf/ram/u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist  1156  1005  R0
 }
 
 set macros {}

@@ -16,9 +16,9 @@ set macro_plan {
   u_deint/bank3/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist   437  1107  R0
   u_deint/bank0/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist     0   790  MX
   u_deint/bank1/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist   437   790  MX
-  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist  1059     0  MX
-  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist  1059   643  R0
-  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist  1157  1005  R0
+  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist  1057     0  MX
+  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist  1057   643  R0
+  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist  1156  1005  R0
 }
 
 # Port groups: edge and window in um from the core origin along that edge.
@@ -26,7 +26,7 @@ set pin_plan {
   {sample_i[*] sample_q[*] sample_valid}                       left      0   790
   {out_data[*] out_sop out_channel[*] out_valid out_ready}     right   761  1005
   {reg_addr[*] reg_wdata[*] reg_req reg_write reg_rdata[*] reg_ack} top  854  1157
-  {clk_* rst_* test_mode scan_en scan_in[*] scan_out[*]}       bottom    0  1059
+  {clk_* rst_* test_mode scan_en scan_in[*] scan_out[*]}       bottom    0  1057
   clk_sample                                                   bottom    0   100
   clk_core                                                     bottom  950  1050
 }

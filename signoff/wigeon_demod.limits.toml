@@ -104,3 +104,11 @@ load_ff = 15
 [[goal]]
 figure = "bench_decode_mbps"
 min = 12.6
+
+# OUTLINE
+# Die area for 56% utilization (cells and SRAMs over the core) at a core near 1.5:1,
+# from the routed cell area of the first whole sign-off run (730,868 um2 of cells
+# beside 534,965 um2 of SRAM): core 1,841.76 x 1,228.50 um in a die of 1,901.68 x 1,287.56 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2448600
