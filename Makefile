@@ -49,7 +49,7 @@ define run_stage
 	@grep -E '^(core|utilization|macros|supplies|constraints|scan|worst slack|tns)[: ]' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: FORCE floorplan place cts route final views image readme-image check-floorplan check-floorplan-bad early bench-check ci \
+.PHONY: FORCE floorplan place cts route final views image readme-image unit-picture check-floorplan check-floorplan-bad early bench-check ci \
   signoff clean
 
 # FLOORPLAN, PINS AND POWER GRID
@@ -163,6 +163,19 @@ readme-image: $(FLOW_DIR)/6_final.def scripts/layout_image.tcl
 	  $(OPENROAD) scripts/layout_image.tcl > $(FLOW_DIR)/logs/readme_image.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/readme_image.log; exit 1; }
 
+# The floorplan coloured by unit, committed beside the run records. The synthesis counts by
+# unit are added to the table when synthesis has written them.
+PYTHON_EXE ?= python3
+UNIT_REPORT = $(FLOW_DIR)/reports/6_final_units.txt
+
+unit-picture: $(FLOW_DIR)/6_final.def scripts/unit_picture.py
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< $(addprefix --lef ,$(PLATFORM_CELL_LEF) $(MACRO_LEFS)) \
+	  $(addprefix --synthesis-units ,$(wildcard $(SYNTH_DIR)/cells_by_unit.rpt)) \
+	  --image runs/floorplan_units.png --report $(UNIT_REPORT) > $(FLOW_DIR)/logs/unit_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/unit_picture.log; exit 1; }
+	@cat $(UNIT_REPORT)
+
 check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt
 	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
@@ -177,25 +190,30 @@ check-floorplan-bad:
 	grep -F 'port reg_ack is on the bottom edge, not top' $(FLOW_DIR)/logs/check_floorplan_bad.log
 
 # CLOCK TREES AND UTILIZATION
-CLOCK_REPORT = $(FLOW_DIR)/reports/6_final_clocks.txt
+CLOCK_CORNERS = slow fast
+CLOCK_REPORT = $(FLOW_DIR)/reports/6_final_clocks
 UTILIZATION_REPORT = $(FLOW_DIR)/reports/6_final_utilization.txt
 UTILIZATION_BOUNDS ?= --min 52 --max 60
 
 .PHONY: clock-report clock-report-bad clock-report-tight utilization utilization-check utilization-bad
 
-# The report is kept on a miss too, so these targets are phony rather than file targets.
+# Each corner is timed in a session of its own. Both tables are printed before a miss at
+# either corner fails the target, and the reports are kept on a miss, so these targets are phony.
 clock-report: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 	@mkdir -p $(FLOW_DIR)/logs
-	@status=0; CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_REPORT=$(CLOCK_REPORT) \
-	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report.log 2>&1 || status=$$?; \
-	  sed -n '/^Clock insertion\|^clock report:/,$$p' $(FLOW_DIR)/logs/clock_report.log; exit $$status
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
+	    CLOCK_REPORT=$(CLOCK_REPORT)_$$corner.txt $(OPENROAD) scripts/clock_report.tcl \
+	    > $(FLOW_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Clock insertion\|^clock report:/,$$p' $(FLOW_DIR)/logs/clock_report_$$corner.log; echo; \
+	done; exit $$status
 
 # A clock whose port reaches no sink must fail the clock report.
 clock-report-bad:
 	@mkdir -p $(FLOW_DIR)/logs
-	CLOCK_DEF=tests/cases/clock_no_sinks.def CLOCK_SPEF=tests/cases/clock_no_sinks.spef SDC=tests/cases/clock_no_sinks.sdc \
-	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_no_sinks.txt $(OPENROAD) scripts/clock_report.tcl \
-	  > $(FLOW_DIR)/logs/clock_report_bad.log 2>&1 \
+	CLOCK_CORNER=slow CLOCK_DEF=tests/cases/clock_no_sinks.def CLOCK_SPEF=tests/cases/clock_no_sinks.spef \
+	  SDC=tests/cases/clock_no_sinks.sdc CLOCK_REPORT=$(FLOW_DIR)/reports/clock_no_sinks.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report_bad.log 2>&1 \
 	  && { echo "clock-report-bad: the report passed a clock without sinks"; exit 1; } || true
 	grep -F 'MISS: clk_sample reaches no sink' $(FLOW_DIR)/logs/clock_report_bad.log
 	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_bad.log
@@ -203,9 +221,9 @@ clock-report-bad:
 # Limits far inside the routed trees must fail the clock report.
 clock-report-tight: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 	@mkdir -p $(FLOW_DIR)/logs
-	CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl \
-	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_limits_tight.txt $(OPENROAD) scripts/clock_report.tcl \
-	  > $(FLOW_DIR)/logs/clock_report_tight.log 2>&1 \
+	CLOCK_CORNER=slow CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
+	  CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CLOCK_REPORT=$(FLOW_DIR)/reports/clock_limits_tight.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report_tight.log 2>&1 \
 	  && { echo "clock-report-tight: the report passed limits that no tree meets"; exit 1; } || true
 	grep -F 'MISS: clk_core skew' $(FLOW_DIR)/logs/clock_report_tight.log
 	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_tight.log

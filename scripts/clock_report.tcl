@@ -15,26 +15,57 @@ if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
 }
 
 # INPUTS
-foreach name {CLOCK_DEF CLOCK_SPEF CLOCK_REPORT SDC PLATFORM_TECH_LEF PLATFORM_CELL_LEF MACRO_LEFS SLOW_LIB_FILES} {
+# One corner is timed per session, because a second corner loaded beside it leaks into the
+# arrivals that the first one reports.
+if {![info exists ::env(CLOCK_CORNER)] || $::env(CLOCK_CORNER) ni {slow fast}} {
+  give_up "CLOCK_CORNER must be slow or fast"
+}
+set corner $::env(CLOCK_CORNER)
+set lib_files_name [string toupper $corner]_LIB_FILES
+foreach name [list CLOCK_DEF CLOCK_SPEF CLOCK_REPORT SDC PLATFORM_TECH_LEF PLATFORM_CELL_LEF MACRO_LEFS $lib_files_name] {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { give_up "$name is not set" }
 }
+set lib_files $::env($lib_files_name)
 foreach file [concat $::env(CLOCK_DEF) $::env(CLOCK_SPEF) $::env(SDC) $::env(PLATFORM_TECH_LEF) \
-    $::env(PLATFORM_CELL_LEF) $::env(MACRO_LEFS) $::env(SLOW_LIB_FILES)] {
+    $::env(PLATFORM_CELL_LEF) $::env(MACRO_LEFS) $lib_files] {
   if {![file readable $file]} { give_up "cannot read $file" }
 }
 
-# DESIGN AT THE SLOW CORNER
+# OPERATING CONDITIONS
+# The corner is named from the libraries' own nominal conditions.
+proc library_conditions {file} {
+  set channel [open $file]
+  set name ""
+  set voltage ""
+  set temperature ""
+  for {set count 0} {$count < 400 && [gets $channel line] >= 0} {incr count} {
+    regexp {^\s*library\s*\(\s*([^ )]+)\s*\)} $line -> name
+    regexp {^\s*nom_voltage\s*:\s*([-0-9.]+)} $line -> voltage
+    regexp {^\s*nom_temperature\s*:\s*([-0-9.]+)} $line -> temperature
+    if {$name ne "" && $voltage ne "" && $temperature ne ""} break
+  }
+  close $channel
+  if {$name eq "" || $voltage eq "" || $temperature eq ""} { give_up "no nominal conditions in $file" }
+  return [list $name $voltage $temperature]
+}
+
+set conditions {}
+foreach file $lib_files { lappend conditions [library_conditions $file] }
+if {[llength [lsort -unique [lmap entry $conditions {lindex $entry 1}]]] != 1} {
+  give_up "the $corner libraries are characterized at different voltages"
+}
+
+# DESIGN AT ONE CORNER
 read_lef $::env(PLATFORM_TECH_LEF)
 read_lef $::env(PLATFORM_CELL_LEF)
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
-foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
+foreach lib $lib_files { read_liberty $lib }
 read_def $::env(CLOCK_DEF)
 
 # The limits hold for the functional clocks, so the constraints are read in func mode
 # whatever MODE the caller exports.
 set ::MODE func
 read_sdc $::env(SDC)
-read_spef $::env(CLOCK_SPEF)
 set_propagated_clock [all_clocks]
 
 # Arrivals are taken without the OCV derates, which belong to path timing, so that every
@@ -91,6 +122,43 @@ proc trace_clock {clock} {
 }
 
 # PARASITICS
+# The flow writes one SPEF, extracted with one set of RC rules, and it serves every corner.
+# The rules are taken from the final stage's record beside the SPEF, where there is one.
+set misses {}
+proc miss {message} {
+  global misses
+  lappend misses "MISS: $message"
+}
+
+set spef_header {}
+set channel [open $::env(CLOCK_SPEF)]
+for {set count 0} {$count < 30 && [gets $channel line] >= 0} {incr count} {
+  if {[regexp {^\*(DESIGN)\s+"(.*)"} $line -> key value]} { dict set spef_header $key $value }
+}
+close $channel
+set design [[ord::get_db_block] getName]
+if {![dict exists $spef_header DESIGN]} {
+  miss "$::env(CLOCK_SPEF) has no *DESIGN line"
+} elseif {[dict get $spef_header DESIGN] ne $design} {
+  miss "$::env(CLOCK_SPEF) is for [dict get $spef_header DESIGN], not $design"
+}
+
+set rc_rules "not recorded"
+set stage_record [file rootname $::env(CLOCK_SPEF)].sum
+if {[file readable $stage_record]} {
+  set channel [open $stage_record]
+  foreach line [split [read $channel] \n] {
+    regexp {^RCX_RULES=(.+)$} $line -> rc_rules
+  }
+  close $channel
+}
+
+utl::teeStringBegin
+read_spef $::env(CLOCK_SPEF)
+set spef_messages [utl::teeStringEnd]
+set foreign [regexp -all -line {^.*STA-\d+.* not found\.?$} $spef_messages]
+if {$foreign} { miss "$foreign nets or pins of $::env(CLOCK_SPEF) are not in $::env(CLOCK_DEF)" }
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -114,12 +182,6 @@ proc arrival {clock object} {
     if {[llength $late]} { return [tcl::mathfunc::max {*}$late] }
   }
   return ""
-}
-
-set misses {}
-proc miss {message} {
-  global misses
-  lappend misses "MISS: $message"
 }
 
 set results {}
@@ -189,10 +251,33 @@ foreach clock $clocks {
 }
 
 # REPORT
+# The kit's fast SRAM views are characterized at -55 C against -40 C for the cells, so the
+# temperatures are given by group.
+set voltage [lindex $conditions 0 1]
+set temperatures {}
+foreach entry $conditions {
+  lassign $entry name - temperature
+  set group cells
+  foreach master $macro_masters {
+    if {[string match $master* $name]} { set group SRAMs }
+  }
+  dict lappend temperatures $group $temperature
+}
+set distinct {}
+foreach values [dict values $temperatures] { lappend distinct {*}$values }
+if {[llength [lsort -unique $distinct]] == 1} {
+  set condition_text "$voltage V, [lindex $distinct 0] C"
+} else {
+  set condition_text "$voltage V, [join [lmap group [dict keys $temperatures] {
+    string cat "$group at " [join [lsort -unique [dict get $temperatures $group]] " and "] " C"
+  }] { and }]"
+}
+
 set lines {}
-lappend lines "Clock insertion delay and skew at the slow corner (1.08 V, 125 C), func mode, propagated clocks"
+lappend lines "Clock insertion delay and skew at the $corner corner ($condition_text), func mode, propagated clocks"
 lappend lines "Layout $::env(CLOCK_DEF)"
-lappend lines "Parasitics $::env(CLOCK_SPEF)"
+lappend lines "Parasitics $::env(CLOCK_SPEF), one extraction used at every corner, RC rules $rc_rules"
+lappend lines "Libraries [join [lmap entry $conditions {lindex $entry 0}] {, }]"
 lappend lines "Arrivals of the rising edge at every sink clock pin (flops, latches, SRAM A_CLK and B_CLK), no OCV derate"
 lappend lines ""
 lappend lines [format "%-10s %6s %6s %7s %8s %8s %8s %8s %10s %8s  %s" clock sinks macro buffers \
