@@ -657,6 +657,34 @@ module tb_wigeon_demod;
   always @(negedge rst_out_n)
     out_resets++;
 
+  // PRESENTATION RATE
+  // Inside a packet the next byte is on the port in the cycle after a transfer. Only an
+  // output stop request, which may take effect a few clk_out cycles after the write, or a
+  // reset of the core or output domain may leave a gap there.
+  bit      rate_armed = 1'b0;
+  bit      packet_cut = 1'b0;
+  bit      out_stop_asked = 1'b0;
+  realtime out_stop_mark = -1.0e18;
+  int      rate_checks = 0;
+
+  always @(negedge rst_core_n or negedge rst_out_n)
+    packet_cut = 1'b1;
+
+  always @(negedge rst_reg_n) begin
+    out_stop_asked = 1'b0;
+    out_stop_mark = $realtime;
+  end
+
+  always @(posedge clk_reg)
+    if (rst_reg_n && reg_req === 1'b1 && reg_write === 1'b1 && reg_addr[11:2] == A_STOP_REQUEST[11:2]) begin
+      out_stop_asked = reg_wdata[1];
+      out_stop_mark = $realtime;
+    end
+
+  function automatic bit rate_exempt();
+    return out_stop_asked || $realtime - out_stop_mark < 20.0 * out_period || packet_cut || core_cut >= 0;
+  endfunction
+
   always @(posedge clk_out) begin
     if (!rst_out_n)
       out_release_edges = 0;
@@ -681,16 +709,27 @@ module tb_wigeon_demod;
       end
     end
 
+    if (checks_on && rate_armed && rst_out_n && !rate_exempt()) begin
+      rate_checks++;
+      if (out_valid !== 1'b1)
+        fail($sformatf("out_valid low inside a packet of channel %0d after byte %0d, with no stop or reset",
+                       rx_channel, rx_len));
+    end
+
     held = rst_out_n && out_valid === 1'b1 && out_ready !== 1'b1;
     held_word = {out_channel, out_sop, out_data};
     out_resets_seen = out_resets;
 
     if (rst_out_n && out_valid === 1'b1 && out_ready === 1'b1) begin
+      if (out_sop === 1'b1)
+        packet_cut = 1'b0;
       accept_byte(out_sop, out_channel, out_data);
+      rate_armed = rx_open && !rate_exempt();
       burst++;
       if (burst > burst_best)
         burst_best = burst;
     end else begin
+      rate_armed = 1'b0;
       burst = 0;
     end
 
@@ -784,6 +823,8 @@ module tb_wigeon_demod;
         host_rdata = rdata_sampled;
         reg_req = 1'b0;
         reg_write = 1'b0;
+        if (!host_write && host_addr == A_DECODE_MARGIN && ack_sampled === 1'b1)
+          check_margin_kept(host_rdata);
         if (cycles > ack_slowest)
           ack_slowest = cycles;
         if (ack_sampled !== 1'b1)
@@ -803,6 +844,38 @@ module tb_wigeon_demod;
       -> host_done;
     end
   end
+
+  // DECODE_MARGIN keeps the least margin measured since the core reset, so it never rises
+  // between two reads. A reset of the core or register domain starts the comparison again.
+  // Until a status copy has followed the reset, a read may still give the old value.
+  logic [31:0] margin_last = 32'h7FFF_FFFF;
+  realtime     margin_quiet_until = 0.0;
+  int          margin_reads = 0;
+
+  always @(negedge rst_core_n or negedge rst_reg_n) begin
+    margin_last = 32'h7FFF_FFFF;
+    margin_quiet_until = 1.0e18;
+  end
+
+  always @(posedge rst_core_n or posedge rst_reg_n)
+    if (rst_core_n && rst_reg_n)
+      margin_quiet_until = $realtime + STATUS_AGE_NS + 1000.0;
+
+  function automatic void check_margin_kept(input logic [31:0] value);
+    if ($realtime < margin_quiet_until)
+      return;
+    margin_reads++;
+    if ($isunknown(value))
+      fail("DECODE_MARGIN reads unknown");
+    else if (margin_last != 32'h7FFF_FFFF && $signed(value) > $signed(margin_last))
+      fail($sformatf("DECODE_MARGIN rose from %0d to %0d core cycles with no reset", $signed(margin_last),
+                     $signed(value)));
+    else begin
+      if (value != margin_last)
+        note($sformatf("DECODE_MARGIN %0d core cycles", $signed(value)));
+      margin_last = value;
+    end
+  endfunction
 
   task automatic reg_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata);
@@ -2040,9 +2113,13 @@ module tb_wigeon_demod;
       void'(required_missing());
       if (packets_total == 0)
         fail("no packet was received");
+      else if (rate_checks == 0)
+        fail("the presentation rate was never checked inside a packet");
     end
     $display("packets %0d (%0d with the gap flag), bytes %0d, slowest acknowledge %0d clk_reg cycles",
              packets_total, packets_with_gap, bytes_total, ack_slowest);
+    $display("presentation rate checked after %0d transfers inside packets", rate_checks);
+    $display("DECODE_MARGIN compared with the previous read %0d times", margin_reads);
     $display("FIGURE cycles %0d", core_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
