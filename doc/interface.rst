@@ -196,8 +196,14 @@ rising edge of ``clk_out`` at which ``out_valid`` and ``out_ready`` are both 1.
 Once ``out_valid`` is 1 it stays 1, and ``out_data``, ``out_sop`` and
 ``out_channel`` stay unchanged, until the byte is transferred. The only
 exception is a reset of the output domain. ``out_valid`` does not depend on
-``out_ready`` in the same cycle. The block sends at most one byte a cycle, and
-``out_valid`` may be low between any two bytes, inside a packet as well.
+``out_ready`` in the same cycle. The block sends at most one byte a cycle.
+
+A packet is presented only once all of it is in the output buffer. Inside a
+packet, the next byte is on the port at the edge after a transfer, so
+``out_valid`` stays 1 from the header to the last byte while ``out_ready`` is
+1. Only an output stop request or a reset of the core or output domain leaves
+``out_valid`` low inside a packet. Between packets ``out_valid`` may be low for
+any number of cycles.
 
 Each decoded block leaves as one packet.
 
@@ -458,6 +464,9 @@ apply from that frame or the next one. ``CARRIER_FREQ``, ``TIMING_STEP``,
 to ``DECODE_MARGIN``) arrive with the status copy. The counters restart from
 their reset values on a core reset. After a register reset they read their
 reset values until the next copy arrives, which then shows the core's counts.
+``DECODE_MARGIN`` keeps the least margin measured since the core reset, so a
+later read never gives a larger value than an earlier one without a core or
+register reset between them.
 During a core stop the FIFO fills and may overrun. Whether ``FIFO_OVERRUN`` is
 set then is not specified, because the whole input is already a gap.
 
