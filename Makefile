@@ -125,26 +125,69 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 	@tail -n 1 $(FLOW_DIR)/logs/6_gds.log
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session of its own corner, in functional mode.
+# Each Liberty view and its parasitics are written in a session of their own corner, in
+# functional mode.
 VIEW_DIR = $(BUILD)/views
-VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .v .spef .lef _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib)
+VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .v .lef _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib \
+  _slow.spef _typ.spef _fast.spef)
 views: $(VIEWS)
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/common.tcl flow/views.tcl
+# The router's extraction reads about 6% more capacitance than the open extractor that
+# sign-off uses (tools/log_excerpts.rst), so the hand-off parasitics come from the latter.
+VIEW_SPEFS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),_slow.spef _typ.spef _fast.spef)
+$(VIEW_SPEFS) &: $(FLOW_DIR)/6_final.def flow/extract.tcl
 	@mkdir -p $(VIEW_DIR)
-	CORNERS=$* MODE=func VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
+	EXTRACT_DEF=$< EXTRACT_SPEF_PREFIX=$(VIEW_DIR)/$(DESIGN_TOP) $(OPENROAD) flow/extract.tcl \
+	  > $(FLOW_DIR)/logs/views_extract.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views_extract.log; exit 1; }
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN_TOP)_%.spef flow/common.tcl flow/views.tcl \
+  $(CONSTRAINT_FILES)
+	@mkdir -p $(VIEW_DIR)
+	VIEW_JOB=model CORNERS=$* MODE=func VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc: $(VIEW_DIR)/$(DESIGN_TOP)_typ.lib
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_typ.lib
 
-$(VIEW_DIR)/$(DESIGN_TOP)_shift.sdc: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/common.tcl flow/views.tcl
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/common.tcl flow/views.tcl $(CONSTRAINT_FILES)
 	@mkdir -p $(VIEW_DIR)
-	CORNERS=typ MODE=shift VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_shift.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/views_shift.log; exit 1; }
+	VIEW_JOB=sdc CORNERS=typ MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*_sdc.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/views_$*_sdc.log; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
+
+# HAND-OFF VIEWS AS READ BY INTEGRATION
+# The LEF is read alone over the technology LEF, and the timing views each in a session of
+# their own corner. The slack is compared with a sign-off report, by default that of the
+# whole run.
+VIEW_REPORTS = $(VIEW_DIR)/reports
+VIEW_LOGS = $(VIEW_DIR)/logs
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
+
+.PHONY: views-read views-read-bad
+
+views-read: views
+	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
+	@status=0; \
+	VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SETTINGS=flow/config.mk \
+	  VIEW_REPORT=$(VIEW_REPORTS)/lef_view.txt $(OPENROAD) scripts/read_lef_view.tcl \
+	  > $(VIEW_LOGS)/read_lef_view.log 2>&1 || status=1; \
+	VIEW_DIR=$(VIEW_DIR) VIEW_LOGS=$(VIEW_LOGS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_REPORT=$(VIEW_REPORTS)/timing_views.txt \
+	  $(OPENROAD) scripts/read_timing_views.tcl > $(VIEW_LOGS)/read_timing_views.log 2>&1 || status=1; \
+	grep -h -E '^(MISS|LEF view check|timing views check):' $(VIEW_LOGS)/read_lef_view.log \
+	  $(VIEW_LOGS)/read_timing_views.log || true; \
+	exit $$status
+
+# A LEF with out_valid on the west edge and VDD on Metal5 must fail the LEF check.
+views-read-bad:
+	@mkdir -p $(VIEW_LOGS)
+	VIEW_LEF=tests/cases/wigeon_demod_bad.lef VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SETTINGS=flow/config.mk \
+	  $(OPENROAD) scripts/read_lef_view.tcl > $(VIEW_LOGS)/read_lef_view_bad.log 2>&1 \
+	  && { echo "views-read-bad: the check passed a bad LEF"; exit 1; } || true
+	grep -F 'MISS: pin out_valid is on the left edge, not right' $(VIEW_LOGS)/read_lef_view_bad.log
+	grep -F 'MISS: supply VDD has shapes on {Metal5}, not on TopMetal1 alone' $(VIEW_LOGS)/read_lef_view_bad.log
+	grep -F 'LEF view check: FAIL' $(VIEW_LOGS)/read_lef_view_bad.log
 
 # EQUIVALENCE
 equiv: $(FLOW_DIR)/3_place.v

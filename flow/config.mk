@@ -80,5 +80,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # FINAL
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# Capacitance scale of each corner's hand-off parasitics, as sign-off times the corners.
+export VIEW_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
 export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/gds/$(macro).gds)
 export GDS_ALLOW_EMPTY = ^RM_IHPSG13_[12]P_BITKIT_16x2_

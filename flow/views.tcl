@@ -1,20 +1,42 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
-load_stage 6_final
-set_propagated_clock [all_clocks]
-read_spef [flow_file 6_final.spef]
-
-# VIEWS
-# A session of the shift mode writes only that mode's constraints, as read on the layout.
+set corner [lindex $corners 0]
 set views $::env(VIEW_DIR)
 file mkdir $views
-if {$::env(MODE) eq "shift"} {
-  write_sdc -no_timestamp [file join $views $::env(DESIGN)_shift.sdc]
+
+# CLOCK PORT DRIVERS
+# A driving cell on a clock port enters every arc of the timing model, about 60 ps at the slow
+# corner, and the chip's own tree drives these pins. The timing models are therefore written
+# with the clock ports undriven. The constraints of the hand-off keep every driver, as
+# sign-off times them.
+if {$::env(VIEW_JOB) eq "model"} {
+  rename set_driving_cell constraint_set_driving_cell
+  proc set_driving_cell {args} {
+    set ports [lindex $args end]
+    set kept [get_ports -quiet [lmap port $ports {
+      expr {[string match clk_* [get_full_name $port]] ? [continue] : [get_full_name $port]}
+    }]]
+    constraint_set_driving_cell {*}[lrange $args 0 end-1] $kept
+  }
+}
+
+load_stage 6_final
+set_propagated_clock [all_clocks]
+
+# CONSTRAINTS OF THE MODE
+if {$::env(VIEW_JOB) eq "sdc"} {
+  write_sdc -no_timestamp [file join $views $::env(DESIGN)_$::env(MODE).sdc]
   exit
 }
-set corner [lindex $corners 0]
+
+# PARASITICS OF THE CORNER
+# The hand-off parasitics come from the open extractor, which sign-off also uses.
+read_spef [file join $views $::env(DESIGN)_$corner.spef]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# TIMING MODEL AND ABSTRACT
 write_timing_model -scene $corner -library_name $::env(DESIGN)_$corner [file join $views $::env(DESIGN)_$corner.lib]
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $::env(DESIGN).lef]
-  write_sdc -no_timestamp [file join $views $::env(DESIGN)_func.sdc]
 }
