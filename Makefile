@@ -240,12 +240,13 @@ UTILIZATION_BOUNDS ?= --min 52 --max 60
 
 .PHONY: clock-report clock-report-bad clock-report-tight utilization utilization-check utilization-bad
 
-# Each corner is timed in a session of its own. Both tables are printed before a miss at
-# either corner fails the target, and the reports are kept on a miss, so these targets are phony.
-clock-report: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
+# Each corner is timed in a session of its own, with the hand-off parasitics of that corner.
+# Both tables are printed before a miss at either corner fails the target, and the reports
+# are kept on a miss, so these targets are phony.
+clock-report: $(FLOW_DIR)/6_final.def $(VIEW_SPEFS)
 	@mkdir -p $(FLOW_DIR)/logs
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
 	    CLOCK_REPORT=$(CLOCK_REPORT)_$$corner.txt $(OPENROAD) scripts/clock_report.tcl \
 	    > $(FLOW_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^Clock insertion\|^clock report:/,$$p' $(FLOW_DIR)/logs/clock_report_$$corner.log; echo; \

@@ -122,8 +122,8 @@ proc trace_clock {clock} {
 }
 
 # PARASITICS
-# The flow writes one SPEF, extracted with one set of RC rules, and it serves every corner.
-# The rules are taken from the final stage's record beside the SPEF, where there is one.
+# The SPEF is the corner's hand-off extraction, whose capacitance unit carries the corner's
+# scale.
 set misses {}
 proc miss {message} {
   global misses
@@ -134,6 +134,7 @@ set spef_header {}
 set channel [open $::env(CLOCK_SPEF)]
 for {set count 0} {$count < 30 && [gets $channel line] >= 0} {incr count} {
   if {[regexp {^\*(DESIGN)\s+"(.*)"} $line -> key value]} { dict set spef_header $key $value }
+  if {[regexp {^\*(C_UNIT)\s+(\S+ \S+)} $line -> key value]} { dict set spef_header $key $value }
 }
 close $channel
 set design [[ord::get_db_block] getName]
@@ -142,16 +143,8 @@ if {![dict exists $spef_header DESIGN]} {
 } elseif {[dict get $spef_header DESIGN] ne $design} {
   miss "$::env(CLOCK_SPEF) is for [dict get $spef_header DESIGN], not $design"
 }
-
-set rc_rules "not recorded"
-set stage_record [file rootname $::env(CLOCK_SPEF)].sum
-if {[file readable $stage_record]} {
-  set channel [open $stage_record]
-  foreach line [split [read $channel] \n] {
-    regexp {^RCX_RULES=(.+)$} $line -> rc_rules
-  }
-  close $channel
-}
+if {![dict exists $spef_header C_UNIT]} { miss "$::env(CLOCK_SPEF) has no *C_UNIT line" }
+set capacitance_unit [expr {[dict exists $spef_header C_UNIT] ? [dict get $spef_header C_UNIT] : "unknown"}]
 
 utl::teeStringBegin
 read_spef $::env(CLOCK_SPEF)
@@ -276,7 +269,7 @@ if {[llength [lsort -unique $distinct]] == 1} {
 set lines {}
 lappend lines "Clock insertion delay and skew at the $corner corner ($condition_text), func mode, propagated clocks"
 lappend lines "Layout $::env(CLOCK_DEF)"
-lappend lines "Parasitics $::env(CLOCK_SPEF), one extraction used at every corner, RC rules $rc_rules"
+lappend lines "Parasitics $::env(CLOCK_SPEF), capacitance unit $capacitance_unit"
 lappend lines "Libraries [join [lmap entry $conditions {lindex $entry 0}] {, }]"
 lappend lines "Arrivals of the rising edge at every sink clock pin (flops, latches, SRAM A_CLK and B_CLK), no OCV derate"
 lappend lines ""
