@@ -73,3 +73,21 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 730,868
+   * - narrowed core for the die goal
+     - outline.rst
+     - GDS
+     - +1.718
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 730,762
+   * - whole sign-off run after closure, clean checkout of c3a9d41
+     - closure_run.rst
+     - sign-off, PASS
+     - +1.688 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 730,762

@@ -134,3 +134,66 @@ register pin window is now x 854 to 1,157.
 
 The floorplan check passed on the placed layout. These are the flow's
 own figures; the sign-off run on this outline is recorded separately.
+
+Third resize, to the die goal
+-----------------------------
+
+The specification's outline goal bounds the die at 2,448,600 um2, the die
+that 56% gives from the cell area of the first whole sign-off run (730,868
+um2 of cells beside 534,965 um2 of SRAM): a core of 1,841.76 x 1,228.50 um
+in a die of 1,901.68 x 1,287.56 um. The built die was four sites wider,
+at 2,451,000 um2.
+
+We took the four sites off the east side of the core (3,837 sites by 325
+rows, ratio 1.499). The two survivor banks move west to x 1,056.96 and the
+output buffer to x 1,155.84, so that each still ends on the core's east
+edge. The other relations hold: every SRAM keeps its pin edge toward its
+channel, the deinterleaver channel stays 203 um wide, and the Viterbi
+channel lies between the survivor banks. The pin windows do not move; the
+south window for clocks, resets and scan ends at 1,057 um, west of
+survivor bank 1. The supply feed points were written again from the new
+DEF by ``scripts/feed_points.py`` and came out unchanged, since every
+TopMetal1 strap stays where it was.
+
+The flow ran from the floorplan with no other change. Timing figures are
+sign-off's, from the whole runs on clean checkouts of 64fd092 (before) and
+c3a9d41 (after); utilization is ``make utilization`` on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - die (um)
+     - 1,903.6 x 1,287.56 (2,451,000 um2)
+     - 1,901.68 x 1,287.56 (2,448,527 um2)
+   * - core (um)
+     - 1,843.68 x 1,228.50
+     - 1,841.76 x 1,228.50
+   * - utilization, routed
+     - 55.89%
+     - 55.94%
+   * - setup WNS, func, slow corner (ns)
+     - +1.707
+     - +1.688
+   * - hold WNS, func, fast corner (ns)
+     - +0.043
+     - +0.053
+   * - global route overflow
+     - 0
+     - 0
+   * - detailed route violations, DRC deck violations
+     - 0, 0
+     - 0, 0
+
+The global router wrote no congestion report in either run, and the
+detailed router ended with no violation. The floorplan check passed on the
+placed layout.
+
+One site is 0.48 um, about 0.015 points of utilization at this height. On
+the routed cell area of this run (730,762 um2), a core of 3,833 sites
+would read 56.00%, nearer than the 55.94% of the 3,837 sites built. We
+kept 3,837 sites, the core from which the goal was derived, and did not
+make that further resize of 0.06 points. The routed cell area moved by
+106 um2 between the last two layouts with no change of logic.
