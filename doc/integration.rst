@@ -2,120 +2,236 @@
 Integration notes
 ==================
 
-``wigeon_demod`` is one flat hard block in IHP SG13G2, with a die of
-1,903.6 x 1,287.56 um and seven SRAMs inside. The core is 1,843.68 x 1,228.50 um
-with its origin at (29.76, 30.24) um. The outline was resized for 56%
-utilization at RTL freeze (``runs/outline.rst``). The block is signed off only
-when its run record in ``runs/`` says so, and every figure below that is not a
-limit of the specification names the run that gave it.
+``wigeon_demod`` is one flat hard block in IHP SG13G2, with seven SRAMs inside.
+Its die is 1,901.68 x 1,287.56 um and its core 1,841.76 x 1,228.50 um, with the
+core origin at (29.76, 30.24) um. Signals use Metal1 to Metal5 and the supply
+grid Metal5 and TopMetal1, so only TopMetal2 is free for the chip over the
+block. The block is signed off only where its run record in ``runs/`` says so.
+Every figure below that is not a limit of the specification names the run that
+gave it.
 
 Views
 =====
+
+``make views`` builds every view from a clean checkout into ``build/views``.
+None is committed. ``make views-read`` then opens them as the chip team would
+(``runs/release.rst`` records what it read).
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``wigeon_demod.gds``
      - full layout, SRAMs merged
    * - LEF
-     - abstract with pins, obstructions on Metal1 to TopMetal1, and the
-       supply pins
+     - ``wigeon_demod.lef``
+     - abstract: outline, pins, supply pins on TopMetal1, and obstructions over
+       the whole outline on Metal1 to TopMetal1
    * - Liberty
-     - block timing model in the ``func`` mode, one for each corner: slow
-       (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - ``wigeon_demod_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the ``func`` mode at the slow (1.08 V, 125 C), typical
+       (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a
+       session of its own corner, with the clock ports undriven
    * - netlist
-     - final gate-level Verilog, scan chains stitched
+     - ``wigeon_demod.v``
+     - final gate-level Verilog, scan chains stitched, fill cells left out
    * - SPEF
-     - parasitics extracted from the final layout
+     - ``wigeon_demod_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics of the final layout for each corner, with the slow corner's
+       capacitance 12% above the extraction and the fast corner's 12% below
    * - SDC
-     - constraints of each mode as read on the layout, ``func``
-       (``wigeon_demod_func.sdc``, written with the timing model) and
-       ``shift`` (``wigeon_demod_shift.sdc``). The source constraints are
+     - ``wigeon_demod_func.sdc``, ``wigeon_demod_shift.sdc``
+     - constraints of each mode as read on the layout. The source is
        ``constraints/wigeon_demod.sdc``, which selects the mode by ``MODE``.
 
-``make views`` builds all of them from a clean checkout into ``build/views``.
-None is committed.
+The ``func`` constraints count the port budgets from the mean clock arrival at
+the block's registers (``-reference_pin``), so they serve the block alone. At
+the top level the Liberty models carry the same budgets as arcs.
 
-Pins and layers
-===============
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Pins
-     - Ports
-   * - west
-     - 21
-     - sample bus, in the window 40 to 240 um
-   * - east
-     - 15
-     - output byte stream, in the window 790 to 970 um
-   * - north
-     - 79
-     - register port, in the window 854 to 1,157 um
-   * - south
-     - 26
-     - clocks and resets at 40 to 56 um and 964 to 1,032 um, test and scan
-       in the window 120 to 800 um
-
-Windows are measured along the edge from the core origin. The specification
-lists each clock and reset position under "Floorplan", "Pins". The LEF gives
-each pin's layer and position. Signals inside the block use Metal1 to Metal5,
-and its grid uses Metal5 and TopMetal1. Only TopMetal2 is free for the chip
-over the block.
-
-Power
-=====
-
-The block's supply pins (VDD and VSS) are its vertical TopMetal1 straps,
-2.2 um wide at a 75.6 um pitch, which run the full height of the core. The
-chip's TopMetal2 straps should run east to west across the block and cross
-every TopMetal1 strap, with vias at each crossing. The block's IR analysis
-feeds the grid at those crossings, taking TopMetal2 straps every 150 um,
-VDD at y = 100, 400, 700 and 1,000 um and VSS at y = 250, 550, 850 and
-1,150 um (96 VDD and 100 VSS feed points, written into the sign-off
-configuration by ``scripts/feed_points.py``). A coarser TopMetal2 pitch over the block
-than the one assumed there raises the block's drop, and the block must then be
-rechecked.
-
-The block's limit is 2.5% of the supply on each rail, static. That is its
-share of the chip's IR budget, because the chip's own drop down to the feed
-points adds to it.
-
-Clocks and timing
-=================
+Clocks
+======
 
 The four clocks are asynchronous to each other and enter on the south edge.
-Each has a root gate inside the block.
+Each passes a root gate in ``u_clock`` before its tree. The core and output
+gates have always-enabled twins that clock their stop controllers.
 
-- ``clk_core`` has a target insertion delay of at most 2.7 ns, from its pin to
-  every sink (SRAM clock pins included), for balancing with the SoC's other
-  core-clock blocks. The routed layout of ``runs/outline.rst`` gave 1.211 to
-  1.633 ns, before the fine-grain clock gates were added. The value to balance
-  against is the one in the sign-off run's record.
-- Skew is at most 0.6 ns within each domain. The other three clocks have no
-  insertion target.
-- The sample interface is source synchronous. Its budget (data 4 ns min,
-  30 ns max after ``clk_sample``) is taken at the block pins, so the chip must
-  route ``clk_sample`` and the sample bus from the tuner with matched delays.
-- The output budget is 15 ns for the outputs and 17 ns for ``out_ready`` on
-  ``clk_out``. The register port budget is 10 ns for inputs and 9 ns for
-  outputs on ``clk_reg``.
+.. list-table:: Clocks and insertion delay, SRAM clock pins included
+   :header-rows: 1
 
-In functional mode ``test_mode``, ``scan_en`` and every ``scan_in`` are tied
-to 0. In ``shift``
-mode all four clocks run at 25 MHz, and the eight chains map to domains as the
-specification lists.
+   * - Clock
+     - Period, func
+     - Root gate
+     - Slow, min to max (ns)
+     - Fast, min to max (ns)
+     - Skew, slow / fast (ns)
+   * - ``clk_core``
+     - 8.4918 ns (117.76 MHz)
+     - ``u_core_gate``, twin ``u_core_twin``
+     - 1.496 to 1.947
+     - 0.637 to 0.841
+     - 0.451 / 0.204
+   * - ``clk_sample``
+     - 69.444 ns
+     - ``u_sample_gate``
+     - 1.198 to 1.233
+     - 0.510 to 0.537
+     - 0.035 / 0.027
+   * - ``clk_out``
+     - 37.037 ns
+     - ``u_out_gate``, twin ``u_out_twin``
+     - 0.978 to 1.346
+     - 0.444 to 0.599
+     - 0.368 / 0.156
+   * - ``clk_reg``
+     - 20.0 ns
+     - ``u_reg_gate``
+     - 1.275 to 1.320
+     - 0.549 to 0.578
+     - 0.045 / 0.028
+
+The insertion figures are ``make clock-report`` on the layout of the release
+candidate (commit c3a9d41), one corner a session with that corner's SPEF of
+the views. The specification bounds the ``clk_core`` insertion at 2.7 ns, for
+balancing with the chip's other core-clock blocks, and the skew of every domain
+at 0.6 ns. The SRAM clock pins arrive first in the core and output domains and
+set their skew. In ``shift`` mode all four clocks run at 40 ns (25 MHz).
+
+Port timing
+===========
+
+.. list-table:: Port budgets in ``func``, from the constraints
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Counted from
+   * - ``sample_i``, ``sample_q``, ``sample_valid``
+     - ``clk_sample``
+     - input valid 4 ns (min) to 30 ns (max) after the clock
+     - the ``clk_sample`` pin
+   * - ``out_data``, ``out_sop``, ``out_channel``, ``out_valid``
+     - ``clk_out``
+     - output delay 15 ns max, 0 ns min
+     - mean arrival at the registers
+   * - ``out_ready``
+     - ``clk_out``
+     - input delay 17 ns max, 0 ns min
+     - mean arrival at the registers
+   * - ``reg_addr``, ``reg_wdata``, ``reg_req``, ``reg_write``
+     - ``clk_reg``
+     - input delay 10 ns max, 0 ns min
+     - mean arrival at the registers
+   * - ``reg_rdata``, ``reg_ack``
+     - ``clk_reg``
+     - output delay 9 ns max, 0 ns min
+     - mean arrival at the registers
+   * - ``rst_core_n``, ``rst_sample_n``, ``rst_out_n``, ``rst_reg_n``
+     - own domain
+     - release within one period of the domain, to its reset synchronizer
+       alone
+     - the pin
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - chain's domain
+     - 10 ns each way in ``shift``; inputs held at 0 in ``func``
+     - mean arrival at the registers
+
+Every input is driven by ``sg13g2_buf_4`` in the constraints and every output
+loads 15 fF. The sample interface is source synchronous: the chip must route
+``clk_sample`` and the sample bus from the tuner with matched delays.
+``reg_addr[1:0]`` select a byte within a word and load nothing, so the
+Liberty models give them no arcs.
 
 Reset and clock stop
 ====================
 
 Each domain has its own active-low asynchronous reset, and each may be reset
-alone. The core and output clocks are stopped through a request and
-acknowledge in the register map. The SoC stops a source clock only after the
-acknowledge, and restarts it before it clears the request. The register bits,
-the sequences and the behaviour of every port in reset are given in
-``doc/interface.rst`` under "Clock stop and restart" and "Resets".
+alone. The core and output clocks are stopped through a request and an
+acknowledge in the register map. The chip stops a source clock only after the
+acknowledge, and starts it again before it clears the request. The sequences,
+the ``STOP_REQUEST`` and ``STOP_STATUS`` registers with the rest of the
+register map, and the behaviour of every port in reset are specified in
+``doc/interface.rst`` under "Register port", "Clock stop and restart" and
+"Resets".
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+     - Scan in
+     - Scan out
+   * - 0 to 4
+     - ``clk_core``
+     - 1,015 each
+     - ``scan_in[0]`` to ``scan_in[4]``
+     - ``scan_out[0]`` to ``scan_out[4]``
+   * - 5
+     - ``clk_sample``
+     - 390
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - ``clk_out``
+     - 70
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``clk_reg``
+     - 583
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The tester shifts at 25 MHz on every clock with ``test_mode = 1`` and
+``scan_en = 1``, and holds the four resets released. ``test_mode = 1`` opens
+every clock gate and bypasses the reset synchronizers. In functional operation
+``test_mode``, ``scan_en`` and every ``scan_in`` are 0. Chains are stitched by
+location within one domain each, so no chain crosses clocks and none needs a
+lockup latch. ``make scan-check`` shifts every chain of the final netlist
+intact, with all clocks and with each clock alone. Capture with
+``scan_en = 0`` under ``test_mode = 1`` is not a signed-off timing mode.
+
+Power
+=====
+
+The supply pins VDD and VSS are the block's vertical TopMetal1 straps, 2.2 um
+wide at a 75.6 um pitch over the full height of the core. The chip's
+TopMetal2 straps should run east to west across the block, cross every
+TopMetal1 strap and have vias at each crossing. The LEF obstructs TopMetal1 over
+the whole outline, pins included, so the chip's router must be allowed to drop
+those vias onto pins under the obstruction.
+
+The sign-off IR analysis feeds the grid at those crossings, taking TopMetal2
+straps every 150 um, VDD at y = 100, 400, 700 and 1,000 um and VSS at y = 250,
+550, 850 and 1,150 um (96 VDD and 100 VSS points, written into the sign-off
+configuration by ``scripts/feed_points.py``). The static drop was 0.064% of the
+supply at 27.6 mW in the whole run on commit c3a9d41 (``runs/signoff_run.rst``),
+against the block's share of 2.5%.
+
+Not checked
+===========
+
+- Memory test. Every SRAM's BIST inputs (``A_BIST_*``, and ``B_BIST_*`` on the
+  output buffer's two-port SRAM) are tied inactive in its wrapper, and scan
+  treats the macros as black boxes. The block therefore gives the chip no way to
+  test its seven memories. A memory test needs a chip-level BIST controller
+  that drives each macro's BIST enable, clock, address, data, mask and
+  read and write enables, and reads its data out, which takes new ports in a
+  later revision. The RTL is frozen and no port change is made in this one.
+  The memories are exercised only by functional patterns through the data
+  path.
+- The SRAMs are black boxes to the DRC and LVS decks, which check only their
+  boundaries and pins. Their insides are the kit's.
+- The IR figure depends on the assumed TopMetal2 grid. A coarser TopMetal2
+  pitch over the block raises the drop, and the block must then be checked
+  again with the chip's real feed points.
+- The Liberty models' delay values were not compared with the netlist's path
+  delays; only their arcs and the netlist's slack were read.
+- Sign-off's DRC run did not check metal density.

@@ -18,23 +18,21 @@ The picture is rendered from the final layout by `make readme-image`.
 ## Targets and results
 
 Figures come from the whole sign-off run on a clean checkout of commit
-64fd092 (`runs/signoff_run.rst`) unless the row names another run. Later
-commits changed only the hand-off view rule, CI, the pending list and the
-documents.
+c3a9d41 (`runs/closure_run.rst`) unless the row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 117.76 MHz (8.4918 ns) | met | sign-off |
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +1.707 ns (func), +26.834 ns (shift) | sign-off |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.043 ns (fast), +0.160 ns (slow) | sign-off |
-| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | met at both corners | sign-off slack check |
-| Skew within each domain, SRAM clock pins included | 0.6 ns | 0.424 (core), 0.019 (sample), 0.380 (out), 0.042 (reg) ns | `make clock-report` on the same layout |
-| Core insertion delay | 2.7 ns | 1.714 ns | `make clock-report` |
-| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew 0.021 ns | sign-off |
-| Utilization (cells and macros over the core) | 56% | 55.89% | sign-off placement check |
-| Outline near 1.5:1 | | core 1,843.68 x 1,228.50 um (1.50), die 1,903.6 x 1,287.56 um | sign-off |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met (routing check; TopMetal wire length 0) | sign-off |
-| Static IR drop per rail | 2.5% | 0.064% (0.77 mV) at 27.6 mW, fed at assumed TopMetal2 crossings | sign-off |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +1.688 ns (func), +26.254 ns (shift) | sign-off |
+| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.053 ns (fast), +0.208 ns (slow) | sign-off |
+| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +3.921 ns (recovery, slow), +0.203 ns (removal, fast) | sign-off slack check |
+| Skew within each domain, SRAM clock pins included | 0.6 ns | 0.451 (core), 0.035 (sample), 0.368 (out), 0.045 (reg) ns at the slow corner | `make clock-report` on the same layout |
+| Core insertion delay | 2.7 ns | 1.947 ns (slow), 0.841 ns (fast) | `make clock-report` |
+| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.027 ns | sign-off |
+| Utilization (cells and macros over the core) | 56% | 55.94% | `make utilization`, sign-off placement check |
+| Outline near 1.5:1, die at most 2,448,600 um2 | | core 1,841.76 x 1,228.50 um (1.50), die 1,901.68 x 1,287.56 um (2,448,527 um2) | sign-off goals check |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | sign-off routing check |
+| Static IR drop per rail | 2.5% | 0.064% (VDD), 0.066% (VSS) at 27.7 mW, fed at assumed TopMetal2 crossings | sign-off |
 | DRC and LVS | clean | 0 violations; LVS clean | sign-off |
 | Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | bench run `workload` |
 | Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | bench run `workload` |
@@ -42,17 +40,15 @@ documents.
 | Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | bench run `sample_loss` |
 | Size | about 32,000 cells (estimate), ceiling 64,000 | 37,745 cells, 6,118 registers, ACS_UNITS = 8 | sign-off size check, `runs/size.rst` |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 14 of 20 | sign-off (open) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | sign-off |
 
 ## Status
 
-The block is **not signed off**: the whole run gave SIGNOFF OPEN, with 27
-checks passed and one open. The open item, listed in `signoff/pending`, is
-the mutation bar over all modules (25 of 30 caught against 26). The five
-survivors change nothing that a port-level test can see, for the reasons
-given in the pending row. Every other check of the sign-off command passed,
-including DRC, LVS, timing in both modes at both corners, IR drop,
-equivalence, the RTL comparison and gate-level simulation.
+The whole run on a clean checkout of c3a9d41 gave **SIGNOFF PASS**, with 28
+checks passed and lock, frozen, rebuilt, levels, faults and record not
+applicable in the clone (`runs/closure_run.rst`). `signoff/pending` is
+empty and has been removed. The release run is recorded in
+`runs/release.rst`.
 
 RTL freeze is declared at commit 1340e93, the last RTL change. The RTL
 changes after the first full pass (fine-grain clock gates, the reset of
@@ -64,9 +60,17 @@ commit.
 
 Known limits of what was checked:
 
+- Memory test: every SRAM's BIST inputs are tied inactive in its wrapper and
+  the SRAMs are black boxes to scan, so the block gives the chip no way to
+  test its seven memories. A memory test needs a chip-level BIST controller
+  with access to each macro's BIST pins, which takes new ports in a later
+  revision (`doc/integration.rst`).
 - The IR figure rests on assumed chip TopMetal2 straps every 150 um
   (`doc/integration.rst`); a coarser chip grid needs a new run.
-- The SRAMs are black boxes to DRC and LVS (the kit's macros).
+- The SRAMs are black boxes to DRC and LVS (the kit's macros), and the DRC
+  run did not check metal density.
+- Four mutants of the draw over all modules and six of the control draw
+  survive, within their bars; their reasons are in `runs/closure_run.rst`.
 - The core clock trunk was left to the tree builder; it met the insertion
   limit without a hand-built trunk.
 - Fine-grain clock gates are instantiated in the RTL, because synthesis does
@@ -89,9 +93,11 @@ against the RTL, and the sign-off command's early run on the placed DEF.
 |---|---|
 | `make` or `make place` | synthesis, floorplan, power grid, scan insertion and placement in `build/flow` |
 | `make final` | clock trees, routing, extraction and the GDS |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF (slow, typical, fast), netlist, SDC of func and shift |
+| `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report |
 | `make signoff` | the whole flow and the sign-off command over every check |
-| `make clock-report`, `make utilization` | insertion delay and skew per domain (SRAM clock pins included) and utilization from the routed layout |
+| `make clock-report`, `make utilization` | insertion delay and skew per domain at the slow and fast corners (SRAM clock pins included), and utilization from the routed layout |
+| `make unit-picture` | `runs/floorplan_units.png`, the placed cells coloured by unit group |
 | `make scan-check`, `make x-check` | a shift through every scan chain, and the four-state check of the control outputs after reset |
 | `make equiv` | the equivalence of the placed netlist with the RTL |
 
@@ -106,7 +112,8 @@ be a link to a scratch folder.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the steps each one runs.
   Everything that names them lives in `tools/`.
-- OpenROAD (pictures and the project's layout reports), KLayout (GDS merge),
+- OpenROAD (pictures, the project's layout reports and the hand-off
+  parasitics), KLayout (GDS merge and the unit picture),
   Verilator, Python 3 with NumPy, GNU make.
 - The IHP SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2` and the IHP platform of
   the OpenROAD flow scripts under `$FLOW_HOME/platforms/ihp-sg13g2`.
@@ -121,8 +128,8 @@ be a link to a scratch folder.
 | `tests/` | vectors written by the model (`tests/cases`), bad inputs of the project's checks, the scan and four-state benches |
 | `constraints/` | the SDC for the modes func and shift |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan check, clock and utilization reports, pictures, scan helpers |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the floorplan check, clock and utilization reports, the readers of the hand-off views, pictures, scan helpers |
+| `signoff/` | the sign-off configuration, the locked limits and the clock-domain crossings |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the tools |
