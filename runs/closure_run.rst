@@ -185,3 +185,67 @@ never changes. Four mutants of the draw survive, within the bar:
 
 Six control mutants survive (90, 91, 99, 101, 104, 105), also within their
 bar of 14 of 20.
+
+Floorplan by unit
+-----------------
+
+``make unit-picture`` draws ``runs/floorplan_units.png`` from the same layout,
+with the placed cells coloured by unit group. Flops, clock gates and tie cells
+keep their unit's name through synthesis. The rest of the logic has flat names,
+and each such cell takes the group most common among its neighbours on signal
+nets (clock, scan and reset nets and nets of more than 64 pins left out), so
+its colour is inferred, not read. Clock tree, repair and port buffers belong to
+no unit and are drawn grey.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells (named)
+     - Area (um2)
+     - Centroid (um)
+     - Cells by unit in synthesis
+   * - front end
+     - 21,868 (2,981)
+     - 363,428
+     - (663, 416)
+     - 24,004
+   * - deinterleaver
+     - 2,266 (743)
+     - 42,497
+     - (845, 937)
+     - 1,977
+   * - Viterbi decoder
+     - 5,888 (1,484)
+     - 116,989
+     - (1,453, 464)
+     - 6,355
+   * - packetizer and output
+     - 2,552 (877)
+     - 55,236
+     - (1,463, 969)
+     - 2,451
+   * - register file
+     - 3,152 (930)
+     - 77,879
+     - (947, 869)
+     - 3,432
+   * - clock control and resets
+     - 105 (47)
+     - 3,311
+     - (948, 736)
+     - 85
+   * - no unit
+     - 7,567
+     - 71,422
+     - (908, 583)
+     -
+
+The samples enter on the west edge into the front end, which fills the south
+and west of the core. The deinterleaver's logic lies along its bank rows in the
+north-west, the Viterbi decoder between the two survivor banks in the east, and
+the packetizer and output buffer in the band under the output SRAM, beside the
+output pins on the east edge. The register file sits under the register pins
+on the north edge, between the deinterleaver banks and the output SRAM. Part of
+the front end also fills the deinterleaver channel between the bank rows, where
+the placer found room.
