@@ -51,6 +51,41 @@ The ``func`` constraints count the port budgets from the mean clock arrival at
 the block's registers (``-reference_pin``), so they serve the block alone. At
 the top level the Liberty models carry the same budgets as arcs.
 
+Pins
+====
+
+.. list-table:: Signal pins, as read from the LEF
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Ports
+     - Span from the core origin (um)
+   * - west
+     - 21
+     - Metal3
+     - sample bus
+     - 223 to 240
+   * - east
+     - 15
+     - Metal3
+     - output byte stream
+     - 956 to 970
+   * - north
+     - 79
+     - Metal2
+     - register port
+     - 861 to 1,151
+   * - south
+     - 26
+     - Metal2
+     - clocks and resets (40 to 56 and 964 to 1,032), scan and test (120
+       to 800)
+     - 40 to 1,032
+
+The specification gives each clock and reset position under "Floorplan".
+
 Clocks
 ======
 

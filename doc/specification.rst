@@ -865,7 +865,9 @@ It routed 720,712 um2 of cells beside the 534,965 um2 of SRAM, 1,255,677 um2
 in all and 53.4% of the planned core. At 56% this needs 2,242,000 um2, which is
 1,834 x 1,223 um at 1.5:1 (``runs/outline.rst``). The fine-grain clock gates
 then raised the routed cell area to 733,600 um2 (56.65% of that core), so the
-core grew once more, by 20 sites and 2 rows.
+core grew once more, by 20 sites and 2 rows. The first whole sign-off run then
+routed 730,868 um2 of cells, and the die goal of the specification's limits
+(2,448,600 um2) took four sites back off the east side.
 
 .. list-table:: Outline as built
    :header-rows: 1
@@ -873,14 +875,14 @@ core grew once more, by 20 sites and 2 rows.
    * - Item
      - Value
    * - die
-     - 1,903.6 x 1,287.56 um
+     - 1,901.68 x 1,287.56 um (2,448,527 um2)
    * - core
-     - 1,843.68 x 1,228.50 um (3,841 sites x 325 rows, ratio 1.501)
+     - 1,841.76 x 1,228.50 um (3,837 sites x 325 rows, ratio 1.499)
    * - core origin
      - (29.76, 30.24) um, on the Metal1 to Metal5 track grid and a whole
        number of rows from the die edge
    * - routed utilization
-     - 56.12% with the fine-grain clock gates (``runs/outline.rst``)
+     - 55.94% (``runs/closure_run.rst``)
 
 The macro stack still fits the outline. The survivor banks end 0.32 um inside
 the east edge of the core and banks 2 and 3 end 2.18 um below its north edge.
@@ -912,15 +914,15 @@ the north edge.
      - MX
      - north, into the deinterleaver channel
    * - survivor 1
-     - (1058.88, 0)
+     - (1056.96, 0)
      - MX
      - north, into the Viterbi channel
    * - survivor 0
-     - (1058.88, 642.60)
+     - (1056.96, 642.60)
      - R0
      - south, into the Viterbi channel
    * - output buffer
-     - (1156.80, 1005.48)
+     - (1155.84, 1005.48)
      - R0
      - south, into the output band
 
@@ -937,7 +939,7 @@ Regions
 The extents are those of the built floorplan (``runs/outline.rst``). The
 logic and density figures are the plan's estimates, made on the planned
 outline with the average cell area of 24.7 um2. Since then the front end has
-narrowed from 1,095 to 1,058.88 um, the Viterbi channel has dropped from 551
+narrowed from 1,095 to 1,056.96 um, the Viterbi channel has dropped from 551
 to 523.8 um in height, and synthesis gave a larger demodulator and a smaller
 decoder than estimated, so the densities are a guide only. No run record
 gives the density by region. The placement density map (``make image``) shows
@@ -953,7 +955,7 @@ it.
      - Logic, plan (um2)
      - Density after halos, plan
    * - Front end
-     - x 0 to 1,058.88, y 0 to 790.02
+     - x 0 to 1,056.96, y 0 to 790.02
      - capture, FIFO, monitor, demodulator, frame synchronizer, clock control
      - 381,000
      - about 45%
@@ -963,17 +965,17 @@ it.
      - 49,000
      - 36 to 48%
    * - Viterbi channel
-     - x 1,058.88 to 1,843.68, y 118.78 to 642.60 (523.8 um high)
+     - x 1,056.96 to 1,841.76, y 118.78 to 642.60 (523.8 um high)
      - ACS array, path metrics, control, traceback
      - 205,000
      - 51 to 55%
    * - Output band
-     - x 1,058.88 to 1,843.68, y 761.38 to 1,005.48
+     - x 1,056.96 to 1,841.76, y 761.38 to 1,005.48
      - packetizer, output buffer control, ``clk_out`` domain
      - 62,000
      - 39 to 49%
    * - Register file
-     - x 853.44 to 1,058.88 from y 790.02 up, and x 1,058.88 to 1,156.80
+     - x 853.44 to 1,056.96 from y 790.02 up, and x 1,056.96 to 1,155.84
        from y 1,005.48 up
      - register file, under the north pin window
      - 74,000
@@ -1016,7 +1018,7 @@ edge.
    * - south
      - 26
      - clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - west of survivor bank 1 (0 to 1,058.88), as listed below
+     - west of survivor bank 1 (0 to 1,056.96), as listed below
 
 .. list-table:: South edge
    :header-rows: 1
