@@ -17,8 +17,10 @@ The picture is rendered from the final layout by `make readme-image`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run on a clean checkout of commit
-c3a9d41 (`runs/closure_run.rst`) unless the row names another run.
+Figures come from the release run, `signoff run --release` on commit
+2e19aa7 (`runs/release.rst`), unless the row names another run. The whole run
+on a clean checkout of c3a9d41 gave the same figures
+(`runs/closure_run.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,21 +44,22 @@ c3a9d41 (`runs/closure_run.rst`) unless the row names another run.
 | Coverage | 90% lines and branches | 100% and 100% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | sign-off |
 
-## Status
+## Release 1.0
 
-The whole run on a clean checkout of c3a9d41 gave **SIGNOFF PASS**, with 28
-checks passed and lock, frozen, rebuilt, levels, faults and record not
-applicable in the clone (`runs/closure_run.rst`). `signoff/pending` is
-empty and has been removed. The release run is recorded in
-`runs/release.rst`.
+Release 1.0 is commit 2e19aa7. The release run (`signoff run
+signoff/wigeon_demod.toml --release` in the working tree, beside the locked
+limits) gave **SIGNOFF PASS** with 30 checks passed, lock and record among
+them. `make signoff` on a clean checkout of the same commit gave **SIGNOFF
+PASS** with 29 passed, lock not being applicable in a clone
+(`runs/release.rst`). The block is signed off at its targets.
 
-RTL freeze is declared at commit 1340e93, the last RTL change. The RTL
-changes after the first full pass (fine-grain clock gates, the reset of
-`out_sop`, the loss flag carried with a frame's first block, gated arrays
-written from one clock, the assertion held off in reset) each name the
-report or failing check behind them in their commit. Later RTL changes
-need a reason from a report, a review or a failing test, named in their
-commit.
+Closed in this release: the outline within the die goal at 55.94%
+utilization, the mutation bars (26 of 30 and 14 of 20), the hand-off views
+(`make views`) with their reading as the chip team would (`make views-read`,
+slack equal to sign-off's within 1.2 ps), and the integration notes
+(`doc/integration.rst`). Nothing is on the pending list. Open, as limits of
+what was checked rather than failing checks, are the known limits below,
+memory test first.
 
 Known limits of what was checked:
 
@@ -71,10 +74,22 @@ Known limits of what was checked:
   run did not check metal density.
 - Four mutants of the draw over all modules and six of the control draw
   survive, within their bars; their reasons are in `runs/closure_run.rst`.
+- The timing models give the four reset pins a hold arc, which the block's
+  own constraints leave untimed (removal from a reset pin is a false path),
+  and the Liberty delay values were not compared with the netlist's paths
+  (`runs/release.rst`).
 - The core clock trunk was left to the tree builder; it met the insertion
   limit without a hand-built trunk.
 - Fine-grain clock gates are instantiated in the RTL, because synthesis does
   not infer gates behind an instantiated root gate (`tools/log_excerpts.rst`).
+
+RTL freeze is declared at commit 1340e93, the last RTL change. The RTL
+changes after the first full pass (fine-grain clock gates, the reset of
+`out_sop`, the loss flag carried with a frame's first block, gated arrays
+written from one clock, the assertion held off in reset) each name the
+report or failing check behind them in their commit. Later RTL changes
+need a reason from a report, a review or a failing test, named in their
+commit.
 
 ## Building and testing
 
