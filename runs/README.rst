@@ -91,3 +91,12 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 730,762
+   * - release run, working tree, and clean checkout of 2e19aa7
+     - release.rst
+     - sign-off --release, PASS
+     - +1.688 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - 0
+     - 730,762

@@ -184,7 +184,14 @@ never changes. Four mutants of the draw survive, within the bar:
   threshold the noise decides.
 
 Six control mutants survive (90, 91, 99, 101, 104, 105), also within their
-bar of 14 of 20.
+bar of 14 of 20. Mutant 105 holds the valid condition of the timing
+recovery's phase register at 1, where the register's clock gate already
+opens only on that valid (or on a clear), so the condition repeats the gate.
+The other five were not analysed one by one: a filter pair register loaded
+without its busy condition (90), a configuration copy requested on every
+cycle (91), the register side's link marked ready at once after a reset (99),
+one bit of the derotator's table address held at 0 (101), and one ACS
+metric loaded without the ACS enable (104).
 
 Floorplan by unit
 -----------------
