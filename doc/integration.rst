@@ -48,8 +48,10 @@ None is committed. ``make views-read`` then opens them as the chip team would
        ``constraints/wigeon_demod.sdc``, which selects the mode by ``MODE``.
 
 The ``func`` constraints count the port budgets from the mean clock arrival at
-the block's registers (``-reference_pin``), so they serve the block alone. At
-the top level the Liberty models carry the same budgets as arcs.
+the block's registers (``-reference_pin`` on internal clock pins), so they
+serve timing of the block alone. At the top level the Liberty models stand for
+the block, with setup and hold arcs at every input and clock-to-output arcs at
+every output.
 
 Pins
 ====
@@ -174,8 +176,9 @@ Port timing
      - 10 ns each way in ``shift``; inputs held at 0 in ``func``
      - mean arrival at the registers
 
-Every input is driven by ``sg13g2_buf_4`` in the constraints and every output
-loads 15 fF. The sample interface is source synchronous: the chip must route
+Every input, clocks included, is driven by ``sg13g2_buf_4`` in the constraints,
+and every output loads 15 fF. The timing models leave the clock ports
+undriven, so that the chip's own tree is not timed twice. The sample interface is source synchronous: the chip must route
 ``clk_sample`` and the sample bus from the tuner with matched delays.
 ``reg_addr[1:0]`` select a byte within a word and load nothing, so the
 Liberty models give them no arcs.
