@@ -370,6 +370,24 @@ transfer is acknowledged.
      - least margin, in signed core cycles, between the end of a frame's
        decoding and the UW that next needs its bank pair. The reset value
        means that nothing has been measured.
+   * - 0x044
+     - ``MEMTEST_CONTROL``
+     - WO
+     - 0x00000000
+     - [0] ``START``, [1] ``ABORT``. Both read 0.
+   * - 0x048
+     - ``MEMTEST_STATUS``
+     - RO
+     - 0x00000000
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``REFUSED``, [3] ``ABORTED``,
+       [10:4] ``FAIL``, one bit a memory, [11] ``PORT_B_SKIPPED``,
+       [15:12] ``START_NUMBER``
+   * - 0x04C
+     - ``MEMTEST_FAIL``
+     - RO
+     - 0x00000000
+     - first failure: [8:0] ``ADDRESS``, [14:12] ``MEMORY``, [17:16]
+       ``PASS``, [22:20] ``ELEMENT``, [31] ``VALID``
 
 Fields
 ------
@@ -469,6 +487,177 @@ later read never gives a larger value than an earlier one without a core or
 register reset between them.
 During a core stop the FIFO fills and may overrun. Whether ``FIFO_OVERRUN`` is
 set then is not specified, because the whole input is already a gap.
+
+
+Memory test
+===========
+
+The block tests its seven SRAMs with a March C- self-test in the core domain.
+The test is started and read over the register port, and takes no port of its
+own. It is destructive, so the host runs it only while no data is held: at
+wafer sort, at power-up, or with reception disabled.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 16 34
+
+   * - ``MEMORY``
+     - Memory
+     - Words x bits
+     - Ports tested
+   * - 0 to 3
+     - deinterleaver banks 0 to 3
+     - 256 x 32
+     - the single port
+   * - 4, 5
+     - survivor banks 0 and 1
+     - 256 x 64
+     - the single port
+   * - 6
+     - output buffer
+     - 512 x 32
+     - port A, and port B by a read pass
+
+``MEMTEST_STATUS.FAIL`` bit ``4 + m`` is the fail bit of memory ``m``.
+
+Sequence
+--------
+
+1. Write ``CONTROL.RX_ENABLE = 0``. Frames already stored are still decoded
+   and sent.
+2. To test port B of the output buffer as well, write
+   ``STOP_REQUEST.OUT_STOP_REQ = 1`` and read ``STOP_STATUS`` until
+   ``OUT_STOP_ACK = 1``.
+3. Write ``MEMTEST_CONTROL.START = 1``.
+4. Read ``MEMTEST_STATUS`` until ``BUSY = 0``. A poll may follow the write at
+   once.
+5. Read the outcome. Exactly one of ``DONE``, ``REFUSED`` and ``ABORTED`` is
+   1. The memories pass when ``DONE = 1`` and ``FAIL = 0``.
+   ``PORT_B_SKIPPED = 1`` means that port B was not read.
+   ``MEMTEST_FAIL`` gives the first failure.
+6. Write ``OUT_STOP_REQ = 0`` if it was set, and ``CONTROL.RX_ENABLE = 1``.
+
+A start is refused (``REFUSED = 1``) unless, when the start reaches the core,
+``RX_ENABLE`` is 0 in the same configuration copy, no frame is stored in the
+deinterleaver or being decoded, no packet is being written and the output
+buffer is empty. The memories are then not touched. A host that meets a
+refusal waits for the output to drain and starts again.
+
+The test runs on the core clock at 117.76 MHz. The six 256-word memories are
+tested in parallel, then the output buffer through port A, then port B. The
+March operations take 23,552 core cycles (200 us), and the test ends within
+24,000 core cycles of the configuration copy that carries ``START``.
+
+Algorithm
+---------
+
+Each pass is March C-, one operation a cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - ``ELEMENT``
+     - Order
+     - Operations
+   * - 0
+     - up
+     - write D0
+   * - 1
+     - up
+     - read D0, write D1
+   * - 2
+     - up
+     - read D1, write D0
+   * - 3
+     - down
+     - read D0, write D1
+   * - 4
+     - down
+     - read D1, write D0
+   * - 5
+     - up
+     - read D0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - ``PASS``
+     - Name
+     - Data
+   * - 0
+     - solid
+     - D0 is all zeros and D1 all ones.
+   * - 1
+     - masks
+     - As solid, but the writes of elements 1 to 4 each enable half of the
+       bits: element 1 sets the even bits, element 2 the odd bits, element 3
+       clears the even bits and element 4 the odd bits. Each read expects
+       the word that the earlier writes left, so a masked bit that was
+       written fails.
+   * - 2
+     - checkerboard
+     - Bit ``b`` of word ``a`` is ``(a + b) mod 2`` in D0, and D1 is its
+       inverse.
+   * - 3
+     - port B
+     - One upward read of every output buffer word through port B, which
+       expects the checkerboard D0 that pass 2 left.
+
+Every even bit of a word is written and expected alike, and so is every odd
+bit. A read that differs from the expected word sets the memory's fail bit.
+The first failure is kept in ``MEMTEST_FAIL``: the word address, the memory,
+the pass and the element. Memories that fail in the same cycle are recorded
+by the lowest ``MEMORY`` number.
+
+Pass 3 needs the output clock stopped. It runs only if the output stop has been
+acknowledged when pass 3 begins. Otherwise it is skipped, and
+``PORT_B_SKIPPED`` is set. If ``OUT_STOP_REQ`` is cleared, or the output
+domain is reset, during pass 3, the pass ends and ``PORT_B_SKIPPED`` is set.
+
+Status
+------
+
+Every write with ``START = 1`` and ``ABORT = 0`` counts a start, and
+``START_NUMBER`` in the register file counts them modulo 16. The start is held
+in the register file until a configuration copy carries it to the core, and the
+core echoes the number of the start that it took in its status.
+``MEMTEST_STATUS`` reads ``BUSY = 1`` and 0 in every other result field while
+the echo in the last status copy differs from the number of the last start
+written. A poll therefore never shows the result of an earlier test.
+``START_NUMBER`` always reads the echo.
+
+``ABORT = 1`` ends a running test. ``ABORT`` is held and carried like
+``START``, and does nothing if no test runs when it reaches the core. A write
+with both bits set is an ``ABORT`` alone.
+
+A ``START`` that reaches the core while a test runs restarts the test from its
+first operation. The result then belongs to the new start.
+
+A test that ends early sets ``ABORTED`` with ``DONE = 0``. ``FAIL`` and
+``MEMTEST_FAIL`` then show what was found up to the end.
+
+While a test runs, the front end is held as an input gap whatever
+``RX_ENABLE`` is, and every memory serves the test alone. When a test ends,
+done or aborted, the front end, deinterleaver, decoder and output buffer start
+again as after a core reset. The frame synchronizer searches for the UW, and
+the first packet of every channel carries ``gap = 1``. The counters and
+``EVENTS`` keep their values. A refused start changes nothing.
+
+A core reset ends a running test. If the register file's last status copy
+showed a test running or a start not yet echoed, ``MEMTEST_STATUS`` then
+reads ``ABORTED = 1`` until the next ``START``. After a core reset the core
+holds no result, and it adopts the number of its first configuration copy as
+its echo without starting a test. The core does the same with its first copy
+after a register reset, whose count restarts at 0. A register reset does not
+end a running test.
+
+In ``shift`` mode every memory enable and every self-test enable is held
+inactive, so shifting reads and writes no memory.
 
 
 Clock stop and restart
@@ -622,3 +811,35 @@ Requests that meet
        every channel after the reset carries ``gap = 1``.
    * - ``rst_sample_n`` or ``rst_core_n`` while samples arrive
      - The samples are dropped as part of the gap.
+   * - ``START`` while reception runs or data is held
+     - Refused (``REFUSED = 1``). The memories and the data are not touched.
+   * - ``START`` directly after a ``CONTROL`` write, with a poll at once
+     - The copy that carries ``START`` also carries ``RX_ENABLE``, so the
+       start is judged on the value just written. The poll reads
+       ``BUSY = 1`` until the result of this start has been copied back.
+   * - ``START`` while ``CORE_STOP_REQ`` is set or the core is stopped
+     - The start is held, and ``BUSY`` reads 1. It reaches the core with the
+       first copy after the restart, and is taken or refused then.
+   * - ``CORE_STOP_REQ`` set while a test runs
+     - The test ends at once with ``ABORTED = 1``, and the stop is then
+       granted as usual, within 5 us of the write.
+   * - ``OUT_STOP_REQ`` set or cleared while a test runs
+     - The test goes on. Pass 3 runs only if the output stop is acknowledged
+       when it begins, and a clear during pass 3 ends that pass with
+       ``PORT_B_SKIPPED = 1``.
+   * - ``ABORT`` while a test runs
+     - The test ends with ``ABORTED = 1`` once the copy reaches the core,
+       within 2 us of the write.
+   * - ``rst_core_n`` while a test runs
+     - The test ends. ``MEMTEST_STATUS`` reads ``ABORTED = 1`` until the next
+       ``START``.
+   * - ``rst_out_n`` while a test runs
+     - The test goes on. During pass 3 it ends that pass with
+       ``PORT_B_SKIPPED = 1``, since the reset opens the output gate.
+   * - ``rst_sample_n`` while a test runs
+     - The test goes on.
+   * - ``rst_reg_n`` while a test runs
+     - The test goes on, and its result is read as usual once the core has
+       adopted the new count.
+   * - Register writes while a test runs
+     - Copied as usual. ``RX_ENABLE = 1`` takes effect when the test ends.
