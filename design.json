@@ -29,6 +29,8 @@
     "rtl/packetizer.v",
     "rtl/output_buffer.v",
     "rtl/register_file.v",
+    "rtl/memory_compare.v",
+    "rtl/memory_test.v",
     "rtl/wigeon_demod.v"
   ],
   "inc": [],

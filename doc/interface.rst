@@ -541,9 +541,9 @@ Sequence
 6. Write ``OUT_STOP_REQ = 0`` if it was set, and ``CONTROL.RX_ENABLE = 1``.
 
 A start is refused (``REFUSED = 1``) unless, when the start reaches the core,
-``RX_ENABLE`` is 0 in the same configuration copy, no frame is stored in the
-deinterleaver or being decoded, no packet is being written and the output
-buffer is empty. The memories are then not touched. A host that meets a
+``RX_ENABLE`` is 0 in the same configuration copy, no frame is being received,
+stored or decoded, no packet is being written and the output buffer is empty.
+A frame still being received when the copy arrives counts as held. The memories are then not touched. A host that meets a
 refusal waits for the output to drain and starts again.
 
 The test runs on the core clock at 117.76 MHz. The six 256-word memories are
@@ -596,9 +596,10 @@ Each pass is March C-, one operation a cycle:
      - masks
      - As solid, but the writes of elements 1 to 4 each enable half of the
        bits: element 1 sets the even bits, element 2 the odd bits, element 3
-       clears the even bits and element 4 the odd bits. Each read expects
-       the word that the earlier writes left, so a masked bit that was
-       written fails.
+       clears the even bits and element 4 the odd bits. Masked bits are
+       driven with the inverse of their stored value. Each read expects the
+       word that the earlier writes left, so a masked bit that was written
+       fails.
    * - 2
      - checkerboard
      - Bit ``b`` of word ``a`` is ``(a + b) mod 2`` in D0, and D1 is its
@@ -606,7 +607,8 @@ Each pass is March C-, one operation a cycle:
    * - 3
      - port B
      - One upward read of every output buffer word through port B, which
-       expects the checkerboard D0 that pass 2 left.
+       expects the checkerboard D0 that pass 2 left. This pass has one
+       element, numbered 0.
 
 Every even bit of a word is written and expected alike, and so is every odd
 bit. A read that differs from the expected word sets the memory's fail bit.
@@ -614,9 +616,14 @@ The first failure is kept in ``MEMTEST_FAIL``: the word address, the memory,
 the pass and the element. Memories that fail in the same cycle are recorded
 by the lowest ``MEMORY`` number.
 
-Pass 3 needs the output clock stopped. It runs only if the output stop has been
-acknowledged when pass 3 begins. Otherwise it is skipped, and
-``PORT_B_SKIPPED`` is set. If ``OUT_STOP_REQ`` is cleared, or the output
+Pass 3 needs the output clock stopped. It runs only if, when pass 3 begins,
+the output root gate is closed for a stop and no byte fetched from the buffer
+waits to be loaded onto the port. Otherwise it is skipped, and
+``PORT_B_SKIPPED`` is set. A byte fetched ahead waits in the SRAM's port B
+output latch, which the pass would overwrite. It is there only when the stop
+came while the last bytes were leaving, and a host that meets
+``PORT_B_SKIPPED`` restarts the output, lets it drain and runs the test
+again. If ``OUT_STOP_REQ`` is cleared, or the output
 domain is reset, during pass 3, the pass ends and ``PORT_B_SKIPPED`` is set.
 
 Status
@@ -633,10 +640,12 @@ written. A poll therefore never shows the result of an earlier test.
 
 ``ABORT = 1`` ends a running test. ``ABORT`` is held and carried like
 ``START``, and does nothing if no test runs when it reaches the core. A write
-with both bits set is an ``ABORT`` alone.
+with both bits set is an ``ABORT`` alone. An ``ABORT`` written after a
+``START`` that no copy has carried yet ends that start with ``ABORTED = 1``.
 
 A ``START`` that reaches the core while a test runs restarts the test from its
-first operation. The result then belongs to the new start.
+first operation, or ends it with ``REFUSED = 1`` if the new start is refused.
+The result then belongs to the new start.
 
 A test that ends early sets ``ABORTED`` with ``DONE = 0``. ``FAIL`` and
 ``MEMTEST_FAIL`` then show what was found up to the end.
@@ -653,7 +662,8 @@ showed a test running or a start not yet echoed, ``MEMTEST_STATUS`` then
 reads ``ABORTED = 1`` until the next ``START``. After a core reset the core
 holds no result, and it adopts the number of its first configuration copy as
 its echo without starting a test. The core does the same with its first copy
-after a register reset, whose count restarts at 0. A register reset does not
+after a register reset, whose count restarts at 0. A start that such a first
+copy carries is not run, and reads ``ABORTED = 1``. A register reset does not
 end a running test.
 
 In ``shift`` mode every memory enable and every self-test enable is held
@@ -836,6 +846,7 @@ Requests that meet
    * - ``rst_out_n`` while a test runs
      - The test goes on. During pass 3 it ends that pass with
        ``PORT_B_SKIPPED = 1``, since the reset opens the output gate.
+       ``OUTPUT_FLUSHED`` is not set, since the buffer is empty.
    * - ``rst_sample_n`` while a test runs
      - The test goes on.
    * - ``rst_reg_n`` while a test runs

@@ -39,7 +39,9 @@ module clock_control (
     input  wire packet_busy,
     input  wire ob_busy,
     input  wire reg_handshake_busy,
+    input  wire test_active,
     output wire stop_pending,
+    output wire out_stopped,
     output wire input_gap,
     output wire front_hold,
     output wire front_clear,
@@ -48,6 +50,7 @@ module clock_control (
 
     // OUTPUT CONTROL (out_clk)
     input  wire out_idle,
+    input  wire out_fetched,
     output wire out_hold
 );
 
@@ -146,7 +149,8 @@ module clock_control (
 
     // CORE STOP CONTROLLER
     // The gate closes on an idle cycle with the halt already in force, so no unit can start a
-    // packet, a buffer write or a status transfer at the edge on which the enable falls.
+    // packet, a buffer write or a status transfer at the edge on which the enable falls. The
+    // halt also ends a memory test, which is then part of the idle state.
     wire core_request_sync;
     reg  core_halt;
     reg  core_alive;
@@ -159,7 +163,7 @@ module clock_control (
     );
 
     wire core_stop_wanted = core_request_sync & ~test_mode;
-    wire core_idle        = ~packet_busy & ~ob_busy & ~reg_handshake_busy;
+    wire core_idle        = ~packet_busy & ~ob_busy & ~reg_handshake_busy & ~test_active;
     wire core_close       = core_halt & core_idle;
 
     always @(posedge core_twin_clk or negedge core_rst_n) begin
@@ -192,16 +196,24 @@ module clock_control (
 
     wire out_stop_wanted = out_request_sync & ~test_mode;
     wire out_close       = out_hold_reg & out_idle;
+    wire out_enable_next = ~out_stop_wanted | (out_enable & ~out_close);
+
+    // Port B is free for the memory test once the gate is closed and no entry waits in the
+    // SRAM's port B output latch, where the test would overwrite an entry fetched ahead of the
+    // stop. It is set with the closing edge, since the source clock may stop right after it.
+    reg port_b_free;
 
     always @(posedge out_twin_clk or negedge out_rst_n) begin
         if (!out_rst_n) begin
             out_enable   <= 1'b1;
             out_hold_reg <= 1'b0;
             out_alive    <= 1'b0;
+            port_b_free  <= 1'b0;
         end else begin
-            out_enable   <= ~out_stop_wanted | (out_enable & ~out_close);
+            out_enable   <= out_enable_next;
             out_hold_reg <= out_stop_wanted;
             out_alive    <= out_enable;
+            port_b_free  <= ~out_enable_next & ~out_fetched;
         end
     end
 
@@ -242,11 +254,22 @@ module clock_control (
     assign core_stop_ack = ~core_enable_sync;
     assign out_stop_ack  = ~out_enable_sync;
 
+    // PORT B STATE TO THE CORE
+    sync_cell u_port_b_free_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (port_b_free),
+        .q     (out_stopped)
+    );
+
     // FRONT-END GAP CONTROL
     // The front end holds while configuration is missing, the receiver is disabled, the
-    // sample clock is lost or a stop is pending. Every change of that state is a gap.
+    // sample clock is lost, a stop is pending or a memory test runs. Every change of that
+    // state is a gap. The end of a test restarts the front end as a core restart does,
+    // without CORE_RESTARTED.
     reg       started;
     reg       halt_seen;
+    reg       test_seen;
     reg       gap_cause_seen;
     reg [4:0] drain_count;
     reg       input_gap_reg;
@@ -255,14 +278,16 @@ module clock_control (
     reg       fifo_flush_reg;
     reg       restarted_reg;
 
-    wire gap_cause = ~started | core_halt | sample_lost | ~cfg_rx_enable;
-    wire restart   = halt_seen & ~core_halt;
-    wire draining  = restart | (drain_count != 5'd0);
+    wire gap_cause     = ~started | core_halt | sample_lost | ~cfg_rx_enable | test_active;
+    wire restart       = halt_seen & ~core_halt;
+    wire front_restart = restart | (test_seen & ~test_active);
+    wire draining      = front_restart | (drain_count != 5'd0);
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             started         <= 1'b0;
             halt_seen       <= 1'b0;
+            test_seen       <= 1'b0;
             gap_cause_seen  <= 1'b1;
             drain_count     <= 5'd0;
             input_gap_reg   <= 1'b0;
@@ -273,15 +298,16 @@ module clock_control (
         end else begin
             started        <= started | cfg_valid;
             halt_seen      <= core_halt;
+            test_seen      <= test_active;
             gap_cause_seen <= gap_cause;
-            if (restart)
+            if (front_restart)
                 drain_count <= DRAIN_CYCLES;
             else if (drain_count != 5'd0)
                 drain_count <= drain_count - 5'd1;
             input_gap_reg   <= (gap_cause ^ gap_cause_seen) | (pop_valid & pop_discontinuity);
-            front_clear_reg <= restart | (cfg_valid & ~started);
+            front_clear_reg <= front_restart | (cfg_valid & ~started);
             front_hold_reg  <= gap_cause | draining;
-            fifo_flush_reg  <= ~started | ~cfg_rx_enable | draining;
+            fifo_flush_reg  <= ~started | ~cfg_rx_enable | test_active | draining;
             restarted_reg   <= restart;
         end
     end

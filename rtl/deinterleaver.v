@@ -26,7 +26,19 @@ module deinterleaver (
     // MARGIN AND STATUS
     output reg         margin_valid,
     output reg  [20:0] margin_cycles,     // signed
-    output reg         ev_frame_dropped
+    output reg         ev_frame_dropped,
+    output wire        pairs_free,
+
+    // SELF-TEST OF THE BANKS
+    input  wire [3:0]   bist_enable,
+    input  wire [3:0]   bist_memory_enable,
+    input  wire [3:0]   bist_write,
+    input  wire [7:0]   bist_address,
+    input  wire [3:0]   bist_data_even,
+    input  wire [3:0]   bist_data_odd,
+    input  wire [3:0]   bist_mask_even,
+    input  wire [3:0]   bist_mask_odd,
+    output wire [127:0] bist_read_data
 );
 
     localparam FREE    = 2'd0;
@@ -53,6 +65,7 @@ module deinterleaver (
     wire fill_abort  = fs_frame_abort & filling;
 
     assign frame_ready      = (pair_state[head] == FULL);
+    assign pairs_free       = (pair_state[0] == FREE) & (pair_state[1] == FREE);
     assign frame_descriptor = descriptor[72*head +: 72];
 
     genvar p;
@@ -220,6 +233,8 @@ module deinterleaver (
             assign write_here[b] = write_valid & (write_bank == b);
             assign read_here[b]  = bank_read & (read_bank == b);
 
+            assign bist_read_data[32*b +: 32] = bank_rdata[b];
+
             wire capture_load = returning & (return_bank == b);
             wire capture_clk;
 
@@ -238,43 +253,79 @@ module deinterleaver (
     endgenerate
 
     sram_1p_256x32 bank0 (
-        .clk    (clk),
-        .enable (write_here[0] | read_here[0]),
-        .write  (write_here[0]),
-        .addr   (write_here[0] ? write_address : read_address),
-        .wdata  ({4{write_data}}),
-        .wmask  ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
-        .rdata  (bank_rdata[0])
+        .clk                (clk),
+        .test_mode          (test_mode),
+        .enable             (write_here[0] | read_here[0]),
+        .write              (write_here[0]),
+        .addr               (write_here[0] ? write_address : read_address),
+        .wdata              ({4{write_data}}),
+        .wmask              ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
+        .rdata              (bank_rdata[0]),
+        .bist_enable        (bist_enable[0]),
+        .bist_memory_enable (bist_memory_enable[0]),
+        .bist_write         (bist_write[0]),
+        .bist_addr          (bist_address),
+        .bist_data_even     (bist_data_even[0]),
+        .bist_data_odd      (bist_data_odd[0]),
+        .bist_mask_even     (bist_mask_even[0]),
+        .bist_mask_odd      (bist_mask_odd[0])
     );
 
     sram_1p_256x32 bank1 (
-        .clk    (clk),
-        .enable (write_here[1] | read_here[1]),
-        .write  (write_here[1]),
-        .addr   (write_here[1] ? write_address : read_address),
-        .wdata  ({4{write_data}}),
-        .wmask  ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
-        .rdata  (bank_rdata[1])
+        .clk                (clk),
+        .test_mode          (test_mode),
+        .enable             (write_here[1] | read_here[1]),
+        .write              (write_here[1]),
+        .addr               (write_here[1] ? write_address : read_address),
+        .wdata              ({4{write_data}}),
+        .wmask              ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
+        .rdata              (bank_rdata[1]),
+        .bist_enable        (bist_enable[1]),
+        .bist_memory_enable (bist_memory_enable[1]),
+        .bist_write         (bist_write[1]),
+        .bist_addr          (bist_address),
+        .bist_data_even     (bist_data_even[1]),
+        .bist_data_odd      (bist_data_odd[1]),
+        .bist_mask_even     (bist_mask_even[1]),
+        .bist_mask_odd      (bist_mask_odd[1])
     );
 
     sram_1p_256x32 bank2 (
-        .clk    (clk),
-        .enable (write_here[2] | read_here[2]),
-        .write  (write_here[2]),
-        .addr   (write_here[2] ? write_address : read_address),
-        .wdata  ({4{write_data}}),
-        .wmask  ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
-        .rdata  (bank_rdata[2])
+        .clk                (clk),
+        .test_mode          (test_mode),
+        .enable             (write_here[2] | read_here[2]),
+        .write              (write_here[2]),
+        .addr               (write_here[2] ? write_address : read_address),
+        .wdata              ({4{write_data}}),
+        .wmask              ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
+        .rdata              (bank_rdata[2]),
+        .bist_enable        (bist_enable[2]),
+        .bist_memory_enable (bist_memory_enable[2]),
+        .bist_write         (bist_write[2]),
+        .bist_addr          (bist_address),
+        .bist_data_even     (bist_data_even[2]),
+        .bist_data_odd      (bist_data_odd[2]),
+        .bist_mask_even     (bist_mask_even[2]),
+        .bist_mask_odd      (bist_mask_odd[2])
     );
 
     sram_1p_256x32 bank3 (
-        .clk    (clk),
-        .enable (write_here[3] | read_here[3]),
-        .write  (write_here[3]),
-        .addr   (write_here[3] ? write_address : read_address),
-        .wdata  ({4{write_data}}),
-        .wmask  ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
-        .rdata  (bank_rdata[3])
+        .clk                (clk),
+        .test_mode          (test_mode),
+        .enable             (write_here[3] | read_here[3]),
+        .write              (write_here[3]),
+        .addr               (write_here[3] ? write_address : read_address),
+        .wdata              ({4{write_data}}),
+        .wmask              ({{8{write_lane[3]}}, {8{write_lane[2]}}, {8{write_lane[1]}}, {8{write_lane[0]}}}),
+        .rdata              (bank_rdata[3]),
+        .bist_enable        (bist_enable[3]),
+        .bist_memory_enable (bist_memory_enable[3]),
+        .bist_write         (bist_write[3]),
+        .bist_addr          (bist_address),
+        .bist_data_even     (bist_data_even[3]),
+        .bist_data_odd      (bist_data_odd[3]),
+        .bist_mask_even     (bist_mask_even[3]),
+        .bist_mask_odd      (bist_mask_odd[3])
     );
 
     // DECODE MARGIN

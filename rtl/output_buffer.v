@@ -9,16 +9,31 @@ module output_buffer (
     output wire [9:0]  ob_room,
     output wire        ob_flush,
     output wire        ob_busy,
+    output wire        ob_empty,
     output wire        ev_output_flushed,
 
     // TEST
     input  wire        test_mode,
+    input  wire        test_hold,
+    input  wire        bist_enable,
+    input  wire        bist_memory_enable,
+    input  wire        bist_write,
+    input  wire [8:0]  bist_address,
+    input  wire        bist_data_even,
+    input  wire        bist_data_odd,
+    input  wire        bist_mask_even,
+    input  wire        bist_mask_odd,
+    output wire [31:0] bist_read_data,
+    input  wire        port_b_bist_enable,
+    input  wire        port_b_bist_memory_enable,
+    output wire [31:0] port_b_read_data,
 
     // READ SIDE (out_clk)
     input  wire        out_clk,
     input  wire        out_rst_n,
     input  wire        out_hold,
     output wire        out_idle,
+    output wire        out_fetched,
     input  wire        out_ready,
     output wire [7:0]  out_data,
     output wire        out_sop,
@@ -76,6 +91,8 @@ module output_buffer (
     wire core_clear       = core_enter_ready | core_leave_run;
     wire core_was_reset   = core_lost_sync & ~core_lost_seen;
 
+    // A memory test holds the write side as after a core reset, so the link restarts and the
+    // buffer is flushed when the test ends. The flush marks a gap on every channel.
     reg  flush_reg;
     reg  out_reset_reg;                     // flush caused by an output reset
 
@@ -88,11 +105,11 @@ module output_buffer (
             flush_reg      <= 1'b0;
             out_reset_reg  <= 1'b0;
         end else begin
-            core_ready     <= core_ready | core_enter_ready;
-            core_run       <= (core_run | core_enter_run) & ~core_leave_run;
+            core_ready     <= (core_ready | core_enter_ready) & ~test_hold;
+            core_run       <= (core_run | core_enter_run) & ~core_leave_run & ~test_hold;
             out_ready_seen <= out_ready_sync;
             core_lost_seen <= core_lost_sync;
-            flush_reg      <= core_leave_run | core_was_reset;
+            flush_reg      <= core_leave_run | core_was_reset | test_hold;
             out_reset_reg  <= core_leave_run;
         end
     end
@@ -190,6 +207,7 @@ module output_buffer (
     assign ob_flush          = flush_reg;
     assign ev_output_flushed = out_reset_reg;
     assign ob_busy           = ob_commit | ram_write_enable | commit_pending;
+    assign ob_empty          = ~core_run | (room_reg == CAPACITY);
 
     // OVERFLOW CHECK
     write_within_room : assert property (
@@ -203,15 +221,29 @@ module output_buffer (
     wire [31:0] ram_read_data;
 
     sram_2p_512x32 ram (
-        .write_clk    (core_clk),
-        .write_enable (ram_write_enable),
-        .write_addr   (ram_write_addr),
-        .write_data   ({19'd0, ram_write_data}),
-        .read_clk     (out_clk),
-        .read_enable  (read_enable),
-        .read_addr    (read_bin[8:0]),
-        .read_data    (ram_read_data)
+        .test_mode                 (test_mode),
+        .write_clk                 (core_clk),
+        .write_enable              (ram_write_enable),
+        .write_addr                (ram_write_addr),
+        .write_data                ({19'd0, ram_write_data}),
+        .read_clk                  (out_clk),
+        .read_enable               (read_enable),
+        .read_addr                 (read_bin[8:0]),
+        .read_data                 (ram_read_data),
+        .bist_enable               (bist_enable),
+        .bist_memory_enable        (bist_memory_enable),
+        .bist_write                (bist_write),
+        .bist_addr                 (bist_address),
+        .bist_data_even            (bist_data_even),
+        .bist_data_odd             (bist_data_odd),
+        .bist_mask_even            (bist_mask_even),
+        .bist_mask_odd             (bist_mask_odd),
+        .bist_read_data            (bist_read_data),
+        .port_b_bist_enable        (port_b_bist_enable),
+        .port_b_bist_memory_enable (port_b_bist_memory_enable)
     );
+
+    assign port_b_read_data = ram_read_data;
 
     // READ SIDE LINK
     reg        core_ready_seen;
@@ -318,11 +350,10 @@ module output_buffer (
     end
 
     assign out_idle    = ~valid_reg;
+    assign out_fetched = fetched;
     assign out_valid   = valid_reg;
     assign out_data    = data_reg;
     assign out_sop     = sop_reg;
     assign out_channel = channel_reg;
-
-    wire [18:0] unused_read_bits = ram_read_data[31:13];
 
 endmodule

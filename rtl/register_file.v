@@ -35,6 +35,11 @@ module register_file (
     output wire [31:0] cfg_timing_step,
     output wire [15:0] cfg_loop_gains,
     output wire [6:0]  cfg_uw_threshold,
+    output wire        cfg_loaded,
+    output wire        cfg_memtest_first,
+    output wire        cfg_memtest_start,
+    output wire        cfg_memtest_abort,
+    output wire [3:0]  cfg_memtest_number,
 
     // STATUS AND EVENTS (core_clk)
     input  wire        sample_lost,
@@ -50,27 +55,32 @@ module register_file (
     input  wire        ev_frame_dropped,
     input  wire        ev_uw_lost,
     input  wire        ev_output_flushed,
-    input  wire        ev_core_restarted
+    input  wire        ev_core_restarted,
+    input  wire [15:0] st_memtest_status,
+    input  wire [17:0] st_memtest_fail
 );
 
     // WORD ADDRESSES
-    localparam [9:0] WORD_ID            = 10'h000;
-    localparam [9:0] WORD_CONTROL       = 10'h001;
-    localparam [9:0] WORD_STOP_REQUEST  = 10'h002;
-    localparam [9:0] WORD_STOP_STATUS   = 10'h003;
-    localparam [9:0] WORD_CHANNEL_CFG0  = 10'h004;
-    localparam [9:0] WORD_CHANNEL_CFG1  = 10'h005;
-    localparam [9:0] WORD_CARRIER_FREQ  = 10'h006;
-    localparam [9:0] WORD_TIMING_STEP   = 10'h007;
-    localparam [9:0] WORD_LOOP_GAINS    = 10'h008;
-    localparam [9:0] WORD_UW_THRESHOLD  = 10'h009;
-    localparam [9:0] WORD_STATUS        = 10'h00A;
-    localparam [9:0] WORD_EVENTS        = 10'h00B;
-    localparam [9:0] WORD_FRAME_COUNT   = 10'h00C;
-    localparam [9:0] WORD_PACKET_COUNT  = 10'h00D;
-    localparam [9:0] WORD_DECODE_CYCLES = 10'h00E;
-    localparam [9:0] WORD_DECODE_BITS   = 10'h00F;
-    localparam [9:0] WORD_DECODE_MARGIN = 10'h010;
+    localparam [9:0] WORD_ID              = 10'h000;
+    localparam [9:0] WORD_CONTROL         = 10'h001;
+    localparam [9:0] WORD_STOP_REQUEST    = 10'h002;
+    localparam [9:0] WORD_STOP_STATUS     = 10'h003;
+    localparam [9:0] WORD_CHANNEL_CFG0    = 10'h004;
+    localparam [9:0] WORD_CHANNEL_CFG1    = 10'h005;
+    localparam [9:0] WORD_CARRIER_FREQ    = 10'h006;
+    localparam [9:0] WORD_TIMING_STEP     = 10'h007;
+    localparam [9:0] WORD_LOOP_GAINS      = 10'h008;
+    localparam [9:0] WORD_UW_THRESHOLD    = 10'h009;
+    localparam [9:0] WORD_STATUS          = 10'h00A;
+    localparam [9:0] WORD_EVENTS          = 10'h00B;
+    localparam [9:0] WORD_FRAME_COUNT     = 10'h00C;
+    localparam [9:0] WORD_PACKET_COUNT    = 10'h00D;
+    localparam [9:0] WORD_DECODE_CYCLES   = 10'h00E;
+    localparam [9:0] WORD_DECODE_BITS     = 10'h00F;
+    localparam [9:0] WORD_DECODE_MARGIN   = 10'h010;
+    localparam [9:0] WORD_MEMTEST_CONTROL = 10'h011;
+    localparam [9:0] WORD_MEMTEST_STATUS  = 10'h012;
+    localparam [9:0] WORD_MEMTEST_FAIL    = 10'h013;
 
     // RESET VALUES
     localparam [31:0] ID_VALUE             = 32'h57440001;
@@ -81,8 +91,8 @@ module register_file (
     localparam [6:0]  UW_THRESHOLD_RESET   = 7'd58;
     localparam [31:0] DECODE_MARGIN_RESET  = 32'h7FFFFFFF;
 
-    localparam CONFIG_WIDTH = 152;
-    localparam STATUS_WIDTH = 175;
+    localparam CONFIG_WIDTH = 159;
+    localparam STATUS_WIDTH = 209;
 
     // Both handshakes run over a link with the same states as the crossings of the sample FIFO
     // and output buffer: (0,0) after a reset, (1,0) flushed and waiting, (1,1) running.
@@ -133,9 +143,12 @@ module register_file (
     wire write_timing_step   = write_access & (word_reg == WORD_TIMING_STEP);
     wire write_loop_gains    = write_access & (word_reg == WORD_LOOP_GAINS);
     wire write_uw_threshold  = write_access & (word_reg == WORD_UW_THRESHOLD);
+    wire write_memtest       = write_access & (word_reg == WORD_MEMTEST_CONTROL);
     wire config_write        = write_control | write_channel_cfg0 | write_channel_cfg1 | write_carrier_freq |
-                               write_timing_step | write_loop_gains | write_uw_threshold;
+                               write_timing_step | write_loop_gains | write_uw_threshold | write_memtest;
     wire status_clear        = write_control & wdata_reg[1];
+    wire memtest_start       = write_memtest & wdata_reg[0] & ~wdata_reg[1];
+    wire memtest_abort       = write_memtest & wdata_reg[1];
 
     // CONFIGURATION REGISTERS
     reg        rx_enable_reg;
@@ -296,6 +309,31 @@ module register_file (
 
     wire config_start = reg_link_run & config_owed & ~stop_request_reg[0] & ~config_request & ~config_ack_sync;
 
+    // MEMORY TEST REQUESTS
+    // START and ABORT are held until a copy carries them. A start counts modulo 16, and the
+    // core echoes the count, so a read can tell whether the status belongs to the last start.
+    // An ABORT after a START in the same copy interval travels with it and ends it.
+    reg       start_pending;
+    reg       abort_pending;
+    reg [3:0] start_count;
+    reg       copy_sent;                    // a copy was sent since the register reset
+
+    always @(posedge reg_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n) begin
+            start_pending <= 1'b0;
+            abort_pending <= 1'b0;
+            start_count   <= 4'd0;
+            copy_sent     <= 1'b0;
+        end else begin
+            start_pending <= memtest_start | (start_pending & ~config_start);
+            abort_pending <= memtest_abort | (abort_pending & ~config_start & ~memtest_start);
+            if (memtest_start)
+                start_count <= start_count + 4'd1;
+            if (config_start)
+                copy_sent <= 1'b1;
+        end
+    end
+
     always @(posedge reg_clk) begin
         if (reg_enter_ready | reg_leave_run)
             config_owed <= 1'b1;
@@ -321,8 +359,9 @@ module register_file (
 
     always @(posedge transfer_clk) begin
         if (config_start)
-            config_transfer <= {rx_enable_reg, channel_cfg1_reg, channel_cfg0_reg, carrier_freq_reg,
-                                timing_step_reg, loop_gains_reg, uw_threshold_reg};
+            config_transfer <= {~copy_sent, start_pending, abort_pending, start_count, rx_enable_reg,
+                                channel_cfg1_reg, channel_cfg0_reg, carrier_freq_reg, timing_step_reg,
+                                loop_gains_reg, uw_threshold_reg};
     end
 
     // STATUS TRANSFER, REGISTER SIDE
@@ -353,6 +392,8 @@ module register_file (
     reg [31:0] decode_bits_reg;
     reg [31:0] decode_margin_reg;
     reg [5:0]  events_reg;
+    reg [15:0] memtest_status_reg;
+    reg [17:0] memtest_fail_reg;
     wire       status_clk;
 
     clock_gate u_gate_status (
@@ -372,10 +413,40 @@ module register_file (
             decode_cycles_reg  <= 32'd0;
             decode_bits_reg    <= 32'd0;
             decode_margin_reg  <= DECODE_MARGIN_RESET;
+            memtest_status_reg <= 16'd0;
+            memtest_fail_reg   <= 18'd0;
         end else if (status_capture) begin
-            {frame_lock_reg, sample_present_reg, seq_reg, frame_count_reg, packet_count_reg,
-             decode_cycles_reg, decode_bits_reg, decode_margin_reg} <= status_snapshot[STATUS_WIDTH-1:6];
+            {memtest_fail_reg, memtest_status_reg, frame_lock_reg, sample_present_reg, seq_reg, frame_count_reg,
+             packet_count_reg, decode_cycles_reg, decode_bits_reg, decode_margin_reg}
+                <= status_snapshot[STATUS_WIDTH-1:6];
         end
+    end
+
+    // MEMORY TEST STATUS
+    // Until the core echoes the last start, the status reads busy with no result. A core
+    // reset that ends a test, or loses a start, leaves the status aborted until the next start.
+    reg        memtest_lost;
+    wire [3:0] memtest_echo    = memtest_status_reg[15:12];
+    wire       memtest_waiting = (memtest_echo != start_count);
+
+    always @(posedge reg_clk or negedge reg_rst_n) begin
+        if (!reg_rst_n)
+            memtest_lost <= 1'b0;
+        else if (memtest_start)
+            memtest_lost <= 1'b0;
+        else if (reg_leave_run & (memtest_status_reg[0] | memtest_waiting))
+            memtest_lost <= 1'b1;
+    end
+
+    reg [15:0] memtest_status_value;
+
+    always @(*) begin
+        if (memtest_lost)
+            memtest_status_value = {memtest_echo, 12'h008};
+        else if (memtest_waiting)
+            memtest_status_value = {memtest_echo, 12'h001};
+        else
+            memtest_status_value = memtest_status_reg;
     end
 
     // An event that arrives in the cycle of a clear is kept.
@@ -391,25 +462,29 @@ module register_file (
 
     always @(*) begin
         case (word_reg)
-            WORD_ID:            read_value = ID_VALUE;
-            WORD_CONTROL:       read_value = {31'd0, rx_enable_reg};
-            WORD_STOP_REQUEST:  read_value = {30'd0, stop_request_reg};
-            WORD_STOP_STATUS:   read_value = {30'd0, out_stop_ack, core_stop_ack};
-            WORD_CHANNEL_CFG0:  read_value = channel_cfg0_reg;
-            WORD_CHANNEL_CFG1:  read_value = channel_cfg1_reg;
-            WORD_CARRIER_FREQ:  read_value = carrier_freq_reg;
-            WORD_TIMING_STEP:   read_value = timing_step_reg;
-            WORD_LOOP_GAINS:    read_value = {16'd0, loop_gains_reg};
-            WORD_UW_THRESHOLD:  read_value = {25'd0, uw_threshold_reg};
-            WORD_STATUS:        read_value = {17'd0, seq_reg, 4'd0, out_active, core_active, sample_present_reg,
-                                              frame_lock_reg};
-            WORD_EVENTS:        read_value = {26'd0, events_reg};
-            WORD_FRAME_COUNT:   read_value = frame_count_reg;
-            WORD_PACKET_COUNT:  read_value = packet_count_reg;
-            WORD_DECODE_CYCLES: read_value = decode_cycles_reg;
-            WORD_DECODE_BITS:   read_value = decode_bits_reg;
-            WORD_DECODE_MARGIN: read_value = decode_margin_reg;
-            default:            read_value = 32'd0;
+            WORD_ID:             read_value = ID_VALUE;
+            WORD_CONTROL:        read_value = {31'd0, rx_enable_reg};
+            WORD_STOP_REQUEST:   read_value = {30'd0, stop_request_reg};
+            WORD_STOP_STATUS:    read_value = {30'd0, out_stop_ack, core_stop_ack};
+            WORD_CHANNEL_CFG0:   read_value = channel_cfg0_reg;
+            WORD_CHANNEL_CFG1:   read_value = channel_cfg1_reg;
+            WORD_CARRIER_FREQ:   read_value = carrier_freq_reg;
+            WORD_TIMING_STEP:    read_value = timing_step_reg;
+            WORD_LOOP_GAINS:     read_value = {16'd0, loop_gains_reg};
+            WORD_UW_THRESHOLD:   read_value = {25'd0, uw_threshold_reg};
+            WORD_STATUS:         read_value = {17'd0, seq_reg, 4'd0, out_active, core_active, sample_present_reg,
+                                               frame_lock_reg};
+            WORD_EVENTS:         read_value = {26'd0, events_reg};
+            WORD_FRAME_COUNT:    read_value = frame_count_reg;
+            WORD_PACKET_COUNT:   read_value = packet_count_reg;
+            WORD_DECODE_CYCLES:  read_value = decode_cycles_reg;
+            WORD_DECODE_BITS:    read_value = decode_bits_reg;
+            WORD_DECODE_MARGIN:  read_value = decode_margin_reg;
+            WORD_MEMTEST_STATUS: read_value = {16'd0, memtest_status_value};
+            WORD_MEMTEST_FAIL:   read_value = {memtest_fail_reg[17], 8'd0, memtest_fail_reg[16:14], 2'd0,
+                                                memtest_fail_reg[13:12], 1'b0, memtest_fail_reg[11:9], 3'd0,
+                                                memtest_fail_reg[8:0]};
+            default:             read_value = 32'd0;
         endcase
     end
 
@@ -492,15 +567,18 @@ module register_file (
     wire config_capture = core_link_run & config_request_sync & ~config_ack;
 
     reg                    shadow_valid;
+    reg                    shadow_loaded;
     reg [CONFIG_WIDTH-1:0] shadow;
     wire                   shadow_clk;
 
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            config_ack   <= 1'b0;
-            shadow_valid <= 1'b0;
+            config_ack    <= 1'b0;
+            shadow_valid  <= 1'b0;
+            shadow_loaded <= 1'b0;
         end else begin
-            config_ack <= core_link_run & config_request_sync;
+            config_ack    <= core_link_run & config_request_sync;
+            shadow_loaded <= config_capture;
             if (config_capture)
                 shadow_valid <= 1'b1;
         end
@@ -515,19 +593,24 @@ module register_file (
 
     always @(posedge shadow_clk or negedge core_rst_n) begin
         if (!core_rst_n)
-            shadow <= {1'b1, CHANNEL_CFG_RESET, CHANNEL_CFG_RESET, CARRIER_FREQ_RESET, TIMING_STEP_RESET,
+            shadow <= {7'd0, 1'b1, CHANNEL_CFG_RESET, CHANNEL_CFG_RESET, CARRIER_FREQ_RESET, TIMING_STEP_RESET,
                        LOOP_GAINS_RESET, UW_THRESHOLD_RESET};
         else if (config_capture)
             shadow <= config_transfer;
     end
 
-    assign cfg_valid        = shadow_valid;
-    assign cfg_rx_enable    = shadow[151];
-    assign cfg_channel      = shadow[150:87];
-    assign cfg_carrier_freq = shadow[86:55];
-    assign cfg_timing_step  = shadow[54:23];
-    assign cfg_loop_gains   = shadow[22:7];
-    assign cfg_uw_threshold = shadow[6:0];
+    assign cfg_valid          = shadow_valid;
+    assign cfg_loaded         = shadow_loaded;
+    assign cfg_memtest_first  = shadow[158];
+    assign cfg_memtest_start  = shadow[157];
+    assign cfg_memtest_abort  = shadow[156];
+    assign cfg_memtest_number = shadow[155:152];
+    assign cfg_rx_enable      = shadow[151];
+    assign cfg_channel        = shadow[150:87];
+    assign cfg_carrier_freq   = shadow[86:55];
+    assign cfg_timing_step    = shadow[54:23];
+    assign cfg_loop_gains     = shadow[22:7];
+    assign cfg_uw_threshold   = shadow[6:0];
 
     // STATUS SNAPSHOT, CORE SIDE
     // Events are collected between snapshots, so a pulse is never lost while a transfer is open.
@@ -566,8 +649,9 @@ module register_file (
 
     always @(posedge snapshot_clk) begin
         if (status_start)
-            status_snapshot <= {st_frame_lock, ~sample_lost, st_seq, st_frame_count, st_packet_count,
-                                st_decode_cycles, st_decode_bits, st_decode_margin, events_pending | events_now};
+            status_snapshot <= {st_memtest_fail, st_memtest_status, st_frame_lock, ~sample_lost, st_seq,
+                                st_frame_count, st_packet_count, st_decode_cycles, st_decode_bits,
+                                st_decode_margin, events_pending | events_now};
     end
 
     assign reg_handshake_busy = config_request_sync | config_ack | status_request | status_ack_sync;

@@ -1,17 +1,29 @@
-// Single-port 256 x 64 SRAM with bit write mask.
+// Single-port 256 x 64 SRAM with bit write mask and self-test port.
 module sram_1p_256x64 (
     input  wire        clk,
+    input  wire        test_mode,
     input  wire        enable,
     input  wire        write,
     input  wire [7:0]  addr,
     input  wire [63:0] wdata,
     input  wire [63:0] wmask,
-    output wire [63:0] rdata
+    output wire [63:0] rdata,
+
+    // SELF-TEST PORT
+    input  wire        bist_enable,
+    input  wire        bist_memory_enable,
+    input  wire        bist_write,
+    input  wire [7:0]  bist_addr,
+    input  wire        bist_data_even,
+    input  wire        bist_data_odd,
+    input  wire        bist_mask_even,
+    input  wire        bist_mask_odd
 );
 
+    // Every enable is held off in scan shift, so shifting neither reads nor writes the array.
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (enable),
+        .A_MEN       (enable & ~test_mode),
         .A_WEN       (write),
         .A_REN       (~write),
         .A_ADDR      (addr),
@@ -19,14 +31,14 @@ module sram_1p_256x64 (
         .A_DLY       (1'b1),
         .A_DOUT      (rdata),
         .A_BM        (wmask),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
-        .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR (8'd0),
-        .A_BIST_DIN  (64'd0),
-        .A_BIST_BM   (64'd0)
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_enable & ~test_mode),
+        .A_BIST_MEN  (bist_memory_enable & ~test_mode),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (~bist_write),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  ({32{bist_data_odd, bist_data_even}}),
+        .A_BIST_BM   ({32{bist_mask_odd, bist_mask_even}})
     );
 
 endmodule

@@ -45,7 +45,10 @@ module viterbi_control #(
     output reg                     block_loss,
     output reg                     block_first,
     output reg                     block_last,
-    output reg                     block_parity
+    output reg                     block_parity,
+
+    // SELF-TEST
+    output wire                    survivors_free
 );
 
     localparam GROUPS  = 64 / ACS_UNITS;
@@ -117,6 +120,8 @@ module viterbi_control #(
     wire finish_block = consume & (step == last_step_of(info_rate[3*acs_bank +: 3]));
     wire start_trace  = (bank_state[trace_bank] == WRITTEN) & (bank_state[~trace_bank] != TRACING)
                         & block_ready;
+
+    assign survivors_free = (bank_state[0] == FREE) & (bank_state[1] == FREE);
 
     assign acs_init   = (phase == INIT);
     assign acs_enable = (phase == RUN) & (~acs_group[0] | metrics_valid);

@@ -35,7 +35,19 @@ module viterbi_decoder #(
     output wire        decoded_last,
 
     // STATUS
-    output wire [31:0] st_decode_margin
+    output wire [31:0] st_decode_margin,
+
+    // SELF-TEST OF THE SURVIVOR BANKS
+    output wire         survivors_free,
+    input  wire [1:0]   bist_enable,
+    input  wire [1:0]   bist_memory_enable,
+    input  wire [1:0]   bist_write,
+    input  wire [7:0]   bist_address,
+    input  wire [1:0]   bist_data_even,
+    input  wire [1:0]   bist_data_odd,
+    input  wire [1:0]   bist_mask_even,
+    input  wire [1:0]   bist_mask_odd,
+    output wire [127:0] bist_read_data
 );
 
     localparam GROUPS = 64 / ACS_UNITS;
@@ -102,7 +114,8 @@ module viterbi_decoder #(
         .block_loss          (block_loss),
         .block_first         (block_first),
         .block_last          (block_last),
-        .block_parity        (block_parity)
+        .block_parity        (block_parity),
+        .survivors_free      (survivors_free)
     );
 
     // SYMBOLS TO BRANCH METRICS
@@ -167,24 +180,44 @@ module viterbi_decoder #(
     endgenerate
 
     sram_1p_256x64 survivor0 (
-        .clk    (clk),
-        .enable (survivor_write[0] | survivor_read[0]),
-        .write  (survivor_write[0]),
-        .addr   (survivor_write[0] ? survivor_address : traceback_address),
-        .wdata  (survivor_wdata),
-        .wmask  ({group_mask, group_mask}),
-        .rdata  (survivor_data0)
+        .clk                (clk),
+        .test_mode          (test_mode),
+        .enable             (survivor_write[0] | survivor_read[0]),
+        .write              (survivor_write[0]),
+        .addr               (survivor_write[0] ? survivor_address : traceback_address),
+        .wdata              (survivor_wdata),
+        .wmask              ({group_mask, group_mask}),
+        .rdata              (survivor_data0),
+        .bist_enable        (bist_enable[0]),
+        .bist_memory_enable (bist_memory_enable[0]),
+        .bist_write         (bist_write[0]),
+        .bist_addr          (bist_address),
+        .bist_data_even     (bist_data_even[0]),
+        .bist_data_odd      (bist_data_odd[0]),
+        .bist_mask_even     (bist_mask_even[0]),
+        .bist_mask_odd      (bist_mask_odd[0])
     );
 
     sram_1p_256x64 survivor1 (
-        .clk    (clk),
-        .enable (survivor_write[1] | survivor_read[1]),
-        .write  (survivor_write[1]),
-        .addr   (survivor_write[1] ? survivor_address : traceback_address),
-        .wdata  (survivor_wdata),
-        .wmask  ({group_mask, group_mask}),
-        .rdata  (survivor_data1)
+        .clk                (clk),
+        .test_mode          (test_mode),
+        .enable             (survivor_write[1] | survivor_read[1]),
+        .write              (survivor_write[1]),
+        .addr               (survivor_write[1] ? survivor_address : traceback_address),
+        .wdata              (survivor_wdata),
+        .wmask              ({group_mask, group_mask}),
+        .rdata              (survivor_data1),
+        .bist_enable        (bist_enable[1]),
+        .bist_memory_enable (bist_memory_enable[1]),
+        .bist_write         (bist_write[1]),
+        .bist_addr          (bist_address),
+        .bist_data_even     (bist_data_even[1]),
+        .bist_data_odd      (bist_data_odd[1]),
+        .bist_mask_even     (bist_mask_even[1]),
+        .bist_mask_odd      (bist_mask_odd[1])
     );
+
+    assign bist_read_data = {survivor_data1, survivor_data0};
 
     // TRACEBACK
     traceback u_traceback (

@@ -61,6 +61,7 @@ module wigeon_demod #(
     wire out_active;
     wire out_hold;
     wire out_idle;
+    wire out_fetched;
 
     // FRONT-END CONTROL
     wire stop_pending;
@@ -151,6 +152,36 @@ module wigeon_demod #(
     wire        ev_output_flushed;
     wire        ev_core_restarted;
 
+    // MEMORY TEST
+    wire         cfg_loaded;
+    wire         cfg_memtest_first;
+    wire         cfg_memtest_start;
+    wire         cfg_memtest_abort;
+    wire [3:0]   cfg_memtest_number;
+    wire         pairs_free;
+    wire         survivors_free;
+    wire         ob_empty;
+    wire         out_stopped;
+    wire         test_active;
+    wire [6:0]   bist_enable;
+    wire [6:0]   bist_memory_enable;
+    wire [6:0]   bist_write;
+    wire [6:0]   bist_data_even;
+    wire [6:0]   bist_data_odd;
+    wire [6:0]   bist_mask_even;
+    wire [6:0]   bist_mask_odd;
+    wire [7:0]   bank_bist_address;
+    wire [7:0]   survivor_bist_address;
+    wire [8:0]   buffer_bist_address;
+    wire [127:0] bank_read_data;
+    wire [127:0] survivor_read_data;
+    wire [31:0]  buffer_read_data;
+    wire         port_b_bist_enable;
+    wire         port_b_bist_memory_enable;
+    wire [31:0]  port_b_read_data;
+    wire [15:0]  st_memtest_status;
+    wire [17:0]  st_memtest_fail;
+
     // SCAN
     // Chains are stitched by the flow after placement, which then drives these outputs.
     assign scan_out = 8'd0;
@@ -190,13 +221,16 @@ module wigeon_demod #(
         .packet_busy         (packet_busy),
         .ob_busy             (ob_busy),
         .reg_handshake_busy  (reg_handshake_busy),
+        .test_active         (test_active),
         .stop_pending        (stop_pending),
+        .out_stopped         (out_stopped),
         .input_gap           (input_gap),
         .front_hold          (front_hold),
         .front_clear         (front_clear),
         .fifo_flush          (fifo_flush),
         .ev_core_restarted   (ev_core_restarted),
         .out_idle            (out_idle),
+        .out_fetched         (out_fetched),
         .out_hold            (out_hold)
     );
 
@@ -274,61 +308,81 @@ module wigeon_demod #(
 
     // DEINTERLEAVER
     deinterleaver u_deint (
-        .clk              (core_clk),
-        .rst_n            (core_rst_n),
-        .test_mode        (test_mode),
-        .fs_frame_start   (fs_frame_start),
-        .fs_descriptor    (fs_descriptor),
-        .fs_sym_valid     (fs_sym_valid),
-        .fs_sym_index     (fs_sym_index),
-        .fs_sym_data      (fs_sym_data),
-        .fs_frame_end     (fs_frame_end),
-        .fs_frame_abort   (fs_frame_abort),
-        .frame_ready      (frame_ready),
-        .frame_descriptor (frame_descriptor),
-        .frame_done       (frame_done),
-        .read_request     (read_request),
-        .read_channel     (read_channel),
-        .read_index       (read_index),
-        .read_valid       (read_valid),
-        .read_data        (read_data),
-        .margin_valid     (margin_valid),
-        .margin_cycles    (margin_cycles),
-        .ev_frame_dropped (ev_frame_dropped)
+        .clk                (core_clk),
+        .rst_n              (core_rst_n),
+        .test_mode          (test_mode),
+        .fs_frame_start     (fs_frame_start),
+        .fs_descriptor      (fs_descriptor),
+        .fs_sym_valid       (fs_sym_valid),
+        .fs_sym_index       (fs_sym_index),
+        .fs_sym_data        (fs_sym_data),
+        .fs_frame_end       (fs_frame_end),
+        .fs_frame_abort     (fs_frame_abort),
+        .frame_ready        (frame_ready),
+        .frame_descriptor   (frame_descriptor),
+        .frame_done         (frame_done),
+        .read_request       (read_request),
+        .read_channel       (read_channel),
+        .read_index         (read_index),
+        .read_valid         (read_valid),
+        .read_data          (read_data),
+        .margin_valid       (margin_valid),
+        .margin_cycles      (margin_cycles),
+        .ev_frame_dropped   (ev_frame_dropped),
+        .pairs_free         (pairs_free),
+        .bist_enable        (bist_enable[3:0]),
+        .bist_memory_enable (bist_memory_enable[3:0]),
+        .bist_write         (bist_write[3:0]),
+        .bist_address       (bank_bist_address),
+        .bist_data_even     (bist_data_even[3:0]),
+        .bist_data_odd      (bist_data_odd[3:0]),
+        .bist_mask_even     (bist_mask_even[3:0]),
+        .bist_mask_odd      (bist_mask_odd[3:0]),
+        .bist_read_data     (bank_read_data)
     );
 
     // VITERBI DECODER
     viterbi_decoder #(
         .ACS_UNITS (ACS_UNITS)
     ) u_viterbi (
-        .clk              (core_clk),
-        .rst_n            (core_rst_n),
-        .test_mode        (test_mode),
-        .frame_ready      (frame_ready),
-        .frame_descriptor (frame_descriptor),
-        .frame_done       (frame_done),
-        .read_request     (read_request),
-        .read_channel     (read_channel),
-        .read_index       (read_index),
-        .read_valid       (read_valid),
-        .read_data        (read_data),
-        .margin_valid     (margin_valid),
-        .margin_cycles    (margin_cycles),
-        .frame_begin      (frame_begin),
-        .frame_parity     (frame_parity),
-        .block_ready      (block_ready),
-        .block_start      (block_start),
-        .block_channel    (block_channel),
-        .block_rate       (block_rate),
-        .block_seq        (block_seq),
-        .block_loss       (block_loss),
-        .block_first      (block_first),
-        .block_last       (block_last),
-        .block_parity     (block_parity),
-        .decoded_valid    (decoded_valid),
-        .decoded_bit      (decoded_bit),
-        .decoded_last     (decoded_last),
-        .st_decode_margin (st_decode_margin)
+        .clk                (core_clk),
+        .rst_n              (core_rst_n),
+        .test_mode          (test_mode),
+        .frame_ready        (frame_ready),
+        .frame_descriptor   (frame_descriptor),
+        .frame_done         (frame_done),
+        .read_request       (read_request),
+        .read_channel       (read_channel),
+        .read_index         (read_index),
+        .read_valid         (read_valid),
+        .read_data          (read_data),
+        .margin_valid       (margin_valid),
+        .margin_cycles      (margin_cycles),
+        .frame_begin        (frame_begin),
+        .frame_parity       (frame_parity),
+        .block_ready        (block_ready),
+        .block_start        (block_start),
+        .block_channel      (block_channel),
+        .block_rate         (block_rate),
+        .block_seq          (block_seq),
+        .block_loss         (block_loss),
+        .block_first        (block_first),
+        .block_last         (block_last),
+        .block_parity       (block_parity),
+        .decoded_valid      (decoded_valid),
+        .decoded_bit        (decoded_bit),
+        .decoded_last       (decoded_last),
+        .st_decode_margin   (st_decode_margin),
+        .survivors_free     (survivors_free),
+        .bist_enable        (bist_enable[5:4]),
+        .bist_memory_enable (bist_memory_enable[5:4]),
+        .bist_write         (bist_write[5:4]),
+        .bist_address       (survivor_bist_address),
+        .bist_data_even     (bist_data_even[5:4]),
+        .bist_data_odd      (bist_data_odd[5:4]),
+        .bist_mask_even     (bist_mask_even[5:4]),
+        .bist_mask_odd      (bist_mask_odd[5:4]),
+        .bist_read_data     (survivor_read_data)
     );
 
     // PACKETIZER
@@ -364,25 +418,40 @@ module wigeon_demod #(
 
     // OUTPUT BUFFER
     output_buffer u_outbuf (
-        .core_clk          (core_clk),
-        .core_rst_n        (core_rst_n),
-        .ob_write          (ob_write),
-        .ob_wdata          (ob_wdata),
-        .ob_commit         (ob_commit),
-        .ob_room           (ob_room),
-        .ob_flush          (ob_flush),
-        .ob_busy           (ob_busy),
-        .ev_output_flushed (ev_output_flushed),
-        .test_mode         (test_mode),
-        .out_clk           (out_clk),
-        .out_rst_n         (out_rst_n),
-        .out_hold          (out_hold),
-        .out_idle          (out_idle),
-        .out_ready         (out_ready),
-        .out_data          (out_data),
-        .out_sop           (out_sop),
-        .out_channel       (out_channel),
-        .out_valid         (out_valid)
+        .core_clk                  (core_clk),
+        .core_rst_n                (core_rst_n),
+        .ob_write                  (ob_write),
+        .ob_wdata                  (ob_wdata),
+        .ob_commit                 (ob_commit),
+        .ob_room                   (ob_room),
+        .ob_flush                  (ob_flush),
+        .ob_busy                   (ob_busy),
+        .ob_empty                  (ob_empty),
+        .ev_output_flushed         (ev_output_flushed),
+        .test_mode                 (test_mode),
+        .test_hold                 (test_active),
+        .bist_enable               (bist_enable[6]),
+        .bist_memory_enable        (bist_memory_enable[6]),
+        .bist_write                (bist_write[6]),
+        .bist_address              (buffer_bist_address),
+        .bist_data_even            (bist_data_even[6]),
+        .bist_data_odd             (bist_data_odd[6]),
+        .bist_mask_even            (bist_mask_even[6]),
+        .bist_mask_odd             (bist_mask_odd[6]),
+        .bist_read_data            (buffer_read_data),
+        .port_b_bist_enable        (port_b_bist_enable),
+        .port_b_bist_memory_enable (port_b_bist_memory_enable),
+        .port_b_read_data          (port_b_read_data),
+        .out_clk                   (out_clk),
+        .out_rst_n                 (out_rst_n),
+        .out_hold                  (out_hold),
+        .out_idle                  (out_idle),
+        .out_fetched               (out_fetched),
+        .out_ready                 (out_ready),
+        .out_data                  (out_data),
+        .out_sop                   (out_sop),
+        .out_channel               (out_channel),
+        .out_valid                 (out_valid)
     );
 
     // REGISTER FILE
@@ -413,6 +482,11 @@ module wigeon_demod #(
         .cfg_timing_step    (cfg_timing_step),
         .cfg_loop_gains     (cfg_loop_gains),
         .cfg_uw_threshold   (cfg_uw_threshold),
+        .cfg_loaded         (cfg_loaded),
+        .cfg_memtest_first  (cfg_memtest_first),
+        .cfg_memtest_start  (cfg_memtest_start),
+        .cfg_memtest_abort  (cfg_memtest_abort),
+        .cfg_memtest_number (cfg_memtest_number),
         .sample_lost        (sample_lost),
         .st_frame_lock      (st_frame_lock),
         .st_seq             (st_seq),
@@ -426,7 +500,48 @@ module wigeon_demod #(
         .ev_frame_dropped   (ev_frame_dropped),
         .ev_uw_lost         (ev_uw_lost),
         .ev_output_flushed  (ev_output_flushed),
-        .ev_core_restarted  (ev_core_restarted)
+        .ev_core_restarted  (ev_core_restarted),
+        .st_memtest_status  (st_memtest_status),
+        .st_memtest_fail    (st_memtest_fail)
+    );
+
+    // MEMORY TEST
+    memory_test u_memtest (
+        .clk                       (core_clk),
+        .rst_n                     (core_rst_n),
+        .test_mode                 (test_mode),
+        .cfg_loaded                (cfg_loaded),
+        .cfg_rx_enable             (cfg_rx_enable),
+        .cfg_memtest_first         (cfg_memtest_first),
+        .cfg_memtest_start         (cfg_memtest_start),
+        .cfg_memtest_abort         (cfg_memtest_abort),
+        .cfg_memtest_number        (cfg_memtest_number),
+        .pairs_free                (pairs_free),
+        .survivors_free            (survivors_free),
+        .block_ready               (block_ready),
+        .ob_empty                  (ob_empty),
+        .ob_busy                   (ob_busy),
+        .stop_pending              (stop_pending),
+        .out_stopped               (out_stopped),
+        .test_active               (test_active),
+        .bist_enable               (bist_enable),
+        .bist_memory_enable        (bist_memory_enable),
+        .bist_write                (bist_write),
+        .bist_data_even            (bist_data_even),
+        .bist_data_odd             (bist_data_odd),
+        .bist_mask_even            (bist_mask_even),
+        .bist_mask_odd             (bist_mask_odd),
+        .bank_bist_address         (bank_bist_address),
+        .survivor_bist_address     (survivor_bist_address),
+        .buffer_bist_address       (buffer_bist_address),
+        .bank_read_data            (bank_read_data),
+        .survivor_read_data        (survivor_read_data),
+        .buffer_read_data          (buffer_read_data),
+        .port_b_bist_enable        (port_b_bist_enable),
+        .port_b_bist_memory_enable (port_b_bist_memory_enable),
+        .port_b_read_data          (port_b_read_data),
+        .st_memtest_status         (st_memtest_status),
+        .st_memtest_fail           (st_memtest_fail)
     );
 
 endmodule

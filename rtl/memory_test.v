@@ -1,0 +1,394 @@
+// March C- self-test of the seven SRAMs, started and reported through the register copies.
+module memory_test (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_mode,
+
+    // CONFIGURATION COPY
+    input  wire         cfg_loaded,
+    input  wire         cfg_rx_enable,
+    input  wire         cfg_memtest_first,
+    input  wire         cfg_memtest_start,
+    input  wire         cfg_memtest_abort,
+    input  wire [3:0]   cfg_memtest_number,
+
+    // DATAPATH AND CLOCK STATE
+    input  wire         pairs_free,
+    input  wire         survivors_free,
+    input  wire         block_ready,
+    input  wire         ob_empty,
+    input  wire         ob_busy,
+    input  wire         stop_pending,
+    input  wire         out_stopped,
+    output wire         test_active,
+
+    // PORT A OF EACH MEMORY (banks 0 to 3, survivors 0 and 1, output buffer)
+    output reg  [6:0]   bist_enable,
+    output reg  [6:0]   bist_memory_enable,
+    output reg  [6:0]   bist_write,
+    output reg  [6:0]   bist_data_even,
+    output reg  [6:0]   bist_data_odd,
+    output reg  [6:0]   bist_mask_even,
+    output reg  [6:0]   bist_mask_odd,
+    output reg  [7:0]   bank_bist_address,
+    output reg  [7:0]   survivor_bist_address,
+    output reg  [8:0]   buffer_bist_address,
+    input  wire [127:0] bank_read_data,
+    input  wire [127:0] survivor_read_data,
+    input  wire [31:0]  buffer_read_data,
+
+    // OUTPUT BUFFER PORT B
+    output reg          port_b_bist_enable,
+    output reg          port_b_bist_memory_enable,
+    input  wire [31:0]  port_b_read_data,
+
+    // STATUS
+    output wire [15:0]  st_memtest_status,
+    output wire [17:0]  st_memtest_fail
+);
+
+    localparam SMALL  = 1'b0;                // the six 256-word memories
+    localparam BUFFER = 1'b1;                // the output buffer
+
+    localparam [1:0] MASKS_PASS   = 2'd1;
+    localparam [1:0] LAST_A_PASS  = 2'd2;
+    localparam [1:0] PORT_B_PASS  = 2'd3;
+    localparam [2:0] LAST_ELEMENT = 3'd5;
+
+    function [2:0] lowest_memory;
+        input [6:0] memories;
+        integer index;
+        begin
+            lowest_memory = 3'd0;
+            for (index = 6; index >= 0; index = index - 1)
+                if (memories[index])
+                    lowest_memory = index[2:0];
+        end
+    endfunction
+
+    // TEST STATE
+    reg        running;
+    reg        armed;                       // enables are up, so operations may be issued
+    reg        group;
+    reg  [1:0] pass;
+    reg  [2:0] element;
+    reg        second;                      // second operation of a two-operation element
+    reg  [8:0] address;
+
+    // READ PIPELINE
+    reg        read_issued;                 // read on the memory inputs
+    reg        read_at_output;              // its data at the memory outputs
+    reg        read_compared;               // its byte groups compared
+    reg  [4:0] issued_step;                 // pass and element of each stage
+    reg  [4:0] output_step;
+    reg  [4:0] compared_step;
+    reg  [8:0] output_address;
+    reg  [8:0] compared_address;
+
+    // RESULT
+    reg        adopted;
+    reg  [3:0] echo;
+    reg        done;
+    reg        refused;
+    reg        aborted;
+    reg        skipped;
+    reg  [6:0] fail;
+    reg        record_valid;
+    reg  [8:0] record_address;
+    reg  [2:0] record_memory;
+    reg  [4:0] record_step;
+
+    // CLOCK GATE
+    // The gate opens while a test or its last reads are in flight, and for each copy.
+    // It also opens during reset, so a reset that is already low at time zero loads the reset
+    // values in a two-state simulation.
+    wire test_clk;
+    wire active = running | armed | (|bist_enable) | port_b_bist_enable | read_issued | read_at_output |
+                  read_compared;
+
+    clock_gate u_gate_test (
+        .clk         (clk),
+        .enable      (active | cfg_loaded | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (test_clk)
+    );
+
+    assign test_active = active;
+
+    // REQUESTS FROM THE COPY
+    // The first copy after either reset only sets the echo. A start that it carries is
+    // reported as aborted, since no test was run for it.
+    wire adopt         = ~adopted | cfg_memtest_first;
+    wire datapath_idle = pairs_free & survivors_free & block_ready & ob_empty & ~ob_busy;
+    wire copy_start    = cfg_loaded & ~adopt & cfg_memtest_start & ~cfg_memtest_abort;
+    wire copy_abort    = cfg_loaded & ~adopt & cfg_memtest_abort & (running | cfg_memtest_start);
+    wire start_lost    = cfg_loaded & adopt & cfg_memtest_start & ~running;
+    wire refuse        = copy_start & (cfg_rx_enable | ~datapath_idle);
+    wire take          = copy_start & ~refuse;
+    wire stop_abort    = running & stop_pending;
+    wire new_result    = copy_start | start_lost | (copy_abort & ~running);
+
+    // OPERATION
+    wire       port_b_pass     = (pass == PORT_B_PASS);
+    wire       two_operations  = (element != 3'd0) & (element != LAST_ELEMENT);
+    wire       write_operation = ~port_b_pass & ((element == 3'd0) | (two_operations & second));
+    wire       last_operation  = ~two_operations | second;
+    wire       down            = (element == 3'd3) | (element == 3'd4);
+    wire [8:0] top             = {group, 8'hFF};
+    wire       element_end     = down ? (address == 9'd0) : (address == top);
+
+    wire issue_port_a = running & armed & ~port_b_pass;
+    wire port_b_phase = running & port_b_pass & out_stopped;
+    wire issue_port_b = port_b_phase & port_b_bist_enable;
+    wire advance      = issue_port_a | issue_port_b;
+    wire finish       = issue_port_b & element_end;
+    wire skip         = running & port_b_pass & ~out_stopped;
+
+    // DATA BACKGROUNDS
+    // In the mask pass a masked half is driven with the inverse of what it holds, so a
+    // masked bit that is written shows in the next read.
+    reg base_even;
+    reg base_odd;
+    reg mask_even;
+    reg mask_odd;
+
+    always @(*) begin
+        mask_even = 1'b1;
+        mask_odd  = 1'b1;
+        if (pass != MASKS_PASS) begin
+            if (write_operation)
+                base_even = (element == 3'd1) | (element == 3'd3);
+            else
+                base_even = (element == 3'd2) | (element == 3'd4);
+            base_odd  = base_even;
+        end else if (write_operation) begin
+            case (element)
+                3'd1:    {base_even, base_odd, mask_even, mask_odd} = 4'b1110;
+                3'd2:    {base_even, base_odd, mask_even, mask_odd} = 4'b0101;
+                3'd3:    {base_even, base_odd, mask_even, mask_odd} = 4'b0010;
+                3'd4:    {base_even, base_odd, mask_even, mask_odd} = 4'b1001;
+                default: {base_even, base_odd, mask_even, mask_odd} = 4'b0011;
+            endcase
+        end else begin
+            case (element)
+                3'd2:    {base_even, base_odd} = 2'b10;
+                3'd3:    {base_even, base_odd} = 2'b11;
+                3'd4:    {base_even, base_odd} = 2'b01;
+                default: {base_even, base_odd} = 2'b00;
+            endcase
+        end
+    end
+
+    // Bit b of word a is (a + b) mod 2 in the checkerboard's D0.
+    wire checkerboard = pass[1];
+    wire data_even    = base_even ^ (checkerboard & address[0]);
+    wire data_odd     = base_odd ^ (checkerboard & ~address[0]);
+
+    // SEQUENCE
+    always @(posedge test_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            armed   <= 1'b0;
+            group   <= SMALL;
+            pass    <= 2'd0;
+            element <= 3'd0;
+            second  <= 1'b0;
+            address <= 9'd0;
+        end else begin
+            armed <= running;
+            if (take)
+                running <= 1'b1;
+            else if (copy_abort | refuse | stop_abort | finish | skip)
+                running <= 1'b0;
+
+            if (take) begin
+                group   <= SMALL;
+                pass    <= 2'd0;
+                element <= 3'd0;
+                second  <= 1'b0;
+                address <= 9'd0;
+            end else if (advance) begin
+                second <= ~last_operation;
+                if (last_operation & ~element_end)
+                    address <= down ? address - 9'd1 : address + 9'd1;
+                else if (last_operation & (element != LAST_ELEMENT)) begin
+                    element <= element + 3'd1;
+                    address <= ((element == 3'd2) | (element == 3'd3)) ? top : 9'd0;
+                end else if (last_operation) begin
+                    element <= 3'd0;
+                    address <= 9'd0;
+                    if (pass != LAST_A_PASS)
+                        pass <= pass + 2'd1;
+                    else if (group == SMALL) begin
+                        group <= BUFFER;
+                        pass  <= 2'd0;
+                    end else
+                        pass <= PORT_B_PASS;
+                end
+            end
+        end
+    end
+
+    // MEMORY INPUTS
+    // Each memory has its own drivers. Enables rise a cycle before the first operation and
+    // fall a cycle after the last, so the macro's clock multiplexer never switches under an
+    // access. Port B takes its test clock from the core, while its own clock is stopped.
+    always @(posedge test_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_enable               <= 7'd0;
+            bist_memory_enable        <= 7'd0;
+            bist_write                <= 7'd0;
+            port_b_bist_enable        <= 1'b0;
+            port_b_bist_memory_enable <= 1'b0;
+        end else begin
+            bist_enable               <= {7{running | armed}};
+            bist_memory_enable        <= {issue_port_a & (group == BUFFER), {6{issue_port_a & (group == SMALL)}}};
+            bist_write                <= {7{write_operation}};
+            port_b_bist_enable        <= port_b_phase | port_b_bist_memory_enable;
+            port_b_bist_memory_enable <= issue_port_b;
+        end
+    end
+
+    always @(posedge test_clk) begin
+        bist_data_even        <= {7{data_even}};
+        bist_data_odd         <= {7{data_odd}};
+        bist_mask_even        <= {7{mask_even}};
+        bist_mask_odd         <= {7{mask_odd}};
+        bank_bist_address     <= address[7:0];
+        survivor_bist_address <= address[7:0];
+        buffer_bist_address   <= address;
+    end
+
+    // COMPARATORS
+    // A read is compared two cycles after it is issued and recorded in the third. Reads of an
+    // earlier test still in flight when a new start is taken are cancelled.
+    wire [6:0] mismatch;
+    wire       port_b_mismatch;
+
+    genvar m;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : bank
+            memory_compare #(
+                .WIDTH (32)
+            ) u_compare (
+                .clk           (test_clk),
+                .rst_n         (rst_n),
+                .read_issued   (bist_memory_enable[m] & ~bist_write[m]),
+                .expected_even (bist_data_even[m]),
+                .expected_odd  (bist_data_odd[m]),
+                .read_data     (bank_read_data[32*m +: 32]),
+                .mismatch      (mismatch[m])
+            );
+        end
+
+        for (m = 0; m < 2; m = m + 1) begin : survivor
+            memory_compare #(
+                .WIDTH (64)
+            ) u_compare (
+                .clk           (test_clk),
+                .rst_n         (rst_n),
+                .read_issued   (bist_memory_enable[4+m] & ~bist_write[4+m]),
+                .expected_even (bist_data_even[4+m]),
+                .expected_odd  (bist_data_odd[4+m]),
+                .read_data     (survivor_read_data[64*m +: 64]),
+                .mismatch      (mismatch[4+m])
+            );
+        end
+    endgenerate
+
+    memory_compare #(
+        .WIDTH (32)
+    ) u_compare_buffer (
+        .clk           (test_clk),
+        .rst_n         (rst_n),
+        .read_issued   (bist_memory_enable[6] & ~bist_write[6]),
+        .expected_even (bist_data_even[6]),
+        .expected_odd  (bist_data_odd[6]),
+        .read_data     (buffer_read_data),
+        .mismatch      (mismatch[6])
+    );
+
+    memory_compare #(
+        .WIDTH (32)
+    ) u_compare_port_b (
+        .clk           (test_clk),
+        .rst_n         (rst_n),
+        .read_issued   (port_b_bist_memory_enable),
+        .expected_even (bist_data_even[6]),
+        .expected_odd  (bist_data_odd[6]),
+        .read_data     (port_b_read_data),
+        .mismatch      (port_b_mismatch)
+    );
+
+    always @(posedge test_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_issued    <= 1'b0;
+            read_at_output <= 1'b0;
+            read_compared  <= 1'b0;
+        end else begin
+            read_issued    <= advance & ~write_operation & ~take;
+            read_at_output <= read_issued & ~take;
+            read_compared  <= read_at_output & ~take;
+        end
+    end
+
+    always @(posedge test_clk) begin
+        issued_step      <= {pass, element};
+        output_step      <= issued_step;
+        compared_step    <= output_step;
+        output_address   <= buffer_bist_address;
+        compared_address <= output_address;
+    end
+
+    // RESULT
+    wire [6:0] failing = {mismatch[6] | port_b_mismatch, mismatch[5:0]} & {7{read_compared}};
+
+    always @(posedge test_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            adopted        <= 1'b0;
+            echo           <= 4'd0;
+            done           <= 1'b0;
+            refused        <= 1'b0;
+            aborted        <= 1'b0;
+            skipped        <= 1'b0;
+            fail           <= 7'd0;
+            record_valid   <= 1'b0;
+            record_address <= 9'd0;
+            record_memory  <= 3'd0;
+            record_step    <= 5'd0;
+        end else begin
+            if (cfg_loaded) begin
+                adopted <= 1'b1;
+                echo    <= cfg_memtest_number;
+            end
+
+            if (new_result) begin
+                done         <= 1'b0;
+                refused      <= refuse;
+                aborted      <= start_lost | copy_abort;
+                skipped      <= 1'b0;
+                fail         <= 7'd0;
+                record_valid <= 1'b0;
+            end else begin
+                if (copy_abort | stop_abort)
+                    aborted <= 1'b1;
+                else if (finish | skip) begin
+                    done    <= 1'b1;
+                    skipped <= skip;
+                end
+                fail <= fail | failing;
+                if (~record_valid & (|failing)) begin
+                    record_valid   <= 1'b1;
+                    record_address <= compared_address;
+                    record_memory  <= lowest_memory(failing);
+                    record_step    <= compared_step;
+                end
+            end
+        end
+    end
+
+    // The outcome shows once the last reads have been compared.
+    assign st_memtest_status = {echo, skipped, fail, aborted & ~active, refused, done & ~active, active};
+    assign st_memtest_fail   = {record_valid, record_step[2:0], record_step[4:3], record_memory, record_address};
+
+endmodule
