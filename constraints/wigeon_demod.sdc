@@ -37,6 +37,7 @@ foreach {clock period setup_uncertainty} $clock_table {
         set setup_uncertainty 1.2
     }
     set clock_period($clock) $period
+    set clock_uncertainty($clock) $setup_uncertainty
     create_clock -name $clock -period $period [get_ports $clock]
     set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock]
     set_clock_uncertainty -hold 0.05 [get_clocks $clock]
@@ -212,6 +213,7 @@ set synchronizers {
     clk_reg    clk_out    u_clock*u_out_request_sync*first_stage*
     clk_out    clk_reg    u_clock*u_out_enable_sync*first_stage*
     clk_out    clk_reg    u_clock*u_out_alive_sync*first_stage*
+    clk_out    clk_core   u_clock*u_port_b_free_sync*first_stage*
 }
 foreach {source destination first_stages} $synchronizers {
     set bound [expr {min($clock_period($source), $clock_period($destination))}]
@@ -238,3 +240,15 @@ foreach {words destination} $qualified_words {
     set_false_path -hold -from $flops -to [get_clocks $destination]
 }
 
+# MEMORY TEST READ OF PORT B
+# In the port-B pass the output buffer's port B is clocked by clk_core through B_BIST_CLK, but
+# the SRAM's Liberty relates B_DOUT to B_CLK alone, so the read shows as a path from clk_out
+# into the port-B comparator. It is not false: it is bounded by one core period less the setup
+# uncertainty, which times the same access through the B_CLK arc without clock latency. The
+# SRAM clock pins sit early in the core tree, so the latency left out only adds margin.
+set flops [registers u_memtest*u_compare_port_b*group_mismatch*]
+# Port-B read under test: bounded by one core period less uncertainty.
+set_max_delay -ignore_clock_latency -from [get_clocks clk_out] -to $flops \
+    [expr {$clock_period(clk_core) - $clock_uncertainty(clk_core)}]
+# Port-B read under test: hold has no meaning against clk_out, which is stopped in this pass.
+set_false_path -hold -from [get_clocks clk_out] -to $flops

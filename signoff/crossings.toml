@@ -18,8 +18,9 @@ reason = "request and acknowledge of the configuration and status handshakes"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.stop_request_reg", "u_clock.core_enable", "u_clock.out_enable", "u_clock.core_alive", "u_clock.out_alive"]
-reason = "clock stop requests into the stop controllers, and root gate states back to the register map"
+from = ["u_regs.stop_request_reg", "u_clock.core_enable", "u_clock.out_enable", "u_clock.core_alive", "u_clock.out_alive",
+        "u_clock.port_b_free"]
+reason = "clock stop requests into the stop controllers, root gate states back to the register map, and the output gate state into the memory test"
 
 [[crossing]]
 scheme = "synchroniser"
