@@ -539,13 +539,66 @@ Memories
      - core, out
 
 The macro sits inside each wrapper as ``u_macro`` (for example
-``u_deint/bank0/u_macro``). The seven macros cover 534,965 um2. BIST inputs are
-tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, and the macros take no
-part in scan. Channel ``c``'s symbol ``k`` lies in word ``4k + floor(c / 4)``
+``u_deint/bank0/u_macro``). The seven macros cover 534,965 um2. The memory test
+drives their BIST inputs, ``A_DLY`` and ``B_DLY`` are tied to 1, and the macros
+take no part in scan. Channel ``c``'s symbol ``k`` lies in word ``4k + floor(c / 4)``
 of its pair, so a channel is read with a stride of four words (column order of
 the 128 x 16 frame). The output buffer holds 512 bytes, one frame at 7/8
 (16 x 28 = 448 bytes) with 64 to spare.
 
+
+Memory test
+===========
+
+Revision 1.1 adds a March C- self-test of the seven SRAMs (``memory_test``,
+instance ``u_memtest``) in the core domain. The host starts it and reads its
+result through the register map, as ``doc/interface.rst`` describes under
+"Memory test". It was added after the RTL freeze in the same outline and pin
+plan, because the chip holds the 1.0 abstract.
+
+The test drives each macro's own BIST port. The macro's internal multiplexer
+then selects the test inputs, so no functional path to an SRAM gains a gate,
+and the functional logic is unchanged. Each wrapper ties ``A_BIST_CLK`` to the
+net of ``A_CLK``, so both are one leaf of the core tree and the ``A_DOUT`` arc
+of the Liberty times the test's reads as it times the functional ones.
+
+- The six 256-word macros run in parallel, one March operation a cycle, then
+  the output buffer through port A, then a read pass through port B. Three
+  passes of 10N operations and the port-B pass take 3 x 10 x 256 + 3 x 10 x
+  512 + 512 = 23,552 cycles.
+- Every even bit of a word is written, masked and expected alike, and so is
+  every odd bit. Each macro therefore takes two nets for its data, two for its
+  mask and two for its expected data, each from its own flop, so that hold
+  padding goes once a net and not once a pin. Only the address is a full bus,
+  one for the four deinterleaver banks, one for the two survivor banks and one
+  for the output buffer.
+- A read's data is compared one cycle after the read, in byte groups whose
+  mismatch is registered, and the groups are combined into the macro's fail
+  bit a cycle later. The slow-corner access of up to 6.6 ns then leaves the
+  comparator a full XOR and an 8-input OR. The address, pass and element of
+  each read travel with it, so the first failure is recorded exactly.
+- Port B's ``B_BIST_CLK`` is on the core clock. Its enable rises a cycle before
+  its first read and falls a cycle after its last, so the macro's clock
+  multiplexer never switches while a read is enabled. The pass runs only while
+  the output root gate is closed with no byte fetched ahead, which
+  ``u_clock`` tells the core through the synchronizer ``u_port_b_free_sync``.
+- The test's registers sit behind their own fine-grain gate (``u_gate_test``),
+  open while a test or its last reads are in flight and in the cycle after
+  each configuration copy. They are scanned in the core chains.
+- In ``shift`` mode every memory enable and every BIST enable is held off by
+  ``test_mode`` in the wrappers, so shifting reads and writes no macro.
+
+The start rides the configuration copy and the result rides the status
+snapshot. The register file holds ``START`` and ``ABORT`` until a copy carries
+them, with a 4-bit start count that the core echoes, so a poll never returns
+an earlier result. A core stop request ends a running test before the stop
+controller tests for idle, so a stop is still granted within its 5 us bound.
+While a test runs, the front end is held as an input gap and the output
+buffer's write side holds its link as after a core reset. When the test ends,
+the front end restarts as after a core stop, without ``CORE_RESTARTED``, and
+the output buffer link restarts, which marks a gap on every channel. The
+deinterleaver and the decoder need nothing, since a start is refused unless
+they are idle, and the held front end keeps them so.
 
 Clocks, resets and modes
 ========================
@@ -632,8 +685,9 @@ into ``clk_reg``.
 
 - Core idle means that the input has been halted and declared a gap (the
   partial frame is aborted and FIFO reads stop), that no output buffer write or
-  pointer change is in flight (a packet is either complete or not started) and
-  that no register handshake is open.
+  pointer change is in flight (a packet is either complete or not started),
+  that no register handshake is open and that no memory test runs. The stop
+  request itself ends a running test.
 - Output idle is tested only after the request has stopped the loading of new
   bytes into the output register. It means that ``out_valid`` is low (the
   presented byte was accepted) and the read pointer has settled. The transport
