@@ -79,8 +79,8 @@ sim:
 	@mkdir -p $(SIM_DIR)
 	poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --threads $(THREADS) --seed $(SIM_SEED) \
 	    -DFUNCTIONAL $(addprefix -I,$(DESIGN_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) \
-	    $(DESIGN_RTL) $(BENCH_FILES) +test=$(SIM_TEST) > $(SIM_DIR)/$(SIM_TEST).log 2>&1; \
-	status=$$?; tail -n 20 $(SIM_DIR)/$(SIM_TEST).log; exit $$status
+	    $(DESIGN_RTL) $(BENCH_FILES) +test=$(SIM_TEST) > $(SIM_DIR)/$(SIM_TEST).log 2>&1 \
+	    && status=0 || status=$$?; tail -n 20 $(SIM_DIR)/$(SIM_TEST).log; exit $$status
 
 # SCAN SHIFT AND X CHECKS
 # Both run the simulator in four states from X, with the kit's cell and SRAM models. Only a
