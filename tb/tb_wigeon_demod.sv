@@ -38,6 +38,9 @@ module tb_wigeon_demod;
   localparam logic [11:0] A_DECODE_CYCLES = 12'h038;
   localparam logic [11:0] A_DECODE_BITS   = 12'h03C;
   localparam logic [11:0] A_DECODE_MARGIN = 12'h040;
+  localparam logic [11:0] A_MEMTEST_CONTROL = 12'h044;
+  localparam logic [11:0] A_MEMTEST_STATUS  = 12'h048;
+  localparam logic [11:0] A_MEMTEST_FAIL    = 12'h04C;
 
   localparam logic [31:0] ID_VALUE        = 32'h5744_0001;
   localparam logic [31:0] NO_MARGIN       = 32'h7FFF_FFFF;
@@ -48,6 +51,18 @@ module tb_wigeon_demod;
   localparam int EV_UW_LOST        = 3;
   localparam int EV_OUTPUT_FLUSHED = 4;
   localparam int EV_CORE_RESTARTED = 5;
+
+  localparam int MT_BUSY    = 0;
+  localparam int MT_DONE    = 1;
+  localparam int MT_REFUSED = 2;
+  localparam int MT_ABORTED = 3;
+  localparam int MT_SKIPPED = 11;
+
+  localparam int MEMTEST_OPS    = 23552;   // March operations, port-B pass included
+  localparam int MEMTEST_PORT_B = 23040;   // operations ahead of the port-B pass
+  localparam int MEMTEST_CYCLES = 24000;   // from the copy that carries START to the end of the test
+  localparam real COPY_NS       = 1000.0;  // a completed write reaches the core within this
+  localparam real ABORT_NS      = 2000.0;  // ABORT ends a test within this of its write
 
   localparam int CORE = 0;
   localparam int SAMPLE = 1;
@@ -1039,6 +1054,517 @@ module tb_wigeon_demod;
     pause_clock(REG, hold_cycles * reg_period + $urandom_range(999) / 1000.0 * reg_period, 1'b0);
   endtask
 
+  // MEMORY TEST
+  string memory_names [0:6] = '{"deinterleaver bank 0", "deinterleaver bank 1", "deinterleaver bank 2",
+                                "deinterleaver bank 3", "survivor bank 0", "survivor bank 1", "output buffer"};
+  string pass_names [0:3] = '{"solid", "masks", "checkerboard", "port B"};
+
+  int          memtest_starts = 0;       // starts written since the register reset, modulo 16
+  realtime     memtest_ack = 0.0;        // end of the last START write
+  bit          memtest_core_reset = 1'b0; // a core reset since the last START
+  logic [6:0]  memtest_fail_seen = 7'd0;
+  string       memtest_report = "";      // first failing memory test, printed again at the end
+  int          memtest_taken = 0;         // tests that ran, done or aborted
+
+  always @(negedge rst_reg_n)
+    memtest_starts = 0;
+
+  always @(negedge rst_core_n)
+    memtest_core_reset = 1'b1;
+
+  function automatic string memtest_fail_text(input logic [6:0] bits);
+    string text;
+    string separator;
+    text = $sformatf("memory test FAIL = %b:", bits);
+    separator = " ";
+    for (int m = 0; m < 7; m++)
+      if (bits[m]) begin
+        text = {text, separator, memory_names[m]};
+        separator = ", ";
+      end
+    return text;
+  endfunction
+
+  function automatic string memtest_first_text(input logic [31:0] first);
+    return $sformatf("MEMTEST_FAIL = %h: first failure in %s at address 0x%03h, pass %0d (%s), element %0d",
+                     first, first[14:12] < 3'd7 ? memory_names[first[14:12]] : "no memory (MEMORY = 7)",
+                     first[8:0], first[17:16], pass_names[first[17:16]], first[22:20]);
+  endfunction
+
+  // Until the echo matches the last start written, MEMTEST_STATUS reads BUSY alone, so that no
+  // poll shows an earlier result. The one exception is a core reset that meets an unechoed start,
+  // which reads ABORTED. BUSY never comes with an outcome, and at most one outcome is set.
+  function automatic void memtest_judge(input logic [31:0] value, input string what);
+    if ($isunknown(value)) begin
+      fail($sformatf("%s: MEMTEST_STATUS reads %h", what, value));
+      return;
+    end
+    if (value[31:16] != 16'd0)
+      fail($sformatf("%s: MEMTEST_STATUS %h sets unused bits", what, value));
+    if (int'(value[15:12]) != memtest_starts) begin
+      if (value[11:0] != 12'h001 && !(memtest_core_reset && value[11:0] == 12'h008))
+        fail($sformatf("%s: MEMTEST_STATUS %h before the echo of start %0d, only BUSY may be set",
+                       what, value, memtest_starts));
+      return;
+    end
+    if (value[MT_BUSY] && value[3:1] != 3'd0)
+      fail($sformatf("%s: MEMTEST_STATUS %h shows BUSY with an outcome", what, value));
+    else if (int'(value[MT_DONE]) + int'(value[MT_REFUSED]) + int'(value[MT_ABORTED]) > 1)
+      fail($sformatf("%s: MEMTEST_STATUS %h shows more than one outcome", what, value));
+    memtest_fail_seen |= value[10:4];
+  endfunction
+
+  function automatic bit memtest_over(input logic [31:0] value);
+    return !$isunknown(value) && !value[MT_BUSY] && int'(value[15:12]) == memtest_starts && value[3:1] != 3'd0;
+  endfunction
+
+  // Reads MEMTEST_STATUS until it shows the outcome of the last start. The reads follow each
+  // other at once for the first microseconds, then every spacing_ns.
+  task automatic memtest_poll(input real limit_ns, input real spacing_ns, input string what,
+                              output logic [31:0] value);
+    realtime start;
+    start = $realtime;
+    forever begin
+      reg_read(A_MEMTEST_STATUS, value);
+      memtest_judge(value, what);
+      if (memtest_over(value))
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: no outcome within %0.0f ns, MEMTEST_STATUS %h", what, limit_ns, value));
+        break;
+      end
+      if ($realtime - start > 3000.0)
+        #(spacing_ns);
+    end
+  endtask
+
+  // Writes START and polls at once until the core's echo shows, which must come within one copy
+  // each way. Returns the first status with the echo: a running test or an outcome.
+  task automatic memtest_start(input string what, output logic [31:0] value);
+    reg_write32(A_MEMTEST_CONTROL, 32'h1);
+    memtest_starts = (memtest_starts + 1) % 16;
+    memtest_ack = $realtime;
+    memtest_core_reset = 1'b0;
+    memtest_fail_seen = 7'd0;
+    forever begin
+      reg_read(A_MEMTEST_STATUS, value);
+      memtest_judge(value, what);
+      if (int'(value[15:12]) == memtest_starts)
+        break;
+      if ($realtime - memtest_ack > 2.0 * COPY_NS + 500.0) begin
+        fail($sformatf("%s: start %0d not echoed %0.0f ns after its write, MEMTEST_STATUS %h",
+                       what, memtest_starts, $realtime - memtest_ack, value));
+        break;
+      end
+    end
+  endtask
+
+  // Checks a finished test's outcome and MEMTEST_FAIL. skipped is 0, 1 or 2 for either. Every
+  // memory whose fail bit is set is named, and the first failure is decoded.
+  task automatic memtest_outcome(input logic [31:0] value, input int outcome, input int skipped, input string what);
+    logic [31:0] first;
+    string text;
+    note($sformatf("%s: MEMTEST_STATUS %h", what, value));
+    if (value[MT_DONE] || value[MT_ABORTED])
+      memtest_taken++;
+    if (!memtest_over(value) || !value[outcome])
+      fail($sformatf("%s: MEMTEST_STATUS %h, expected %s with start number %0d", what, value,
+                     outcome == MT_DONE ? "DONE" : outcome == MT_REFUSED ? "REFUSED" : "ABORTED", memtest_starts));
+    if (skipped != 2 && value[MT_SKIPPED] != skipped[0])
+      fail($sformatf("%s: MEMTEST_STATUS %h, expected PORT_B_SKIPPED = %0d", what, value, skipped));
+    reg_read(A_MEMTEST_FAIL, first);
+    if ($isunknown(first) || (first & 32'h7F8C_0E00) != 32'd0)
+      fail($sformatf("%s: MEMTEST_FAIL reads %h", what, first));
+    if (value[10:4] != 7'd0) begin
+      text = {memtest_fail_text(value[10:4]), " (", what, ")"};
+      fail(text);
+      if (memtest_report == "")
+        memtest_report = text;
+      note(memtest_first_text(first));
+      if (!first[31])
+        fail($sformatf("%s: fail bits set but MEMTEST_FAIL %h is not valid", what, first));
+      else if (first[14:12] == 3'd7 || !value[4 + first[14:12]])
+        fail($sformatf("%s: MEMTEST_FAIL %h names a memory whose fail bit is clear", what, first));
+      else if (first[22:20] > 3'd5 || (first[17:16] == 2'd3 && first[14:12] != 3'd6) ||
+               (first[14:12] != 3'd6 && first[8]))
+        fail($sformatf("%s: MEMTEST_FAIL %h has no such pass, element or address", what, first));
+    end else if (first[31]) begin
+      fail($sformatf("%s: FAIL is clear but MEMTEST_FAIL %h is valid", what, first));
+    end
+    if ((memtest_fail_seen & ~value[10:4]) != 7'd0)
+      fail($sformatf("%s: fail bits %b seen while the test ran are clear at its end", what, memtest_fail_seen));
+  endtask
+
+  // The SoC stops clk_out only after the acknowledge and restarts it before clearing the request.
+  task automatic memtest_out_stop(input bit stop_clock);
+    ready_force_high = 1'b1;
+    stop_request[1] = 1'b1;
+    reg_write32(A_STOP_REQUEST, {30'd0, stop_request});
+    reg_wait(A_STOP_STATUS, 32'h2, 32'h2, 40000.0, "output stop acknowledge before the memory test");
+    ready_force_high = 1'b0;
+    out_quiet = 1'b1;
+    if (stop_clock) begin
+      #($urandom_range(3000) / 100.0);
+      out_run = 1'b0;
+    end
+  endtask
+
+  task automatic memtest_out_restart();
+    if (!out_run) begin
+      out_run = 1'b1;
+      #((3.0 + $urandom_range(300) / 100.0) * out_period);
+    end
+    stop_request[1] = 1'b0;
+    reg_write32(A_STOP_REQUEST, {30'd0, stop_request});
+    out_quiet = 1'b0;
+    reg_wait(A_STOP_STATUS, 32'h2, 32'h0, 40000.0, "output restart after the memory test");
+  endtask
+
+  // Reception off: frames that are not yet whole are lost, and one that ends close to the
+  // write may go either way.
+  task automatic memtest_rx_off();
+    int position;
+    reg_write32(A_CONTROL, 32'h0);
+    position = sample_pos;
+    disturbances++;
+    for (int f = 0; f < frames_known; f++)
+      if (frame_uw[f] + FRAME_SAMPLES > position + 200) begin
+        want_present[f] = 0;
+      end else if (frame_uw[f] + FRAME_SAMPLES > position - 200) begin
+        want_present[f] = 2;
+        want_gap[f] = 2;
+      end
+  endtask
+
+  // Reception on after a test: a frame whose UW starts well after the write is found and
+  // carries the gap flag on every channel. Its sequence number is left unchecked, because a
+  // test may or may not restart the count.
+  task automatic memtest_rx_on(input int first_found);
+    int position;
+    reg_write32(A_CONTROL, 32'h1);
+    position = sample_pos;
+    for (int f = 0; f < frames_known; f++)
+      if (frame_uw[f] > position + 200) begin
+        want_present[f] = (f < first_found + 2) ? 1 : 2;
+        want_gap[f] = f == first_found ? 1 : 2;
+        want_seq[f] = -1;
+      end else if (frame_uw[f] > position - 200 && want_present[f] == 0) begin
+        want_present[f] = 2;
+      end
+    if (first_found >= 0 && frame_uw[first_found] <= position + 200)
+      fail($sformatf("bench: reception turned on too late for frame %0d", first_found));
+  endtask
+
+  // Waits until every stored frame has left: no byte for 20 us outside a packet.
+  task automatic memtest_drain(input real limit_ns);
+    realtime limit;
+    int seen;
+    limit = $realtime + limit_ns;
+    do begin
+      seen = bytes_total;
+      #(20000.0);
+    end while ((bytes_total != seen || rx_open) && $realtime < limit);
+  endtask
+
+  // The host's sequence: the output drained, the output stopped when port B is to be read,
+  // START, and again after a refusal. Returns once a test runs.
+  task automatic memtest_launch(input bit port_b, input bit stop_clock, input string what,
+                                output logic [31:0] value);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      memtest_drain(400000.0);
+      if (port_b)
+        memtest_out_stop(stop_clock);
+      memtest_start(what, value);
+      if (value[MT_BUSY] && int'(value[15:12]) == memtest_starts) begin
+        disturbances++;
+        gap_on_every_channel($realtime);
+        note($sformatf("%s: start %0d taken", what, memtest_starts));
+        return;
+      end
+      memtest_outcome(value, MT_REFUSED, 2, {what, ", a start before the output drained"});
+      note($sformatf("%s: start %0d refused, waiting for the output to drain", what, memtest_starts));
+      if (port_b)
+        memtest_out_restart();
+    end
+    fail($sformatf("%s: every start was refused", what));
+    finish_run();
+  endtask
+
+  task automatic wait_core_cycles(input realtime from, input int cycles);
+    if (from + cycles * core_period > $realtime)
+      #(from + cycles * core_period - $realtime);
+  endtask
+
+  // REGISTERS: the host's whole sequence, then the datapath as after a core reset
+  task automatic memtest_registers();
+    logic [31:0] value;
+    realtime ended;
+    real cycles;
+    real most;
+    int first_found;
+
+    reg_expect(A_MEMTEST_STATUS, 32'hFFFF_FFFF, 32'h0, "MEMTEST_STATUS before any start");
+    reg_write32(A_MEMTEST_CONTROL, 32'hFFFF_FFFF);
+    #(2.0 * COPY_NS + 500.0);
+    reg_expect(A_MEMTEST_STATUS, 32'hFFFF_FFFF, 32'h0, "MEMTEST_STATUS after a write with START and ABORT, an ABORT alone");
+    reg_expect(A_MEMTEST_CONTROL, 32'hFFFF_FFFF, 32'h0, "MEMTEST_CONTROL reads 0");
+
+    // START while CORE_STOP_REQ is set: held, BUSY reads 1 through the stop, and after the
+    // restart the start is taken or refused. A test that runs is aborted at once.
+    reg_write32(A_CONTROL, 32'h0);
+    stop_request[0] = 1'b1;
+    reg_write32(A_STOP_REQUEST, {30'd0, stop_request});
+    reg_wait(A_STOP_STATUS, 32'h1, 32'h1, CORE_ACK_NS, "core stop acknowledge before START");
+    core_run = 1'b0;
+    reg_write32(A_MEMTEST_CONTROL, 32'h1);
+    memtest_starts = (memtest_starts + 1) % 16;
+    memtest_ack = $realtime;
+    memtest_fail_seen = 7'd0;
+    for (int i = 0; i < 12; i++) begin
+      reg_read(A_MEMTEST_STATUS, value);
+      memtest_judge(value, "START while the core is stopped");
+      if (value !== 32'h1)
+        fail($sformatf("MEMTEST_STATUS %h with START held over a core stop, expected BUSY alone with start number 0", value));
+      #(i * 100.0);
+    end
+    core_run = 1'b1;
+    #(10.0 * core_period);
+    stop_request[0] = 1'b0;
+    reg_write32(A_STOP_REQUEST, {30'd0, stop_request});
+    reg_wait(A_STOP_STATUS, 32'h1, 32'h0, 20000.0, "core restart with START held");
+    memtest_ack = $realtime;
+    do begin
+      reg_read(A_MEMTEST_STATUS, value);
+      memtest_judge(value, "START held over a core stop");
+    end while (int'(value[15:12]) != memtest_starts && $realtime - memtest_ack < 2.0 * COPY_NS + 500.0);
+    if (int'(value[15:12]) != memtest_starts)
+      fail($sformatf("START held over a core stop is lost: MEMTEST_STATUS %h %0.0f ns after the restart",
+                     value, $realtime - memtest_ack));
+    else if (value[MT_BUSY]) begin
+      reg_write32(A_MEMTEST_CONTROL, 32'h2);
+      memtest_poll(ABORT_NS + COPY_NS + 500.0, 0.0, "START held over a core stop, then ABORT", value);
+      memtest_outcome(value, MT_ABORTED, 2, "START held over a core stop, then ABORT");
+    end else begin
+      memtest_outcome(value, MT_REFUSED, 2, "START held over a core stop");
+    end
+
+    // The stream: a start while reception runs is refused and touches nothing
+    reg_write32(A_CONTROL, 32'h1);
+    expect_frames(0, frames_known - 1, 1, 0, 1'b0);
+    want_gap[0] = 1;
+    write_channels(frame_cfg[0]);
+    @(posedge clk_sample);
+    stream_on = 1'b1;
+    wait_samples(frame_uw[0] + 2000);
+    memtest_start("START while reception runs", value);
+    memtest_poll(2.0 * COPY_NS + 500.0, 0.0, "START while reception runs", value);
+    memtest_outcome(value, MT_REFUSED, 2, "START while reception runs");
+
+    // Reception off while frame 0 decodes: the start is refused while data is held
+    wait_samples(frame_uw[1] + 600);
+    memtest_rx_off();
+    memtest_start("START while frame 0 decodes", value);
+    memtest_poll(2.0 * COPY_NS + 500.0, 0.0, "START while frame 0 decodes", value);
+    memtest_outcome(value, MT_REFUSED, 2, "START while frame 0 decodes");
+
+    // The full test with port B, clk_out stopped at its source. RX_ENABLE = 1 written in
+    // mid-test must wait for the end of the test, so the UW that falls inside it is not found.
+    memtest_launch(1'b1, 1'b1, "full memory test", value);
+    #(20.0 * core_period);
+    reg_write32(A_CONTROL, 32'h1);
+    memtest_poll(2.0 * COPY_NS + 1000.0 + MEMTEST_CYCLES * core_period, 0.0, "full memory test", value);
+    ended = $realtime;
+    memtest_outcome(value, MT_DONE, 0, "full memory test");
+    cycles = (ended - memtest_ack) / core_period;
+    most = MEMTEST_CYCLES + (2.0 * COPY_NS + 12.0 * reg_period) / core_period;
+    note($sformatf("full memory test seen done %0.0f core cycles after the START write", cycles));
+    if (cycles < MEMTEST_OPS || cycles > most)
+      fail($sformatf("full memory test seen done %0.0f core cycles after the START write, expected %0d to %0.0f",
+                     cycles, MEMTEST_OPS, most));
+    reg_expect(A_STOP_STATUS, 32'h3, 32'h2, "STOP_STATUS at the end of the memory test");
+
+    // START at once after the CONTROL write that clears RX_ENABLE, with polls at once, while the
+    // full test's DONE is the last result. The copy that carries START carries RX_ENABLE = 0, so
+    // the idle datapath takes it. It is then aborted.
+    reg_write32(A_CONTROL, 32'h0);
+    memtest_start("START after a CONTROL write", value);
+    if (!value[MT_BUSY])
+      memtest_outcome(value, MT_DONE, 2, "START after a CONTROL write, expected a running test");
+    #(1500.0 * core_period);
+    reg_write32(A_MEMTEST_CONTROL, 32'h2);
+    memtest_poll(ABORT_NS + COPY_NS + 500.0, 0.0, "ABORT in mid-test", value);
+    memtest_outcome(value, MT_ABORTED, 2, "ABORT in mid-test");
+
+    // Output and reception again: the next UW is found and every channel carries the gap
+    first_found = -1;
+    for (int f = frames_known - 1; f >= 0; f--)
+      if (frame_uw[f] > sample_pos + 400)
+        first_found = f;
+    if (first_found < 0)
+      fail("bench: no frame of the case is left after the memory test");
+    memtest_out_restart();
+    memtest_rx_on(first_found);
+    note($sformatf("reception on after the memory test, frame %0d is the first to be found", first_found));
+    wait_required();
+    if (frames_known > first_found + 1)
+      fail("bench: the registers run expects the case to end with the frame found after the test");
+  endtask
+
+  // STOP AND RESTART: a core stop and an output stop that meet a test
+  task automatic memtest_stop_restart();
+    logic [31:0] value;
+    realtime asked;
+
+    memtest_rx_off();
+    memtest_launch(1'b0, 1'b0, "core stop in mid-test", value);
+    wait_core_cycles(memtest_ack, 4000 + $urandom_range(4000));
+    note("core stop requested in mid-test");
+    disturbances++;
+    stop_request[0] = 1'b1;
+    reg_write32(A_STOP_REQUEST, {30'd0, stop_request});
+    asked = $realtime;
+    reg_wait(A_STOP_STATUS, 32'h1, 32'h1, CORE_ACK_NS, "core stop acknowledge with a memory test running");
+    if (!host_seen)
+      finish_run();
+    note($sformatf("core stop acknowledge seen %0.0f ns after the request", host_when - asked));
+    core_run = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      #(300.0);
+      reg_read(A_MEMTEST_STATUS, value);
+      memtest_judge(value, "MEMTEST_STATUS while the core is stopped");
+      if (value[11:0] !== 12'h001 && value[11:0] !== 12'h008)
+        fail($sformatf("MEMTEST_STATUS %h while the core is stopped, expected BUSY or ABORTED", value));
+    end
+    core_run = 1'b1;
+    #((5.0 + $urandom_range(20)) * core_period);
+    stop_request[0] = 1'b0;
+    reg_write32(A_STOP_REQUEST, {30'd0, stop_request});
+    reg_wait(A_STOP_STATUS, 32'h1, 32'h0, 20000.0, "core restart after a stop in mid-test");
+    memtest_poll(2.0 * COPY_NS + 1000.0, 0.0, "core stop in mid-test", value);
+    memtest_outcome(value, MT_ABORTED, 2, "core stop in mid-test");
+
+    // OUT_STOP_REQ cleared when the port-B pass has begun, or is about to: either way the pass
+    // is skipped, and the clear lands at least 300 cycles before the earliest end of the test.
+    memtest_launch(1'b1, 1'b1, "output stop cleared in the port-B pass", value);
+    wait_core_cycles(memtest_ack, MEMTEST_PORT_B + 100);
+    out_run = 1'b1;
+    wait_core_cycles(memtest_ack, MEMTEST_PORT_B + 200);
+    note("OUT_STOP_REQ cleared in the port-B pass");
+    stop_request[1] = 1'b0;
+    reg_write32(A_STOP_REQUEST, {30'd0, stop_request});
+    out_quiet = 1'b0;
+    memtest_poll(2.0 * COPY_NS + 1000.0 + 1000.0 * core_period, 0.0, "output stop cleared in the port-B pass", value);
+    memtest_outcome(value, MT_DONE, 1, "output stop cleared in the port-B pass");
+    reg_wait(A_STOP_STATUS, 32'h2, 32'h0, 40000.0, "output restart in the port-B pass");
+    memtest_rx_on(-1);
+  endtask
+
+  // RESETS OF ONE DOMAIN IN MID-TEST
+  task automatic memtest_reset_core();
+    logic [31:0] value;
+
+    memtest_rx_off();
+    memtest_launch(1'b0, 1'b0, "core reset in mid-test", value);
+    wait_core_cycles(memtest_ack, 3000 + $urandom_range(6000));
+    note("rst_core_n asserted in mid-test");
+    disturbances++;
+    mark_flush();
+    core_cut = out_valid === 1'b1 ? 1 : 0;
+    rst_core_n = 1'b0;
+    #((20.0 + $urandom_range(4000) / 100.0) * core_period);
+    rst_core_n = 1'b1;
+    memtest_poll(2.0 * COPY_NS + 2000.0, 0.0, "core reset in mid-test", value);
+    memtest_outcome(value, MT_ABORTED, 2, "core reset in mid-test");
+
+    // The core adopts the start number without starting, and ABORTED stays until the next START.
+    #(2.0 * COPY_NS + 1000.0);
+    for (int i = 0; i < 3; i++) begin
+      reg_read(A_MEMTEST_STATUS, value);
+      memtest_judge(value, "MEMTEST_STATUS after the core reset");
+      if (value[10:0] !== 11'h008 || int'(value[15:12]) != memtest_starts)
+        fail($sformatf("MEMTEST_STATUS %h after the core reset, expected ABORTED alone with start number %0d",
+                       value, memtest_starts));
+      #(1500.0);
+    end
+    memtest_rx_on(-1);
+  endtask
+
+  task automatic memtest_reset_out();
+    logic [31:0] value;
+
+    memtest_rx_off();
+    memtest_launch(1'b1, 1'b0, "output resets in mid-test", value);
+    wait_core_cycles(memtest_ack, 2000 + $urandom_range(3000));
+    out_reset_pulse((3.0 + $urandom_range(700) / 100.0) * out_period, "early in the test");
+
+    // Held from the earliest start of the port-B pass to past the latest end of the test, so
+    // that the reset meets the pass wherever it lies.
+    wait_core_cycles(memtest_ack, MEMTEST_PORT_B + 160);
+    out_reset_pulse((MEMTEST_CYCLES - MEMTEST_PORT_B + 140) * core_period + COPY_NS, "across the port-B pass");
+    memtest_poll(2.0 * COPY_NS + 2000.0, 0.0, "output resets in mid-test", value);
+    memtest_outcome(value, MT_DONE, 1, "output resets in mid-test");
+    memtest_out_restart();
+    memtest_rx_on(-1);
+  endtask
+
+  task automatic out_reset_pulse(input real hold_ns, input string when);
+    note($sformatf("rst_out_n asserted %s", when));
+    disturbances++;
+    mark_flush();
+    gap_on_every_channel($realtime);
+    ready_force_high = 1'b1;
+    rst_out_n = 1'b0;
+    if (rx_open)
+      close_packet(1'b0);
+    #(hold_ns);
+    rst_out_n = 1'b1;
+    #(20.0 * out_period);
+    ready_force_high = 1'b0;
+  endtask
+
+  task automatic memtest_reset_sample();
+    logic [31:0] value;
+
+    memtest_rx_off();
+    memtest_launch(1'b1, 1'b1, "sample reset in mid-test", value);
+    wait_core_cycles(memtest_ack, 5000 + $urandom_range(10000));
+    note("rst_sample_n asserted in mid-test");
+    disturbances++;
+    rst_sample_n = 1'b0;
+    #((3.0 + $urandom_range(900) / 100.0) * sample_period);
+    rst_sample_n = 1'b1;
+    memtest_poll(2.0 * COPY_NS + 1000.0 + MEMTEST_CYCLES * core_period, 2000.0, "sample reset in mid-test", value);
+    memtest_outcome(value, MT_DONE, 0, "sample reset in mid-test");
+    memtest_out_restart();
+    memtest_rx_on(-1);
+  endtask
+
+  // The register reset clears both stop requests, so the port-B pass is skipped. The host
+  // writes its configuration again and reads the result once the core has adopted start 0.
+  task automatic memtest_reset_reg();
+    logic [31:0] value;
+
+    memtest_rx_off();
+    memtest_launch(1'b1, 1'b0, "register reset in mid-test", value);
+    wait_core_cycles(memtest_ack, 5000 + $urandom_range(10000));
+    @(posedge clk_reg);
+    #(1.0 + $urandom_range(1500) / 100.0);
+    note("rst_reg_n asserted in mid-test");
+    disturbances++;
+    rst_reg_n = 1'b0;
+    #((3.0 + $urandom_range(700) / 100.0) * reg_period);
+    rst_reg_n = 1'b1;
+    stop_request = 2'b00;
+    out_quiet = 1'b0;
+    repeat (4)
+      @(posedge clk_reg);
+    write_channels(frame_cfg[frames_known - 1]);
+    reg_write32(A_CONTROL, 32'h0);
+    memtest_poll(2.0 * COPY_NS + 1000.0 + MEMTEST_CYCLES * core_period, 2000.0, "register reset in mid-test", value);
+    memtest_outcome(value, MT_DONE, 1, "register reset in mid-test");
+    memtest_rx_on(-1);
+  endtask
+
   // BRING-UP
   realtime run_start = 0.0;
 
@@ -1732,6 +2258,9 @@ module tb_wigeon_demod;
     reg_expect(A_DECODE_CYCLES, 32'hFFFF_FFFF, 32'h0,         "DECODE_CYCLES reset value");
     reg_expect(A_DECODE_BITS,   32'hFFFF_FFFF, 32'h0,         "DECODE_BITS reset value");
     reg_expect(A_DECODE_MARGIN, 32'hFFFF_FFFF, NO_MARGIN,     "DECODE_MARGIN reset value");
+    reg_expect(A_MEMTEST_CONTROL, 32'hFFFF_FFFF, 32'h0,       "MEMTEST_CONTROL reset value");
+    reg_expect(A_MEMTEST_STATUS, 32'hFFFF_FFFF, 32'h0,        "MEMTEST_STATUS reset value");
+    reg_expect(A_MEMTEST_FAIL,  32'hFFFF_FFFF, 32'h0,         "MEMTEST_FAIL reset value");
     reg_wait(A_STATUS, 32'hE, 32'hE, 3000.0, "STATUS with every clock running");
 
     // read and write
@@ -1751,9 +2280,11 @@ module tb_wigeon_demod;
     check_ro(A_DECODE_CYCLES, 32'h0);
     check_ro(A_DECODE_BITS, 32'h0);
     check_ro(A_DECODE_MARGIN, NO_MARGIN);
+    check_ro(A_MEMTEST_STATUS, 32'h0);
+    check_ro(A_MEMTEST_FAIL, 32'h0);
 
     // unused addresses read 0 and alias nothing
-    unused[0] = 12'h044;  unused[1] = 12'h048;  unused[2] = 12'h04C;  unused[3] = 12'h080;
+    unused[0] = 12'h054;  unused[1] = 12'h058;  unused[2] = 12'h07C;  unused[3] = 12'h080;
     unused[4] = 12'h0FC;  unused[5] = 12'h100;  unused[6] = 12'h200;  unused[7] = 12'h410;
     unused[8] = 12'h414;  unused[9] = 12'h808;  unused[10] = 12'hC24; unused[11] = 12'h7FC;
     unused[12] = 12'hFFC; unused[13] = 12'h050;
@@ -2089,7 +2620,7 @@ module tb_wigeon_demod;
                                    "reset_reg", "config_midframe", "backpressure", "registers", "sample_loss",
                                    "weak_signal"};
   string  run_cases [0:RUNS-1] = '{"workload", "rates", "stop", "reset", "reset", "reset",
-                                   "reset", "config", "workload", "", "stop", "weak"};
+                                   "reset", "config", "workload", "reset", "stop", "weak"};
   int     run_id = -1;
   bit     go = 1'b0;
   string  test_name = "workload";
@@ -2121,6 +2652,10 @@ module tb_wigeon_demod;
     $display("presentation rate checked after %0d transfers inside packets", rate_checks);
     $display("DECODE_MARGIN compared with the previous read %0d times", margin_reads);
     $display("FIGURE cycles %0d", core_cycles);
+    if (memtest_taken > 0)
+      $display("memory tests run: %0d", memtest_taken);
+    if (memtest_report != "")
+      $display("%s", memtest_report);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2142,7 +2677,7 @@ module tb_wigeon_demod;
       "workload":        watchdog_ns = 2.0e6;
       "backpressure":    watchdog_ns = 3.0e6;
       "sample_loss":     watchdog_ns = 4.0e6;
-      "registers":       watchdog_ns = 3.0e5;
+      "registers":       watchdog_ns = 3.0e6;
       default:           watchdog_ns = 2.0e6;
     endcase
     fork
@@ -2192,6 +2727,7 @@ module tb_wigeon_demod;
     wait (go);
     if (run_id == 3) begin
       run_stop_restart();
+      memtest_stop_restart();
       #(2000.0);
       finish_run();
     end
@@ -2201,6 +2737,7 @@ module tb_wigeon_demod;
     wait (go);
     if (run_id == 4) begin
       run_reset_core();
+      memtest_reset_core();
       #(2000.0);
       finish_run();
     end
@@ -2210,6 +2747,7 @@ module tb_wigeon_demod;
     wait (go);
     if (run_id == 5) begin
       run_reset_sample();
+      memtest_reset_sample();
       #(2000.0);
       finish_run();
     end
@@ -2219,6 +2757,7 @@ module tb_wigeon_demod;
     wait (go);
     if (run_id == 6) begin
       run_reset_out();
+      memtest_reset_out();
       #(2000.0);
       finish_run();
     end
@@ -2228,6 +2767,7 @@ module tb_wigeon_demod;
     wait (go);
     if (run_id == 7) begin
       run_reset_reg();
+      memtest_reset_reg();
       #(2000.0);
       finish_run();
     end
@@ -2255,6 +2795,7 @@ module tb_wigeon_demod;
     wait (go);
     if (run_id == 10) begin
       run_registers();
+      memtest_registers();
       #(2000.0);
       finish_run();
     end
