@@ -43,6 +43,12 @@ scheme = "qualified"
 from = ["u_regs.status_snapshot"]
 reason = "status words held from the request until its acknowledge, loaded on the synchronized request"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_outbuf.ram.u_macro.B_DOUT"]
+to = ["u_memtest.u_compare_port_b.group_mismatch"]
+reason = "port B read data under memory test, clocked then by clk_core through B_BIST_CLK and compared only while the synchronized port-B state says the output gate is closed"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
