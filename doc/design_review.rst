@@ -7,7 +7,9 @@ alone. Concrete cases were worked through it step by step, its budgets were
 recomputed, and only faults that could be shown with a failing case were kept.
 Findings R1 to R11 changed the plan. A second review of the corrected plan
 found six more cases (S1 to S6), and each changed it again. The specification
-holds the result.
+holds the result. Revision 1.1, which adds the memory test, was reviewed the
+same way against its section of the plan, and its four findings (R12 to R15)
+changed that section.
 
 Runs named "bench run" are runs of the top-level testbench
 (``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``). Positions and sizes
@@ -210,3 +212,53 @@ built floorplan.
        fails unless at least 16 packets are compared across stops of each
        clock.
      - bench run ``stop_restart``
+   * - R12
+     - The memory test's area did not fit the 1.0 outline at 56%. The 1.0
+       core at 55.94% had about 1,400 um2 left, and a first estimate of
+       30,000 um2 gave 57.3%, before hold padding of 666 newly timed BIST
+       inputs that each need about 0.85 to 1.05 ns at the slow corner.
+     - high
+     - Data and masks reach each macro on two nets (even and odd bits), so
+       padding goes once a net and not once a pin. The outline stays, and the
+       area is recovered in the flow to hold 56%.
+     - ``make utilization`` on the routed 1.1 layout, and sign-off's goals
+       check on the die (``runs/memory_test.rst``)
+   * - R13
+     - After ``START`` a poll returned the previous test's result, or the
+       start was lost. The status copy is up to 1 us old, so the first polls
+       read ``DONE = 1`` with the old fail bits. A self-clearing ``START`` was
+       lost while a handshake was open or ``CORE_STOP_REQ`` was set, and
+       neither ``BUSY`` nor ``REFUSED`` ever appeared.
+     - high
+     - ``START`` is held until a copy carries it, the core echoes a 4-bit
+       start number, the register file reads ``BUSY`` until the echo
+       matches, and after a reset the core adopts the number without
+       starting.
+     - bench run ``registers``: a start directly after a ``CONTROL`` write
+       with polls at once, and a start written while ``CORE_STOP_REQ`` is set
+       and the core clock is stopped
+   * - R14
+     - Port B's read under test had no timing arc and would have been
+       declared false. The Liberty relates ``B_DOUT`` to ``B_CLK`` only, so
+       with ``B_BIST_CLK`` on ``clk_core`` the read (6.62 ns at the slow
+       corner, 6.95 ns with OCV, against 8.24 ns) showed only as a ``clk_out``
+       to ``clk_core`` path.
+     - medium
+     - The path from ``B_DOUT`` to the comparator is bounded by one core
+       period less uncertainty, which times the access through the ``B_CLK``
+       arc. Only hold is false.
+     - the constraints (section "Memory test read of port B") and sign-off's
+       timing, exceptions and crossings checks
+   * - R15
+     - A core stop waited behind a running test. A stop requested just after
+       ``START`` was granted after 23,040 core cycles (196 us), 39 times the
+       interface's 5 us bound, and ``ABORT`` could not reach the core while
+       the stop request blocked the configuration copy.
+     - medium
+     - A core stop request ends a running test as ``ABORT`` does and sets
+       ``ABORTED``, before the stop controller tests for idle.
+     - bench run ``stop_restart`` (core stop in mid-test, acknowledged 240 ns
+       after the request, and an output stop cleared in the port-B pass),
+       bench runs ``reset_core``, ``reset_out``, ``reset_sample`` and
+       ``reset_reg`` (each domain's reset in mid-test), bench run
+       ``registers`` (``ABORT`` in mid-test)

@@ -659,12 +659,14 @@ the first packet of every channel carries ``gap = 1``. The counters and
 
 A core reset ends a running test. If the register file's last status copy
 showed a test running or a start not yet echoed, ``MEMTEST_STATUS`` then
-reads ``ABORTED = 1`` until the next ``START``. After a core reset the core
+reads ``ABORTED = 1`` until the next ``START``, whatever the echo. After a core reset the core
 holds no result, and it adopts the number of its first configuration copy as
 its echo without starting a test. The core does the same with its first copy
 after a register reset, whose count restarts at 0. A start that such a first
 copy carries is not run, and reads ``ABORTED = 1``. A register reset does not
-end a running test.
+end a running test. After a register reset ``MEMTEST_STATUS`` reads 0 until
+the first status copy arrives, so a host that polls after a register reset
+waits for ``BUSY`` or an outcome bit before it reads the result.
 
 In ``shift`` mode every memory enable and every self-test enable is held
 inactive, so shifting reads and writes no memory.
