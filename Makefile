@@ -50,7 +50,7 @@ define run_stage
 endef
 
 .PHONY: FORCE floorplan place cts route final views image readme-image unit-picture check-floorplan check-floorplan-bad early bench-check ci \
-  signoff clean
+  signoff memtest-ir clean
 
 # FLOORPLAN, PINS AND POWER GRID
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -237,6 +237,8 @@ CLOCK_CORNERS = slow fast
 CLOCK_REPORT = $(FLOW_DIR)/reports/6_final_clocks
 UTILIZATION_REPORT = $(FLOW_DIR)/reports/6_final_utilization.txt
 UTILIZATION_BOUNDS ?= --min 52 --max 60
+# The routed layout is held to the specification's 56%.
+FINAL_UTILIZATION_BOUNDS ?= --max 56
 
 .PHONY: clock-report clock-report-bad clock-report-tight utilization utilization-check utilization-bad
 
@@ -275,6 +277,7 @@ clock-report-tight: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 utilization: $(FLOW_DIR)/6_final.def
 	@mkdir -p $(FLOW_DIR)/logs
 	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=flow/config.mk UTILIZATION_REPORT=$(UTILIZATION_REPORT) \
+	  UTILIZATION_BOUNDS='$(FINAL_UTILIZATION_BOUNDS)' \
 	  $(OPENROAD) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization.log 2>&1 \
 	  || { tail -n 10 $(FLOW_DIR)/logs/utilization.log; exit 1; }
 	@cat $(UTILIZATION_REPORT)
@@ -305,9 +308,20 @@ early: $(FLOW_DIR)/3_place.def
 
 ci: bench-check place check-floorplan check-floorplan-bad utilization-check utilization-bad clock-report-bad equiv early
 
+# MEMORY TEST POWER
+# Sign-off's power and IR checks at the memory test's activity: the registers run, whose
+# power window is the full test with all seven memories.
+memtest-ir: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only power,ir -D power_run=test=registers \
+	  --out $(BUILD)/signoff/memtest_ir
+
+# SIGN-OFF
+# The project's own checks run first, then the sign-off command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
+OWN_CHECKS = scan-check x-check clock-report utilization memtest-ir
 SIGNOFF_FLAGS ?=
 signoff: final
+	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
 
 clean:

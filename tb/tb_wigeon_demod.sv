@@ -1375,6 +1375,10 @@ module tb_wigeon_demod;
     memtest_poll(2.0 * COPY_NS + 1000.0 + MEMTEST_CYCLES * core_period, 0.0, "full memory test", value);
     ended = $realtime;
     memtest_outcome(value, MT_DONE, 0, "full memory test");
+    // Window for power and IR drop at the memory test's activity: 60 us inside the first
+    // 7,680 cycles (65 us), when the six 256-word memories run together
+    $display("FIGURE power_from_ns %0.0f", memtest_ack + 2.0 * COPY_NS);
+    $display("FIGURE power_to_ns %0.0f", memtest_ack + 2.0 * COPY_NS + 60000.0);
     cycles = (ended - memtest_ack) / core_period;
     most = MEMTEST_CYCLES + (2.0 * COPY_NS + 12.0 * reg_period) / core_period;
     note($sformatf("full memory test seen done %0.0f core cycles after the START write", cycles));
@@ -1762,6 +1766,9 @@ module tb_wigeon_demod;
     read_decode(2);
 
     check_decode_reports();
+    // Window for power and IR drop: the whole run
+    $display("FIGURE power_from_ns 0");
+    $display("FIGURE power_to_ns %0.0f", $realtime);
     $display("FIGURE decode_mbps %0.3f", worst_mbps);
     if (worst_mbps < MIN_MBPS)
       fail($sformatf("decoder rate %0.3f Mbit/s, below %0.1f", worst_mbps, MIN_MBPS));
