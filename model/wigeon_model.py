@@ -304,7 +304,7 @@ def transmit(symbol_bits, channel, rng):
     """10-bit I and Q samples of a symbol stream through the channel.
 
     channel: delay (symbols), rate_offset_ppm, frequency_hz, phase (rad), es_n0_db, scale
-    (LSB per unit symbol amplitude).
+    (LSB per unit symbol amplitude), and optionally a tone of tone_lsb at tone_hz added after scaling.
     """
     symbols = 1.0 - 2.0 * np.asarray(symbol_bits, dtype=np.float64)
     amplitude = symbols[:, 0] + 1j * symbols[:, 1]
@@ -329,6 +329,8 @@ def transmit(symbol_bits, channel, rng):
     signal += noise_sigma * (noise[0] + 1j * noise[1])
 
     scaled = channel["scale"] * signal
+    if channel.get("tone_lsb"):
+        scaled += channel["tone_lsb"] * np.exp(2j * np.pi * channel["tone_hz"] / SAMPLE_RATE_HZ * np.arange(count))
     i = np.rint(scaled.real).astype(np.int64)
     q = np.rint(scaled.imag).astype(np.int64)
     peak = int(max(np.abs(i).max(), np.abs(q).max()))
@@ -660,6 +662,8 @@ def _case_configs(name):
         return [_uniform_config(0xA)] * CASE_FRAMES
     if name == "weak":
         return [_uniform_config(0x8)] * CASE_FRAMES
+    if name == "blocker":
+        return [_uniform_config(0x8)] * 2
     raise KeyError(name)
 
 
@@ -668,7 +672,14 @@ CASE_NAMES = ("workload", "rates", "stop", "config", "reset")
 # A weak, noisy signal at rate 1/2. Its hard decisions have errors, so it stays out of CASE_NAMES
 # and their symbol checks, and is written only if the model decodes it. The longer lead-in lets the
 # loops settle before the first unique word at this level.
-WEAK_CASES = {"weak": {"es_n0_db": 4.5, "scale": 12.0, "lead_in": 1280}}
+#
+# The blocker case is a rate-1/2 signal at 5 LSB per unit amplitude, 300 kHz off the nominal carrier,
+# beside a tone of 490 LSB (37 dB above the signal). The host writes CARRIER_FREQ for the 300 kHz,
+# which puts the derotated tone at 5.4 MHz (0.375 of the sample rate), in the stop band of the
+# matched filter. The tone slows the model's acquisition, so the lead-in is 640 symbols.
+WEAK_CASES = {"weak": {"es_n0_db": 4.5, "scale": 12.0, "lead_in": 1280},
+              "blocker": {"es_n0_db": 25.0, "scale": 5.0, "lead_in": 640, "carrier_hz": 300e3,
+                          "frequency_hz": 300.5e3, "tone_hz": 5.7e6, "tone_lsb": 490.0}}
 
 
 def generate_case(name):
@@ -687,11 +698,14 @@ def generate_case(name):
     channel = {
         "delay": 0.1 + 0.3 * float(draw[0]),
         "rate_offset_ppm": 20.0 if key % 2 else -20.0,
-        "frequency_hz": 500.0 if key % 2 else -500.0,
+        "frequency_hz": setting.get("frequency_hz", 500.0 if key % 2 else -500.0),
         "phase": 2.0 * math.pi * float(draw[1]),
         "es_n0_db": setting["es_n0_db"],
         "scale": setting["scale"],
+        "tone_hz": setting.get("tone_hz", 0.0),
+        "tone_lsb": setting.get("tone_lsb", 0.0),
     }
+    carrier_freq = int(round(setting.get("carrier_hz", 0.0) / SAMPLE_RATE_HZ * PHASE_MODULUS)) % PHASE_MODULUS
 
     lead_in = setting["lead_in"]
     pieces = [Random(key, 1).bits(2 * lead_in).reshape(lead_in, 2)]
@@ -727,7 +741,8 @@ def generate_case(name):
 
     return {"name": name, "configs": configs, "channel": channel, "symbols": symbols,
             "uw_starts": uw_starts, "frames_end": frames_end, "uw_samples": uw_samples, "samples_i": samples_i,
-            "samples_q": samples_q, "peak": peak, "entries": entries, "payloads": payloads}
+            "samples_q": samples_q, "peak": peak, "entries": entries, "payloads": payloads,
+            "carrier_freq": carrier_freq}
 
 
 def case_frame_soft(case, frame):

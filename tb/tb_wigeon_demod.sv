@@ -2056,11 +2056,38 @@ module tb_wigeon_demod;
     wait_required();
   endtask
 
+  // A core reset inside a stop of clk_reg, in the lead-in, once the copy of the last write has
+  // surely arrived. The register side cannot see this reset until its clock returns, and the core
+  // must wait for it: the copy that starts the front end then comes only from the link restart.
+  task automatic core_reset_host_stopped();
+    #(STATUS_AGE_NS + $urandom_range(500));
+    @(posedge clk_reg);
+    #($urandom_range(1500) / 100.0);
+    set_run(REG, 1'b0);
+    count_stop(REG);
+    #($urandom_range(2000) / 100.0);
+    note("rst_core_n pulsed with clk_reg stopped");
+    gap_on_every_channel($realtime);
+    core_cut = out_valid === 1'b1 ? 1 : 0;
+    rst_core_n = 1'b0;
+    #((3.0 + $urandom_range(2000) / 100.0) * core_period);
+    rst_core_n = 1'b1;
+    #((20.0 + $urandom_range(2000) / 100.0) * core_period);
+    set_run(REG, 1'b1);
+
+    wait_samples(frame_uw[0] + UW_SAMPLES + 200);
+    #(STATUS_AGE_NS + 500.0);
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, 32'd1, "FRAME_COUNT after a core reset inside a clk_reg stop");
+    if (!host_seen)
+      finish_run();
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic [31:0] packets_before;
 
     start_stream(3);
+    core_reset_host_stopped();
     ready_percent = 80;
     expect_frames(0, 1, 2, 2, 1'b1);
     want_gap[2] = 1;
@@ -2619,6 +2646,46 @@ module tb_wigeon_demod;
     // the tail after the last frame holds no UW
     reg_wait(A_EVENTS, 32'h3F, 32'h1 << EV_UW_LOST, 5000.0, "EVENTS after the last frame of the case");
     reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, frame_total, "FRAME_COUNT after the weak signal");
+
+    play_blocker(frame_total);
+  endtask
+
+  // BLOCKER
+  // The blocker case is a weak rate-1/2 signal 300 kHz off the nominal carrier, beside a tone 37 dB
+  // stronger that the derotator moves to 5.4 MHz, in the stop band of the matched filter. The tone
+  // reaches the soft decisions through a filter that is short of taps, and through phase noise of
+  // the carrier NCO, which spreads it into the band.
+  localparam logic [31:0] BLOCKER_CARRIER = 32'h0555_5555;   // 300 kHz, as the case was generated
+
+  task automatic play_blocker(input int seq_first);
+    stream_on = 1'b0;
+    @(posedge clk_sample);
+    load_case("blocker");
+    reset_checker();
+    last_packet_frame = -1;
+    last_packet_channel = 15;
+    sample_pos = 0;
+    uws_ended = 0;
+    frames_ended = 0;
+
+    // The synchronizer has searched since the last case, so the first frame carries the gap.
+    expect_frames(0, frame_total - 1, 1, 0, 1'b0);
+    want_gap[0] = 1;
+    for (int f = 0; f < frame_total; f++)
+      want_seq[f] = (seq_first + f) % 128;
+
+    note("blocker case, CARRIER_FREQ set to 300 kHz");
+    write_channels(frame_cfg[0]);
+    reg_write32(A_CARRIER_FREQ, BLOCKER_CARRIER);
+    @(posedge clk_sample);
+    stream_on = 1'b1;
+
+    wait_samples(frame_uw[0] + UW_SAMPLES + 200);
+    #(STATUS_AGE_NS + 500.0);
+    reg_expect(A_FRAME_COUNT, 32'hFFFF_FFFF, seq_first + 1, "FRAME_COUNT after the first UW beside the blocker");
+    if (!host_seen)
+      finish_run();
+    wait_required();
   endtask
 
   // RUN
@@ -2685,6 +2752,7 @@ module tb_wigeon_demod;
       "backpressure":    watchdog_ns = 3.0e6;
       "sample_loss":     watchdog_ns = 4.0e6;
       "registers":       watchdog_ns = 3.0e6;
+      "weak_signal":     watchdog_ns = 3.0e6;
       default:           watchdog_ns = 2.0e6;
     endcase
     fork
