@@ -261,6 +261,10 @@ reaches the core within 1 us, and a read returns core state at most 1 us old.
 Only the latest value of a register is copied, so the core may never see a
 value that was overwritten within that time.
 
+The host may stop ``clk_reg`` between transfers. A core reset while it is
+stopped takes effect at once, and the core takes a fresh configuration copy,
+and starts, once ``clk_reg`` runs again.
+
 Register map
 ------------
 
