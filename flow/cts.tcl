@@ -6,7 +6,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # CTS_TOOL_ARGS carries the layout tool's own options, such as a bound on skew.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets {*}$::env(CTS_TOOL_ARGS)
+  -sink_clustering_buffer $::env(CTS_CLUSTER_BUFFER) -repair_clock_nets {*}$::env(CTS_TOOL_ARGS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
@@ -19,6 +19,12 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# AREA RECOVERY
+# Cells on paths with more setup slack than the margin are sized down. Hold is repaired
+# again, because a smaller cell can shift the arrival at a padded end.
+repair_timing -recover_power $::env(RECOVER_POWER) -setup_margin $::env(RECOVER_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_connect
 check_placement -verbose

@@ -8,7 +8,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # GLOBAL PLACEMENT
 # The run starts from the stitched placement, with ideal clocks in functional mode.
+# The repair inside timing-driven placement would hang the reset pins of the registers
+# without a reset (over 5,000) on one tie cell and a tree of buffers. The tie nets are held
+# out of it, and repair_design gives them tie cells of their own by location.
+set tie_nets {}
+foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
+  lassign $::env($setting) tie_cell tie_port
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $tie_cell"] -filter "lib_pin_name == $tie_port"] {
+    lappend tie_nets {*}[get_nets -quiet -of_objects $pin]
+  }
+}
+if {[llength $tie_nets]} { set_dont_touch $tie_nets }
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
+if {[llength $tie_nets]} { unset_dont_touch $tie_nets }
 
 # ELECTRICAL REPAIR
 # This also gives scan_en and the other wide nets their buffer trees.
