@@ -14,6 +14,7 @@ GROUPS = [
     ("deint", "Deinterleaver", ["u_deint"], 0xF08C00),
     ("viterbi", "Viterbi decoder", ["u_viterbi"], 0x2CA02C),
     ("packet", "Packetizer and output", ["u_packetizer", "u_outbuf"], 0x9B4FC8),
+    ("memtest", "Memory test", ["u_memtest"], 0xD4B000),
     ("regs", "Register file", ["u_regs"], 0xE0201B),
     ("clock", "Clock control and resets", ["u_clock"], 0x00B8C8),
 ]
@@ -27,7 +28,7 @@ PORT_GROUPS = [
 SYNTHESIS_MODULES = {
     "sample_capture": "front", "sample_fifo": "front", "sample_clock_monitor": "front", "demodulator": "front",
     "deinterleaver": "deint", "viterbi_decoder": "viterbi", "packetizer": "packet", "output_buffer": "packet",
-    "register_file": "regs", "clock_control": "clock",
+    "memory_test": "memtest", "register_file": "regs", "clock_control": "clock",
 }
 
 # Cells added by the clock tree builder and by repair carry names of their own and no
@@ -36,7 +37,7 @@ SYNTHESIS_MODULES = {
 UNITLESS = re.compile(r"^(clkbuf_|rebuffer|fanout|hold|input|output|load_slew|max_cap|ANTENNA_)")
 INFERRED = re.compile(r"^(_\d+_|remap\d+)$")
 # Clock, scan and reset pins join units that share a tree or a chain, not a data path.
-SKIPPED_PINS = {"CLK", "GATE", "SCD", "SCE", "RESET_B", "SET_B", "A_CLK", "B_CLK"}
+SKIPPED_PINS = {"CLK", "GATE", "SCD", "SCE", "RESET_B", "SET_B", "A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"}
 LARGEST_NET = 64
 MACRO_MASTERS = set()
 
