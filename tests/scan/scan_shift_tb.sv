@@ -63,6 +63,23 @@ module scan_shift_tb;
     .reg_ack      ()
   );
 
+  // MEMORY ENABLES
+  // Shifting must neither read nor write an SRAM, so every memory enable and every self-test
+  // enable stays low in shift mode. The names are those of the netlist's macros.
+  wire [23:0] memory_enables = {
+    dut.\u_deint.bank0.u_macro .A_MEN, dut.\u_deint.bank0.u_macro .A_BIST_EN, dut.\u_deint.bank0.u_macro .A_BIST_MEN,
+    dut.\u_deint.bank1.u_macro .A_MEN, dut.\u_deint.bank1.u_macro .A_BIST_EN, dut.\u_deint.bank1.u_macro .A_BIST_MEN,
+    dut.\u_deint.bank2.u_macro .A_MEN, dut.\u_deint.bank2.u_macro .A_BIST_EN, dut.\u_deint.bank2.u_macro .A_BIST_MEN,
+    dut.\u_deint.bank3.u_macro .A_MEN, dut.\u_deint.bank3.u_macro .A_BIST_EN, dut.\u_deint.bank3.u_macro .A_BIST_MEN,
+    dut.\u_viterbi.survivor0.u_macro .A_MEN, dut.\u_viterbi.survivor0.u_macro .A_BIST_EN,
+    dut.\u_viterbi.survivor0.u_macro .A_BIST_MEN,
+    dut.\u_viterbi.survivor1.u_macro .A_MEN, dut.\u_viterbi.survivor1.u_macro .A_BIST_EN,
+    dut.\u_viterbi.survivor1.u_macro .A_BIST_MEN,
+    dut.\u_outbuf.ram.u_macro .A_MEN, dut.\u_outbuf.ram.u_macro .A_BIST_EN, dut.\u_outbuf.ram.u_macro .A_BIST_MEN,
+    dut.\u_outbuf.ram.u_macro .B_MEN, dut.\u_outbuf.ram.u_macro .B_BIST_EN, dut.\u_outbuf.ram.u_macro .B_BIST_MEN
+  };
+  int enable_faults;
+
   // CHAIN LIST
   string clock_names [CLOCKS] = '{"clk_core", "clk_sample", "clk_out", "clk_reg"};
   int    chain_clock  [CHAINS];
@@ -155,6 +172,12 @@ module scan_shift_tb;
         end
       end
       shift_cycle(running);
+      if (memory_enables !== '0) begin
+        enable_faults++;
+        if (enable_faults <= REPORT_LIMIT)
+          $display("scan-check: %s, after %0d shift clocks: memory enables %b, expected all low",
+                   label, shifts, memory_enables);
+      end
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -187,6 +210,7 @@ module scan_shift_tb;
     scan_en     = 1'b1;
     scan_in     = '0;
     failed      = 0;
+    enable_faults = 0;
     read_chain_list();
 
     #(PERIOD);
@@ -194,6 +218,12 @@ module scan_shift_tb;
     for (int clock = 0; clock < CLOCKS; clock++)
       shift_pass($sformatf("%s alone", clock_names[clock]), CLOCKS'(1) << clock);
 
+    if (enable_faults != 0) begin
+      $display("scan-check: FAILED: a memory or self-test enable was high in %0d shift clocks", enable_faults);
+      failed++;
+    end else begin
+      $display("scan-check: every memory and self-test enable stayed low in every shift clock");
+    end
     if (failed != 0) $error("scan-check: FAIL, %0d chain checks failed", failed);
     else $display("scan-check: PASS, %0d chains", CHAINS);
     $finish;
