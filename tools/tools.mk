@@ -112,7 +112,7 @@ define check_fails
 	grep -E '$(2)' $(1) || { tail -n 20 $(1); echo "$(1): the check failed without the expected message"; exit 1; }
 endef
 
-.PHONY: scan-check scan-check-bad x-check x-check-bad
+.PHONY: scan-check scan-check-bad scan-check-enable-bad x-check x-check-bad
 
 $(SCAN_DIR)/chain_lengths.txt: $(SCAN_CHAIN_LIST) scripts/scan_chain_lengths.py
 	@mkdir -p $(@D)
@@ -129,6 +129,14 @@ scan-check-bad: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt
 	    $(SCAN_DIR)/bad/netlist.v
 	$(call check_fails,$(SCAN_DIR)/bad/scan_check.log,chain 6 \(clk_out\) FAILED: [0-9]+ flops .*too short,\
 	    --top scan_shift_tb $(SCAN_DIR)/bad/netlist.v tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chain_lengths.txt)
+
+# A copy of the netlist with one SRAM's memory enable tied high must fail on the enables.
+scan-check-enable-bad: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt
+	@mkdir -p $(SCAN_DIR)/bad_enable
+	python3 scripts/tie_macro_pin.py --instance 'u_deint.bank2.u_macro' --pin A_MEN --value 1 $(SCAN_NETLIST) \
+	    $(SCAN_DIR)/bad_enable/netlist.v
+	$(call check_fails,$(SCAN_DIR)/bad_enable/scan_check.log,FAILED: a memory or self-test enable was high,\
+	    --top scan_shift_tb $(SCAN_DIR)/bad_enable/netlist.v tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chain_lengths.txt)
 
 x-check: $(DESIGN_RTL) $(XCHECK_NETLIST)
 	@echo "x-check: RTL"
