@@ -107,31 +107,32 @@ gates have always-enabled twins that clock their stop controllers.
    * - ``clk_core``
      - 8.4918 ns (117.76 MHz)
      - ``u_core_gate``, twin ``u_core_twin``
-     - 1.496 to 1.947
-     - 0.637 to 0.841
-     - 0.451 / 0.204
+     - 1.561 to 2.036
+     - 0.625 to 0.830
+     - 0.475 / 0.205
    * - ``clk_sample``
      - 69.444 ns
      - ``u_sample_gate``
-     - 1.198 to 1.233
-     - 0.510 to 0.537
-     - 0.035 / 0.027
+     - 1.136 to 1.195
+     - 0.462 to 0.499
+     - 0.059 / 0.037
    * - ``clk_out``
      - 37.037 ns
      - ``u_out_gate``, twin ``u_out_twin``
-     - 0.978 to 1.346
-     - 0.444 to 0.599
-     - 0.368 / 0.156
+     - 1.030 to 1.367
+     - 0.422 to 0.575
+     - 0.337 / 0.153
    * - ``clk_reg``
      - 20.0 ns
      - ``u_reg_gate``
-     - 1.275 to 1.320
-     - 0.549 to 0.578
-     - 0.045 / 0.028
+     - 1.358 to 1.468
+     - 0.529 to 0.591
+     - 0.110 / 0.062
 
-The insertion figures are ``make clock-report`` on the layout of the release
-candidate (commit c3a9d41), one corner a session with that corner's SPEF of
-the views. The specification bounds the ``clk_core`` insertion at 2.7 ns, for
+The insertion figures are ``make clock-report`` on the layout of release 1.1
+(built from commit 3c23940), one corner a session with that corner's SPEF of
+the views. The core tree's sinks include the seven ``A_CLK`` pins and the
+memory test's seven ``A_BIST_CLK`` pins and ``B_BIST_CLK``. The specification bounds the ``clk_core`` insertion at 2.7 ns, for
 balancing with the chip's other core-clock blocks, and the skew of every domain
 at 0.6 ns. The SRAM clock pins arrive first in the core and output domains and
 set their skew. In ``shift`` mode all four clocks run at 40 ns (25 MHz).
@@ -195,6 +196,47 @@ register map, and the behaviour of every port in reset are specified in
 ``doc/interface.rst`` under "Register port", "Clock stop and restart" and
 "Resets".
 
+Memory test
+===========
+
+The block tests its seven SRAMs itself, over the register port, with no port of
+its own. The host's sequence, the registers and the outcome of every request
+that can meet a running test are in ``doc/interface.rst`` under "Memory test".
+The test destroys the memories' contents, so it runs only with reception
+disabled and the data path drained, and a start is refused otherwise.
+
+- Wafer sort. The tester runs the block in ``func`` with ``clk_core`` at
+  117.76 MHz and ``clk_reg`` running, writes ``STOP_REQUEST.OUT_STOP_REQ = 1``
+  and waits for ``OUT_STOP_ACK`` (``clk_out`` may then stop), writes
+  ``MEMTEST_CONTROL.START = 1`` and polls ``MEMTEST_STATUS``. The memories
+  pass with ``DONE = 1``, ``FAIL = 0`` and ``PORT_B_SKIPPED = 0``.
+  ``MEMTEST_FAIL`` gives the first failing memory, address, pass and element
+  for diagnosis.
+- Power-up. The host runs the same sequence after reset, before it sets
+  ``RX_ENABLE``. With the output clock left running, port B is skipped and
+  ``PORT_B_SKIPPED`` reads 1, while port A covers every output buffer word.
+- Time. The March operations take 23,552 core cycles (200 us). From the copy
+  that carries ``START`` a full test takes at most 24,000 core cycles
+  (204 us), and the bench saw ``DONE`` 23,590 core cycles after the ``START``
+  write (bench run ``registers``). Reception must be off for that time, and
+  the first packet of every channel after the test carries ``gap = 1``.
+
+What the test covers:
+
+- Every bit of every word of the seven arrays, through the macros' BIST
+  inputs and data outputs, with March C- over solid and checkerboard data and
+  a pass with alternating bit-write masks.
+- The output buffer's port B read path, from the array through the port B
+  sense amplifiers and output latch to ``B_DOUT``, by one read of every word
+  of a checkerboard, clocked by ``clk_core`` through ``B_BIST_CLK``. Each bit
+  of ``B_DOUT`` is read as 0 and as 1.
+
+What it does not cover: the macros' functional inputs (address, data, mask
+and enables on ``A_*`` and ``B_*``), which the macros' own multiplexers
+replace by the BIST inputs during the test, and port B's ``B_CLK`` path. These
+are exercised only by traffic through the data path. The macros stay outside
+the scan chains.
+
 Scan
 ====
 
@@ -256,15 +298,6 @@ against the block's share of 2.5%.
 Not checked
 ===========
 
-- Memory test. Every SRAM's BIST inputs (``A_BIST_*``, and ``B_BIST_*`` on the
-  output buffer's two-port SRAM) are tied inactive in its wrapper, and scan
-  treats the macros as black boxes. The block therefore gives the chip no way to
-  test its seven memories. A memory test needs a chip-level BIST controller
-  that drives each macro's BIST enable, clock, address, data, mask and
-  read and write enables, and reads its data out, which takes new ports in a
-  later revision. The RTL is frozen and no port change is made in this one.
-  The memories are exercised only by functional patterns through the data
-  path.
 - The SRAMs are black boxes to the DRC and LVS decks, which check only their
   boundaries and pins. Their insides are the kit's.
 - The IR figure depends on the assumed TopMetal2 grid. A coarser TopMetal2

@@ -568,10 +568,13 @@ of the Liberty times the test's reads as it times the functional ones.
   512 + 512 = 23,552 cycles.
 - Every even bit of a word is written, masked and expected alike, and so is
   every odd bit. Each macro therefore takes two nets for its data, two for its
-  mask and two for its expected data, each from its own flop, so that hold
-  padding goes once a net and not once a pin. Only the address is a full bus,
-  one for the four deinterleaver banks, one for the two survivor banks and one
-  for the output buffer.
+  mask and two for its expected data, each from its own flop in the RTL, so
+  that hold padding goes once a net and not once a pin. Synthesis joins the
+  equal flops
+  of the six macros that run together, and the layout then buffers each net
+  out to its macros. Only the address is a full bus, one for the four
+  deinterleaver banks, one for the two survivor banks and one for the output
+  buffer.
 - A read's data is compared one cycle after the read, in byte groups whose
   mismatch is registered, and the groups are combined into the macro's fail
   bit a cycle later. The slow-corner access of up to 6.6 ns then leaves the
@@ -642,7 +645,7 @@ Each clock has one glitch-free latch-based gate (``clock_gate`` around
 ``sg13g2_slgcp_1``) at its root. The sample and register root gates are always
 enabled and are kept so that all four trees have the same structure.
 
-Below the root gates, 82 fine-grain gates of the same wrapper are instantiated
+Below the root gates, 83 fine-grain gates of the same wrapper are instantiated
 in the RTL, in front of register groups that load less often than every
 cycle. The plan had synthesis infer them, but synthesis gates no register
 whose clock passes an instantiated cell, and every register sits behind a root
@@ -662,9 +665,12 @@ none (the tool notes in ``tools/log_excerpts.rst``, "Synthesis").
        decoder control, traceback, packetizer
      - 61
      - 2,253
+   * - memory test
+     - 1
+     - 158
    * - whole block
-     - 82
-     - about 4,600 of 6,116
+     - 83
+     - 4,815 of 6,317 in the synthesized 1.1 netlist
 
 - The test enable of every gate is ``test_mode``, so every gate is open in
   scan shift.
@@ -936,7 +942,8 @@ routed 730,868 um2 of cells, and the die goal of the specification's limits
      - (29.76, 30.24) um, on the Metal1 to Metal5 track grid and a whole
        number of rows from the die edge
    * - routed utilization
-     - 55.94% (``runs/closure_run.rst``)
+     - 55.94% in release 1.0 (``runs/closure_run.rst``), 55.78% with the
+       memory test in release 1.1 (``runs/memory_test.rst``)
 
 The macro stack still fits the outline. The survivor banks end 0.32 um inside
 the east edge of the core and banks 2 and 3 end 2.18 um below its north edge.

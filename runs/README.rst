@@ -100,3 +100,48 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 730,762
+   * - memory test, first layout with the 1.0 flow
+     - memory_test.rst
+     - GDS
+     - +0.389
+     - 0
+     - +0.059
+     - not kept
+     - not kept
+     - 765,558
+   * - memory test, flow levers (attempt 1)
+     - memory_test.rst
+     - GDS
+     - +0.399
+     - 0
+     - +0.045
+     - not kept
+     - not kept
+     - 749,846
+   * - memory test, synthesis at high effort (attempt 2)
+     - memory_test.rst
+     - GDS
+     - +0.483
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 745,532
+   * - memory test, registers free in synthesis (attempt 3)
+     - memory_test.rst
+     - GDS
+     - +0.373
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 727,199
+   * - memory test, attempts 2 and 3 together
+     - memory_test.rst
+     - GDS
+     - +0.447
+     - 0
+     - +0.078
+     - 0 (18 before the incremental reroute)
+     - 0
+     - 726,678
