@@ -31,7 +31,8 @@ export MACRO_HALO = 20
 # PINS
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal2
-export REGISTER_PIN_WINDOW = 854 1157
+# Every signal pin keeps its place of release 1.0 (flow/pins.tcl).
+export PIN_PLACES = flow/pin_places.txt
 
 # POWER GRID
 export GRID_RAIL_WIDTH = 0.44

@@ -1,60 +1,29 @@
-# Pin windows are given in um from the core origin, as the floorplan's macro positions are.
-set block [ord::get_db_block]
-set core_x [um [[$block getCoreArea] xMin]]
-set core_y [um [[$block getCoreArea] yMin]]
-set die_y [um [[$block getDieArea] yMin]]
-
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set ports [get_ports $pattern]
-    if {![llength $ports]} { flow_error "no port matches $pattern" }
-    foreach port $ports { lappend names [get_full_name $port] }
-  }
-  return [lsort -dictionary $names]
+# PLACES OF RELEASE 1.0
+# The chip's floorplan holds the abstract of release 1.0, so every signal pin keeps its
+# 1.0 place, read from PIN_PLACES (written by scripts/pin_places.py from the 1.0 layout).
+# Release 1.0 chose them inside these windows, in um from the core origin: clocks and
+# resets at fixed places on the south edge (clk_sample at 40 beside the sample capture,
+# clk_core at 980 near the middle of its domain, clk_out and clk_reg at the east end),
+# test pins from 120 to 800 on the south edge, samples from 40 to 240 on the west edge
+# where the front end starts, the output stream from 790 to 970 on the east edge between
+# survivor bank 0 and the output buffer, and the register port from 860 to 1151 on the
+# north edge between deinterleaver bank 3 and the output buffer.
+set table [open $::env(PIN_PLACES)]
+set placed {}
+while {[gets $table line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} { continue }
+  if {[llength $line] != 6} { flow_error "$::env(PIN_PLACES): cannot read '$line'" }
+  lassign $line name layer x y width height
+  if {![llength [get_ports -quiet $name]]} { flow_error "$::env(PIN_PLACES) names $name, which is no port" }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed $name
 }
+close $table
 
-proc edge_window {edge from to} {
-  global core_x core_y
-  set offset [expr {$edge in {left right} ? $core_y : $core_x}]
-  return [format "%s:%.2f-%.2f" $edge [expr {$from + $offset}] [expr {$to + $offset}]]
+set unplaced {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name ni $placed} { lappend unplaced $name }
 }
-
-# CLOCKS AND RESETS
-# clk_sample enters beside the sample capture registers in the south-west corner and
-# clk_core near the middle of its domain. clk_out and clk_reg come in at the east end
-# of the free stretch, nearest the output band and the register file.
-set fixed_pins {
-  clk_sample    40
-  rst_sample_n  56
-  rst_core_n   964
-  clk_core     980
-  rst_reg_n    996
-  clk_reg     1008
-  rst_out_n   1020
-  clk_out     1032
-}
-foreach {name x} $fixed_pins {
-  place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr {$core_x + $x}] $die_y] \
-    -force_to_die_boundary
-}
-
-# TEST
-set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in[*] scan_out[*]}] \
-  -region [edge_window bottom 120 800]
-
-# SAMPLES
-# They enter low on the west edge, where the front end starts.
-set_io_pin_constraint -pin_names [port_names {sample_valid sample_i[*] sample_q[*]}] \
-  -region [edge_window left 40 240]
-
-# OUTPUT STREAM
-# The output band lies between survivor bank 0 and the output buffer.
-set_io_pin_constraint -pin_names [port_names {out_*}] -region [edge_window right 790 970]
-
-# REGISTER PORT
-# The window lies between deinterleaver bank 3 and the output buffer.
-lassign $::env(REGISTER_PIN_WINDOW) window_from window_to
-set_io_pin_constraint -pin_names [port_names {reg_*}] -region [edge_window top [expr {$window_from + 6}] [expr {$window_to - 6}]]
-
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
+if {[llength $unplaced]} { flow_error "no 1.0 place for the ports [lsort $unplaced]" }
+puts "pins: [llength $placed] signal pins at their places of release 1.0"
