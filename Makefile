@@ -232,6 +232,7 @@ check-floorplan-bad:
 	  && { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; } || true
 	grep -F 'u_deint/bank1/u_macro has orientation R90, not MX' $(FLOW_DIR)/logs/check_floorplan_bad.log
 	grep -F 'port reg_ack is on the bottom edge, not top' $(FLOW_DIR)/logs/check_floorplan_bad.log
+	grep -E 'port reg_ack lies at .*, not at its 1.0 place' $(FLOW_DIR)/logs/check_floorplan_bad.log
 
 # CLOCK TREES AND UTILIZATION
 CLOCK_CORNERS = slow fast

@@ -205,6 +205,36 @@ foreach {patterns side from to} $pin_plan {
   }
 }
 
+# PLACES OF RELEASE 1.0
+# The chip holds the 1.0 abstract, so every signal pin must sit at its place in PIN_PLACES.
+set places [setting PIN_PLACES]
+if {$places ne "" && ![file readable $places]} {
+  miss "PIN_PLACES $places cannot be read"
+} elseif {$places ne ""} {
+  set table [open $places]
+  set listed 0
+  while {[gets $table line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line name layer x y
+    incr listed
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      miss "port $name of $places is not placed"
+      continue
+    }
+    set box [$bterm getBBox]
+    set at_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set at_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {abs($at_x - $x) > 0.001 || abs($at_y - $y) > 0.001 || $pin_layer ne $layer} {
+      miss [format "port %s lies at (%.3f, %.3f) on %s, not at its 1.0 place (%.3f, %.3f) on %s" \
+        $name $at_x $at_y $pin_layer $x $y $layer]
+    }
+  }
+  close $table
+  puts "pins: $listed ports compared with their 1.0 places"
+}
+
 # LAYERS
 # Signal wires and pins stay on Metal1 to Metal5, and nothing of the block lies on TopMetal2.
 proc shape_layers {shape} {
