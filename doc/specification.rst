@@ -942,7 +942,7 @@ routed 730,868 um2 of cells, and the die goal of the specification's limits
      - (29.76, 30.24) um, on the Metal1 to Metal5 track grid and a whole
        number of rows from the die edge
    * - routed utilization
-     - 55.94% in release 1.0 (``runs/closure_run.rst``), 55.78% with the
+     - 55.94% in release 1.0 (``runs/closure_run.rst``), 55.95% with the
        memory test in release 1.1 (``runs/memory_test.rst``)
 
 The macro stack still fits the outline. The survivor banks end 0.32 um inside
@@ -1100,6 +1100,11 @@ edge.
 ``clk_sample`` enters beside the capture registers. ``clk_core`` enters near
 the middle of its domain, and ``clk_out`` and ``clk_reg`` at the east end of
 the free stretch, nearest the output band and the register file.
+
+Release 1.0 placed the pins inside these windows by the pin placer. The chip
+holds the 1.0 abstract, so from release 1.1 on every signal pin keeps its 1.0
+place, read from ``flow/pin_places.txt``, which ``scripts/pin_places.py``
+wrote from the final DEF of release 1.0.
 
 Power grid
 ----------

@@ -145,3 +145,12 @@ count. Area is the placed standard-cell area without fill.
      - 0 (18 before the incremental reroute)
      - 0
      - 726,678
+   * - memory test, pins at their 1.0 places (release 1.1 layout)
+     - memory_test.rst
+     - GDS
+     - +0.325
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 730,931

@@ -118,17 +118,37 @@ synthesis effort stays at medium.
      - 55.76%
      - +0.447
      - +0.078
+   * - 1.1, registers free, pins at their 1.0 places
+     - 1.1
+     - 730,931
+     - 55.95%
+     - +0.325
+     - +0.071
 
 The 1.0 rows at global route are from the flow's report of that stage; the
-others are from the final stage. The release is built from the row
-"registers free" with the 1.1 flow.
+others are from the final stage. The release is built from the last row.
+
+Pin places
+----------
+
+The layouts above let the pin placer choose each pin's place inside the
+windows of release 1.0, as the 1.0 flow did. Its LEF view, compared with the
+1.0 LEF, showed that the new netlist had moved pins inside their windows:
+95 of the 141 signal pins of the 55.78% layout differ from 1.0, for example
+``out_channel[0]`` at y = 991.62 um against 992.46 um in 1.0. The chip holds the 1.0 abstract, so
+every signal pin is now placed from ``flow/pin_places.txt``, which
+``scripts/pin_places.py`` writes from the final DEF of release 1.0 (commit
+2e19aa7 rebuilt with ``make final``). The table equals the pin shapes of the
+1.0 LEF in all 141 pins, and the floorplan check in CI now holds every pin to
+it. With the pins fixed the routed utilization is 55.95%, 0.17 points above
+the layout with free pins and still within 56%.
 
 Clock trees
 -----------
 
-``make clock-report`` on the 55.78% layout, with the 15 SRAM clock pins of
-the core tree (seven ``A_CLK``, seven ``A_BIST_CLK`` and ``B_BIST_CLK``)
-among the sinks:
+``make clock-report`` on the released layout (55.95%), with the 15 SRAM
+clock pins of the core tree (seven ``A_CLK``, seven ``A_BIST_CLK`` and
+``B_BIST_CLK``) among the sinks:
 
 .. list-table::
    :header-rows: 1
@@ -141,31 +161,32 @@ among the sinks:
      - Skew, fast (ns)
    * - ``clk_core``
      - 5,262
-     - 1.561 to 2.036
-     - 0.475
-     - 0.625 to 0.830
-     - 0.205
+     - 1.951 to 2.360
+     - 0.408
+     - 0.784 to 0.956
+     - 0.172
    * - ``clk_sample``
      - 390
-     - 1.136 to 1.195
-     - 0.059
-     - 0.462 to 0.499
-     - 0.037
+     - 1.200 to 1.239
+     - 0.039
+     - 0.502 to 0.522
+     - 0.020
    * - ``clk_out``
      - 72
-     - 1.030 to 1.367
-     - 0.337
-     - 0.422 to 0.575
-     - 0.153
+     - 1.063 to 1.418
+     - 0.355
+     - 0.443 to 0.600
+     - 0.157
    * - ``clk_reg``
      - 609
-     - 1.358 to 1.468
-     - 0.110
-     - 0.529 to 0.591
-     - 0.062
+     - 1.277 to 1.367
+     - 0.090
+     - 0.497 to 0.555
+     - 0.059
 
-Insertion rose from 1.947 to 2.036 ns with the smaller tree buffers, against
-the 2.7 ns limit, and the core skew from 0.451 to 0.475 ns, against 0.6 ns.
+The core insertion rose from 1.947 ns in release 1.0 to 2.360 ns, with the
+smaller tree buffers, against the 2.7 ns limit, and the core skew fell from
+0.451 to 0.408 ns, against 0.6 ns.
 
 Mutants
 -------

@@ -1,3 +1,87 @@
+Release 1.1
+===========
+
+Release 1.1 adds the memory test in the outline of release 1.0
+(``runs/memory_test.rst``). Its layout is built from commit 3c23940. The
+commits after it add the scan shift run's enable check, the run records and
+the documents, and change no input of a layout stage.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 3c23940 first
+ran the own checks, all passing: the scan shift through the eight chains,
+the X check after reset, the clock report at both corners, the utilization
+(55.78%, within 56%) and ``make memtest-ir``. The sign-off command then gave:
+
+::
+
+   PASS  crossings    13 of 13 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       25 of 25 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  faults       3 of 3 items passed
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wigeon_demod: 29 passed; not applicable: lock, frozen,
+   rebuilt, levels, record
+
+Its figures were committed as ``runs/signoff.csv``. The worst setup path is
+the port-B read under memory test, bounded by one core period less
+uncertainty:
+
+::
+
+   slack setup/func/slow_1p08V_125C 0.37081 ns, u_outbuf.ram.u_macro/B_DOUT[22]
+       to u_memtest.u_compare_port_b.group_mismatch[2]/D
+   slack hold/func/fast_1p32V_m40C 0.058521 ns, u_viterbi.u_control.acs_group[6]/Q
+       to u_viterbi.survivor0.u_macro/A_BM[53]
+   faults: deinterleaver_bank1_stuck_bit printed
+       'memory test FAIL = 0000010: deinterleaver bank 1'
+   faults: survivor1_address_decoder printed 'memory test FAIL = 0100000: survivor bank 1'
+   faults: output_buffer_port_b_stuck_bit printed 'memory test FAIL = 1000000: output buffer'
+
+The enable check of the scan shift run was added after 3c23940. It ran on
+the working tree's build of the same layout (the final DEF and the
+synthesized netlist are byte-identical to the clone's): every memory and
+self-test enable stayed low in every shift clock, and a netlist copy with
+one memory enable tied high failed.
+
+.. list-table:: Figures of the 1.1 run on the clean checkout
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, slow corner
+     - +0.371 ns
+   * - hold slack, func, fast / slow corner
+     - +0.059 ns / +0.192 ns
+   * - setup and hold slack, shift
+     - +26.254 ns, +0.100 ns
+   * - recovery (slow) and removal (fast)
+     - +3.159 ns, +0.218 ns
+   * - DRC, LVS, routing
+     - 0 violations, clean, 0 opens and shorts
+   * - power (workload run, typical corner)
+     - 26.1 mW
+   * - static IR drop, VDD and VSS
+     - 0.060% and 0.063%
+   * - power and IR drop at the memory test (``make memtest-ir``)
+     - 41.7 mW, 0.125% and 0.101%
+   * - cell area, utilization
+     - 727,199 um2, 55.78%
+   * - cells after synthesis, registers
+     - 37,545, 6,317
+   * - coverage, lines and branches
+     - 99.33%, 99.68%
+   * - mutants, all modules and control logic
+     - 27 of 30, 17 of 20
+
 Release 1.0
 ===========
 
