@@ -107,30 +107,30 @@ gates have always-enabled twins that clock their stop controllers.
    * - ``clk_core``
      - 8.4918 ns (117.76 MHz)
      - ``u_core_gate``, twin ``u_core_twin``
-     - 1.561 to 2.036
-     - 0.625 to 0.830
-     - 0.475 / 0.205
+     - 1.951 to 2.360
+     - 0.784 to 0.956
+     - 0.408 / 0.172
    * - ``clk_sample``
      - 69.444 ns
      - ``u_sample_gate``
-     - 1.136 to 1.195
-     - 0.462 to 0.499
-     - 0.059 / 0.037
+     - 1.200 to 1.239
+     - 0.502 to 0.522
+     - 0.039 / 0.020
    * - ``clk_out``
      - 37.037 ns
      - ``u_out_gate``, twin ``u_out_twin``
-     - 1.030 to 1.367
-     - 0.422 to 0.575
-     - 0.337 / 0.153
+     - 1.063 to 1.418
+     - 0.443 to 0.600
+     - 0.355 / 0.157
    * - ``clk_reg``
      - 20.0 ns
      - ``u_reg_gate``
-     - 1.358 to 1.468
-     - 0.529 to 0.591
-     - 0.110 / 0.062
+     - 1.277 to 1.367
+     - 0.497 to 0.555
+     - 0.090 / 0.059
 
 The insertion figures are ``make clock-report`` on the layout of release 1.1
-(built from commit 3c23940), one corner a session with that corner's SPEF of
+(built from commit defd9e8), one corner a session with that corner's SPEF of
 the views. The core tree's sinks include the seven ``A_CLK`` pins and the
 memory test's seven ``A_BIST_CLK`` pins and ``B_BIST_CLK``. The specification bounds the ``clk_core`` insertion at 2.7 ns, for
 balancing with the chip's other core-clock blocks, and the skew of every domain
