@@ -292,13 +292,13 @@ The sign-off IR analysis feeds the grid at those crossings, taking TopMetal2
 straps every 150 um, VDD at y = 100, 400, 700 and 1,000 um and VSS at y = 250,
 550, 850 and 1,150 um (96 VDD and 100 VSS points, written into the sign-off
 configuration by ``scripts/feed_points.py``). In the whole sign-off run of
-release 1.1 (clean checkout of 3c23940, ``runs/release.rst``) the static drop
-was 0.060% on VDD and 0.063% on VSS at 26.1 mW on the workload, against the
+release 1.1 (clean checkout of defd9e8, ``runs/release.rst``) the static drop
+was 0.061% on VDD and 0.071% on VSS at 26.1 mW on the workload, against the
 block's share of 2.5%.
 
 The memory test draws more than the workload while the six 256-word macros
 run together. ``make memtest-ir`` runs sign-off's power and IR checks on bench
-run ``registers`` over 60 us of that phase: 41.7 mW, of which 26.4 mW in the
+run ``registers`` over 60 us of that phase: 41.8 mW, of which 26.4 mW in the
 macros, and a static drop of 0.125% on VDD (at deinterleaver bank 2) and
 0.101% on VSS (at survivor bank 1), in the same run.
 

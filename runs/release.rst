@@ -2,17 +2,25 @@ Release 1.1
 ===========
 
 Release 1.1 adds the memory test in the outline of release 1.0
-(``runs/memory_test.rst``). Its layout is built from commit 3c23940. The
-commits after it add the scan shift run's enable check, the run records and
-the documents, and change no input of a layout stage.
+(``runs/memory_test.rst``). Its layout is built from commit defd9e8, which
+holds every signal pin at its 1.0 place. The commits after it add the
+floorplan check's pin test, the run records and the documents, and change no
+input of a layout stage.
+
+A first whole run on a clean checkout of 3c23940 also gave SIGNOFF PASS
+(29 passed, setup +0.371 ns, hold +0.059 ns, 55.78%). Its LEF view then
+showed that the pin placer had moved 95 of the 141 signal pins inside their
+1.0 windows, so that layout was not released (``runs/memory_test.rst``,
+"Pin places").
 
 Clean checkout
 --------------
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 3c23940 first
-ran the own checks, all passing: the scan shift through the eight chains,
-the X check after reset, the clock report at both corners, the utilization
-(55.78%, within 56%) and ``make memtest-ir``. The sign-off command then gave:
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of defd9e8 first
+ran the own checks, all passing: the scan shift through the eight chains with
+every memory and self-test enable low, the X check after reset, the clock
+report at both corners, the utilization (55.95%, within 56%) and ``make
+memtest-ir``. The sign-off command then gave:
 
 ::
 
@@ -37,44 +45,46 @@ uncertainty:
 
 ::
 
-   slack setup/func/slow_1p08V_125C 0.37081 ns, u_outbuf.ram.u_macro/B_DOUT[22]
-       to u_memtest.u_compare_port_b.group_mismatch[2]/D
-   slack hold/func/fast_1p32V_m40C 0.058521 ns, u_viterbi.u_control.acs_group[6]/Q
-       to u_viterbi.survivor0.u_macro/A_BM[53]
+   slack setup/func/slow_1p08V_125C 0.32605 ns, u_outbuf.ram.u_macro/B_DOUT[7]
+       to u_memtest.u_compare_port_b.group_mismatch[0]/D
+   slack hold/func/fast_1p32V_m40C 0.059333 ns, u_deint.write_lane[1]/Q
+       to u_deint.bank3.u_macro/A_BM[13]
    faults: deinterleaver_bank1_stuck_bit printed
        'memory test FAIL = 0000010: deinterleaver bank 1'
    faults: survivor1_address_decoder printed 'memory test FAIL = 0100000: survivor bank 1'
    faults: output_buffer_port_b_stuck_bit printed 'memory test FAIL = 1000000: output buffer'
 
-The enable check of the scan shift run was added after 3c23940. It ran on
-the working tree's build of the same layout (the final DEF and the
-synthesized netlist are byte-identical to the clone's): every memory and
-self-test enable stayed low in every shift clock, and a netlist copy with
-one memory enable tied high failed.
+``make views-read`` in the same clone built and read the hand-off views. The
+LEF view check and the timing views check passed, and the netlist timed with
+each corner's SPEF and both SDCs gave the sign-off slack within 3.2 ps. The
+1.1 LEF has the size of the 1.0 LEF (1,901.68 x 1,287.56 um), and all 141 of
+its signal pin shapes equal those of the 1.0 LEF view, layer and rectangle.
 
-.. list-table:: Figures of the 1.1 run on the clean checkout
+.. list-table:: Figures of the 1.1 run on the clean checkout of defd9e8
    :header-rows: 1
 
    * - Figure
      - Value
    * - setup slack, func, slow corner
-     - +0.371 ns
+     - +0.326 ns
    * - hold slack, func, fast / slow corner
-     - +0.059 ns / +0.192 ns
+     - +0.059 ns / +0.210 ns
    * - setup and hold slack, shift
-     - +26.254 ns, +0.100 ns
+     - +26.483 ns, +0.082 ns
    * - recovery (slow) and removal (fast)
-     - +3.159 ns, +0.218 ns
+     - +4.586 ns, +0.215 ns
+   * - port skew at the port registers, slow corner
+     - at most 0.040 ns
    * - DRC, LVS, routing
      - 0 violations, clean, 0 opens and shorts
    * - power (workload run, typical corner)
      - 26.1 mW
    * - static IR drop, VDD and VSS
-     - 0.060% and 0.063%
+     - 0.061% and 0.071%
    * - power and IR drop at the memory test (``make memtest-ir``)
-     - 41.7 mW, 0.125% and 0.101%
+     - 41.8 mW, 0.125% and 0.101%
    * - cell area, utilization
-     - 727,199 um2, 55.78%
+     - 730,931 um2, 55.95%
    * - cells after synthesis, registers
      - 37,545, 6,317
    * - coverage, lines and branches
