@@ -154,3 +154,30 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 730,931
+   * - whole sign-off run, clean checkout of 3c23940 (pins moved, not released)
+     - release.rst
+     - sign-off, PASS
+     - +0.371 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 727,199
+   * - whole sign-off run, clean checkout of defd9e8
+     - release.rst
+     - sign-off, PASS
+     - +0.326 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 730,931
+   * - release run, working tree at b3948ff
+     - release.rst
+     - sign-off --release, PASS
+     - +0.326 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 730,931

@@ -60,6 +60,24 @@ each corner's SPEF and both SDCs gave the sign-off slack within 3.2 ps. The
 1.1 LEF has the size of the 1.0 LEF (1,901.68 x 1,287.56 um), and all 141 of
 its signal pin shapes equal those of the 1.0 LEF view, layer and rectangle.
 
+Release run
+-----------
+
+``signoff run signoff/wigeon_demod.toml --release`` then ran in the working
+tree at b3948ff, beside the locked limits, on the build of the same layout
+(its final DEF is byte-identical to the clone's):
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       3 of 3 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS wigeon_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+``record`` found every figure within 2% of ``runs/signoff.csv`` from the
+clean run. The release bars allow no open item, and nothing is open.
+
 .. list-table:: Figures of the 1.1 run on the clean checkout of defd9e8
    :header-rows: 1
 
