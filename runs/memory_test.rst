@@ -34,8 +34,10 @@ the block:
    u_memtest.u_compare_port_b.group_mismatch[1]/D   7.494
    max_delay 8.237 - setup 0.353 = 7.883, slack 0.389 (MET)
 
-The port-A compares of the output buffer follow at +0.60 ns, and the other
-SRAMs' at +0.63 to +0.88 ns. Every other path keeps more than 1.6 ns.
+The port-A compares of the output buffer followed at +0.60 ns, and the other
+SRAMs' at +0.63 to +0.88 ns. On the released layout, after the sizing down of
+attempt 1, the flow's report puts the worst path outside the memory test at
++0.764 ns (the configuration shadow into the timing NCO step).
 
 Three attempts
 --------------
