@@ -25,10 +25,11 @@ read_rtl -top $top {*}$include_options {*}$::env(SYNTH_FILES)
 set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*}
 
 # REGISTERS AND CLOCK GATES
-# Registers that are constant or equal from reset on may go or be joined, and the rest keep
-# their RTL names and polarity for the register-by-register comparison against the RTL. This
-# takes 124 registers and 18,700 um2 out of the 1.1 netlist, which the memory test needs to
-# stay within 56%, and the comparison still proves every register that is left.
+# The RTL holds no register that is constant or equal to another, so every register keeps
+# its RTL name and polarity, and the comparison against the RTL pairs them by name. The make
+# rule fails if the register record shows a register joined or dropped for any other reason
+# than having no reader. The keep policy would build the logic between registers otherwise,
+# for about 9,700 um2 more cells.
 set_register_policy free
 set_design_rules -same_polarity
 set_reset_inputs {rst_core_n rst_sample_n rst_out_n rst_reg_n}
@@ -56,7 +57,7 @@ set_dont_touch $root_gates
 
 # UNIT COUNT
 if {$unit_run} {
-    synthesize -effort $::env(SYNTH_EFFORT)
+    synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL)
     report_cell_usage > $out/cells_by_module.rpt
 
     set channel [open $out/cells_by_module.rpt]
@@ -101,7 +102,7 @@ if {$unit_run} {
 }
 
 # SYNTHESIS
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/hints
+synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -stages $out/hints
 write_hints $out/hints
 write_netlist -flat -paths $out/$top.v
 write_register_record -flat $out/registers.tsv

@@ -31,11 +31,16 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_HINTS := $(SYNTH_DIR)/hints
 SYNTH_CLOCK_GATE ?= sg13g2_lgcp_1
 SYNTH_EFFORT ?= medium
+SYNTH_GOAL ?= balanced
 
 SYNTH_ENV = SYNTH_TOP='$(DESIGN_TOP)' SYNTH_FILES='$(DESIGN_RTL)' SYNTH_INCLUDES='$(DESIGN_INCLUDES)' \
     SYNTH_LIBS='$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' SYNTH_LEFS='$(TECH_LEF)' \
     SYNTH_SDC='$(DESIGN_SDC)' SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT='$(SYNTH_DIR)' \
-    SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_EFFORT=$(SYNTH_EFFORT)
+    SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL)
+
+# Registers pair with the RTL by name, so none may be joined or dropped unless nothing reads it.
+REGISTER_CHECK = awk -F'\t' '!/^\#/ && $$2 != "kept" && !($$2 == "removed" && $$6 == "unused") \
+  {print "synthesis joined or dropped " $$1 " (" $$2 ": " $$6 ")"; bad = 1} END {exit bad}'
 
 $(SYNTH_NETLIST): $(DESIGN_RTL) $(DESIGN_SDC) $(DESIGN_JSON) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
@@ -44,12 +49,21 @@ $(SYNTH_NETLIST): $(DESIGN_RTL) $(DESIGN_SDC) $(DESIGN_JSON) tools/synth.tcl
 	@# A constraint that failed or matched nothing is only a warning to synthesis.
 	@if grep -q 'SDC-002' $(SYNTH_DIR)/synth.log; then grep 'SDC-002' $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; fi
 	@grep 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@$(REGISTER_CHECK) $(SYNTH_DIR)/registers.tsv || { rm -f $@; exit 1; }
 	@echo "synthesis: cells by unit"
 	@$(SYNTH_ENV) SYNTH_UNITS=1 gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth_units.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth_units.log; rm -f $@; exit 1; }
 	@cat $(SYNTH_DIR)/cells_by_unit.rpt
 
-.PHONY: synth
+.PHONY: synth synth-registers-bad
 synth: $(SYNTH_NETLIST)
+
+# A register record with one register joined to another must fail the register check.
+synth-registers-bad: $(SYNTH_NETLIST)
+	awk -F'\t' 'BEGIN {OFS = FS} !/^\#/ && !done && $$2 == "kept" {$$2 = "merged"; $$6 = "joined by hand"; done = 1} 1' \
+	  $(SYNTH_DIR)/registers.tsv > $(SYNTH_DIR)/registers_bad.tsv
+	$(REGISTER_CHECK) $(SYNTH_DIR)/registers_bad.tsv > $(SYNTH_DIR)/registers_bad.log \
+	  && { echo "synth-registers-bad: the check passed a joined register"; exit 1; } || true
+	grep -F '(merged: joined by hand)' $(SYNTH_DIR)/registers_bad.log
 
 # LAYOUT
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
