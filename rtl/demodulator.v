@@ -98,6 +98,7 @@ module demodulator (
     // TIMING RECOVERY
     wire               symbol_valid;
     wire signed [12:0] symbol_i;
+    wire        [1:0]  symbol_delayed;
     wire signed [12:0] symbol_q;
 
     timing_recovery u_timing (
@@ -113,6 +114,7 @@ module demodulator (
         .kp_shift    (cfg_loop_gains[11:8]),
         .ki_shift    (cfg_loop_gains[15:12]),
         .out_valid   (symbol_valid),
+        .out_delayed (symbol_delayed),
         .out_i       (symbol_i),
         .out_q       (symbol_q)
     );
@@ -159,16 +161,16 @@ module demodulator (
     wire [3:0] soft_q;
 
     soft_quantizer u_quantizer (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .test_mode (test_mode),
-        .clear     (clear),
-        .in_valid  (symbol_valid),
-        .in_i      (symbol_i),
-        .in_q      (symbol_q),
-        .out_valid (soft_valid),
-        .out_i     (soft_i),
-        .out_q     (soft_q)
+        .clk        (clk),
+        .test_mode  (test_mode),
+        .clear      (clear),
+        .in_valid   (symbol_valid),
+        .in_delayed (symbol_delayed),
+        .in_i       (symbol_i),
+        .in_q       (symbol_q),
+        .out_valid  (soft_valid),
+        .out_i      (soft_i),
+        .out_q      (soft_q)
     );
 
     // FRAME SYNCHRONIZER

@@ -3,8 +3,7 @@ module memory_compare #(
     parameter WIDTH = 32
 ) (
     input  wire             clk,
-    input  wire             rst_n,
-    input  wire             read_issued,       // a read is on the memory's inputs in this cycle
+    input  wire             checking,          // the read's data is at the memory outputs
     input  wire             expected_even,
     input  wire             expected_odd,
     input  wire [WIDTH-1:0] read_data,
@@ -13,28 +12,11 @@ module memory_compare #(
 
     localparam GROUPS = WIDTH / 8;
 
-    // READ AT THE MEMORY OUTPUT
-    reg checking;
-    reg expected_even_reg;
-    reg expected_odd_reg;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            checking <= 1'b0;
-        else
-            checking <= read_issued;
-    end
-
-    always @(posedge clk) begin
-        expected_even_reg <= expected_even;
-        expected_odd_reg  <= expected_odd;
-    end
-
     // BYTE GROUPS
     // The read access takes most of the cycle, so each byte group is compared into its own
     // flop and the groups are combined in the next cycle.
     reg  [GROUPS-1:0] group_mismatch;
-    wire [WIDTH-1:0]  difference = read_data ^ {(WIDTH / 2){expected_odd_reg, expected_even_reg}};
+    wire [WIDTH-1:0]  difference = read_data ^ {(WIDTH / 2){expected_odd, expected_even}};
 
     genvar g;
     generate

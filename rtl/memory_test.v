@@ -23,16 +23,16 @@ module memory_test (
     output wire         test_active,
 
     // PORT A OF EACH MEMORY (banks 0 to 3, survivors 0 and 1, output buffer)
-    output reg  [6:0]   bist_enable,
-    output reg  [6:0]   bist_memory_enable,
-    output reg  [6:0]   bist_write,
-    output reg  [6:0]   bist_data_even,
-    output reg  [6:0]   bist_data_odd,
-    output reg  [6:0]   bist_mask_even,
-    output reg  [6:0]   bist_mask_odd,
-    output reg  [7:0]   bank_bist_address,
-    output reg  [7:0]   survivor_bist_address,
-    output reg  [8:0]   buffer_bist_address,
+    output wire [6:0]   bist_enable,
+    output wire [6:0]   bist_memory_enable,
+    output wire [6:0]   bist_write,
+    output wire [6:0]   bist_data_even,
+    output wire [6:0]   bist_data_odd,
+    output wire [6:0]   bist_mask_even,
+    output wire [6:0]   bist_mask_odd,
+    output wire [7:0]   bank_bist_address,
+    output wire [7:0]   survivor_bist_address,
+    output wire [8:0]   buffer_bist_address,
     input  wire [127:0] bank_read_data,
     input  wire [127:0] survivor_read_data,
     input  wire [31:0]  buffer_read_data,
@@ -93,6 +93,14 @@ module memory_test (
     reg        aborted;
     reg        skipped;
     reg  [6:0] fail;
+    reg        drive_enable;
+    reg  [1:0] drive_select;                // {output buffer, 256-word memories}
+    reg        drive_write;
+    reg        drive_data_even;
+    reg        drive_data_odd;
+    reg        drive_mask_even;
+    reg        drive_mask_odd;
+    reg  [8:0] drive_address;
     reg        record_valid;
     reg  [8:0] record_address;
     reg  [2:0] record_memory;
@@ -103,7 +111,7 @@ module memory_test (
     // It also opens during reset, so a reset that is already low at time zero loads the reset
     // values in a two-state simulation.
     wire test_clk;
-    wire active = running | armed | (|bist_enable) | port_b_bist_enable | read_issued | read_at_output |
+    wire active = running | armed | drive_enable | port_b_bist_enable | read_issued | read_at_output |
                   read_compared;
 
     clock_gate u_gate_test (
@@ -230,40 +238,73 @@ module memory_test (
     end
 
     // MEMORY INPUTS
-    // Each memory has its own drivers. Enables rise a cycle before the first operation and
-    // fall a cycle after the last, so the macro's clock multiplexer never switches under an
-    // access. Port B takes its test clock from the core, while its own clock is stopped.
+    // One register drives each input of all seven memories, and the layout buffers it.
+    // Enables rise a cycle before the first operation and fall a cycle after the last, so the
+    // macro's clock multiplexer never switches under an access. Port B takes its test clock
+    // from the core, while its own clock is stopped.
     always @(posedge test_clk or negedge rst_n) begin
         if (!rst_n) begin
-            bist_enable               <= 7'd0;
-            bist_memory_enable        <= 7'd0;
-            bist_write                <= 7'd0;
+            drive_enable              <= 1'b0;
+            drive_select              <= 2'd0;
+            drive_write               <= 1'b0;
             port_b_bist_enable        <= 1'b0;
             port_b_bist_memory_enable <= 1'b0;
         end else begin
-            bist_enable               <= {7{running | armed}};
-            bist_memory_enable        <= {issue_port_a & (group == BUFFER), {6{issue_port_a & (group == SMALL)}}};
-            bist_write                <= {7{write_operation}};
+            drive_enable              <= running | armed;
+            drive_select              <= {issue_port_a & (group == BUFFER), issue_port_a & (group == SMALL)};
+            drive_write               <= write_operation;
             port_b_bist_enable        <= port_b_phase | port_b_bist_memory_enable;
             port_b_bist_memory_enable <= issue_port_b;
         end
     end
 
     always @(posedge test_clk) begin
-        bist_data_even        <= {7{data_even}};
-        bist_data_odd         <= {7{data_odd}};
-        bist_mask_even        <= {7{mask_even}};
-        bist_mask_odd         <= {7{mask_odd}};
-        bank_bist_address     <= address[7:0];
-        survivor_bist_address <= address[7:0];
-        buffer_bist_address   <= address;
+        drive_data_even <= data_even;
+        drive_data_odd  <= data_odd;
+        drive_mask_even <= mask_even;
+        drive_mask_odd  <= mask_odd;
+        drive_address   <= address;
     end
+
+    assign bist_enable           = {7{drive_enable}};
+    assign bist_memory_enable    = {drive_select[1], {6{drive_select[0]}}};
+    assign bist_write            = {7{drive_write}};
+    assign bist_data_even        = {7{drive_data_even}};
+    assign bist_data_odd         = {7{drive_data_odd}};
+    assign bist_mask_even        = {7{drive_mask_even}};
+    assign bist_mask_odd         = {7{drive_mask_odd}};
+    assign bank_bist_address     = drive_address[7:0];
+    assign survivor_bist_address = drive_address[7:0];
+    assign buffer_bist_address   = drive_address;
 
     // COMPARATORS
     // A read is compared two cycles after it is issued and recorded in the third. Reads of an
-    // earlier test still in flight when a new start is taken are cancelled.
+    // earlier test still in flight when a new start is taken are cancelled. Every comparator
+    // takes its expected data from one register pair.
+    reg        small_checking;
+    reg        buffer_checking;
+    reg        port_b_checking;
+    reg        expected_even;
+    reg        expected_odd;
     wire [6:0] mismatch;
     wire       port_b_mismatch;
+
+    always @(posedge test_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            small_checking  <= 1'b0;
+            buffer_checking <= 1'b0;
+            port_b_checking <= 1'b0;
+        end else begin
+            small_checking  <= drive_select[0] & ~drive_write;
+            buffer_checking <= drive_select[1] & ~drive_write;
+            port_b_checking <= port_b_bist_memory_enable;
+        end
+    end
+
+    always @(posedge test_clk) begin
+        expected_even <= drive_data_even;
+        expected_odd  <= drive_data_odd;
+    end
 
     genvar m;
     generate
@@ -272,10 +313,9 @@ module memory_test (
                 .WIDTH (32)
             ) u_compare (
                 .clk           (test_clk),
-                .rst_n         (rst_n),
-                .read_issued   (bist_memory_enable[m] & ~bist_write[m]),
-                .expected_even (bist_data_even[m]),
-                .expected_odd  (bist_data_odd[m]),
+                .checking      (small_checking),
+                .expected_even (expected_even),
+                .expected_odd  (expected_odd),
                 .read_data     (bank_read_data[32*m +: 32]),
                 .mismatch      (mismatch[m])
             );
@@ -286,10 +326,9 @@ module memory_test (
                 .WIDTH (64)
             ) u_compare (
                 .clk           (test_clk),
-                .rst_n         (rst_n),
-                .read_issued   (bist_memory_enable[4+m] & ~bist_write[4+m]),
-                .expected_even (bist_data_even[4+m]),
-                .expected_odd  (bist_data_odd[4+m]),
+                .checking      (small_checking),
+                .expected_even (expected_even),
+                .expected_odd  (expected_odd),
                 .read_data     (survivor_read_data[64*m +: 64]),
                 .mismatch      (mismatch[4+m])
             );
@@ -300,10 +339,9 @@ module memory_test (
         .WIDTH (32)
     ) u_compare_buffer (
         .clk           (test_clk),
-        .rst_n         (rst_n),
-        .read_issued   (bist_memory_enable[6] & ~bist_write[6]),
-        .expected_even (bist_data_even[6]),
-        .expected_odd  (bist_data_odd[6]),
+        .checking      (buffer_checking),
+        .expected_even (expected_even),
+        .expected_odd  (expected_odd),
         .read_data     (buffer_read_data),
         .mismatch      (mismatch[6])
     );
@@ -312,10 +350,9 @@ module memory_test (
         .WIDTH (32)
     ) u_compare_port_b (
         .clk           (test_clk),
-        .rst_n         (rst_n),
-        .read_issued   (port_b_bist_memory_enable),
-        .expected_even (bist_data_even[6]),
-        .expected_odd  (bist_data_odd[6]),
+        .checking      (port_b_checking),
+        .expected_even (expected_even),
+        .expected_odd  (expected_odd),
         .read_data     (port_b_read_data),
         .mismatch      (port_b_mismatch)
     );
@@ -336,7 +373,7 @@ module memory_test (
         issued_step      <= {pass, element};
         output_step      <= issued_step;
         compared_step    <= output_step;
-        output_address   <= buffer_bist_address;
+        output_address   <= drive_address;
         compared_address <= output_address;
     end
 

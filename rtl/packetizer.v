@@ -34,7 +34,7 @@ module packetizer (
     // STATUS
     output reg  [31:0] st_packet_count,
     output reg  [31:0] st_decode_cycles,
-    output wire [31:0] st_decode_bits
+    output wire [8:0]  st_decode_bytes
 );
 
     localparam IDLE    = 2'd0;
@@ -65,8 +65,8 @@ module packetizer (
     reg  [215:0] bits;                    // u_t at bit t once the block is in
     reg  [15:0]  gap_pending;
     reg  [31:0]  frame_cycles [0:1];
-    reg  [11:0]  frame_bits;
-    reg  [11:0]  decode_bits;
+    reg  [8:0]   frame_bytes;
+    reg  [8:0]   decode_bytes;
     reg          packet_written;
 
     wire [4:0]  block_payload = payload_of(block_rate);
@@ -78,7 +78,7 @@ module packetizer (
 
     assign block_ready    = (state == IDLE);
     assign packet_busy    = (state == WRITE);
-    assign st_decode_bits = {20'd0, decode_bits};
+    assign st_decode_bytes = decode_bytes;
 
     // PACKET SEQUENCE
     always @(posedge clk or negedge rst_n) begin
@@ -131,7 +131,7 @@ module packetizer (
             payload    <= block_payload;
             last       <= block_last;
             parity     <= block_parity;
-            frame_bits <= (block_first ? 12'd0 : frame_bits) + {4'd0, block_payload, 3'd0};
+            frame_bytes <= (block_first ? 9'd0 : frame_bytes) + {4'd0, block_payload};
         end
     end
 
@@ -222,11 +222,11 @@ module packetizer (
 
     always @(posedge frame_status_clk or negedge rst_n) begin
         if (!rst_n) begin
-            decode_bits      <= 12'd0;
+            decode_bytes     <= 9'd0;
             st_decode_cycles <= 32'd0;
         end else if ((abandon | closing) & last) begin
             st_decode_cycles <= frame_cycles[parity];
-            decode_bits      <= frame_bits;
+            decode_bytes     <= frame_bytes;
         end
     end
 

@@ -48,7 +48,7 @@ module register_file (
     input  wire [31:0] st_frame_count,
     input  wire [31:0] st_packet_count,
     input  wire [31:0] st_decode_cycles,
-    input  wire [31:0] st_decode_bits,
+    input  wire [8:0]  st_decode_bytes,
     input  wire [31:0] st_decode_margin,
     input  wire        ev_fifo_overrun,
     input  wire        ev_sample_loss,
@@ -92,7 +92,7 @@ module register_file (
     localparam [31:0] DECODE_MARGIN_RESET  = 32'h7FFFFFFF;
 
     localparam CONFIG_WIDTH = 159;
-    localparam STATUS_WIDTH = 209;
+    localparam STATUS_WIDTH = 186;
 
     // Both handshakes run over a link with the same states as the crossings of the sample FIFO
     // and output buffer: (0,0) after a reset, (1,0) flushed and waiting, (1,1) running.
@@ -389,7 +389,7 @@ module register_file (
     reg [31:0] frame_count_reg;
     reg [31:0] packet_count_reg;
     reg [31:0] decode_cycles_reg;
-    reg [31:0] decode_bits_reg;
+    reg [8:0]  decode_bytes_reg;
     reg [31:0] decode_margin_reg;
     reg [5:0]  events_reg;
     reg [15:0] memtest_status_reg;
@@ -411,13 +411,13 @@ module register_file (
             frame_count_reg    <= 32'd0;
             packet_count_reg   <= 32'd0;
             decode_cycles_reg  <= 32'd0;
-            decode_bits_reg    <= 32'd0;
+            decode_bytes_reg   <= 9'd0;
             decode_margin_reg  <= DECODE_MARGIN_RESET;
             memtest_status_reg <= 16'd0;
             memtest_fail_reg   <= 18'd0;
         end else if (status_capture) begin
             {memtest_fail_reg, memtest_status_reg, frame_lock_reg, sample_present_reg, seq_reg, frame_count_reg,
-             packet_count_reg, decode_cycles_reg, decode_bits_reg, decode_margin_reg}
+             packet_count_reg, decode_cycles_reg, decode_bytes_reg, decode_margin_reg}
                 <= status_snapshot[STATUS_WIDTH-1:6];
         end
     end
@@ -478,7 +478,7 @@ module register_file (
             WORD_FRAME_COUNT:    read_value = frame_count_reg;
             WORD_PACKET_COUNT:   read_value = packet_count_reg;
             WORD_DECODE_CYCLES:  read_value = decode_cycles_reg;
-            WORD_DECODE_BITS:    read_value = decode_bits_reg;
+            WORD_DECODE_BITS:    read_value = {20'd0, decode_bytes_reg, 3'd0};
             WORD_DECODE_MARGIN:  read_value = decode_margin_reg;
             WORD_MEMTEST_STATUS: read_value = {16'd0, memtest_status_value};
             WORD_MEMTEST_FAIL:   read_value = {memtest_fail_reg[17], 8'd0, memtest_fail_reg[16:14], 2'd0,
@@ -650,7 +650,7 @@ module register_file (
     always @(posedge snapshot_clk) begin
         if (status_start)
             status_snapshot <= {st_memtest_fail, st_memtest_status, st_frame_lock, ~sample_lost, st_seq,
-                                st_frame_count, st_packet_count, st_decode_cycles, st_decode_bits,
+                                st_frame_count, st_packet_count, st_decode_cycles, st_decode_bytes,
                                 st_decode_margin, events_pending | events_now};
     end
 

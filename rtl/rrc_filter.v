@@ -103,32 +103,34 @@ module rrc_filter (
     end
 
     // COEFFICIENTS
-    reg signed [3:0] coefficient_a_rom;
-    reg signed [9:0] coefficient_b_rom;
+    // The table is read after the pre-adder register, from the step that it holds.
+    reg       [2:0] pair_step;
+    reg signed [3:0] coefficient_a;
+    reg signed [9:0] coefficient_b;
 
     always @(*) begin
-        case (read_step)
-            3'd0: coefficient_a_rom = -4'sd2;
-            3'd1: coefficient_a_rom = 4'sd0;
-            3'd2: coefficient_a_rom = 4'sd2;
-            3'd3: coefficient_a_rom = -4'sd3;
-            3'd4: coefficient_a_rom = 4'sd1;
-            3'd5: coefficient_a_rom = 4'sd3;
-            3'd6: coefficient_a_rom = -4'sd5;
-            default: coefficient_a_rom = 4'sd1;
+        case (pair_step)
+            3'd0: coefficient_a = -4'sd2;
+            3'd1: coefficient_a = 4'sd0;
+            3'd2: coefficient_a = 4'sd2;
+            3'd3: coefficient_a = -4'sd3;
+            3'd4: coefficient_a = 4'sd1;
+            3'd5: coefficient_a = 4'sd3;
+            3'd6: coefficient_a = -4'sd5;
+            default: coefficient_a = 4'sd1;
         endcase
     end
 
     always @(*) begin
-        case (read_step)
-            3'd0: coefficient_b_rom = 10'sd4;
-            3'd1: coefficient_b_rom = -10'sd12;
-            3'd2: coefficient_b_rom = 10'sd12;
-            3'd3: coefficient_b_rom = 10'sd27;
-            3'd4: coefficient_b_rom = -10'sd63;
-            3'd5: coefficient_b_rom = -10'sd39;
-            3'd6: coefficient_b_rom = 10'sd283;
-            default: coefficient_b_rom = 10'sd511;
+        case (pair_step)
+            3'd0: coefficient_b = 10'sd4;
+            3'd1: coefficient_b = -10'sd12;
+            3'd2: coefficient_b = 10'sd12;
+            3'd3: coefficient_b = 10'sd27;
+            3'd4: coefficient_b = -10'sd63;
+            3'd5: coefficient_b = -10'sd39;
+            3'd6: coefficient_b = 10'sd283;
+            default: coefficient_b = 10'sd511;
         endcase
     end
 
@@ -137,12 +139,10 @@ module rrc_filter (
     reg signed [12:0] pair_a_q;
     reg signed [12:0] pair_b_i;
     reg signed [12:0] pair_b_q;
-    reg signed [3:0]  coefficient_a;
-    reg signed [9:0]  coefficient_b;
     reg               pair_valid;
-    reg               pair_first;
-    reg               pair_last;
     reg               product_valid;
+    wire              pair_first = (pair_step == 3'd0);
+    wire              pair_last  = (pair_step == 3'd7);
     wire              mac_clk;
 
     clock_gate u_gate_mac (
@@ -158,10 +158,7 @@ module rrc_filter (
             pair_a_q      <= near_a_q + far_a_q;
             pair_b_i      <= centre ? 13'(near_b_i) : near_b_i + far_b_i;
             pair_b_q      <= centre ? 13'(near_b_q) : near_b_q + far_b_q;
-            coefficient_a <= coefficient_a_rom;
-            coefficient_b <= coefficient_b_rom;
-            pair_first    <= (read_step == 3'd0);
-            pair_last     <= centre;
+            pair_step     <= read_step;
         end
     end
 

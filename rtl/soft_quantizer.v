@@ -1,24 +1,27 @@
 // Four-bit soft decisions scaled by a running amplitude estimate.
 module soft_quantizer (
     input  wire               clk,
-    input  wire               rst_n,
     input  wire               test_mode,
     input  wire               clear,
     input  wire               in_valid,
+    input  wire [1:0]         in_delayed,      // in_valid one and two cycles later
     input  wire signed [12:0] in_i,
     input  wire signed [12:0] in_q,
-    output reg                out_valid,
+    output wire               out_valid,
     output reg  [3:0]         out_i,
     output reg  [3:0]         out_q
 );
 
     // MAGNITUDES
-    reg        magnitude_valid;
+    // The strobes of the two stages are those of the detector in the timing recovery.
+    wire       magnitude_valid = in_delayed[0];
     reg [12:0] magnitude_i;
     reg [12:0] magnitude_q;
     reg        negative_i;
     reg        negative_q;
     wire       amplitude_clk;
+
+    assign out_valid = in_delayed[1];
 
     clock_gate u_gate_amplitude (
         .clk         (clk),
@@ -26,19 +29,6 @@ module soft_quantizer (
         .test_enable (test_mode),
         .gated_clk   (amplitude_clk)
     );
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            magnitude_valid <= 1'b0;
-            out_valid       <= 1'b0;
-        end else if (clear) begin
-            magnitude_valid <= 1'b0;
-            out_valid       <= 1'b0;
-        end else begin
-            magnitude_valid <= in_valid;
-            out_valid       <= magnitude_valid;
-        end
-    end
 
     always @(posedge amplitude_clk) begin
         if (in_valid) begin

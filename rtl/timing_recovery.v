@@ -12,6 +12,7 @@ module timing_recovery (
     input  wire [3:0]         kp_shift,
     input  wire [3:0]         ki_shift,
     output reg                out_valid,
+    output wire [1:0]         out_delayed,     // out_valid one and two cycles later
     output reg  signed [12:0] out_i,
     output reg  signed [12:0] out_q
 );
@@ -330,6 +331,9 @@ module timing_recovery (
     // wait in a second register pair and move up after the I product. The
     // symbol output strobe doubles as the first detector step.
     reg  [1:0]         detector_step;
+
+    assign out_delayed = detector_step;
+
     reg  signed [12:0] detector_middle;
     reg  signed [12:0] detector_middle_q;
     reg  signed [13:0] detector_difference;

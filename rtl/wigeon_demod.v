@@ -143,7 +143,7 @@ module wigeon_demod #(
     wire [31:0] st_frame_count;
     wire [31:0] st_packet_count;
     wire [31:0] st_decode_cycles;
-    wire [31:0] st_decode_bits;
+    wire [8:0]  st_decode_bytes;
     wire [31:0] st_decode_margin;
     wire        ev_fifo_overrun;
     wire        ev_sample_loss;
@@ -413,7 +413,7 @@ module wigeon_demod #(
         .ob_flush         (ob_flush),
         .st_packet_count  (st_packet_count),
         .st_decode_cycles (st_decode_cycles),
-        .st_decode_bits   (st_decode_bits)
+        .st_decode_bytes  (st_decode_bytes)
     );
 
     // OUTPUT BUFFER
@@ -493,7 +493,7 @@ module wigeon_demod #(
         .st_frame_count     (st_frame_count),
         .st_packet_count    (st_packet_count),
         .st_decode_cycles   (st_decode_cycles),
-        .st_decode_bits     (st_decode_bits),
+        .st_decode_bytes    (st_decode_bytes),
         .st_decode_margin   (st_decode_margin),
         .ev_fifo_overrun    (ev_fifo_overrun),
         .ev_sample_loss     (ev_sample_loss),
