@@ -301,6 +301,49 @@ utilization-bad:
 	grep -F 'is below the bound of' $(FLOW_DIR)/logs/utilization_bad.log
 	grep -F 'utilization bound: FAIL' $(FLOW_DIR)/logs/utilization_bad.log
 
+# MATCHED FILTER AGAINST THE MODEL
+# The RTL filter runs alone, with the kit's gate model, on samples whose outputs the reference
+# model gives. Only a run that ends with its PASS line passes.
+FILTER_DIR = $(BUILD)/filter
+FILTER_VECTORS = $(FILTER_DIR)/vectors.txt
+FILTER_BENCH = tests/filter/rrc_filter_tb.sv
+FILTER_SIM = verilator --binary -j $(THREADS) --timing --timescale 1ns/1ps --x-initial unique -Wno-SPECIFYIGN \
+  --top-module rrc_filter_tb $(addprefix -v ,$(CELL_MODELS))
+FILTER_WALL_S ?= 60
+FILTER_RUN = timeout $(FILTER_WALL_S) $< +verilator+rand+reset+2 +vectors=$(FILTER_VECTORS)
+
+.PHONY: filter-check filter-check-bad
+
+$(FILTER_VECTORS): model/filter_vectors.py model/wigeon_model.py
+	@mkdir -p $(@D)
+	python3 model/filter_vectors.py --out $@
+
+$(FILTER_DIR)/obj/Vrrc_filter_tb: rtl/clock_gate.v rtl/rrc_filter.v $(FILTER_BENCH)
+	@mkdir -p $(@D)
+	$(FILTER_SIM) -Mdir $(@D) $^ > $(FILTER_DIR)/build.log 2>&1 || { tail -n 20 $(FILTER_DIR)/build.log; exit 1; }
+
+filter-check: $(FILTER_DIR)/obj/Vrrc_filter_tb $(FILTER_VECTORS)
+	@status=0; $(FILTER_RUN) > $(FILTER_DIR)/check.log 2>&1 || status=$$?; \
+	grep '^filter-check: ' $(FILTER_DIR)/check.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^filter-check: PASS' $(FILTER_DIR)/check.log; then \
+	  tail -n 20 $(FILTER_DIR)/check.log; echo "failed, see $(FILTER_DIR)/check.log"; exit 1; fi
+
+# A copy of the filter with taps 3 and 27 one LSB off must fail against the model.
+$(FILTER_DIR)/bad/rrc_filter.v: rtl/rrc_filter.v
+	@mkdir -p $(@D)
+	sed "s/3'd3: coefficient_a = -4'sd3;/3'd3: coefficient_a = -4'sd2;/" $< > $@
+	@if cmp -s $< $@; then echo "filter-check-bad: tap 3 was not found in $<"; exit 1; fi
+
+$(FILTER_DIR)/bad/obj/Vrrc_filter_tb: rtl/clock_gate.v $(FILTER_DIR)/bad/rrc_filter.v $(FILTER_BENCH)
+	@mkdir -p $(@D)
+	$(FILTER_SIM) -Mdir $(@D) $^ > $(FILTER_DIR)/bad/build.log 2>&1 || { tail -n 20 $(FILTER_DIR)/bad/build.log; exit 1; }
+
+filter-check-bad: $(FILTER_DIR)/bad/obj/Vrrc_filter_tb $(FILTER_VECTORS)
+	$(FILTER_RUN) > $(FILTER_DIR)/bad/check.log 2>&1 \
+	  && { echo "filter-check-bad: the check passed a bad filter"; exit 1; } || true
+	grep -m 3 -F 'filter-check: sample ' $(FILTER_DIR)/bad/check.log
+	grep -E '^filter-check: FAIL, [0-9]+ of [0-9]+ samples differ from the model' $(FILTER_DIR)/bad/check.log
+
 # SIGN-OFF CHECKS
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
@@ -308,7 +351,7 @@ bench-check:
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-ci: bench-check place check-floorplan check-floorplan-bad utilization-check utilization-bad clock-report-bad equiv early
+ci: bench-check filter-check filter-check-bad place check-floorplan check-floorplan-bad utilization-check utilization-bad clock-report-bad equiv early
 
 # MEMORY TEST POWER
 # Sign-off's power and IR checks at the memory test's activity: the registers run, whose

@@ -71,8 +71,8 @@ core through handshakes, so a register access never waits on a stopped clock.
      - ``rrc_filter``
      - in ``u_demod``
      - core
-     - root-raised-cosine, roll-off 0.35, 2 samples per symbol, 33 symmetric
-       taps, multipliers shared over the 8 core cycles of a sample
+     - root-raised-cosine, roll-off 0.35, 2 samples per symbol, 31 symmetric
+       taps, two multipliers per rail shared over the 8 core cycles of a sample
      - 4,500
    * - Timing recovery
      - ``timing_recovery``
@@ -174,6 +174,37 @@ SRAMs, clock gates and synchronizers are instantiated only through wrappers
 ``sync_cell``). Every SRAM output is registered before any logic, because the
 slow-corner read access is 5.15 ns for the single-port macros and 6.56 ns for
 the two-port macro, against the 8.49 ns core period.
+
+Matched filter
+--------------
+
+The matched filter has 31 taps at two samples per symbol, so it spans 15
+symbols, one symbol less than the transmitted pulse of the model. The filter
+is folded. The two samples of a symmetric pair are added before they are
+multiplied, so N taps take (N + 1) / 2 products. Each rail has two
+multipliers, shared over the 8 core cycles of a sample, which gives 16
+products and therefore 31 taps at most.
+
+Tap ``n`` (0 for the newest sample) has the coefficient
+``round(511 p(t) / p(0))`` at ``t = (n - 15) / 2`` symbols, where ``p`` is the
+root-raised-cosine pulse of roll-off 0.35. Taps 0 to 15 are
+``-2 0 2 -3 1 3 -5 1 4 -12 12 27 -63 -39 283 511``, and taps 16 to 30 mirror
+taps 14 to 0. The outer eight pairs fit 4-bit coefficients and the inner seven
+pairs and the centre tap 10-bit ones, so one multiplier of each rail is
+13 x 4 bits and the other 13 x 10 bits.
+
+The products are summed in a 22-bit accumulator, and the output is bits
+[21:10] of the sum, truncated. The gain at the centre tap is therefore
+511/1024, about one half. The absolute coefficients add up to 1,425 and the
+derotator's output stays within 1,447 in magnitude, so the sum stays below
+2^21 and the output needs no saturation. Larger inputs would wrap. A clear
+sets the delay line to zero, and the line has no other reset.
+
+The reference model computes exactly this filter, although the rest of the
+front end is not bit exact. ``make filter-check`` runs the RTL filter alone
+on 2,156 samples, random over the full 12-bit range and in the derotator's
+range, plus an impulse and runs that follow the signs of the taps, and
+compares every output with the model's.
 
 
 Code, mapping and soft decisions

@@ -349,11 +349,15 @@ SIN_TABLE = [int(round(NCO_AMPLITUDE * math.sin(2 * math.pi * k / (1 << NCO_TABL
 DEROTATOR_SHIFT = 10                        # 10-bit in, 12-bit out, gain of 2
 
 # MATCHED FILTER
-RRC_TAPS = 2 * SAMPLES_PER_SYMBOL * PULSE_HALF_SPAN + 1
-RRC_COEFFICIENT_MAX = 2047
+# The filter is folded, so N taps take (N + 1) / 2 products. Two multipliers per rail over the 8 core
+# cycles of a sample give 16 products, which allows 31 taps, two fewer than the transmitted pulse.
+RRC_PRODUCTS = 2 * 8
+RRC_TAPS = 2 * RRC_PRODUCTS - 1
+RRC_COEFFICIENT_MAX = 511
 RRC_COEFFICIENTS = [int(round(RRC_COEFFICIENT_MAX * value / rrc_pulse(0.0)))
                     for value in rrc_pulse((np.arange(RRC_TAPS) - RRC_TAPS // 2) / SAMPLES_PER_SYMBOL)]
-RRC_SHIFT = 11
+RRC_ACCUMULATOR_BITS = 22
+RRC_SHIFT = 10
 
 # TIMING RECOVERY
 MU_BITS = 12
@@ -366,11 +370,13 @@ THIRD_SHIFT = 14
 # LOOPS AND QUANTIZER
 # The gains word has the LOOP_GAINS fields ([3:0] carrier Kp, [7:4] carrier Ki, [11:8] timing Kp,
 # [15:12] timing Ki), each a right shift of the detector output after the fixed left shift below.
-# These bases are the model's own, so its gains word need not equal the register's preset.
-CARRIER_PROPORTIONAL_BASE = 16
-CARRIER_INTEGRAL_BASE = 8
-TIMING_PROPORTIONAL_BASE = 10
-TIMING_INTEGRAL_BASE = 0
+# These bases are the model's own, so its gains word need not equal the register's preset. They take
+# in the matched filter's gain of about 1/2, once for the Costas error and twice for the Gardner
+# error, which grows with the square of the amplitude.
+CARRIER_PROPORTIONAL_BASE = 17
+CARRIER_INTEGRAL_BASE = 9
+TIMING_PROPORTIONAL_BASE = 12
+TIMING_INTEGRAL_BASE = 2
 MODEL_LOOP_GAINS = 0x7242
 AMPLITUDE_SHIFT = 5                         # amplitude average over 32 symbols
 SAMPLE_MAX = 2047
@@ -378,6 +384,11 @@ SAMPLE_MAX = 2047
 
 def saturate(value, limit=SAMPLE_MAX):
     return limit if value > limit else (-limit - 1 if value < -limit - 1 else value)
+
+
+def wrap(value, bits):
+    half = 1 << (bits - 1)
+    return (value + half) % (1 << bits) - half
 
 
 def unpack_gains(loop_gains):
@@ -452,10 +463,12 @@ class Demodulator:
         self.filter_i.insert(0, i)
         self.filter_q.pop()
         self.filter_q.insert(0, q)
-        rounding = 1 << (RRC_SHIFT - 1)
         sum_i = sum(c * x for c, x in zip(RRC_COEFFICIENTS, self.filter_i))
         sum_q = sum(c * x for c, x in zip(RRC_COEFFICIENTS, self.filter_q))
-        return saturate((sum_i + rounding) >> RRC_SHIFT), saturate((sum_q + rounding) >> RRC_SHIFT)
+
+        # The output is truncated, and the accumulator wraps as the RTL's does. The derotator's
+        # peak of 1447 times the 1425 sum of absolute taps stays below 2^21.
+        return wrap(sum_i, RRC_ACCUMULATOR_BITS) >> RRC_SHIFT, wrap(sum_q, RRC_ACCUMULATOR_BITS) >> RRC_SHIFT
 
     def timing_update(self, current):
         previous, midpoint = self.previous, self.midpoint
