@@ -66,7 +66,7 @@ synth-registers-bad: $(SYNTH_NETLIST)
 	grep -F '(merged: joined by hand)' $(SYNTH_DIR)/registers_bad.log
 
 # LAYOUT
-PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
 # The tree builder trades skew for slack unless it is bounded. Without the bound the core
 # skew was 0.74 to 0.78 ns and the output skew about 1.0 ns, against 0.6 ns allowed.
@@ -164,3 +164,19 @@ x-check-bad:
 	python3 scripts/drop_reset.py rtl/output_buffer.v out_run $(XCHECK_DIR)/bad/output_buffer.v
 	$(call check_fails,$(XCHECK_DIR)/bad/rtl.log,x-check: out_valid = [xX] at,--top x_check_tb \
 	    $(filter-out rtl/output_buffer.v,$(DESIGN_RTL)) $(XCHECK_DIR)/bad/output_buffer.v tests/scan/x_check_tb.sv)
+
+# TOOL VERSIONS
+# One name=version line per tool, as its version command prints it, for comparison with the
+# Versions table of README.rst. A tool that is missing, fails or prints more than one line
+# fails the listing.
+TOOL_VERSION_COMMANDS = 'gatesyn --version' 'laypnr --version' 'poppy --version' 'eqcheck --version'
+TOOL_VERSIONS = for command in $(TOOL_VERSION_COMMANDS); do \
+    version=$$($$command 2>&1) || { echo "tool versions: '$$command' failed: $$version" >&2; exit 1; }; \
+    [ "$$(printf '%s\n' "$$version" | wc -l)" -eq 1 ] \
+      || { echo "tool versions: '$$command' printed more than one line" >&2; exit 1; }; \
+    echo "$${command%% *}=$$version"; \
+  done
+
+.PHONY: tool-versions
+tool-versions:
+	@$(TOOL_VERSIONS)
