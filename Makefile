@@ -12,6 +12,13 @@ SDC = $(firstword $(DESIGN_SDC))
 MODE = flow
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 OPENROAD = openroad -threads $(THREADS) -no_splash -exit
+
+# Every layout stage runs at this thread count, whatever THREADS is, so that a plain make
+# rebuilds the released layout exactly and a metal-only change starts from that rebuild.
+# Layouts at 1, 4 and 8 threads were identical, but nothing promises that for another tool
+# version, and the count is part of each stage's record.
+LAYOUT_THREADS = 4
+
 export DESIGN = $(DESIGN_TOP)
 export FLOW_DIR NETLIST SDC MODE
 
@@ -359,6 +366,46 @@ ci: bench-check filter-check filter-check-bad place check-floorplan check-floorp
 memtest-ir: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only power,ir -D power_run=test=registers \
 	  --out $(BUILD)/signoff/memtest_ir
+
+# BASE RECORD
+# A metal-only change must start from the base on the wafers. The release records digests of
+# the final DEF, the GDS and every instance in runs/, and base-check rebuilds the layout and
+# stops on any difference from them or from the tool versions of the tool notes.
+BASE_RECORD ?= runs/base_digests.txt
+BASE_INSTANCES ?= runs/base_instances.txt
+BASE_DIR = $(BUILD)/base
+BASE_LAYOUT = --def $(FLOW_DIR)/6_final.def --gds $(FLOW_DIR)/6_final.gds --layout-threads $(LAYOUT_THREADS)
+
+.PHONY: base-record base-check base-check-bad
+
+base-record: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
+	python3 scripts/base_digest.py write $(BASE_LAYOUT) --record $(BASE_RECORD) --instances $(BASE_INSTANCES) \
+	  --command 'make base-record'
+
+base-check: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(BASE_DIR)
+	@$(TOOL_VERSIONS) > $(BASE_DIR)/tool_versions.txt
+	python3 scripts/base_digest.py check $(BASE_LAYOUT) --record $(BASE_RECORD) --instances $(BASE_INSTANCES) \
+	  --tool-versions $(BASE_DIR)/tool_versions.txt --tool-notes tools/README.rst
+
+# A record of this build, then a copy of its DEF with one clock gate moved one site and a
+# tool version changed, must fail the base check on that gate and that version.
+BASE_BAD_INSTANCE = u_viterbi.u_traceback.u_gate_capture1.u_cell
+base-check-bad: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(BASE_DIR)/bad
+	python3 scripts/base_digest.py write $(BASE_LAYOUT) --record $(BASE_DIR)/bad/base_digests.txt \
+	  --instances $(BASE_DIR)/bad/base_instances.txt --command 'make base-check-bad'
+	python3 scripts/move_instance.py --instance $(BASE_BAD_INSTANCE) --sites 1 $(FLOW_DIR)/6_final.def \
+	  $(BASE_DIR)/bad/6_final.def
+	@$(TOOL_VERSIONS) | sed '1s/$$/ changed/' > $(BASE_DIR)/bad/tool_versions.txt
+	python3 scripts/base_digest.py check --def $(BASE_DIR)/bad/6_final.def --gds $(FLOW_DIR)/6_final.gds \
+	  --layout-threads $(LAYOUT_THREADS) --record $(BASE_DIR)/bad/base_digests.txt \
+	  --instances $(BASE_DIR)/bad/base_instances.txt --tool-versions $(BASE_DIR)/bad/tool_versions.txt \
+	  --tool-notes tools/README.rst > $(BASE_DIR)/bad/check.log 2>&1 \
+	  && { echo "base-check-bad: the check passed a moved cell"; exit 1; } || true
+	grep -F 'MISS: instance $(BASE_BAD_INSTANCE) ' $(BASE_DIR)/bad/check.log
+	grep -E "^MISS: version of [^ ]+ is '.* changed'" $(BASE_DIR)/bad/check.log
+	grep -F 'base check: FAIL' $(BASE_DIR)/bad/check.log
 
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command.

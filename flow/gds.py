@@ -43,5 +43,10 @@ if empty:
     print("GDS ERROR: cells without layout: " + " ".join(sorted(empty)[:20]))
     sys.exit(1)
 
-merged.write(out_file)
+# The library and cell dates are written as zero, so that one DEF always gives the same
+# bytes and a rebuilt base can be compared with the released one.
+writer = pya.SaveLayoutOptions()
+writer.format = "GDS2"
+writer.gds2_write_timestamps = False
+merged.write(out_file, writer)
 print("wrote %s with %d cells" % (out_file, merged.cells()))
