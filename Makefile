@@ -197,6 +197,36 @@ views-read-bad:
 	grep -F 'MISS: supply VDD has shapes on {Metal5}, not on TopMetal1 alone' $(VIEW_LOGS)/read_lef_view_bad.log
 	grep -F 'LEF view check: FAIL' $(VIEW_LOGS)/read_lef_view_bad.log
 
+# Every Liberty view is timed as the chip reads it and set against the flat netlist, each corner in
+# sessions of its own with that corner's hand-off parasitics.
+COMPARE_INPUTS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.v .lef _slow.lib _typ.lib _fast.lib) $(VIEW_SPEFS)
+COMPARE_ENV = VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS)
+
+.PHONY: views-compare views-compare-bad
+
+views-compare: $(COMPARE_INPUTS)
+	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
+	@status=0; \
+	$(COMPARE_ENV) VIEW_LOGS=$(VIEW_LOGS) VIEW_REPORT=$(VIEW_REPORTS)/timing_compare.txt \
+	  $(OPENROAD) scripts/compare_timing_views.tcl > $(VIEW_LOGS)/compare_timing_views.log 2>&1 || status=1; \
+	grep -E '^MISS:' $(VIEW_LOGS)/compare_timing_views.log | head -n 40 || true; \
+	sed -n '/^worst difference/,$$p' $(VIEW_LOGS)/compare_timing_views.log; \
+	grep -q -E '^timing view comparison: (PASS|FAIL)' $(VIEW_LOGS)/compare_timing_views.log \
+	  || { tail -n 20 $(VIEW_LOGS)/compare_timing_views.log; status=1; }; \
+	exit $$status
+
+# A copy of the fast view with the hold of out_ready raised by 50 ps must fail the comparison.
+views-compare-bad: $(COMPARE_INPUTS)
+	@mkdir -p $(VIEW_DIR)/bad $(VIEW_LOGS)/bad
+	tclsh scripts/shift_view_arc.tcl $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib $(VIEW_DIR)/bad/$(DESIGN_TOP)_fast.lib \
+	  out_ready hold_rising 0.05
+	$(COMPARE_ENV) VIEW_LIB_DIR=$(VIEW_DIR)/bad VIEW_LOGS=$(VIEW_LOGS)/bad COMPARE_CORNERS=fast \
+	  $(OPENROAD) scripts/compare_timing_views.tcl > $(VIEW_LOGS)/compare_timing_views_bad.log 2>&1 \
+	  && { echo "views-compare-bad: the comparison passed a wrong view"; exit 1; } || true
+	grep -F 'MISS: fast out_ready clk_out hold rise: view' $(VIEW_LOGS)/compare_timing_views_bad.log
+	grep -F 'MISS: fast out_ready clk_out hold fall: view' $(VIEW_LOGS)/compare_timing_views_bad.log
+	grep -F 'timing view comparison: FAIL' $(VIEW_LOGS)/compare_timing_views_bad.log
+
 # EQUIVALENCE
 equiv: $(FLOW_DIR)/3_place.v
 
@@ -410,7 +440,7 @@ base-check-bad: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
-OWN_CHECKS = scan-check x-check clock-report utilization memtest-ir
+OWN_CHECKS = scan-check x-check clock-report utilization views-compare memtest-ir
 SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)

@@ -34,7 +34,8 @@ None is committed. ``make views-read`` then opens them as the chip team would
      - ``wigeon_demod_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of the ``func`` mode at the slow (1.08 V, 125 C), typical
        (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, each written in a
-       session of its own corner, with the clock ports undriven
+       session of its own corner, with the clock ports undriven and no clocked
+       arc on the reset pins
    * - netlist
      - ``wigeon_demod.v``
      - final gate-level Verilog, scan chains stitched, fill cells left out
@@ -50,8 +51,78 @@ None is committed. ``make views-read`` then opens them as the chip team would
 The ``func`` constraints count the port budgets from the mean clock arrival at
 the block's registers (``-reference_pin`` on internal clock pins), so they
 serve timing of the block alone. At the top level the Liberty models stand for
-the block, with setup and hold arcs at every input and clock-to-output arcs at
-every output.
+the block, with setup and hold arcs at every functional input but the resets
+and clock-to-output arcs at every output.
+
+Timing models against the flat netlist
+--------------------------------------
+
+``make views-compare`` sets every Liberty view against the flat netlist at the
+same corner. For each corner one openroad session reads the hand-off netlist
+with that corner's SPEF and the ``func`` constraints, and another reads the
+view alone, as the one cell of a small netlist, the way the chip's timer will.
+Both sides are timed at one operating point:
+
+- clock pins undriven, as the views are written, and clocks propagated
+- every other input at 0.1 ns slew with no driving cell, and at zero delay from
+  its clock at the clock pin
+- every output at the 15 fF of the constraints
+- no clock uncertainty, which the chip adds itself
+
+The setup value of an input is how long before the clock edge at the clock pin
+the data must be at the input pin, so the input delay that just meets setup is
+one period less that value. In the flat netlist it is the period less the setup
+slack at zero input delay, and the hold value is the hold slack at zero input
+delay with its sign turned. Clock-to-output is the latest and the earliest
+arrival at an output after the clock edge at the pin. Each value is taken for a
+rising and a falling input or output, against the clock of the port's delay in
+the constraints (the chain's clock for ``scan_out``).
+
+The setup and hold arcs of the views hold the block's own 5% derates. Their
+clock-to-output arcs are written without derates, and the comparison applies
+the constraints' derates to them, as the chip's own 5% derates on cell delays
+will. A chip that times the block without a cell derate reads its
+clock-to-output 5% short at max and 5% long at min. With ideal clocks, OpenSTA
+also takes each model's clock tree path off its arcs, so the block's ports must
+be judged with propagated clocks.
+
+An arc fails when view and flat netlist differ by more than 10 ps, and so does a
+port that has an arc on one side only, a session that does not finish and any
+input that cannot be read. Interpolation between the grid points of the views'
+tables, and the output wire that the view lumps into its pin load, account for
+the few picoseconds seen. A view from the wrong corner or session differs by
+tens to hundreds of picoseconds (the slow view given as the fast one missed on
+every arc, by up to 2.8 ns). The 10 ps are a fifth of the hold uncertainty.
+``make views-compare-bad`` raises the hold arc of ``out_ready`` by 50 ps in a
+copy of the fast view and must fail on it.
+
+.. list-table:: Worst difference, view less flat netlist (ns), and its port
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock to output
+   * - slow
+     - +0.0007, ``reg_wdata[0]``
+     - -0.0007, ``reg_wdata[0]``
+     - +0.0034, ``out_channel[3]`` falling, max
+   * - typical
+     - +0.0004, ``out_ready``
+     - +0.0002, ``reg_addr[6]``
+     - -0.0022, ``scan_out[4]`` falling, min
+   * - fast
+     - +0.0002, ``reg_write``
+     - -0.0002, ``reg_wdata[1]``
+     - +0.0011, ``scan_out[2]`` rising, max
+
+These are ``make views-compare`` on the layout of release 1.1 (built from
+commit defd9e8), with the views written as described here, and every arc
+passed. At each corner 121 ports were compared (66 inputs and 55 outputs).
+Besides the clocks and resets, ``test_mode``, ``scan_en`` and the eight
+``scan_in`` are held by case analysis in ``func`` and ``reg_addr[1:0]`` load
+nothing, so neither side gives them an arc. The report is
+``build/views/reports/timing_compare.txt``.
 
 Pins
 ====
@@ -179,10 +250,66 @@ Port timing
 
 Every input, clocks included, is driven by ``sg13g2_buf_4`` in the constraints,
 and every output loads 15 fF. The timing models leave the clock ports
-undriven, so that the chip's own tree is not timed twice. The sample interface is source synchronous: the chip must route
+undriven, so that the chip's own tree is not timed twice, and their input arcs
+count from the pin, so the chip's driver delay is its own. The sample interface is source synchronous: the chip must route
 ``clk_sample`` and the sample bus from the tuner with matched delays.
 ``reg_addr[1:0]`` select a byte within a word and load nothing, so the
 Liberty models give them no arcs.
+
+Reset pins at the chip
+----------------------
+
+The four reset pins are asynchronous. Each reaches only its own domain's reset
+synchronizer, which asserts the domain's reset at once and releases it on the
+domain's clock. The block's constraints bound the path from the pin to the
+synchronizer's flops at one period of the domain, clock latency left out, and
+check no removal there, because the source has no timing relation to the
+clock. The Liberty views therefore give the reset pins no setup, hold,
+recovery or removal arc. The chip must time them as follows:
+
+- no input delay on the reset pins, and no check against any clock of the
+  block (a false path from the reset source to each pin, or the pins left
+  unconstrained)
+- each reset asserted for at least two cycles of its clock, as the interface
+  specification requires under "Resets", and free of glitches, since a
+  glitch resets the domain
+- no bound on the release edge, which may come at any time and in any order
+  among the four resets
+
+A release that meets a clock edge leaves reset one cycle later at most. The
+block meets its own bound at every corner. ``make views-compare`` checks that no
+view has a clocked arc on a reset pin and that the flat netlist has no hold or
+removal check from one, and reports the release from pin to synchronizer with
+the flop's recovery time:
+
+.. list-table:: Release from pin to synchronizer, recovery included (ns)
+   :header-rows: 1
+
+   * - Pin
+     - Bound
+     - Slow
+     - Typical
+     - Fast
+   * - ``rst_core_n``
+     - 8.492
+     - 0.879
+     - 0.553
+     - 0.373
+   * - ``rst_sample_n``
+     - 69.444
+     - 1.492
+     - 0.932
+     - 0.612
+   * - ``rst_out_n``
+     - 37.037
+     - 0.992
+     - 0.623
+     - 0.420
+   * - ``rst_reg_n``
+     - 20.0
+     - 0.839
+     - 0.531
+     - 0.362
 
 Reset and clock stop
 ====================
@@ -310,6 +437,8 @@ Not checked
 - The IR figure depends on the assumed TopMetal2 grid. A coarser TopMetal2
   pitch over the block raises the drop, and the block must then be checked
   again with the chip's real feed points.
-- The Liberty models' delay values were not compared with the netlist's path
-  delays; only their arcs and the netlist's slack were read.
+- The timing models were compared with the flat netlist at one point of their
+  tables (clock pins at zero slew, inputs at 0.1 ns, outputs at 15 fF). The
+  rest of each table, and the pulse width, minimum period and clock tree path
+  arcs, were not compared.
 - Sign-off's DRC run did not check metal density.

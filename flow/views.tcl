@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
+
+# A second corner in the session leaks its delays into the model, as the slow clock-to-output
+# into the fast view, so a view is written only with its own corner loaded.
+if {[llength $corners] != 1} {
+  flow_error "views are written one corner a session, not with $corners"
+}
 set corner [lindex $corners 0]
 set views $::env(VIEW_DIR)
 file mkdir $views
@@ -22,6 +28,15 @@ if {$::env(VIEW_JOB) eq "model"} {
 
 load_stage 6_final
 set_propagated_clock [all_clocks]
+
+# RESET PINS
+# The constraints bound each reset pin from the pin alone, to its own synchronizer, and take
+# removal out. The model drops exceptions that name end points, which would leave recovery and
+# removal against the domain's clock as setup and hold arcs on the pin. The pins are
+# asynchronous, so the model gives them no clocked arc.
+if {$::env(VIEW_JOB) eq "model"} {
+  set_false_path -from [get_ports {rst_core_n rst_sample_n rst_out_n rst_reg_n}]
+}
 
 # CONSTRAINTS OF THE MODE
 if {$::env(VIEW_JOB) eq "sdc"} {

@@ -212,6 +212,7 @@ foreach corner {slow typ fast} {
   set counts {clock 0 checked 0 launched 0}
   set lacking_held {}
   set lacking_unloaded {}
+  set lacking_asynchronous {}
   dict for {name value} $lef_ports {
     if {![dict exists $lib_ports $name]} {
       miss "$corner view: LEF pin $name is not in the Liberty"
@@ -240,6 +241,8 @@ foreach corner {slow typ fast} {
         lappend lacking_held $name
       } elseif {![llength $arcs] && $name in $unloaded} {
         lappend lacking_unloaded $name
+      } elseif {![llength $arcs] && ![dict exists $port_clock $name]} {
+        lappend lacking_asynchronous $name
       } else {
         miss "$corner view: input $name has {$arcs}, not setup and hold against [string map {* {a clock}} $related]"
       }
@@ -258,16 +261,20 @@ foreach corner {slow typ fast} {
     [dict get $counts launched] outputs with clock-to-output"
   say "$corner view: no arcs, held by case analysis in func: [names $lacking_held]"
   say "$corner view: no arcs, no load in the netlist: [names $lacking_unloaded]"
+  say "$corner view: no arcs, asynchronous with no port delay in func: [names $lacking_asynchronous]"
 
-  # Inputs that the SDC times by set_max_delay alone, such as the resets.
+  # Inputs that the SDC times by set_max_delay alone, such as the resets, carry no clocked arc.
   if {$corner eq "slow"} {
     dict for {name checks} $ends {
       if {[dict exists $port_clock $name] || [dict exists $held $name]} continue
       set view_roles [lsort -unique [lmap arc [lindex [dict get $lib_ports $name] 2] { lindex [split $arc @] 0 }]]
       set netlist_roles [lsort -unique [lmap check $checks { lindex [split $check @] 0 }]]
-      say "$name: [join $netlist_roles { and }] in the netlist, [join $view_roles { and }] arcs in the slow view"
-      if {"hold" in $view_roles && "hold" ni $netlist_roles && "removal" ni $netlist_roles} {
-        say "NOTE: $name has a hold arc in the views, but no hold or removal check in the netlist under the func SDC"
+      say "$name: [join $netlist_roles { and }] in the netlist, bounded from the pin, arcs in the slow view: [names $view_roles]"
+      if {[llength $view_roles]} {
+        miss "$name is asynchronous under the func SDC, yet the slow view has [join $view_roles { and }] arcs"
+      }
+      if {"hold" in $netlist_roles || "removal" in $netlist_roles} {
+        miss "$name has a hold or removal check in the netlist under the func SDC"
       }
     }
   }
