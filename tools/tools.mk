@@ -73,7 +73,7 @@ PNR = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 export CTS_TOOL_ARGS = -max_skew 0.45
 
 # EQUIVALENCE
-EQUIV_NETLIST ?= $(BUILD)/flow/3_place.v
+EQUIV_NETLIST ?= $(BUILD)/flow/3_spares.v
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_WALL_S ?= 3600
 
@@ -99,7 +99,7 @@ sim:
 # SCAN SHIFT AND X CHECKS
 # Both run the simulator in four states from X, with the kit's cell and SRAM models. Only a
 # run that ends with its PASS line passes.
-SCAN_NETLIST ?= $(BUILD)/flow/3_place.v
+SCAN_NETLIST ?= $(BUILD)/flow/3_spares.v
 SCAN_CHAIN_LIST ?= $(BUILD)/flow/scan_chains.txt
 SCAN_DIR ?= $(BUILD)/scan
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
@@ -126,13 +126,19 @@ define check_fails
 	grep -E '$(2)' $(1) || { tail -n 20 $(1); echo "$(1): the check failed without the expected message"; exit 1; }
 endef
 
-.PHONY: scan-check scan-check-bad scan-check-enable-bad x-check x-check-bad
+.PHONY: scan-check scan-check-bad scan-check-enable-bad scan-check-spare-bad x-check x-check-bad
 
 $(SCAN_DIR)/chain_lengths.txt: $(SCAN_CHAIN_LIST) scripts/scan_chain_lengths.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_chain_lengths.py --clocks 'clk_core clk_sample clk_out clk_reg' $< $@
 
-scan-check: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt
+# Every flop must be in a chain or be a spare by its connections.
+SCAN_TIE_CELLS = $(subst $() ,:,$(TIEHI_CELL_AND_PORT)):1 $(subst $() ,:,$(TIELO_CELL_AND_PORT)):0
+SCAN_FLOPS_CHECK = python3 scripts/scan_flops.py --chains $(SCAN_CHAIN_LIST) --clock-gates '$(CLOCK_GATE_CELLS)' \
+    --tie-cells '$(SCAN_TIE_CELLS)' --spare-ties '$(SPARE_FLOP_TIES)'
+
+scan-check: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt scripts/scan_flops.py
+	@$(SCAN_FLOPS_CHECK) $(SCAN_NETLIST) | tee $(SCAN_DIR)/flops.log
 	$(call check_run,$(SCAN_DIR)/scan_check.log,scan-check: PASS,--top scan_shift_tb $(SCAN_NETLIST) \
 	    tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chain_lengths.txt)
 
@@ -151,6 +157,17 @@ scan-check-enable-bad: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt
 	    $(SCAN_DIR)/bad_enable/netlist.v
 	$(call check_fails,$(SCAN_DIR)/bad_enable/scan_check.log,FAILED: a memory or self-test enable was high,\
 	    --top scan_shift_tb $(SCAN_DIR)/bad_enable/netlist.v tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chain_lengths.txt)
+
+# A copy of the netlist with the D pin of one spare flop tied high, as a flop taken into use
+# without a chain, must fail.
+scan-check-spare-bad: $(SCAN_NETLIST) scripts/scan_flops.py
+	@mkdir -p $(SCAN_DIR)/bad_spare
+	python3 scripts/tie_macro_pin.py --instance spare_deinterleaver_2_flop --pin D --value 1 $(SCAN_NETLIST) \
+	    $(SCAN_DIR)/bad_spare/netlist.v
+	$(SCAN_FLOPS_CHECK) $(SCAN_DIR)/bad_spare/netlist.v > $(SCAN_DIR)/bad_spare/flops.log \
+	    && { echo "scan-check-spare-bad: the check passed a flop in no chain"; exit 1; } || true
+	grep -F 'scan-check: flop spare_deinterleaver_2_flop is in no chain and is no spare' $(SCAN_DIR)/bad_spare/flops.log
+	grep -E 'scan-check: FAILED: 1 flops are in no chain' $(SCAN_DIR)/bad_spare/flops.log
 
 x-check: $(DESIGN_RTL) $(XCHECK_NETLIST)
 	@echo "x-check: RTL"
