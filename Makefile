@@ -35,7 +35,9 @@ SCAN_SETTINGS = $(KIT_SETTINGS) SCAN_FLOPS CLOCK_GATE_CELLS SCAN_CHAINS SCAN_OUT
   SYNC_FIRST_STAGE
 PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIEHI_CELL_AND_PORT \
   TIELO_CELL_AND_PORT
-CTS_SETTINGS = $(PLACE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+SPARE_SETTINGS = $(PLACE_SETTINGS) MACRO_HALO SCAN_FLOPS SCAN_CHAINS CLOCK_GATE_CELLS SPARE_FLOP SPARE_FLOP_TIES \
+  SPARE_GATES SPARE_PITCH SPARE_OFFSET SPARE_REGIONS SPARE_CHANNELS SPARE_DOMAIN_GROUPS
+CTS_SETTINGS = $(SPARE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   HOLD_SLACK_MARGIN RECOVER_POWER RECOVER_SETUP_MARGIN CTS_TOOL_ARGS
 GRT_SETTINGS = $(CTS_SETTINGS) MIN_CLOCK_LAYER ROUTING_LAYER_ADJUSTMENTS ANTENNA_DIODE ANTENNA_MARGIN
 ROUTE_SETTINGS = $(GRT_SETTINGS) FILL_CELLS
@@ -54,10 +56,11 @@ define run_stage
 	@start=$$(date +%s); $(PNR) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "$(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"
-	@grep -E '^(core|utilization|macros|supplies|constraints|scan|worst slack|tns)[: ]' $(FLOW_DIR)/logs/$(1).log || true
+	@grep -E '^(core|utilization|macros|supplies|constraints|scan|spares|worst slack|tns)[: ]' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: FORCE floorplan place cts route final views image readme-image unit-picture check-floorplan check-floorplan-bad early bench-check ci \
+.PHONY: FORCE floorplan place spares cts route final views image readme-image unit-picture check-floorplan check-floorplan-bad \
+  check-floorplan-spare-bad early bench-check ci \
   signoff memtest-ir clean
 
 # FLOORPLAN, PINS AND POWER GRID
@@ -93,10 +96,21 @@ $(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_2_stitch.odb $(CONSTRAINT_FILES) flow/com
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.sum
 	$(call run_stage,3_place,flow/place.tcl)
 
+# SPARE CELLS
+# The groups are added to the legal placement, so that the logic is not placed again
+# (legalization shifts only their neighbours) and a new pitch reruns this stage alone.
+spares: $(FLOW_DIR)/3_spares.odb
+
+$(FLOW_DIR)/3_spares.sum: $(FLOW_DIR)/3_place.odb $(CONSTRAINT_FILES) flow/common.tcl flow/spares.tcl FORCE
+	$(call stage_sum,$(SPARE_SETTINGS))
+
+$(FLOW_DIR)/3_spares.odb $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/3_spares.v &: $(FLOW_DIR)/3_spares.sum
+	$(call run_stage,3_spares,flow/spares.tcl)
+
 # CLOCK TREES
 cts: $(FLOW_DIR)/4_cts.odb
 
-$(FLOW_DIR)/4_cts.sum: $(FLOW_DIR)/3_place.odb $(CONSTRAINT_FILES) flow/common.tcl flow/cts.tcl FORCE
+$(FLOW_DIR)/4_cts.sum: $(FLOW_DIR)/3_spares.odb $(CONSTRAINT_FILES) flow/common.tcl flow/cts.tcl FORCE
 	$(call stage_sum,$(CTS_SETTINGS))
 
 $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.sum
@@ -228,7 +242,7 @@ views-compare-bad: $(COMPARE_INPUTS)
 	grep -F 'timing view comparison: FAIL' $(VIEW_LOGS)/compare_timing_views_bad.log
 
 # EQUIVALENCE
-equiv: $(FLOW_DIR)/3_place.v
+equiv: $(FLOW_DIR)/3_spares.v
 
 # CHECKS AND PICTURES
 image: $(FLOW_DIR)/3_place.png
@@ -257,8 +271,8 @@ unit-picture: $(FLOW_DIR)/6_final.def scripts/unit_picture.py
 	  || { tail -n 20 $(FLOW_DIR)/logs/unit_picture.log; exit 1; }
 	@cat $(UNIT_REPORT)
 
-check-floorplan: $(FLOW_DIR)/3_place.def $(FLOW_DIR)/scan_chains.txt
-	CHECK_DEF=$(FLOW_DIR)/3_place.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk \
+check-floorplan: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt
+	CHECK_DEF=$(FLOW_DIR)/3_spares.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # A floorplan with a rotated macro and a register pin on the south edge must fail the check.
@@ -271,6 +285,23 @@ check-floorplan-bad:
 	grep -F 'port reg_ack is on the bottom edge, not top' $(FLOW_DIR)/logs/check_floorplan_bad.log
 	grep -E 'port reg_ack lies at .*, not at its 1.0 place' $(FLOW_DIR)/logs/check_floorplan_bad.log
 
+# The spares layout without one group of the deinterleaver channel, and with the D pin of a
+# Viterbi spare flop taken off its tie, must fail on that channel's count and on that flop.
+SPARE_BAD_DEF = $(FLOW_DIR)/bad/3_spares_one_group_less.def
+
+check-floorplan-spare-bad: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt scripts/drop_spare_group.py \
+  scripts/disconnect_pin.py
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(SPARE_BAD_DEF))
+	python3 scripts/drop_spare_group.py --prefix spare_deinterleaver_2_ $< $(SPARE_BAD_DEF).part
+	python3 scripts/disconnect_pin.py --instance spare_viterbi_2_flop --pin D $(SPARE_BAD_DEF).part $(SPARE_BAD_DEF)
+	CHECK_DEF=$(SPARE_BAD_DEF) CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_spare_bad.log 2>&1 \
+	  && { echo "check-floorplan-spare-bad: the check passed a layout without one spare group"; exit 1; } || true
+	grep -E 'MISS: channel deinterleaver holds [0-9]+ spare groups, SPARE_GROUPS gives [0-9]+' \
+	  $(FLOW_DIR)/logs/check_floorplan_spare_bad.log
+	grep -F 'MISS: flop spare_viterbi_2_flop is in no chain and is no spare' $(FLOW_DIR)/logs/check_floorplan_spare_bad.log
+	grep -E 'floorplan check: [0-9]+ misses' $(FLOW_DIR)/logs/check_floorplan_spare_bad.log
+
 # CLOCK TREES AND UTILIZATION
 CLOCK_CORNERS = slow fast
 CLOCK_REPORT = $(FLOW_DIR)/reports/6_final_clocks
@@ -279,7 +310,8 @@ UTILIZATION_BOUNDS ?= --min 52 --max 60
 # The routed layout is held to the specification's 56%.
 FINAL_UTILIZATION_BOUNDS ?= --max 56
 
-.PHONY: clock-report clock-report-bad clock-report-tight utilization utilization-check utilization-bad
+.PHONY: clock-report clock-report-bad clock-report-tight clock-report-spare-bad utilization utilization-check \
+  utilization-bad
 
 # Each corner is timed in a session of its own, with the hand-off parasitics of that corner.
 # Both tables are printed before a miss at either corner fails the target, and the reports
@@ -313,6 +345,19 @@ clock-report-tight: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 	grep -F 'MISS: clk_core skew' $(FLOW_DIR)/logs/clock_report_tight.log
 	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_tight.log
 
+# A spare flop taken off its clock must fail the clock report.
+CLOCK_BAD_DEF = $(FLOW_DIR)/bad/6_final_spare_unclocked.def
+
+clock-report-spare-bad: $(FLOW_DIR)/6_final.def $(VIEW_SPEFS) scripts/disconnect_pin.py
+	@mkdir -p $(FLOW_DIR)/logs $(dir $(CLOCK_BAD_DEF))
+	python3 scripts/disconnect_pin.py --instance spare_deinterleaver_2_flop --pin CLK $< $(CLOCK_BAD_DEF)
+	CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_slow.spef \
+	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_spare_unclocked.txt $(OPENROAD) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/logs/clock_report_spare_bad.log 2>&1 \
+	  && { echo "clock-report-spare-bad: the report passed an unclocked spare flop"; exit 1; } || true
+	grep -E 'MISS: 1 of [0-9]+ spare flops are no sink of any clock' $(FLOW_DIR)/logs/clock_report_spare_bad.log
+	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_spare_bad.log
+
 utilization: $(FLOW_DIR)/6_final.def
 	@mkdir -p $(FLOW_DIR)/logs
 	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=flow/config.mk UTILIZATION_REPORT=$(UTILIZATION_REPORT) \
@@ -321,7 +366,7 @@ utilization: $(FLOW_DIR)/6_final.def
 	  || { tail -n 10 $(FLOW_DIR)/logs/utilization.log; exit 1; }
 	@cat $(UTILIZATION_REPORT)
 
-utilization-check: $(FLOW_DIR)/3_place.def
+utilization-check: $(FLOW_DIR)/3_spares.def
 	@mkdir -p $(FLOW_DIR)/logs
 	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=flow/config.mk UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' \
 	  $(OPENROAD) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization_check.log 2>&1 \
@@ -381,14 +426,41 @@ filter-check-bad: $(FILTER_DIR)/bad/obj/Vrrc_filter_tb $(FILTER_VECTORS)
 	grep -m 3 -F 'filter-check: sample ' $(FILTER_DIR)/bad/check.log
 	grep -E '^filter-check: FAIL, [0-9]+ of [0-9]+ samples differ from the model' $(FILTER_DIR)/bad/check.log
 
+# SPARE CELL REPORT
+# Each group with its place and cells, and its flop's clock insertion at each corner, timed
+# as in the clock report.
+SPARE_REPORT = $(FLOW_DIR)/reports/6_final_spares
+
+.PHONY: spare-report spare-report-bad
+
+spare-report: $(FLOW_DIR)/6_final.def $(VIEW_SPEFS)
+	@mkdir -p $(FLOW_DIR)/logs
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  SPARE_CORNER=$$corner SPARE_DEF=$(FLOW_DIR)/6_final.def SPARE_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	    SPARE_REPORT=$(SPARE_REPORT)_$$corner.txt $(OPENROAD) scripts/spare_report.tcl \
+	    > $(FLOW_DIR)/logs/spare_report_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Spare groups and\|^spare report:/,$$p' $(FLOW_DIR)/logs/spare_report_$$corner.log; echo; \
+	done; exit $$status
+
+# A layout without spares must fail the spare report.
+spare-report-bad:
+	@mkdir -p $(FLOW_DIR)/logs
+	SPARE_CORNER=slow SPARE_DEF=tests/cases/clock_no_sinks.def SPARE_SPEF=tests/cases/clock_no_sinks.spef \
+	  SDC=tests/cases/clock_no_sinks.sdc SPARE_REPORT=$(FLOW_DIR)/reports/spares_none.txt \
+	  $(OPENROAD) scripts/spare_report.tcl > $(FLOW_DIR)/logs/spare_report_bad.log 2>&1 \
+	  && { echo "spare-report-bad: the report passed a layout without spares"; exit 1; } || true
+	grep -F 'spare report: no spare groups in tests/cases/clock_no_sinks.def' $(FLOW_DIR)/logs/spare_report_bad.log
+	grep -F 'spare report: FAIL' $(FLOW_DIR)/logs/spare_report_bad.log
+
 # SIGN-OFF CHECKS
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-early: $(FLOW_DIR)/3_place.def
+early: $(FLOW_DIR)/3_spares.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-ci: bench-check filter-check filter-check-bad place check-floorplan check-floorplan-bad utilization-check utilization-bad clock-report-bad equiv early
+ci: bench-check filter-check filter-check-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
+  check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
 
 # MEMORY TEST POWER
 # Sign-off's power and IR checks at the memory test's activity: the registers run, whose
@@ -440,7 +512,7 @@ base-check-bad: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
-OWN_CHECKS = scan-check x-check clock-report utilization views-compare memtest-ir
+OWN_CHECKS = scan-check x-check clock-report spare-report utilization views-compare memtest-ir
 SIGNOFF_FLAGS ?=
 signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)

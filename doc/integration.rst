@@ -404,6 +404,202 @@ location within one domain each, so no chain crosses clocks and none needs a
 lockup latch. ``make scan-check`` shifts every chain of the final netlist
 intact, with all clocks and with each clock alone. Capture with
 ``scan_en = 0`` under ``test_mode = 1`` is not a signed-off timing mode.
+The spare flops of revision 1.2 are in no chain (see "Spare cells").
+
+Spare cells
+===========
+
+From revision 1.2 the block carries groups of spare cells, so that a fix
+after the base layers are frozen needs new metal masks only. The groups add
+no function and no timing path, and the die, pins and SRAM places stay those
+of release 1.0.
+
+Group
+-----
+
+.. list-table:: Cells of one group (190.5 um2)
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Connections
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - ``CLK`` on the root-gated clock of its domain, ``D``, ``SCD`` and
+       ``SCE`` tied low, ``RESET_B`` tied high, ``Q`` and ``Q_N`` open
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - inputs tied low, output open
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - inputs tied low, output open
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - inputs tied low, output open
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - input tied low, output open
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - the group's own ties, which hold every tied input of the group
+
+The flop is the design's own scan flop kind, so an ECO that takes it into
+use can link it into a chain of its domain by metal alone. The delay cell
+pads hold into an SRAM input, which plain gates would do only a few stages
+at a time. The gates, the two tie cells and their nets are ``dont_touch``,
+so that repair leaves one tie pair per group instead of a tie cell per pin.
+The flop is not, because the tree builder must hang it on a clock buffer.
+Its clock is therefore balanced as an ordinary sink of its domain, and an
+ECO that uses it touches no clock net.
+
+Cells are named ``spare_<region>_<n>_<cell>`` (``spare_viterbi_3_flop``,
+``spare_viterbi_3_nand2_a``, ``spare_viterbi_3_tie_low``), with the tie nets
+``spare_<region>_<n>_low`` and ``_high``. The checks do not rely on these
+names. A flop counts as spare only while its ties and open outputs say so.
+
+Placement
+---------
+
+Stage ``3_spares`` (``flow/spares.tcl``) adds the groups to the legal
+placement of stage ``3_place`` and legalizes them. It runs as a stage of its
+own, so the placement of the logic is not redone and a new pitch reruns only
+this stage. Its settings are in ``flow/config.mk``.
+
+- Groups stand on a square grid of ``SPARE_PITCH`` from ``SPARE_OFFSET`` in
+  core coordinates, at every point that lies on a row and outside every SRAM
+  and its halo.
+- Each channel of ``SPARE_CHANNELS`` that the grid misses gets groups on its
+  centre line, midway between the halos below and above it, at the grid's
+  columns. At 200 um the grid rows (y = 100 + 200k) fall into deinterleaver
+  banks 0 and 1 and into the halo of banks 2 and 3, so the deinterleaver
+  channel (158.7 um between halos) is served this way.
+- A region of ``SPARE_REGIONS`` that still has no group gets one at the cell
+  nearest the centroid of its logic.
+- A group's flop takes the domain with the most flops within half a pitch of
+  the group, and ``clk_core`` where none lies near. A domain with fewer groups
+  than ``SPARE_DOMAIN_GROUPS`` (two each for ``clk_sample``, ``clk_out`` and
+  ``clk_reg``) takes over the core groups with most of its flops near, and
+  gets an added group at its own flops where no core group has any.
+
+The regions are those of the specification's floorplan, cut at the SRAM
+edges. The stage writes ``build/flow/reports/3_spares.txt``, and
+``make spare-report`` lists every group of the routed layout with its cells
+and its flop's clock insertion at the slow and fast corners
+(``build/flow/reports/6_final_spares_slow.txt`` and ``_fast.txt``).
+
+Pitch and count
+---------------
+
+The rows outside the SRAMs and their halos cover 1,578,220 um2, so a pitch
+``p`` gives about 1,578,220 / p\ :sup:`2` grid groups. A logic cell lies at
+most about ``p`` (Manhattan) from a grid point, more at the edges of an SRAM
+whose grid point falls inside the SRAM or its halo. The floorplan rule asks
+for at least one group in every region and channel and two on each non-core
+clock. These pitches were tried on the placement of release 1.1:
+
+.. list-table:: Groups by pitch (placement of stage 3_spares)
+   :header-rows: 1
+
+   * - Pitch, offset (um)
+     - 200, 100
+     - 280, 140
+     - 400, 200
+   * - front end
+     - 20
+     - 12
+     - 6
+   * - deinterleaver channel
+     - 4 (centre line)
+     - 3
+     - 2
+   * - register file
+     - 3
+     - 1
+     - 1
+   * - Viterbi channel
+     - 8
+     - 6
+     - 4
+   * - output band (channel)
+     - 4
+     - 3
+     - 2 (centre line)
+   * - ``clk_core`` / ``clk_sample`` / ``clk_out`` / ``clk_reg``
+     - 31 / 3 / 2 / 3
+     - 19 / 2 / 2 / 2
+     - 9 / 2 / 2 / 2
+   * - groups, area
+     - 39, 7,430 um2
+     - 25, 4,763 um2
+     - 15, 2,858 um2
+   * - farthest logic cell from a group
+     - 259.4 um
+     - 345.7 um
+     - 400.3 um
+
+At 56% the core holds 1,267,057 um2 of cells and SRAM. The routed layout of
+release 1.1 has 1,265,896 um2 (55.95%), which leaves 1,161 um2, or six
+groups. The smallest set that meets the rule is eight groups (1,524 um2): two
+per non-core clock in the front end, register file and output band, and one
+core group in each of the two SRAM channels. The spares therefore need area
+recovered in the flow at any pitch, and the count is set from the area
+actually recovered.
+
+We built the layout through routing at a 200 um pitch, from release 1.1
+(commit df542aa) with stage ``3_spares`` added, by ``make THREADS=8 final``.
+Its figures:
+
+.. list-table:: Layout with spares at a 200 um pitch
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - With spares
+   * - spare groups, cells, area
+     - none
+     - 39, 546, 7,430 um2
+   * - cell area, utilization (``make utilization``)
+     - 730,931 um2, 55.95%
+     - 736,044 um2, 56.17% (3,952 um2 over 56%)
+   * - farthest logic cell from a group (``make spare-report``)
+     - none
+     - 261.1 um
+   * - skew ``clk_core`` / ``clk_sample`` / ``clk_out`` / ``clk_reg``, slow (ns)
+     - 0.408 / 0.039 / 0.355 / 0.090
+     - 0.558 / 0.058 / 0.359 / 0.101
+   * - ``clk_core`` insertion, slow / fast (ns)
+     - 2.360 / 0.956
+     - 2.151 / 0.861
+   * - setup / hold slack, every mode and corner (ns)
+     - 0.326 / 0.059
+     - 0.364 / 0.065
+
+The slack is that of sign-off's slack check (for release 1.1 its recorded
+figures), and its structure and equivalence checks passed on the same layout.
+Legalization moved 478 placed cells, by at most 13 um. The spare flops
+arrive inside their domain's spread at both corners, for example 1.852 to
+2.055 ns for the core spares at the slow corner against 1.593 to 2.151 ns
+for the whole core tree. The core tree, rebuilt with 31 more sinks, brings the
+SRAM clock pins earlier than before, so the core skew rose and keeps only
+42 ps to the 0.6 ns limit.
+
+Checks
+------
+
+- ``make check-floorplan`` (in CI) reads the layout of stage ``3_spares``.
+  It finds the groups by their connections, holds each group to the planned
+  cells, each region and channel to its count in ``SPARE_GROUPS``, every
+  non-core clock to two spare flops, and every logic cell to within
+  ``SPARE_SPREAD`` (280 um) of a group. A flop in no chain must be a spare
+  by its connections. ``make check-floorplan-spare-bad`` removes one group of
+  the deinterleaver channel and unties the ``D`` pin of one spare flop, and
+  must fail on both.
+- ``make scan-check`` counts the flops in the chains and the spare flops, and
+  fails on a flop that is neither. ``make scan-check-spare-bad`` ties the
+  ``D`` of one spare flop high and must fail.
+- ``make clock-report`` counts the spare flops among each domain's sinks and
+  fails on a spare flop that no clock reaches
+  (``make clock-report-spare-bad``).
 
 Power
 =====

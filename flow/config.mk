@@ -63,6 +63,30 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# SPARE CELLS
+# One group is 14 cells and 190.5 um2. Its gates and tie cells are dont_touch, its flop is
+# not, because the tree builder must be free to hang it on a clock buffer.
+export SPARE_FLOP = sg13g2_sdfrbp_1
+export SPARE_FLOP_TIES = D:0 SCD:0 SCE:0 RESET_B:1
+export SPARE_GATES = sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dlygate4sd3_1
+export SPARE_PITCH = 200
+export SPARE_OFFSET = 100 100
+# Logic regions as boxes in core coordinates (um), cut at the SRAM edges of the floorplan.
+# The boxes take in the SRAMs, which no group can use.
+export SPARE_REGIONS = \
+  front_end     {0 0 1056.96 790.02} \
+  deinterleaver {0 790.02 853.44 1228.50} \
+  register_file {853.44 790.02 1056.96 1228.50 1056.96 1005.48 1155.84 1228.50} \
+  viterbi       {1056.96 0 1841.76 642.60} \
+  output_band   {1056.96 642.60 1841.76 1005.48}
+export SPARE_CHANNELS = deinterleaver viterbi output_band
+export SPARE_DOMAIN_GROUPS = clk_sample:2 clk_out:2 clk_reg:2
+# The floorplan check holds the layout to these counts and to the farthest that a logic cell
+# may lie from its nearest group (Manhattan, um). Both follow from the pitch.
+export SPARE_GROUPS = front_end:20 deinterleaver:4 register_file:3 viterbi:8 output_band:4
+export SPARE_SPREAD = 280
+
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the tree too, so a leaf cluster holds 8 sinks at most.
 # Clusters span up to 100 um and are driven by buf_2. The registers' clock slew then stays

@@ -10,6 +10,11 @@ set position_tolerance 3.78
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set chain_plan {clk_core 5 clk_sample 1 clk_out 1 clk_reg 1}
 
+# Spare groups: at least one in every logic region and channel, and at least two on each
+# clock but the core's.
+set spare_region_least 1
+set spare_domain_plan {clk_sample 2 clk_out 2 clk_reg 2}
+
 # Macro positions in um from the core origin, with their orientations.
 set macro_plan {
   u_deint/bank2/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist     0  1107  R0
@@ -73,6 +78,10 @@ if {![string is double -strict $halo] || $halo < $halo_least || $halo > $halo_mo
 }
 set chain_setting [lmap entry [setting SCAN_CHAINS] { split $entry : }]
 if {[join $chain_setting] ne $chain_plan} { miss "SCAN_CHAINS is [setting SCAN_CHAINS], not $chain_plan" }
+set spare_domain_setting [lmap entry [setting SPARE_DOMAIN_GROUPS] { split $entry : }]
+if {[join $spare_domain_setting] ne $spare_domain_plan} {
+  miss "SPARE_DOMAIN_GROUPS is [setting SPARE_DOMAIN_GROUPS], not $spare_domain_plan"
+}
 
 # DESIGN
 read_lef $::env(PLATFORM_TECH_LEF)
@@ -447,12 +456,135 @@ for {set chain 0} {$chain < [llength $expected]} {incr chain} {
   }
   puts "chain $chain: $clock, [llength $entries] flops"
 }
+
+# A flop out of every chain must be a spare by its connections.
+source [file join [file dirname [info script]] spare_groups.tcl]
+set spare_flop_ties [setting SPARE_FLOP_TIES]
+set unchained_spares 0
 foreach name $flops {
-  if {![dict exists $chained $name]} {
-    miss "flop $name is in no chain"
-    break
+  if {[dict exists $chained $name]} continue
+  if {[spare_flop [dict get $by_name $name] $spare_flop_ties]} {
+    incr unchained_spares
+    continue
+  }
+  miss "flop $name is in no chain and is no spare"
+  break
+}
+puts "scan: $unchained_spares spare flops out of the chains"
+
+# SPARE GROUPS
+# A group lies in the region that holds its centroid. Each group must hold the planned cells,
+# and the count of each region must be the one that SPARE_GROUPS gives.
+set regions {}
+if {[catch {dict size [setting SPARE_REGIONS]}]} {
+  miss "SPARE_REGIONS is not a list of names and boxes"
+} else {
+  dict for {region boxes} [setting SPARE_REGIONS] {
+    set list {}
+    foreach {x0 y0 x1 y1} $boxes { lappend list [list [expr {$core_x + $x0}] [expr {$core_y + $y0}] [expr {$core_x + $x1}] [expr {$core_y + $y1}]] }
+    dict set regions $region $list
   }
 }
+foreach channel [setting SPARE_CHANNELS] {
+  if {![dict exists $regions $channel]} { miss "channel $channel is no region of SPARE_REGIONS" }
+}
+set planned_counts {}
+foreach entry [setting SPARE_GROUPS] {
+  lassign [split $entry :] region count
+  if {![dict exists $regions $region] || ![string is integer -strict $count]} {
+    miss "SPARE_GROUPS entry $entry names no region with a count"
+    continue
+  }
+  dict set planned_counts $region $count
+}
+set tie_high_cell [lindex [setting TIEHI_CELL_AND_PORT] 0]
+set tie_low_cell [lindex [setting TIELO_CELL_AND_PORT] 0]
+set planned_cells [lsort [concat [setting SPARE_FLOP] [setting SPARE_GATES] $tie_high_cell $tie_low_cell]]
+
+proc region_at {x y} {
+  global regions
+  dict for {region boxes} $regions {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return $region }
+    }
+  }
+  return ""
+}
+
+set groups [spare_groups]
+set region_counts {}
+set domain_counts {}
+set spare_cells {}
+foreach group $groups {
+  set x [um [dict get $group x]]
+  set y [um [dict get $group y]]
+  set place [format "(%.1f, %.1f)" [expr {$x - $core_x}] [expr {$y - $core_y}]]
+  set cells [dict get $group cells]
+  foreach inst $cells { dict set spare_cells $inst 1 }
+  set masters [lsort [lmap inst $cells { [$inst getMaster] getName }]]
+  if {$masters ne $planned_cells} { miss "spare group at $place holds {$masters}, not the planned {$planned_cells}" }
+  set region [region_at $x $y]
+  if {$region eq ""} {
+    miss "spare group at $place lies in no region of SPARE_REGIONS"
+  } else {
+    dict incr region_counts $region
+  }
+  foreach flop [dict get $group flops] {
+    set name [plain_name $flop]
+    if {![dict exists $domain $name]} {
+      miss "spare flop $name at $place is on no clock"
+      continue
+    }
+    dict incr domain_counts [dict get $domain $name]
+  }
+}
+
+dict for {region boxes} $regions {
+  set kind [expr {$region in [setting SPARE_CHANNELS] ? "channel" : "region"}]
+  set count [expr {[dict exists $region_counts $region] ? [dict get $region_counts $region] : 0}]
+  if {$count < $spare_region_least} { miss "$kind $region holds $count spare groups, fewer than $spare_region_least" }
+  if {[dict exists $planned_counts $region] && $count != [dict get $planned_counts $region]} {
+    miss "$kind $region holds $count spare groups, SPARE_GROUPS gives [dict get $planned_counts $region]"
+  } elseif {![dict exists $planned_counts $region]} {
+    miss "SPARE_GROUPS gives no count for $kind $region"
+  }
+  puts "spares: $kind $region, $count groups"
+}
+foreach {clock least} $spare_domain_plan {
+  set count [expr {[dict exists $domain_counts $clock] ? [dict get $domain_counts $clock] : 0}]
+  if {$count < $least} { miss "$clock clocks $count spare flops, fewer than $least" }
+}
+puts "spares: [llength $groups] groups, flops by domain {$domain_counts}"
+
+# SPREAD
+# Manhattan distance from the centre of every logic cell to the nearest group.
+set spread_bound [setting SPARE_SPREAD]
+set spread 0.0
+set farthest ""
+if {[llength $groups]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [dict exists $spare_cells $inst] \
+        || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach group $groups {
+      set length [expr {abs($x - [dict get $group x]) + abs($y - [dict get $group y])}]
+      if {$nearest eq "" || $length < $nearest} { set nearest $length }
+    }
+    if {[um $nearest] > $spread} {
+      set spread [um $nearest]
+      set farthest [format "%s at (%.1f, %.1f)" [$inst getName] [expr {[um $x] - $core_x}] [expr {[um $y] - $core_y}]]
+    }
+  }
+}
+if {![string is double -strict $spread_bound] || $spread > $spread_bound} {
+  miss [format "cell %s lies %.1f um from its nearest spare group, beyond SPARE_SPREAD %s um" $farthest $spread $spread_bound]
+}
+puts [format "spares: farthest cell %s, %.1f um from its nearest group (bound %s um)" $farthest $spread $spread_bound]
 
 if {$misses} {
   puts "floorplan check: $misses misses"

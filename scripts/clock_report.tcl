@@ -72,6 +72,19 @@ set_propagated_clock [all_clocks]
 # sink has one arrival and the skew is that of the tree alone.
 unset_timing_derate
 
+# Spare flops are found by their connections and must be ordinary sinks of their trees.
+source [file join [file dirname [info script]] spare_groups.tcl]
+set spare_pins {}
+foreach group [spare_groups] {
+  foreach flop [dict get $group flops] {
+    foreach iterm [$flop getITerms] {
+      if {[$iterm isInputSignal] && [spare_clock_pin [$iterm getMTerm]]} {
+        dict set spare_pins "[$flop getName]/[[$iterm getMTerm] getName]" 0
+      }
+    }
+  }
+}
+
 set macro_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -210,7 +223,12 @@ foreach clock $clocks {
 
   set times {}
   set unreached 0
+  set spares 0
   foreach pin [dict get $network sinks] {
+    if {[dict exists $spare_pins [get_full_name $pin]]} {
+      dict incr spare_pins [get_full_name $pin]
+      incr spares
+    }
     set time [arrival $clock $pin]
     if {$time eq ""} {
       if {$unreached < 10} { miss "no arrival of $clock at [get_full_name $pin]" }
@@ -240,8 +258,10 @@ foreach clock $clocks {
     set result FAIL
   }
   dict set results $clock [list [llength $times] [dict get $network macro_pins] [dict get $network buffers] \
-    $least $most $mean $skew $limit $result $earliest $latest]
+    $least $most $mean $skew $limit $result $earliest $latest $spares]
 }
+set stray [llength [lsearch -all -exact [dict values $spare_pins] 0]]
+if {$stray} { miss "$stray of [dict size $spare_pins] spare flops are no sink of any clock" }
 
 # REPORT
 # The kit's fast SRAM views are characterized at -55 C against -40 C for the cells, so the
@@ -272,15 +292,16 @@ lappend lines "Layout $::env(CLOCK_DEF)"
 lappend lines "Parasitics $::env(CLOCK_SPEF), capacitance unit $capacitance_unit"
 lappend lines "Libraries [join [lmap entry $conditions {lindex $entry 0}] {, }]"
 lappend lines "Arrivals of the rising edge at every sink clock pin (flops, latches, SRAM A_CLK and B_CLK), no OCV derate"
+lappend lines "Sinks include the SRAM clock pins (macro) and the spare flops (spare), known by their ties"
 lappend lines ""
-lappend lines [format "%-10s %6s %6s %7s %8s %8s %8s %8s %10s %8s  %s" clock sinks macro buffers \
+lappend lines [format "%-10s %6s %6s %6s %7s %8s %8s %8s %8s %10s %8s  %s" clock sinks macro spare buffers \
   "min ns" "max ns" "mean ns" "skew ns" "max limit" "skew lim" result]
 dict for {clock figures} $results {
-  lassign $figures count macro_pins buffers least most mean skew limit result
+  lassign $figures count macro_pins buffers least most mean skew limit result earliest latest spares
   set limit_text -
   if {$limit ne ""} { set limit_text [format %.3f $limit] }
-  lappend lines [format "%-10s %6d %6d %7d %8.3f %8.3f %8.3f %8.3f %10s %8.3f  %s" \
-    $clock $count $macro_pins $buffers $least $most $mean $skew $limit_text $skew_limit $result]
+  lappend lines [format "%-10s %6d %6d %6d %7d %8.3f %8.3f %8.3f %8.3f %10s %8.3f  %s" \
+    $clock $count $macro_pins $spares $buffers $least $most $mean $skew $limit_text $skew_limit $result]
 }
 lappend lines ""
 dict for {clock figures} $results {

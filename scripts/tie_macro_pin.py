@@ -15,8 +15,11 @@ args = parser.parse_args()
 text = open(args.netlist).read()
 
 # INSTANCE
-# Netlist instance names are escaped, and the escape ends at a space.
+# An escaped instance name ends at a space. Plain names need no escape.
 start = text.find("\\" + args.instance + " ")
+if start < 0:
+    plain = re.search(r"^\s*\w+\s+" + re.escape(args.instance) + r"\s*\(", text, re.MULTILINE)
+    start = plain.start() if plain else -1
 if start < 0:
     sys.exit(f"tie_macro_pin: no instance {args.instance} in {args.netlist}")
 end = text.find(");", start)
