@@ -64,14 +64,17 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # SPARE CELLS
-# One group is 14 cells and 190.5 um2. Its gates and tie cells are dont_touch, its flop is
-# not, because the tree builder must be free to hang it on a clock buffer.
+# One group is 16 cells and 205.0 um2, with two tie-high and two tie-low cells for its 26
+# tied inputs at a fanout of 8. Its gates and tie cells are dont_touch, its flop is not,
+# because the tree builder must be free to hang it on a clock buffer.
 export SPARE_FLOP = sg13g2_sdfrbp_1
 export SPARE_FLOP_TIES = D:0 SCD:0 SCE:0 RESET_B:1
+export SPARE_TIE_FANOUT = 8
 export SPARE_GATES = sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
   sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dlygate4sd3_1
-export SPARE_PITCH = 200
-export SPARE_OFFSET = 100 100
+# The pitch and offset are set from the area that the layout leaves at 56% (runs/spares.rst).
+export SPARE_PITCH = 230
+export SPARE_OFFSET = 115 150
 # Logic regions as boxes in core coordinates (um), cut at the SRAM edges of the floorplan.
 # The boxes take in the SRAMs, which no group can use.
 export SPARE_REGIONS = \
@@ -84,7 +87,7 @@ export SPARE_CHANNELS = deinterleaver viterbi output_band
 export SPARE_DOMAIN_GROUPS = clk_sample:2 clk_out:2 clk_reg:2
 # The floorplan check holds the layout to these counts and to the farthest that a logic cell
 # may lie from its nearest group (Manhattan, um). Both follow from the pitch.
-export SPARE_GROUPS = front_end:20 deinterleaver:4 register_file:3 viterbi:8 output_band:4
+export SPARE_GROUPS = front_end:15 deinterleaver:4 register_file:2 viterbi:9 output_band:3
 export SPARE_SPREAD = 280
 
 # CLOCK TREES

@@ -315,8 +315,10 @@ foreach entry $::env(SPARE_DOMAIN_GROUPS) {
 }
 
 # GROUP CELLS
-# Every input of a spare gate is tied low. The flop's ties come from SPARE_FLOP_TIES, and its
-# clock is its domain's gated clock. Outputs stay open.
+# The flop's ties come from SPARE_FLOP_TIES, and its clock is its domain's gated clock. The
+# group's own tie cells hold every other input. The kit's fanout limit of 8 binds a tie output
+# too, so the group has two tie-high and two tie-low cells, and the gates' inputs are dealt
+# over the four nets in turn, which keeps the group one connected set. Outputs stay open.
 lassign $::env(TIEHI_CELL_AND_PORT) tie_high_cell tie_high_port
 lassign $::env(TIELO_CELL_AND_PORT) tie_low_cell tie_low_port
 set site_width [[[lindex $rows 0] getSite] getWidth]
@@ -334,22 +336,36 @@ proc make_cell {master name} {
 
 proc add_group {name group} {
   global block tie_high_cell tie_high_port tie_low_cell tie_low_port root_nets
-  set low [odb::dbNet_create $block ${name}_low]
-  set high [odb::dbNet_create $block ${name}_high]
-  set tie_low [make_cell $tie_low_cell ${name}_tie_low]
-  set tie_high [make_cell $tie_high_cell ${name}_tie_high]
-  [$tie_low findITerm $tie_low_port] connect $low
-  [$tie_high findITerm $tie_high_port] connect $high
+  set ties {}
+  set nets {}
+  foreach level {0 1} cell [list $tie_low_cell $tie_high_cell] port [list $tie_low_port $tie_high_port] \
+    label {low high} {
+    foreach index {1 2} {
+      set net [odb::dbNet_create $block ${name}_${label}_$index]
+      set tie [make_cell $cell ${name}_tie_${label}_$index]
+      [$tie findITerm $port] connect $net
+      lappend ties $tie
+      lappend nets $net
+      dict set loads $net 0
+      dict lappend by_level $level $net
+    }
+  }
 
   set flop [make_cell $::env(SPARE_FLOP) ${name}_flop]
+  set next {0 0 1 0}
   foreach tie $::env(SPARE_FLOP_TIES) {
     lassign [split $tie :] pin level
-    [$flop findITerm $pin] connect [expr {$level ? $high : $low}]
+    set choices [dict get $by_level $level]
+    set net [lindex $choices [expr {[dict get $next $level] % [llength $choices]}]]
+    dict incr next $level
+    [$flop findITerm $pin] connect $net
+    dict incr loads $net
   }
   [$flop findITerm CLK] connect [dict get $root_nets [dict get $group domain]]
 
   set gates {}
   set used {}
+  set turn 0
   foreach master $::env(SPARE_GATES) {
     set name_part [short_name $master]
     if {[llength [lsearch -all -exact $::env(SPARE_GATES) $master]] > 1} {
@@ -358,13 +374,23 @@ proc add_group {name group} {
     }
     set gate [make_cell $master ${name}_$name_part]
     foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $low }
+      if {![$iterm isInputSignal]} continue
+      for {set tries 0} {$tries < [llength $nets]} {incr tries} {
+        set net [lindex $nets [expr {$turn % [llength $nets]}]]
+        incr turn
+        if {[dict get $loads $net] < $::env(SPARE_TIE_FANOUT)} break
+      }
+      if {[dict get $loads $net] >= $::env(SPARE_TIE_FANOUT)} {
+        flow_error "the tie cells of $name hold more than $::env(SPARE_TIE_FANOUT) inputs each"
+      }
+      $iterm connect $net
+      dict incr loads $net
     }
     lappend gates $gate
   }
 
-  foreach object [concat $gates [list $tie_low $tie_high $low $high]] { $object setDoNotTouch 1 }
-  return [concat [list $flop] $gates [list $tie_high $tie_low]]
+  foreach object [concat $gates $ties $nets] { $object setDoNotTouch 1 }
+  return [concat [list $flop] $gates $ties]
 }
 
 # The group starts on two rows around its point, the flop, multiplexer and XOR on the

@@ -499,7 +499,9 @@ foreach entry [setting SPARE_GROUPS] {
 }
 set tie_high_cell [lindex [setting TIEHI_CELL_AND_PORT] 0]
 set tie_low_cell [lindex [setting TIELO_CELL_AND_PORT] 0]
-set planned_cells [lsort [concat [setting SPARE_FLOP] [setting SPARE_GATES] $tie_high_cell $tie_low_cell]]
+set planned_cells [lsort [concat [setting SPARE_FLOP] [setting SPARE_GATES] $tie_high_cell $tie_high_cell $tie_low_cell \
+  $tie_low_cell]]
+set tie_fanout [setting SPARE_TIE_FANOUT]
 
 proc region_at {x y} {
   global regions
@@ -524,6 +526,14 @@ foreach group $groups {
   foreach inst $cells { dict set spare_cells $inst 1 }
   set masters [lsort [lmap inst $cells { [$inst getMaster] getName }]]
   if {$masters ne $planned_cells} { miss "spare group at $place holds {$masters}, not the planned {$planned_cells}" }
+  foreach inst $cells {
+    if {[spare_tie_level [$inst getMaster]] eq ""} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+      if {$loads > $tie_fanout} { miss "spare tie cell [$inst getName] holds $loads inputs, more than $tie_fanout" }
+    }
+  }
   set region [region_at $x $y]
   if {$region eq ""} {
     miss "spare group at $place lies in no region of SPARE_REGIONS"
