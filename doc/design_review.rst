@@ -9,7 +9,8 @@ Findings R1 to R11 changed the plan. A second review of the corrected plan
 found six more cases (S1 to S6), and each changed it again. The specification
 holds the result. Revision 1.1, which adds the memory test, was reviewed the
 same way against its section of the plan, and its four findings (R12 to R15)
-changed that section.
+changed that section. Revision 1.2, which adds spare cells, was reviewed in
+turn, and its five findings (R16 to R20) changed its section.
 
 Runs named "bench run" are runs of the top-level testbench
 (``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``). Positions and sizes
@@ -262,3 +263,63 @@ built floorplan.
        bench runs ``reset_core``, ``reset_out``, ``reset_sample`` and
        ``reset_reg`` (each domain's reset in mid-test), bench run
        ``registers`` (``ABORT`` in mid-test)
+   * - R16
+     - The area budget of the spares left out their tie cells, and the
+       fallback could not meet both area and spread. Each group has about 23
+       tied inputs, and repair gives tie loads a cell by location, about one
+       per pin in 1.0, so 40 groups would bring up to 920 tie cells
+       (6,677 um2) beside 5,734 um2 of gates, with 1,161 um2 left at 56%.
+     - high
+     - Each group has its own tie cells, ``dont_touch`` with their nets. The
+       kit's fanout of 8 makes them two of each level for the group's 26
+       tied inputs. The count is set from the area recovered, with at least
+       one group per logic region, channel and non-core clock.
+     - ``make utilization`` on the routed 1.2 layout (55.99% with 33 groups),
+       ``make spare-report`` for the count per region, and the floorplan
+       check's tie fanout test (``runs/spares.rst``)
+   * - R17
+     - Nothing showed that an ECO's base equals the released base. The GDS was
+       written with time stamps, so two builds never matched, and a tool
+       update that moved one cell a site went unseen, since an ECO's frozen
+       check compares with the same rebuild that it edits.
+     - high
+     - The release records digests of the final DEF, the GDS and every
+       instance in ``runs/``, the GDS is written without time stamps, and
+       the layout runs at a fixed thread count. ``make base-check`` rebuilds
+       the base and stops unless the digests and tool versions match.
+     - two builds of the 1.2 commit from clean checkouts compared in the
+       release record, and ``make base-check-bad`` (one cell moved one site)
+       failing (``runs/base_record.rst``)
+   * - R18
+     - A spare flop taken into use would leave the block without full scan. A
+       plain ``dfrbp_1`` cannot become a scan flop by metal, and a scan check
+       that knows spares by name passes a status bit that is held in no chain.
+     - medium
+     - The spare flop is ``sdfrbp_1`` with scan data and enable tied low, so
+       an ECO can link it into a chain of its domain by metal. The scan check
+       knows spares by their connections.
+     - ``make scan-check`` on the 1.2 layout (6,298 flops in chains, 33
+       spare), ``make scan-check-spare-bad`` (a spare flop with its data tied
+       high) and the floorplan check
+   * - R19
+     - A group could not pad hold into an SRAM input. A register stage ahead
+       of a bank's ``A_ADDR`` needs 0.45 to 0.6 ns more at the slow corner,
+       plain gates give 0.11 to 0.17 ns a stage, and the flow's delay cell is
+       a base-layer cell.
+     - medium
+     - One ``dlygate4sd3_1`` in every group.
+     - ``make spare-report`` (cell list of every group) and the floorplan
+       check, which holds each group to the planned cells
+   * - R20
+     - A regular grid could miss the deinterleaver channel. The channel between
+       the bank rows is 158 um high with halos, and grid rows at
+       y = 100 + 200k fell inside banks 0 and 1 and the halo of banks 2 and 3,
+       so the bank control, depuncturer and branch metrics had no group
+       nearer than about 300 um, across SRAMs that block Metal1 to Metal4.
+     - medium
+     - Groups also stand on the centre line of every logic channel that the
+       grid misses, and the floorplan check counts groups per region and
+       channel. The 1.2 grid (230 um from y = 150) meets the channel, which
+       holds four groups.
+     - ``make check-floorplan`` in CI, and ``make check-floorplan-spare-bad``
+       (one group of the channel removed) failing

@@ -417,7 +417,7 @@ of release 1.0.
 Group
 -----
 
-.. list-table:: Cells of one group (190.5 um2)
+.. list-table:: Cells of one group (205.0 um2)
    :header-rows: 1
 
    * - Cell
@@ -440,21 +440,25 @@ Group
      - 1
      - input tied low, output open
    * - ``sg13g2_tiehi``, ``sg13g2_tielo``
-     - 1 each
-     - the group's own ties, which hold every tied input of the group
+     - 2 each
+     - the group's own ties, which hold every tied input of the group, at
+       most 8 each
 
 The flop is the design's own scan flop kind, so an ECO that takes it into
 use can link it into a chain of its domain by metal alone. The delay cell
 pads hold into an SRAM input, which plain gates would do only a few stages
-at a time. The gates, the two tie cells and their nets are ``dont_touch``,
-so that repair leaves one tie pair per group instead of a tie cell per pin.
+at a time. The gates, the tie cells and their nets are ``dont_touch``, so that repair
+leaves the group's own ties instead of a tie cell per pin. The group has 26
+tied inputs and the kit's fanout limit of 8 holds tie outputs too, so it has
+two tie cells of each level. The gate inputs are dealt over the four tie nets
+in turn.
 The flop is not, because the tree builder must hang it on a clock buffer.
 Its clock is therefore balanced as an ordinary sink of its domain, and an
 ECO that uses it touches no clock net.
 
 Cells are named ``spare_<region>_<n>_<cell>`` (``spare_viterbi_3_flop``,
-``spare_viterbi_3_nand2_a``, ``spare_viterbi_3_tie_low``), with the tie nets
-``spare_<region>_<n>_low`` and ``_high``. The checks do not rely on these
+``spare_viterbi_3_nand2_a``, ``spare_viterbi_3_tie_low_1``), with the tie
+nets ``spare_<region>_<n>_low_1``, ``_low_2``, ``_high_1`` and ``_high_2``. The checks do not rely on these
 names. A flop counts as spare only while its ties and open outputs say so.
 
 Placement
@@ -492,96 +496,72 @@ Pitch and count
 
 The rows outside the SRAMs and their halos cover 1,578,220 um2, so a pitch
 ``p`` gives about 1,578,220 / p\ :sup:`2` grid groups. A logic cell lies at
-most about ``p`` (Manhattan) from a grid point, more at the edges of an SRAM
-whose grid point falls inside the SRAM or its halo. The floorplan rule asks
-for at least one group in every region and channel and two on each non-core
-clock. These pitches were tried on the placement of release 1.1:
+most about ``p`` (Manhattan) from a grid point, more at the edge of an SRAM
+whose grid point falls inside the SRAM or its halo. The rule asks for at
+least one group in every region and channel and two on each non-core clock,
+which eight groups would meet.
 
-.. list-table:: Groups by pitch (placement of stage 3_spares)
+The count is set from the area. At 56% the core holds 1,267,057 um2 of cells
+and SRAM. Without spares the routed 1.2 netlist takes 723,145 um2 of cells
+(55.60%), which leaves 8,947 um2. A group takes 205 um2 of cells and, in the
+routed layout, about 265 um2 with the clock buffers of its flop and the
+cells that legalization and repair move. The 200 um pitch (39 groups) read
+56.06%. A 230 um pitch gives 30 to 33 groups, depending on the offset, and
+the offset of (115, 150) um gives 33 groups and the smallest spread of the
+nine offsets tried at this pitch. Its grid rows meet the deinterleaver
+channel, so the channel's four groups are grid groups.
+
+.. list-table:: Groups of release 1.2 (pitch 230 um, offset (115, 150) um)
    :header-rows: 1
 
-   * - Pitch, offset (um)
-     - 200, 100
-     - 280, 140
-     - 400, 200
+   * - Region or channel
+     - Groups
+     - ``clk_core``
+     - ``clk_sample``
+     - ``clk_out``
+     - ``clk_reg``
    * - front end
-     - 20
+     - 15
      - 12
-     - 6
-   * - deinterleaver channel
-     - 4 (centre line)
-     - 3
      - 2
-   * - register file
-     - 3
+     - 0
      - 1
+   * - deinterleaver channel
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0
+   * - register file
+     - 2
+     - 1
+     - 0
+     - 0
      - 1
    * - Viterbi channel
-     - 8
-     - 6
-     - 4
+     - 9
+     - 9
+     - 0
+     - 0
+     - 0
    * - output band (channel)
-     - 4
      - 3
-     - 2 (centre line)
-   * - ``clk_core`` / ``clk_sample`` / ``clk_out`` / ``clk_reg``
-     - 31 / 3 / 2 / 3
-     - 19 / 2 / 2 / 2
-     - 9 / 2 / 2 / 2
-   * - groups, area
-     - 39, 7,430 um2
-     - 25, 4,763 um2
-     - 15, 2,858 um2
-   * - farthest logic cell from a group
-     - 259.4 um
-     - 345.7 um
-     - 400.3 um
+     - 1
+     - 0
+     - 2
+     - 0
+   * - total
+     - 33
+     - 27
+     - 2
+     - 2
+     - 2
 
-At 56% the core holds 1,267,057 um2 of cells and SRAM. The routed layout of
-release 1.1 has 1,265,896 um2 (55.95%), which leaves 1,161 um2, or six
-groups. The smallest set that meets the rule is eight groups (1,524 um2): two
-per non-core clock in the front end, register file and output band, and one
-core group in each of the two SRAM channels. The spares therefore need area
-recovered in the flow at any pitch, and the count is set from the area
-actually recovered.
-
-We built the layout through routing at a 200 um pitch, from release 1.1
-(commit df542aa) with stage ``3_spares`` added, by ``make THREADS=8 final``.
-Its figures:
-
-.. list-table:: Layout with spares at a 200 um pitch
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.1
-     - With spares
-   * - spare groups, cells, area
-     - none
-     - 39, 546, 7,430 um2
-   * - cell area, utilization (``make utilization``)
-     - 730,931 um2, 55.95%
-     - 736,044 um2, 56.17% (3,952 um2 over 56%)
-   * - farthest logic cell from a group (``make spare-report``)
-     - none
-     - 261.1 um
-   * - skew ``clk_core`` / ``clk_sample`` / ``clk_out`` / ``clk_reg``, slow (ns)
-     - 0.408 / 0.039 / 0.355 / 0.090
-     - 0.558 / 0.058 / 0.359 / 0.101
-   * - ``clk_core`` insertion, slow / fast (ns)
-     - 2.360 / 0.956
-     - 2.151 / 0.861
-   * - setup / hold slack, every mode and corner (ns)
-     - 0.326 / 0.059
-     - 0.364 / 0.065
-
-The slack is that of sign-off's slack check (for release 1.1 its recorded
-figures), and its structure and equivalence checks passed on the same layout.
-Legalization moved 478 placed cells, by at most 13 um. The spare flops
-arrive inside their domain's spread at both corners, for example 1.852 to
-2.055 ns for the core spares at the slow corner against 1.593 to 2.151 ns
-for the whole core tree. The core tree, rebuilt with 31 more sinks, brings the
-SRAM clock pins earlier than before, so the core skew rose and keeps only
-42 ps to the 0.6 ns limit.
+The 33 groups (528 cells, 6,766 um2) are fewer than the 40 that a 200 um
+pitch would give, and every logic cell lies within 265 um of a group
+(``make spare-report`` on the routed layout), against about 260 um at
+200 um. ``runs/spares.rst`` records the area recovered, the pitches tried and
+the layout's figures.
 
 Checks
 ------
