@@ -20,7 +20,14 @@ proc draw_layout {} {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+
+  # SPARE CELLS
+  # The spare groups are highlighted by name, which the flow's spare stage gives them.
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { gui::highlight_inst [$inst getName] 0 }
+  }
   save_image -resolution $resolution $::env(LAYOUT_IMAGE)
+  gui::clear_highlights -1
 
   # DENSITY AND ROUTING DEMAND
   if {[info exists ::env(LAYOUT_MAPS)]} {

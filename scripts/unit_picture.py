@@ -17,6 +17,7 @@ GROUPS = [
     ("memtest", "Memory test", ["u_memtest"], 0xD4B000),
     ("regs", "Register file", ["u_regs"], 0xE0201B),
     ("clock", "Clock control and resets", ["u_clock"], 0x00B8C8),
+    ("spare", "Spare cells", ["spare_*"], 0x000000),
 ]
 NO_UNIT = ("none", "No unit: clock tree, repair and port buffers", 0xB4B4B4)
 PORT_GROUPS = [
@@ -36,6 +37,8 @@ SYNTHESIS_MODULES = {
 # taken from the connections.
 UNITLESS = re.compile(r"^(clkbuf_|rebuffer|fanout|hold|input|output|load_slew|max_cap|ANTENNA_)")
 INFERRED = re.compile(r"^(_\d+_|remap\d+)$")
+# The spare stage names its groups' cells spare_<region>_<n>_<cell>.
+SPARE = re.compile(r"^spare_")
 # Clock, scan and reset pins join units that share a tree or a chain, not a data path.
 SKIPPED_PINS = {"CLK", "GATE", "SCD", "SCE", "RESET_B", "SET_B", "A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"}
 LARGEST_NET = 64
@@ -142,7 +145,10 @@ def assign_units(design, kinds, prefixes):
         if kinds.get(master, "").startswith("CORE SPACER"):
             continue
         unit = unit_of(name, prefixes)
-        if unit:
+        if SPARE.match(name):
+            units[name] = "spare"
+            sources[name] = "named"
+        elif unit:
             units[name] = unit
             sources[name] = "named"
         elif UNITLESS.match(name):
