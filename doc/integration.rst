@@ -104,21 +104,21 @@ copy of the fast view and must fail on it.
      - Hold
      - Clock to output
    * - slow
-     - +0.0007, ``reg_wdata[0]``
-     - -0.0007, ``reg_wdata[0]``
-     - +0.0034, ``out_channel[3]`` falling, max
+     - -0.0007, ``reg_wdata[18]`` falling
+     - +0.0007, ``out_ready`` falling
+     - +0.0032, ``out_sop`` falling, max
    * - typical
-     - +0.0004, ``out_ready``
-     - +0.0002, ``reg_addr[6]``
-     - -0.0022, ``scan_out[4]`` falling, min
+     - -0.0005, ``reg_req`` falling
+     - +0.0006, ``reg_addr[3]`` falling
+     - +0.0015, ``scan_out[7]`` falling, max
    * - fast
-     - +0.0002, ``reg_write``
-     - -0.0002, ``reg_wdata[1]``
-     - +0.0011, ``scan_out[2]`` rising, max
+     - -0.0002, ``reg_wdata[14]`` rising
+     - +0.0002, ``reg_addr[2]`` falling
+     - +0.0011, ``scan_out[3]`` falling, max
 
-These are ``make views-compare`` on the layout of release 1.1 (built from
-commit defd9e8), with the views written as described here, and every arc
-passed. At each corner 121 ports were compared (66 inputs and 55 outputs).
+These are ``make views-compare`` on the layout of release 1.2 (built from
+commit a32fcf8), with the views written as described here, and every arc
+passed. On the layout of release 1.1 the worst difference was 3.4 ps. At each corner 121 ports were compared (66 inputs and 55 outputs).
 Besides the clocks and resets, ``test_mode``, ``scan_en`` and the eight
 ``scan_in`` are held by case analysis in ``func`` and ``reg_addr[1:0]`` load
 nothing, so neither side gives them an arc. The report is
@@ -178,32 +178,33 @@ gates have always-enabled twins that clock their stop controllers.
    * - ``clk_core``
      - 8.4918 ns (117.76 MHz)
      - ``u_core_gate``, twin ``u_core_twin``
-     - 1.951 to 2.360
-     - 0.784 to 0.956
-     - 0.408 / 0.172
+     - 1.803 to 2.289
+     - 0.733 to 0.924
+     - 0.485 / 0.191
    * - ``clk_sample``
      - 69.444 ns
      - ``u_sample_gate``
-     - 1.200 to 1.239
-     - 0.502 to 0.522
-     - 0.039 / 0.020
+     - 1.120 to 1.182
+     - 0.448 to 0.493
+     - 0.061 / 0.045
    * - ``clk_out``
      - 37.037 ns
      - ``u_out_gate``, twin ``u_out_twin``
-     - 1.063 to 1.418
-     - 0.443 to 0.600
-     - 0.355 / 0.157
+     - 1.018 to 1.363
+     - 0.433 to 0.578
+     - 0.345 / 0.145
    * - ``clk_reg``
      - 20.0 ns
      - ``u_reg_gate``
-     - 1.277 to 1.367
-     - 0.497 to 0.555
-     - 0.090 / 0.059
+     - 1.387 to 1.503
+     - 0.552 to 0.608
+     - 0.116 / 0.056
 
-The insertion figures are ``make clock-report`` on the layout of release 1.1
-(built from commit defd9e8), one corner a session with that corner's SPEF of
-the views. The core tree's sinks include the seven ``A_CLK`` pins and the
-memory test's seven ``A_BIST_CLK`` pins and ``B_BIST_CLK``. The specification bounds the ``clk_core`` insertion at 2.7 ns, for
+The insertion figures are ``make clock-report`` on the layout of release 1.2
+(built from commit a32fcf8), one corner a session with that corner's SPEF of
+the views. The core tree's sinks include the seven ``A_CLK`` pins, the
+memory test's seven ``A_BIST_CLK`` pins and ``B_BIST_CLK``, and the spare
+flops of their domains (27 core, 2 on each other clock). The specification bounds the ``clk_core`` insertion at 2.7 ns, for
 balancing with the chip's other core-clock blocks, and the skew of every domain
 at 0.6 ns. The SRAM clock pins arrive first in the core and output domains and
 set their skew. In ``shift`` mode all four clocks run at 40 ns (25 MHz).
@@ -292,24 +293,24 @@ the flop's recovery time:
      - Fast
    * - ``rst_core_n``
      - 8.492
-     - 0.879
-     - 0.553
-     - 0.373
+     - 0.999
+     - 0.628
+     - 0.422
    * - ``rst_sample_n``
      - 69.444
-     - 1.492
-     - 0.932
-     - 0.612
+     - 1.793
+     - 1.118
+     - 0.733
    * - ``rst_out_n``
      - 37.037
-     - 0.992
-     - 0.623
-     - 0.420
+     - 1.305
+     - 0.820
+     - 0.549
    * - ``rst_reg_n``
      - 20.0
-     - 0.839
-     - 0.531
-     - 0.362
+     - 0.723
+     - 0.459
+     - 0.313
 
 Reset and clock stop
 ====================
@@ -377,7 +378,7 @@ Scan
      - Scan out
    * - 0 to 4
      - ``clk_core``
-     - 1,015 each
+     - 1,045 or 1,046
      - ``scan_in[0]`` to ``scan_in[4]``
      - ``scan_out[0]`` to ``scan_out[4]``
    * - 5
@@ -387,12 +388,12 @@ Scan
      - ``scan_out[5]``
    * - 6
      - ``clk_out``
-     - 70
+     - 71
      - ``scan_in[6]``
      - ``scan_out[6]``
    * - 7
      - ``clk_reg``
-     - 583
+     - 609
      - ``scan_in[7]``
      - ``scan_out[7]``
 

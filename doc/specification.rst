@@ -974,7 +974,8 @@ routed 730,868 um2 of cells, and the die goal of the specification's limits
        number of rows from the die edge
    * - routed utilization
      - 55.94% in release 1.0 (``runs/closure_run.rst``), 55.95% with the
-       memory test in release 1.1 (``runs/memory_test.rst``)
+       memory test in release 1.1 (``runs/memory_test.rst``), 55.99% with the
+       spare cells in release 1.2 (``runs/spares.rst``)
 
 The macro stack still fits the outline. The survivor banks end 0.32 um inside
 the east edge of the core and banks 2 and 3 end 2.18 um below its north edge.

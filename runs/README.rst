@@ -181,3 +181,75 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 730,931
+   * - whole sign-off run, second clean checkout of df542aa (1.1 layout)
+     - release.rst
+     - sign-off, FAIL (rtl)
+     - +0.326 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 0
+     - 0
+     - 730,931
+   * - 1.2 RTL without equal or constant registers, no spares
+     - spares.rst
+     - GDS
+     - +0.292
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 723,145
+   * - the same, placement density 0.70 (not kept)
+     - spares.rst
+     - GDS
+     - +0.339
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 725,261
+   * - the same, clock clusters up to 150 um (not kept)
+     - spares.rst
+     - GDS
+     - +0.308
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 723,329
+   * - the same, hold margin 0.05 ns (not kept)
+     - spares.rst
+     - GDS
+     - +0.291
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 722,984
+   * - spares at a 200 um pitch, 39 groups (over 56%)
+     - spares.rst
+     - GDS
+     - +0.304
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 733,357
+   * - spares at a 230 um pitch, 33 groups (release 1.2 layout)
+     - spares.rst
+     - GDS
+     - +0.299
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 731,880
+   * - whole sign-off run, clean checkout of b75e26d (release 1.2 layout)
+     - release.rst
+     - sign-off, PASS
+     - +0.300 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 731,880

@@ -5,16 +5,16 @@ wigeon_demod,bench_decode_mbps,14
 wigeon_demod,bench_power_from_ns,0
 wigeon_demod,bench_power_to_ns,1.16405e+06
 wigeon_demod,bench_sample_loss_seen_cycles,62.1
-wigeon_demod,cell_area_um2,730931
+wigeon_demod,cell_area_um2,731880
 wigeon_demod,core_area_um2,2.2626e+06
 wigeon_demod,die_area_um2,2.44853e+06
 wigeon_demod,excepted_endpoints,2036
 wigeon_demod,exceptions,22
-wigeon_demod,hold_slack_ns,0.059333
+wigeon_demod,hold_slack_ns,0.061534
 wigeon_demod,max_delays_ns,222.01
 wigeon_demod,period_ns,8.4918
-wigeon_demod,power_mw,26.08
-wigeon_demod,setup_slack_ns,0.326054
-wigeon_demod,synth_cells,37545
-wigeon_demod,timed_endpoints,27879
-wigeon_demod,wire_length_um,1.91671e+06
+wigeon_demod,power_mw,26.3163
+wigeon_demod,setup_slack_ns,0.300405
+wigeon_demod,synth_cells,37390
+wigeon_demod,timed_endpoints,27801
+wigeon_demod,wire_length_um,1.93435e+06

@@ -10,50 +10,96 @@ hands the decoded bytes to the transport decoder through a two-port 512x32
 buffer. It runs in four asynchronous clock domains (core, sample, output and
 register), each with its own root clock gate and reset synchronizer, has
 full scan in eight chains, and tests its seven SRAMs with a March C-
-self-test started over the register port.
+self-test started over the register port. From release 1.2 it carries 33
+groups of spare cells for metal-only changes, each with a scan flop on its
+domain's clock tree, so that a fix after the base layers are frozen needs
+new metal masks only (`doc/integration.rst`, "Spare cells").
 
 ![Layout of wigeon_demod](doc/layout.png)
 
-The picture is rendered from the final layout by `make readme-image`.
+The picture is rendered from the final layout by `make readme-image`, with
+the spare groups highlighted.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of release 1.1, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of defd9e8 (`runs/release.rst`),
-unless the row names another run.
+Figures come from the whole sign-off run of release 1.2, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of b75e26d, whose layout inputs
+are those of a32fcf8 (`runs/release.rst`), unless the row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 117.76 MHz (8.4918 ns) | met | sign-off |
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.326 ns (func, the port-B read under memory test), +26.483 ns (shift) | sign-off |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.059 ns (fast), +0.210 ns (slow) | sign-off |
-| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +4.586 ns (recovery, slow), +0.215 ns (removal, fast) | sign-off slack check |
-| Skew within each domain, SRAM clock pins included | 0.6 ns | 0.408 (core), 0.039 (sample), 0.355 (out), 0.090 (reg) ns at the slow corner | `make clock-report` on the same layout |
-| Core insertion delay | 2.7 ns | 2.360 ns (slow), 0.956 ns (fast) | `make clock-report` |
-| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.040 ns | sign-off |
-| Utilization (cells and macros over the core) | 56% | 55.95% | `make utilization`, sign-off placement check |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.300 ns (func, the port-B read under memory test), +26.597 ns (shift) | sign-off |
+| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.062 ns (fast), +0.201 ns (slow) | sign-off |
+| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +1.882 ns (recovery, slow), +0.274 ns (removal, fast) | sign-off slack check |
+| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.485 (core), 0.061 (sample), 0.345 (out), 0.116 (reg) ns at the slow corner | `make clock-report` on the same layout |
+| Core insertion delay | 2.7 ns | 2.289 ns (slow), 0.924 ns (fast) | `make clock-report` |
+| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.050 ns | sign-off |
+| Utilization (cells and macros over the core) | 56% | 55.99%, with 33 spare groups | `make utilization`, sign-off placement check |
 | Outline near 1.5:1, die at most 2,448,600 um2 | | core 1,841.76 x 1,228.50 um (1.50), die 1,901.68 x 1,287.56 um (2,448,527 um2), pins and SRAM places as in release 1.0 | sign-off goals check, `make check-floorplan` |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | sign-off routing check |
-| Static IR drop per rail | 2.5% | 0.061% (VDD), 0.071% (VSS) at 26.1 mW on the workload; 0.125% and 0.101% at 41.8 mW while six memories run the memory test; fed at assumed TopMetal2 crossings | sign-off, `make memtest-ir` |
+| Static IR drop per rail | 2.5% | 0.051% (VDD), 0.060% (VSS) at 26.3 mW on the workload; 0.125% and 0.101% at 42.2 mW while six memories run the memory test; fed at assumed TopMetal2 crossings | sign-off, `make memtest-ir` |
 | DRC and LVS | clean | 0 violations; LVS clean | sign-off |
 | Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | bench run `workload` |
 | Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | bench run `workload` |
 | Stop-restart run | 20 stops per clock, nothing lost outside a gap | 22 stops per clock, 16 to 32 packets checked across each clock's stops | bench run `stop_restart` |
 | Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | bench run `sample_loss` |
 | Memory test | all seven SRAMs, port B included | all pass; done 23,590 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | bench run `registers`, sign-off faults check |
-| Size | about 32,000 cells (estimate), ceiling 64,000 | 37,545 cells, 6,317 registers, ACS_UNITS = 8 | sign-off size check, `runs/size.rst` |
-| Coverage | 90% lines and branches | 99.33% and 99.68% | sign-off |
+| Size | about 32,000 cells (estimate), ceiling 64,000 | 37,390 cells, 6,298 registers, ACS_UNITS = 8 | sign-off size check, `runs/size.rst` |
+| Coverage | 90% lines and branches | 99.32% and 99.68% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off |
+| Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 to 15 a region or channel, 2 on each non-core clock, every logic cell within 265 um of a group | `make spare-report`, `make check-floorplan` |
+| Timing views against the netlist | agree at every port | within 3.2 ps at all three corners; no clocked arc on the reset pins | `make views-compare` |
 
 ## Releases
 
 | Release | Commit | Verdict | What changed |
 |---|---|---|---|
 | 1.0 | 2e19aa7 | SIGNOFF PASS: release run 30 passed; `make signoff` on a clean checkout 29 passed | first release |
-| 1.1 | b3948ff | SIGNOFF PASS: `make signoff` on a clean checkout of defd9e8 29 passed; release run in the working tree at b3948ff 31 passed, lock and record among them | memory self-test of the seven SRAMs over the register port, in the 1.0 outline and pin plan |
+| 1.1 | b3948ff | SIGNOFF PASS: `make signoff` on a clean checkout of defd9e8 29 passed; release run in the working tree at b3948ff 31 passed, lock and record among them. Not repeatable: a whole run on another clean checkout failed `rtl` (`runs/release.rst`) | memory self-test of the seven SRAMs over the register port, in the 1.0 outline and pin plan |
+| 1.2 | the commit that records these figures | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed; release run to follow | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 
-Release 1.0 stays buildable from its commit: `git checkout 2e19aa7` and
-`make signoff` in a clean checkout rebuild its GDS and run its sign-off.
+Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
+2e19aa7` (or b3948ff) and `make signoff` in a clean checkout rebuild the GDS
+and run the sign-off of that release.
+
+## Release 1.2
+
+Release 1.2 adds 33 groups of spare cells in the die, pins and SRAM places
+of release 1.1, with the function unchanged, and is the base of later
+metal-only changes. Its layout inputs are those of commit a32fcf8. `make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout of b75e26d gave **SIGNOFF
+PASS** with 29 checks passed, lock and record not applicable in a clone, and
+its own checks passed (scan shift with the spare flops counted, X after reset,
+clock report, spare report, utilization, timing views against the netlist,
+power and IR at the memory test's activity). `make base-check` in the same
+clone rebuilt the base equal to the recorded digests. The release run beside
+the locked limits and a second whole run on another clean checkout follow,
+and are recorded in `runs/release.rst`.
+
+Closed in this release:
+
+- The `rtl` check's verdict now repeats. In release 1.1 it depended on how
+  the check paired registers that synthesis had joined, and a whole run on a
+  clean checkout failed where the check alone passed. The RTL now holds no
+  equal or constant register, synthesis fails if it joins or drops a register
+  that has a reader, and the two whole runs of 1.2 passed `rtl`
+  (`runs/release.rst`).
+- Spare cells: 33 groups of 16 cells on a 230 um grid, with the
+  deinterleaver channel met by the grid, each flop on its domain's
+  root-gated clock, two tie cells of each level a group, and findings R16 to
+  R20 each covered by the run named in `doc/design_review.rst`. Every logic
+  cell lies within 265 um of a group (`make spare-report`).
+- Area: the RTL without equal or constant registers took the routed layout
+  from 55.95% to 55.60%, and the spares to 55.99% (`runs/spares.rst`).
+- The base record: the layout runs at a fixed thread count, the GDS is written
+  without time stamps, and `make base-check` rebuilds the layout and compares
+  it with the digests in `runs/` (`runs/base_record.rst`).
+- The timing views: each Liberty view agrees with the flat netlist's timing
+  at every port within 3.2 ps (`make views-compare`), and the reset pins carry
+  no clocked arc, with the chip's timing of them in `doc/integration.rst`.
+- The matched filter: the specification and the model now describe the
+  31-tap filter of the RTL, and `make filter-check` compares them bit for bit.
 
 ## Release 1.1
 
@@ -67,8 +113,10 @@ checks passed (scan shift, X after reset, clock report, utilization, power and
 IR at the memory test's activity). The release run (`signoff run
 signoff/wigeon_demod.toml --release` in the working tree at b3948ff, beside
 the locked limits) gave **SIGNOFF PASS** with 31 checks passed, lock and
-record among them. The block is signed off at its targets. Both runs are
-recorded in `runs/release.rst`.
+record among them. Both runs are recorded in `runs/release.rst`. The
+verdict did not repeat: a whole run on a second clean checkout of the 1.1
+layout failed `rtl`, for the cause that release 1.2 removes
+(`runs/release.rst`, "Release 1.1 on a second clean checkout").
 
 Closed in this release:
 
@@ -87,17 +135,19 @@ name the memory test as their reason in their commits.
 
 ## Known limits
 
-What was not checked, or was found weak, in release 1.1:
+What was not checked, or was found weak, in release 1.2:
 
+- The 33 spare groups are fewer than the 39 that a 200 um pitch gives in
+  this floorplan, because the area at 56% holds no more
+  (`runs/spares.rst`). No spare has yet been taken into use by an ECO.
+- The core skew rose from 0.408 to 0.485 ns at the slow corner with the
+  spare flops on the tree, against 0.6 ns allowed.
 - The memory test covers the arrays and the BIST side of each macro. The
   macros' functional inputs and port B's `B_CLK` path are exercised only by
   traffic, and the macros stay outside scan (`doc/integration.rst`).
 - The port-B pass cannot be located from the ports within its 512 cycles,
   so the bench places its output-stop clear and output reset where both
   "before the pass" and "in the pass" give `PORT_B_SKIPPED`.
-- The matched filter in the RTL has 31 taps, where the specification and the
-  reference model have 33. Every run decodes as the model does, and the
-  filter was left as frozen.
 - The committed `weak` case of bench run `weak_signal` passes on its noise
   draw; four of six other draws at the same level lost a frame or a byte.
   After a packet that matches nothing, the bench's presentation-rate check can
@@ -108,9 +158,10 @@ What was not checked, or was found weak, in release 1.1:
   (`doc/integration.rst`); a coarser chip grid needs a new run.
 - The SRAMs are black boxes to DRC and LVS (the kit's macros), and the DRC
   run did not check metal density.
-- The timing models give the four reset pins a hold arc, which the block's
-  own constraints leave untimed, and the Liberty delay values were not
-  compared with the netlist's paths (`runs/release.rst`).
+- The timing views were compared with the netlist at one point of each table
+  (0.1 ns input slew, 15 fF load); the rest of the tables was not compared.
+- The base record compares the DEF, the GDS and the tool versions of the
+  tool notes, not the KLayout or PDK versions, and was built on one machine.
 - Fine-grain clock gates are instantiated in the RTL, because synthesis does
   not infer gates behind an instantiated root gate (`tools/log_excerpts.rst`).
 
@@ -130,12 +181,15 @@ The test command, which `.ci/run` runs on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, then
-synthesis and the layout flow through placement (which stop on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply), the floorplan, utilization and clock-report
-checks with their bad inputs, the equivalence check of the placed netlist
-against the RTL, and the sign-off command's early run on the placed DEF.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
+matched filter against the model, then synthesis (which fails on a register
+joined or dropped while it has a reader) and the layout flow through
+placement and the spare cells (which stop on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+the floorplan check with the spare count and spread, the utilization and
+clock-report checks, each with its bad inputs, the equivalence check of the
+placed netlist against the RTL, and the sign-off command's early run on the
+placed DEF.
 
 | Target | Result |
 |---|---|
@@ -143,7 +197,12 @@ against the RTL, and the sign-off command's early run on the placed DEF.
 | `make final` | clock trees, routing, extraction and the GDS |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF (slow, typical, fast), netlist, SDC of func and shift |
 | `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report |
-| `make signoff` | the whole flow, the own checks (scan shift, X after reset, clock report, utilization, `make memtest-ir`) and the sign-off command over every check |
+| `make spares` | the placement with the spare groups (`build/flow/3_spares.*`) |
+| `make signoff` | the whole flow, the own checks (scan shift, X after reset, clock report, spare report, utilization, timing views against the netlist, `make memtest-ir`) and the sign-off command over every check |
+| `make spare-report` | every spare group with its place, clock and cells, its flop's insertion at both corners, and the farthest logic cell from a group |
+| `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
+| `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/`, and a rebuild compared with them and with the tool versions |
+| `make filter-check` | the RTL matched filter against the reference model, sample by sample |
 | `make memtest-ir` | sign-off's power and IR checks at the memory test's activity (bench run `registers`) |
 | `make clock-report`, `make utilization` | insertion delay and skew per domain at the slow and fast corners (SRAM clock pins included), and utilization from the routed layout |
 | `make unit-picture` | `runs/floorplan_units.png`, the placed cells coloured by unit group |
@@ -151,8 +210,9 @@ against the RTL, and the sign-off command's early run on the placed DEF.
 | `make equiv` | the equivalence of the placed netlist with the RTL |
 
 Each layout stage saves a database and a DEF under `build/flow`, and runs
-again only when the content of its inputs or settings changes. `build/` may
-be a link to a scratch folder.
+again only when the content of its inputs or settings changes. Every layout
+stage runs at `LAYOUT_THREADS` (4) whatever `THREADS` is, so that the layout
+repeats exactly. `build/` may be a link to a scratch folder.
 
 ## What the project needs
 
