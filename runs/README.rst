@@ -253,3 +253,21 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 731,880
+   * - whole sign-off run, second clean checkout (0621de0, release 1.2 layout)
+     - release.rst
+     - sign-off, PASS
+     - +0.300 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 731,880
+   * - release run, working tree at 392268b
+     - release.rst
+     - sign-off --release, PASS
+     - +0.300 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 731,880

@@ -152,8 +152,9 @@ Release 1.2 from clean checkouts
 --------------------------------
 
 The committed record is of the working tree's layout. ``make signoff`` and
-then ``make base-check`` on a clean clone of b75e26d, with an empty home
-folder, rebuilt synthesis and the layout and passed:
+then ``make base-check`` on two clean clones, of b75e26d and of 0621de0
+(the same layout inputs), each with an empty home folder, rebuilt synthesis
+and the layout, and both passed:
 
 ::
 

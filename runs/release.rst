@@ -116,14 +116,63 @@ views`` in the working tree wrote a LEF whose 143 pins (141 signal pins and
 the two supplies) equal those of the 1.1 LEF view, layer and rectangle, and
 the 1.1 LEF's signal pins equal those of 1.0.
 
+Second clean checkout
+---------------------
+
+The 1.1 verdict did not repeat, so a second whole ``make signoff`` ran on
+another clean clone, of 0621de0 (the same layout inputs; the commits between
+add pictures and records), beside the first, with an empty home
+folder of its own and the default thread count, followed by ``make base-check``. It gave the
+same verdict and the same figures to the last digit of the report, setup
++0.3004 ns, hold +0.0615 ns, 26.316 mW and 55.991%, with ``rtl`` again
+reading the RTL once and passing 7 of 7 items. Its ``record`` compared the
+run with the 1.1 figures then in ``runs/signoff.csv`` and found every one
+within 2%:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 2168 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS wigeon_demod: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   base check: PASS (124097 instances, DEF, GDS and tool versions as recorded)
+
+Both clones' final DEFs are byte-identical to the working tree's.
+
+Release run
+-----------
+
+``signoff run signoff/wigeon_demod.toml --release`` then ran in the working
+tree at 392268b, beside the locked limits and the locked testbench, on the
+build of the same layout (its final DEF is byte-identical to the clones'):
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  bench        18 of 18 items passed, 81 s
+   PASS  slack        36 of 36 items passed, 250 s
+   PASS  rtl          7 of 7 items passed, 1081 s
+   PASS  drc          3 of 3 items passed, 1116 s
+   PASS  lvs          12 of 12 items passed, 930 s
+   PASS  mutants      2 of 2 items passed, 1366 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS wigeon_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+``record`` found every figure within 2% of ``runs/signoff.csv`` from the
+clean run, and the figures were the same (setup +0.3004 ns, hold +0.0615 ns,
+26.316 mW, 55.991%). The release bars allow no open item, and nothing is
+open. The testbench equals the locked one, and neither ``tb/pending`` nor
+``signoff/pending`` exists.
+
 Base
 ----
 
 The base record (``runs/base_digests.txt`` and ``runs/base_instances.txt``)
 was written by ``make base-record`` from the working tree's layout of a32fcf8.
-``make base-check`` on the clean clone of b75e26d rebuilt the layout from its
-commit at four layout threads and passed: DEF, GDS, all 124,097 instances and
-the tool versions as recorded (``runs/base_record.rst``).
+``make base-check`` on each clean clone (b75e26d and 0621de0) rebuilt the
+layout from its commit at four layout threads and passed: DEF, GDS, all
+124,097 instances and the tool versions as recorded
+(``runs/base_record.rst``). Two builds from clean checkouts therefore equal
+each other and the record.
 
 Release 1.1
 ===========

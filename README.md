@@ -57,7 +57,7 @@ are those of a32fcf8 (`runs/release.rst`), unless the row names another run.
 |---|---|---|---|
 | 1.0 | 2e19aa7 | SIGNOFF PASS: release run 30 passed; `make signoff` on a clean checkout 29 passed | first release |
 | 1.1 | b3948ff | SIGNOFF PASS: `make signoff` on a clean checkout of defd9e8 29 passed; release run in the working tree at b3948ff 31 passed, lock and record among them. Not repeatable: a whole run on another clean checkout failed `rtl` (`runs/release.rst`) | memory self-test of the seven SRAMs over the register port, in the 1.0 outline and pin plan |
-| 1.2 | the commit that records these figures | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed; release run to follow | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
+| 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 
 Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
 2e19aa7` (or b3948ff) and `make signoff` in a clean checkout rebuild the GDS
@@ -67,15 +67,19 @@ and run the sign-off of that release.
 
 Release 1.2 adds 33 groups of spare cells in the die, pins and SRAM places
 of release 1.1, with the function unchanged, and is the base of later
-metal-only changes. Its layout inputs are those of commit a32fcf8. `make
-signoff SIGNOFF_FLAGS=--record` on a clean checkout of b75e26d gave **SIGNOFF
-PASS** with 29 checks passed, lock and record not applicable in a clone, and
-its own checks passed (scan shift with the spare flops counted, X after reset,
-clock report, spare report, utilization, timing views against the netlist,
-power and IR at the memory test's activity). `make base-check` in the same
-clone rebuilt the base equal to the recorded digests. The release run beside
-the locked limits and a second whole run on another clean checkout follow,
-and are recorded in `runs/release.rst`.
+metal-only changes. Release 1.2 is commit 392268b, and its layout inputs are
+those of commit a32fcf8. `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout of b75e26d gave **SIGNOFF PASS** with 29 checks passed, lock and
+record not applicable in a clone, and its own checks passed (scan shift with
+the spare flops counted, X after reset, clock report, spare report,
+utilization, timing views against the netlist, power and IR at the memory
+test's activity). A second whole run on another clean checkout (0621de0, the
+same layout inputs) gave **SIGNOFF PASS** with 30 passed and the same figures,
+and `make base-check` in each clone rebuilt the base equal to the recorded
+digests. The release run (`signoff run signoff/wigeon_demod.toml --release`
+in the working tree at 392268b, beside the locked limits) gave **SIGNOFF
+PASS** with 31 checks passed, lock and record among them. The block is signed
+off at its targets. The runs are recorded in `runs/release.rst`.
 
 Closed in this release:
 
@@ -237,7 +241,7 @@ repeats exactly. `build/` may be a link to a scratch folder.
 | `tests/` | vectors written by the model (`tests/cases`), bad inputs of the project's checks, the scan and four-state benches, and the planted memory faults of sign-off's faults check (`tests/faults`) |
 | `constraints/` | the SDC for the modes func and shift |
 | `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan check, clock and utilization reports, the readers of the hand-off views, pictures, scan helpers |
+| `scripts/` | the floorplan check, clock and utilization reports, the readers of the hand-off views, pictures, scan scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the clock-domain crossings |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table and the records of the runs that decided something |
