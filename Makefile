@@ -61,7 +61,7 @@ endef
 
 .PHONY: FORCE floorplan place spares cts route final views image readme-image unit-picture check-floorplan check-floorplan-bad \
   check-floorplan-spare-bad early bench-check ci \
-  signoff memtest-ir clean
+  signoff memtest-ir clean eco-sources eco-sim
 
 # FLOORPLAN, PINS AND POWER GRID
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -514,6 +514,25 @@ base-check-bad: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
 OWN_CHECKS = scan-check x-check clock-report spare-report utilization views-compare memtest-ir
 SIGNOFF_FLAGS ?=
+# RELEASE 1.3 SOURCES
+# The RTL, bench and model of release 1.2 stay as they are. The change is a set of patches
+# in eco/, applied here to a copy whose design.json points at the copy.
+ECO_SRC = $(BUILD)/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON = $(ECO_SRC)/design.json
+
+$(ECO_DESIGN_JSON): design.json $(ECO_PATCHES) $(wildcard rtl/* tb/* model/*.py) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+eco-sources: $(ECO_DESIGN_JSON)
+
+eco-sim: $(ECO_DESIGN_JSON)
+	$(MAKE) sim DESIGN_JSON=$(ECO_DESIGN_JSON) SIM_DIR=$(BUILD)/eco/sim
+
 signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)

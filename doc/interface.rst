@@ -228,8 +228,10 @@ channel's rate in the descriptor of the packet's frame. A packet has no end
 marker, and its length follows from that rate.
 
 - ``seq`` is the 7-bit sequence number of the packet's frame. It counts every
-  UW found from 0 after a core reset, so frames that were dropped show as
-  skipped numbers.
+  frame opened from 0 after a core reset, so frames that were dropped show as
+  skipped numbers. From release 1.3 a coasted frame takes a number too (see the
+  specification's frame format), and one that is aborted shows as a skipped
+  number.
 - ``gap`` is 1 on the first packet of a channel after anything of that channel
   was lost (see the specification's gap rules). After a core or output reset
   the first packet of every channel carries ``gap = 1``.
@@ -350,7 +352,7 @@ transfer is acknowledged.
      - ``FRAME_COUNT``
      - RO
      - 0x00000000
-     - frames found
+     - frames opened, coasted frames included (release 1.3)
    * - 0x034
      - ``PACKET_COUNT``
      - RO
@@ -454,7 +456,8 @@ apply from that frame or the next one. ``CARRIER_FREQ``, ``TIMING_STEP``,
      - the output domain is out of reset and its clock is not stopped
    * - 14:8
      - ``SEQ``
-     - sequence number of the last UW found
+     - sequence number of the last frame opened, coasted frames included
+       (release 1.3)
 
 .. list-table:: ``EVENTS`` (each bit set by its cause, cleared by ``STATUS_CLEAR``)
    :header-rows: 1
@@ -473,7 +476,8 @@ apply from that frame or the next one. ``CARRIER_FREQ``, ``TIMING_STEP``,
      - no bank pair was free at a UW, and the frame was dropped whole
    * - 3
      - ``UW_LOST``
-     - the expected UW was not found, and the synchronizer returned to search
+     - the expected UW was missed three times in a row, and the synchronizer
+       returned to search (release 1.3; release 1.2 reports the first miss)
    * - 4
      - ``OUTPUT_FLUSHED``
      - the output buffer was flushed by a reset of the output domain. A core

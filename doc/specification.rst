@@ -329,13 +329,79 @@ against the UW in all four rotations. The score is the number of matching
 bits (0 to 64). It locks on the first score at or above the threshold
 (``UW_THRESHOLD``, reset 58), keeps that rotation and rotates every data symbol
 of the frame by it, which resolves the QPSK phase ambiguity. The next UW is
-expected right after data symbol 2047. If its score reaches the threshold at
-the kept rotation, or failing that at another rotation, the frames continue.
-Otherwise the synchronizer reports ``UW_LOST`` and returns to search.
+expected right after data symbol 2047, at position 2,080 after the last one.
 
-The 7-bit frame sequence number counts every UW found, from 0 after a core
-reset, whether the frame is then decoded or not. Loop frequencies and gains
-have register presets, so a run can lock within its first frame.
+Release 1.2 returns to search on the first UW that scores below the threshold
+there, so one missed UW loses its frame. From release 1.3 the synchronizer has
+a flywheel of two frames. In lock, at the expected position:
+
+- A best-rotation score at or above ``UW_THRESHOLD``, or at or above the fixed
+  verify score of 48, accepts the UW. The frames continue at that score's
+  rotation and the miss count is cleared. A miss at 48 needs 17 wrong bits of
+  64, so an accepted UW at the wrong place is far less likely than a missed one.
+- A lower score is a miss. After fewer than two misses in a row, the next frame
+  is opened at the kept rotation (a coasted frame), and the miss count rises
+  by one.
+- The third miss in a row reports ``UW_LOST`` and returns to search.
+
+A coasted frame is stored and numbered like any other, but it is released for
+decoding only when the UW after it is accepted. Its end is held back until that
+decision, about 32 symbols (523 core cycles) after its last data symbol. If
+that UW misses, or a halt (input gap, stop pending, clear) comes first, the
+coasted frame is aborted like a partial frame. Its bank pair is freed and the
+loss is marked in the next frame stored. No packet is ever decoded from a frame
+whose alignment was not confirmed by the UW after it.
+
+While coasting the correlator also checks every other position. A score at or
+above ``UW_THRESHOLD`` there aborts the coasted frame and locks at the new
+position as from search, so a stream that restarts at another place costs what
+it cost in release 1.2.
+
+The miss count is cleared by an accepted UW, by every lock, at ``UW_LOST``, by
+a halt and by a core reset.
+
+.. list-table:: Frame synchronizer decisions in lock (release 1.3)
+   :header-rows: 1
+
+   * - Score at the expected position
+     - Misses before
+     - Coasted frame before
+     - Next frame
+     - Reported
+   * - at or above ``UW_THRESHOLD`` or 48
+     - any
+     - released
+     - opened, rotation of the score
+     - none
+   * - below both
+     - 0
+     - none
+     - opened coasting, rotation kept
+     - none
+   * - below both
+     - 1
+     - aborted
+     - opened coasting, rotation kept
+     - loss in the next frame stored
+   * - below both
+     - 2
+     - aborted
+     - none, back to search
+     - ``UW_LOST``
+
+The 7-bit frame sequence number counts every frame opened, from 0 after a core
+reset, whether the frame is then decoded or not. A coasted frame therefore
+takes a number, and an aborted one shows as a skipped number. ``FRAME_COUNT``
+counts the same frames. ``UW_LOST`` comes up to two frames later than in
+release 1.2. Loop frequencies and gains have register presets, so a run can
+lock within its first frame.
+
+The interface between the synchronizer and the deinterleaver keeps its
+signals. A coasted frame's ``frame_end`` comes at the decision that accepts
+the UW after it, together with the next ``frame_start``. After an abort by a
+miss or a relock, the next ``frame_start`` follows one cycle after
+``frame_abort``, so that the deinterleaver frees the pair and records the loss
+before it takes the new frame.
 
 
 Blocks and decoder schedule
