@@ -61,7 +61,7 @@ endef
 
 .PHONY: FORCE floorplan place spares cts route final views image readme-image unit-picture check-floorplan check-floorplan-bad \
   check-floorplan-spare-bad early bench-check ci \
-  signoff memtest-ir clean eco-sources eco-sim
+  signoff memtest-ir clean eco-sources eco-sim eco-bench-check
 
 # FLOORPLAN, PINS AND POWER GRID
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -532,6 +532,11 @@ eco-sources: $(ECO_DESIGN_JSON)
 
 eco-sim: $(ECO_DESIGN_JSON)
 	$(MAKE) sim DESIGN_JSON=$(ECO_DESIGN_JSON) SIM_DIR=$(BUILD)/eco/sim
+
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
+
+eco-bench-check: $(ECO_DESIGN_JSON)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
 
 signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
