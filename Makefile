@@ -61,7 +61,7 @@ endef
 
 .PHONY: FORCE floorplan place spares cts route final views image readme-image unit-picture check-floorplan check-floorplan-bad \
   check-floorplan-spare-bad early bench-check ci \
-  signoff memtest-ir clean eco-sources eco-sim eco-bench-check
+  signoff memtest-ir clean eco-sources eco-cases eco-sim eco-sim-bad eco-bench-check
 
 # FLOORPLAN, PINS AND POWER GRID
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -529,6 +529,29 @@ $(ECO_DESIGN_JSON): design.json $(ECO_PATCHES) $(wildcard rtl/* tb/* model/*.py)
 	python3 scripts/eco_design.py $(ECO_SRC)
 
 eco-sources: $(ECO_DESIGN_JSON)
+
+# The cases that only the 1.3 bench reads are written by the patched generator into tests/cases and
+# committed with it.
+ECO_CASES = reset_coast config_coast flywheel
+
+eco-cases: $(ECO_DESIGN_JSON)
+	python3 $(ECO_SRC)/model/make_cases.py --out tests/cases $(ECO_CASES)
+
+# The 1.3 bench and model on the 1.2 RTL, which has no flywheel, must fail the flywheel run.
+ECO_BAD_SRC = $(BUILD)/eco/bad/src
+ECO_BENCH_PATCHES = eco/design.patch eco/model.patch eco/tb.patch
+
+eco-sim-bad: $(ECO_BENCH_PATCHES) $(wildcard rtl/* tb/* model/*.py) scripts/eco_design.py
+	rm -rf $(ECO_BAD_SRC)
+	mkdir -p $(ECO_BAD_SRC)
+	cp -r rtl tb model design.json $(ECO_BAD_SRC)/
+	for patch in $(ECO_BENCH_PATCHES); do patch -p1 -s -d $(ECO_BAD_SRC) < $$patch; done
+	python3 scripts/eco_design.py $(ECO_BAD_SRC)
+	$(MAKE) sim DESIGN_JSON=$(ECO_BAD_SRC)/design.json SIM_DIR=$(BUILD)/eco/bad/sim SIM_TEST=flywheel > /dev/null \
+	  && { echo "eco-sim-bad: the flywheel run passed on the 1.2 RTL"; exit 1; } || true
+	grep -F 'BENCH FAIL at' $(BUILD)/eco/bad/sim/flywheel.log | grep -F 'FRAME_COUNT after the miss at frame 1'
+	grep -F 'BENCH FAIL at' $(BUILD)/eco/bad/sim/flywheel.log | grep -F 'EVENTS.UW_LOST before the third UW in the fade'
+	grep -E '^BENCH FAIL: [0-9]+ errors in run flywheel' $(BUILD)/eco/bad/sim/flywheel.log
 
 eco-sim: $(ECO_DESIGN_JSON)
 	$(MAKE) sim DESIGN_JSON=$(ECO_DESIGN_JSON) SIM_DIR=$(BUILD)/eco/sim
