@@ -444,7 +444,8 @@ apply from that frame or the next one. ``CARRIER_FREQ``, ``TIMING_STEP``,
      - Meaning
    * - 0
      - ``FRAME_LOCK``
-     - the frame synchronizer is locked to the UW
+     - the frame synchronizer is locked to the UW, also while it coasts over
+       a missed UW (release 1.3)
    * - 1
      - ``SAMPLE_CLOCK_PRESENT``
      - the sample clock monitor sees edges

@@ -358,7 +358,14 @@ position as from search, so a stream that restarts at another place costs what
 it cost in release 1.2.
 
 The miss count is cleared by an accepted UW, by every lock, at ``UW_LOST``, by
-a halt and by a core reset.
+a halt and by a core reset. The synchronizer stays locked while it coasts, and
+a coasted frame takes the channel settings at the decision that opened it, as
+every frame does at its UW.
+
+Note that a ``UW_THRESHOLD`` below about 50 lets the search, and the relock
+check while coasting, lock on random data (about one position in ten at 40).
+The threshold should only be lowered while the synchronizer is locked and not
+coasting.
 
 .. list-table:: Frame synchronizer decisions in lock (release 1.3)
    :header-rows: 1
