@@ -102,6 +102,9 @@ sim:
 SCAN_NETLIST ?= $(BUILD)/flow/3_spares.v
 SCAN_CHAIN_LIST ?= $(BUILD)/flow/scan_chains.txt
 SCAN_DIR ?= $(BUILD)/scan
+# After a metal-only change: the spare cells it took and the chain list of its base.
+SCAN_TAKEN ?=
+SCAN_BASE_CHAINS ?=
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 XCHECK_DIR ?= $(BUILD)/xcheck
 CHECK_WALL_S ?= 300
@@ -132,10 +135,12 @@ $(SCAN_DIR)/chain_lengths.txt: $(SCAN_CHAIN_LIST) scripts/scan_chain_lengths.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_chain_lengths.py --clocks 'clk_core clk_sample clk_out clk_reg' $< $@
 
-# Every flop must be in a chain or be a spare by its connections.
+# Every flop must be in a chain or be a spare by its connections. After a metal-only change,
+# the flops chained beyond the base's list must be exactly the spare flops that it took.
 SCAN_TIE_CELLS = $(subst $() ,:,$(TIEHI_CELL_AND_PORT)):1 $(subst $() ,:,$(TIELO_CELL_AND_PORT)):0
 SCAN_FLOPS_CHECK = python3 scripts/scan_flops.py --chains $(SCAN_CHAIN_LIST) --clock-gates '$(CLOCK_GATE_CELLS)' \
-    --tie-cells '$(SCAN_TIE_CELLS)' --spare-ties '$(SPARE_FLOP_TIES)'
+    --tie-cells '$(SCAN_TIE_CELLS)' --spare-ties '$(SPARE_FLOP_TIES)' \
+    $(if $(SCAN_TAKEN),--taken $(SCAN_TAKEN) --base-chains $(SCAN_BASE_CHAINS))
 
 scan-check: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt scripts/scan_flops.py
 	@$(SCAN_FLOPS_CHECK) $(SCAN_NETLIST) | tee $(SCAN_DIR)/flops.log
