@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/config.mk
+include flow/eco.mk
 
 FLOW_DIR = $(BUILD)/flow
 NETLIST = $(SYNTH_NETLIST)
@@ -508,6 +509,151 @@ base-check-bad: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 	grep -F 'MISS: instance $(BASE_BAD_INSTANCE) ' $(BASE_DIR)/bad/check.log
 	grep -E "^MISS: version of [^ ]+ is '.* changed'" $(BASE_DIR)/bad/check.log
 	grep -F 'base check: FAIL' $(BASE_DIR)/bad/check.log
+
+# METAL-ONLY ECO
+# The change runs only after the base check has passed, on a copy of the base database in a
+# build folder of its own, and leaves build/flow untouched. It reruns when the base, the patch,
+# the script or a setting changes, as the other stages do.
+ECO_DIR = $(BUILD)/eco/flow
+ECO_SETTINGS = $(FINAL_SETTINGS) ECO_PATCH ECO_GROUP_REACH ECO_HOLD_MARGIN
+ECO_OUTPUTS = $(addprefix $(ECO_DIR)/,6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.txt spares_taken.txt)
+ECO_SPEFS = $(addprefix $(ECO_DIR)/6_final_,slow.spef typ.spef fast.spef)
+ECO_WIRES = $(ECO_DIR)/reports/6_eco_wires.txt
+ECO_RUN = ECO_BASE_CHAINS=$(FLOW_DIR)/scan_chains.txt $(PNR) flow/eco.tcl
+
+.PHONY: eco eco-bad eco-base-bad eco-changes-bad
+
+eco: $(ECO_DIR)/6_final.gds $(ECO_SPEFS) $(ECO_WIRES)
+
+$(ECO_DIR)/6_final.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt $(ECO_PATCH) $(CONSTRAINT_FILES) flow/common.tcl \
+  flow/eco.tcl FORCE | base-check
+	$(call stage_sum,$(ECO_SETTINGS))
+
+$(ECO_OUTPUTS) &: $(ECO_DIR)/6_final.sum
+	@mkdir -p $(ECO_DIR)/logs
+	cp $(FLOW_DIR)/6_final.odb $(ECO_DIR)/6_base.odb
+	@echo "6_eco: flow/eco.tcl with $(ECO_PATCH)"
+	@start=$$(date +%s); FLOW_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_PATCH) $(ECO_RUN) > $(ECO_DIR)/logs/6_eco.log 2>&1 \
+	  || { grep -E '^(ECO|FLOW) ERROR' $(ECO_DIR)/logs/6_eco.log || tail -n 30 $(ECO_DIR)/logs/6_eco.log; \
+	       echo "6_eco failed, see $(ECO_DIR)/logs/6_eco.log"; exit 1; }; \
+	  echo "6_eco: done in $$(( $$(date +%s) - start )) s"
+	@grep -E '^eco: [a-z_0-9]+ +[a-z0-9]+ +takes|^eco: (the flops|hold|round)|^(scene|func|shift)' $(ECO_DIR)/logs/6_eco.log
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ > $(ECO_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/6_gds.log; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/6_gds.log
+
+# The per-corner parasitics come from the open extractor, as the hand-off views of the base.
+$(ECO_SPEFS) &: $(ECO_DIR)/6_final.def flow/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF_PREFIX=$(ECO_DIR)/6_final $(OPENROAD) flow/extract.tcl \
+	  > $(ECO_DIR)/logs/6_extract.log 2>&1 || { tail -n 20 $(ECO_DIR)/logs/6_extract.log; exit 1; }
+
+# Cells, pins, grid and fill must equal the base's, and the nets and layers whose wires
+# changed are listed.
+$(ECO_WIRES): $(FLOW_DIR)/6_final.def $(ECO_DIR)/6_final.def scripts/def_changes.py
+	python3 scripts/def_changes.py --tech-lef $(PLATFORM_TECH_LEF) --report $@ $(FLOW_DIR)/6_final.def $(ECO_DIR)/6_final.def
+
+# A patch with an unknown net, a pin the cell lacks, an unknown kind, an output onto a net of
+# the base, a rewired spare and a flop without its pins must stop the stage before any change.
+ECO_BAD_DIR = $(BUILD)/eco/bad
+eco-bad: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt
+	@mkdir -p $(ECO_BAD_DIR)
+	cp $(FLOW_DIR)/6_final.odb $(ECO_BAD_DIR)/6_base.odb
+	FLOW_DIR=$(ECO_BAD_DIR) ECO_PATCH=tests/cases/eco_trial_bad.eco $(ECO_RUN) > $(ECO_BAD_DIR)/eco.log 2>&1 \
+	  && { echo "eco-bad: the stage took a bad patch"; exit 1; } || true
+	grep -F 'eco_trial_bad.eco:3: no net no_such_net in the base' $(ECO_BAD_DIR)/eco.log
+	grep -F 'eco_trial_bad.eco:4: mux2 has no pin Y that the patch may connect' $(ECO_BAD_DIR)/eco.log
+	grep -F "eco_trial_bad.eco:5: unknown kind 'nand3'" $(ECO_BAD_DIR)/eco.log
+	grep -F 'eco_trial_bad.eco:6: output Y may drive a new: net only' $(ECO_BAD_DIR)/eco.log
+	grep -F 'eco_trial_bad.eco:7: spare_front_end_1_nand2_a is a spare cell' $(ECO_BAD_DIR)/eco.log
+	grep -F 'eco_trial_bad.eco:8: a flop takes exactly D= and RESET_B=' $(ECO_BAD_DIR)/eco.log
+	grep -F 'FLOW ERROR: 7 faults in tests/cases/eco_trial_bad.eco, nothing was changed' $(ECO_BAD_DIR)/eco.log
+	@if ls $(ECO_BAD_DIR)/6_final.* > /dev/null 2>&1; then echo "eco-bad: the stage wrote a layout"; exit 1; fi
+
+# A base record with the DEF digest changed must stop the change at the base check, before
+# its stage runs.
+eco-base-bad: $(BASE_RECORD)
+	@mkdir -p $(ECO_BAD_DIR)
+	sed 's/^def_sha256 = .*/def_sha256 = changed/' $(BASE_RECORD) > $(ECO_BAD_DIR)/base_digests.txt
+	$(MAKE) --no-print-directory eco BASE_RECORD=$(ECO_BAD_DIR)/base_digests.txt > $(ECO_BAD_DIR)/eco_base.log 2>&1 \
+	  && { echo "eco-base-bad: the change ran on a base that differs from the record"; exit 1; } || true
+	grep -F 'MISS: def_sha256 = ' $(ECO_BAD_DIR)/eco_base.log
+	grep -F 'base check: FAIL' $(ECO_BAD_DIR)/eco_base.log
+	@if grep -F '6_eco: ' $(ECO_BAD_DIR)/eco_base.log; then echo "eco-base-bad: the stage ran"; exit 1; fi
+
+# A copy of the change's DEF with one taken cell moved one site must fail the comparison.
+eco-changes-bad: $(ECO_DIR)/6_final.def $(ECO_DIR)/spares_taken.txt scripts/def_changes.py scripts/move_instance.py
+	@mkdir -p $(ECO_BAD_DIR)
+	python3 scripts/move_instance.py --instance $$(awk '!/^#/ {print $$1; exit}' $(ECO_DIR)/spares_taken.txt) --sites 1 \
+	  $(ECO_DIR)/6_final.def $(ECO_BAD_DIR)/6_final_moved.def
+	python3 scripts/def_changes.py --tech-lef $(PLATFORM_TECH_LEF) --report $(ECO_BAD_DIR)/wires_moved.txt \
+	  $(FLOW_DIR)/6_final.def $(ECO_BAD_DIR)/6_final_moved.def > $(ECO_BAD_DIR)/changes_moved.log 2>&1 \
+	  && { echo "eco-changes-bad: the comparison passed a moved cell"; exit 1; } || true
+	grep -F 'MISS: section COMPONENTS differs from the base' $(ECO_BAD_DIR)/changes_moved.log
+	grep -E 'MISS: component not in the base: - spare_[a-z_]+_[0-9]+_[a-z0-9_]+ ' $(ECO_BAD_DIR)/changes_moved.log
+	grep -F 'def changes: FAIL' $(ECO_BAD_DIR)/changes_moved.log
+
+# CHECKS ON THE ECO LAYOUT
+# The scan check, the spare report and the floorplan check read the change's chain list and
+# its list of taken spares. Each bad variant gives them the list without its first taken flop,
+# a spare used without being listed, which each must fail on. The X check reads neither list.
+ECO_TAKEN = $(ECO_DIR)/spares_taken.txt
+ECO_BAD_TAKEN = $(ECO_BAD_DIR)/spares_taken.txt
+ECO_SCAN = SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt \
+  SCAN_BASE_CHAINS=$(FLOW_DIR)/scan_chains.txt
+ECO_FLOORPLAN = CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk
+
+.PHONY: eco-scan-check eco-scan-check-bad eco-spare-report eco-spare-report-bad eco-check-floorplan \
+  eco-check-floorplan-bad eco-x-check eco-checks
+
+eco-checks: eco-scan-check eco-scan-check-bad eco-spare-report eco-spare-report-bad eco-check-floorplan \
+  eco-check-floorplan-bad eco-x-check eco-bad eco-base-bad eco-changes-bad
+
+$(ECO_BAD_TAKEN): $(ECO_TAKEN)
+	@mkdir -p $(@D)
+	awk '!/^#/ && $$3 == "flop" && !dropped {dropped = 1; next} 1' $< > $@
+	@if cmp -s $< $@; then echo "$<: no taken flop to leave off"; rm $@; exit 1; fi
+
+eco-scan-check: eco
+	$(MAKE) --no-print-directory scan-check $(ECO_SCAN) SCAN_TAKEN=$(ECO_TAKEN) SCAN_DIR=$(BUILD)/eco/scan
+
+eco-scan-check-bad: eco $(ECO_BAD_TAKEN)
+	$(MAKE) --no-print-directory scan-check $(ECO_SCAN) SCAN_TAKEN=$(ECO_BAD_TAKEN) SCAN_DIR=$(ECO_BAD_DIR)/scan \
+	  > $(ECO_BAD_DIR)/scan_check.log 2>&1 && { echo "eco-scan-check-bad: the check passed an unlisted spare"; exit 1; } || true
+	grep -E 'scan-check: flop spare_[a-z_]+_[0-9]+_flop is chained, but is in no chain of ' $(ECO_BAD_DIR)/scan_check.log
+	grep -F 'scan-check: FAILED: 1 flops differ between the chains added to the base and the taken spares' \
+	  $(ECO_BAD_DIR)/scan_check.log
+
+eco-spare-report: eco
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  SPARE_CORNER=$$corner SPARE_DEF=$(ECO_DIR)/6_final.def SPARE_SPEF=$(ECO_DIR)/6_final_$$corner.spef \
+	    SPARE_TAKEN=$(ECO_TAKEN) SPARE_REPORT=$(ECO_DIR)/reports/6_eco_spares_$$corner.txt \
+	    $(OPENROAD) scripts/spare_report.tcl > $(ECO_DIR)/logs/spare_report_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Spare groups and\|^spare report:/,$$p' $(ECO_DIR)/logs/spare_report_$$corner.log; echo; \
+	done; exit $$status
+
+eco-spare-report-bad: eco $(ECO_BAD_TAKEN)
+	SPARE_CORNER=slow SPARE_DEF=$(ECO_DIR)/6_final.def SPARE_SPEF=$(ECO_DIR)/6_final_slow.spef SPARE_TAKEN=$(ECO_BAD_TAKEN) \
+	  SPARE_REPORT=$(ECO_BAD_DIR)/spares_slow.txt $(OPENROAD) scripts/spare_report.tcl > $(ECO_BAD_DIR)/spare_report.log 2>&1 \
+	  && { echo "eco-spare-report-bad: the report passed an unlisted spare"; exit 1; } || true
+	grep -E 'MISS: group spare_[a-z_]+_[0-9]+ holds 0 flops' $(ECO_BAD_DIR)/spare_report.log
+	grep -E 'MISS: group spare_[a-z_]+_[0-9]+ holds \{.*\}, not the planned' $(ECO_BAD_DIR)/spare_report.log
+	grep -F 'spare report: FAIL' $(ECO_BAD_DIR)/spare_report.log
+
+eco-check-floorplan: eco
+	$(ECO_FLOORPLAN) CHECK_TAKEN=$(ECO_TAKEN) $(OPENROAD) scripts/check_floorplan.tcl
+
+eco-check-floorplan-bad: eco $(ECO_BAD_TAKEN)
+	$(ECO_FLOORPLAN) CHECK_TAKEN=$(ECO_BAD_TAKEN) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(ECO_BAD_DIR)/check_floorplan.log 2>&1 \
+	  && { echo "eco-check-floorplan-bad: the check passed an unlisted spare"; exit 1; } || true
+	grep -E 'MISS: spare group at .* holds \{.*\}, not the planned' $(ECO_BAD_DIR)/check_floorplan.log
+	grep -E 'floorplan check: [0-9]+ misses' $(ECO_BAD_DIR)/check_floorplan.log
+
+# The X check after reset on the change's routed netlist, with the RTL of the base.
+eco-x-check: eco
+	$(MAKE) --no-print-directory x-check XCHECK_NETLIST=$(ECO_DIR)/6_final.v XCHECK_DIR=$(BUILD)/eco/xcheck
 
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command.

@@ -271,3 +271,12 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 731,880
+   * - trial metal-only change on the 1.2 base (``tests/cases/eco_trial.eco``)
+     - eco_stage.rst
+     - ECO GDS; sign-off slack check only
+     - +0.300 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - n/a (incremental)
+     - 0
+     - 731,880 (the base's, no cell added)

@@ -246,13 +246,17 @@ if {$places ne "" && ![file readable $places]} {
 
 # LAYERS
 # Signal wires and pins stay on Metal1 to Metal5, and nothing of the block lies on TopMetal2.
-proc shape_layers {shape} {
+proc shape_layers {shape {block_via getBlockVia}} {
   if {![$shape isVia]} { return [[$shape getTechLayer] getName] }
   set via [$shape getTechVia]
-  if {$via eq "NULL"} { set via [$shape getBlockVia] }
+  if {$via eq "NULL"} { set via [$shape $block_via] }
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
+# A routed wire is read path by path, since the database gives its shapes only that way.
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
   set layers {}
@@ -267,7 +271,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] { lappend layers {*}[shape_layers $shape] }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} { lappend layers {*}[shape_layers [$path_shape cget -shape] getVia] }
+    }
   }
   foreach layer [lsort -unique $layers] {
     if {$layer eq "TopMetal2" || (!$supply && $layer ni $signal_layers)} { miss "net [$net getName] has shapes on $layer" }
@@ -514,7 +521,16 @@ proc region_at {x y} {
   return ""
 }
 
-set groups [spare_groups]
+# After a metal-only change CHECK_TAKEN lists the spare cells that it took, which then count
+# as used cells of their groups.
+set taken {}
+set taken_lines {}
+if {[info exists ::env(CHECK_TAKEN)] && $::env(CHECK_TAKEN) ne ""} {
+  lassign [read_spares_taken $::env(CHECK_TAKEN)] taken taken_lines taken_misses
+  foreach line $taken_misses { miss [string range $line 6 end] }
+}
+set groups [spare_groups $taken]
+foreach line [check_spares_taken $taken_lines $groups $core_x $core_y] { miss [string range $line 6 end] }
 set region_counts {}
 set domain_counts {}
 set spare_cells {}
@@ -522,7 +538,7 @@ foreach group $groups {
   set x [um [dict get $group x]]
   set y [um [dict get $group y]]
   set place [format "(%.1f, %.1f)" [expr {$x - $core_x}] [expr {$y - $core_y}]]
-  set cells [dict get $group cells]
+  set cells [concat [dict get $group cells] [dict get $group taken]]
   foreach inst $cells { dict set spare_cells $inst 1 }
   set masters [lsort [lmap inst $cells { [$inst getMaster] getName }]]
   if {$masters ne $planned_cells} { miss "spare group at $place holds {$masters}, not the planned {$planned_cells}" }
@@ -540,7 +556,8 @@ foreach group $groups {
   } else {
     dict incr region_counts $region
   }
-  foreach flop [dict get $group flops] {
+  set taken_flops [lmap inst [dict get $group taken] { expr {[[$inst getMaster] getName] in $scan_masters ? $inst : [continue]} }]
+  foreach flop [concat [dict get $group flops] $taken_flops] {
     set name [plain_name $flop]
     if {![dict exists $domain $name]} {
       miss "spare flop $name at $place is on no clock"
@@ -565,7 +582,7 @@ foreach {clock least} $spare_domain_plan {
   set count [expr {[dict exists $domain_counts $clock] ? [dict get $domain_counts $clock] : 0}]
   if {$count < $least} { miss "$clock clocks $count spare flops, fewer than $least" }
 }
-puts "spares: [llength $groups] groups, flops by domain {$domain_counts}"
+puts "spares: [llength $groups] groups, flops by domain {$domain_counts}, [dict size $taken] cells taken"
 
 # SPREAD
 # Manhattan distance from the centre of every logic cell to the nearest group.

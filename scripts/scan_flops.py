@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--clock-gates", required=True, help="clock gate cells, which are no flops")
     parser.add_argument("--tie-cells", required=True, help="CELL:PIN:LEVEL for each tie cell")
     parser.add_argument("--spare-ties", required=True, help="PIN:LEVEL that a spare flop holds by tie cells")
+    parser.add_argument("--taken", help="spare cells that a metal-only change took: instance patch_name kind group x y")
+    parser.add_argument("--base-chains", help="chain list of the base that the change started from")
     parser.add_argument("netlist")
     args = parser.parse_args()
 
@@ -38,6 +40,36 @@ def main():
         fail(f"cannot read {args.chains}: {error.strerror}")
     if not chained:
         fail(f"{args.chains} lists no flops")
+
+    # A metal-only change may chain only the spare flops that it lists as taken, and every one
+    # of them.
+    taken = set()
+    base_chained = set()
+    if args.taken or args.base_chains:
+        if not (args.taken and args.base_chains):
+            fail("--taken and --base-chains go together")
+        try:
+            for number, line in enumerate(open(args.taken), 1):
+                fields = line.split()
+                if not fields or line.startswith("#"):
+                    continue
+                if len(fields) != 6:
+                    fail(f"{args.taken}:{number}: not 'instance patch_name kind group x y': {line.strip()}")
+                if fields[2] == "flop":
+                    taken.add(fields[0])
+            for line in open(args.base_chains):
+                fields = line.split()
+                if len(fields) == 4 and not line.startswith("#"):
+                    base_chained.add(fields[3])
+        except OSError as error:
+            fail(f"cannot read {error.filename}: {error.strerror}")
+        added = chained - base_chained
+        for name in sorted(added - taken):
+            print(f"scan-check: flop {name} is chained, but is in no chain of {args.base_chains} and not in {args.taken}")
+        for name in sorted(taken - chained):
+            print(f"scan-check: taken flop {name} is in no chain")
+        if added != taken:
+            fail(f"{len(added ^ taken)} flops differ between the chains added to the base and the taken spares")
     try:
         text = open(args.netlist).read()
     except OSError as error:
@@ -103,6 +135,9 @@ def main():
         print(f"scan-check: flop {name} is in no chain and is no spare")
     if strays:
         fail(f"{len(strays)} flops are in no chain and are no spares")
+    if taken:
+        print(f"scan-check: {in_chains - len(taken)} flops of {args.base_chains} and {len(taken)} taken spare flops "
+              f"in the chains")
     print(f"scan-check: {in_chains} flops in the chains, {len(spares)} spare flops out of them "
           f"({', '.join(f'{pin} at {value}' for pin, value in spare_ties.items())} by tie cells, outputs open)")
 

@@ -48,9 +48,26 @@ proc um {dbu} {
 }
 
 # GROUPS
+# After a metal-only change SPARE_TAKEN lists the spare cells that it took, which then count
+# as used cells of their groups.
 source [file join [file dirname [info script]] spare_groups.tcl]
-set groups [spare_groups]
+set taken {}
+set taken_lines {}
+set misses {}
+if {[info exists ::env(SPARE_TAKEN)] && $::env(SPARE_TAKEN) ne ""} {
+  lassign [read_spares_taken $::env(SPARE_TAKEN)] taken taken_lines misses
+}
+set groups [spare_groups $taken]
 if {![llength $groups]} { give_up "no spare groups in $::env(SPARE_DEF)" }
+lappend misses {*}[check_spares_taken $taken_lines $groups [um $core_x] [um $core_y]]
+
+# Every group holds the planned cells, counting those taken.
+set planned_cells {}
+foreach name [list SPARE_FLOP SPARE_GATES TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT] {
+  if {![info exists ::env($name)]} { give_up "$name is not set" }
+}
+set planned_cells [lsort [concat $::env(SPARE_FLOP) $::env(SPARE_GATES) [lrepeat 2 [lindex $::env(TIEHI_CELL_AND_PORT) 0]] \
+  [lrepeat 2 [lindex $::env(TIELO_CELL_AND_PORT) 0]]]]
 
 proc region_at {x y} {
   global core_x core_y
@@ -88,8 +105,7 @@ foreach clock $clocks {
 
 # INSERTION
 # A spare flop's domain is the clock that reaches its clock pin, and its insertion delay
-# counts from that clock's port.
-set misses {}
+# counts from that clock's port. A taken flop is timed as well.
 set rows {}
 set cell_lines {}
 set area 0.0
@@ -104,14 +120,18 @@ foreach entry [lsort -dictionary -index 0 $named] {
   set y [dict get $group y]
   set region [region_at $x $y]
   dict incr region_counts $region
-  foreach inst [dict get $group cells] {
+  set used [dict get $group taken]
+  foreach inst [concat [dict get $group cells] $used] {
     dict set spare_cells $inst 1
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   lappend cell_lines "$name: [lsort [lmap inst [dict get $group cells] { $inst getName }]]"
+  if {[llength $used]} { lappend cell_lines "$name, taken: [lsort [lmap inst $used { $inst getName }]]" }
+  set masters [lsort [lmap inst [concat [dict get $group cells] $used] { [$inst getMaster] getName }]]
+  if {$masters ne $planned_cells} { lappend misses "MISS: group $name holds {$masters}, not the planned {$planned_cells}" }
 
-  set flops [dict get $group flops]
+  set flops [concat [dict get $group flops] [lmap inst $used { expr {[[$inst getMaster] getName] eq $::env(SPARE_FLOP) ? $inst : [continue]} }]]
   if {[llength $flops] != 1} { lappend misses "MISS: group $name holds [llength $flops] flops" }
   foreach flop $flops {
     set pin ""
@@ -136,9 +156,9 @@ foreach entry [lsort -dictionary -index 0 $named] {
       set insertion_text [format %.3f $insertion]
     }
     dict incr domain_counts $domain
-    lappend rows [format "%-24s %-14s %-20s %-10s %5d %12s" $name $region \
+    lappend rows [format "%-24s %-14s %-20s %-10s %5d %5d %12s" $name $region \
       [format "(%.1f, %.1f)" [um [expr {$x - $core_x}]] [um [expr {$y - $core_y}]]] $domain \
-      [llength [dict get $group cells]] $insertion_text]
+      [llength [dict get $group cells]] [llength $used] $insertion_text]
   }
 }
 
@@ -169,9 +189,11 @@ set lines {}
 lappend lines "Spare groups and their flops' clock insertion at the $corner corner, func mode, propagated clocks"
 lappend lines "Layout $::env(SPARE_DEF)"
 lappend lines "Parasitics $::env(SPARE_SPEF)"
+if {[dict size $taken]} { lappend lines "Taken cells $::env(SPARE_TAKEN)" }
 lappend lines "Places are the centroids of the groups' cells in core coordinates. Insertion counts from the clock port, no OCV derate."
+lappend lines "Cells are the spare and tie cells left, taken the cells that a metal-only change took."
 lappend lines ""
-lappend lines [format "%-24s %-14s %-20s %-10s %5s %12s" group region "place um" domain cells "insertion ns"]
+lappend lines [format "%-24s %-14s %-20s %-10s %5s %5s %12s" group region "place um" domain cells taken "insertion ns"]
 lappend lines {*}$rows
 lappend lines ""
 dict for {region boxes} $::env(SPARE_REGIONS) {
@@ -181,7 +203,8 @@ dict for {region boxes} $::env(SPARE_REGIONS) {
 foreach clock $clocks {
   lappend lines [format "domain  %-14s %3d groups" $clock [expr {[dict exists $domain_counts $clock] ? [dict get $domain_counts $clock] : 0}]]
 }
-lappend lines [format "total   %d groups, %d cells, %.1f um2" [llength $groups] [dict size $spare_cells] $area]
+lappend lines [format "total   %d groups, %d cells, %.1f um2, %d taken" [llength $groups] [dict size $spare_cells] $area \
+  [dict size $taken]]
 lappend lines [format "spread  %.1f um (Manhattan) from %s to its nearest group" [um $spread] $farthest]
 if {[llength $misses]} {
   set verdict [list {*}$misses "spare report: FAIL, [llength $misses] misses"]
@@ -193,5 +216,6 @@ file mkdir [file dirname $::env(SPARE_REPORT)]
 set file [open $::env(SPARE_REPORT) w]
 puts $file [join [concat $lines [list "" "Cells of each group"] $cell_lines [list ""] $verdict] \n]
 close $file
-puts [join [concat $lines [list ""] $verdict] \n]
+# One line a print, because the log repeated pieces of a single print of several kilobytes.
+foreach line [concat $lines [list ""] $verdict] { puts $line }
 if {[llength $misses]} { exit 1 }

@@ -212,6 +212,8 @@ placed DEF.
 | `make unit-picture` | `runs/floorplan_units.png`, the placed cells coloured by unit group |
 | `make scan-check`, `make x-check` | a shift through every scan chain with every SRAM enable held low, and the four-state check of the control outputs after reset |
 | `make equiv` | the equivalence of the placed netlist with the RTL |
+| `make eco ECO_PATCH=FILE` | a metal-only change on the rebuilt 1.2 base, after the base check, in `build/eco/flow`: database, DEF, GDS, netlist, parasitics, chain list, the spare cells taken, and the nets and layers changed |
+| `make eco-checks` | the scan shift, spare report, floorplan and X checks on the ECO layout, and the bad inputs that the stage and its list-reading checks must fail on |
 
 Each layout stage saves a database and a DEF under `build/flow`, and runs
 again only when the content of its inputs or settings changes. Every layout
