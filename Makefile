@@ -651,9 +651,10 @@ eco-check-floorplan-bad: eco $(ECO_BAD_TAKEN)
 	grep -E 'MISS: spare group at .* holds \{.*\}, not the planned' $(ECO_BAD_DIR)/check_floorplan.log
 	grep -E 'floorplan check: [0-9]+ misses' $(ECO_BAD_DIR)/check_floorplan.log
 
-# The X check after reset on the change's routed netlist, with the RTL of the base.
-eco-x-check: eco
-	$(MAKE) --no-print-directory x-check XCHECK_NETLIST=$(ECO_DIR)/6_final.v XCHECK_DIR=$(BUILD)/eco/xcheck
+# The X check after reset on the patched RTL and the change's routed netlist.
+eco-x-check: eco $(ECO_DESIGN_JSON)
+	$(MAKE) --no-print-directory x-check DESIGN_JSON=$(ECO_DESIGN_JSON) XCHECK_NETLIST=$(ECO_DIR)/6_final.v \
+	  XCHECK_DIR=$(BUILD)/eco/xcheck
 
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command.
