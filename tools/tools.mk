@@ -202,3 +202,9 @@ TOOL_VERSIONS = for command in $(TOOL_VERSION_COMMANDS); do \
 .PHONY: tool-versions
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# WEAK-SIGNAL MEASUREMENT
+# One draw a run, on one thread, so that several draws can run side by side.
+WEAK_SIM_WALL_S ?= 900
+WEAK_SIM = timeout $(WEAK_SIM_WALL_S) poppy sim --top weak_measure_tb --timescale $(BENCH_TIMESCALE) --threads 1 --seed 1 \
+    -DFUNCTIONAL $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) $(WEAK_RTL) $(WEAK_BENCH)
