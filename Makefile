@@ -453,6 +453,71 @@ spare-report-bad:
 	grep -F 'spare report: no spare groups in tests/cases/clock_no_sinks.def' $(FLOW_DIR)/logs/spare_report_bad.log
 	grep -F 'spare report: FAIL' $(FLOW_DIR)/logs/spare_report_bad.log
 
+# WEAK SIGNAL
+# Figures of the weak case at release 1.2, outside CI. weak-model runs the model's own receiver
+# over many draws of the weak case at two levels, weak-draws runs the RTL on the committed weak
+# case and on other draws at its level. WEAK_MODEL may name a patched copy of the model.
+WEAK_DIR = $(BUILD)/weak
+WEAK_MODEL ?= model
+WEAK_JOBS ?= 4
+WEAK_LEVELS ?= 4.1,4.5
+WEAK_MODEL_DRAWS ?= 500
+WEAK_SEEDS ?= $(shell seq 1 24)
+WEAK_DRAW_LEVEL ?= 4.5
+
+.PHONY: weak-model weak-model-bad
+
+weak-model:
+	python3 scripts/weak_model_stats.py --model $(WEAK_MODEL) --out $(WEAK_DIR)/model --levels $(WEAK_LEVELS) \
+	  --draws $(WEAK_MODEL_DRAWS) --jobs $(WEAK_JOBS)
+
+# A copy of the model whose synchronizer needs a score above the threshold, not at it, must fail
+# on a frame lost with a unique word that scored exactly 58.
+weak-model-bad:
+	@mkdir -p $(WEAK_DIR)/bad_model
+	cp model/wigeon_model.py model/make_cases.py $(WEAK_DIR)/bad_model/
+	sed -i 's/if scores\[self.rotation\] >= self.threshold:/if scores[self.rotation] > self.threshold:/; s/elif max(scores) >= self.threshold:/elif max(scores) > self.threshold:/' \
+	  $(WEAK_DIR)/bad_model/wigeon_model.py
+	@if cmp -s model/wigeon_model.py $(WEAK_DIR)/bad_model/wigeon_model.py; then \
+	  echo "weak-model-bad: the threshold test was not found in the model"; exit 1; fi
+	python3 scripts/weak_model_stats.py --model $(WEAK_DIR)/bad_model --out $(WEAK_DIR)/bad_model/run --levels 4.1 \
+	  --draws 24 --jobs $(WEAK_JOBS) > $(WEAK_DIR)/bad_model/run.log 2>&1 \
+	  && { echo "weak-model-bad: the figures passed a synchronizer that ignores a score of 58"; exit 1; } || true
+	grep -m 3 -E 'weak-model: FAULT .* lost with UW score 58 ' $(WEAK_DIR)/bad_model/run.log
+	grep -E '^weak-model: FAILED' $(WEAK_DIR)/bad_model/run.log
+
+WEAK_RTL ?= $(DESIGN_RTL)
+WEAK_BENCH = tests/weak/weak_measure_tb.sv
+WEAK_DRAWS = $(WEAK_DIR)/draws
+WEAK_NAMES = weak $(foreach seed,$(WEAK_SEEDS),weak_$(subst .,p,$(WEAK_DRAW_LEVEL))_s$(seed))
+WEAK_REPORT = python3 scripts/weak_rtl_report.py --model $(WEAK_MODEL) --draws $(WEAK_DRAWS)
+
+.PHONY: weak-draws weak-draws-bad
+
+# The committed case is written again beside the draws, and must equal tests/cases.
+weak-draws:
+	@mkdir -p $(WEAK_DRAWS)/logs
+	python3 scripts/weak_draw.py --model $(WEAK_MODEL) --out $(WEAK_DRAWS) --committed tests/cases \
+	  --es-n0 $(WEAK_DRAW_LEVEL) $(WEAK_SEEDS)
+	@echo "simulating $(words $(WEAK_NAMES)) draws, $(WEAK_JOBS) at a time"
+	@printf '%s\n' $(WEAK_NAMES) | xargs -P $(WEAK_JOBS) -I NAME sh -c \
+	  '$(WEAK_SIM) +samples=$(WEAK_DRAWS)/NAME.samples.hex +frames=$(WEAK_DRAWS)/NAME.frames.hex \
+	    +log=$(WEAK_DRAWS)/logs/NAME.log > $(WEAK_DRAWS)/logs/NAME.sim.log 2>&1 \
+	    && grep "^weak-measure: " $(WEAK_DRAWS)/logs/NAME.sim.log | sed "s/^/NAME: /" \
+	    || { tail -n 20 $(WEAK_DRAWS)/logs/NAME.sim.log; echo "NAME: the simulation failed"; exit 255; }'
+	$(WEAK_REPORT) --logs $(WEAK_DRAWS)/logs --out $(WEAK_DRAWS)/report_$(subst .,p,$(WEAK_DRAW_LEVEL)) $(WEAK_NAMES)
+
+# The log of the committed case with one decoded byte changed must fail, because the reference
+# decoder gives another byte from the soft data that the run stored.
+weak-draws-bad:
+	@mkdir -p $(WEAK_DRAWS)/bad
+	@test -f $(WEAK_DRAWS)/logs/weak.log || { echo "weak-draws-bad: run make weak-draws first"; exit 1; }
+	awk '!done && /^B 0 / {$$4 = 255 - $$4; done = 1} 1' $(WEAK_DRAWS)/logs/weak.log > $(WEAK_DRAWS)/bad/weak.log
+	$(WEAK_REPORT) --logs $(WEAK_DRAWS)/bad --out $(WEAK_DRAWS)/bad weak > $(WEAK_DRAWS)/bad/report.log 2>&1 \
+	  && { echo "weak-draws-bad: the report passed a changed byte"; exit 1; } || true
+	grep -E 'weak-draws: FAULT weak: frame 0: channel 0 decoded .*, the reference decoder gives' $(WEAK_DRAWS)/bad/report.log
+	grep -E '^weak-draws: FAILED' $(WEAK_DRAWS)/bad/report.log
+
 # SIGN-OFF CHECKS
 bench-check:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench

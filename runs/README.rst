@@ -271,6 +271,15 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 731,880
+   * - weak signal at release 1.2, model and RTL draws
+     - weak_signal.rst
+     - simulation only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - trial metal-only change on the 1.2 base (``tests/cases/eco_trial.eco``)
      - eco_stage.rst
      - ECO GDS; sign-off slack check only
