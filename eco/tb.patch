@@ -4,8 +4,8 @@
    localparam real CORE_MHZ       = 117.76;
    localparam real MIN_MBPS       = 12.6;
  
-+  // Bounds of the weak run, counted from the first lock of each case. Both stay at zero until the
-+  // measured bounds are set.
++  // Bounds of the weak run, counted from the first lock of each case. Release 1.2 decodes both cases
++  // whole and without a bit error (runs/weak_signal.rst, and its bench), so both bounds are zero.
 +  localparam int WEAK_FRAMES_LOST = 0;
 +  localparam int WEAK_BIT_ERRORS  = 0;
 +
