@@ -1,4 +1,4 @@
-array set option {-includes {} -threads 4 -wall 3600}
+array set option {-includes {} -threads 4 -wall 3600 -golden {}}
 array set option $argv
 foreach key {-top -rtl -libs -clocks -hints -netlist -out} {
     if {![info exists option($key)]} {
@@ -6,7 +6,7 @@ foreach key {-top -rtl -libs -clocks -hints -netlist -out} {
         exit 5
     }
 }
-foreach file [list $option(-netlist) $option(-hints)] {
+foreach file [concat [list $option(-netlist) $option(-hints)] $option(-golden)] {
     if {![file exists $file]} {
         puts stderr "equiv.tcl: $file does not exist"
         exit 5
@@ -52,29 +52,43 @@ if {$status != 0} {
 }
 
 # CANDIDATE
-# A copy of the netlist without the scan outputs, which become plain wires.
-set channel [open $option(-netlist)]
-set text [read $channel]
-close $channel
-set header_end [string first ";" $text [string first "module $option(-top)" $text]]
-if {$header_end < 0} {
-    puts stderr "equiv.tcl: no module $option(-top) in $option(-netlist)"
-    exit 5
+# A copy of a netlist without the scan outputs, which become plain wires.
+proc copy_without_scan_out {top source target} {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    set header_end [string first ";" $text [string first "module $top" $text]]
+    if {$header_end < 0} {
+        puts stderr "equiv.tcl: no module $top in $source"
+        exit 5
+    }
+    set header [string range $text 0 $header_end]
+    set removed [regsub -all {([(,]\s*)scan_out(\s*)(?=[,)])} $header {\1\2} header]
+    regsub -all {,\s*,} $header {,} header
+    regsub -all {\(\s*,} $header {(} header
+    regsub -all {,(\s*)\)} $header {\1)} header
+    set body [string range $text [expr {$header_end + 1}] end]
+    set declared [regsub {output(\s+\[[0-9]+:[0-9]+\])?\s+scan_out\s*;} $body {wire\1 scan_out;} body]
+    if {$removed != 1 || $declared != 1} {
+        puts stderr "equiv.tcl: scan_out was not found once in the port list and declarations of $source"
+        exit 5
+    }
+    set channel [open $target w]
+    puts -nonewline $channel "$header$body"
+    close $channel
 }
-set header [string range $text 0 $header_end]
-set removed [regsub -all {([(,]\s*)scan_out(\s*)(?=[,)])} $header {\1\2} header]
-regsub -all {,\s*,} $header {,} header
-regsub -all {\(\s*,} $header {(} header
-regsub -all {,(\s*)\)} $header {\1)} header
-set body [string range $text [expr {$header_end + 1}] end]
-set declared [regsub {output(\s+\[[0-9]+:[0-9]+\])?\s+scan_out\s*;} $body {wire\1 scan_out;} body]
-if {$removed != 1 || $declared != 1} {
-    puts stderr "equiv.tcl: scan_out was not found once in the port list and declarations"
-    exit 5
+copy_without_scan_out $option(-top) $option(-netlist) $work/in/net.v
+
+# GOLDEN
+# The reference from the RTL, or a netlist given in its place. The boxes of the reference
+# serve both.
+set golden in/ref.v
+set coarse_cells true
+if {$option(-golden) ne ""} {
+    copy_without_scan_out $option(-top) $option(-golden) $work/in/golden.v
+    set golden in/golden.v
+    set coarse_cells false
 }
-set channel [open $work/in/net.v w]
-puts -nonewline $channel "$header$body"
-close $channel
 
 # JOB
 # An x of the RTL may take any value only where the reference says that the RTL leaves one.
@@ -82,21 +96,21 @@ set channel [open $work/in/ref.found]
 set findings [read $channel]
 close $channel
 set golden_x free
-if {[regexp -line {^(x|undriven|full_case|parallel_case)\M} $findings]} {
+if {$golden eq "in/ref.v" && [regexp -line {^(x|undriven|full_case|parallel_case)\M} $findings]} {
     set golden_x dont_care
 }
 set quoted_libs [lmap liberty $option(-libs) { format '%s' [exec realpath $liberty] }]
 set quoted_clocks [lmap clock $option(-clocks) { format '%s' $clock }]
 set channel [open $work/job.yaml w]
 puts $channel "input_paths:"
-puts $channel "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+puts $channel "  - \['$golden', 'in/ref.v.boxes'\]"
 puts $channel "  - \['in/net.v', 'in/ref.v.boxes'\]"
 puts $channel "verilog_design1_top: '$option(-top)'"
 puts $channel "verilog_design2_top: '$option(-top)'"
 puts $channel "liberty_files: \[[join $quoted_libs {, }]\]"
 puts $channel "mode: replace"
 puts $channel "golden_x: $golden_x"
-puts $channel "coarse_cells: true"
+puts $channel "coarse_cells: $coarse_cells"
 puts $channel "clock: \[[join $quoted_clocks {, }]\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"

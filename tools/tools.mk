@@ -77,11 +77,20 @@ EQUIV_NETLIST ?= $(BUILD)/flow/3_spares.v
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_WALL_S ?= 3600
 
-.PHONY: equiv
+# With EQUIV_GOLDEN the netlist is compared with that netlist instead of the RTL.
+EQUIV_GOLDEN ?=
+EQUIV_RUN = tclsh tools/equiv.tcl -top '$(DESIGN_TOP)' -rtl '$(DESIGN_RTL)' -includes '$(DESIGN_INCLUDES)' \
+    -libs '$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' -clocks '$(DESIGN_CLOCKS)' -hints '$(SYNTH_HINTS)' \
+    $(if $(EQUIV_GOLDEN),-golden '$(EQUIV_GOLDEN)') -netlist '$(EQUIV_NETLIST)' -out '$(EQUIV_DIR)' \
+    -threads $(THREADS) -wall $(EQUIV_WALL_S)
+
+.PHONY: equiv equiv-run
 equiv: $(SYNTH_NETLIST)
-	tclsh tools/equiv.tcl -top '$(DESIGN_TOP)' -rtl '$(DESIGN_RTL)' -includes '$(DESIGN_INCLUDES)' \
-	    -libs '$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' -clocks '$(DESIGN_CLOCKS)' -hints '$(SYNTH_HINTS)' \
-	    -netlist '$(EQUIV_NETLIST)' -out '$(EQUIV_DIR)' -threads $(THREADS) -wall $(EQUIV_WALL_S)
+	$(EQUIV_RUN)
+
+# The same check on netlists that the caller has built, none of which it rebuilds.
+equiv-run:
+	$(EQUIV_RUN)
 
 # SIMULATION
 SIM_TEST ?= workload
