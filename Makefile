@@ -773,6 +773,74 @@ ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
 eco-bench-check: $(ECO_DESIGN_JSON)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_bench
 
+# The patched RTL is synthesized on its own, as the reference of the equivalence checks.
+eco-synth: $(ECO_DESIGN_JSON)
+	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD=$(BUILD)/eco
+
+# FLYWHEEL PATCH ON THE NETLIST
+# The spare-cell patch is applied to the routed 1.2 netlist for the equivalence checks alone.
+# The layout stage applies the same patch to the database. ECO_BASE may name the folder of a
+# base that was built elsewhere.
+ECO_BASE ?= $(FLOW_DIR)
+ECO_PATCH ?= eco/flywheel.eco
+ECO_NETLIST_DIR = $(BUILD)/eco/netlist
+ECO_NETLIST = $(ECO_NETLIST_DIR)/$(DESIGN_TOP).v
+ECO_APPLY = python3 scripts/apply_eco_netlist.py $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) \
+  --def $(ECO_BASE)/6_final.def --clock-of 'u_demod.u_frame_sync.frame_lock$$_DFFE_PP0P_'
+ECO_EQUIV = $(MAKE) equiv-run DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD=$(BUILD)/eco
+
+.PHONY: eco-synth eco-netlist eco-netlist-bad eco-equiv eco-equiv-netlist eco-equiv-synth eco-equiv-rtl eco-equiv-bad
+
+eco-netlist: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_PATCH) $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def scripts/apply_eco_netlist.py
+	@mkdir -p $(@D)
+	$(ECO_APPLY) --record $(ECO_NETLIST_DIR)/spares_taken.tsv $(ECO_PATCH) $(ECO_BASE)/6_final.v $@
+
+# A patch with a missing net, instance, kind or pin, or more spares of a kind than a small
+# netlist of one spare group holds, must be refused before anything is written.
+eco-netlist-bad:
+	@mkdir -p $(ECO_NETLIST_DIR)/bad
+	rm -f $(ECO_NETLIST_DIR)/bad/refused.v
+	python3 scripts/apply_eco_netlist.py --lib $(CELL_LIB_SLOW) tests/cases/flywheel_refused.eco \
+	  tests/cases/flywheel_refused.v $(ECO_NETLIST_DIR)/bad/refused.v > $(ECO_NETLIST_DIR)/bad/refused.log 2>&1 \
+	  && { echo "eco-netlist-bad: a bad patch was applied"; exit 1; } || true
+	grep -F 'flywheel_refused.eco:1: no net no_such_net in the netlist' $(ECO_NETLIST_DIR)/bad/refused.log
+	grep -F 'flywheel_refused.eco:2: no instance no_such_cell in the netlist' $(ECO_NETLIST_DIR)/bad/refused.log
+	grep -F "flywheel_refused.eco:3: unknown kind 'nand3'" $(ECO_NETLIST_DIR)/bad/refused.log
+	grep -F 'flywheel_refused.eco:4: no connected pin q_reg/Q_N in the netlist' $(ECO_NETLIST_DIR)/bad/refused.log
+	grep -F 'flywheel_refused.eco:4: no free spare mux2 is left' $(ECO_NETLIST_DIR)/bad/refused.log
+	grep -F 'apply_eco_netlist: 5 faults in tests/cases/flywheel_refused.eco, nothing was written' \
+	  $(ECO_NETLIST_DIR)/bad/refused.log
+	@if [ -e $(ECO_NETLIST_DIR)/bad/refused.v ]; then echo "eco-netlist-bad: a netlist was written"; exit 1; fi
+
+# The patched netlist is proved against the patched RTL synthesized on its own, and that
+# netlist against the patched RTL, so that the two proofs carry the patch to the RTL.
+eco-equiv: eco-equiv-netlist eco-equiv-synth
+
+eco-equiv-netlist: $(ECO_NETLIST) eco-synth
+	$(ECO_EQUIV) EQUIV_GOLDEN=$(BUILD)/eco/synth/$(DESIGN_TOP).v EQUIV_NETLIST=$(ECO_NETLIST) \
+	  EQUIV_DIR=$(BUILD)/eco/equiv_netlist
+
+eco-equiv-synth: eco-synth
+	$(ECO_EQUIV) EQUIV_NETLIST=$(BUILD)/eco/synth/$(DESIGN_TOP).v EQUIV_DIR=$(BUILD)/eco/equiv_synth
+
+# The patched netlist straight against the patched RTL.
+eco-equiv-rtl: $(ECO_NETLIST) eco-synth
+	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(BUILD)/eco/equiv_rtl
+
+# The patch with the data inputs of one multiplexer swapped must fail the comparison with the
+# reference. The bad patch is written from the real one, so that the two never drift apart.
+eco-equiv-bad: $(ECO_PATCH) $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def eco-synth
+	@mkdir -p $(ECO_NETLIST_DIR)/bad
+	sed -E 's/^(gate window_closed_mux +mux2 +)A0=(\S+) A1=(\S+)/\1A0=\3 A1=\2/' $(ECO_PATCH) > $(ECO_NETLIST_DIR)/bad/flywheel_bad.eco
+	@if cmp -s $(ECO_PATCH) $(ECO_NETLIST_DIR)/bad/flywheel_bad.eco; then echo "eco-equiv-bad: nothing was swapped"; exit 1; fi
+	$(ECO_APPLY) $(ECO_NETLIST_DIR)/bad/flywheel_bad.eco $(ECO_BASE)/6_final.v $(ECO_NETLIST_DIR)/bad/$(DESIGN_TOP).v
+	$(ECO_EQUIV) EQUIV_GOLDEN=$(BUILD)/eco/synth/$(DESIGN_TOP).v EQUIV_NETLIST=$(ECO_NETLIST_DIR)/bad/$(DESIGN_TOP).v \
+	  EQUIV_DIR=$(BUILD)/eco/equiv_bad > $(ECO_NETLIST_DIR)/bad/equiv.log 2>&1 \
+	  && { echo "eco-equiv-bad: the check passed a wrong patch"; exit 1; } || true
+	grep -F 'equivalence: exit 1 (not proved)' $(ECO_NETLIST_DIR)/bad/equiv.log
+
 signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)

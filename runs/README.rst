@@ -289,3 +289,12 @@ count. Area is the placed standard-cell area without fill.
      - n/a (incremental)
      - 0
      - 731,880 (the base's, no cell added)
+   * - flywheel patch of spare cells on the release 1.2 netlist (not laid out)
+     - flywheel_patch.rst
+     - equivalence with the patched RTL, proved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged, no cell added
