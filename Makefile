@@ -789,7 +789,8 @@ ECO_APPLY = python3 scripts/apply_eco_netlist.py $(addprefix --lib ,$(CELL_LIB_S
   --def $(ECO_BASE)/6_final.def --clock-of 'u_demod.u_frame_sync.frame_lock$$_DFFE_PP0P_'
 ECO_EQUIV = $(MAKE) equiv-run DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD=$(BUILD)/eco
 
-.PHONY: eco-synth eco-netlist eco-netlist-bad eco-equiv eco-equiv-netlist eco-equiv-synth eco-equiv-rtl eco-equiv-bad
+.PHONY: eco-synth eco-netlist eco-netlist-bad eco-equiv eco-equiv-netlist eco-equiv-synth eco-equiv-rtl eco-equiv-bad \
+  eco-equiv-layout
 
 eco-netlist: $(ECO_NETLIST)
 
@@ -824,6 +825,11 @@ eco-equiv-netlist: $(ECO_NETLIST) eco-synth
 
 eco-equiv-synth: eco-synth
 	$(ECO_EQUIV) EQUIV_NETLIST=$(BUILD)/eco/synth/$(DESIGN_TOP).v EQUIV_DIR=$(BUILD)/eco/equiv_synth
+
+# The netlist that the layout stage wrote from the ECO database, against the same reference.
+eco-equiv-layout: $(ECO_DIR)/6_final.v eco-synth
+	$(ECO_EQUIV) EQUIV_GOLDEN=$(BUILD)/eco/synth/$(DESIGN_TOP).v EQUIV_NETLIST=$(ECO_DIR)/6_final.v \
+	  EQUIV_DIR=$(BUILD)/eco/equiv_layout
 
 # The patched netlist straight against the patched RTL.
 eco-equiv-rtl: $(ECO_NETLIST) eco-synth

@@ -86,7 +86,9 @@ while {[gets $stream text] >= 0} {
       set pairs [lrange $words [expr {$verb eq "flop" ? 2 : 3}] end]
       set pins {}
       set bad 0
+      set near_name ""
       foreach pair $pairs {
+        if {[regexp {^near=([A-Za-z0-9_.$\[\]\\]+)$} $pair -> near_name]} continue
         if {![regexp {^([A-Za-z0-9_]+)=((?:net|pin|new):\S+|tie:[01])$} $pair -> pin reference]} {
           fault $where "'$pair' is not PIN=net:NAME, pin:INSTANCE/PIN, new:NAME, tie:0 or tie:1"
           incr bad
@@ -108,7 +110,7 @@ while {[gets $stream text] >= 0} {
       } elseif {$verb eq "gate" && ![dict size $pins]} {
         fault $where "gate $name connects no pin"
       } elseif {!$bad} {
-        lappend lines [dict create verb $verb where $where name $name kind $kind pins $pins]
+        lappend lines [dict create verb $verb where $where name $name kind $kind pins $pins near $near_name]
       }
     }
     rewire {
@@ -438,12 +440,38 @@ proc record_taken {inst name kind group} {
   lappend taken [dict create inst $inst name $name kind $kind group $group x $x y $y]
 }
 
+# A line with near= takes the spare nearest that cell instead, an existing cell or one taken
+# by an earlier line of the patch, so that logic of one register stays together.
+proc near_point {name} {
+  global taken
+  foreach entry $taken {
+    if {[dict get $entry name] eq $name} { return [list [dict get $entry x] [dict get $entry y]] }
+  }
+  set inst [find_object Inst $name]
+  if {$inst ne "NULL"} { return [centre $inst] }
+  return ""
+}
+
+set patch_names [lmap line $lines { dict get $line name }]
+foreach line $lines {
+  if {[dict get $line verb] eq "rewire" || [dict get $line near] eq ""} continue
+  set name [dict get $line near]
+  if {$name ni $patch_names && [find_object Inst $name] eq "NULL"} {
+    flow_error "[dict get $line where]: near=$name names no cell of the base or of the patch"
+  }
+}
+
 set waiting [lmap line $lines { expr {[dict get $line verb] eq "rewire" ? [continue] : $line} }]
 while {[llength $waiting]} {
   set index 0
   set point ""
   for {set i 0} {$i < [llength $waiting]} {incr i} {
-    set point [pin_centroid [dict values [dict get [lindex $waiting $i] resolved]]]
+    set candidate [lindex $waiting $i]
+    if {[dict get $candidate near] ne ""} {
+      set point [near_point [dict get $candidate near]]
+    } else {
+      set point [pin_centroid [dict values [dict get $candidate resolved]]]
+    }
     if {$point ne ""} {
       set index $i
       break
@@ -719,6 +747,20 @@ set table {}
 foreach scene $scenes {
   set_mode [lindex [split $scene _] 0]
   report_checks -path_delay max -scenes $scene -group_path_count 5 -sort_by_slack -digits 3 > [report_file 6_eco_setup_$scene.rpt]
+  if {$scene eq "func_slow"} {
+    # Worst setup slack through each taken cell, to show where the change binds
+    set stream [open [report_file 6_eco_taken_slack.txt] w]
+    foreach entry $taken {
+      set inst [dict get $entry inst]
+      set worst ""
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set worst [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      }
+      puts $stream [format "%-22s %-32s %s" [dict get $entry name] [$inst getName] $worst]
+    }
+    close $stream
+  }
   report_checks -path_delay min -scenes $scene -group_path_count 5 -sort_by_slack -digits 3 > [report_file 6_eco_hold_$scene.rpt]
   lappend table [format "%-12s %9.3f %9.3f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }

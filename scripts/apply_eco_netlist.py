@@ -136,6 +136,9 @@ for number, raw in enumerate(open(args.patch), 1):
         pairs = words[2:] if words[0] == "flop" else words[3:]
         pins = {}
         for pair in pairs:
+            # near= only steers the layout's choice of spare
+            if pair.startswith("near="):
+                continue
             found = re.match(r"^([A-Za-z0-9_]+)=((?:net|pin|new):\S+|tie:[01])$", pair)
             if not found:
                 fault(f"{where}: '{pair}' is not PIN=net:NAME, pin:INSTANCE/PIN, new:NAME, tie:0 or tie:1")
