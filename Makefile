@@ -8,6 +8,9 @@ include flow/config.mk
 include flow/eco.mk
 
 FLOW_DIR = $(BUILD)/flow
+# The hand-off views and the checks of a final layout read it from here. A metal-only change
+# points this at its own folder, so that the stage rules of the base never run there.
+FINAL_DIR = $(FLOW_DIR)
 NETLIST = $(SYNTH_NETLIST)
 SDC = $(firstword $(DESIGN_SDC))
 MODE = flow
@@ -158,25 +161,25 @@ views: $(VIEWS)
 # The router's extraction reads about 6% more capacitance than the open extractor that
 # sign-off uses (tools/log_excerpts.rst), so the hand-off parasitics come from the latter.
 VIEW_SPEFS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),_slow.spef _typ.spef _fast.spef)
-$(VIEW_SPEFS) &: $(FLOW_DIR)/6_final.def flow/extract.tcl
+$(VIEW_SPEFS) &: $(FINAL_DIR)/6_final.def flow/extract.tcl
 	@mkdir -p $(VIEW_DIR)
 	EXTRACT_DEF=$< EXTRACT_SPEF_PREFIX=$(VIEW_DIR)/$(DESIGN_TOP) $(OPENROAD) flow/extract.tcl \
-	  > $(FLOW_DIR)/logs/views_extract.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/views_extract.log; exit 1; }
+	  > $(FINAL_DIR)/logs/views_extract.log 2>&1 || { tail -n 20 $(FINAL_DIR)/logs/views_extract.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN_TOP)_%.spef flow/common.tcl flow/views.tcl \
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN_TOP)_%.spef flow/common.tcl flow/views.tcl \
   $(CONSTRAINT_FILES)
 	@mkdir -p $(VIEW_DIR)
-	VIEW_JOB=model CORNERS=$* MODE=func VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+	FLOW_DIR=$(FINAL_DIR) VIEW_JOB=model CORNERS=$* MODE=func VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl \
+	  > $(FINAL_DIR)/logs/views_$*.log 2>&1 || { tail -n 20 $(FINAL_DIR)/logs/views_$*.log; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_typ.lib
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(FLOW_DIR)/6_final.odb flow/common.tcl flow/views.tcl $(CONSTRAINT_FILES)
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_DIR)/6_final.odb flow/common.tcl flow/views.tcl $(CONSTRAINT_FILES)
 	@mkdir -p $(VIEW_DIR)
-	VIEW_JOB=sdc CORNERS=typ MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl > $(FLOW_DIR)/logs/views_$*_sdc.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/views_$*_sdc.log; exit 1; }
+	FLOW_DIR=$(FINAL_DIR) VIEW_JOB=sdc CORNERS=typ MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl \
+	  > $(FINAL_DIR)/logs/views_$*_sdc.log 2>&1 || { tail -n 20 $(FINAL_DIR)/logs/views_$*_sdc.log; exit 1; }
 
-$(VIEW_DIR)/$(DESIGN_TOP).%: $(FLOW_DIR)/6_final.%
+$(VIEW_DIR)/$(DESIGN_TOP).%: $(FINAL_DIR)/6_final.%
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
@@ -193,7 +196,7 @@ SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
 views-read: views
 	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
 	@status=0; \
-	VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SETTINGS=flow/config.mk \
+	VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FINAL_DIR)/6_final.def VIEW_SETTINGS=flow/config.mk \
 	  VIEW_REPORT=$(VIEW_REPORTS)/lef_view.txt $(OPENROAD) scripts/read_lef_view.tcl \
 	  > $(VIEW_LOGS)/read_lef_view.log 2>&1 || status=1; \
 	VIEW_DIR=$(VIEW_DIR) VIEW_LOGS=$(VIEW_LOGS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_REPORT=$(VIEW_REPORTS)/timing_views.txt \
@@ -305,8 +308,8 @@ check-floorplan-spare-bad: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt 
 
 # CLOCK TREES AND UTILIZATION
 CLOCK_CORNERS = slow fast
-CLOCK_REPORT = $(FLOW_DIR)/reports/6_final_clocks
-UTILIZATION_REPORT = $(FLOW_DIR)/reports/6_final_utilization.txt
+CLOCK_REPORT = $(FINAL_DIR)/reports/6_final_clocks
+UTILIZATION_REPORT = $(FINAL_DIR)/reports/6_final_utilization.txt
 UTILIZATION_BOUNDS ?= --min 52 --max 60
 # The routed layout is held to the specification's 56%.
 FINAL_UTILIZATION_BOUNDS ?= --max 56
@@ -317,13 +320,13 @@ FINAL_UTILIZATION_BOUNDS ?= --max 56
 # Each corner is timed in a session of its own, with the hand-off parasitics of that corner.
 # Both tables are printed before a miss at either corner fails the target, and the reports
 # are kept on a miss, so these targets are phony.
-clock-report: $(FLOW_DIR)/6_final.def $(VIEW_SPEFS)
-	@mkdir -p $(FLOW_DIR)/logs
+clock-report: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS)
+	@mkdir -p $(FINAL_DIR)/logs
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DIR)/6_final.def CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
 	    CLOCK_REPORT=$(CLOCK_REPORT)_$$corner.txt $(OPENROAD) scripts/clock_report.tcl \
-	    > $(FLOW_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^Clock insertion\|^clock report:/,$$p' $(FLOW_DIR)/logs/clock_report_$$corner.log; echo; \
+	    > $(FINAL_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Clock insertion\|^clock report:/,$$p' $(FINAL_DIR)/logs/clock_report_$$corner.log; echo; \
 	done; exit $$status
 
 # A clock whose port reaches no sink must fail the clock report.
@@ -347,24 +350,25 @@ clock-report-tight: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_tight.log
 
 # A spare flop taken off its clock must fail the clock report.
-CLOCK_BAD_DEF = $(FLOW_DIR)/bad/6_final_spare_unclocked.def
+CLOCK_BAD_DEF = $(FINAL_DIR)/bad/6_final_spare_unclocked.def
+CLOCK_BAD_FLOP = spare_deinterleaver_2_flop
 
-clock-report-spare-bad: $(FLOW_DIR)/6_final.def $(VIEW_SPEFS) scripts/disconnect_pin.py
-	@mkdir -p $(FLOW_DIR)/logs $(dir $(CLOCK_BAD_DEF))
-	python3 scripts/disconnect_pin.py --instance spare_deinterleaver_2_flop --pin CLK $< $(CLOCK_BAD_DEF)
+clock-report-spare-bad: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) scripts/disconnect_pin.py
+	@mkdir -p $(FINAL_DIR)/logs $(dir $(CLOCK_BAD_DEF))
+	python3 scripts/disconnect_pin.py --instance $(CLOCK_BAD_FLOP) --pin CLK $< $(CLOCK_BAD_DEF)
 	CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_slow.spef \
-	  CLOCK_REPORT=$(FLOW_DIR)/reports/clock_spare_unclocked.txt $(OPENROAD) scripts/clock_report.tcl \
-	  > $(FLOW_DIR)/logs/clock_report_spare_bad.log 2>&1 \
+	  CLOCK_REPORT=$(FINAL_DIR)/reports/clock_spare_unclocked.txt $(OPENROAD) scripts/clock_report.tcl \
+	  > $(FINAL_DIR)/logs/clock_report_spare_bad.log 2>&1 \
 	  && { echo "clock-report-spare-bad: the report passed an unclocked spare flop"; exit 1; } || true
-	grep -E 'MISS: 1 of [0-9]+ spare flops are no sink of any clock' $(FLOW_DIR)/logs/clock_report_spare_bad.log
-	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_spare_bad.log
+	grep -E 'MISS: 1 of [0-9]+ spare flops are no sink of any clock' $(FINAL_DIR)/logs/clock_report_spare_bad.log
+	grep -F 'clock report: FAIL' $(FINAL_DIR)/logs/clock_report_spare_bad.log
 
-utilization: $(FLOW_DIR)/6_final.def
-	@mkdir -p $(FLOW_DIR)/logs
+utilization: $(FINAL_DIR)/6_final.def
+	@mkdir -p $(FINAL_DIR)/logs
 	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=flow/config.mk UTILIZATION_REPORT=$(UTILIZATION_REPORT) \
 	  UTILIZATION_BOUNDS='$(FINAL_UTILIZATION_BOUNDS)' \
-	  $(OPENROAD) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization.log 2>&1 \
-	  || { tail -n 10 $(FLOW_DIR)/logs/utilization.log; exit 1; }
+	  $(OPENROAD) scripts/utilization.tcl > $(FINAL_DIR)/logs/utilization.log 2>&1 \
+	  || { tail -n 10 $(FINAL_DIR)/logs/utilization.log; exit 1; }
 	@cat $(UTILIZATION_REPORT)
 
 utilization-check: $(FLOW_DIR)/3_spares.def
@@ -430,17 +434,17 @@ filter-check-bad: $(FILTER_DIR)/bad/obj/Vrrc_filter_tb $(FILTER_VECTORS)
 # SPARE CELL REPORT
 # Each group with its place and cells, and its flop's clock insertion at each corner, timed
 # as in the clock report.
-SPARE_REPORT = $(FLOW_DIR)/reports/6_final_spares
+SPARE_REPORT = $(FINAL_DIR)/reports/6_final_spares
 
 .PHONY: spare-report spare-report-bad
 
-spare-report: $(FLOW_DIR)/6_final.def $(VIEW_SPEFS)
-	@mkdir -p $(FLOW_DIR)/logs
+spare-report: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS)
+	@mkdir -p $(FINAL_DIR)/logs
 	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  SPARE_CORNER=$$corner SPARE_DEF=$(FLOW_DIR)/6_final.def SPARE_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	  SPARE_CORNER=$$corner SPARE_DEF=$(FINAL_DIR)/6_final.def SPARE_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
 	    SPARE_REPORT=$(SPARE_REPORT)_$$corner.txt $(OPENROAD) scripts/spare_report.tcl \
-	    > $(FLOW_DIR)/logs/spare_report_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^Spare groups and\|^spare report:/,$$p' $(FLOW_DIR)/logs/spare_report_$$corner.log; echo; \
+	    > $(FINAL_DIR)/logs/spare_report_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Spare groups and\|^spare report:/,$$p' $(FINAL_DIR)/logs/spare_report_$$corner.log; echo; \
 	done; exit $$status
 
 # A layout without spares must fail the spare report.
@@ -716,15 +720,110 @@ eco-check-floorplan-bad: eco $(ECO_BAD_TAKEN)
 	grep -E 'MISS: spare group at .* holds \{.*\}, not the planned' $(ECO_BAD_DIR)/check_floorplan.log
 	grep -E 'floorplan check: [0-9]+ misses' $(ECO_BAD_DIR)/check_floorplan.log
 
-# The X check after reset on the patched RTL and the change's routed netlist.
-eco-x-check: eco $(ECO_DESIGN_JSON)
-	$(MAKE) --no-print-directory x-check DESIGN_JSON=$(ECO_DESIGN_JSON) XCHECK_NETLIST=$(ECO_DIR)/6_final.v \
-	  XCHECK_DIR=$(BUILD)/eco/xcheck
+# The X check after reset on the patched RTL and the change's routed netlist. The netlist is
+# given as a copy, because with the patched design.json a rule that reaches the base's stages
+# would synthesize the patched RTL into the base's netlist and rebuild the base from it.
+ECO_XCHECK_DIR = $(BUILD)/eco/xcheck
+
+eco-x-check: eco eco-sources
+	@mkdir -p $(ECO_XCHECK_DIR)
+	cp $(ECO_DIR)/6_final.v $(ECO_XCHECK_DIR)/6_final.v
+	$(MAKE) --no-print-directory x-check DESIGN_JSON=$(ECO_DESIGN_JSON) XCHECK_NETLIST=$(ECO_XCHECK_DIR)/6_final.v \
+	  XCHECK_DIR=$(ECO_XCHECK_DIR)
+
+# VIEWS AND CHECKS OF THE ECO LAYOUT
+# The rules of the base run again with the change's folder as FINAL_DIR and views of its own.
+# FLOW_DIR stays the base's, so that no stage rule of the base runs in the change's folder.
+ECO_VIEW_DIR = $(BUILD)/eco/views
+ECO_FINAL = FINAL_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_VIEW_DIR)
+ECO_UTILIZATION_REPORT = $(ECO_DIR)/reports/6_final_utilization.txt
+
+.PHONY: eco-views eco-views-read eco-views-compare eco-views-compare-bad eco-lef-pins eco-lef-pins-bad \
+  eco-clock-report eco-utilization eco-utilization-bad eco-memtest-ir
+
+eco-views: eco
+	$(MAKE) --no-print-directory views $(ECO_FINAL)
+
+# The slack of the views is compared with the change's own sign-off run.
+eco-views-read: eco
+	$(MAKE) --no-print-directory views-read $(ECO_FINAL) SIGNOFF_REPORT=$(BUILD)/signoff/$(DESIGN_TOP)_eco/report.json
+
+eco-views-compare: eco
+	@status=0; \
+	$(MAKE) --no-print-directory views-compare $(ECO_FINAL) || status=1; \
+	$(MAKE) --no-print-directory eco-lef-pins || status=1; \
+	exit $$status
+
+eco-views-compare-bad: eco
+	$(MAKE) --no-print-directory views-compare-bad $(ECO_FINAL)
+
+# The chip holds the abstract of release 1.2, so every pin of the change's LEF, and its
+# outline, must equal those of the base's LEF.
+eco-lef-pins: eco-views $(VIEW_DIR)/$(DESIGN_TOP).lef scripts/compare_lef_pins.py
+	@mkdir -p $(ECO_VIEW_DIR)/reports
+	python3 scripts/compare_lef_pins.py --macro $(DESIGN_TOP) $(VIEW_DIR)/$(DESIGN_TOP).lef \
+	  $(ECO_VIEW_DIR)/$(DESIGN_TOP).lef > $(ECO_VIEW_DIR)/reports/lef_pins.txt 2>&1 \
+	  || { cat $(ECO_VIEW_DIR)/reports/lef_pins.txt; exit 1; }
+	@grep -v '^note: antenna' $(ECO_VIEW_DIR)/reports/lef_pins.txt
+	@grep -c '^note: antenna' $(ECO_VIEW_DIR)/reports/lef_pins.txt | sed 's/$$/ pins with other antenna figures/' || true
+
+# A LEF with out_valid on the west edge and VDD on Metal5 must fail the comparison on both.
+eco-lef-pins-bad: $(VIEW_DIR)/$(DESIGN_TOP).lef scripts/compare_lef_pins.py
+	@mkdir -p $(ECO_BAD_DIR)
+	python3 scripts/compare_lef_pins.py --macro $(DESIGN_TOP) $< tests/cases/wigeon_demod_bad.lef \
+	  > $(ECO_BAD_DIR)/lef_pins.log 2>&1 && { echo "eco-lef-pins-bad: the comparison passed a moved pin"; exit 1; } || true
+	grep -F 'MISS: pin out_valid shapes differ: Metal3 RECT 0 985.64' $(ECO_BAD_DIR)/lef_pins.log
+	grep -F 'MISS: pin VDD shapes differ: Metal5 RECT' $(ECO_BAD_DIR)/lef_pins.log
+	grep -F 'LEF pin comparison: FAIL' $(ECO_BAD_DIR)/lef_pins.log
+
+# Both corners in sessions of their own, with the parasitics of the change's views.
+eco-clock-report: eco
+	$(MAKE) --no-print-directory clock-report $(ECO_FINAL)
+
+# The change adds no cell, so every area figure of its report must equal the base's.
+UTILIZATION_FIGURES = grep -E '^(core|cell area|macro area|left out|utilization) '
+same_utilization = status=0; \
+  for report in $(1) $(2); do \
+    grep -q '^utilization  ' $$report || { echo "MISS: no utilization figure in $$report"; status=1; }; \
+  done; \
+  { diff <($(UTILIZATION_FIGURES) $(1)) <($(UTILIZATION_FIGURES) $(2)) || true; } \
+    | sed -n 's/^< /MISS: base:   /p; s/^> /MISS: change: /p' | grep . && status=1; \
+  echo "utilization against the base: $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+eco-utilization: eco
+	$(MAKE) --no-print-directory utilization
+	$(MAKE) --no-print-directory utilization FINAL_DIR=$(ECO_DIR)
+	@$(call same_utilization,$(UTILIZATION_REPORT),$(ECO_UTILIZATION_REPORT))
+
+# The change's layout without one unused spare group must fail the comparison.
+ECO_BAD_UTILIZATION_DEF = $(ECO_BAD_DIR)/6_final_one_group_less.def
+
+eco-utilization-bad: eco scripts/drop_spare_group.py
+	@mkdir -p $(ECO_BAD_DIR)
+	$(MAKE) --no-print-directory utilization
+	python3 scripts/drop_spare_group.py --prefix spare_deinterleaver_2_ $(ECO_DIR)/6_final.def $(ECO_BAD_UTILIZATION_DEF)
+	UTILIZATION_DEF=$(ECO_BAD_UTILIZATION_DEF) UTILIZATION_SETTINGS=flow/config.mk \
+	  UTILIZATION_REPORT=$(ECO_BAD_DIR)/utilization.txt $(OPENROAD) scripts/utilization.tcl \
+	  > $(ECO_BAD_DIR)/utilization_run.log 2>&1 || { tail -n 10 $(ECO_BAD_DIR)/utilization_run.log; exit 1; }
+	($(call same_utilization,$(UTILIZATION_REPORT),$(ECO_BAD_DIR)/utilization.txt)) > $(ECO_BAD_DIR)/utilization.log 2>&1 \
+	  && { echo "eco-utilization-bad: the comparison passed a layout with cells removed"; exit 1; } || true
+	grep -E '^MISS: change: cell area +[0-9]+ um2' $(ECO_BAD_DIR)/utilization.log
+	grep -F 'utilization against the base: FAIL' $(ECO_BAD_DIR)/utilization.log
+
+# Sign-off's power and IR checks at the memory test's activity, on the change's configuration.
+eco-memtest-ir: eco eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only power,ir -D power_run=test=registers \
+	  --out $(BUILD)/signoff/eco_memtest_ir
 
 # SIGN-OFF
-# The project's own checks run first, then the sign-off command.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
+# The project's own checks run first, then the sign-off command, for the base and then for the
+# metal-only change. With make -k a failure of the base does not stop the change's run.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit. Each
+# configuration has rows of its own name there, and a run rewrites only those.
 OWN_CHECKS = scan-check x-check clock-report spare-report utilization views-compare memtest-ir
+ECO_OWN_CHECKS = eco-scan-check eco-scan-check-bad eco-x-check eco-clock-report eco-spare-report eco-spare-report-bad \
+  eco-check-floorplan eco-check-floorplan-bad eco-utilization eco-utilization-bad eco-views-compare \
+  eco-views-compare-bad eco-lef-pins-bad eco-memtest-ir
 SIGNOFF_FLAGS ?=
 # RELEASE 1.3 SOURCES
 # The RTL, bench and model of release 1.2 stay as they are. The change is a set of patches
@@ -847,7 +946,20 @@ eco-equiv-bad: $(ECO_PATCH) $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def eco-sy
 	  && { echo "eco-equiv-bad: the check passed a wrong patch"; exit 1; } || true
 	grep -F 'equivalence: exit 1 (not proved)' $(ECO_NETLIST_DIR)/bad/equiv.log
 
-signoff: final
+
+# The patched RTL synthesized on its own is the reference netlist of the change's equivalence
+# check (files.synth of its configuration).
+ECO_SYNTH_TARGET = eco-synth
+
+.PHONY: base-signoff eco-signoff
+
+eco-signoff: eco eco-sources $(ECO_SYNTH_TARGET)
+	$(MAKE) THREADS=$(THREADS) $(ECO_OWN_CHECKS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)_eco
+
+signoff: base-signoff eco-signoff
+
+base-signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
 

@@ -201,14 +201,108 @@ table in one piece, and the open tool's log repeated parts of that print
 once the table grew by a column; it now prints a line at a time, and the
 report file was right all along.
 
+Views and checks of the change
+------------------------------
+
+The hand-off views and the layout checks of the base read the final layout
+from ``FINAL_DIR``, which is ``build/flow`` unless set. The ``eco-*``
+targets run the base's rules again with ``FINAL_DIR=build/eco/flow`` and
+views in ``build/eco/views``, so the change's views and checks are made
+exactly as the base's, and no stage rule of the base runs in the change's
+folder. The chip holds the 1.2 abstract, so ``eco-lef-pins`` also compares
+the change's LEF with the base's (``scripts/compare_lef_pins.py``): outline,
+and every pin's direction, use, layer and rectangles.
+``eco-utilization`` requires every area figure of the utilization report to
+equal the base's, since the change adds no cell.
+
+On the trial layout, each target in its own make call (``ECO_PATCH`` set to
+the trial patch, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on the trial
+     - Wall time
+   * - ``eco-views-compare``
+     - PASS: every Liberty view within 3.2 ps (slow), 1.5 ps (typical) and
+       1.1 ps (fast) of the flat netlist; 143 of 143 LEF pins equal to the
+       base's, antenna figures unchanged
+     - 137 s
+   * - ``eco-clock-report``
+     - PASS: core skew 0.485 ns and insertion 2.289 ns at the slow corner,
+       0.191 ns and 0.924 ns at the fast one, the base's figures; 25 spare
+       flops on ``clk_core`` where the base has 27
+     - 99 s
+   * - ``eco-utilization``
+     - PASS: 55.99%, 731,880 um2 in 43,216 cells, equal to the base
+     - 46 s
+   * - ``eco-views-compare-bad``, ``eco-lef-pins-bad``,
+       ``eco-utilization-bad``
+     - each failed, as it must: the fast view's ``out_ready`` hold raised by
+       50 ps; ``out_valid`` on the west edge and VDD on Metal5; the layout
+       without ``spare_deinterleaver_2`` (43,200 cells, 731,675 um2)
+     - 63, 36 and 34 s
+
+Two of the change's checks fail on the trial, neither because of the change's
+layout:
+
+- ``eco-memtest-ir`` runs the 1.3 bench on the trial's netlist, which has no
+  flywheel, and the registers run fails there (``FRAME_COUNT while frame 1
+  coasts: address 030 reads 00000001, expected 00000002``), so power and IR
+  were not measured (176 s). It can pass only on the flywheel patch.
+- ``eco-views-read`` against ``signoff run --only slack`` of the change's
+  configuration (36 of 36 items passed, 250 s) failed on the shift mode's
+  output setup to ``scan_out[7]``: 26.6158 ns from the views against
+  26.5970 ns from sign-off at the slow corner, and 27.5378 against 27.5250 ns
+  at the typical one, over the 10 ps tolerance. ``make views-read`` on the
+  base against the 1.2 release run gives exactly the same two misses, so the
+  difference is the base's and is not caused by the change. Every other
+  figure agreed within 10 ps.
+
+``eco-x-check`` had a fault that came out here. It ran the X check in a
+make call with the patched ``design.json`` and the change's netlist as a
+target of the ECO stage, so the call went through the base check and the
+base's stages with the patched RTL as their sources. Once the patched copy
+was newer than the base's netlist, it synthesized the patched RTL into
+``build/synth`` and rebuilt the base from it, and the base check failed on
+73 differences. The target now gives the X check a copy of the change's
+netlist, and with the patched sources newer than the base's netlist it
+passed on the RTL and on the netlist, with ``build/synth`` and
+``build/flow`` unchanged. The other existing checks of the change passed
+again on the trial (scan check with chain 4 at 1,048 flops, spare report at
+both corners, floorplan check) and their bad variants failed as they must.
+
+``signoff run signoff/wigeon_demod_eco.toml --only frozen,placement,routing``
+on the trial found no cell added, removed, resized or moved, and 19 nets
+rerouted. Placement and routing passed (no router violation, nothing above
+Metal5). The first ``[frozen]`` table named Metal1 to Metal5, Via1 to Via4
+and Cont as layers that must not change, so the check failed on every layer
+that carries the change. Its layers are now Cont, TopVia1, TopMetal1,
+TopVia2 and TopMetal2, and its ``keep`` list adds ports, the clock tree and
+the pin order. With these the check passed all 11 items (112 s).
+
+``make signoff`` now runs ``base-signoff`` (the base's own checks and
+sign-off run, as before) and then ``eco-signoff``: the change's own checks
+(``ECO_OWN_CHECKS``, the bad variants among them) and ``signoff run
+signoff/wigeon_demod_eco.toml`` into ``build/signoff/wigeon_demod_eco``.
+``eco-signoff`` also depends on ``eco-synth``, the synthesis of the patched
+RTL that ``files.synth`` names. Neither ``make signoff`` nor
+``eco-signoff`` was run whole.
+
+Each configuration has rows of its own in ``runs/signoff.csv``, under its
+name (``wigeon_demod`` and ``wigeon_demod-eco``). A run with ``--record``
+rewrites only the rows of its own name, so ``make signoff
+SIGNOFF_FLAGS=--record`` records both levels. The change's configuration has
+no rows yet, and its ``record`` check fails until one such run is committed.
+
 Not tested
 ----------
 
 - The flywheel patch, its RTL patch and its reference netlist, and the
   equivalence of the ECO netlist with the patched RTL.
-- The sign-off run beyond the slack check: DRC, LVS, antennas and the
-  ``[frozen]`` table of the ECO's own configuration were not run on the
-  trial.
+- The sign-off run beyond the slack, frozen, placement and routing checks:
+  DRC, LVS and antennas were not run on the trial.
 - The rerun on DRT-1231 and the antenna repair by bridges after the route:
   neither occurred, so both paths are unexercised.
 - A patch that empties a tie net or splits a group. The checks then place

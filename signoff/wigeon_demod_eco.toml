@@ -14,8 +14,10 @@ gds = "build/eco/flow/6_final.gds"
 
 [frozen]
 start = "build/flow/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4", "Cont"]
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+# The layers named here must not change. Metal1 to Metal5 and Via1 to Via4 carry the change,
+# and TopMetal1 holds the grid.
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only change: cells, places and fill of release 1.2 stay, only wires and vias of the changed nets are new"
 
 [[mode]]
