@@ -10,10 +10,15 @@ found six more cases (S1 to S6), and each changed it again. The specification
 holds the result. Revision 1.1, which adds the memory test, was reviewed the
 same way against its section of the plan, and its four findings (R12 to R15)
 changed that section. Revision 1.2, which adds spare cells, was reviewed in
-turn, and its five findings (R16 to R20) changed its section.
+turn, and its five findings (R16 to R20) changed its section. Revision 1.3, the
+frame synchronizer flywheel as a metal-only change, was reviewed last, and its
+five findings (R21 to R25) changed its section.
 
 Runs named "bench run" are runs of the top-level testbench
-(``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``). Positions and sizes
+(``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``). Runs named "1.3 bench
+run" are runs of the same testbench with ``eco/tb.patch`` applied, on the
+patched RTL (``make eco-sources``). In it the output reset run of R3 and R15
+is part of the ``flywheel`` run. Positions and sizes
 in the rows are those of the planned outline. The specification gives the
 built floorplan.
 
@@ -323,3 +328,65 @@ built floorplan.
        holds four groups.
      - ``make check-floorplan`` in CI, and ``make check-floorplan-spare-bad``
        (one group of the channel removed) failing
+   * - R21
+     - A coasted frame would be decoded and sent whatever the next unique word
+       showed. In the backpressure run the stream restarts after a 48-symbol
+       tail, the tail gives a miss and the frame coasts, and the restarted
+       unique word arrives 368 symbols off the expected place where nothing
+       searched for it. 32 packets from misaligned symbols would leave with
+       the gap flag clear.
+     - high
+     - A coasted frame's end is held until the next decision. It is released
+       if that unique word is accepted and aborted (pair freed, loss marked)
+       if it misses or a halt comes first. While coasting the correlator also
+       checks every other position, and a score at ``UW_THRESHOLD`` aborts the
+       coasted frame and locks there.
+     - 1.3 bench runs ``backpressure`` (restart after a short tail, relock,
+       sequence numbers 5 and 6), ``flywheel`` (a fade with the sample clock
+       running) and ``config_midframe``, each with
+       ``FIGURE unconfirmed_packets 0``, bounded by a goal of the 1.3
+       configuration
+   * - R22
+     - The weak-case figures of 1.2 did not support the change. A weak draw
+       holds four unique words, so most draws that lost a frame or a byte
+       must have had another cause, such as decoder error events.
+     - medium
+     - The losses were measured and sorted first, on the model over 2,000
+       frames at each level and on 38 RTL draws, and the goals count from the
+       first lock of each run.
+     - ``runs/weak_signal.rst`` (``make weak-model``, ``make weak-draws``), before
+       and after the change
+   * - R23
+     - The spare report, the scan check and the floorplan check would fail on
+       any ECO that uses a spare: a taken flop is in no chain of the base and is
+       no longer a spare by its connections, and a taken group no longer holds
+       the planned cells.
+     - medium
+     - The ECO stage writes its own chain list and the list of spare cells it
+       took, and the three checks read both.
+     - ``make eco-scan-check``, ``eco-spare-report`` and ``eco-check-floorplan``
+       on the ECO layout, and each of their ``-bad`` variants (one taken flop
+       left off the list) failing
+   * - R24
+     - Nothing would clear the miss count on a new lock, and a halt could not
+       reach it. After a fade to ``UW_LOST`` and a relock, one more missed
+       unique word would be the third miss and lose its frame.
+     - low
+     - The count is cleared by every lock from search and at ``UW_LOST``, and
+       its hold multiplexers select on a decision or a halt.
+     - 1.3 bench run ``flywheel`` (a fade to ``UW_LOST``, relock, then frame 8 at
+       a score of 40 coasts and is released) and the reset runs with a halt
+       and each domain's reset while frame 1 coasts. The clear by a halt alone
+       cannot be seen at the ports, because every halt ends in a search, and
+       the model's rule check covers it.
+   * - R25
+     - Register meanings change. ``FRAME_COUNT`` and ``SEQ`` count coasted
+       frames, and ``UW_LOST`` comes up to two frames later, but the interface
+       document was not part of the change. The weak run would read
+       ``FRAME_COUNT`` 5 where it expects 4.
+     - low
+     - The interface document and the specification state how a coasted frame
+       is counted, that the synchronizer stays locked while it coasts, and when
+       ``UW_LOST`` is reported, with the release.
+     - the register checks of the 1.3 bench runs ``weak_signal``,
+       ``backpressure``, ``sample_loss`` and ``config_midframe``
