@@ -529,7 +529,7 @@ bench-check:
 early: $(FLOW_DIR)/3_spares.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-ci: bench-check filter-check filter-check-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
+ci: bench-check eco-bench-check filter-check filter-check-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
   check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
 
 # MEMORY TEST POWER
