@@ -720,6 +720,14 @@ eco-check-floorplan-bad: eco $(ECO_BAD_TAKEN)
 	grep -E 'MISS: spare group at .* holds \{.*\}, not the planned' $(ECO_BAD_DIR)/check_floorplan.log
 	grep -E 'floorplan check: [0-9]+ misses' $(ECO_BAD_DIR)/check_floorplan.log
 
+# From release 1.3 the picture is drawn from the ECO layout, with the spare cells it took and
+# its new nets in a second colour.
+eco-readme-image: $(ECO_DIR)/6_final.def $(ECO_DIR)/spares_taken.txt scripts/layout_image.tcl
+	@mkdir -p $(ECO_DIR)/logs
+	LAYOUT_DEF=$< LAYOUT_TAKEN=$(ECO_DIR)/spares_taken.txt LAYOUT_IMAGE=doc/layout.png LAYOUT_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl > $(ECO_DIR)/logs/readme_image.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/readme_image.log; exit 1; }
+
 # The X check after reset on the patched RTL and the change's routed netlist. The netlist is
 # given as a copy, because with the patched design.json a rule that reaches the base's stages
 # would synthesize the patched RTL into the base's netlist and rebuild the base from it.

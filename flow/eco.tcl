@@ -746,7 +746,7 @@ foreach mode {func shift} {
 set table {}
 foreach scene $scenes {
   set_mode [lindex [split $scene _] 0]
-  report_checks -path_delay max -scenes $scene -group_path_count 5 -sort_by_slack -digits 3 > [report_file 6_eco_setup_$scene.rpt]
+  report_checks -path_delay max -scenes $scene -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -digits 3 > [report_file 6_eco_setup_$scene.rpt]
   if {$scene eq "func_slow"} {
     # Worst setup slack through each taken cell, to show where the change binds
     set stream [open [report_file 6_eco_taken_slack.txt] w]

@@ -23,8 +23,28 @@ proc draw_layout {} {
 
   # SPARE CELLS
   # The spare groups are highlighted by name, which the flow's spare stage gives them.
+  # After a metal-only change the spare cells it took and its new nets stand out in a second
+  # colour, read from the change's list of taken spares.
+  set taken {}
+  if {[info exists ::env(LAYOUT_TAKEN)]} {
+    set stream [open $::env(LAYOUT_TAKEN)]
+    while {[gets $stream line] >= 0} {
+      if {[regexp {^\s*#} $line] || ![llength $line]} continue
+      dict set taken [lindex $line 0] 1
+    }
+    close $stream
+    if {![dict size $taken]} { error "$::env(LAYOUT_TAKEN) lists no taken spare" }
+  }
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { gui::highlight_inst [$inst getName] 0 }
+    set name [$inst getName]
+    if {[dict exists $taken $name]} {
+      gui::highlight_inst $name 1
+    } elseif {[string match spare_* $name]} {
+      gui::highlight_inst $name 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match eco_* [$net getName]]} { gui::highlight_net [$net getName] 1 }
   }
   save_image -resolution $resolution $::env(LAYOUT_IMAGE)
   gui::clear_highlights -1
