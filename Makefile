@@ -458,11 +458,15 @@ spare-report-bad:
 	grep -F 'spare report: FAIL' $(FLOW_DIR)/logs/spare_report_bad.log
 
 # WEAK SIGNAL
-# Figures of the weak case at release 1.2, outside CI. weak-model runs the model's own receiver
-# over many draws of the weak case at two levels, weak-draws runs the RTL on the committed weak
-# case and on other draws at its level. WEAK_MODEL may name a patched copy of the model.
-WEAK_DIR = $(BUILD)/weak
+# Figures of the weak case, outside CI. weak-model runs the model's own receiver over many draws
+# of the weak case at two levels, weak-draws runs the RTL on the committed weak case and on other
+# draws at its level. WEAK_MODEL may name the patched model (build/eco/src/model), and the RTL
+# follows DESIGN_JSON (build/eco/src/design.json for the patched RTL). The synchronizer rule that
+# the reports judge by is that of the model, 1.3 when it has a verify score, and the runs of each
+# rule have their own folder.
 WEAK_MODEL ?= model
+WEAK_RULE := $(if $(shell grep -ls '^VERIFY_SCORE' $(WEAK_MODEL)/wigeon_model.py),1.3,1.2)
+WEAK_DIR = $(BUILD)/weak$(if $(filter 1.3,$(WEAK_RULE)),_1p3)
 WEAK_JOBS ?= 4
 WEAK_LEVELS ?= 4.1,4.5
 WEAK_MODEL_DRAWS ?= 500
@@ -472,34 +476,43 @@ WEAK_DRAW_LEVEL ?= 4.5
 .PHONY: weak-model weak-model-bad
 
 weak-model:
-	python3 scripts/weak_model_stats.py --model $(WEAK_MODEL) --out $(WEAK_DIR)/model --levels $(WEAK_LEVELS) \
-	  --draws $(WEAK_MODEL_DRAWS) --jobs $(WEAK_JOBS)
+	python3 scripts/weak_model_stats.py --model $(WEAK_MODEL) --rule $(WEAK_RULE) --out $(WEAK_DIR)/model \
+	  --levels $(WEAK_LEVELS) --draws $(WEAK_MODEL_DRAWS) --jobs $(WEAK_JOBS)
 
-# A copy of the model whose synchronizer needs a score above the threshold, not at it, must fail
-# on a frame lost with a unique word that scored exactly 58.
+# By the 1.2 rule, a copy of the model whose synchronizer needs a score above the threshold, not
+# at it, must fail on a frame lost with a unique word that scored exactly 58. By the 1.3 rule, a
+# copy without the flywheel must fail on the miss in the tail of a run, which opens no coasted frame.
+WEAK_BAD_SED_1.2 = s/if scores\[self.rotation\] >= self.threshold:/if scores[self.rotation] > self.threshold:/; \
+  s/elif max(scores) >= self.threshold:/elif max(scores) > self.threshold:/
+WEAK_BAD_FAULT_1.2 = weak-model: FAULT .* lost with UW score 58 
+WEAK_BAD_SED_1.3 = s/^FLYWHEEL_FRAMES = 2 /FLYWHEEL_FRAMES = 0 /
+WEAK_BAD_FAULT_1.3 = weak-model: FAULT .* rule 1.3 at symbol [0-9]+: expected start \(coasted\), found lost
+
 weak-model-bad:
 	@mkdir -p $(WEAK_DIR)/bad_model
-	cp model/wigeon_model.py model/make_cases.py $(WEAK_DIR)/bad_model/
-	sed -i 's/if scores\[self.rotation\] >= self.threshold:/if scores[self.rotation] > self.threshold:/; s/elif max(scores) >= self.threshold:/elif max(scores) > self.threshold:/' \
-	  $(WEAK_DIR)/bad_model/wigeon_model.py
-	@if cmp -s model/wigeon_model.py $(WEAK_DIR)/bad_model/wigeon_model.py; then \
-	  echo "weak-model-bad: the threshold test was not found in the model"; exit 1; fi
-	python3 scripts/weak_model_stats.py --model $(WEAK_DIR)/bad_model --out $(WEAK_DIR)/bad_model/run --levels 4.1 \
-	  --draws 24 --jobs $(WEAK_JOBS) > $(WEAK_DIR)/bad_model/run.log 2>&1 \
-	  && { echo "weak-model-bad: the figures passed a synchronizer that ignores a score of 58"; exit 1; } || true
-	grep -m 3 -E 'weak-model: FAULT .* lost with UW score 58 ' $(WEAK_DIR)/bad_model/run.log
+	cp $(WEAK_MODEL)/wigeon_model.py $(WEAK_MODEL)/make_cases.py $(WEAK_DIR)/bad_model/
+	sed -i '$(WEAK_BAD_SED_$(WEAK_RULE))' $(WEAK_DIR)/bad_model/wigeon_model.py
+	@if cmp -s $(WEAK_MODEL)/wigeon_model.py $(WEAK_DIR)/bad_model/wigeon_model.py; then \
+	  echo "weak-model-bad: the line to change was not found in the model"; exit 1; fi
+	python3 scripts/weak_model_stats.py --model $(WEAK_DIR)/bad_model --rule $(WEAK_RULE) --out $(WEAK_DIR)/bad_model/run \
+	  --levels 4.1 --draws 24 --jobs $(WEAK_JOBS) > $(WEAK_DIR)/bad_model/run.log 2>&1 \
+	  && { echo "weak-model-bad: the figures passed a broken synchronizer"; exit 1; } || true
+	grep -m 3 -E '$(WEAK_BAD_FAULT_$(WEAK_RULE))' $(WEAK_DIR)/bad_model/run.log
 	grep -E '^weak-model: FAILED' $(WEAK_DIR)/bad_model/run.log
 
 WEAK_RTL ?= $(DESIGN_RTL)
+WEAK_RTL_RULE = $(if $(shell grep -ls 'misses' $(filter %frame_sync.v,$(WEAK_RTL))),1.3,1.2)
 WEAK_BENCH = tests/weak/weak_measure_tb.sv
 WEAK_DRAWS = $(WEAK_DIR)/draws
 WEAK_NAMES = weak $(foreach seed,$(WEAK_SEEDS),weak_$(subst .,p,$(WEAK_DRAW_LEVEL))_s$(seed))
-WEAK_REPORT = python3 scripts/weak_rtl_report.py --model $(WEAK_MODEL) --draws $(WEAK_DRAWS)
+WEAK_REPORT = python3 scripts/weak_rtl_report.py --model $(WEAK_MODEL) --rule $(WEAK_RULE) --draws $(WEAK_DRAWS)
 
 .PHONY: weak-draws weak-draws-bad
 
 # The committed case is written again beside the draws, and must equal tests/cases.
 weak-draws:
+	@test "$(WEAK_RULE)" = "$(WEAK_RTL_RULE)" \
+	  || { echo "weak-draws: the model has the $(WEAK_RULE) synchronizer, the RTL the $(WEAK_RTL_RULE) one"; exit 1; }
 	@mkdir -p $(WEAK_DRAWS)/logs
 	python3 scripts/weak_draw.py --model $(WEAK_MODEL) --out $(WEAK_DRAWS) --committed tests/cases \
 	  --es-n0 $(WEAK_DRAW_LEVEL) $(WEAK_SEEDS)
@@ -512,7 +525,8 @@ weak-draws:
 	$(WEAK_REPORT) --logs $(WEAK_DRAWS)/logs --out $(WEAK_DRAWS)/report_$(subst .,p,$(WEAK_DRAW_LEVEL)) $(WEAK_NAMES)
 
 # The log of the committed case with one decoded byte changed must fail, because the reference
-# decoder gives another byte from the soft data that the run stored.
+# decoder gives another byte from the soft data that the run stored. By the 1.3 rule the log
+# without the coasted frame that the miss in its tail opens must fail too.
 weak-draws-bad:
 	@mkdir -p $(WEAK_DRAWS)/bad
 	@test -f $(WEAK_DRAWS)/logs/weak.log || { echo "weak-draws-bad: run make weak-draws first"; exit 1; }
@@ -521,6 +535,14 @@ weak-draws-bad:
 	  && { echo "weak-draws-bad: the report passed a changed byte"; exit 1; } || true
 	grep -E 'weak-draws: FAULT weak: frame 0: channel 0 decoded .*, the reference decoder gives' $(WEAK_DRAWS)/bad/report.log
 	grep -E '^weak-draws: FAILED' $(WEAK_DRAWS)/bad/report.log
+ifeq ($(WEAK_RULE),1.3)
+	@mkdir -p $(WEAK_DRAWS)/bad_start
+	tac $(WEAK_DRAWS)/logs/weak.log | awk '!done && /^F / {done = 1; next} 1' | tac > $(WEAK_DRAWS)/bad_start/weak.log
+	$(WEAK_REPORT) --logs $(WEAK_DRAWS)/bad_start --out $(WEAK_DRAWS)/bad_start weak > $(WEAK_DRAWS)/bad_start/report.log 2>&1 \
+	  && { echo "weak-draws-bad: the report passed a run without its coasted frame"; exit 1; } || true
+	grep -E 'weak-draws: FAULT weak: rule 1.3 at symbol [0-9]+: expected start \(coasted\), found ' $(WEAK_DRAWS)/bad_start/report.log
+	grep -E '^weak-draws: FAILED' $(WEAK_DRAWS)/bad_start/report.log
+endif
 
 # SIGN-OFF CHECKS
 bench-check:

@@ -271,7 +271,7 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 731,880
-   * - weak signal at release 1.2, model and RTL draws
+   * - weak signal at releases 1.2 and 1.3, model and RTL draws
      - weak_signal.rst
      - simulation only
      - n/a

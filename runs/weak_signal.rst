@@ -1,5 +1,5 @@
-Weak signal at release 1.2
-==========================
+Weak signal at releases 1.2 and 1.3
+===================================
 
 The frame synchronizer of release 1.2 locks on the first best-rotation
 unique-word score at or above ``UW_THRESHOLD`` (58 of 64) and then checks the
@@ -588,12 +588,9 @@ the first lock in 2 of 13 draws.
 Not measured
 ------------
 
-- The 1.3 RTL itself. The "verify at 48" figures are a projection on the 1.2
-  symbols. ``scripts/weak_model_stats.py`` takes a patched model by
-  ``WEAK_MODEL=build/eco/src/model``, and the RTL runs take a patched copy by
-  ``WEAK_RTL``, but both reports judge the decisions by the 1.2 rule and know
-  only its events (``start``, ``data``, ``end``, ``lost``), so they need the
-  1.3 rule before they can judge a patched run.
+- The 1.3 RTL itself, at step 0. The "verify at 48" figures are a projection
+  on the 1.2 symbols. The runs of the 1.3 model and RTL are in the next
+  section.
 - Coasting, search while coasting and the tail of a run. No unique word after
   the first lock scored below 48, so none of these draws exercises a coasted
   frame except in the tail, which the bench's own runs cover.
@@ -605,3 +602,148 @@ Not measured
   were not run.
 - Error rates count frames with an alignment; two RTL draws had none in
   frame 0, and slipped frames are left out of the rate.
+
+After the change (release 1.3)
+------------------------------
+
+We ran the patched model and RTL (the patches in ``eco/`` applied by ``make
+eco-sources`` to a copy in ``build/eco/src``) on the same seeds and draws as
+step 0. The synchronizer's input symbols are the same as in release 1.2 in
+every RTL run, and the model's scores, error counts and slips are the same in
+every frame, so the change touched the decisions only.
+
+- Model. ``make weak-model WEAK_MODEL=build/eco/src/model WEAK_JOBS=2``,
+  seeds 1 to 500 at Es/N0 4.1 and 4.5 dB, 2,000 frames a level, 1,109 s on
+  two processes.
+- RTL. ``make weak-draws WEAK_MODEL=build/eco/src/model
+  DESIGN_JSON=build/eco/src/design.json WEAK_JOBS=2`` on the committed case
+  and seeds 1 to 24 at 4.5 dB, and the same with ``WEAK_DRAW_LEVEL=4.1
+  WEAK_SEEDS="1 2 3 4 5 6 7 8 9 10 11 12"`` at 4.1 dB. ``WEAK_RTL`` follows
+  ``DESIGN_JSON``.
+- Release 1.2 again. The same four commands without ``WEAK_MODEL`` and
+  ``DESIGN_JSON``, with the measurement bench and scripts of this section.
+  Both RTL reports are identical to those of step 0, and so is the model
+  report but for the run time in its first line (1,021 s on two processes).
+
+The measurement bench now also logs every ``frame_start`` with its sequence
+number and rotation, and every rising edge of ``halt``, because in release
+1.3 a frame also opens on a unique word below the threshold. The 1.2 report
+does not read these lines. The reports take the rule from the model, 1.3
+when it has a verify score, and ``weak-draws`` stops if the RTL has the other
+synchronizer. The runs of each rule go to their own folder (``build/weak``
+and ``build/weak_1p3``).
+
+By the 1.3 rule the scripts replay the synchronizer on the hard decisions
+that the receiver logged, and compare every frame start (place, rotation and,
+for the model, the coasted flag), release, abort and ``UW_LOST`` with the
+receiver's own. A run fails on any difference, on a packet from a frame
+whose alignment no accepted unique word confirmed, and on the faults of
+step 0 (a lost frame or wrong byte with no cause, or an RTL score other than
+the one recomputed from its symbols). We saw each check fail on a bad input:
+
+- ``make weak-model-bad WEAK_MODEL=build/eco/src/model`` runs a copy of the
+  patched model with ``FLYWHEEL_FRAMES = 0`` on 24 draws at 4.1 dB. It failed
+  with 24 faults, each at the miss in the tail that should open a coasted
+  frame ("expected start (coasted), found lost").
+- ``make weak-draws-bad`` with the same variables fails on the committed
+  case's log with one byte changed, and on the same log without the start of
+  the coasted frame in its tail ("expected start (coasted), found nothing").
+- Without the variables both targets still fail as at step 0.
+
+.. list-table:: Before and after, model (seeds 1 to 500 a level) and RTL (committed case and draws)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Model 4.1 dB
+     - Model 4.5 dB
+     - RTL 4.1 dB, 13 runs
+     - RTL 4.5 dB, 25 runs
+   * - Frames lost, release 1.2 / 1.3
+     - 305 / 210 of 2,000
+     - 223 / 172 of 2,000
+     - 11 / 7 of 52
+     - 21 / 11 of 100
+   * - Lost before the first lock (both releases)
+     - 210
+     - 172
+     - 7
+     - 11
+   * - Lost after the first lock, release 1.2
+     - 95 of 1,290 (90 missed UW, 5 in the search after it)
+     - 51 of 1,328 (49, 2)
+     - 4 of 32 (4, 0)
+     - 10 of 64 (8, 2)
+   * - Lost after the first lock, release 1.3
+     - 0 of 1,290
+     - 0 of 1,328
+     - 0 of 32
+     - 0 of 64
+   * - Packets from unconfirmed frames, release 1.3
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Bit errors in delivered frames, release 1.2
+     - 427 in 3,254,400 (1.3e-4)
+     - 210 in 3,411,840 (6.2e-5)
+     - 1,681 in 78,720
+     - 16 in 151,680 (1.1e-4)
+   * - Bit errors in delivered frames, release 1.3
+     - 434 in 3,436,800 (1.3e-4)
+     - 210 in 3,509,760 (6.0e-5)
+     - 1,698 in 86,400
+     - 16 in 170,880 (9.4e-5)
+   * - Frames with wrong bytes, release 1.3: decoder error events, carrier slips
+     - 48, 0
+     - 23, 0
+     - 4, 2
+     - 5, 0
+   * - Coasted frames, release 1.3: seen, released, aborted
+     - 500, 0, 0
+     - 500, 0, 0
+     - 13, 0, 0
+     - 25, 0, 0
+   * - Runs with a lost frame or a wrong byte, release 1.2 / 1.3
+     - 
+     - 
+     - 10 / 9 of 13
+     - 14 / 11 of 25
+
+Every delivered frame comes after the first lock, so the bit error figures
+are those after the first lock. Every figure of release 1.3 equals the step-0
+projection with a verify threshold of 48: no frame lost after the first lock
+at either level, 16 bits wrong at 4.5 dB and 1,698 at 4.1 dB in the RTL, and
+210 and 434 bits in the model. The frames taken back are the ten at 4.5 dB
+and four at 4.1 dB whose unique words scored 55 to 57. They decode clean at
+4.5 dB. At 4.1 dB frame 2 of seed 8 (score 57, error rate 0.100) carries a
+decoder error event of 17 bits, which is the whole rise from 1,681 to 1,698.
+
+Every coasted frame of these runs is the one that the miss in the tail opens,
+after the last frame, and no unique word after the first lock scored below 48.
+The tail's coasted frame is never released. The bench ends the stream without
+an input gap, so it is not aborted either and stays open at the end of the
+run, and ``FRAME_COUNT`` reads 5 in a run that locked on frame 0. The RTL
+reports ``UW_LOST`` in none of the 1.3 runs.
+
+What the flywheel does not remove, in the 1.3 runs:
+
+- Frames lost before the first lock: frame 0 in 10 of 25 RTL runs at 4.5 dB
+  and frame 1 too in seed 18 (11 frames), frame 0 in 7 of 13 runs at 4.1 dB,
+  and 172 and 210 frames in the model's 500 draws. The search still needs
+  58. Step 0 gives frame 0 as lost in 11 of 25 runs at 4.5 dB, but that
+  figure counts the frames, and the runs are 10 (40%).
+- Decoder error events: 5 frames and 16 bits at 4.5 dB (seeds 8, 12, 16, 18
+  and 23) and 4 frames and 91 bits at 4.1 dB (seeds 2, 8 twice and 12), each
+  confirmed by the reference decoder on the stored soft data. In the model
+  they are 23 and 48 frames.
+- Carrier slips after the first lock at 4.1 dB, in seeds 2 and 10 as at
+  step 0, with 821 and 786 bits wrong. Their frames go out with the gap flag
+  clear, and the next unique word finds the new rotation, so no frame is
+  lost.
+
+Not exercised by these runs: the release of a coasted frame at an accepted
+unique word, its abort at a second miss, ``UW_LOST`` at the third, a relock
+while coasting and a halt while coasting. No unique word after the first lock
+scored below 48 in the 2,618 model frames and 96 RTL frames after it, so
+these paths are left to the bench's flywheel runs.

@@ -142,6 +142,8 @@ class Run:
         self.data = {}
         self.payloads = {}
         self.decisions = []                 # (received index, score) read from the receiver
+        self.events = []                    # (received index, kind, rotation) in the receiver's order
+        self.coasted = set()                # starts that the receiver flagged as coasted
 
 
 def analyse(model, case, run, rule="1.2"):
@@ -159,6 +161,11 @@ def analyse(model, case, run, rule="1.2"):
         computed, _ = score_at(hard, index, uw)
         if computed != score:
             faults.append("decision at symbol %d: receiver scored %s, its symbols give %s" % (index, score, computed))
+
+    flywheel = None
+    if rule == "1.3":
+        flywheel = judge_flywheel(run, hard, uw, threshold, frame_symbols, model.FRAME_DATA_SYMBOLS)
+        faults.extend(flywheel["faults"])
 
     lock_at = {lock[0]: lock for lock in run.locks}
     frames = []
@@ -204,6 +211,8 @@ def analyse(model, case, run, rule="1.2"):
             moved = [s for s in slips if last - model.UW_SYMBOLS < s[0] <= r]
             if lost_between:
                 state = "search after a loss"
+            elif rule == "1.3" and lock is None and last + frame_symbols == r and r in run.lost:
+                state = "third miss"
             elif last + frame_symbols == r:
                 state = "expected"
             else:
@@ -219,7 +228,13 @@ def analyse(model, case, run, rule="1.2"):
                 cause = "before the first lock"
             elif "slip" in state:
                 cause = "loop slip"
-            elif state == "expected" and row["score"] < threshold:
+            elif rule == "1.3" and lock is not None and r in flywheel["aborted"]:
+                cause = "coasted, aborted at the next miss"
+            elif rule == "1.3" and lock is not None and r in flywheel["open"]:
+                cause = "coasted, open at the end of the run"
+            elif state == "third miss":
+                cause = "third miss, UW_LOST"
+            elif rule != "1.3" and state == "expected" and row["score"] < threshold:
                 cause = "missed unique word"
             elif state == "search after a loss" and row["score"] < threshold:
                 cause = "missed in search after an earlier loss"
@@ -232,11 +247,16 @@ def analyse(model, case, run, rule="1.2"):
                 faults.append("frame %d lost with UW score %d at place %d (%s)" % (k, row["score"], r, state))
         elif rule == "1.2" and row["score"] < threshold:
             faults.append("frame %d delivered with UW score %d below %d" % (k, row["score"], threshold))
+        elif rule == "1.3" and r not in flywheel["confirmed"]:
+            faults.append("frame %d delivered from a start at symbol %d that no accepted UW confirmed" % (k, r))
         row["cause"] = cause
+        if rule == "1.3":
+            row["coasted"] = lock is not None and r in flywheel["coasted"]
 
     # misaligned locks
     aligned_places = {row["place"] for row in frames}
-    misaligned = [lock for lock in run.locks if lock[0] not in aligned_places]
+    misaligned = [lock for lock in run.locks if lock[0] not in aligned_places
+                  and not (flywheel and lock[0] in flywheel["coasted"])]
 
     # payload errors of delivered frames
     for row in frames:
@@ -280,8 +300,151 @@ def analyse(model, case, run, rule="1.2"):
         data = rotate_soft(run.soft[r + 1:r + 1 + model.FRAME_DATA_SYMBOLS], row["rotation"])
         row["genie_bits"] = payload_bit_errors(model, case, row["frame"], data)
 
-    return {"frames": frames, "slips": slips, "misaligned": misaligned, "faults": faults,
-            "first_lock": first_lock}
+    result = {"frames": frames, "slips": slips, "misaligned": misaligned, "faults": faults,
+              "first_lock": first_lock}
+    if flywheel is not None:
+        unconfirmed = sum(len(run.payloads[place]) for place in run.payloads
+                          if place not in flywheel["confirmed"])
+        if unconfirmed:
+            faults.append("%d packets from frames that no accepted UW confirmed" % unconfirmed)
+        result["flywheel"] = {"coasted": len(flywheel["coasted"]), "released": len(flywheel["released"]),
+                              "aborted": len(flywheel["aborted"]), "open": len(flywheel["open"]),
+                              "relocks": flywheel["relocks"], "unconfirmed_packets": unconfirmed}
+    return result
+
+
+# RULE OF RELEASE 1.3
+def all_scores(hard, uw):
+    """Score of every rotation for the 32 symbols that end at each received index (zero before 31)."""
+    count = len(hard)
+    scores = np.zeros((count, 4), dtype=np.int64)
+    if count < 32:
+        return scores
+    windows = np.lib.stride_tricks.sliding_window_view(hard, (32, 2))[:, 0]
+    for rotation in range(4):
+        i, q = windows[..., 0], windows[..., 1]
+        for _ in range(rotation):
+            i, q = 1 - q, i
+        scores[31:, rotation] = 64 - (np.count_nonzero(i != uw[:, 0], axis=1)
+                                      + np.count_nonzero(q != uw[:, 1], axis=1))
+    return scores
+
+
+EVENT_ORDER = {"lost": 0, "end": 1, "abort": 2, "start": 3}
+
+
+def judge_flywheel(run, hard, uw, threshold, frame_symbols, data_symbols, verify=VERIFY_SCORE, coasts=2):
+    """The receiver's starts, ends, aborts and UW_LOST against the 1.3 rule replayed on its own symbols.
+
+    A start is (index, "start", allowed rotations, coasted). Halts come from the events of kind
+    "halt". Returns the faults and the places of coasted, released, aborted and still open starts.
+    """
+    scores = all_scores(hard, uw)
+    halts = sorted(index for index, kind, _ in run.events if kind == "halt")
+    expected = []
+    locked = False
+    misses = 0
+    place = rotation = None
+    open_frame = None                       # (place, coasted) of the frame not yet ended or aborted
+    coasted, confirmed, aborted, relocks = set(), set(), set(), 0
+    taken = {index: rotation for index, kind, rotation in run.events if kind == "start"}
+
+    def start(index, rotations, coast):
+        nonlocal place, rotation, open_frame, locked
+        place, locked = index, True
+        # Between tied rotations the receiver's own choice is kept.
+        rotation = taken[index] if taken.get(index) in rotations else rotations[0]
+        expected.append((index, "start", tuple(rotations), coast))
+        open_frame = (index, coast)
+        if coast:
+            coasted.add(index)
+        else:
+            confirmed.add(index)
+
+    def best(index):
+        row = scores[index]
+        top = int(row.max())
+        return top, [r for r in range(4) if row[r] == top]
+
+    def abort(index):
+        expected.append((index, "abort", None, None))
+        if open_frame[1]:
+            aborted.add(open_frame[0])
+
+    index = 31
+    while index <= len(hard):
+        if halts and halts[0] < index:
+            if open_frame is not None:
+                abort(halts[0])
+            open_frame, locked, misses = None, False, 0
+            halts.pop(0)
+            continue
+        if index == len(hard):
+            break
+        top, rotations = best(index)
+        if not locked:
+            if top >= threshold:
+                misses = 0
+                start(index, rotations, False)
+        elif index == place + frame_symbols:
+            if top >= threshold or top >= verify:
+                if open_frame is not None and open_frame[1]:
+                    expected.append((index, "end", None, None))
+                    confirmed.add(open_frame[0])
+                misses = 0
+                start(index, rotations, False)
+            else:
+                if open_frame is not None and open_frame[1]:
+                    abort(index)
+                if misses < coasts:
+                    misses += 1
+                    start(index, [rotation], True)
+                else:
+                    expected.append((index, "lost", None, None))
+                    open_frame, locked, misses = None, False, 0
+        else:
+            if index == place + data_symbols and open_frame is not None and not open_frame[1]:
+                expected.append((index, "end", None, None))
+                open_frame = None
+            if misses and top >= threshold:
+                abort(index)
+                relocks += 1
+                misses = 0
+                start(index, rotations, False)
+        index += 1
+
+    seen = [(index, kind, rotation, index in run.coasted if kind == "start" else None)
+            for index, kind, rotation in run.events if kind != "halt"]
+    faults = []
+    expected.sort(key=lambda event: (event[0], EVENT_ORDER[event[1]]))
+    seen.sort(key=lambda event: (event[0], EVENT_ORDER[event[1]]))
+    flagged = bool(run.coasted)
+    for want, got in zip(expected, seen):
+        same = want[:2] == got[:2] and (want[1] != "start" or got[2] in want[2])
+        if same and want[1] == "start" and flagged and want[3] != got[3]:
+            same = False
+        if not same:
+            faults.append("rule 1.3 at symbol %d: expected %s, found %s at symbol %d"
+                          % (want[0], describe(want), describe(got), got[0]))
+            break
+    else:
+        if len(expected) > len(seen):
+            want = expected[len(seen)]
+            faults.append("rule 1.3 at symbol %d: expected %s, found nothing" % (want[0], describe(want)))
+        elif len(seen) > len(expected):
+            got = seen[len(expected)]
+            faults.append("rule 1.3 at symbol %d: expected nothing, found %s" % (got[0], describe(got)))
+
+    released = coasted & confirmed
+    still_open = coasted - released - aborted
+    return {"faults": faults, "coasted": coasted, "released": released, "aborted": aborted,
+            "open": still_open, "confirmed": confirmed, "relocks": relocks}
+
+
+def describe(event):
+    if event[1] != "start":
+        return event[1]
+    return "start (coasted)" if event[3] else "start"
 
 
 def decode_payloads(model, config, data):

@@ -32,17 +32,21 @@ def receive(model, case):
         for event in sync.push(soft_i, soft_q):
             kind = event[0]
             if kind == "start":
-                current = {"place": index, "data": []}
+                current = {"place": index, "data": [], "number": len(run.locks)}
                 run.locks.append((index, event[2], event[1]))
+                run.events.append((index, kind, event[2]))
+                if len(event) > 3 and event[3]:
+                    run.coasted.add(index)
             elif kind == "data":
                 current["data"].append(event[2:])
             elif kind == "end":
-                number = len(run.locks) - 1
-                config = case["configs"][min(number, len(case["configs"]) - 1)]
+                config = case["configs"][min(current["number"], len(case["configs"]) - 1)]
                 run.data[current["place"]] = current["data"]
                 run.payloads[current["place"]] = weak_frames.decode_payloads(model, config, current["data"])
-            elif kind == "lost":
-                run.lost.append(index)
+                run.events.append((index, kind, None))
+            elif kind in ("lost", "abort"):
+                (run.lost if kind == "lost" else run.aborts).append(index)
+                run.events.append((index, kind, None))
                 current = None
             else:
                 raise RuntimeError("unknown synchronizer event %r" % (event,))
@@ -61,18 +65,18 @@ def draw_run(task):
 
     result = weak_frames.analyse(model, case, run, rule)
     frames = []
+    keys = ("frame", "place", "score", "state", "delivered", "cause", "errors", "bit_errors", "byte_errors",
+            "byte_cause", "genie_bits") + (("coasted",) if rule == "1.3" else ())
     for row in result["frames"]:
-        frames.append({key: row.get(key) for key in ("frame", "place", "score", "state", "delivered", "cause",
-                                                     "errors", "bit_errors", "byte_errors", "byte_cause",
-                                                     "genie_bits")})
+        frames.append({key: row.get(key) for key in keys})
         frames[-1]["slips"] = len(row.get("slips") or [])
         frames[-1]["payload_bits"] = weak_frames.payload_bits(case, row["frame"])
     return {"level": level, "seed": seed, "frames": frames, "faults": result["faults"],
             "slips": [list(map(int, s)) for s in result["slips"]], "misaligned": len(result["misaligned"]),
-            "first_lock": result["first_lock"], "symbols": len(run.soft)}
+            "first_lock": result["first_lock"], "symbols": len(run.soft), "flywheel": result.get("flywheel")}
 
 
-def summarize(level, draws):
+def summarize(level, draws, rule="1.2"):
     rows = [row for draw in draws for row in draw["frames"]]
     total = len(rows)
     placed = [row for row in rows if row["score"] is not None]
@@ -147,6 +151,10 @@ def summarize(level, draws):
         "flywheel": [sum(values) for values in zip(*(weak_frames.with_flywheel(draw["frames"], draw["first_lock"])
                                                      for draw in draws))],
         "misaligned_locks": sum(draw["misaligned"] for draw in draws),
+        "rule": rule,
+        "coasting": {key: sum(draw["flywheel"][key] for draw in draws)
+                     for key in ("coasted", "released", "aborted", "open", "relocks", "unconfirmed_packets")}
+                    if rule == "1.3" else None,
     }
 
 
@@ -163,9 +171,9 @@ def report(summary):
                         h["score_min"]))
     lines += ["  binomial at the frames 1 to 3 rate: %.2f%% below 58, %.1e below 48; ideal %.2f%% below 58"
               % (100.0 * s["below_58_at_p"], s["below_48_at_p"], 100.0 * s["below_58_ideal"]),
-             "  frames lost under the 1.2 rule: %d of %d (%s); after the first lock %d of %d (%s)"
-             % (s["lost"], s["frames"], causes(s["lost_by_cause"]), s["lost_after_first"], s["after_first"],
-                causes(s["lost_after_by_cause"])),
+             "  frames lost under the %s rule: %d of %d (%s); after the first lock %d of %d (%s)"
+             % (s.get("rule", "1.2"), s["lost"], s["frames"], causes(s["lost_by_cause"]), s["lost_after_first"],
+                s["after_first"], causes(s["lost_after_by_cause"])),
              "  first frame delivered, draws by frame: %s; slips: %d timing, %d carrier, %d of them after the "
              "first lock; misaligned locks %d"
              % (causes(s["first_frame"]), s["timing_slips"], s["carrier_slips"], s["slips_after_first"],
@@ -186,6 +194,13 @@ def report(summary):
              "  decoded, aligned frames 1 to 3: %d bit errors in %d bits (%s), %d of %d frames with errors"
              % (s["genie_later_errors"], s["genie_later_bits"], ratio(s["genie_later_errors"], s["genie_later_bits"]),
                 s["genie_later_frames_with_errors"], s["genie_later_frames"])]
+    if s.get("coasting"):
+        # The projection is the run itself by the 1.3 rule.
+        del lines[7]
+        c = s["coasting"]
+        lines.append("  coasted frames %d: %d released, %d aborted, %d open at the end of the run; relocks %d; "
+                     "packets from unconfirmed frames %d"
+                     % (c["coasted"], c["released"], c["aborted"], c["open"], c["relocks"], c["unconfirmed_packets"]))
     return "\n".join(lines)
 
 
@@ -209,7 +224,8 @@ def main():
     parser.add_argument("--draws", type=int, default=520, help="draws of 4 frames a level")
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--rule", choices=("1.2", "none"), default="1.2")
+    parser.add_argument("--rule", choices=("1.2", "1.3", "none"), default="1.2",
+                        help="synchronizer rule that the decisions are judged by")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -226,7 +242,7 @@ def main():
     summaries = []
     for level in levels:
         these = [draw for draw in draws if draw["level"] == level]
-        summaries.append(summarize(level, these))
+        summaries.append(summarize(level, these, arguments.rule))
         text.append(report(summaries[-1]))
         for draw in these:
             faults.extend("Es/N0 %.1f seed %d: %s" % (level, draw["seed"], fault) for fault in draw["faults"])

@@ -48,8 +48,11 @@ def read_case(model, directory, name):
     return case
 
 
-def read_log(path, threshold):
-    """The measurement bench's log as a run, with the faults of the log itself."""
+def read_log(path, threshold, rule="1.2"):
+    """The measurement bench's log as a run, with the faults of the log itself.
+
+    By the 1.2 rule a frame starts at each lock (L), by the 1.3 rule at each frame_start (F).
+    """
     soft = []
     locks = []
     decisions = []
@@ -61,6 +64,8 @@ def read_log(path, threshold):
     closing = None
     faults = []
     current = None
+    events = []
+    starts = "F" if rule == "1.3" else "L"
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             fields = line.split()
@@ -72,21 +77,28 @@ def read_log(path, threshold):
                     soft.append((values[1], values[2]))
                     if values[3]:
                         faults.append("symbol %d entered during a halt" % values[0])
-                elif kind == "D":
-                    decisions.append((values[0], values[1]))
-                elif kind == "L":
-                    locks.append((values[0], values[2], values[3]))
-                    decisions.append((values[0], values[1]))
-                    current = values[0]
-                    data[current] = np.zeros((2048, 2), dtype=np.int64)
+                elif kind in ("D", "L", "F"):
+                    if kind != "F":
+                        decisions.append((values[0], values[1]))
+                    if kind == starts:
+                        locks.append((values[0], values[2], values[3]) if kind == "L"
+                                     else (values[0], values[2], values[1]))
+                        events.append((values[0], "start", locks[-1][1]))
+                        current = values[0]
+                        data[current] = np.zeros((2048, 2), dtype=np.int64)
                 elif kind == "U":
                     lost.append(values[0])
+                    events.append((values[0], "lost", None))
                     current = None
                 elif kind == "A":
                     aborts.append(values[0])
+                    events.append((values[0], "abort", None))
                     current = None
                 elif kind == "E":
                     ends.append(current)
+                    events.append((values[0], "end", None))
+                elif kind == "H":
+                    events.append((values[0], "halt", None))
                 elif kind == "W":
                     if current is None:
                         raise ValueError("data symbol outside a frame")
@@ -104,7 +116,7 @@ def read_log(path, threshold):
 
     # rule of release 1.2 at each expected place
     lock_places = {lock[0] for lock in locks}
-    for index, score in decisions:
+    for index, score in decisions if rule == "1.2" else ():
         if index in lock_places:
             continue
         if score >= threshold:
@@ -117,6 +129,7 @@ def read_log(path, threshold):
     run.lost = lost
     run.aborts = aborts
     run.decisions = decisions
+    run.events = events
     run.data = {place: data[place] for place in ends if place is not None}
 
     # packets by sequence number
@@ -147,6 +160,9 @@ def read_log(path, threshold):
     return run, faults, summary
 
 
+FLYWHEEL_KEYS = ("coasted", "released", "aborted", "open", "relocks", "unconfirmed_packets")
+
+
 def frame_text(row):
     text = "%d:%s" % (row["frame"], row["score"])
     if row["errors"] is not None:
@@ -170,6 +186,8 @@ def main():
     parser.add_argument("--draws", required=True, help="folder of the draw files")
     parser.add_argument("--logs", required=True, help="folder of the measurement bench logs")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rule", choices=("1.2", "1.3"), default="1.2",
+                        help="synchronizer rule that the decisions are judged by")
     parser.add_argument("names", nargs="+")
     arguments = parser.parse_args()
 
@@ -181,11 +199,13 @@ def main():
     outcomes = collections.Counter()
     causes = collections.Counter()
     byte_causes = collections.Counter()
+    causes_after = collections.Counter()
     for name in arguments.names:
         case = read_case(model, arguments.draws, name)
-        run, log_faults, summary = read_log(os.path.join(arguments.logs, "%s.log" % name), model.UW_THRESHOLD)
-        result = weak_frames.analyse(model, case, run)
-        reference = weak_frames.analyse(model, case, weak_model_stats.receive(model, case))
+        run, log_faults, summary = read_log(os.path.join(arguments.logs, "%s.log" % name), model.UW_THRESHOLD,
+                                            arguments.rule)
+        result = weak_frames.analyse(model, case, run, arguments.rule)
+        reference = weak_frames.analyse(model, case, weak_model_stats.receive(model, case), arguments.rule)
         frames = result["frames"]
         first = result["first_lock"]
         after = [row for row in frames if first is not None and row["place"] is not None and row["place"] > first]
@@ -203,6 +223,15 @@ def main():
                      % (first, len(lost_after), len(after), len(result["slips"]), len(result["misaligned"]),
                         summary["packets"], summary["gaps"], summary["bytes"], summary["frame_count"],
                         summary["ends"], summary["aborts"], summary["lost"]))
+        if arguments.rule == "1.3":
+            coasting = result["flywheel"]
+            lines.append("  RTL coasted frames %d: %d released, %d aborted, %d open at the end; relocks %d; "
+                         "packets from unconfirmed frames %d"
+                         % tuple(coasting[key] for key in FLYWHEEL_KEYS))
+            for key in FLYWHEEL_KEYS:
+                totals[key] += coasting[key]
+        for row in lost_after:
+            causes_after[row["cause"]] += 1
         pooled["rtl"].extend(frames)
         pooled["model"].extend(reference["frames"])
         totals["scores_after"] += len(after)
@@ -240,9 +269,10 @@ def main():
         for row in frames:
             row["payload_bits"] = weak_frames.payload_bits(case, row["frame"])
         flywheel = weak_frames.with_flywheel(frames, first)
-        lines.append("  RTL with a verify threshold of 48: %d of %d frames lost after the first lock, %d bit errors "
-                     "in %d bits%s" % (flywheel[1], flywheel[0], flywheel[2], flywheel[3],
-                                       ", %d frames with unknown bits" % flywheel[4] if flywheel[4] else ""))
+        if arguments.rule == "1.2":
+            lines.append("  RTL with a verify threshold of 48: %d of %d frames lost after the first lock, %d bit "
+                         "errors in %d bits%s" % (flywheel[1], flywheel[0], flywheel[2], flywheel[3],
+                                                  ", %d frames with unknown bits" % flywheel[4] if flywheel[4] else ""))
         keys = ("flywheel_after", "flywheel_lost", "flywheel_errors", "flywheel_bits", "flywheel_unknown")
         for key, value in zip(keys, flywheel):
             totals[key] += value
@@ -268,10 +298,17 @@ def main():
     lines.append("RTL after the first lock: %d UW scores, %d below 58, %d below 48, lowest %s; %d slips"
                  % (totals["scores_after"], totals["below_58_after"], totals["below_48_after"],
                     totals.get("lowest_after"), totals["slips_after"]))
-    lines.append("RTL with a verify threshold of 48: %d of %d frames lost after the first lock, %d bit errors in "
-                 "%d bits, %d frames with unknown bits"
-                 % (totals["flywheel_lost"], totals["flywheel_after"], totals["flywheel_errors"],
-                    totals["flywheel_bits"], totals["flywheel_unknown"]))
+    if arguments.rule == "1.2":
+        lines.append("RTL with a verify threshold of 48: %d of %d frames lost after the first lock, %d bit errors "
+                     "in %d bits, %d frames with unknown bits"
+                     % (totals["flywheel_lost"], totals["flywheel_after"], totals["flywheel_errors"],
+                        totals["flywheel_bits"], totals["flywheel_unknown"]))
+    else:
+        lines.append("RTL by the 1.3 rule: %d of %d frames lost after the first lock (%s); coasted frames %d: %d "
+                     "released, %d aborted, %d open at the end; relocks %d; packets from unconfirmed frames %d"
+                     % ((totals["lost_after"], totals["after"],
+                         ", ".join("%s %d" % item for item in sorted(causes_after.items())) or "none")
+                        + tuple(totals[key] for key in FLYWHEEL_KEYS)))
     lines.append("RTL draws: %s (flywheel: every loss a UW at 48 or more, no wrong byte)"
                  % ", ".join("%s %d" % item for item in sorted(outcomes.items())))
     lines.extend("weak-draws: FAULT %s" % fault for fault in faults)

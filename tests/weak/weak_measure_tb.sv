@@ -134,8 +134,11 @@ module weak_measure_tb;
   // SYNCHRONIZER LOG
   // Every line carries the index of the newest symbol that has entered the correlator. A
   // decision is taken three cycles after its symbol, and symbols come at least eight cycles
-  // apart, so the index at a decision is that of the last symbol of the scored word.
+  // apart, so the index at a decision is that of the last symbol of the scored word. Frame
+  // starts are logged from frame_start, because in release 1.3 a frame also opens on a unique
+  // word below the threshold. A start after an abort comes two cycles after its decision.
   int symbol = -1;
+  bit halt_before = 1'b0;
 
   always @(posedge clk_core) begin
     if (log_file != 0) begin
@@ -159,6 +162,12 @@ module weak_measure_tb;
         $fdisplay(log_file, "E %0d", symbol);
       if (dut.u_demod.u_frame_sync.frame_abort)
         $fdisplay(log_file, "A %0d", symbol);
+      if (dut.u_demod.u_frame_sync.frame_start)
+        $fdisplay(log_file, "F %0d %0d %0d", symbol, dut.u_demod.u_frame_sync.descriptor_status[6:0],
+                  dut.u_demod.u_frame_sync.rotation);
+      if (dut.u_demod.u_frame_sync.halt && !halt_before)
+        $fdisplay(log_file, "H %0d", symbol);
+      halt_before = dut.u_demod.u_frame_sync.halt;
       if (dut.u_demod.u_frame_sync.sym_valid)
         $fdisplay(log_file, "W %0d %0d %0d", dut.u_demod.u_frame_sync.sym_index,
                   dut.u_demod.u_frame_sync.sym_data[3:0], dut.u_demod.u_frame_sync.sym_data[7:4]);
