@@ -101,11 +101,15 @@ proc spare_groups {{taken {}}} {
     if {[spare_cell $inst]} {
       dict set spares $inst 1
     } elseif {[dict size $taken] && [spare_tie_level [$inst getMaster]] ne ""} {
-      set loads 0
+      # A tie cell that holds only taken cells, or nothing, is found by name below.
+      set others 0
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}] }
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getInst] ne $inst && ![dict exists $taken [$load getInst]]} { incr others }
+        }
       }
-      if {!$loads} { dict set orphan_ties $inst 1 }
+      if {!$others} { dict set orphan_ties $inst 1 }
     }
   }
 
@@ -161,6 +165,7 @@ proc spare_groups {{taken {}}} {
       if {[dict exists $named $name]} { dict set named $name taken [concat [dict get $named $name taken] [list $inst]] }
     }
     dict for {inst -} $orphan_ties {
+      if {[dict exists $done $inst]} continue
       set name [regsub {_tie_[a-z]+_[0-9]+$} [$inst getName] {}]
       if {[dict exists $named $name]} { dict set named $name cells [concat [dict get $named $name cells] [list $inst]] }
     }
