@@ -13,6 +13,14 @@ gave it.
 Views
 =====
 
+From release 1.3 the hand-off views are those of the metal-only change:
+``make eco-views`` writes them from the ECO database into ``build/eco/views``,
+in the same way as ``make views`` writes those of the base. The die, pins,
+grid and cells are those of release 1.2, and ``make eco-views-compare`` holds
+the LEF's pins equal to the 1.2 LEF's. The register meanings that changed
+with the flywheel (``FRAME_COUNT``, ``SEQ``, ``UW_LOST`` and ``FRAME_LOCK``
+while coasting) are in the interface document.
+
 ``make views`` builds every view from a clean checkout into ``build/views``.
 None is committed. ``make views-read`` then opens them as the chip team would
 (``runs/release.rst`` records what it read).
@@ -405,7 +413,10 @@ location within one domain each, so no chain crosses clocks and none needs a
 lockup latch. ``make scan-check`` shifts every chain of the final netlist
 intact, with all clocks and with each clock alone. Capture with
 ``scan_en = 0`` under ``test_mode = 1`` is not a signed-off timing mode.
-The spare flops of revision 1.2 are in no chain (see "Spare cells").
+The spare flops of revision 1.2 are in no chain (see "Spare cells"). Release
+1.3 takes two of them for the frame synchronizer's miss count and links them
+into core chain 4 ahead of ``count_0_i[2]``, which makes that chain two flops
+longer (``build/eco/flow/scan_chains.txt``).
 
 Spare cells
 ===========
