@@ -298,3 +298,21 @@ count. Area is the placed standard-cell area without fill.
      - n/a
      - n/a
      - unchanged, no cell added
+   * - flywheel patch, first version, laid out by the ECO stage
+     - eco_flywheel.rst
+     - ECO GDS, the stage's own timing
+     - -0.154
+     - n/a
+     - +0.073
+     - n/a (incremental)
+     - 0
+     - 731,880 (the base's, no cell added)
+   * - flywheel patch, final (``eco/flywheel.eco``), ECO layout
+     - eco_flywheel.rst
+     - ECO GDS; sign-off slack and electrical checks
+     - +0.300 (sign-off)
+     - 0
+     - +0.0615 (sign-off)
+     - n/a (incremental)
+     - 0
+     - 731,880 (the base's, no cell added)

@@ -8,6 +8,11 @@ of existing cells. ``scripts/apply_eco_netlist.py`` applies it to the routed
 1.2 netlist for the equivalence checks, and the layout stage applies the same
 file to the database.
 
+This record is of the first patch. Laid out, it missed setup by 0.154 ns in
+the stage's own timing, and the released patch builds the same function with
+48 gates so that the late nets stay near the decision logic
+(``runs/eco_flywheel.rst``). The method and the checks below are unchanged.
+
 Patch
 -----
 

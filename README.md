@@ -13,12 +13,16 @@ full scan in eight chains, and tests its seven SRAMs with a March C-
 self-test started over the register port. From release 1.2 it carries 33
 groups of spare cells for metal-only changes, each with a scan flop on its
 domain's clock tree, so that a fix after the base layers are frozen needs
-new metal masks only (`doc/integration.rst`, "Spare cells").
+new metal masks only (`doc/integration.rst`, "Spare cells"). Release 1.3 is
+the first such fix: a two-frame flywheel in the frame synchronizer, made by
+metal and via layers alone on the rebuilt 1.2 database from 48 spare gates and
+2 spare flops (`runs/eco_flywheel.rst`).
 
 ![Layout of wigeon_demod](doc/layout.png)
 
-The picture is rendered from the final layout by `make readme-image`, with
-the spare groups highlighted.
+The picture is rendered from the ECO layout of release 1.3 by `make
+eco-readme-image`, with the spare groups highlighted and the spare cells and
+new nets of the flywheel in a second colour.
 
 ## Targets and results
 
