@@ -316,3 +316,21 @@ count. Area is the placed standard-cell area without fill.
      - n/a (incremental)
      - 0
      - 731,880 (the base's, no cell added)
+   * - whole sign-off, clean checkout of 181e99b, base and ECO (release 1.3)
+     - release.rst
+     - sign-off, PASS (29 and 30 passed)
+     - +0.300 (sign-off, both)
+     - 0
+     - +0.0615 (sign-off, both)
+     - 0
+     - 0
+     - 731,880
+   * - release runs, working tree at 19820b2, base and ECO
+     - release.rst
+     - sign-off --release, PASS (31 and 32 passed)
+     - +0.300 (sign-off, both)
+     - 0
+     - +0.0615 (sign-off, both)
+     - 0
+     - 0
+     - 731,880

@@ -1,3 +1,117 @@
+Release 1.3
+===========
+
+Release 1.3 is the frame synchronizer's flywheel as a metal-only change on
+release 1.2 (``runs/eco_flywheel.rst``). The base's layout inputs are still
+those of a32fcf8, and ``make`` rebuilds the base byte for byte before the
+change is applied.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of 181e99b, with
+an empty home folder, at eight threads. The clone rebuilt synthesis, the base
+layout and the ECO. Its base check passed, and its ECO DEF and GDS are
+byte-identical to the working tree's. The run was stopped once during the
+base's sign-off to start the ECO's part sooner. The base's sign-off command
+was then run again by hand in the same clone, and the ECO's own checks and
+sign-off command were run beside it with the same commands that ``make
+eco-signoff`` runs. All own checks passed (scan shift with 1,048 flops in
+chain 4 and the taken flops listed, X after reset, clock and spare reports at
+both corners, floorplan check, utilization 55.99% equal to the base, views
+against the netlist within 3.2 ps, LEF pins equal to 1.2's, and 42.2 mW with
+0.125% of drop under the memory test), and each bad input failed.
+
+::
+
+   SIGNOFF PASS wigeon_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+   PASS  bench        18 of 18 items passed, 142 s
+   PASS  electrical   19 of 19 items passed, 477 s
+   PASS  slack        36 of 36 items passed, 484 s
+   PASS  frozen       11 of 11 items passed, 498 s
+   PASS  equiv        6 of 6 items passed, 603 s
+   PASS  lvs          12 of 12 items passed, 1200 s
+   PASS  rtl          7 of 7 items passed, 1687 s
+   PASS  ir           2 of 2 items passed, 1691 s
+   PASS  mutants      2 of 2 items passed, 2909 s
+   PASS  drc          3 of 3 items passed, 3166 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS wigeon_demod-eco: 30 passed; not applicable: lock, rebuilt, levels, record
+
+The base's figures equal those of release 1.2, so its rows in
+``runs/signoff.csv`` did not change. The ECO's rows were added from this run.
+
+.. list-table:: Target figures before and after the change (sign-off, clean checkout)
+   :header-rows: 1
+
+   * - Figure
+     - Base (1.2)
+     - ECO (1.3)
+   * - Setup, func, slow
+     - +0.3004 ns
+     - +0.3005 ns
+   * - Hold, func, fast and slow
+     - +0.0615, +0.2007 ns
+     - +0.0615, +0.2022 ns
+   * - Setup and hold, shift
+     - +26.597, +0.0798 ns
+     - +26.593, +0.0792 ns
+   * - Recovery (slow), removal (fast)
+     - +1.882, +0.274 ns
+     - +1.881, +0.273 ns
+   * - Core skew and insertion, slow
+     - 0.485, 2.289 ns
+     - 0.485, 2.291 ns
+   * - Port skew
+     - 0.050 ns
+     - 0.053 ns
+   * - Power and worst drop, workload
+     - 26.32 mW, 0.060%
+     - 26.32 mW, 0.060%
+   * - Power and worst drop, memory test
+     - 42.17 mW, 0.125%
+     - 42.17 mW, 0.125%
+   * - Utilization, cell area
+     - 55.99%, 731,880 um2
+     - 55.99%, 731,880 um2
+   * - Coverage, lines and branches
+     - 99.32%, 99.68%
+     - 99.32%, 99.69%
+   * - Mutants, all and control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+Release runs
+------------
+
+``signoff run signoff/wigeon_demod.toml --release`` and ``signoff run
+signoff/wigeon_demod_eco.toml --release`` ran in the working tree at 19820b2,
+beside the locked limits and the locked testbench, on the layouts that the
+clean checkout also built:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1496 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS wigeon_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       11 of 11 items passed, 388 s
+   PASS  mutants      2 of 2 items passed, 910 s
+   PASS  drc          3 of 3 items passed, 1072 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS wigeon_demod-eco: 32 passed; not applicable: rebuilt, levels
+
+A first release run of the ECO, started before the clean checkout had
+written its figures, failed only its record check ("runs/signoff.csv has no
+row for wigeon_demod-eco"). It was run again once the rows were committed.
+
 Release 1.2
 ===========
 

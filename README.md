@@ -26,34 +26,37 @@ new nets of the flywheel in a second colour.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of release 1.2, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of b75e26d, whose layout inputs
-are those of a32fcf8 (`runs/release.rst`), unless the row names another run.
+Figures come from the whole sign-off run of the ECO configuration of release
+1.3, in `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 181e99b
+(`runs/release.rst`), unless the row names another run. The base's run in the
+same checkout gave the figures of release 1.2.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 117.76 MHz (8.4918 ns) | met | sign-off |
 | Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.300 ns (func, the port-B read under memory test), +26.597 ns (shift) | sign-off |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.062 ns (fast), +0.201 ns (slow) | sign-off |
-| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +1.882 ns (recovery, slow), +0.274 ns (removal, fast) | sign-off slack check |
-| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.485 (core), 0.061 (sample), 0.345 (out), 0.116 (reg) ns at the slow corner | `make clock-report` on the same layout |
-| Core insertion delay | 2.7 ns | 2.289 ns (slow), 0.924 ns (fast) | `make clock-report` |
-| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.050 ns | sign-off |
-| Utilization (cells and macros over the core) | 56% | 55.99%, with 33 spare groups | `make utilization`, sign-off placement check |
+| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.062 ns (fast), +0.202 ns (slow) | sign-off |
+| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +1.881 ns (recovery, slow), +0.273 ns (removal, fast) | sign-off slack check |
+| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.485 (core), 0.061 (sample), 0.345 (out), 0.115 (reg) ns at the slow corner | `make eco-clock-report` on the same layout |
+| Core insertion delay | 2.7 ns | 2.291 ns (slow), 0.925 ns (fast) | `make eco-clock-report` |
+| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.053 ns | sign-off |
+| Utilization (cells and macros over the core) | 56% | 55.99%, with 33 spare groups, 7 of them partly taken by the flywheel | `make eco-utilization`, sign-off placement check |
 | Outline near 1.5:1, die at most 2,448,600 um2 | | core 1,841.76 x 1,228.50 um (1.50), die 1,901.68 x 1,287.56 um (2,448,527 um2), pins and SRAM places as in release 1.0 | sign-off goals check, `make check-floorplan` |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | sign-off routing check |
-| Static IR drop per rail | 2.5% | 0.051% (VDD), 0.060% (VSS) at 26.3 mW on the workload; 0.125% and 0.101% at 42.2 mW while six memories run the memory test; fed at assumed TopMetal2 crossings | sign-off, `make memtest-ir` |
+| Static IR drop per rail | 2.5% | at most 0.060% at 26.3 mW on the workload; at most 0.125% at 42.2 mW while six memories run the memory test; fed at assumed TopMetal2 crossings | sign-off, `make eco-memtest-ir` |
 | DRC and LVS | clean | 0 violations; LVS clean | sign-off |
 | Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | bench run `workload` |
 | Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | bench run `workload` |
 | Stop-restart run | 20 stops per clock, nothing lost outside a gap | 22 stops per clock, 16 to 32 packets checked across each clock's stops | bench run `stop_restart` |
 | Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | bench run `sample_loss` |
 | Memory test | all seven SRAMs, port B included | all pass; done 23,590 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | bench run `registers`, sign-off faults check |
-| Size | about 32,000 cells (estimate), ceiling 64,000 | 37,390 cells, 6,298 registers, ACS_UNITS = 8 | sign-off size check, `runs/size.rst` |
-| Coverage | 90% lines and branches | 99.32% and 99.68% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off |
+| Size | about 32,000 cells (estimate), ceiling 64,000 | 37,504 cells in the patched RTL's own synthesis (37,390 in 1.2's), 6,298 registers and 2 taken spare flops, ACS_UNITS = 8 | sign-off size check, `runs/size.rst` |
+| Coverage | 90% lines and branches | 99.32% and 99.69% on the patched RTL | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 on the patched RTL | sign-off |
 | Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 to 15 a region or channel, 2 on each non-core clock, every logic cell within 265 um of a group | `make spare-report`, `make check-floorplan` |
-| Timing views against the netlist | agree at every port | within 3.2 ps at all three corners; no clocked arc on the reset pins | `make views-compare` |
+| Metal-only change (release 1.3) | no cell added, removed, moved or resized; base layers, fill, pins and outline kept | 0 cells added, removed, moved or resized; 101 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed | sign-off frozen check, `runs/eco_flywheel.rst` |
+| Flywheel goals (release 1.3), from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame, the flywheel runs passing | 0 frames, 0 packets, 38 flywheel checks passed | sign-off goals and bench checks |
+| Timing views against the netlist | agree at every port | within 3.2 ps at all three corners; no clocked arc on the reset pins; the LEF's pins equal to 1.2's | `make eco-views-compare` |
 
 ## Releases
 
@@ -66,6 +69,80 @@ are those of a32fcf8 (`runs/release.rst`), unless the row names another run.
 Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
 2e19aa7` (or b3948ff) and `make signoff` in a clean checkout rebuild the GDS
 and run the sign-off of that release.
+
+## Release 1.3
+
+Release 1.3 gives the frame synchronizer a two-frame flywheel (the
+specification, "Frame format"), as a metal-only change on release 1.2. In
+lock, a unique word is also accepted at a score of 48, up to two missed unique
+words in a row are coasted at the kept rotation, a coasted frame is decoded
+only once the unique word after it is accepted, and `UW_LOST` comes at the
+third miss. No port, register or field changes, but `FRAME_COUNT`, `SEQ`,
+`UW_LOST` and `FRAME_LOCK` count and report coasted frames as the interface
+document says.
+
+`rtl/`, `tb/` and `model/` stay at release 1.2. The RTL, bench and model
+changes are patches in `eco/` that `make eco-sources` applies to a copy in
+`build/eco/src`. `make eco` rebuilds the 1.2 base, runs `make base-check`
+against the recorded digests and tool versions, and then runs the ECO stage
+(`flow/eco.tcl`) on a copy of the base database, with the patch of spare cells
+`eco/flywheel.eco`. The change takes 48 gates and 2 flops of 7 spare groups and
+moves 16 pins of base cells. It adds, removes, moves and resizes no cell and
+changes no fill. The masks of Metal1 to Metal5 and Via1 to Via4 change
+(`runs/eco_flywheel.rst`). The ECO has its own sign-off configuration,
+`signoff/wigeon_demod_eco.toml`, with the same locked limits, the patched RTL
+and bench, a frozen table that starts from the rebuilt 1.2 DEF, and goals of
+its own.
+
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 181e99b rebuilt
+the base and the ECO. The base's configuration gave **SIGNOFF PASS** with 29
+checks passed and figures equal to release 1.2's, and the ECO's gave
+**SIGNOFF PASS** with 30 passed, lock and record not applicable in a clone.
+The run was stopped once during the base's sign-off command, to start the
+ECO's part sooner, and the remaining sign-off commands were run by hand in the
+same clone (`runs/release.rst`). Every own check of both passed, among them the scan shift with the two taken
+flops in chain 4 (1,048 flops), the spare report and floorplan check reading
+the list of taken spares, the clock report, utilization (55.99%, equal to the
+base), the timing views against the netlist (worst 3.2 ps) with the LEF's pins
+equal to 1.2's, and power and IR under the memory test (42.2 mW, 0.125%). The
+ECO's DEF and GDS from the clone are byte-identical to the working tree's. The
+release runs (`signoff run ... --release`) in the working tree at 19820b2,
+beside the locked limits, gave **SIGNOFF PASS** for the base with 31 checks
+passed and for the ECO with 32 passed, lock and record among them, and frozen
+for the ECO (`runs/release.rst`). The block is signed off at its targets in
+release 1.3.
+
+The weak signal before and after the change, on the same model seeds and RTL
+draws (`runs/weak_signal.rst`, `make weak-model`, `make weak-draws`), counted
+from the first lock of each run:
+
+| Figure | 1.2 | 1.3 |
+|---|---|---|
+| Frames lost after the first lock, model, 4.5 / 4.1 dB | 51 of 1,328 / 95 of 1,290 | 0 / 0 |
+| Frames lost after the first lock, RTL, 4.5 / 4.1 dB | 10 of 64 / 4 of 32 | 0 / 0 |
+| Packets from a frame whose next unique word was not accepted | n/a | 0 |
+| Bit errors in delivered frames, RTL at 4.5 dB | 16 in 151,680 | 16 in 170,880 (9.4e-5) |
+| Bit errors in delivered frames, model at 4.5 / 4.1 dB | 210 / 427 | 210 / 434 (6.0e-5 / 1.3e-4) |
+
+The decoder's bit error ratio stays below the reference's quasi-error-free
+figure (about 2e-4 after the Viterbi decoder) at both levels in the model.
+The losses that the flywheel does not remove stay: frames before the first
+lock, decoder error events, and two carrier slips at 4.1 dB.
+
+Closed in this release:
+
+- The flywheel, with findings R21 to R25 each covered by the run named in
+  `doc/design_review.rst`.
+- The weak-case draws that lost a frame or a byte in 1.2 were sorted by
+  cause. Of 25 RTL draws at 4.5 dB, 14 had a loss, and 3 of them from missed
+  unique words alone. In 1.3 no frame is lost after the first lock.
+- The scan shift run, the spare report and the floorplan check read the ECO's
+  chain list and list of taken spares, and fail on a taken spare left off
+  the list.
+- The recovery slack fell from +4.586 to +1.882 ns between 1.1 and 1.2
+  because the timing repair after the clock tree rebuilt the core reset tree
+  to 21 levels in 1.2 and undid the same step in 1.1
+  (`runs/eco_flywheel.rst`, "Recovery on the core reset tree").
 
 ## Release 1.2
 
@@ -143,25 +220,42 @@ name the memory test as their reason in their commits.
 
 ## Known limits
 
-What was not checked, or was found weak, in release 1.2:
+What was not checked, or was found weak, in release 1.3:
 
-- The 33 spare groups are fewer than the 39 that a 200 um pitch gives in
-  this floorplan, because the area at 56% holds no more
-  (`runs/spares.rst`). No spare has yet been taken into use by an ECO.
-- The core skew rose from 0.408 to 0.485 ns at the slow corner with the
-  spare flops on the tree, against 0.6 ns allowed.
+- The flywheel took 50 cells of 7 spare groups. Both groups within 250 um
+  of the frame synchronizer's control logic (`spare_deinterleaver_3` and
+  `_4`) are used up but for their delay cells, so a later change there will
+  reach groups 230 to 450 um away. The 33 groups are fewer than the 39 that a
+  200 um pitch gives (`runs/spares.rst`).
+- The project's own equivalence check of the netlist that the ECO stage
+  writes (`make eco-equiv-layout`) ended without an answer on an earlier
+  layout of the change and was not run on the released one. The patch on the
+  routed 1.2 netlist is proved against the patched RTL's synthesis, and
+  sign-off's equiv and rtl checks pass on the ECO layout.
+- The weak-signal losses that the flywheel does not remove stay: search
+  before the first lock (frame 0 in 10 of 25 RTL draws at 4.5 dB), decoder
+  error events (16 bits in 170,880 at 4.5 dB) and carrier slips at 4.1 dB
+  (2 of 13 draws). No unique word after the first lock scored below 48 in
+  any draw, so the draws exercise coasting only in the tail, and the bench's
+  flywheel run covers the rest.
+- The clear of the miss count by a halt cannot be seen at the ports, because
+  every halt ends in a search. Only the model's rule check covers it.
+- A `UW_THRESHOLD` below about 50 lets the search and the relock check lock
+  on random data; the specification says so.
+- The core skew is 0.485 ns at the slow corner, against 0.6 ns allowed.
+- `make views-read` reads the shift-mode output timing of `scan_out[7]`
+  13 to 19 ps away from the sign-off report, over its 10 ps tolerance, on
+  the 1.2 base and on the ECO layout alike. It is not among the own checks of
+  `make signoff`.
 - The memory test covers the arrays and the BIST side of each macro. The
   macros' functional inputs and port B's `B_CLK` path are exercised only by
   traffic, and the macros stay outside scan (`doc/integration.rst`).
 - The port-B pass cannot be located from the ports within its 512 cycles,
   so the bench places its output-stop clear and output reset where both
   "before the pass" and "in the pass" give `PORT_B_SKIPPED`.
-- The committed `weak` case of bench run `weak_signal` passes on its noise
-  draw; four of six other draws at the same level lost a frame or a byte.
-  After a packet that matches nothing, the bench's presentation-rate check can
-  report false drops.
-- Mutants 3, 10 and 17 of the draw over all modules and 92, 93 and 109 of the
-  control draw survive, within their bars (`runs/memory_test.rst`).
+- Mutants 3, 11 and 18 of the draw over all modules and 92, 93 and 109 of the
+  control draw survive in the 1.3 run, within their bars (27 of 30 and 17 of
+  20). Two mutants fell in the frame synchronizer, and both were caught.
 - The IR figures rest on assumed chip TopMetal2 straps every 150 um
   (`doc/integration.rst`); a coarser chip grid needs a new run.
 - The SRAMs are black boxes to DRC and LVS (the kit's macros), and the DRC
@@ -190,7 +284,8 @@ The test command, which `.ci/run` runs on a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
-matched filter against the model, then synthesis (which fails on a register
+lock, design and bench checks of the 1.3 configuration on the patched RTL and
+bench, the matched filter against the model, then synthesis (which fails on a register
 joined or dropped while it has a reader) and the layout flow through
 placement and the spare cells (which stop on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
@@ -206,7 +301,8 @@ placed DEF.
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF (slow, typical, fast), netlist, SDC of func and shift |
 | `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report |
 | `make spares` | the placement with the spare groups (`build/flow/3_spares.*`) |
-| `make signoff` | the whole flow, the own checks (scan shift, X after reset, clock report, spare report, utilization, timing views against the netlist, `make memtest-ir`) and the sign-off command over every check |
+| `make signoff` | the base and the ECO from a clean checkout: for each, the whole flow, the own checks (scan shift, X after reset, clock report, spare report, floorplan and utilization, timing views against the netlist, power and IR at the memory test's activity) and the sign-off command over every check of its configuration |
+| `make eco-signoff` | the ECO's part of `make signoff` alone |
 | `make spare-report` | every spare group with its place, clock and cells, its flop's insertion at both corners, and the farthest logic cell from a group |
 | `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
 | `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/`, and a rebuild compared with them and with the tool versions |
@@ -218,6 +314,10 @@ placed DEF.
 | `make equiv` | the equivalence of the placed netlist with the RTL |
 | `make eco ECO_PATCH=FILE` | a metal-only change on the rebuilt 1.2 base, after the base check, in `build/eco/flow`: database, DEF, GDS, netlist, parasitics, chain list, the spare cells taken, and the nets and layers changed |
 | `make eco-checks` | the scan shift, spare report, floorplan and X checks on the ECO layout, and the bad inputs that the stage and its list-reading checks must fail on |
+| `make eco-sources`, `make eco-sim SIM_TEST=NAME` | the 1.2 RTL, bench and model with the patches of `eco/` applied, in `build/eco/src`, and one run of the patched bench on them |
+| `make eco-equiv-netlist`, `make eco-equiv-synth`, `make eco-equiv-bad` | the spare-cell patch on the routed 1.2 netlist against the patched RTL synthesized on its own, that reference against the RTL, and a wrong patch that must fail |
+| `make eco-views`, `make eco-views-compare`, `make eco-readme-image` | the hand-off views from the ECO database, their comparison with its netlist and with the 1.2 LEF's pins, and the layout picture |
+| `make weak-model`, `make weak-draws` | the weak-signal figures of the model and of the RTL draws (`runs/weak_signal.rst`), for the 1.2 or the patched sources |
 
 Each layout stage saves a database and a DEF under `build/flow`, and runs
 again only when the content of its inputs or settings changes. Every layout
@@ -241,7 +341,8 @@ repeats exactly. `build/` may be a link to a scratch folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; `design.json` lists it with the clocks and resets |
+| `rtl/` | the RTL of release 1.2, one module per file; `design.json` lists it with the clocks and resets |
+| `eco/` | release 1.3 as patches to the RTL, bench, model and `design.json`, and the patch of spare cells for the layout |
 | `tb/` | the self-checking top-level testbench and its twelve runs |
 | `model/` | the reference model, the test stream generator and its self-check |
 | `tests/` | vectors written by the model (`tests/cases`), bad inputs of the project's checks, the scan and four-state benches, and the planted memory faults of sign-off's faults check (`tests/faults`) |
