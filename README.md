@@ -64,11 +64,13 @@ same checkout gave the figures of release 1.2.
 |---|---|---|---|
 | 1.0 | 2e19aa7 | SIGNOFF PASS: release run 30 passed; `make signoff` on a clean checkout 29 passed | first release |
 | 1.1 | b3948ff | SIGNOFF PASS: `make signoff` on a clean checkout of defd9e8 29 passed; release run in the working tree at b3948ff 31 passed, lock and record among them. Not repeatable: a whole run on another clean checkout failed `rtl` (`runs/release.rst`) | memory self-test of the seven SRAMs over the register port, in the 1.0 outline and pin plan |
+| 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 
 Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
 2e19aa7` (or b3948ff) and `make signoff` in a clean checkout rebuild the GDS
-and run the sign-off of that release.
+and run the sign-off of that release. From release 1.3, `make signoff`
+rebuilds the 1.2 base and the 1.3 change together.
 
 ## Release 1.3
 
