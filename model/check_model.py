@@ -149,24 +149,28 @@ def check_case(directory, name):
     entries = model.decode_frame(model.case_frame_soft(case, 0), files["configs"][0], 0)
     check(entries == files["entries"][:len(entries)], "%s: frame 0 decodes from noise-free soft values" % name)
 
-    # The file is played twice, as a testbench does that repeats it, and the second pass must
-    # find frame 0 again after the tail and the lead-in.
+    # The file is played twice, as a testbench does that repeats it. The tail opens a coasted frame,
+    # which takes a sequence number, and the second pass finds frame 0 again after the lead-in.
     started = time.time()
     samples_i = np.concatenate((files["samples_i"], files["samples_i"]))
     samples_q = np.concatenate((files["samples_q"], files["samples_q"]))
     frame_count = len(files["configs"])
-    result = model.receive(samples_i, samples_q, files["configs"] * 2)
+    result = model.receive(samples_i, samples_q, files["configs"] + files["configs"][-1:] + files["configs"])
     elapsed = time.time() - started
 
     complete = [frame for frame in result["frames"] if frame["complete"]]
-    reference = files["entries"] + [entry + frame_count if entry >> 12 else entry for entry in files["entries"]]
+    reference = files["entries"] + [entry + frame_count + 1 if entry >> 12 else entry
+                                    for entry in files["entries"]]
     passes = []
     for first, last in ((0, len(files["entries"])), (len(files["entries"]), len(reference))):
         received = result["entries"][first:last]
         errors = sum(1 for got, want in zip(received, reference[first:last]) if got != want)
         passes.append(errors + abs(len(received) - (last - first)))
-    check([frame["seq"] for frame in complete] == list(range(2 * frame_count)),
-          "%s: %d frames found in order from seq 0 over two passes" % (name, len(complete)))
+    seqs = list(range(frame_count)) + list(range(frame_count + 1, 2 * frame_count + 1))
+    aborted = [frame["seq"] for frame in result["frames"] if frame["outcome"] == "aborted"]
+    check([frame["seq"] for frame in complete] == seqs and aborted == [frame_count],
+          "%s: %d frames found over two passes, seq %d coasted at the tail and aborted"
+          % (name, len(complete), frame_count))
     check(passes[0] == 0, "%s: %d output bytes, %d in error against %s.packets.hex"
           % (name, len(files["entries"]), passes[0], name))
     check(passes[1] == 0 and len(result["entries"]) == len(reference),
@@ -185,18 +189,120 @@ def check_case(directory, name):
           % (name, lock, model.LEAD_IN_SYMBOLS, elapsed))
 
 
+# FLYWHEEL RULES
+def sync_events(pieces, threshold=model.UW_THRESHOLD):
+    """Events of the frame synchronizer on noise-free symbols, each tagged with its symbol index.
+
+    pieces: ("random", count), ("uw", score, rotation), ("data", rotation) for one frame's data,
+    ("halt",), or ("threshold", value).
+    """
+    sync = model.FrameSync(threshold)
+    rng = model.Random(2000)
+    events = []
+    index = 0
+    for piece in pieces:
+        if piece[0] == "halt":
+            events.extend((index,) + event for event in sync.halt())
+            continue
+        if piece[0] == "threshold":
+            sync.threshold = piece[1]
+            continue
+        if piece[0] == "random":
+            bits = rng.bits(2 * piece[1]).reshape(piece[1], 2)
+        elif piece[0] == "uw":
+            bits = model.rotate_bits(model.scored_uw(piece[1], (2001, index)), piece[2])
+        else:
+            bits = model.rotate_bits(rng.bits(2 * model.FRAME_DATA_SYMBOLS).reshape(-1, 2), piece[1])
+        for bit_i, bit_q in bits:
+            events.extend((index,) + event for event in sync.push(15 * int(bit_i), 15 * int(bit_q))
+                          if event[0] != "data")
+            index += 1
+    return events
+
+
+def frames_of(scores, rotation=0):
+    pieces = []
+    for score in scores:
+        pieces += [("uw", score, rotation), ("data", rotation)]
+    return pieces
+
+
+def summary(events):
+    """Events as short words: s3 a frame seq 3 opened, c3 a coasted one, e end, a abort, l UW_LOST."""
+    words = []
+    for event in events:
+        if event[1] == "start":
+            words.append(("c%d" if event[4] else "s%d") % event[2])
+        else:
+            words.append(event[1][0])
+    return " ".join(words)
+
+
+def check_flywheel_rules():
+    lead = [("random", 100)]
+    check(summary(sync_events(lead + frames_of([64, 40, 64]))) == "s0 e c1 e s2 e",
+          "one miss: the next frame coasts and is released by the next UW")
+    check(summary(sync_events(lead + frames_of([64, 47, 36, 57]))) == "s0 e c1 a c2 e s3 e",
+          "two misses: the first coasted frame is aborted, the second is released at 57")
+    check(summary(sync_events(lead + frames_of([64, 47, 48]))) == "s0 e c1 e s2 e",
+          "a UW of 48 is accepted and one of 47 is a miss")
+    events = sync_events(lead + frames_of([64, 40, 40, 40, 64, 40, 64]))
+    check(summary(events) == "s0 e c1 a c2 a l s3 e c4 e s5 e",
+          "three misses report UW_LOST, and one miss after the relock coasts")
+
+    events = sync_events(lead + frames_of([64, 40]) + [("uw", 48, 2), ("data", 2)])
+    starts = [event for event in events if event[1] == "start"]
+    check(summary(events) == "s0 e c1 e s2 e" and starts[1][3] == starts[0][3]
+          and starts[2][3] == (starts[0][3] + 2) % 4,
+          "a coasted frame keeps the rotation, and a UW of 48 at a half turn moves it")
+
+    events = sync_events(lead + frames_of([64]) + [("uw", 40, 0), ("random", 700)] + frames_of([64, 64]))
+    opened = [event for event in events if event[1] == "start"]
+    check(summary(events) == "s0 e c1 a s2 e s3 e" and opened[2][0] == 100 + model.FRAME_SYMBOLS + 764 - 1,
+          "while coasting a UW at UW_THRESHOLD elsewhere aborts the coasted frame and locks there")
+
+    events = sync_events(lead + frames_of([64, 40, 40]) + [("halt",)] + lead + frames_of([64, 40, 64]))
+    check(summary(events) == "s0 e c1 a c2 a s3 e c4 e s5 e",
+          "a halt while coasting aborts the frame, and after the relock one miss coasts")
+
+    events = sync_events(lead + frames_of([64]) + [("threshold", 40)] + frames_of([44, 64]))
+    check(summary(events) == "s0 e s1 e s2 e", "with UW_THRESHOLD at 40 a UW of 44 is accepted")
+
+
+def check_flywheel_case(directory, name):
+    try:
+        files = model.read_case(directory, name)
+    except (OSError, ValueError) as error:
+        check(False, "%s: %s" % (name, error))
+        return
+    case = model.generate_case(name)
+    for suffix, text in make_cases.case_files(case).items():
+        with open(os.path.join(directory, "%s.%s.hex" % (name, suffix))) as handle:
+            check(handle.read() == text, "%s.%s.hex matches the generator" % (name, suffix))
+    case.update(files)
+    result = model.receive(files["samples_i"], files["samples_q"], files["configs"],
+                           threshold_changes=case["thresholds"])
+    problems = model.flywheel_outcome(case, result)
+    check(not problems, "%s: frames released, aborted and lost as the 1.3 rules give%s"
+          % (name, "".join("; " + problem for problem in problems)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-check of the reference model and its vector cases.")
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"))
-    parser.add_argument("names", nargs="*", default=list(model.CASE_NAMES))
+    parser.add_argument("names", nargs="*", default=list(model.CASE_NAMES) + list(model.FLYWHEEL_CASES))
     arguments = parser.parse_args()
 
     started = time.time()
     check_code_tables()
     check_acs_rules()
     check_round_trips()
+    check_flywheel_rules()
     for name in arguments.names:
-        check_case(arguments.cases, name)
+        if name in model.FLYWHEEL_CASES:
+            check_flywheel_case(arguments.cases, name)
+        else:
+            check_case(arguments.cases, name)
 
     print("%d checks failed, %.1f s" % (len(failures), time.time() - started))
     print("CHECK FAIL" if failures else "CHECK PASS")

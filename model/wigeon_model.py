@@ -12,6 +12,8 @@ FRAME_SYMBOLS = UW_SYMBOLS + FRAME_DATA_SYMBOLS
 UW_I = 0x1ACFFC1D
 UW_Q = 0xB5E39A27
 UW_THRESHOLD = 58
+VERIFY_SCORE = 48                           # accepts a UW at the expected position
+FLYWHEEL_FRAMES = 2                         # coasted frames in a row before UW_LOST
 
 G1 = 0o171                                  # gives X
 G2 = 0o133                                  # gives Y
@@ -300,14 +302,17 @@ def sample_of_symbol(symbol, delay, rate_offset_ppm):
     return int(round((symbol + delay) * SAMPLES_PER_SYMBOL / (1.0 + rate_offset_ppm * 1e-6)))
 
 
-def transmit(symbol_bits, channel, rng):
+def transmit(symbol_bits, channel, rng, gain=None):
     """10-bit I and Q samples of a symbol stream through the channel.
 
     channel: delay (symbols), rate_offset_ppm, frequency_hz, phase (rad), es_n0_db, scale
     (LSB per unit symbol amplitude), and optionally a tone of tone_lsb at tone_hz added after scaling.
+    gain scales each symbol before the pulse shaping (0 in a fade), and the noise stays as it is.
     """
     symbols = 1.0 - 2.0 * np.asarray(symbol_bits, dtype=np.float64)
     amplitude = symbols[:, 0] + 1j * symbols[:, 1]
+    if gain is not None:
+        amplitude = amplitude * np.asarray(gain, dtype=np.float64)
     count = SAMPLES_PER_SYMBOL * len(amplitude)
     times = sample_times(count, channel["delay"], channel["rate_offset_ppm"])
 
@@ -556,21 +561,20 @@ def uw_scores(history_i, history_q):
 
 
 class FrameSync:
-    """Unique-word search over four rotations, then 2048 data symbols a frame.
+    """Unique-word search over four rotations, then 2048 data symbols a frame, with a flywheel of two
+    coasted frames.
 
-    push(soft_i, soft_q) returns events: ("start", seq, rotation), ("data", index, soft_i, soft_q),
-    ("end",) and ("lost",).
+    push(soft_i, soft_q) returns events: ("start", seq, rotation, coasted), ("data", index, soft_i,
+    soft_q), ("end",) when the open or held frame is released for decoding, ("abort",) when it is
+    dropped, and ("lost",) for UW_LOST. halt() stands for an input gap, a stop or a clear.
     """
 
     def __init__(self, threshold=UW_THRESHOLD):
         self.threshold = threshold
-        self.history_i = 0
-        self.history_q = 0
-        self.seen = 0
-        self.state = "search"
-        self.rotation = 0
-        self.count = 0
         self.seq = 0
+        self.rotation = 0
+        self.open = False
+        self.halt()
 
     def push(self, soft_i, soft_q):
         self.history_i = ((self.history_i << 1) | (soft_i >> 3)) & 0xFFFFFFFF
@@ -580,73 +584,140 @@ class FrameSync:
         if self.state == "search":
             if self.seen >= UW_SYMBOLS:
                 scores = uw_scores(self.history_i, self.history_q)
-                best = max(scores)
-                if best >= self.threshold:
-                    self.start(scores.index(best), events)
-        elif self.state == "data":
+                if max(scores) >= self.threshold:
+                    self.lock(scores, events)
+            return events
+
+        # While a coasted frame is open, every position but the expected one is searched as well.
+        if self.coasting and not (self.state == "check" and self.count == UW_SYMBOLS - 1):
+            scores = uw_scores(self.history_i, self.history_q)
+            if max(scores) >= self.threshold:
+                self.lock(scores, events)
+                return events
+
+        if self.state == "data":
             events.append(("data", self.count) + rotate_soft(soft_i, soft_q, self.rotation))
             self.count += 1
             if self.count == FRAME_DATA_SYMBOLS:
-                events.append(("end",))
+                # A coasted frame is held until the next UW is judged.
+                if not self.coasting:
+                    events.append(("end",))
+                    self.open = False
                 self.state = "check"
                 self.count = 0
         else:
             self.count += 1
             if self.count == UW_SYMBOLS:
-                scores = uw_scores(self.history_i, self.history_q)
-                if scores[self.rotation] >= self.threshold:
-                    self.start(self.rotation, events)
-                elif max(scores) >= self.threshold:
-                    self.start(scores.index(max(scores)), events)
-                else:
-                    self.state = "search"
-                    events.append(("lost",))
+                self.decide(events)
         return events
 
-    def start(self, rotation, events):
+    def decide(self, events):
+        scores = uw_scores(self.history_i, self.history_q)
+        best = max(scores)
+        if best >= self.threshold or best >= VERIFY_SCORE:
+            if self.open:
+                events.append(("end",))
+            self.misses = 0
+            self.start(self.best_rotation(scores), False, events)
+        elif self.misses < FLYWHEEL_FRAMES:
+            self.drop(events)
+            self.misses += 1
+            self.start(self.rotation, True, events)
+        else:
+            self.drop(events)
+            events.append(("lost",))
+            self.misses = 0
+            self.state = "search"
+            self.coasting = False
+
+    def best_rotation(self, scores):
+        best = max(scores)
+        return self.rotation if scores[self.rotation] == best else scores.index(best)
+
+    def lock(self, scores, events):
+        self.drop(events)
+        self.misses = 0
+        self.start(self.best_rotation(scores), False, events)
+
+    def drop(self, events):
+        if self.open:
+            events.append(("abort",))
+            self.open = False
+
+    def start(self, rotation, coasted, events):
         self.rotation = rotation
         self.state = "data"
         self.count = 0
-        events.append(("start", self.seq, rotation))
+        self.coasting = coasted
+        self.open = True
+        events.append(("start", self.seq, rotation, coasted))
         self.seq = (self.seq + 1) & 0x7F
+
+    def halt(self):
+        events = []
+        self.drop(events)
+        self.history_i = 0
+        self.history_q = 0
+        self.seen = 0
+        self.state = "search"
+        self.count = 0
+        self.misses = 0
+        self.coasting = False
+        self.open = False
+        return events
 
 
 # RECEIVER
 def receive(samples_i, samples_q, frame_configs, carrier_freq=0, timing_step=TIMING_STEP_RESET,
-            loop_gains=MODEL_LOOP_GAINS, threshold=UW_THRESHOLD, record=False):
+            loop_gains=MODEL_LOOP_GAINS, threshold=UW_THRESHOLD, threshold_changes=(), record=False):
     """Demodulate, synchronize and decode a sample stream.
 
-    Frame k found uses frame_configs[k]. Returns a dict with the output entries, the frames
-    (found and complete), every soft symbol and the sample index at which each was produced.
+    Frame k opened uses frame_configs[k]. threshold_changes holds (sample index, UW_THRESHOLD) pairs,
+    each taking effect from its sample. Returns a dict with the output entries, the frames opened
+    (with their outcome and whether a loss comes before them), the sample indices of each UW_LOST,
+    every soft symbol and the sample index at which each was produced.
     """
     demodulator = Demodulator(carrier_freq, timing_step, loop_gains, record)
     sync = FrameSync(threshold)
+    changes = sorted(threshold_changes)
     symbols = []
     symbol_samples = []
     frames = []
     entries = []
+    lost = []
     current = None
+    loss = False
     for index in range(len(samples_i)):
+        while changes and changes[0][0] <= index:
+            sync.threshold = changes.pop(0)[1]
         for soft in demodulator.push(int(samples_i[index]), int(samples_q[index])):
             symbols.append(soft)
             symbol_samples.append(index)
             for event in sync.push(*soft):
                 if event[0] == "start":
-                    current = {"seq": event[1], "rotation": event[2], "uw_end_symbol": len(symbols) - 1,
-                               "uw_end_sample": index, "data": [], "complete": False}
+                    current = {"seq": event[1], "rotation": event[2], "coasted": event[3],
+                               "uw_end_symbol": len(symbols) - 1, "uw_end_sample": index, "data": [],
+                               "complete": False, "outcome": None, "loss_before": loss and bool(frames)}
                     frames.append(current)
+                    loss = False
                 elif event[0] == "data":
                     current["data"].append(event[2:])
                 elif event[0] == "end":
                     current["complete"] = True
+                    current["outcome"] = "released"
                     number = len(frames) - 1
                     if number < len(frame_configs):
                         current["config"] = frame_configs[number]
                         entries.extend(decode_frame(current["data"], frame_configs[number], current["seq"]))
+                elif event[0] == "abort":
+                    current["outcome"] = "aborted"
+                    loss = True
                 elif event[0] == "lost":
-                    current = None
-    return {"entries": entries, "frames": frames, "symbols": symbols, "symbol_samples": symbol_samples,
-            "trace": demodulator.trace, "sample_trace": demodulator.sample_trace}
+                    lost.append(index)
+                    loss = True
+    return {"entries": entries, "frames": frames, "lost": lost, "symbols": symbols,
+            "symbol_samples": symbol_samples, "trace": demodulator.trace,
+            "sample_trace": demodulator.sample_trace}
 
 
 # TEST CASES
@@ -695,18 +766,87 @@ WEAK_CASES = {"weak": {"es_n0_db": 4.5, "scale": 12.0, "lead_in": 1280},
                           "frequency_hz": 300.5e3, "tone_hz": 5.7e6, "tone_lsb": 490.0}}
 
 
+# Cases of the flywheel. A case with a base takes that case's channel, payloads and noise, and differs
+# from it only as given. A case without one has "frames" frames of its own, at the rates of the rates
+# case when "rates" is set. "scores" sets the best-rotation score of a frame's UW by inverting some of its
+# bits, "rotations" turns the transmitted symbols by quarter turns from a frame's UW on, "fades" takes
+# the signal away (the noise stays) from a symbol to another, each given as (frame, offset from its UW),
+# and "tail" is the number of random symbols after the last frame. "thresholds" gives the host's
+# UW_THRESHOLD writes as (frame, samples after the end of its UW, value). "expect" is the outcome that
+# the 1.3 rules give: the sequence number of every frame that is decoded, None for one that is lost,
+# and "lost" the number of UW_LOST reports.
+#
+# reset_coast: frame 1 coasts and is released by frame 2.
+# config_coast: frame 2, the first with the new configuration, coasts. After the last frame the tail
+#   coasts twice and reports UW_LOST on its third check.
+# flywheel: frame 1 at 47 and frame 2 at 36 miss, frame 3 at 57 is accepted and releases frame 2. A fade
+#   takes the UWs of frames 4 to 6 (UW_LOST on the third), search finds frame 7, frame 8 at 40 coasts
+#   after that lock, and frame 9 at 48, turned by half a turn, releases it. With UW_THRESHOLD at 40
+#   frame 10 is accepted at 44, and the tail coasts.
+FLYWHEEL_CASES = {
+    "reset_coast": {"base": "reset", "scores": {1: 40},
+                    "expect": {0: 0, 1: 1, 2: 2, 3: 3}, "lost": 0},
+    "config_coast": {"base": "config", "scores": {2: 40}, "tail": 2 * FRAME_SYMBOLS + 96,
+                     "expect": {0: 0, 1: 1, 2: 2, 3: 3}, "lost": 1},
+    "flywheel": {"frames": 11, "rates": True, "scores": {1: 47, 2: 36, 3: 57, 8: 40, 9: 48, 10: 44},
+                 "rotations": {9: 2}, "fades": [((4, 0), (7, -400))],
+                 "thresholds": [(9, 300, 40), (10, 300, UW_THRESHOLD)],
+                 "expect": {0: 0, 1: None, 2: 2, 3: 3, 4: None, 5: None, 6: None, 7: 6, 8: 7, 9: 8, 10: 9},
+                 "lost": 1},
+}
+
+
+def _uw_words(bits):
+    """Hard-decision words of 32 symbols, the first symbol in bit 31."""
+    word_i = word_q = 0
+    for bit_i, bit_q in bits:
+        word_i = (word_i << 1) | int(bit_i)
+        word_q = (word_q << 1) | int(bit_q)
+    return word_i, word_q
+
+
+def scored_uw(score, key):
+    """UW symbols with bits inverted so that the unrotated score is the best of the four."""
+    if score == 2 * UW_SYMBOLS:
+        return uw_bits()
+    for attempt in range(256):
+        order = np.argsort(Random(*key, attempt).raw(2 * UW_SYMBOLS))
+        flat = uw_bits().reshape(-1)
+        flat[order[:2 * UW_SYMBOLS - score]] ^= 1
+        bits = flat.reshape(UW_SYMBOLS, 2)
+        scores = uw_scores(*_uw_words(bits))
+        if scores[0] == score and max(scores[1:]) < score:
+            return bits
+    raise ValueError("no UW of score %d" % score)
+
+
+def rotate_bits(bits, rotation):
+    """Symbol bits turned by rotation quarter turns, as rotate_hard turns words."""
+    bits = np.array(bits)
+    for _ in range(rotation % 4):
+        bits = np.stack((1 - bits[:, 1], bits[:, 0]), axis=1)
+    return bits
+
+
 def generate_case(name):
     """Transmitted stream, samples and expected output of one vector case.
 
     The stream is a random lead-in (320 symbols, or the weak case's own), the case's frames and 48
     random tail symbols that flush the filters. The tail holds no unique word, so a testbench that
-    replays the file sees the synchronizer lose the frame at the end and find frame 0 again after
-    the lead-in.
+    replays the file sees the synchronizer coast at the end and find frame 0 again after the
+    lead-in.
     """
-    key = (CASE_NAMES + tuple(WEAK_CASES)).index(name) + 1
-    setting = {"es_n0_db": ES_N0_DB, "scale": SAMPLE_SCALE, "lead_in": LEAD_IN_SYMBOLS}
-    setting.update(WEAK_CASES.get(name, {}))
-    configs = _case_configs(name)
+    variant = FLYWHEEL_CASES.get(name, {})
+    base = variant.get("base", name)
+    key = (CASE_NAMES + tuple(WEAK_CASES) + tuple(FLYWHEEL_CASES)).index(base) + 1
+    setting = {"es_n0_db": ES_N0_DB, "scale": SAMPLE_SCALE, "lead_in": LEAD_IN_SYMBOLS, "tail": TAIL_SYMBOLS}
+    setting.update(WEAK_CASES.get(base, {}))
+    setting.update(variant)
+    if "frames" in variant:
+        nibble_rates = channel_config([(1, c % 5) for c in range(CHANNELS)])
+        configs = [nibble_rates if variant.get("rates") else _uniform_config(0x8)] * variant["frames"]
+    else:
+        configs = _case_configs(base)
     draw = Random(key, 0).uniform(2)
     channel = {
         "delay": 0.1 + 0.3 * float(draw[0]),
@@ -721,6 +861,8 @@ def generate_case(name):
     carrier_freq = int(round(setting.get("carrier_hz", 0.0) / SAMPLE_RATE_HZ * PHASE_MODULUS)) % PHASE_MODULUS
 
     lead_in = setting["lead_in"]
+    tail = setting["tail"]
+    scores = setting.get("scores", {})
     pieces = [Random(key, 1).bits(2 * lead_in).reshape(lead_in, 2)]
     payloads = []
     for frame in range(len(configs)):
@@ -732,18 +874,28 @@ def generate_case(name):
             frame_payloads.append(payload)
             blocks.append(encode_block_bits(payload, rate))
         payloads.append(frame_payloads)
-        pieces.append(uw_bits())
+        pieces.append(scored_uw(scores.get(frame, 2 * UW_SYMBOLS), (key, 5, frame)))
         pieces.append(interleave(blocks))
-    pieces.append(Random(key, 3).bits(2 * TAIL_SYMBOLS).reshape(TAIL_SYMBOLS, 2))
+    pieces.append(Random(key, 3).bits(2 * tail).reshape(tail, 2))
     symbols = np.concatenate(pieces)
 
     uw_starts = [lead_in + frame * FRAME_SYMBOLS for frame in range(len(configs))]
     frames_end = lead_in + len(configs) * FRAME_SYMBOLS
+    rotation = 0
+    for frame in range(len(configs)):
+        rotation += setting.get("rotations", {}).get(frame, 0)
+        end = uw_starts[frame + 1] if frame + 1 < len(configs) else len(symbols)
+        symbols[uw_starts[frame]:end] = rotate_bits(symbols[uw_starts[frame]:end], rotation)
     _check_no_false_uw(symbols, uw_starts)
+    gain = np.ones(len(symbols))
+    for (first_frame, first_offset), (last_frame, last_offset) in setting.get("fades", []):
+        gain[uw_starts[first_frame] + first_offset:uw_starts[last_frame] + last_offset] = 0.0
 
-    samples_i, samples_q, peak = transmit(symbols, channel, Random(key, 4))
+    samples_i, samples_q, peak = transmit(symbols, channel, Random(key, 4), gain)
     uw_samples = [sample_of_symbol(start, channel["delay"], channel["rate_offset_ppm"])
                   for start in uw_starts]
+    thresholds = [(uw_samples[frame] + 2 * UW_SYMBOLS + offset, value)
+                  for frame, offset, value in setting.get("thresholds", [])]
 
     entries = []
     for frame, config in enumerate(configs):
@@ -755,7 +907,46 @@ def generate_case(name):
     return {"name": name, "configs": configs, "channel": channel, "symbols": symbols,
             "uw_starts": uw_starts, "frames_end": frames_end, "uw_samples": uw_samples, "samples_i": samples_i,
             "samples_q": samples_q, "peak": peak, "entries": entries, "payloads": payloads,
-            "carrier_freq": carrier_freq}
+            "carrier_freq": carrier_freq, "thresholds": thresholds, "gain": gain}
+
+
+def flywheel_outcome(case, result):
+    """Differences between a receive() result and a flywheel case's expected outcome."""
+    variant = FLYWHEEL_CASES[case["name"]]
+    problems = []
+    released = {}
+    for frame in result["frames"]:
+        if frame["outcome"] != "released":
+            continue
+        matches = [k for k, start in enumerate(case["uw_samples"])
+                   if 0 <= frame["uw_end_sample"] - start - 2 * UW_SYMBOLS + 2 <= 40]
+        if len(matches) != 1:
+            problems.append("frame seq %d released at sample %d, at no UW of the case"
+                            % (frame["seq"], frame["uw_end_sample"]))
+        else:
+            released[matches[0]] = frame["seq"]
+    for frame, seq in sorted(variant["expect"].items()):
+        if released.get(frame) != seq:
+            problems.append("frame %d: expected %s, the model gives %s"
+                            % (frame, "seq %d" % seq if seq is not None else "lost",
+                               "seq %d" % released[frame] if frame in released else "lost"))
+    if len(result["lost"]) != variant["lost"]:
+        problems.append("%d UW_LOST reports, expected %d" % (len(result["lost"]), variant["lost"]))
+
+    # Released frames decode exactly, with their own sequence numbers.
+    expected = []
+    for frame, config in enumerate(case["configs"]):
+        if released.get(frame) is None:
+            continue
+        for c in range(CHANNELS):
+            enable, rate = channel_setting(config, c)
+            if enable:
+                expected.extend(packet_entries(c, released[frame], 0, case["payloads"][frame][c]))
+    errors = sum(1 for got, want in zip(result["entries"], expected) if got != want)
+    errors += abs(len(result["entries"]) - len(expected))
+    if errors:
+        problems.append("%d output bytes differ from the released frames' packets" % errors)
+    return problems
 
 
 def case_frame_soft(case, frame):
