@@ -65,7 +65,7 @@ endef
 
 .PHONY: FORCE floorplan place spares cts route final views image readme-image unit-picture check-floorplan check-floorplan-bad \
   check-floorplan-spare-bad early bench-check ci \
-  signoff memtest-ir clean eco-sources eco-cases eco-sim eco-sim-bad eco-bench-check
+  signoff memtest-ir clean eco-sources eco-sim eco-bench-check
 
 # FLOORPLAN, PINS AND POWER GRID
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -551,7 +551,7 @@ bench-check:
 early: $(FLOW_DIR)/3_spares.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-ci: bench-check eco-bench-check filter-check filter-check-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
+ci: bench-check filter-check filter-check-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
   check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
 
 # MEMORY TEST POWER
@@ -606,7 +606,7 @@ base-check-bad: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 # build folder of its own, and leaves build/flow untouched. It reruns when the base, the patch,
 # the script or a setting changes, as the other stages do.
 ECO_DIR = $(BUILD)/eco/flow
-ECO_SETTINGS = $(FINAL_SETTINGS) ECO_PATCH ECO_GROUP_REACH ECO_HOLD_MARGIN
+ECO_SETTINGS = $(FINAL_SETTINGS) ECO_PATCH ECO_UNIT ECO_GROUP_REACH ECO_HOLD_MARGIN
 ECO_OUTPUTS = $(addprefix $(ECO_DIR)/,6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.txt spares_taken.txt)
 ECO_SPEFS = $(addprefix $(ECO_DIR)/6_final_,slow.spef typ.spef fast.spef)
 ECO_WIRES = $(ECO_DIR)/reports/6_eco_wires.txt
@@ -618,6 +618,7 @@ eco: $(ECO_DIR)/6_final.gds $(ECO_SPEFS) $(ECO_WIRES)
 
 $(ECO_DIR)/6_final.sum: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt $(ECO_PATCH) $(CONSTRAINT_FILES) flow/common.tcl \
   flow/eco.tcl FORCE | base-check
+	@test -n "$(ECO_PATCH)" || { echo "eco: name the change's patch, make eco ECO_PATCH=FILE"; exit 1; }
 	$(call stage_sum,$(ECO_SETTINGS))
 
 $(ECO_OUTPUTS) &: $(ECO_DIR)/6_final.sum
@@ -846,18 +847,14 @@ eco-memtest-ir: eco eco-sources
 	  --out $(BUILD)/signoff/eco_memtest_ir
 
 # SIGN-OFF
-# The project's own checks run first, then the sign-off command, for the base and then for the
-# metal-only change. With make -k a failure of the base does not stop the change's run.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit. Each
-# configuration has rows of its own name there, and a run rewrites only those.
+# The project's own checks run first, then the sign-off command over every check of the
+# configuration. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
 OWN_CHECKS = scan-check x-check clock-report spare-report utilization views-compare memtest-ir
-ECO_OWN_CHECKS = eco-scan-check eco-scan-check-bad eco-x-check eco-clock-report eco-spare-report eco-spare-report-bad \
-  eco-check-floorplan eco-check-floorplan-bad eco-utilization eco-utilization-bad eco-views-compare \
-  eco-views-compare-bad eco-lef-pins-bad eco-memtest-ir
 SIGNOFF_FLAGS ?=
-# RELEASE 1.3 SOURCES
-# The RTL, bench and model of release 1.2 stay as they are. The change is a set of patches
-# in eco/, applied here to a copy whose design.json points at the copy.
+# SOURCES OF A METAL-ONLY CHANGE
+# The RTL, bench and model of the base stay as they are. A change comes as patches in eco/,
+# applied here to a copy whose design.json points at the copy. ECO_SIGNOFF_CONFIG is the
+# change's own sign-off configuration, which the change adds beside its patches.
 ECO_SRC = $(BUILD)/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN_JSON = $(ECO_SRC)/design.json
@@ -871,29 +868,6 @@ $(ECO_DESIGN_JSON): design.json $(ECO_PATCHES) $(wildcard rtl/* tb/* model/*.py)
 
 eco-sources: $(ECO_DESIGN_JSON)
 
-# The cases that only the 1.3 bench reads are written by the patched generator into tests/cases and
-# committed with it.
-ECO_CASES = reset_coast config_coast flywheel
-
-eco-cases: $(ECO_DESIGN_JSON)
-	python3 $(ECO_SRC)/model/make_cases.py --out tests/cases $(ECO_CASES)
-
-# The 1.3 bench and model on the 1.2 RTL, which has no flywheel, must fail the flywheel run.
-ECO_BAD_SRC = $(BUILD)/eco/bad/src
-ECO_BENCH_PATCHES = eco/design.patch eco/model.patch eco/tb.patch
-
-eco-sim-bad: $(ECO_BENCH_PATCHES) $(wildcard rtl/* tb/* model/*.py) scripts/eco_design.py
-	rm -rf $(ECO_BAD_SRC)
-	mkdir -p $(ECO_BAD_SRC)
-	cp -r rtl tb model design.json $(ECO_BAD_SRC)/
-	for patch in $(ECO_BENCH_PATCHES); do patch -p1 -s -d $(ECO_BAD_SRC) < $$patch; done
-	python3 scripts/eco_design.py $(ECO_BAD_SRC)
-	$(MAKE) sim DESIGN_JSON=$(ECO_BAD_SRC)/design.json SIM_DIR=$(BUILD)/eco/bad/sim SIM_TEST=flywheel > /dev/null \
-	  && { echo "eco-sim-bad: the flywheel run passed on the 1.2 RTL"; exit 1; } || true
-	grep -F 'BENCH FAIL at' $(BUILD)/eco/bad/sim/flywheel.log | grep -F 'FRAME_COUNT after the miss at frame 1'
-	grep -F 'BENCH FAIL at' $(BUILD)/eco/bad/sim/flywheel.log | grep -F 'EVENTS.UW_LOST before the third UW in the fade'
-	grep -E '^BENCH FAIL: [0-9]+ errors in run flywheel' $(BUILD)/eco/bad/sim/flywheel.log
-
 eco-sim: $(ECO_DESIGN_JSON)
 	$(MAKE) sim DESIGN_JSON=$(ECO_DESIGN_JSON) SIM_DIR=$(BUILD)/eco/sim
 
@@ -906,20 +880,19 @@ eco-bench-check: $(ECO_DESIGN_JSON)
 eco-synth: $(ECO_DESIGN_JSON)
 	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD=$(BUILD)/eco
 
-# FLYWHEEL PATCH ON THE NETLIST
-# The spare-cell patch is applied to the routed 1.2 netlist for the equivalence checks alone.
+# SPARE-CELL PATCH ON THE NETLIST
+# The spare-cell patch is applied to the routed base netlist for the equivalence checks alone.
+# ECO_CLOCK_OF names a register of the change's clock domain, whose clock the new flops take.
 # The layout stage applies the same patch to the database. ECO_BASE may name the folder of a
 # base that was built elsewhere.
 ECO_BASE ?= $(FLOW_DIR)
-ECO_PATCH ?= eco/flywheel.eco
 ECO_NETLIST_DIR = $(BUILD)/eco/netlist
 ECO_NETLIST = $(ECO_NETLIST_DIR)/$(DESIGN_TOP).v
 ECO_APPLY = python3 scripts/apply_eco_netlist.py $(addprefix --lib ,$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)) \
-  --def $(ECO_BASE)/6_final.def --clock-of 'u_demod.u_frame_sync.frame_lock$$_DFFE_PP0P_'
+  --def $(ECO_BASE)/6_final.def --clock-of '$(ECO_CLOCK_OF)'
 ECO_EQUIV = $(MAKE) equiv-run DESIGN_JSON=$(ECO_DESIGN_JSON) BUILD=$(BUILD)/eco
 
-.PHONY: eco-synth eco-netlist eco-netlist-bad eco-equiv eco-equiv-netlist eco-equiv-synth eco-equiv-rtl eco-equiv-bad \
-  eco-equiv-layout
+.PHONY: eco-synth eco-netlist eco-netlist-bad eco-equiv eco-equiv-netlist eco-equiv-synth eco-equiv-rtl
 
 eco-netlist: $(ECO_NETLIST)
 
@@ -955,43 +928,26 @@ eco-equiv-netlist: $(ECO_NETLIST) eco-synth
 eco-equiv-synth: eco-synth
 	$(ECO_EQUIV) EQUIV_NETLIST=$(BUILD)/eco/synth/$(DESIGN_TOP).v EQUIV_DIR=$(BUILD)/eco/equiv_synth
 
-# The netlist that the layout stage wrote from the ECO database, against the same reference.
-eco-equiv-layout: $(ECO_DIR)/6_final.v eco-synth
-	$(ECO_EQUIV) EQUIV_GOLDEN=$(BUILD)/eco/synth/$(DESIGN_TOP).v EQUIV_NETLIST=$(ECO_DIR)/6_final.v \
-	  EQUIV_DIR=$(BUILD)/eco/equiv_layout
-
 # The patched netlist straight against the patched RTL.
 eco-equiv-rtl: $(ECO_NETLIST) eco-synth
 	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(BUILD)/eco/equiv_rtl
 
-# The patch with the data inputs of one multiplexer swapped must fail the comparison with the
-# reference. The bad patch is written from the real one, so that the two never drift apart.
-eco-equiv-bad: $(ECO_PATCH) $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def eco-synth
-	@mkdir -p $(ECO_NETLIST_DIR)/bad
-	sed -E 's/^(gate window_closed_mux +mux2 +)A0=(\S+) A1=(\S+)/\1A0=\3 A1=\2/' $(ECO_PATCH) > $(ECO_NETLIST_DIR)/bad/flywheel_bad.eco
-	@if cmp -s $(ECO_PATCH) $(ECO_NETLIST_DIR)/bad/flywheel_bad.eco; then echo "eco-equiv-bad: nothing was swapped"; exit 1; fi
-	$(ECO_APPLY) $(ECO_NETLIST_DIR)/bad/flywheel_bad.eco $(ECO_BASE)/6_final.v $(ECO_NETLIST_DIR)/bad/$(DESIGN_TOP).v
-	$(ECO_EQUIV) EQUIV_GOLDEN=$(BUILD)/eco/synth/$(DESIGN_TOP).v EQUIV_NETLIST=$(ECO_NETLIST_DIR)/bad/$(DESIGN_TOP).v \
-	  EQUIV_DIR=$(BUILD)/eco/equiv_bad > $(ECO_NETLIST_DIR)/bad/equiv.log 2>&1 \
-	  && { echo "eco-equiv-bad: the check passed a wrong patch"; exit 1; } || true
-	grep -F 'equivalence: exit 1 (not proved)' $(ECO_NETLIST_DIR)/bad/equiv.log
 
+.PHONY: signoff
 
-# The patched RTL synthesized on its own is the reference netlist of the change's equivalence
-# check (files.synth of its configuration).
-ECO_SYNTH_TARGET = eco-synth
-
-.PHONY: base-signoff eco-signoff
-
-eco-signoff: eco eco-sources $(ECO_SYNTH_TARGET)
-	$(MAKE) THREADS=$(THREADS) $(ECO_OWN_CHECKS)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)_eco
-
-signoff: base-signoff eco-signoff
-
-base-signoff: final
+signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
+
+# A metal-only change on this base has a sign-off configuration of its own, with the
+# change's patched sources, and runs its own checks on the change's layout before it.
+ECO_OWN_CHECKS = eco-scan-check eco-scan-check-bad eco-x-check eco-clock-report eco-spare-report eco-spare-report-bad \
+  eco-check-floorplan eco-check-floorplan-bad eco-utilization eco-utilization-bad eco-views-compare \
+  eco-views-compare-bad eco-lef-pins-bad eco-memtest-ir
+
+eco-signoff: eco eco-sources eco-synth
+	$(MAKE) THREADS=$(THREADS) $(ECO_OWN_CHECKS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)_eco
 
 clean:
 	rm -rf $(FLOW_DIR) $(VIEW_DIR)

@@ -127,12 +127,14 @@ while {[gets $stream text] >= 0} {
 close $stream
 if {![llength $lines] && !$faults} { flow_error "$patch_file holds no change" }
 
-# FRAME SYNCHRONIZER
+# THE CHANGED UNIT
+# ECO_UNIT is the instance pattern of the unit that the change touches; the spare groups near
+# its cells are open to the patch.
 set frame_sync {}
 foreach inst [$block getInsts] {
-  if {[string match u_demod.u_frame_sync.* [$inst getName]]} { lappend frame_sync $inst }
+  if {[string match $::env(ECO_UNIT) [$inst getName]]} { lappend frame_sync $inst }
 }
-if {![llength $frame_sync]} { flow_error "no cell matches u_demod.u_frame_sync.*" }
+if {![llength $frame_sync]} { flow_error "no cell matches $::env(ECO_UNIT)" }
 set sum_x 0
 set sum_y 0
 foreach inst $frame_sync {
@@ -141,7 +143,7 @@ foreach inst $frame_sync {
   incr sum_y $y
 }
 set frame_sync_centre [list [expr {$sum_x / [llength $frame_sync]}] [expr {$sum_y / [llength $frame_sync]}]]
-puts "eco: [llength $frame_sync] frame synchronizer cells around [place_text {*}$frame_sync_centre]"
+puts "eco: [llength $frame_sync] cells of $::env(ECO_UNIT) around [place_text {*}$frame_sync_centre]"
 
 # SPARE GROUPS
 # Spare cells are spare_<region>_<n>_<kind>, with tie cells <group>_tie_high_<i> and
@@ -221,13 +223,13 @@ dict for {group members} $groups {
   if {$distance > $reach} continue
   dict set near $group [dict create x $x y $y domain $domain distance $distance members $members]
 }
-if {![dict size $near]} { flow_error "no spare group lies within $::env(ECO_GROUP_REACH) um of the frame synchronizer" }
+if {![dict size $near]} { flow_error "no spare group lies within $::env(ECO_GROUP_REACH) um of $::env(ECO_UNIT)" }
 foreach group [lsort -dictionary [dict keys $near]] {
   set free [lmap member [dict get $near $group members] {
     lassign $member part inst
     expr {[string match tie_* $part] || ![is_free $inst] ? [continue] : $part}
   }]
-  puts [format "eco: group %-22s %-10s at %-20s %6.1f um from the frame synchronizer, free: %s" $group \
+  puts [format "eco: group %-22s %-10s at %-20s %6.1f um from the unit, free: %s" $group \
     [dict get $near $group domain] [place_text [dict get $near $group x] [dict get $near $group y]] \
     [um [dict get $near $group distance]] $free]
 }
@@ -266,7 +268,7 @@ foreach line $lines {
       fault $where "[[$iterm getInst] getName] is a spare cell, and rewire moves pins of existing cells only"
     }
   } elseif {![dict exists $masters [dict get $line kind]]} {
-    fault $where "no group near the frame synchronizer has a [dict get $line kind]"
+    fault $where "no group near the unit has a [dict get $line kind]"
     continue
   } else {
     set master [dict get $masters [dict get $line kind]]
@@ -391,7 +393,7 @@ foreach line $lines {
 # CELLS TAKEN
 # Each line takes the free spare of its kind nearest the centroid of the pins already on its
 # nets. Lines whose nets hold pins go first, in patch order, and a line with none takes the
-# frame synchronizer's centroid. A flop takes only a group whose flop is on clk_core.
+# unit's centroid. A flop takes only a group whose flop is on clk_core.
 set taken {}
 set taken_cells {}
 
@@ -483,7 +485,7 @@ while {[llength $waiting]} {
 
   set choice [take_spare [dict get $line kind] $point {}]
   if {$choice eq ""} {
-    flow_error "[dict get $line where]: no free [dict get $line kind] is left in the groups near the frame synchronizer"
+    flow_error "[dict get $line where]: no free [dict get $line kind] is left in the groups near the unit"
   }
   lassign $choice inst group length
   record_taken $inst [dict get $line name] [dict get $line kind] $group
