@@ -554,6 +554,75 @@ early: $(FLOW_DIR)/3_spares.def
 ci: bench-check filter-check filter-check-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
   check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
 
+# POWER BY KIND, UNIT AND ACTIVITY
+# The instance table of sign-off's power check, summed by cell kind and by unit, and the
+# accesses and gate enables of the workload. POWER_RUN may name the folder of an earlier run
+# instead, with POWER_NETLIST the netlist of the layout that it read.
+POWER_RUN ?=
+POWER_DIR = $(or $(POWER_RUN),$(BUILD)/signoff/power)
+POWER_NETLIST ?= $(FINAL_DIR)/6_final.v
+POWER_INPUTS = --netlist $(POWER_NETLIST) --design $(DESIGN_JSON) --liberty $(TYP_LIB_FILES)
+ACS_UNITS := $(shell sed -n 's/^ *parameter ACS_UNITS = \([0-9]*\).*/\1/p' rtl/wigeon_demod.v)
+# The workload decodes all 16 channels at rate 7/8, whose blocks are 224 trellis steps.
+POWER_SCHEDULE = --channels 16 --steps 224 --acs-units $(ACS_UNITS)
+POWER_BAD = $(BUILD)/power_bad
+
+.PHONY: power-table power-table-bad power-activity power-activity-bad
+
+# The table is written even when the sign-off run fails, and the target then fails with it.
+power-table:
+	@test -f $(POWER_NETLIST) || { echo "power-table: no netlist $(POWER_NETLIST)"; exit 1; }
+	@status=0; \
+	if [ -z "$(POWER_RUN)" ]; then \
+	  test -f $(FLOW_DIR)/6_final.def || { echo "power-table: no layout $(FLOW_DIR)/6_final.def"; exit 1; }; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only power --out $(BUILD)/signoff/power || status=1; \
+	fi; \
+	python3 scripts/power_table.py --run $(POWER_DIR) $(POWER_INPUTS) || status=1; \
+	exit $$status
+
+power-activity:
+	@test -f $(POWER_NETLIST) || { echo "power-activity: no netlist $(POWER_NETLIST)"; exit 1; }
+	python3 scripts/power_activity.py --run $(POWER_DIR) $(POWER_INPUTS) $(POWER_SCHEDULE)
+
+# The instance table without the rows of survivor bank 0 and with one row cut short must fail
+# on both and on the total. With every row but a power_mw of 30 mW it must fail on the total.
+power-table-bad:
+	@test -f $(POWER_DIR)/power/instances.tsv || { echo "power-table-bad: no run in $(POWER_DIR)"; exit 1; }
+	@rm -rf $(POWER_BAD)/rows $(POWER_BAD)/figure
+	mkdir -p $(POWER_BAD)/rows/power $(POWER_BAD)/figure/power
+	cp $(POWER_DIR)/report.json $(POWER_BAD)/rows/
+	awk -F'\t' '$$1 !~ /^u_viterbi\.survivor0\.u_macro/ {if ($$1 == "u_viterbi.survivor1.u_macro") NF = 5; print}' OFS='\t' \
+	  $(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/rows/power/instances.tsv
+	python3 scripts/power_table.py --run $(POWER_BAD)/rows $(POWER_INPUTS) > $(POWER_BAD)/rows.log 2>&1 \
+	  && { echo "power-table-bad: the table passed rows removed"; exit 1; } || true
+	grep -F 'MISS: instance u_viterbi.survivor0.u_macro of the netlist has no row in the power table' $(POWER_BAD)/rows.log
+	grep -E 'MISS: .*instances.tsv:[0-9]+: cannot read row \(5 fields\): u_viterbi.survivor1.u_macro' $(POWER_BAD)/rows.log
+	grep -E "MISS: the instances add up to [0-9.]+ mW, -[0-9.]+% from sign-off's power_mw" $(POWER_BAD)/rows.log
+	grep -F 'power table: FAIL' $(POWER_BAD)/rows.log
+	cp $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/figure/power/
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] = 30.0; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_DIR)/report.json $(POWER_BAD)/figure/report.json
+	python3 scripts/power_table.py --run $(POWER_BAD)/figure $(POWER_INPUTS) > $(POWER_BAD)/figure.log 2>&1 \
+	  && { echo "power-table-bad: the table passed another power_mw"; exit 1; } || true
+	grep -E "MISS: the instances add up to [0-9.]+ mW, -[0-9.]+% from sign-off's power_mw 30.000, beyond 2%" \
+	  $(POWER_BAD)/figure.log
+	grep -F 'power table: FAIL, ' $(POWER_BAD)/figure.log
+
+# The workload's activity without the memory enable of survivor bank 0 must fail on that pin.
+power-activity-bad:
+	@test -f $(POWER_DIR)/activity/activity.tcl || { echo "power-activity-bad: no run in $(POWER_DIR)"; exit 1; }
+	@rm -rf $(POWER_BAD)/activity
+	mkdir -p $(POWER_BAD)/activity/activity $(POWER_BAD)/activity/power
+	cp $(POWER_DIR)/report.json $(POWER_BAD)/activity/
+	cp $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/activity/power/
+	cp $(POWER_DIR)/activity/run.log $(POWER_BAD)/activity/activity/
+	grep -v -F 'u_viterbi.survivor0.u_macro.A_MEN)' $(POWER_DIR)/activity/activity.tcl \
+	  > $(POWER_BAD)/activity/activity/activity.tcl
+	python3 scripts/power_activity.py --run $(POWER_BAD)/activity $(POWER_INPUTS) $(POWER_SCHEDULE) \
+	  > $(POWER_BAD)/activity.log 2>&1 && { echo "power-activity-bad: the report passed a missing enable"; exit 1; } || true
+	grep -F 'MISS: no activity for pin u_viterbi.survivor0.u_macro.A_MEN' $(POWER_BAD)/activity.log
+	grep -F 'power activity: FAIL' $(POWER_BAD)/activity.log
+
 # MEMORY TEST POWER
 # Sign-off's power and IR checks at the memory test's activity: the registers run, whose
 # power window is the full test with all seven memories.
