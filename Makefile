@@ -38,7 +38,8 @@ FLOORPLAN_SETTINGS = $(KIT_SETTINGS) DIE_AREA CORE_AREA UTILIZATION_TARGET MACRO
 SCAN_SETTINGS = $(KIT_SETTINGS) SCAN_FLOPS CLOCK_GATE_CELLS SCAN_CHAINS SCAN_OUT_BUFFER SCAN_BAND \
   SYNC_FIRST_STAGE
 PLACE_SETTINGS = $(KIT_SETTINGS) PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIEHI_CELL_AND_PORT \
-  TIELO_CELL_AND_PORT
+  TIELO_CELL_AND_PORT TIE_FANOUT RESET_TREES RESET_TREE_FANOUT RESET_TREE_CELLS \
+  SCAN_ENABLE_TREE SCAN_ENABLE_PINS SCAN_ENABLE_CELLS
 SPARE_SETTINGS = $(PLACE_SETTINGS) MACRO_HALO SCAN_FLOPS SCAN_CHAINS CLOCK_GATE_CELLS SPARE_FLOP SPARE_FLOP_TIES SPARE_TIE_FANOUT \
   SPARE_GATES SPARE_PITCH SPARE_OFFSET SPARE_REGIONS SPARE_CHANNELS SPARE_DOMAIN_GROUPS
 CTS_SETTINGS = $(SPARE_SETTINGS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
@@ -94,7 +95,8 @@ $(FLOW_DIR)/2_2_stitch.odb $(FLOW_DIR)/2_2_stitch.def $(FLOW_DIR)/scan_chains.tx
 # PLACEMENT
 place: $(FLOW_DIR)/3_place.odb
 
-$(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_2_stitch.odb $(CONSTRAINT_FILES) flow/common.tcl flow/place.tcl FORCE
+$(FLOW_DIR)/3_place.sum: $(FLOW_DIR)/2_2_stitch.odb $(CONSTRAINT_FILES) flow/common.tcl flow/place.tcl \
+  flow/reset_trees.tcl FORCE
 	$(call stage_sum,$(PLACE_SETTINGS))
 
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/3_place.sum
@@ -387,6 +389,59 @@ utilization-bad:
 	  && { echo "utilization-bad: the bounds passed a nearly empty core"; exit 1; } || true
 	grep -F 'is below the bound of' $(FLOW_DIR)/logs/utilization_bad.log
 	grep -F 'utilization bound: FAIL' $(FLOW_DIR)/logs/utilization_bad.log
+
+# RESET TREES
+# Each stated reset tree with its driver, depth, cells and fanout by level, and the latest
+# arrival, largest slew and least recovery and removal slack at its reset pins, timed as in
+# the clock report.
+RESET_REPORT = $(FINAL_DIR)/reports/6_final_resets
+.PHONY: reset-report reset-report-bad
+reset-report: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS)
+	@mkdir -p $(FINAL_DIR)/logs
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  RESET_CORNER=$$corner RESET_DEF=$(FINAL_DIR)/6_final.def RESET_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	    RESET_REPORT=$(RESET_REPORT)_$$corner.txt $(OPENROAD) scripts/reset_report.tcl \
+	    > $(FINAL_DIR)/logs/reset_report_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Reset trees at\|^reset report:/,$$p' $(FINAL_DIR)/logs/reset_report_$$corner.log; echo; \
+	done; exit $$status
+
+# A copy of the final DEF with one core reset pin moved behind a buffer of its own must fail
+# on that buffer and on the pin's depth, and the routed trees held to one level less than
+# built must fail as deeper than stated.
+RESET_BAD_DEF = $(FINAL_DIR)/bad/6_final_reset_rebuffered.def
+RESET_BAD_TREES = $(patsubst u_clock/u_core_reset:%,u_clock/u_core_reset:3,$(RESET_TREES))
+reset-report-bad: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) scripts/rebuffer_pin.py
+	@mkdir -p $(FINAL_DIR)/logs $(dir $(RESET_BAD_DEF))
+	python3 scripts/rebuffer_pin.py --prefix reset_tree_core_reset_1_ --pin RESET_B --buffer sg13g2_buf_1 \
+	  $< $(RESET_BAD_DEF)
+	RESET_CORNER=slow RESET_DEF=$(RESET_BAD_DEF) RESET_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_slow.spef \
+	  RESET_REPORT=$(FINAL_DIR)/reports/reset_rebuffered.txt $(OPENROAD) scripts/reset_report.tcl \
+	  > $(FINAL_DIR)/logs/reset_report_rebuffered.log 2>&1 \
+	  && { echo "reset-report-bad: the report passed a re-buffered reset net"; exit 1; } || true
+	grep -E 'MISS: core_reset: buffer rebuffer_bad \(sg13g2_buf_1\) at level [0-9]+ was not built with the tree' \
+	  $(FINAL_DIR)/logs/reset_report_rebuffered.log
+	grep -E 'MISS: core_reset: 1 reset pins .* lie [0-9]+ levels deep, not [0-9]+' $(FINAL_DIR)/logs/reset_report_rebuffered.log
+	grep -F 'reset report: FAIL' $(FINAL_DIR)/logs/reset_report_rebuffered.log
+	RESET_CORNER=slow RESET_DEF=$< RESET_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_slow.spef RESET_TREES='$(RESET_BAD_TREES)' \
+	  RESET_REPORT=$(FINAL_DIR)/reports/reset_shallow.txt $(OPENROAD) scripts/reset_report.tcl \
+	  > $(FINAL_DIR)/logs/reset_report_shallow.log 2>&1 \
+	  && { echo "reset-report-bad: the report passed a tree deeper than stated"; exit 1; } || true
+	grep -E 'MISS: core_reset: buffer reset_tree_core_reset_[0-9_]+ at level 4 is deeper than the stated 3 levels' \
+	  $(FINAL_DIR)/logs/reset_report_shallow.log
+	grep -F 'reset report: FAIL' $(FINAL_DIR)/logs/reset_report_shallow.log
+
+# CELLS BY KIND
+# Ties, repair buffers, hold cells, clock buffers and the other kinds of a layout, with their
+# area. CELL_KINDS_DEF names another layout, such as a stage's DEF.
+CELL_KINDS_DEF ?= $(FINAL_DIR)/6_final.def
+.PHONY: cell-kinds
+cell-kinds: $(CELL_KINDS_DEF) scripts/cell_kinds.py
+	@mkdir -p $(FINAL_DIR)/reports
+	python3 scripts/cell_kinds.py --def $< $(addprefix --lef ,$(PLATFORM_CELL_LEF) $(MACRO_LEFS)) \
+	  --ties '$(firstword $(TIEHI_CELL_AND_PORT)) $(firstword $(TIELO_CELL_AND_PORT))' \
+	  --buffers 'sg13g2_buf_* sg13g2_inv_*' --delays 'sg13g2_dlygate*' --registers 'sg13g2_*df* sg13g2_dll*' \
+	  --clock-gates '$(CLOCK_GATE_CELLS)' --fill '$(FILL_CELLS) sg13g2_decap_*' --diodes $(ANTENNA_DIODE) \
+	  --reset-prefix reset_tree_ --scan-prefix scan_tree_ --report $(FINAL_DIR)/reports/$(basename $(notdir $<))_cell_kinds.txt
 
 # MATCHED FILTER AGAINST THE MODEL
 # The RTL filter runs alone, with the kit's gate model, on samples whose outputs the reference

@@ -29,6 +29,50 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Items are {x y object}, cut into count groups of nearly equal size by repeated halving
+# along the longer side.
+proc split_by_place {items count} {
+  if {$count <= 1} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first / $count)}]
+  concat [split_by_place [lrange $sorted 0 $cut-1] $first] [split_by_place [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+# The centre of a pin's shapes, which for an SRAM lies on its pin edge.
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+  list $x $y
+}
+
+proc centre_of {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# A new cell goes on the site and row below the point, inside the core.
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$site getHeight]))}]
+  set x [expr {[$core xMin] + ($x - [$core xMin]) / [$site getWidth] * [$site getWidth]}]
+  set y [expr {[$core yMin] + ($y - [$core yMin]) / [$site getHeight] * [$site getHeight]}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # STAGES
 proc load_stage {name} {
   read_db [flow_file $name.odb]

@@ -60,8 +60,27 @@ export SYNC_FIRST_STAGE = *first_stage*
 # PLACEMENT
 export CORE_RESET_SYNC = u_clock/u_core_reset
 export PLACE_DENSITY = 0.62
+# Tied pins share a tie cell up to the kit's fanout limit.
+export TIE_FANOUT = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# RESET TREES
+# Each synchronizer drives its reset pins through a tree of the depth given after its name,
+# with at most RESET_TREE_FANOUT loads a net and the cells of RESET_TREE_CELLS by level from
+# the leaves up (runs/reset_trees.rst). The depth is the least that the pin count allows,
+# so every pin of a tree sees the same number of buffers.
+export RESET_TREES = u_clock/u_core_reset:4 u_clock/u_reg_reset:3 u_clock/u_out_reset:2 u_clock/u_sample_reset:2 \
+  u_clock/u_sample_pin_reset:0
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8
+
+# SCAN ENABLE TREE
+# The scan flops' enable pins hang on an inverter tree from the port, of the depth after the
+# port's name, with the fanout of the reset trees.
+export SCAN_ENABLE_TREE = scan_en:6
+export SCAN_ENABLE_PINS = SCE
+export SCAN_ENABLE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8
 
 # SPARE CELLS
 # One group is 16 cells and 205.0 um2, with two tie-high and two tie-low cells for its 26

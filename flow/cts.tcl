@@ -2,6 +2,33 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_spares
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# CLOCK GATES
+# A gate that clocks registers alone moves to the centre of its registers, so that the tree
+# behind it is short and all of it stops with the gate. The root gates, which clock other
+# gates, keep their places.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(CLOCK_GATE_CELLS)} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] in $::env(CLOCK_GATE_CELLS)} {
+      set points {}
+      break
+    }
+    lappend points [pin_place $iterm]
+  }
+  if {![llength $points]} continue
+  lassign [centre_of $points] x y
+  place_near $inst $x $y
+  incr moved
+}
+detailed_placement
+puts "clock gates: $moved moved to the centre of their registers"
+
 # CLOCK TREES
 # CTS_TOOL_ARGS carries the layout tool's own options, such as a bound on skew.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \

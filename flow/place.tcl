@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reset_trees.tcl]
 load_stage 2_2_stitch
 
 set block [ord::get_db_block]
@@ -9,8 +10,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # GLOBAL PLACEMENT
 # The run starts from the stitched placement, with ideal clocks in functional mode.
 # The repair inside timing-driven placement would hang the reset pins of the registers
-# without a reset (over 5,000) on one tie cell and a tree of buffers. The tie nets are held
-# out of it, and repair_design gives them tie cells of their own by location.
+# without a reset (over 5,000) on one tie cell and a tree of buffers, and would buffer the
+# reset and scan enable nets. All of them are held out of it and built by location below.
 set tie_nets {}
 foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
   lassign $::env($setting) tie_cell tie_port
@@ -18,9 +19,65 @@ foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
     lappend tie_nets {*}[get_nets -quiet -of_objects $pin]
   }
 }
-if {[llength $tie_nets]} { set_dont_touch $tie_nets }
+lassign [split $::env(SCAN_ENABLE_TREE) :] scan_enable scan_enable_depth
+set scan_enable_nets [dict get [reset_fanout [[$block findBTerm $scan_enable] getNet] $::env(SCAN_ENABLE_PINS)] nets]
+set held [concat $tie_nets [reset_tree_nets] [lmap net $scan_enable_nets { get_nets [$net getName] }]]
+set_dont_touch $held
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
-if {[llength $tie_nets]} { unset_dont_touch $tie_nets }
+unset_dont_touch $held
+
+# RESET TREES
+foreach entry $::env(RESET_TREES) {
+  lassign [split $entry :] sync depth
+  build_reset_tree $sync $depth
+}
+
+# SCAN ENABLE TREE
+# Shift runs at 25 MHz and the enable is held in functional mode, so a tree of small
+# inverters in pairs of levels serves the scan flops.
+build_scan_enable_tree $scan_enable $scan_enable_depth
+
+# TIE CELLS
+# The tied pins of each level are shared out in compact groups of TIE_FANOUT, each on a tie
+# cell at the group's centre. Repair alone gave each SRAM pin a tie cell of its own.
+foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
+  lassign $::env($setting) tie_cell tie_port
+  set master [[ord::get_db] findMaster $tie_cell]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_cell} continue
+    set net [[$inst findITerm $tie_port] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+  set items {}
+  foreach iterm $loads {
+    lappend items [list {*}[pin_place $iterm] $iterm]
+  }
+  set count [expr {([llength $items] + $::env(TIE_FANOUT) - 1) / $::env(TIE_FANOUT)}]
+  set index 0
+  foreach group [split_by_place $items $count] {
+    incr index
+    set tie [odb::dbInst_create $block $master tie_${tie_port}_$index]
+    set net [odb::dbNet_create $block tie_${tie_port}_${index}_net]
+    [$tie findITerm $tie_port] connect $net
+    set points {}
+    foreach item $group {
+      [lindex $item 2] connect $net
+      lappend points [lrange $item 0 1]
+    }
+    lassign [centre_of $points] x y
+    place_near $tie $x $y
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+  puts "ties: [llength $loads] pins on $tie_cell, $index cells"
+}
 
 # ELECTRICAL REPAIR
 # This also gives scan_en and the other wide nets their buffer trees.

@@ -334,3 +334,12 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 731,880
+   * - reset trees, shared tie cells, scan enable tree and clock gates at their registers (1.4 sources)
+     - reset_trees.rst
+     - GDS; sign-off slack, clocks and electrical
+     - +0.396 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0
+     - 730,017
