@@ -176,9 +176,11 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(FINAL_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN_T
 
 $(VIEW_DIR)/$(DESIGN_TOP).lef: $(VIEW_DIR)/$(DESIGN_TOP)_typ.lib
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_DIR)/6_final.odb flow/common.tcl flow/views.tcl $(CONSTRAINT_FILES)
+# The constraints of a mode name a register for each port delay, chosen near the mean clock
+# arrival at all three corners, with the hand-off parasitics.
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(FINAL_DIR)/6_final.odb $(VIEW_SPEFS) flow/common.tcl flow/views.tcl $(CONSTRAINT_FILES)
 	@mkdir -p $(VIEW_DIR)
-	FLOW_DIR=$(FINAL_DIR) VIEW_JOB=sdc CORNERS=typ MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl \
+	FLOW_DIR=$(FINAL_DIR) VIEW_JOB=sdc CORNERS='slow typ fast' MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR) flow/views.tcl \
 	  > $(FINAL_DIR)/logs/views_$*_sdc.log 2>&1 || { tail -n 20 $(FINAL_DIR)/logs/views_$*_sdc.log; exit 1; }
 
 $(VIEW_DIR)/$(DESIGN_TOP).%: $(FINAL_DIR)/6_final.%
@@ -187,15 +189,23 @@ $(VIEW_DIR)/$(DESIGN_TOP).%: $(FINAL_DIR)/6_final.%
 
 # HAND-OFF VIEWS AS READ BY INTEGRATION
 # The LEF is read alone over the technology LEF, and the timing views each in a session of
-# their own corner. The slack is compared with a sign-off report, by default that of the
-# whole run.
+# their own corner. The slack is compared with a sign-off report, by default that of a slack
+# check of its own on the same layout, so that the reading can run before the whole sign-off.
 VIEW_REPORTS = $(VIEW_DIR)/reports
 VIEW_LOGS = $(VIEW_DIR)/logs
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN_TOP)/report.json
+VIEW_SLACK_DIR = $(BUILD)/signoff/views_slack
+SIGNOFF_REPORT ?= $(VIEW_SLACK_DIR)/report.json
 
 .PHONY: views-read views-read-bad
 
-views-read: views
+# A failing slack check is the whole sign-off's to report. Here only its figures are compared,
+# and a report without them fails the reading.
+$(VIEW_SLACK_DIR)/report.json: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(CONSTRAINT_FILES) $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack --out $(VIEW_SLACK_DIR) > $(BUILD)/signoff/views_slack.log 2>&1 \
+	  || tail -n 5 $(BUILD)/signoff/views_slack.log
+	@tail -n 1 $(BUILD)/signoff/views_slack.log
+
+views-read: views $(SIGNOFF_REPORT)
 	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
 	@status=0; \
 	VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FINAL_DIR)/6_final.def VIEW_SETTINGS=flow/config.mk \
@@ -246,6 +256,60 @@ views-compare-bad: $(COMPARE_INPUTS)
 	grep -F 'MISS: fast out_ready clk_out hold rise: view' $(VIEW_LOGS)/compare_timing_views_bad.log
 	grep -F 'MISS: fast out_ready clk_out hold fall: view' $(VIEW_LOGS)/compare_timing_views_bad.log
 	grep -F 'timing view comparison: FAIL' $(VIEW_LOGS)/compare_timing_views_bad.log
+
+# VIEWS AGAINST RELEASE 1.2
+# The chip holds the abstract of release 1.2, so the LEF's outline and pins must equal it. The
+# timing views change with the clock trees. Every value that differs from the 1.2 views is
+# listed, and a pin or arc in one and not the other, or a line that cannot be read, fails.
+RELEASE_VIEWS = tests/cases/views_1_2
+RELEASE_BAD_VIEWS = $(VIEW_DIR)/bad/release_1_2
+release_lib_pairs = $(foreach corner,slow typ fast,--view $(corner) $(RELEASE_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(1)/$(DESIGN_TOP)_$(corner).lib)
+
+.PHONY: views-lef-pins views-lef-pins-bad views-lib-compare views-lib-compare-bad
+
+views-lef-pins: $(VIEW_DIR)/$(DESIGN_TOP).lef scripts/compare_lef_pins.py
+	@mkdir -p $(VIEW_REPORTS)
+	python3 scripts/compare_lef_pins.py --macro $(DESIGN_TOP) $(RELEASE_VIEWS)/$(DESIGN_TOP).lef $< \
+	  > $(VIEW_REPORTS)/lef_pins_1_2.txt 2>&1 || { cat $(VIEW_REPORTS)/lef_pins_1_2.txt; exit 1; }
+	@grep -v '^note: antenna' $(VIEW_REPORTS)/lef_pins_1_2.txt
+	@grep -c '^note: antenna' $(VIEW_REPORTS)/lef_pins_1_2.txt | sed 's/$$/ pins with other antenna figures/' || true
+
+# A copy of the 1.2 LEF without out_valid must fail the comparison.
+views-lef-pins-bad: scripts/compare_lef_pins.py
+	@mkdir -p $(RELEASE_BAD_VIEWS) $(VIEW_LOGS)/bad
+	awk '$$1 == "PIN" && $$2 == "out_valid" {skip = 1} !skip {print} $$1 == "END" && $$2 == "out_valid" {skip = 0}' \
+	  $(RELEASE_VIEWS)/$(DESIGN_TOP).lef > $(RELEASE_BAD_VIEWS)/$(DESIGN_TOP).lef
+	python3 scripts/compare_lef_pins.py --macro $(DESIGN_TOP) $(RELEASE_VIEWS)/$(DESIGN_TOP).lef \
+	  $(RELEASE_BAD_VIEWS)/$(DESIGN_TOP).lef > $(VIEW_LOGS)/bad/lef_pins_1_2.log 2>&1 \
+	  && { echo "views-lef-pins-bad: the comparison passed a LEF without out_valid"; exit 1; } || true
+	grep -F 'MISS: pin out_valid of the reference is missing' $(VIEW_LOGS)/bad/lef_pins_1_2.log
+	grep -F 'LEF pin comparison: FAIL' $(VIEW_LOGS)/bad/lef_pins_1_2.log
+
+views-lib-compare: $(addprefix $(VIEW_DIR)/$(DESIGN_TOP)_,slow.lib typ.lib fast.lib) scripts/compare_liberty_views.py
+	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
+	python3 scripts/compare_liberty_views.py --cell $(DESIGN_TOP) $(call release_lib_pairs,$(VIEW_DIR)) \
+	  --report $(VIEW_REPORTS)/liberty_1_2.txt > $(VIEW_LOGS)/liberty_1_2.log 2>&1 \
+	  || { cat $(VIEW_LOGS)/liberty_1_2.log; exit 1; }
+	@cat $(VIEW_LOGS)/liberty_1_2.log
+
+# Copies of the 1.2 views must fail: the slow one without out_valid, the typical one with the
+# hold arc of out_ready on the falling clock edge, and the fast one with a line of no Liberty form.
+views-lib-compare-bad: scripts/compare_liberty_views.py
+	@mkdir -p $(RELEASE_BAD_VIEWS) $(VIEW_LOGS)/bad
+	awk '/^    pin\("out_valid"\) \{/ {skip = 1} skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) skip = 0; next} {print}' \
+	  $(RELEASE_VIEWS)/$(DESIGN_TOP)_slow.lib > $(RELEASE_BAD_VIEWS)/$(DESIGN_TOP)_slow.lib
+	sed '/^    pin("out_ready")/,/^    }/ s/timing_type : hold_rising;/timing_type : hold_falling;/' \
+	  $(RELEASE_VIEWS)/$(DESIGN_TOP)_typ.lib > $(RELEASE_BAD_VIEWS)/$(DESIGN_TOP)_typ.lib
+	awk '{print} /^    area : / {print "    area 2113118.403"}' \
+	  $(RELEASE_VIEWS)/$(DESIGN_TOP)_fast.lib > $(RELEASE_BAD_VIEWS)/$(DESIGN_TOP)_fast.lib
+	python3 scripts/compare_liberty_views.py --cell $(DESIGN_TOP) $(call release_lib_pairs,$(RELEASE_BAD_VIEWS)) \
+	  --report $(VIEW_LOGS)/bad/liberty_1_2.txt > $(VIEW_LOGS)/bad/liberty_1_2.log 2>&1 \
+	  && { echo "views-lib-compare-bad: the comparison passed views with a pin and an arc missing"; exit 1; } || true
+	grep -F 'MISS: slow pin out_valid of the reference is missing' $(VIEW_LOGS)/bad/liberty_1_2.log
+	grep -F 'MISS: typ arc out_ready clk_out hold_rising of the reference is missing' $(VIEW_LOGS)/bad/liberty_1_2.log
+	grep -F 'MISS: typ arc out_ready clk_out hold_falling is not in the reference' $(VIEW_LOGS)/bad/liberty_1_2.log
+	grep -E '^MISS: fast \S+_fast.lib:[0-9]+: cannot parse: area 2113118.403$$' $(VIEW_LOGS)/bad/liberty_1_2.log
+	grep -F 'Liberty view comparison: FAIL (4 misses)' $(VIEW_LOGS)/bad/liberty_1_2.log
 
 # EQUIVALENCE
 equiv: $(FLOW_DIR)/3_spares.v
@@ -973,7 +1037,8 @@ eco-memtest-ir: eco eco-sources
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command over every check of the
 # configuration. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
-OWN_CHECKS = scan-check x-check clock-report spare-report utilization views-compare memtest-ir
+OWN_CHECKS = scan-check x-check clock-report spare-report utilization views-compare views-read views-read-bad \
+  views-lef-pins views-lef-pins-bad views-lib-compare views-lib-compare-bad memtest-ir
 SIGNOFF_FLAGS ?=
 # SOURCES OF A METAL-ONLY CHANGE
 # The RTL, bench and model of the base stay as they are. A change comes as patches in eco/,

@@ -53,12 +53,20 @@ None is committed. ``make views-read`` then opens them as the chip team would
        capacitance 12% above the extraction and the fast corner's 12% below
    * - SDC
      - ``wigeon_demod_func.sdc``, ``wigeon_demod_shift.sdc``
-     - constraints of each mode as read on the layout. The source is
+     - constraints of each mode as read on the layout with the three corners
+       and their parasitics loaded. The source is
        ``constraints/wigeon_demod.sdc``, which selects the mode by ``MODE``.
 
 The ``func`` constraints count the port budgets from the mean clock arrival at
 the block's registers (``-reference_pin`` on internal clock pins), so they
-serve timing of the block alone. At the top level the Liberty models stand for
+serve timing of the block alone. The source constraints pick that register when
+they are read, and sign-off picks it at each corner with the corner's own
+parasitics. The hand-off SDC must hold one register for all three corners, so
+it is written with every corner and its parasitics loaded, and names the
+register whose arrival lies nearest the mean at all three. A port's slack then
+differs from sign-off's by the distance between the two registers, which was
+at most 6.7 ps in ``shift`` (``scan_out[6]`` at the slow corner, where the
+output clock has few registers near its mean). At the top level the Liberty models stand for
 the block, with setup and hold arcs at every functional input but the resets
 and clock-to-output arcs at every output.
 
@@ -131,6 +139,27 @@ Besides the clocks and resets, ``test_mode``, ``scan_en`` and the eight
 ``scan_in`` are held by case analysis in ``func`` and ``reg_addr[1:0]`` load
 nothing, so neither side gives them an arc. The report is
 ``build/views/reports/timing_compare.txt``.
+
+Views against release 1.2
+-------------------------
+
+The chip holds the LEF abstract of release 1.2, and its LEF and Liberty views
+are kept in ``tests/cases/views_1_2``. ``make views-lef-pins`` holds the LEF's
+outline and every pin (direction, use and shapes by layer) equal to the 1.2
+LEF, and notes changed antenna figures. ``make views-lib-compare`` sets each
+Liberty view against the 1.2 view of its corner. It pairs every pin, bus and
+timing arc (by related pin, timing type and the early group with an
+``sdf_cond``) and fails on one that is on one side only, on a changed
+direction or clock role, on a library unit or operating point that differs,
+and on any line that it cannot read. Every other value is compared at each
+point of the new view's tables, where the 1.2 table is read at the same
+index or, where its index differs, between its own points. Each difference is
+listed with both values in ``build/views/reports/liberty_1_2.txt``. These
+differences are expected, since the clock trees change. The bad inputs are
+copies of the 1.2 views with ``out_valid`` removed (LEF and slow view), the
+hold arc of ``out_ready`` moved to the falling clock edge (typical view) and a
+line of no Liberty form (fast view), and ``make views-lef-pins-bad`` and
+``make views-lib-compare-bad`` must fail on each.
 
 Pins
 ====

@@ -301,9 +301,10 @@ placed DEF.
 | `make` or `make place` | synthesis, floorplan, power grid, scan insertion and placement in `build/flow` |
 | `make final` | clock trees, routing, extraction and the GDS |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF (slow, typical, fast), netlist, SDC of func and shift |
-| `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report |
+| `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report, by default that of a slack check of its own on the same layout |
+| `make views-lef-pins`, `make views-lib-compare` | the LEF's outline and pins against the 1.2 LEF, and each Liberty view against the 1.2 view of its corner at every pin, arc and table point (`tests/cases/views_1_2`), each with a bad-input target (`-bad`) that must fail |
 | `make spares` | the placement with the spare groups (`build/flow/3_spares.*`) |
-| `make signoff` | the base and the ECO from a clean checkout: for each, the whole flow, the own checks (scan shift, X after reset, clock report, spare report, floorplan and utilization, timing views against the netlist, power and IR at the memory test's activity) and the sign-off command over every check of its configuration |
+| `make signoff` | the base and the ECO from a clean checkout: for each, the whole flow, the own checks (scan shift, X after reset, clock report, spare report, floorplan and utilization, timing views against the netlist, the views as read by integration, LEF and Liberty views against release 1.2, power and IR at the memory test's activity) and the sign-off command over every check of its configuration |
 | `make eco-signoff` | the ECO's part of `make signoff` alone |
 | `make spare-report` | every spare group with its place, clock and cells, its flop's insertion at both corners, and the farthest logic cell from a group |
 | `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
