@@ -220,8 +220,19 @@ proc reset_tree_nets {} {
   set nets {}
   foreach entry $::env(RESET_TREES) {
     lassign [split $entry :] sync depth
-    set found [reset_fanout [reset_output [reset_root $sync]]]
+    set root [reset_root $sync]
+    set found [reset_fanout [reset_output $root]]
     foreach net [dict get $found nets] { lappend nets [get_nets -quiet [$net getName]] }
+    # The synchronizer's own output is held too: a buffer between it and the root cell would
+    # hide the root from the builder.
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [reset_register [$driver getInst]]} {
+          lappend nets [get_nets -quiet [[$iterm getNet] getName]]
+        }
+      }
+    }
   }
   return $nets
 }
