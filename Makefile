@@ -682,8 +682,9 @@ POWER_DIR = $(or $(POWER_RUN),$(BUILD)/signoff/power)
 POWER_NETLIST ?= $(FINAL_DIR)/6_final.v
 POWER_INPUTS = --netlist $(POWER_NETLIST) --design $(DESIGN_JSON) --liberty $(TYP_LIB_FILES)
 ACS_UNITS := $(shell sed -n 's/^ *parameter ACS_UNITS = \([0-9]*\).*/\1/p' rtl/wigeon_demod.v)
-# The workload decodes all 16 channels at rate 7/8, whose blocks are 224 trellis steps.
-POWER_SCHEDULE = --channels 16 --steps 224 --acs-units $(ACS_UNITS)
+# The workload decodes all 16 channels at rate 7/8, whose blocks are 224 trellis steps, and a
+# step writes the survivor word in eight masked writes.
+POWER_SCHEDULE = --channels 16 --steps 224 --acs-units $(ACS_UNITS) --writes-per-step 8
 POWER_BAD = $(BUILD)/power_bad
 
 .PHONY: power-table power-table-bad power-activity power-activity-bad

@@ -23,14 +23,14 @@ def main():
     parser.add_argument("--steps", type=int, required=True)
     parser.add_argument("--states", type=int, default=64)
     parser.add_argument("--acs-units", type=int, required=True)
+    parser.add_argument("--writes-per-step", type=int, required=True,
+                        help="survivor writes a trellis step: one per ACS group in release 1.3, one whole word from 1.4")
     args = parser.parse_args()
 
     faults = []
     report = json.load(open(netlist.need_file(os.path.join(args.run, "report.json"))))
     figures = report["figures"]
-    if "bench_power_to_ns" not in figures:
-        raise netlist.Fault("report.json has no bench_power_to_ns")
-    window_s = (figures["bench_power_to_ns"] - figures.get("bench_power_from_ns", 0.0)) * 1e-9
+    window_s = netlist.window_ns(figures) * 1e-9
     activity = netlist.read_activity(os.path.join(args.run, "activity", "activity.tcl"))
     rows, row_faults = netlist.read_instances(os.path.join(args.run, "power", "instances.tsv"))
     faults += row_faults
@@ -69,6 +69,10 @@ def main():
             _, write = duty_of(activity, f"{name}.{port}_WEN", faults)
             enabled = enable * cycles[domain]
             writes = write * cycles[domain]
+            # A write enable high outside the memory enable would count idle cycles as writes.
+            if write > enable + 1e-9:
+                faults.append(f"{name}.{port}_WEN is high for a share of {write:.4f}, more than {port}_MEN's "
+                              f"{enable:.4f}, so writes cannot be counted from its duty")
             energy = power(name) * window_s / (enabled if enabled else 1) * 1e12
             body.append([name.removesuffix(".u_macro"), port, domain, f"{enable:.4f}", f"{enabled:,.0f}",
                          f"{write:.4f}", f"{writes:,.0f}", f"{enabled - writes:,.0f}", f"{enabled / frames:,.0f}",
@@ -83,12 +87,17 @@ def main():
     # SURVIVOR SCHEDULE
     groups = args.states // args.acs_units
     blocks = args.channels // 2
-    scheduled_writes = frames * blocks * args.steps * groups
-    scheduled_enabled = frames * blocks * args.steps * (groups + 1)
+    writes = args.writes_per_step
+    scheduled_writes = frames * blocks * args.steps * writes
+    scheduled_enabled = frames * blocks * args.steps * (writes + 1)
+    if writes == groups:
+        step = (f"{groups} masked writes (one per ACS group, {args.states} states over {args.acs_units} units)")
+    else:
+        step = (f"{writes} write{'s' if writes != 1 else ''} of the whole word (the {groups} ACS groups' decisions "
+                f"held until the last)")
     lines += [f"Schedule of a survivor bank: {args.channels} channels a frame alternate between the two banks, so "
-              f"{blocks} blocks of {args.steps} steps a bank a frame. A step is {groups} masked writes (one per ACS "
-              f"group, {args.states} states over {args.acs_units} units) and 1 traceback read, so "
-              f"{blocks * args.steps * (groups + 1):,} enabled cycles and {blocks * args.steps * groups:,} writes a "
+              f"{blocks} blocks of {args.steps} steps a bank a frame. A step is {step} and 1 traceback read, so "
+              f"{blocks * args.steps * (writes + 1):,} enabled cycles and {blocks * args.steps * writes:,} writes a "
               f"bank a frame, {scheduled_enabled:,} and {scheduled_writes:,} over {frames} frames.", ""]
     body = [[name.removesuffix(".u_macro"), f"{enabled:,.0f}", f"{scheduled_enabled:,}",
              f"{enabled / scheduled_enabled - 1:+.2%}", f"{writes:,.0f}", f"{scheduled_writes:,}",

@@ -8,6 +8,16 @@ class Fault(Exception):
     pass
 
 
+def window_ns(figures):
+    """Length of the power window: the bench marks of a whole run, or the power check's own
+    workload figure in a run of that check alone. A report with neither is a fault."""
+    if "bench_power_to_ns" in figures:
+        return figures["bench_power_to_ns"] - figures.get("bench_power_from_ns", 0.0)
+    if "workload_ns" in figures:
+        return figures["workload_ns"]
+    raise Fault("report.json has neither bench_power_to_ns nor workload_ns")
+
+
 def need_file(path):
     if not os.path.isfile(path):
         raise Fault(f"missing input {path}")
@@ -258,7 +268,10 @@ def read_instances(path):
                 if len(fields) != 6:
                     raise ValueError(f"{len(fields)} fields")
                 internal, switching, leakage, total = (float(value) for value in fields[2:])
-                if min(internal, switching, leakage) < 0 or abs(internal + switching + leakage - total) > 1e-6 * max(total, 1e-9):
+                # Liberty's internal energy may be below zero, as on an antenna diode's pin.
+                if min(switching, leakage) < 0:
+                    raise ValueError("switching or leakage power below zero")
+                if abs(internal + switching + leakage - total) > 1e-6 * max(abs(total), 1e-9):
                     raise ValueError("parts do not add up to the total")
             except ValueError as error:
                 faults.append(f"{path}:{number}: cannot read row ({error}): {line.strip()[:100]}")

@@ -72,8 +72,7 @@ def main():
             register_power[unit] += row["total"]
 
     lines = [f"Power of {report.get('name', '?')} from {args.run}",
-             f"window {report['figures'].get('bench_power_from_ns', 0) / 1e6:.3f} to "
-             f"{report['figures'].get('bench_power_to_ns', 0) / 1e6:.3f} ms, netlist {args.netlist}", ""]
+             f"window of {netlist.window_ns(report['figures']) / 1e6:.3f} ms, netlist {args.netlist}", ""]
 
     # BY KIND
     body = []
