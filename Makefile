@@ -550,6 +550,37 @@ filter-check-bad: $(FILTER_DIR)/bad/obj/Vrrc_filter_tb $(FILTER_VECTORS)
 	grep -m 3 -F 'filter-check: sample ' $(FILTER_DIR)/bad/check.log
 	grep -E '^filter-check: FAIL, [0-9]+ of [0-9]+ samples differ from the model' $(FILTER_DIR)/bad/check.log
 
+# GATE ENABLE ASSERTIONS
+# Each case takes one term out of a fine-grain gate's enable in a copy of the sources. The
+# short run on the copy must then fail on the assertions of that gate's registers.
+GATE_BAD_DIR = $(BUILD)/gate_enables_bad
+GATE_BAD_TEST = registers
+GATE_BAD_CASES = held
+
+GATE_BAD_FILE_held = rtl/viterbi_decoder.v
+GATE_BAD_SED_held = s/\(held_open = group_write & survivor_group\[g\]\);/\1 \& (g != 3);/
+GATE_BAD_SAYS_held = 'u_viterbi\.hold\[3\]\.held_within_gate'
+
+.PHONY: gate-enables-bad
+
+gate-enables-bad: $(addprefix gate-enable-bad-,$(GATE_BAD_CASES))
+
+gate-enable-bad-%: FORCE
+	rm -rf $(GATE_BAD_DIR)/$*
+	mkdir -p $(GATE_BAD_DIR)/$*/src
+	cp -r rtl tb model design.json $(GATE_BAD_DIR)/$*/src/
+	sed -i '$(GATE_BAD_SED_$*)' $(GATE_BAD_DIR)/$*/src/$(GATE_BAD_FILE_$*)
+	@if cmp -s $(GATE_BAD_FILE_$*) $(GATE_BAD_DIR)/$*/src/$(GATE_BAD_FILE_$*); then \
+	  echo "gate-enables-bad: the enable of $* was not found in $(GATE_BAD_FILE_$*)"; exit 1; fi
+	python3 scripts/eco_design.py $(GATE_BAD_DIR)/$*/src
+	$(MAKE) sim DESIGN_JSON=$(GATE_BAD_DIR)/$*/src/design.json SIM_DIR=$(GATE_BAD_DIR)/$* SIM_TEST=$(GATE_BAD_TEST) \
+	  > $(GATE_BAD_DIR)/$*/make.log 2>&1 \
+	  && { echo "gate-enables-bad: the run passed with the enable of $* narrowed"; exit 1; } || true
+	@for pattern in $(GATE_BAD_SAYS_$*); do \
+	  grep -m 1 -E "$$pattern" $(GATE_BAD_DIR)/$*/$(GATE_BAD_TEST).log \
+	    || { echo "gate-enables-bad: no failure of $$pattern with the enable of $* narrowed"; exit 1; }; \
+	done
+
 # SPARE CELL REPORT
 # Each group with its place and cells, and its flop's clock insertion at each corner, timed
 # as in the clock report.
@@ -670,7 +701,7 @@ bench-check:
 early: $(FLOW_DIR)/3_spares.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-ci: bench-check filter-check filter-check-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
+ci: bench-check filter-check filter-check-bad gate-enables-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
   check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
 
 # POWER BY KIND, UNIT AND ACTIVITY
@@ -683,8 +714,8 @@ POWER_NETLIST ?= $(FINAL_DIR)/6_final.v
 POWER_INPUTS = --netlist $(POWER_NETLIST) --design $(DESIGN_JSON) --liberty $(TYP_LIB_FILES)
 ACS_UNITS := $(shell sed -n 's/^ *parameter ACS_UNITS = \([0-9]*\).*/\1/p' rtl/wigeon_demod.v)
 # The workload decodes all 16 channels at rate 7/8, whose blocks are 224 trellis steps, and a
-# step writes the survivor word in eight masked writes.
-POWER_SCHEDULE = --channels 16 --steps 224 --acs-units $(ACS_UNITS) --writes-per-step 8
+# step writes one whole survivor word (eight masked writes in release 1.3).
+POWER_SCHEDULE = --channels 16 --steps 224 --acs-units $(ACS_UNITS) --writes-per-step 1
 POWER_BAD = $(BUILD)/power_bad
 
 .PHONY: power-table power-table-bad power-activity power-activity-bad

@@ -165,28 +165,62 @@ module viterbi_decoder #(
         .decisions      (decisions)
     );
 
-    // SURVIVOR BANKS
-    // Each bank holds one block. The decisions of a group are replicated over the word
-    // and the group's bit mask selects their place, so no assembly register is needed.
-    wire [63:0] survivor_wdata = {{GROUPS{decisions[ACS_UNITS-1:ACS_UNITS/2]}},
-                                  {GROUPS{decisions[ACS_UNITS/2-1:0]}}};
-    wire [31:0] group_mask;
+    // SURVIVOR WORD
+    // A masked write costs a bank as much as a whole one, so the decisions of every group
+    // but the last are held and the last group's write takes the whole word.
+    wire                 group_write = survivor_write[0] | survivor_write[1];
+    wire [1:0]           word_write  = survivor_write & {2{survivor_group[GROUPS-1]}};
+    wire [31:0]          word_lower;
+    wire [31:0]          word_upper;
 
     genvar g;
     generate
-        for (g = 0; g < GROUPS; g = g + 1) begin : mask
-            assign group_mask[g*ACS_UNITS/2 +: ACS_UNITS/2] = {(ACS_UNITS/2){survivor_group[g]}};
+        for (g = 0; g < GROUPS - 1; g = g + 1) begin : hold
+            reg  [ACS_UNITS-1:0] held;
+            wire                 held_open = group_write & survivor_group[g];
+            wire                 held_clk;
+
+            clock_gate u_gate_held (
+                .clk         (clk),
+                .enable      (held_open),
+                .test_enable (test_mode),
+                .gated_clk   (held_clk)
+            );
+
+            always @(posedge held_clk)
+                held <= decisions;
+
+            held_within_gate : assert property (
+                @(posedge clk)
+                (group_write & survivor_group[g]) |-> held_open
+            );
+
+            assign word_lower[g*ACS_UNITS/2 +: ACS_UNITS/2] = held[ACS_UNITS/2-1:0];
+            assign word_upper[g*ACS_UNITS/2 +: ACS_UNITS/2] = held[ACS_UNITS-1:ACS_UNITS/2];
         end
     endgenerate
+
+    assign word_lower[31 -: ACS_UNITS/2] = decisions[ACS_UNITS/2-1:0];
+    assign word_upper[31 -: ACS_UNITS/2] = decisions[ACS_UNITS-1:ACS_UNITS/2];
+
+    // SURVIVOR BANKS
+    // Each bank holds one block. A bank keeps its write address for the whole step, and its
+    // memory and write enables rise only for the word write, the memory enable also for the
+    // traceback reads. The banks alternate per block, so a bank is never written and read in
+    // one cycle.
+    banks_written_or_read : assert property (
+        @(posedge clk)
+        (survivor_write & survivor_read) == 2'b00
+    );
 
     sram_1p_256x64 survivor0 (
         .clk                (clk),
         .test_mode          (test_mode),
-        .enable             (survivor_write[0] | survivor_read[0]),
-        .write              (survivor_write[0]),
+        .enable             (word_write[0] | survivor_read[0]),
+        .write              (word_write[0]),
         .addr               (survivor_write[0] ? survivor_address : traceback_address),
-        .wdata              (survivor_wdata),
-        .wmask              ({group_mask, group_mask}),
+        .wdata              ({word_upper, word_lower}),
+        .wmask              ({64{1'b1}}),
         .rdata              (survivor_data0),
         .bist_enable        (bist_enable[0]),
         .bist_memory_enable (bist_memory_enable[0]),
@@ -201,11 +235,11 @@ module viterbi_decoder #(
     sram_1p_256x64 survivor1 (
         .clk                (clk),
         .test_mode          (test_mode),
-        .enable             (survivor_write[1] | survivor_read[1]),
-        .write              (survivor_write[1]),
+        .enable             (word_write[1] | survivor_read[1]),
+        .write              (word_write[1]),
         .addr               (survivor_write[1] ? survivor_address : traceback_address),
-        .wdata              (survivor_wdata),
-        .wmask              ({group_mask, group_mask}),
+        .wdata              ({word_upper, word_lower}),
+        .wmask              ({64{1'b1}}),
         .rdata              (survivor_data1),
         .bist_enable        (bist_enable[1]),
         .bist_memory_enable (bist_memory_enable[1]),
