@@ -555,7 +555,15 @@ filter-check-bad: $(FILTER_DIR)/bad/obj/Vrrc_filter_tb $(FILTER_VECTORS)
 # short run on the copy must then fail on the assertions of that gate's registers.
 GATE_BAD_DIR = $(BUILD)/gate_enables_bad
 GATE_BAD_TEST = registers
-GATE_BAD_CASES = held
+GATE_BAD_CASES = acs_init acs_results held
+
+GATE_BAD_FILE_acs_init = rtl/acs_array.v
+GATE_BAD_SED_acs_init = s/group_open\[c\] = init | enable/group_open[c] = enable/
+GATE_BAD_SAYS_acs_init = 'u_acs\.slot\[[0-9]+\]\.lower_within_gate' 'u_acs\.slot\[[0-9]+\]\.upper_within_gate'
+
+GATE_BAD_FILE_acs_results = rtl/acs_array.v
+GATE_BAD_SED_acs_results = s/results_open = enable;/results_open = enable \& ~group[0];/
+GATE_BAD_SAYS_acs_results = 'u_acs\.results_within_gate'
 
 GATE_BAD_FILE_held = rtl/viterbi_decoder.v
 GATE_BAD_SED_held = s/\(held_open = group_write & survivor_group\[g\]\);/\1 \& (g != 3);/

@@ -470,7 +470,11 @@ channels 0 to 15 in order, skipping disabled channels. One block takes
 ``S x 64 / ACS_UNITS`` cycles in the ACS array (8S at 8 units). The survivor
 banks alternate per block, so the traceback of block ``b`` (at most 224 reads,
 one a cycle) and the packet write run on one bank while the ACS array fills
-the other with block ``b + 1``. Traceback yields the bits last first, and the
+the other with block ``b + 1``. A step's survivor word is written once and
+whole: the decisions of groups 0 to 6 wait in 56 holding flops, and the cycle
+of group 7 writes all 64 bits. Until release 1.3 each group wrote its eight
+bits under a mask, and the bank drew a whole write's energy each time.
+Traceback yields the bits last first, and the
 packetizer restores their order.
 
 Each block leaves as one packet of ``P + 1`` bytes. The first byte is the
@@ -749,9 +753,12 @@ Each clock has one glitch-free latch-based gate (``clock_gate`` around
 ``sg13g2_slgcp_1``) at its root. The sample and register root gates are always
 enabled and are kept so that all four trees have the same structure.
 
-Below the root gates, 83 fine-grain gates of the same wrapper are instantiated
+Below the root gates, 99 fine-grain gates of the same wrapper are instantiated
 in the RTL, in front of register groups that load less often than every
-cycle. The plan had synthesis infer them, but synthesis gates no register
+cycle. Release 1.1 had 83. Release 1.4 adds 16 for the power measured on the
+workload: one for each of the eight ACS groups' path metric slots, one for the
+ACS delay line and decisions, and seven for the survivor word's holding
+flops. The plan had synthesis infer them, but synthesis gates no register
 whose clock passes an instantiated cell, and every register sits behind a root
 gate. About thirty trial builds with other settings and constraints inferred
 none (the tool notes in ``tools/log_excerpts.rst``, "Synthesis").
@@ -772,14 +779,29 @@ none (the tool notes in ``tools/log_excerpts.rst``, "Synthesis").
    * - memory test
      - 1
      - 158
+   * - ACS array (path metrics, delay line, decisions) and survivor word
+       holding flops, from release 1.4
+     - 16
+     - 864 (640 + 160 + 8 + 56)
    * - whole block
-     - 83
-     - 4,815 of 6,317 in the synthesized 1.1 netlist
+     - 99
+     - 4,815 of 6,317 in the synthesized 1.1 netlist, and the 864 above
 
 - The test enable of every gate is ``test_mode``, so every gate is open in
   scan shift.
 - Each register keeps its own enable, so the function does not depend on the
-  gate.
+  gate, with one exception. The 864 registers of the ACS array and the
+  survivor word's holding flops, gated from release 1.4, load on every edge of
+  their gated clock, and their gate's enable is their whole load condition:
+  a group's own cycle or the block start for a group's slots, the ACS enable
+  for the delay line and decisions, and the survivor write of its group for a
+  holding flop. Their own enables took 15,239 um2 of synthesized cells
+  (1,132,188 against 1,116,949 um2), which the area budget of 56% in the
+  release 1.2 die could not hold. At each of these gates an RTL assertion,
+  read by the simulator and not by synthesis, checks that every load that
+  the function needs falls inside the enable, and ``make gate-enables-bad``
+  shows each assertion failing with its enable narrowed. In scan test the
+  gates are open, so these registers then load every cycle.
 - A gate in front of registers with an asynchronous reset also opens while its
   domain is in reset. The reset value then loads even in a two-state
   simulation that starts in reset.

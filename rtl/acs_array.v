@@ -3,6 +3,7 @@ module acs_array #(
     parameter ACS_UNITS = 16
 ) (
     input  wire                    clk,
+    input  wire                    test_mode,
     input  wire                    init,             // load the block's start metrics
     input  wire                    enable,           // compute one group of states
     input  wire [64/ACS_UNITS-1:0] group,            // one-hot
@@ -83,6 +84,26 @@ module acs_array #(
         end
     endgenerate
 
+    // GROUP CLOCKS
+    // A group's gate opens in its own cycle and at the block start, when every slot takes
+    // its start metric.
+    wire [GROUPS-1:0] group_open;
+    wire [GROUPS-1:0] group_clk;
+
+    genvar c;
+    generate
+        for (c = 0; c < GROUPS; c = c + 1) begin : group_gate
+            assign group_open[c] = init | enable & group[c];
+
+            clock_gate u_gate_group (
+                .clk         (clk),
+                .enable      (group_open[c]),
+                .test_enable (test_mode),
+                .gated_clk   (group_clk[c])
+            );
+        end
+    endgenerate
+
     // METRIC WRITE-BACK
     // State j < 32 goes to a slot that its own group or an earlier one has read. State 32+j
     // would overwrite a metric that group GROUPS/2 + source/2 has not read yet, so it waits
@@ -93,50 +114,72 @@ module acs_array #(
             localparam SOURCE = n / HALF;
             localparam LANE   = n % HALF;
             localparam TAP    = STAGES - 1 - (SOURCE + 1) / 2;
+            localparam TARGET = (SOURCE == GROUPS - 1) ? SOURCE : STAGES + SOURCE / 2;
 
             reg [9:0] lower;
             reg [9:0] upper;
 
-            always @(posedge clk) begin
+            always @(posedge group_clk[SOURCE]) begin
                 if (init)
                     lower <= (n == 0) ? 10'd0 : 10'd128;
-                else if (enable & group[SOURCE])
+                else
                     lower <= new_lower[10*LANE +: 10];
             end
 
+            lower_within_gate : assert property (
+                @(posedge clk)
+                (init | enable & group[SOURCE]) |-> group_open[SOURCE]
+            );
+
             if (SOURCE == GROUPS - 1) begin : direct
-                always @(posedge clk) begin
+                always @(posedge group_clk[TARGET]) begin
                     if (init)
                         upper <= 10'd128;
-                    else if (enable & group[SOURCE])
+                    else
                         upper <= new_upper[10*LANE +: 10];
                 end
             end else begin : waiting
-                always @(posedge clk) begin
+                always @(posedge group_clk[TARGET]) begin
                     if (init)
                         upper <= 10'd128;
-                    else if (enable & group[STAGES + SOURCE / 2])
+                    else
                         upper <= delayed[STAGE*TAP + 10*LANE +: 10];
                 end
             end
+
+            upper_within_gate : assert property (
+                @(posedge clk)
+                (init | enable & group[TARGET]) |-> group_open[TARGET]
+            );
 
             assign metrics[10*n +: 10]       = lower;
             assign metrics[320 + 10*n +: 10] = upper;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (enable) begin
-            delayed[0 +: STAGE] <= new_upper;
-            for (i = 1; i < STAGES; i = i + 1)
-                delayed[STAGE*i +: STAGE] <= delayed[STAGE*(i-1) +: STAGE];
-        end
+    // DELAY LINE AND DECISIONS
+    wire results_open = enable;
+    wire results_clk;
+
+    clock_gate u_gate_results (
+        .clk         (clk),
+        .enable      (results_open),
+        .test_enable (test_mode),
+        .gated_clk   (results_clk)
+    );
+
+    always @(posedge results_clk) begin
+        delayed[0 +: STAGE] <= new_upper;
+        for (i = 1; i < STAGES; i = i + 1)
+            delayed[STAGE*i +: STAGE] <= delayed[STAGE*(i-1) +: STAGE];
     end
 
-    // DECISIONS
-    always @(posedge clk) begin
-        if (enable)
-            decisions <= {decision_upper, decision_lower};
-    end
+    always @(posedge results_clk)
+        decisions <= {decision_upper, decision_lower};
+
+    results_within_gate : assert property (
+        @(posedge clk)
+        enable |-> results_open
+    );
 
 endmodule

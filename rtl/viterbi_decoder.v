@@ -158,6 +158,7 @@ module viterbi_decoder #(
         .ACS_UNITS (ACS_UNITS)
     ) u_acs (
         .clk            (clk),
+        .test_mode      (test_mode),
         .init           (acs_init),
         .enable         (acs_enable),
         .group          (acs_group),
