@@ -210,7 +210,7 @@ module viterbi_decoder #(
     // traceback reads. The banks alternate per block, so a bank is never written and read in
     // one cycle.
     banks_written_or_read : assert property (
-        @(posedge clk)
+        @(posedge clk) disable iff (!rst_n)
         (survivor_write & survivor_read) == 2'b00
     );
 
