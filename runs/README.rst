@@ -343,3 +343,30 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 730,017
+   * - power recovery, before (sources of c2b32fe)
+     - power_recovery.rst
+     - GDS; sign-off power, 26.254 mW
+     - +0.399
+     - 0
+     - +0.069
+     - not logged
+     - 0
+     - 728,803
+   * - power recovery, survivor word (sources of e3a4059)
+     - power_recovery.rst
+     - GDS; sign-off power, 22.841 mW
+     - +0.380
+     - 0
+     - +0.039
+     - not logged
+     - 0
+     - 737,002
+   * - power recovery, ACS group gates (sources of 14fa60e)
+     - power_recovery.rst
+     - GDS; sign-off power, 19.411 mW
+     - +0.279
+     - 0
+     - +0.061
+     - not logged
+     - 0
+     - 724,768

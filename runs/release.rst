@@ -1,3 +1,24 @@
+Earlier releases against the 1.4 lock
+======================================
+
+From release 1.4 the locked testbench is the 1.3 bench, with the flywheel's
+runs. Each earlier release still builds from its commit: a clean checkout of
+2e19aa7 (1.0), b3948ff (1.1) or 392268b (1.2) and ``make signoff`` rebuild its
+GDS and run its sign-off, and a checkout of 9a5f968 (1.3) rebuilds the 1.2
+base and the 1.3 change together. Against today's lock they fail ``lock``
+alone, since their ``tb/`` holds the bench of their own time. We ran
+``signoff run signoff/wigeon_demod.toml --only lock`` in a worktree of each of
+the four commits, beside the lock:
+
+::
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 2 locked files are missing or changed: tb/tb_wigeon_demod.sv
+
+All four gave this line and nothing else failed, since nothing else ran. Their
+verdicts below stand as recorded at their release, when the lock held their
+bench.
+
 Release 1.3
 ===========
 
