@@ -11,14 +11,17 @@ holds the result. Revision 1.1, which adds the memory test, was reviewed the
 same way against its section of the plan, and its four findings (R12 to R15)
 changed that section. Revision 1.2, which adds spare cells, was reviewed in
 turn, and its five findings (R16 to R20) changed its section. Revision 1.3, the
-frame synchronizer flywheel as a metal-only change, was reviewed last, and its
-five findings (R21 to R25) changed its section.
+frame synchronizer flywheel as a metal-only change, was reviewed next, and its
+five findings (R21 to R25) changed its section. Revision 1.4, the power
+recovery on a new base with the flywheel rolled in, was reviewed last, and its
+five findings (R26 to R30) changed its section.
 
 Runs named "bench run" are runs of the top-level testbench
 (``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``). Runs named "1.3 bench
-run" are runs of the same testbench with ``eco/tb.patch`` applied, on the
-patched RTL (``make eco-sources``). In it the output reset run of R3 and R15
-is part of the ``flywheel`` run. Positions and sizes
+run" were made in release 1.3 with the 1.3 changes applied as patches to the
+testbench and the RTL. From release 1.4 that testbench is ``tb/`` and the
+flywheel is in ``rtl/``. In it the output reset run of R3 and R15 is part of
+the ``flywheel`` run. Positions and sizes
 in the rows are those of the planned outline. The specification gives the
 built floorplan.
 
@@ -390,3 +393,57 @@ built floorplan.
        ``UW_LOST`` is reported, with the release.
      - the register checks of the 1.3 bench runs ``weak_signal``,
        ``backpressure``, ``sample_loss`` and ``config_midframe``
+   * - R26
+     - The survivor SRAM's power was put down to unused accesses. At
+       ``ACS_UNITS`` = 8 a trellis step is eight masked part-word writes and
+       one traceback read, every access is used, and the SRAM charges a whole
+       write whatever the mask, so enabling the macro only in used cycles saves
+       nothing.
+     - high
+     - Fewer writes a step: the decisions of groups 0 to 6 are held in 56
+       flops and written with group 7's as one whole word. One fine-grain gate
+       per ACS group for the path metrics, which were clocked every cycle.
+     - ``make power-table`` and ``make power-activity`` on the 1.3 layout
+       (``runs/power_1p3.rst``) and on the 1.4 layouts before and after each
+       change (``runs/power_recovery.rst``), and sign-off's power check and
+       goal of the 1.4 run
+   * - R27
+     - The roll-in as written would fail CI and drop the flywheel's checks. The
+       locked bench was the 1.2 bench, the run list still named ``reset_out``,
+       and the flywheel goals lived only in the 1.3 configuration.
+     - high
+     - The lock holds the 1.3 bench. The RTL, bench, model and run list roll
+       in together in one commit, and the flywheel goals move into the base's
+       configuration. Earlier releases, rebuilt from their commits, fail
+       ``lock`` against today's bench, and their release records stand.
+     - CI's lock, design and bench checks on the roll-in, the goals check of
+       the 1.4 sign-off run, and ``signoff run --only lock`` on each release
+       commit from 1.0 to 1.3 (``runs/release.rst``)
+   * - R28
+     - There was no area budget. Utilization at 56% left 212 um2 in the 1.2
+       die, against about 4,000 to 5,000 um2 of additions.
+     - medium
+     - An area budget paid for in the flow from shared tie cells, repair
+       buffers and clock buffers, with the outline kept.
+     - ``make utilization`` and ``make check-floorplan`` on the routed 1.4
+       layout, and sign-off's placement and goals checks
+   * - R29
+     - A gate whose enable is only a rate strobe misses loads that the function
+       needs: a clear on a decision, an ACS slot's initial load at block start,
+       a reset value in the two-state activity run.
+     - medium
+     - A gate's enable is its registers' whole load condition, and each new or
+       changed enable carries an RTL assertion that no load of its registers
+       falls outside it.
+     - the bench runs ``reset_sample``, ``sample_loss``, ``stop_restart`` and
+       ``flywheel`` on the 1.4 RTL and netlists, the assertions in every bench
+       run, and ``make gate-enables-bad`` with each enable narrowed
+   * - R30
+     - The Liberty views change with the clock trees, though the plan said the
+       chip's abstract does not.
+     - low
+     - The LEF is unchanged. The Liberty views are issued again and their
+       differences from release 1.2 at every port are reported beside the LEF
+       pin comparison.
+     - ``make views-compare`` against the netlist and the comparison with the
+       1.2 views and LEF (``runs/views_1_4.rst``)
