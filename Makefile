@@ -550,6 +550,56 @@ filter-check-bad: $(FILTER_DIR)/bad/obj/Vrrc_filter_tb $(FILTER_VECTORS)
 	grep -m 3 -F 'filter-check: sample ' $(FILTER_DIR)/bad/check.log
 	grep -E '^filter-check: FAIL, [0-9]+ of [0-9]+ samples differ from the model' $(FILTER_DIR)/bad/check.log
 
+# ACS ARRAY AGAINST THE MODEL
+# The ACS array runs alone, with the kit's gate model, through blocks of trellis steps whose
+# start metrics, decisions and metrics the reference model gives. Only a run that ends with
+# its PASS line passes.
+ACS_DIR = $(BUILD)/acs
+ACS_VECTORS = $(ACS_DIR)/vectors.txt
+ACS_BENCH = tests/acs/acs_array_tb.sv
+ACS_SIM = verilator --binary -j $(THREADS) --timing --timescale 1ns/1ps --x-initial unique -Wno-SPECIFYIGN \
+  --top-module acs_array_tb -GACS_UNITS=$(ACS_UNITS) $(addprefix -v ,$(CELL_MODELS))
+ACS_WALL_S ?= 60
+ACS_RUN = timeout $(ACS_WALL_S) $< +verilator+rand+reset+2 +vectors=$(ACS_VECTORS)
+
+.PHONY: acs-check acs-check-bad
+
+$(ACS_VECTORS): model/acs_vectors.py model/wigeon_model.py
+	@mkdir -p $(@D)
+	python3 model/acs_vectors.py --out $@
+
+# The design's top is a prerequisite for its ACS_UNITS alone.
+$(ACS_DIR)/obj/Vacs_array_tb: rtl/clock_gate.v rtl/acs_unit.v rtl/acs_array.v $(ACS_BENCH) rtl/wigeon_demod.v
+	@mkdir -p $(@D)
+	$(ACS_SIM) -Mdir $(@D) $(filter-out rtl/wigeon_demod.v,$^) > $(ACS_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(ACS_DIR)/build.log; exit 1; }
+
+acs-check: $(ACS_DIR)/obj/Vacs_array_tb $(ACS_VECTORS)
+	@status=0; $(ACS_RUN) > $(ACS_DIR)/check.log 2>&1 || status=$$?; \
+	grep '^acs-check: ' $(ACS_DIR)/check.log || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^acs-check: PASS' $(ACS_DIR)/check.log; then \
+	  tail -n 20 $(ACS_DIR)/check.log; echo "failed, see $(ACS_DIR)/check.log"; exit 1; fi
+
+# A copy of the array in which slot 18 loads 130 instead of 128 into its upper metric, that
+# of state 50, must fail on that start metric. Every waiting slot loads its upper metric on
+# one source line, so the edit puts a condition on the slot number there.
+$(ACS_DIR)/bad/acs_array.v: rtl/acs_array.v
+	@mkdir -p $(@D)
+	sed "/begin : waiting/,/end/ s/upper <= 10'd128;/upper <= (n == 18) ? 10'd130 : 10'd128;/" $< > $@
+	@if [ "$$(grep -c "10'd130" $@)" != 1 ]; then \
+	  echo "acs-check-bad: the upper start metric of the waiting slots was not found in $<"; exit 1; fi
+
+$(ACS_DIR)/bad/obj/Vacs_array_tb: rtl/clock_gate.v rtl/acs_unit.v $(ACS_DIR)/bad/acs_array.v $(ACS_BENCH) rtl/wigeon_demod.v
+	@mkdir -p $(@D)
+	$(ACS_SIM) -Mdir $(@D) $(filter-out rtl/wigeon_demod.v,$^) > $(ACS_DIR)/bad/build.log 2>&1 \
+	  || { tail -n 20 $(ACS_DIR)/bad/build.log; exit 1; }
+
+acs-check-bad: $(ACS_DIR)/bad/obj/Vacs_array_tb $(ACS_VECTORS)
+	$(ACS_RUN) > $(ACS_DIR)/bad/check.log 2>&1 \
+	  && { echo "acs-check-bad: the check passed a bad array"; exit 1; } || true
+	grep -F 'acs-check: block 0 start, state 50 holds 130, the model 128' $(ACS_DIR)/bad/check.log
+	grep -E '^acs-check: FAIL, [0-9]+ of [0-9]+ values differ from the model' $(ACS_DIR)/bad/check.log
+
 # GATE ENABLE ASSERTIONS
 # Each case takes one term out of a fine-grain gate's enable in a copy of the sources. The
 # short run on the copy must then fail on the assertions of that gate's registers.
@@ -709,8 +759,8 @@ bench-check:
 early: $(FLOW_DIR)/3_spares.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
 
-ci: bench-check filter-check filter-check-bad gate-enables-bad synth-registers-bad spares check-floorplan check-floorplan-bad \
-  check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
+ci: bench-check filter-check filter-check-bad acs-check acs-check-bad gate-enables-bad synth-registers-bad spares \
+  check-floorplan check-floorplan-bad check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
 
 # POWER BY KIND, UNIT AND ACTIVITY
 # The instance table of sign-off's power check, summed by cell kind and by unit, and the

@@ -309,6 +309,11 @@ Viterbi decoder
   down to 0, ``u_t = state[5]``, ``d = survivor[t][state]`` and
   ``state = {state[4:0], d}``.
 
+``make acs-check`` runs the RTL ACS array alone through three blocks of 448
+trellis steps in all, with random branch metrics that wrap the metrics past
+1024. It compares the 64 start metrics after each block start, and then every
+decision and path metric of each step, with the model's.
+
 
 Frame format
 ============

@@ -310,6 +310,7 @@ placed DEF.
 | `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
 | `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/`, and a rebuild compared with them and with the tool versions |
 | `make filter-check` | the RTL matched filter against the reference model, sample by sample |
+| `make acs-check` | the RTL ACS array alone against the reference model: the 64 start metrics after each block start, then every decision and path metric of 448 trellis steps with random branch metrics |
 | `make memtest-ir` | sign-off's power and IR checks at the memory test's activity (bench run `registers`) |
 | `make clock-report`, `make utilization` | insertion delay and skew per domain at the slow and fast corners (SRAM clock pins included), and utilization from the routed layout |
 | `make unit-picture` | `runs/floorplan_units.png`, the placed cells coloured by unit group |
