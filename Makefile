@@ -201,6 +201,7 @@ SIGNOFF_REPORT ?= $(VIEW_SLACK_DIR)/report.json
 # A failing slack check is the whole sign-off's to report. Here only its figures are compared,
 # and a report without them fails the reading.
 $(VIEW_SLACK_DIR)/report.json: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(CONSTRAINT_FILES) $(SIGNOFF_CONFIG)
+	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack --out $(VIEW_SLACK_DIR) > $(BUILD)/signoff/views_slack.log 2>&1 \
 	  || tail -n 5 $(BUILD)/signoff/views_slack.log
 	@tail -n 1 $(BUILD)/signoff/views_slack.log

@@ -83,6 +83,26 @@ foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
 # This also gives scan_en and the other wide nets their buffer trees.
 estimate_parasitics -placement
 buffer_ports
+
+# An input whose net already ends on a single buffer of the placement's repair gets no port
+# buffer, and a later repair may take that buffer out and leave the port on a flop. Such a
+# buffer is held as the port's own.
+set held_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set inst [[lindex $loads 0] getInst]
+  if {[reset_passes $inst] eq "buffer" && ![string match input* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_port_buffers
+  }
+}
+puts "port buffers: $held_port_buffers buffers of the repair held as port buffers"
 repair_design
 global_connect
 
