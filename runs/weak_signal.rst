@@ -1,5 +1,5 @@
-Weak signal at releases 1.2 and 1.3
-===================================
+Weak signal at releases 1.2 to 1.4
+==================================
 
 The frame synchronizer of release 1.2 locks on the first best-rotation
 unique-word score at or above ``UW_THRESHOLD`` (58 of 64) and then checks the
@@ -747,3 +747,26 @@ unique word, its abort at a second miss, ``UW_LOST`` at the third, a relock
 while coasting and a halt while coasting. No unique word after the first lock
 scored below 48 in the 2,618 model frames and 96 RTL frames after it, so
 these paths are left to the bench's flywheel runs.
+
+Release 1.4
+-----------
+
+Release 1.4 rolls the flywheel into the sources and gates the ACS array and
+the survivor word's holding flops. We ran ``make weak-draws`` (the committed
+case and the 24 draws at 4.5 dB on the RTL) and ``make weak-model`` (500
+draws at each level) on the sources of f53834b. The figures equal those of
+release 1.3:
+
+::
+
+   RTL by the 1.3 rule: 0 of 64 frames lost after the first lock (none); coasted frames 25: 0 released, 0 aborted, 25 open at the end; relocks 0; packets from unconfirmed frames 0
+   total: 25 draws, 100 frames, 11 lost (before the first lock 11); after the first lock 0 lost of 64; 5 frames with wrong bytes (decoder error event 5), 8 bytes and 16 bits wrong in 170880 delivered bits; 11 draws with a lost frame or a wrong byte
+   Es/N0 4.1 dB: frames lost under the 1.3 rule: 210 of 2000 (before the first lock 210); after the first lock 0 of 1290 (none)
+   Es/N0 4.1 dB: decoded, delivered frames: 434 bit errors in 3436800 bits (1.3e-04)
+   Es/N0 4.5 dB: frames lost under the 1.3 rule: 172 of 2000 (before the first lock 172); after the first lock 0 of 1328 (none)
+   Es/N0 4.5 dB: decoded, delivered frames: 210 bit errors in 3509760 bits (6.0e-05)
+
+The first run of the draws on 14fa60e stopped at 1.37 us in every draw, on
+the new assertion that a survivor bank is never written and read in one
+cycle. The strobes are unknown before the first reset edge in a four-state
+run, and the assertion is now disabled in reset.
