@@ -93,6 +93,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # CLOCK NETWORK
+set diodes_on_clock_nets 0
 # A cell that passes the clock on (buffer, inverter, clock gate) belongs to the tree, and any
 # other cell on a clock net is a sink. Flops, latches and the SRAM clock pins are found alike,
 # behind the root gate and its twin.
@@ -114,6 +115,11 @@ proc trace_clock {clock} {
     dict set seen $name 1
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
+      # An antenna diode that the router put on a clock wire has no output and is no sink.
+      if {![llength [get_pins -of_objects $cell -filter "direction == output"]]} {
+        incr ::diodes_on_clock_nets
+        continue
+      }
       set outputs {}
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[sta::is_clock $output]} { lappend outputs $output }
@@ -293,6 +299,7 @@ lappend lines "Parasitics $::env(CLOCK_SPEF), capacitance unit $capacitance_unit
 lappend lines "Libraries [join [lmap entry $conditions {lindex $entry 0}] {, }]"
 lappend lines "Arrivals of the rising edge at every sink clock pin (flops, latches, SRAM A_CLK and B_CLK), no OCV derate"
 lappend lines "Sinks include the SRAM clock pins (macro) and the spare flops (spare), known by their ties"
+lappend lines "Cells with no output on clock nets (antenna diodes), not counted as sinks: $diodes_on_clock_nets"
 lappend lines ""
 lappend lines [format "%-10s %6s %6s %6s %7s %8s %8s %8s %8s %10s %8s  %s" clock sinks macro spare buffers \
   "min ns" "max ns" "mean ns" "skew ns" "max limit" "skew lim" result]
