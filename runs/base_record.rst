@@ -1,8 +1,9 @@
 Base record for metal-only changes
 ==================================
 
-Release 1.2 is the base of later metal-only ECOs, so an ECO must start from
-the layout that is on the wafers. At release we record digests of the final
+Release 1.4 is the base of later metal-only ECOs, as release 1.2 was until
+the flywheel of 1.3 was rolled into the sources, so an ECO must start from the
+layout that is on the wafers. At release we record digests of the final
 DEF, the GDS and every instance in ``runs/``, and an ECO first rebuilds the
 base from its commit and stops on any difference from the record or from the
 tool versions in the tool notes (``tools/README.rst``).
@@ -44,23 +45,26 @@ instance table is these lines sorted by name. The DEF digest leaves out comment 
 and their own versions, and the record counts them. The 1.1 DEF holds none,
 and its ``VERSION 5.8`` line is the DEF syntax and stays in.
 
-The instance list takes about 1.1 MB for the 124,097 instances of the 1.2
+The instance list takes about 1.1 MB for the 121,938 instances of the 1.4
 layout. It carries no names, so that it stays that small, and the check
 names the instances of the rebuilt base instead.
 
-The committed record was written from the routed layout of commit a32fcf8,
-whose layout inputs the release keeps:
+The committed record was written from the routed layout of commit 871fbcd,
+whose layout inputs release 1.4 keeps:
 
 ::
 
    layout_threads = 4
-   def_sha256 = 678e2e1d6af470df74d32d6f503e11d7bc216531768bde9181b76f86c189dcca
-   def_section COMPONENTS = 8db7603c6f50... 124097
-   def_section NETS = db54e2269716... 43225
-   gds_sha256 = ee3be67d5770935d85b575e5fd3e14d1cee6c4b98a24e3251338c9e307b8dac0
-   gds_bytes = 53069050
-   instances_sha256 = 533c8dc7cb6f0755126441b7839a03a4d2f3a94a96b5b6d7aa7ee0626d13e81d
-   instances = 124097
+   def_sha256 = 62734cc913391a2d94d31e2aa63271f0a7768cd0283c39eacb11befd80f1e519
+   def_section COMPONENTS = 48d6146bcfea... 121938
+   def_section NETS = 4a81554c711d... 41718
+   gds_sha256 = a94a84203d6a688f0faa4204cd892eea3c2a6d9e76e9aba63b208eade1912a4f
+   gds_bytes = 52684862
+   instances_sha256 = 23167f4ada01e5e5d4637c80499f6e287aad39cce313b4ea45c2ea846d298425
+   instances = 121938
+
+The record of release 1.2 (a32fcf8, 124,097 instances, DEF
+``678e2e1d6af4...``) stays in the history of these files at 392268b.
 
 Comparison
 ----------
@@ -159,6 +163,19 @@ and the layout, and both passed:
 ::
 
    base check: PASS (124097 instances, DEF, GDS and tool versions as recorded)
+
+Release 1.4 from a clean checkout
+---------------------------------
+
+The 1.4 record was written from the working tree's layout at 871fbcd. The
+clean clone of 871fbcd in which ``make signoff`` ran for the release rebuilt
+synthesis and the layout, and its final DEF and GDS are byte-identical to the
+working tree's (``cmp``), so they give the recorded digests. ``make
+base-check`` in the working tree passed against the record:
+
+::
+
+   base check: PASS (121938 instances, DEF, GDS and tool versions as recorded)
 
 Not checked
 -----------
