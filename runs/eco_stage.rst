@@ -311,3 +311,28 @@ Not tested
 - The greedy choice places each line from the pins already on its nets, in
   patch order, so a flop whose only placed pin is a wide reset net can land
   far from its logic (231 and 244 um in the trial).
+
+On the 1.4 base
+---------------
+
+Release 1.4 is the base of the next metal-only change, and ``ECO_PATCH`` now
+has no default. Cell names change with every synthesis, so the trial patch's
+rewired pin was moved from ``_32606_/A`` to ``_31497_/A``, the inverter on
+``u_demod.u_frame_sync.score_valid`` in the 1.4 netlist. On the 1.2 name the
+stage would have moved the first input of an unrelated NAND gate, which it
+cannot tell from the patch. We ran ``make eco-checks
+ECO_PATCH=tests/cases/eco_trial.eco`` on the 1.4 layout of 5dfbfc5 (built
+from 871fbcd's layout inputs). The base check passed, the stage took
+2 spare flops and 4 gates of ``spare_deinterleaver_3`` and ``_4``, changed the
+connections of 19 nets and the wires of 23, and every check on the result
+passed, each bad input failing as it should:
+
+::
+
+   base check: PASS (121938 instances, DEF, GDS and tool versions as recorded)
+   def changes: PASS
+   scan-check: PASS, 8 chains
+   spare report: PASS
+   x-check: PASS
+
+The equivalence checks of the trial were not run on the 1.4 base.
