@@ -13,13 +13,15 @@ gave it.
 Views
 =====
 
-From release 1.3 the hand-off views are those of the metal-only change:
-``make eco-views`` writes them from the ECO database into ``build/eco/views``,
-in the same way as ``make views`` writes those of the base. The die, pins,
-grid and cells are those of release 1.2, and ``make eco-views-compare`` holds
-the LEF's pins equal to the 1.2 LEF's. The register meanings that changed
-with the flywheel (``FRAME_COUNT``, ``SEQ``, ``UW_LOST`` and ``FRAME_LOCK``
-while coasting) are in the interface document.
+Release 1.4 is a new base with the flywheel of release 1.3 in its sources,
+and its hand-off views are written by ``make views`` from the base's database.
+The die and pins are those of release 1.2, and ``make views-lef-pins`` holds
+the LEF's pins equal to the 1.2 LEF's. The Liberty views differ from 1.2's
+with the new clock trees (see "Views against release 1.2" below). The register
+meanings that changed with the flywheel (``FRAME_COUNT``, ``SEQ``,
+``UW_LOST`` and ``FRAME_LOCK`` while coasting) are in the interface document.
+A later metal-only change writes its views with ``make eco-views`` from its
+own database into ``build/eco/views``.
 
 ``make views`` builds every view from a clean checkout into ``build/views``.
 None is committed. ``make views-read`` then opens them as the chip team would
@@ -120,21 +122,23 @@ copy of the fast view and must fail on it.
      - Hold
      - Clock to output
    * - slow
-     - -0.0007, ``reg_wdata[18]`` falling
-     - +0.0007, ``out_ready`` falling
-     - +0.0032, ``out_sop`` falling, max
+     - -0.0006, ``reg_wdata[19]`` falling
+     - +0.0005, ``reg_wdata[2]`` rising
+     - +0.0034, ``scan_out[0]`` rising, max
    * - typical
-     - -0.0005, ``reg_req`` falling
-     - +0.0006, ``reg_addr[3]`` falling
-     - +0.0015, ``scan_out[7]`` falling, max
+     - -0.0004, ``reg_addr[4]`` rising
+     - +0.0005, ``out_ready`` falling
+     - +0.0031, ``scan_out[6]`` falling, max
    * - fast
-     - -0.0002, ``reg_wdata[14]`` rising
-     - +0.0002, ``reg_addr[2]`` falling
-     - +0.0011, ``scan_out[3]`` falling, max
+     - +0.0002, ``sample_q[1]`` falling
+     - +0.0001, ``reg_write`` falling
+     - +0.0018, ``scan_out[6]`` falling, max
 
-These are ``make views-compare`` on the layout of release 1.2 (built from
-commit a32fcf8), with the views written as described here, and every arc
-passed. On the layout of release 1.1 the worst difference was 3.4 ps. At each corner 121 ports were compared (66 inputs and 55 outputs).
+These are ``make views-compare`` on the layout of release 1.4 (``make
+signoff`` on a clean checkout of 871fbcd), with the views written as
+described here, and every arc passed. On the layouts of releases 1.1 and 1.2
+the worst difference was 3.4 and 3.2 ps. In the same run ``make views-read``
+read every slack of both modes within 1.8 ps of sign-off's slack check. At each corner 121 ports were compared (66 inputs and 55 outputs).
 Besides the clocks and resets, ``test_mode``, ``scan_en`` and the eight
 ``scan_in`` are held by case analysis in ``func`` and ``reg_addr[1:0]`` load
 nothing, so neither side gives them an arc. The report is
@@ -160,6 +164,11 @@ copies of the 1.2 views with ``out_valid`` removed (LEF and slow view), the
 hold arc of ``out_ready`` moved to the falling clock edge (typical view) and a
 line of no Liberty form (fast view), and ``make views-lef-pins-bad`` and
 ``make views-lib-compare-bad`` must fail on each.
+
+From release 1.4 ``scan_en`` drives the first inverter of the block's scan
+enable tree, and its pin loads 0.156 pF at the slow corner (0.028 pF in
+release 1.2). The chip's scan enable driver must be sized for it
+(``runs/views_1_4.rst``).
 
 Pins
 ====
@@ -215,31 +224,32 @@ gates have always-enabled twins that clock their stop controllers.
    * - ``clk_core``
      - 8.4918 ns (117.76 MHz)
      - ``u_core_gate``, twin ``u_core_twin``
-     - 1.803 to 2.289
-     - 0.733 to 0.924
-     - 0.485 / 0.191
+     - 1.650 to 2.155
+     - 0.670 to 0.870
+     - 0.506 / 0.200
    * - ``clk_sample``
      - 69.444 ns
      - ``u_sample_gate``
-     - 1.120 to 1.182
-     - 0.448 to 0.493
-     - 0.061 / 0.045
+     - 1.125 to 1.173
+     - 0.456 to 0.492
+     - 0.048 / 0.036
    * - ``clk_out``
      - 37.037 ns
      - ``u_out_gate``, twin ``u_out_twin``
-     - 1.018 to 1.363
-     - 0.433 to 0.578
-     - 0.345 / 0.145
+     - 1.033 to 1.419
+     - 0.427 to 0.595
+     - 0.385 / 0.168
    * - ``clk_reg``
      - 20.0 ns
      - ``u_reg_gate``
-     - 1.387 to 1.503
-     - 0.552 to 0.608
-     - 0.116 / 0.056
+     - 1.322 to 1.419
+     - 0.536 to 0.587
+     - 0.097 / 0.051
 
-The insertion figures are ``make clock-report`` on the layout of release 1.2
-(built from commit a32fcf8), one corner a session with that corner's SPEF of
-the views. The core tree's sinks include the seven ``A_CLK`` pins, the
+The insertion figures are ``make clock-report`` on the layout of release 1.4
+(``make signoff`` on a clean checkout of 871fbcd), one corner a session with
+that corner's SPEF of the views. An antenna diode on a core clock wire is no
+sink and is counted apart. The core tree's sinks include the seven ``A_CLK`` pins, the
 memory test's seven ``A_BIST_CLK`` pins and ``B_BIST_CLK``, and the spare
 flops of their domains (27 core, 2 on each other clock). The specification bounds the ``clk_core`` insertion at 2.7 ns, for
 balancing with the chip's other core-clock blocks, and the skew of every domain
@@ -415,7 +425,7 @@ Scan
      - Scan out
    * - 0 to 4
      - ``clk_core``
-     - 1,045 or 1,046
+     - 1,057 or 1,058
      - ``scan_in[0]`` to ``scan_in[4]``
      - ``scan_out[0]`` to ``scan_out[4]``
    * - 5
@@ -443,9 +453,10 @@ lockup latch. ``make scan-check`` shifts every chain of the final netlist
 intact, with all clocks and with each clock alone. Capture with
 ``scan_en = 0`` under ``test_mode = 1`` is not a signed-off timing mode.
 The spare flops of revision 1.2 are in no chain (see "Spare cells"). Release
-1.3 takes two of them for the frame synchronizer's miss count and links them
-into core chain 4 ahead of ``count_0_i[2]``, which makes that chain two flops
-longer (``build/eco/flow/scan_chains.txt``).
+1.3 took two of them for the frame synchronizer's miss count and linked them
+into core chain 4. From release 1.4 the miss count is in the RTL, every spare
+flop is free again, and the chains hold the 56 survivor word holding flops
+and the flywheel's registers, 1,057 or 1,058 flops a core chain.
 
 Spare cells
 ===========

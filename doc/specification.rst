@@ -859,6 +859,39 @@ released through a two-stage synchronizer of that domain. Datapath registers
 that need no reset have none, so that the core reset tree reaches only control
 state.
 
+From release 1.4 the layout builds each domain's reset tree from the test
+mode multiplexer behind its synchronizer, with the same number of buffers to
+every reset pin and at most eight loads a net, and keeps later repair off it
+(``runs/reset_trees.rst``):
+
+.. list-table:: Reset trees
+   :header-rows: 1
+
+   * - Synchronizer
+     - Reset pins
+     - Levels
+     - Cells from the leaves up
+   * - core
+     - 644
+     - 4
+     - ``buf_2``, ``buf_4``, ``buf_8``, ``buf_8``
+   * - register
+     - 404
+     - 3
+     - ``buf_2``, ``buf_4``, ``buf_8``
+   * - output
+     - 37
+     - 2
+     - ``buf_2``, ``buf_4``
+   * - sample
+     - 18
+     - 2
+     - ``buf_2``, ``buf_4``
+   * - sample pin
+     - 1
+     - 0
+     - none
+
 A reset from another domain is never applied asynchronously to a running
 domain. The only exception is the sample domain on clock loss, whose clock has
 stopped. Instead each crossing has an ``active`` flag on each side,
@@ -1075,7 +1108,9 @@ routed 730,868 um2 of cells, and the die goal of the specification's limits
    * - routed utilization
      - 55.94% in release 1.0 (``runs/closure_run.rst``), 55.95% with the
        memory test in release 1.1 (``runs/memory_test.rst``), 55.99% with the
-       spare cells in release 1.2 (``runs/spares.rst``)
+       spare cells in release 1.2 (``runs/spares.rst``), 55.69% with the
+       flywheel and the power recovery in release 1.4
+       (``runs/power_recovery.rst``)
 
 The macro stack still fits the outline. The survivor banks end 0.32 um inside
 the east edge of the core and banks 2 and 3 end 2.18 um below its north edge.

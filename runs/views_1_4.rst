@@ -160,3 +160,28 @@ The layout is that of e235541, before the power changes of 1.4, so the figures
 of the comparison with 1.2 will move again with those. The GDS, SPEF and
 netlist views were not compared with release 1.2. The whole sign-off and
 ``make signoff`` were not run.
+
+On the release layout
+---------------------
+
+``make signoff`` on a clean checkout of 871fbcd, the release layout with the
+power changes, ran every view check again among its own checks, and all
+passed. ``make views-compare`` gave 3.4, 3.1 and 1.8 ps at the slow, typical
+and fast corners, ``make views-read`` read every slack within 1.8 ps of the
+slack check, and ``make views-lef-pins`` found 143 of 143 pins equal to 1.2's.
+``make views-lib-compare`` paired 141 pins and 258 arcs at each corner with no
+miss, and listed about 30,200 values that differ from 1.2 at the slow corner.
+The largest at the slow corner:
+
+::
+
+   slow: largest clock-to-output difference -0.98673 at scan_out[7] clk_reg rising_edge cell_fall [input_net_transition=0.3294 total_output_net_capacitance=0.0036163]: reference 3.59197, view 2.60524 (interpolated)
+   slow: largest setup difference -0.91420 at out_ready clk_out setup_rising fall_constraint [related_pin_transition=1.263 constrained_pin_transition=2.50711]: reference 2.10902, view 1.19482 (interpolated)
+   slow: largest period difference +0.76582 at clk_sample clk_sample minimum_period fall_constraint [scalar]: reference 6.75127, view 7.51709
+   slow: largest capacitance difference +0.12820 at pin scan_en capacitance: reference 0.02780, view 0.15600
+
+The scan enable pin now loads 0.156 pF at the slow corner against 0.028 pF in
+release 1.2, since the port drives the first inverter of its own tree. The
+chip's scan enable driver must be sized for it. The sample clock's minimum
+period grew to 7.52 ns, far inside its 69.4 ns.
+

@@ -13,50 +13,50 @@ full scan in eight chains, and tests its seven SRAMs with a March C-
 self-test started over the register port. From release 1.2 it carries 33
 groups of spare cells for metal-only changes, each with a scan flop on its
 domain's clock tree, so that a fix after the base layers are frozen needs
-new metal masks only (`doc/integration.rst`, "Spare cells"). Release 1.3 is
+new metal masks only (`doc/integration.rst`, "Spare cells"). Release 1.3 was
 the first such fix: a two-frame flywheel in the frame synchronizer, made by
-metal and via layers alone on the rebuilt 1.2 database from 48 spare gates and
-2 spare flops (`runs/eco_flywheel.rst`).
+metal and via layers alone on the rebuilt 1.2 database (`runs/eco_flywheel.rst`).
+Release 1.4 rolls the flywheel into the sources as a new base for later
+metal-only changes, in the die, pins and SRAM places of release 1.2, and
+takes the power on the workload from 26.3 to 19.4 mW (`runs/power_recovery.rst`).
 
 ![Layout of wigeon_demod](doc/layout.png)
 
-The picture is rendered from the ECO layout of release 1.3 by `make
-eco-readme-image`, with the spare groups highlighted and the spare cells and
-new nets of the flywheel in a second colour.
+The picture is rendered from the layout of release 1.4 by `make
+readme-image`, with the 33 spare groups highlighted.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of the ECO configuration of release
-1.3, in `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 181e99b
-(`runs/release.rst`), unless the row names another run. The base's run in the
-same checkout gave the figures of release 1.2.
+Figures come from the whole sign-off run of release 1.4, in `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 871fbcd (`runs/release.rst`),
+unless the row names another run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 117.76 MHz (8.4918 ns) | met | sign-off |
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.300 ns (func, the port-B read under memory test), +26.597 ns (shift) | sign-off |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.062 ns (fast), +0.202 ns (slow) | sign-off |
-| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +1.881 ns (recovery, slow), +0.273 ns (removal, fast) | sign-off slack check |
-| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.485 (core), 0.061 (sample), 0.345 (out), 0.115 (reg) ns at the slow corner | `make eco-clock-report` on the same layout |
-| Core insertion delay | 2.7 ns | 2.291 ns (slow), 0.925 ns (fast) | `make eco-clock-report` |
-| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.053 ns | sign-off |
-| Utilization (cells and macros over the core) | 56% | 55.99%, with 33 spare groups, 7 of them partly taken by the flywheel | `make eco-utilization`, sign-off placement check |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.220 ns (func, the port-B read under memory test), +26.917 ns (shift) | sign-off |
+| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.038 ns (fast, holding flop to survivor bank data), +0.178 ns (slow) | sign-off |
+| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +5.787 ns (recovery, slow), +0.221 ns (removal, fast) | sign-off slack check |
+| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.506 (core), 0.048 (sample), 0.385 (out), 0.097 (reg) ns at the slow corner | `make clock-report` on the same layout |
+| Core insertion delay | 2.7 ns | 2.155 ns (slow), 0.870 ns (fast) | `make clock-report` |
+| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.038 ns | sign-off |
+| Utilization (cells and macros over the core) | 56% | 55.69%, with 33 spare groups | `make utilization`, sign-off placement check |
 | Outline near 1.5:1, die at most 2,448,600 um2 | | core 1,841.76 x 1,228.50 um (1.50), die 1,901.68 x 1,287.56 um (2,448,527 um2), pins and SRAM places as in release 1.0 | sign-off goals check, `make check-floorplan` |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | sign-off routing check |
-| Static IR drop per rail | 2.5% | at most 0.060% at 26.3 mW on the workload; at most 0.125% at 42.2 mW while six memories run the memory test; fed at assumed TopMetal2 crossings | sign-off, `make eco-memtest-ir` |
+| Power on the workload (goal of release 1.4) | at most 21.0 mW | 19.379 mW (26.3 mW in release 1.3) | sign-off power and goals checks |
+| Static IR drop per rail | 2.5% | at most 0.065% at 19.4 mW on the workload; at most 0.125% at 36.8 mW while six memories run the memory test; fed at assumed TopMetal2 crossings | sign-off, `make memtest-ir` |
 | DRC and LVS | clean | 0 violations; LVS clean | sign-off |
 | Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | bench run `workload` |
 | Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | bench run `workload` |
 | Stop-restart run | 20 stops per clock, nothing lost outside a gap | 22 stops per clock, 16 to 32 packets checked across each clock's stops | bench run `stop_restart` |
 | Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | bench run `sample_loss` |
-| Memory test | all seven SRAMs, port B included | all pass; done 23,590 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | bench run `registers`, sign-off faults check |
-| Size | about 32,000 cells (estimate), ceiling 64,000 | 37,504 cells in the patched RTL's own synthesis (37,390 in 1.2's), 6,298 registers and 2 taken spare flops, ACS_UNITS = 8 | sign-off size check, `runs/size.rst` |
-| Coverage | 90% lines and branches | 99.32% and 99.69% on the patched RTL | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 on the patched RTL | sign-off |
+| Memory test | all seven SRAMs, port B included | all pass; done 23,580 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | bench run `registers`, sign-off faults check |
+| Size | about 32,000 cells (estimate), ceiling 64,000 | 35,730 cells in synthesis, 33,621 without buffers and ties, 6,356 registers, ACS_UNITS = 8 | sign-off size check |
+| Coverage | 90% lines and branches | 99.32% and 99.68% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off |
 | Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 to 15 a region or channel, 2 on each non-core clock, every logic cell within 265 um of a group | `make spare-report`, `make check-floorplan` |
-| Metal-only change (release 1.3) | no cell added, removed, moved or resized; base layers, fill, pins and outline kept | 0 cells added, removed, moved or resized; 101 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed | sign-off frozen check, `runs/eco_flywheel.rst` |
-| Flywheel goals (release 1.3), from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame, the flywheel runs passing | 0 frames, 0 packets, 38 flywheel checks passed | sign-off goals and bench checks |
-| Timing views against the netlist | agree at every port | within 3.2 ps at all three corners; no clocked arc on the reset pins; the LEF's pins equal to 1.2's | `make eco-views-compare` |
+| Flywheel goals, from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame, the flywheel runs passing | 0 frames, 0 packets, 38 flywheel checks passed | sign-off goals and bench checks |
+| Timing views against the netlist | agree at every port | within 3.4 ps at all three corners; views read by integration within 1.8 ps of sign-off; the LEF's pins equal to 1.2's | `make views-compare`, `make views-read`, `make views-lef-pins` |
 
 ## Releases
 
@@ -64,13 +64,113 @@ same checkout gave the figures of release 1.2.
 |---|---|---|---|
 | 1.0 | 2e19aa7 | SIGNOFF PASS: release run 30 passed; `make signoff` on a clean checkout 29 passed | first release |
 | 1.1 | b3948ff | SIGNOFF PASS: `make signoff` on a clean checkout of defd9e8 29 passed; release run in the working tree at b3948ff 31 passed, lock and record among them. Not repeatable: a whole run on another clean checkout failed `rtl` (`runs/release.rst`) | memory self-test of the seven SRAMs over the register port, in the 1.0 outline and pin plan |
-| 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
+| 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 
-Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
-2e19aa7` (or b3948ff) and `make signoff` in a clean checkout rebuild the GDS
-and run the sign-off of that release. From release 1.3, `make signoff`
-rebuilds the 1.2 base and the 1.3 change together.
+Each release rebuilds from its commit: `git checkout 2e19aa7` (or b3948ff,
+392268b) and `make signoff` in a clean checkout rebuild the GDS and run the
+sign-off of that release, and at 9a5f968 `make signoff` rebuilds the 1.2 base
+and the 1.3 change together. Against today's lock, which holds the 1.3 bench,
+releases 1.0 to 1.3 each fail sign-off's `lock` check alone, on
+`tb/tb_wigeon_demod.sv`, since each holds the bench of its own time
+(`runs/release.rst`, "Earlier releases against the 1.4 lock"). Their verdicts
+stand as recorded.
+
+## Release 1.4
+
+Release 1.4 is a new base for later metal-only changes, with the flywheel of
+release 1.3 rolled into `rtl/`, `tb/` and `model/`, in the die, pins and SRAM
+places of release 1.2. Its power on the workload falls from 26.3 to 19.4 mW,
+at unchanged targets, widths, loop latencies, `ACS_UNITS`, throughput and
+port behaviour. The locked bench is the 1.3 bench, unchanged.
+
+Power on the workload (sign-off's power check, typical corner, bench run
+`workload` over 1.164 ms), before the recovery (the 1.4 sources at c2b32fe)
+and on the release layout, by cell kind (`make power-table`,
+`runs/power_recovery.rst`):
+
+| Kind | Before (mW) | Release 1.4 (mW) |
+|---|---|---|
+| Registers | 11.083 | 9.101 |
+| SRAMs (survivor banks each) | 6.091 (2.610) | 2.169 (0.649) |
+| Clock buffers | 4.523 | 3.793 |
+| Clock gates | 0.172 | 0.217 |
+| Other logic | 4.374 | 4.089 |
+| Leakage | 0.010 | 0.010 |
+| Total, sign-off `power_mw` | 26.254 | 19.379 |
+
+and by unit, the largest:
+
+| Unit | Before (mW) | Release 1.4 (mW) |
+|---|---|---|
+| ACS array (808 flops) | 5.100 | 2.234 |
+| Survivor banks 0 and 1 | 2.672 and 2.657 | 0.670 and 0.665 |
+| Survivor word holding flops (56) | n/a | 0.201 |
+| Clock tree common to several units of `clk_core` | 1.543 | 1.161 |
+| Matched filter | 4.401 | 4.455 |
+| Timing recovery | 3.248 | 3.311 |
+
+The recovery, each change at its cause:
+
+- Survivor writes. A trellis step wrote the survivor word in eight masked
+  writes, and the bank draws a whole write's energy for each. The decisions of
+  groups 0 to 6 now wait in 56 holding flops and group 7's cycle writes the
+  whole word, so each bank is enabled 3,584 cycles a frame instead of 16,128
+  (26.254 to 22.841 mW).
+- ACS array. Each of the eight ACS groups' metric slots has a fine-grain gate,
+  and the delay line and decisions one more (22.841 to 19.411 mW). Every new
+  gate's enable is its registers' whole load condition, with an RTL assertion
+  that no load falls outside it, seen to fail with the enable narrowed (`make
+  gate-enables-bad`).
+- Area. The gated registers of the ACS array and the holding flops load on
+  every edge of their gated clock, without enables of their own, which took
+  15,239 um2 out of synthesis and brought the layout from 56.28% to within
+  the budget. The specification records this exception to the rule that every
+  register keeps its own enable. The reset trees are built from their
+  synchronizers at stated depth and drive and held out of repair, tie cells
+  are shared eight pins a cell (697 instead of 846), and repair buffers fell
+  from 5,224 to 3,651 (`runs/reset_trees.rst`).
+- Clock trees. The leaf gates stand at the centre of their registers. Core
+  skew is 0.506 ns and core insertion 2.155 ns at the slow corner, against
+  0.6 and 2.7 ns.
+
+Recovery and removal before and after the reset trees, from sign-off's slack
+check: release 1.2's repair had taken recovery from +4.6 to +1.9 ns; on the
+roll-in before the trees it was +3.713 ns, and on the release layout it is
++5.787 ns (slow corner), with removal +0.221 ns (fast corner).
+
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 871fbcd, in one
+uninterrupted run with an empty home folder, gave **SIGNOFF PASS** with
+29 checks passed, lock and record not applicable in a clone, after every
+own check passed (`runs/release.rst`). Its figures are those of the tables
+here and of `runs/signoff.csv`.
+
+Closed in this release:
+
+- Findings R26 to R30 of the design review, each covered by the run named in
+  `doc/design_review.rst`.
+- The roll-in: the flywheel goals are in `signoff/wigeon_demod.toml`, the 1.3
+  patches and configuration have left main, and CI no longer runs the ECO's
+  steps. The metal-only stage stays for the next change on this base.
+- The survivor banks' power (R26), the ACS array's clocking, and the area
+  budget (R28), as above.
+- `make views-read` read `scan_out[7]` 13 to 19 ps away from sign-off,
+  because the hand-off SDC was written at the typical corner alone and named a
+  register away from the mean clock arrival at the slow corner. The SDC is now
+  written with all three corners and their parasitics, and `make views-read`
+  runs in `make signoff` (`runs/views_1_4.rst`).
+- The LEF's pins equal the 1.2 abstract's (`make views-lef-pins`), and the
+  Liberty views are compared with the 1.2 views at every pin, arc and table
+  point with every difference listed (`make views-lib-compare`, R30).
+- `make eco-equiv-layout`, which repeated sign-off's `equiv` check, is gone.
+- A new base record (`runs/base_digests.txt`, `runs/base_instances.txt`) that
+  `make base-check` compares a rebuild against.
+- A mutant that changed one start metric of the ACS array survived the
+  locked bench. `make acs-check` runs the array alone against the model's
+  start metrics and trellis steps and catches it (`make acs-check-bad`).
+- The weak-signal draws give the 1.3 figures again: no frame lost after the
+  first lock in 25 RTL draws at 4.5 dB, 16 wrong bits in 170,880, and none
+  lost in the model's 500 draws at 4.1 and 4.5 dB (`runs/weak_signal.rst`).
 
 ## Release 1.3
 
@@ -83,18 +183,19 @@ third miss. No port, register or field changes, but `FRAME_COUNT`, `SEQ`,
 `UW_LOST` and `FRAME_LOCK` count and report coasted frames as the interface
 document says.
 
-`rtl/`, `tb/` and `model/` stay at release 1.2. The RTL, bench and model
-changes are patches in `eco/` that `make eco-sources` applies to a copy in
-`build/eco/src`. `make eco` rebuilds the 1.2 base, runs `make base-check`
-against the recorded digests and tool versions, and then runs the ECO stage
-(`flow/eco.tcl`) on a copy of the base database, with the patch of spare cells
-`eco/flywheel.eco`. The change takes 48 gates and 2 flops of 7 spare groups and
-moves 16 pins of base cells. It adds, removes, moves and resizes no cell and
-changes no fill. The masks of Metal1 to Metal5 and Via1 to Via4 change
-(`runs/eco_flywheel.rst`). The ECO has its own sign-off configuration,
+In release 1.3, `rtl/`, `tb/` and `model/` stayed at release 1.2. The RTL,
+bench and model changes were patches in `eco/` that `make eco-sources` applied
+to a copy in `build/eco/src`, and release 1.4 rolled them into the sources.
+`make eco` rebuilt the 1.2 base, ran `make base-check` against the recorded
+digests and tool versions, and then ran the ECO stage (`flow/eco.tcl`) on a
+copy of the base database, with the patch of spare cells `eco/flywheel.eco`.
+The change took 48 gates and 2 flops of 7 spare groups and moved 16 pins of
+base cells. It added, removed, moved and resized no cell and changed no fill.
+The masks of Metal1 to Metal5 and Via1 to Via4 changed
+(`runs/eco_flywheel.rst`). The ECO had its own sign-off configuration,
 `signoff/wigeon_demod_eco.toml`, with the same locked limits, the patched RTL
-and bench, a frozen table that starts from the rebuilt 1.2 DEF, and goals of
-its own.
+and bench, a frozen table that started from the rebuilt 1.2 DEF, and goals of
+its own. All of these are at 9a5f968.
 
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of 181e99b rebuilt
 the base and the ECO. The base's configuration gave **SIGNOFF PASS** with 29
@@ -222,48 +323,54 @@ name the memory test as their reason in their commits.
 
 ## Known limits
 
-What was not checked, or was found weak, in release 1.3:
+What was not checked, or was found weak, in release 1.4:
 
-- The flywheel took 50 cells of 7 spare groups. Both groups within 250 um
-  of the frame synchronizer's control logic (`spare_deinterleaver_3` and
-  `_4`) are used up but for their delay cells, so a later change there will
-  reach groups 230 to 450 um away. The 33 groups are fewer than the 39 that a
-  200 um pitch gives (`runs/spares.rst`).
-- The project's own equivalence check of the netlist that the ECO stage
-  writes (`make eco-equiv-layout`) ended without an answer on an earlier
-  layout of the change and was not run on the released one. The patch on the
-  routed 1.2 netlist is proved against the patched RTL's synthesis, and
-  sign-off's equiv and rtl checks pass on the ECO layout.
+- Operand isolation was not tried. The matched filter's and the timing
+  recovery's datapaths are gated open on 99.9% and 97.7% of core cycles, so
+  their results are used nearly every cycle. The derotator's product gate
+  opens on 24.4% of cycles and its other logic draws 0.35 mW, the most that
+  isolation could save there (`runs/power_recovery.rst`).
+- The clock trees were not rebuilt with fewer levels. Leaf buffers drive 4.6
+  sinks on average against the kit's fanout limit of 8, mostly behind small
+  gates that the tree builder balances against the deepest branch, and the
+  core skew of 0.506 ns leaves little room below 0.6 ns.
+- The gated registers of the ACS array and the survivor word's holding flops
+  have no enables of their own, so their function depends on their gates.
+  The gate assertions and the locked bench cover that, and in scan test
+  these registers load every cycle.
+- Glitch power is not in the power figures: the workload's activity comes
+  from a run without cell delays.
+- The flywheel took 50 cells of 7 spare groups in release 1.3. On the 1.4
+  base every group is free again, but the 33 groups are still fewer than the
+  39 that a 200 um pitch gives (`runs/spares.rst`), and every logic cell lies
+  within 265 um of a group.
 - The weak-signal losses that the flywheel does not remove stay: search
-  before the first lock (frame 0 in 10 of 25 RTL draws at 4.5 dB), decoder
-  error events (16 bits in 170,880 at 4.5 dB) and carrier slips at 4.1 dB
-  (2 of 13 draws). No unique word after the first lock scored below 48 in
-  any draw, so the draws exercise coasting only in the tail, and the bench's
-  flywheel run covers the rest.
+  before the first lock (11 of 25 RTL draws at 4.5 dB), decoder error events
+  (16 bits in 170,880 at 4.5 dB) and carrier slips at 4.1 dB. No unique word
+  after the first lock scored below 48 in any draw, so the draws exercise
+  coasting only in the tail, and the bench's flywheel run covers the rest.
 - The clear of the miss count by a halt cannot be seen at the ports, because
   every halt ends in a search. Only the model's rule check covers it.
 - A `UW_THRESHOLD` below about 50 lets the search and the relock check lock
   on random data; the specification says so.
-- The core skew is 0.485 ns at the slow corner, against 0.6 ns allowed.
-- `make views-read` reads the shift-mode output timing of `scan_out[7]`
-  13 to 19 ps away from the sign-off report, over its 10 ps tolerance, on
-  the 1.2 base and on the ECO layout alike. It is not among the own checks of
-  `make signoff`.
+- The hand-off SDC names one register for each port budget for all three
+  corners, so a port's slack in the views differs from sign-off's by up to
+  6.7 ps (`scan_out[6]` in `shift`, slow corner), within the 10 ps of `make
+  views-read` (`runs/views_1_4.rst`).
 - The memory test covers the arrays and the BIST side of each macro. The
   macros' functional inputs and port B's `B_CLK` path are exercised only by
   traffic, and the macros stay outside scan (`doc/integration.rst`).
 - The port-B pass cannot be located from the ports within its 512 cycles,
   so the bench places its output-stop clear and output reset where both
   "before the pass" and "in the pass" give `PORT_B_SKIPPED`.
-- Mutants 3, 11 and 18 of the draw over all modules and 92, 93 and 109 of the
-  control draw survive in the 1.3 run, within their bars (27 of 30 and 17 of
-  20). Two mutants fell in the frame synchronizer, and both were caught.
+- Mutants 3 and 11 of the draw over all modules and 92, 93 and 109 of the
+  control draw survive, within their bars (27 of 30 and 17 of 20). Mutant 15,
+  one start metric of the ACS array, survives the locked bench and is caught
+  by `make acs-check`.
 - The IR figures rest on assumed chip TopMetal2 straps every 150 um
   (`doc/integration.rst`); a coarser chip grid needs a new run.
 - The SRAMs are black boxes to DRC and LVS (the kit's macros), and the DRC
   run did not check metal density.
-- The timing views were compared with the netlist at one point of each table
-  (0.1 ns input slew, 15 fF load); the rest of the tables was not compared.
 - The base record compares the DEF, the GDS and the tool versions of the
   tool notes, not the KLayout or PDK versions, and was built on one machine.
 - Fine-grain clock gates are instantiated in the RTL, because synthesis does
@@ -285,9 +392,9 @@ The test command, which `.ci/run` runs on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the
-lock, design and bench checks of the 1.3 configuration on the patched RTL and
-bench, the matched filter against the model, then synthesis (which fails on a register
+It runs the sign-off command's lock, design, bench, coverage and mutant checks,
+the matched filter and the ACS array against the model, the gate enable
+assertions with each new enable narrowed, then synthesis (which fails on a register
 joined or dropped while it has a reader) and the layout flow through
 placement and the spare cells (which stop on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
@@ -304,8 +411,11 @@ placed DEF.
 | `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report, by default that of a slack check of its own on the same layout |
 | `make views-lef-pins`, `make views-lib-compare` | the LEF's outline and pins against the 1.2 LEF, and each Liberty view against the 1.2 view of its corner at every pin, arc and table point (`tests/cases/views_1_2`), each with a bad-input target (`-bad`) that must fail |
 | `make spares` | the placement with the spare groups (`build/flow/3_spares.*`) |
-| `make signoff` | the base and the ECO from a clean checkout: for each, the whole flow, the own checks (scan shift, X after reset, clock report, spare report, floorplan and utilization, timing views against the netlist, the views as read by integration, LEF and Liberty views against release 1.2, power and IR at the memory test's activity) and the sign-off command over every check of its configuration |
-| `make eco-signoff` | the ECO's part of `make signoff` alone |
+| `make signoff` | the whole flow, the own checks (scan shift, X after reset, clock report, spare report, utilization, timing views against the netlist, the views as read by integration, LEF and Liberty views against release 1.2, power and IR at the memory test's activity) and the sign-off command over every check of the configuration |
+| `make eco-signoff` | the same for a metal-only change on this base, with the change's own configuration |
+| `make power-table`, `make power-activity` | sign-off's power check alone, summed by cell kind and unit, and the SRAM accesses, gate enables and ungated flops of the workload (`POWER_RUN=DIR` reads an earlier run) |
+| `make gate-enables-bad` | the bench run `registers` on copies of the RTL with a new gate's enable narrowed, each of which must fail its assertions |
+| `make reset-report`, `make cell-kinds` | the reset and scan enable trees level by level, and the layout's cells by kind |
 | `make spare-report` | every spare group with its place, clock and cells, its flop's insertion at both corners, and the farthest logic cell from a group |
 | `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
 | `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/`, and a rebuild compared with them and with the tool versions |
@@ -316,12 +426,12 @@ placed DEF.
 | `make unit-picture` | `runs/floorplan_units.png`, the placed cells coloured by unit group |
 | `make scan-check`, `make x-check` | a shift through every scan chain with every SRAM enable held low, and the four-state check of the control outputs after reset |
 | `make equiv` | the equivalence of the placed netlist with the RTL |
-| `make eco ECO_PATCH=FILE` | a metal-only change on the rebuilt 1.2 base, after the base check, in `build/eco/flow`: database, DEF, GDS, netlist, parasitics, chain list, the spare cells taken, and the nets and layers changed |
+| `make eco ECO_PATCH=FILE` | a metal-only change on the rebuilt base, after the base check, in `build/eco/flow`: database, DEF, GDS, netlist, parasitics, chain list, the spare cells taken, and the nets and layers changed |
 | `make eco-checks` | the scan shift, spare report, floorplan and X checks on the ECO layout, and the bad inputs that the stage and its list-reading checks must fail on |
-| `make eco-sources`, `make eco-sim SIM_TEST=NAME` | the 1.2 RTL, bench and model with the patches of `eco/` applied, in `build/eco/src`, and one run of the patched bench on them |
-| `make eco-equiv-netlist`, `make eco-equiv-synth`, `make eco-equiv-bad` | the spare-cell patch on the routed 1.2 netlist against the patched RTL synthesized on its own, that reference against the RTL, and a wrong patch that must fail |
+| `make eco-sources`, `make eco-sim SIM_TEST=NAME` | the RTL, bench and model with the patches of `eco/` applied, in `build/eco/src`, and one run of the patched bench on them |
+| `make eco-equiv-netlist`, `make eco-equiv-synth` | the spare-cell patch on the routed base netlist against the patched RTL synthesized on its own, and that reference against the RTL |
 | `make eco-views`, `make eco-views-compare`, `make eco-readme-image` | the hand-off views from the ECO database, their comparison with its netlist and with the 1.2 LEF's pins, and the layout picture |
-| `make weak-model`, `make weak-draws` | the weak-signal figures of the model and of the RTL draws (`runs/weak_signal.rst`), for the 1.2 or the patched sources |
+| `make weak-model`, `make weak-draws` | the weak-signal figures of the model and of the RTL draws (`runs/weak_signal.rst`) |
 
 Each layout stage saves a database and a DEF under `build/flow`, and runs
 again only when the content of its inputs or settings changes. Every layout
@@ -345,11 +455,10 @@ repeats exactly. `build/` may be a link to a scratch folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.2, one module per file; `design.json` lists it with the clocks and resets |
-| `eco/` | release 1.3 as patches to the RTL, bench, model and `design.json`, and the patch of spare cells for the layout |
+| `rtl/` | the RTL of release 1.4, one module per file; `design.json` lists it with the clocks and resets |
 | `tb/` | the self-checking top-level testbench and its twelve runs |
 | `model/` | the reference model, the test stream generator and its self-check |
-| `tests/` | vectors written by the model (`tests/cases`), bad inputs of the project's checks, the scan and four-state benches, and the planted memory faults of sign-off's faults check (`tests/faults`) |
+| `tests/` | vectors written by the model and the 1.2 views (`tests/cases`), bad inputs of the project's checks, the filter, ACS, scan, four-state and weak-signal benches, and the planted memory faults of sign-off's faults check (`tests/faults`) |
 | `constraints/` | the SDC for the modes func and shift |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the floorplan check, clock and utilization reports, the readers of the hand-off views, pictures, scan scripts |
