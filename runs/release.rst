@@ -1,3 +1,100 @@
+Release 1.4
+===========
+
+Release 1.4 is a new base with the flywheel of release 1.3 in its sources and
+the power recovery of ``runs/power_recovery.rst``.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of 871fbcd, with
+an empty home folder and only the kit and flow paths in the environment, at
+the Makefile's four threads. It ran once from 13:26 to 14:51 without a stop.
+The clone rebuilt synthesis and the layout, and its final DEF and GDS are
+byte-identical to the working tree's. Every own check passed, and each bad
+input failed as it should: the scan shift through all eight chains (1,057 or
+1,058 flops a core chain), X after reset, the clock report (core skew 0.506
+ns, insertion 2.155 ns, slow), the spare report (33 groups, 265.1 um), the
+utilization (55.69%), the views against the netlist (3.4 ps), the views as
+read by integration (1.8 ps), the LEF pins and Liberty views against release
+1.2, and power and IR under the memory test (36.8 mW, 0.125%).
+
+::
+
+   SIGNOFF PASS wigeon_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+   PASS  bench        18 of 18 items passed, 362 s
+   PASS  electrical   19 of 19 items passed, 571 s
+   PASS  slack        36 of 36 items passed, 572 s
+   PASS  clocks       25 of 25 items passed, 1637 s
+   PASS  lvs          12 of 12 items passed, 1892 s
+   PASS  power        6 of 6 items passed, 2426 s
+   PASS  drc          3 of 3 items passed, 3009 s
+   PASS  ir           2 of 2 items passed, 3100 s
+   PASS  rtl          7 of 7 items passed, 3132 s
+   PASS  gatesim      24 of 24 items passed, 3139 s
+   PASS  mutants      2 of 2 items passed, 3691 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+
+Three earlier clean runs did not finish. The one at 14fa60e was stopped by
+hand in synthesis when the weak-signal draws failed on the new survivor bank
+assertion in a four-state run. The one at f53834b stopped in the own checks
+because the views' slack check had no folder for its log, and the one at
+31f86a6 on the clock report, which took an antenna diode on a clock wire for
+a sink. Each cause was fixed in the commit after it. A whole sign-off in the
+working tree at f53834b, before the last two fixes, had failed electrical on
+``scan_in[7]`` (a port with no buffer), which 31f86a6 fixed.
+
+.. list-table:: Target figures of release 1.3 and 1.4 (sign-off, clean checkouts)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Setup, func, slow
+     - +0.3005 ns
+     - +0.2197 ns
+   * - Hold, func, fast and slow
+     - +0.0615, +0.2022 ns
+     - +0.0376, +0.1780 ns
+   * - Setup and hold, shift
+     - +26.593, +0.0792 ns
+     - +26.917, +0.0916 ns
+   * - Recovery (slow), removal (fast)
+     - +1.881, +0.273 ns
+     - +5.787, +0.221 ns
+   * - Core skew and insertion, slow
+     - 0.485, 2.291 ns
+     - 0.506, 2.155 ns
+   * - Port skew
+     - 0.053 ns
+     - 0.038 ns
+   * - Power and worst drop, workload
+     - 26.32 mW, 0.060%
+     - 19.38 mW, 0.065%
+   * - Power and worst drop, memory test
+     - 42.17 mW, 0.125%
+     - 36.80 mW, 0.125%
+   * - Utilization, cell area
+     - 55.99%, 731,880 um2
+     - 55.69%, 725,043 um2
+   * - Coverage, lines and branches
+     - 99.32%, 99.69%
+     - 99.32%, 99.68%
+   * - Mutants, all and control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+
+The worst setup path is still the port-B read of the output buffer under the
+memory test, and the worst hold path now runs from a survivor word holding
+flop into the survivor bank's data pins at the fast corner. The run's rows
+for ``wigeon_demod`` replace those of release 1.3 in ``runs/signoff.csv``, and
+the rows of the 1.3 ECO configuration, which has left main, are removed.
+
 Earlier releases against the 1.4 lock
 ======================================
 

@@ -2,42 +2,23 @@ name,figure,value
 wigeon_demod,bench_cycles,137350
 wigeon_demod,bench_decode_margin_cycles,5724
 wigeon_demod,bench_decode_mbps,14
+wigeon_demod,bench_flywheel_checks,38
 wigeon_demod,bench_power_from_ns,0
 wigeon_demod,bench_power_to_ns,1.16405e+06
 wigeon_demod,bench_sample_loss_seen_cycles,62.1
-wigeon_demod,cell_area_um2,731880
+wigeon_demod,bench_unconfirmed_packets,0
+wigeon_demod,bench_uw_frames_lost,0
+wigeon_demod,bench_weak_bit_errors,0
+wigeon_demod,cell_area_um2,725043
 wigeon_demod,core_area_um2,2.2626e+06
 wigeon_demod,die_area_um2,2.44853e+06
 wigeon_demod,excepted_endpoints,2036
 wigeon_demod,exceptions,22
-wigeon_demod,hold_slack_ns,0.061534
+wigeon_demod,hold_slack_ns,0.037587
 wigeon_demod,max_delays_ns,222.01
 wigeon_demod,period_ns,8.4918
-wigeon_demod,power_mw,26.3163
-wigeon_demod,setup_slack_ns,0.300405
-wigeon_demod,synth_cells,37390
-wigeon_demod,timed_endpoints,27801
-wigeon_demod,wire_length_um,1.93435e+06
-wigeon_demod-eco,bench_cycles,137350
-wigeon_demod-eco,bench_decode_margin_cycles,5724
-wigeon_demod-eco,bench_decode_mbps,14
-wigeon_demod-eco,bench_flywheel_checks,38
-wigeon_demod-eco,bench_power_from_ns,0
-wigeon_demod-eco,bench_power_to_ns,1.16405e+06
-wigeon_demod-eco,bench_sample_loss_seen_cycles,62.1
-wigeon_demod-eco,bench_unconfirmed_packets,0
-wigeon_demod-eco,bench_uw_frames_lost,0
-wigeon_demod-eco,bench_weak_bit_errors,0
-wigeon_demod-eco,cell_area_um2,731880
-wigeon_demod-eco,core_area_um2,2.2626e+06
-wigeon_demod-eco,die_area_um2,2.44853e+06
-wigeon_demod-eco,excepted_endpoints,2036
-wigeon_demod-eco,exceptions,22
-wigeon_demod-eco,hold_slack_ns,0.061534
-wigeon_demod-eco,max_delays_ns,222.01
-wigeon_demod-eco,period_ns,8.4918
-wigeon_demod-eco,power_mw,26.3212
-wigeon_demod-eco,setup_slack_ns,0.300469
-wigeon_demod-eco,synth_cells,37504
-wigeon_demod-eco,timed_endpoints,27811
-wigeon_demod-eco,wire_length_um,1.95711e+06
+wigeon_demod,power_mw,19.3795
+wigeon_demod,setup_slack_ns,0.219734
+wigeon_demod,synth_cells,35730
+wigeon_demod,timed_endpoints,27939
+wigeon_demod,wire_length_um,1.92169e+06
