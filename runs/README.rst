@@ -370,3 +370,21 @@ count. Area is the placed standard-cell area without fill.
      - not logged
      - 0
      - 724,768
+   * - whole sign-off, clean checkout of 871fbcd (release 1.4)
+     - release.rst
+     - sign-off, PASS (29 passed)
+     - +0.220 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - 0
+     - 725,043
+   * - release run, working tree at 989ac7f
+     - release.rst
+     - sign-off --release, PASS (31 passed)
+     - +0.220 (sign-off)
+     - 0
+     - +0.038 (sign-off)
+     - 0
+     - 0
+     - 725,043

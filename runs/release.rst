@@ -95,6 +95,29 @@ flop into the survivor bank's data pins at the fast corner. The run's rows
 for ``wigeon_demod`` replace those of release 1.3 in ``runs/signoff.csv``, and
 the rows of the 1.3 ECO configuration, which has left main, are removed.
 
+Release run
+-----------
+
+``signoff run signoff/wigeon_demod.toml --release -j 8`` ran in the working
+tree at 989ac7f, beside the locked limits, with the committed figures of the
+clean checkout in ``runs/signoff.csv`` and nothing in ``tb/pending`` or
+``signoff/pending``. The working tree's DEF, GDS and synthesis netlist are
+byte-identical to the clean clone's. It ran from 14:53 to 15:24.
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1068 s
+   PASS  mutants      2 of 2 items passed, 1254 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 30 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS wigeon_demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+Its figures equal the clean checkout's: setup +0.2197 ns, hold +0.0376 ns,
+19.379 mW, 35,730 cells in synthesis. ``.ci/run`` on a clean clone of 989ac7f
+with an empty home folder passed in 17 min 13 s.
+
 Earlier releases against the 1.4 lock
 ======================================
 

@@ -143,7 +143,11 @@ roll-in before the trees it was +3.713 ns, and on the release layout it is
 uninterrupted run with an empty home folder, gave **SIGNOFF PASS** with
 29 checks passed, lock and record not applicable in a clone, after every
 own check passed (`runs/release.rst`). Its figures are those of the tables
-here and of `runs/signoff.csv`.
+here and of `runs/signoff.csv`. The release run (`signoff run
+signoff/wigeon_demod.toml --release` in the working tree at 989ac7f, beside
+the locked limits) gave **SIGNOFF PASS** with 31 checks passed, lock, goals and
+record among them. The block is signed off at its targets in release 1.4,
+with the power goal of at most 21.0 mW met.
 
 Closed in this release:
 
