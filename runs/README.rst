@@ -376,7 +376,7 @@ count. Area is the placed standard-cell area without fill.
      - +0.220 (sign-off)
      - 0
      - +0.038 (sign-off)
-     - 0
+     - not logged
      - 0
      - 725,043
    * - release run, working tree at 989ac7f
@@ -385,6 +385,6 @@ count. Area is the placed standard-cell area without fill.
      - +0.220 (sign-off)
      - 0
      - +0.038 (sign-off)
-     - 0
+     - not logged
      - 0
      - 725,043

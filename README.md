@@ -66,6 +66,7 @@ unless the row names another run.
 | 1.1 | b3948ff | SIGNOFF PASS: `make signoff` on a clean checkout of defd9e8 29 passed; release run in the working tree at b3948ff 31 passed, lock and record among them. Not repeatable: a whole run on another clean checkout failed `rtl` (`runs/release.rst`) | memory self-test of the seven SRAMs over the register port, in the 1.0 outline and pin plan |
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 | 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
+| 1.4 | 5c6bc32 | SIGNOFF PASS: `make signoff` on a clean checkout of 871fbcd 29 passed; release run in the working tree at 989ac7f 31 passed, lock and record among them | the flywheel rolled into the sources as a new base; power on the workload from 26.3 to 19.4 mW (whole survivor words, ACS group gates); reset trees built on purpose; views compared with 1.2 |
 
 Each release rebuilds from its commit: `git checkout 2e19aa7` (or b3948ff,
 392268b) and `make signoff` in a clean checkout rebuild the GDS and run the
@@ -78,9 +79,9 @@ stand as recorded.
 
 ## Release 1.4
 
-Release 1.4 is a new base for later metal-only changes, with the flywheel of
-release 1.3 rolled into `rtl/`, `tb/` and `model/`, in the die, pins and SRAM
-places of release 1.2. Its power on the workload falls from 26.3 to 19.4 mW,
+Release 1.4 is commit 5c6bc32, a new base for later metal-only changes, with
+the flywheel of release 1.3 rolled into `rtl/`, `tb/` and `model/`, in the
+die, pins and SRAM places of release 1.2. Its power on the workload falls from 26.3 to 19.4 mW,
 at unchanged targets, widths, loop latencies, `ACS_UNITS`, throughput and
 port behaviour. The locked bench is the 1.3 bench, unchanged.
 
