@@ -73,7 +73,7 @@ PNR = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 export CTS_TOOL_ARGS = -max_skew 0.45
 
 # EQUIVALENCE
-EQUIV_NETLIST ?= $(BUILD)/flow/3_spares.v
+EQUIV_NETLIST ?= $(FLOW_DIR)/3_spares.v
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_WALL_S ?= 3600
 
@@ -108,9 +108,9 @@ sim:
 # SCAN SHIFT AND X CHECKS
 # Both run the simulator in four states from X, with the kit's cell and SRAM models. Only a
 # run that ends with its PASS line passes.
-SCAN_NETLIST ?= $(BUILD)/flow/3_spares.v
-SCAN_CHAIN_LIST ?= $(BUILD)/flow/scan_chains.txt
-SCAN_DIR ?= $(BUILD)/scan
+SCAN_NETLIST ?= $(FLOW_DIR)/3_spares.v
+SCAN_CHAIN_LIST ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_DIR ?= $(OUTLINE_BUILD)/scan
 # After a metal-only change: the spare cells it took and the chain list of its base.
 SCAN_TAKEN ?=
 SCAN_BASE_CHAINS ?=
