@@ -3,18 +3,40 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
+# OUTLINE
+# The landscape block is the default build. The portrait derivative is hardened from the same
+# synthesized netlist in a folder of its own, with its own sign-off configuration.
+OUTLINE ?= landscape
+ifeq ($(filter $(OUTLINE),landscape portrait),)
+$(error OUTLINE is '$(OUTLINE)', not landscape or portrait)
+endif
+
 include tools/tools.mk
 include flow/config.mk
+include flow/$(OUTLINE).mk
+
+# TRIALS
+# TRIAL=NAME takes the settings of flow/trials/NAME.mk over the outline's and builds in a
+# folder of its own, with a copy of that file beside the layout. Every stage also records
+# its settings in its .sum file.
+TRIAL ?=
+TRIAL_FILE = $(if $(TRIAL),flow/trials/$(TRIAL).mk)
+ifneq ($(TRIAL),)
+include $(TRIAL_FILE)
+OUTLINE_BUILD := $(OUTLINE_BUILD)/trials/$(TRIAL)
+endif
+
 include flow/eco.mk
 
-FLOW_DIR = $(BUILD)/flow
+FLOW_DIR = $(OUTLINE_BUILD)/flow
 # The hand-off views and the checks of a final layout read it from here. A metal-only change
 # points this at its own folder, so that the stage rules of the base never run there.
 FINAL_DIR = $(FLOW_DIR)
 NETLIST = $(SYNTH_NETLIST)
 SDC = $(firstword $(DESIGN_SDC))
 MODE = flow
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG = signoff/$(OUTLINE_NAME).toml
+SIGNOFF_DIR = $(OUTLINE_BUILD)/signoff
 OPENROAD = openroad -threads $(THREADS) -no_splash -exit
 
 # Every layout stage runs at this thread count, whatever THREADS is, so that a plain make
@@ -32,7 +54,7 @@ export FLOW_DIR NETLIST SDC MODE
 # change of content, and a new date alone does nothing.
 KIT_SETTINGS = PNR PLATFORM_DIR SRAM_DIR PLATFORM_TECH_LEF PLATFORM_CELL_LEF MACRO_CELLS SLOW_LIB_FILES FAST_LIB_FILES \
   RC_SCRIPT SITE DONT_USE_CELLS MODE
-FLOORPLAN_SETTINGS = $(KIT_SETTINGS) DIE_AREA CORE_AREA UTILIZATION_TARGET MACRO_HALO PIN_LAYER_HORIZONTAL \
+FLOORPLAN_SETTINGS = $(KIT_SETTINGS) DIE_AREA CORE_AREA MACRO_PLACES UTILIZATION_TARGET MACRO_HALO PIN_LAYER_HORIZONTAL \
   PIN_LAYER_VERTICAL PIN_PLACES GRID_RAIL_WIDTH GRID_TOP_WIDTH GRID_TOP_PITCH GRID_TOP_OFFSET \
   GRID_M5_WIDTH GRID_M5_PITCH GRID_M5_OFFSET SRAM_M5_WIDTH SRAM_M5_PITCH SRAM_M5_OFFSET
 SCAN_SETTINGS = $(KIT_SETTINGS) SCAN_FLOPS CLOCK_GATE_CELLS SCAN_CHAINS SCAN_OUT_BUFFER SCAN_BAND \
@@ -49,6 +71,20 @@ ROUTE_SETTINGS = $(GRT_SETTINGS) FILL_CELLS
 FINAL_SETTINGS = $(ROUTE_SETTINGS) RCX_RULES
 CONSTRAINT_FILES = $(wildcard constraints/*)
 
+# The checks read the shared settings, the outline's and a trial's as one file.
+OUTLINE_SETTINGS = $(OUTLINE_BUILD)/settings.mk
+LANDSCAPE_SETTINGS = $(BUILD)/settings.mk
+
+$(OUTLINE_SETTINGS): flow/config.mk flow/$(OUTLINE).mk $(TRIAL_FILE)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+ifneq ($(OUTLINE_SETTINGS),$(LANDSCAPE_SETTINGS))
+$(LANDSCAPE_SETTINGS): flow/config.mk flow/landscape.mk
+	@mkdir -p $(@D)
+	cat $^ > $@
+endif
+
 define stage_sum
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.new
@@ -57,6 +93,7 @@ endef
 
 define run_stage
 	@mkdir -p $(FLOW_DIR)/logs
+	$(if $(TRIAL),@cp $(TRIAL_FILE) $(FLOW_DIR)/trial_settings.mk)
 	@echo "$(1): $(2)"
 	@start=$$(date +%s); $(PNR) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_DIR)/logs/$(1).log; echo "$(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
@@ -87,7 +124,7 @@ $(FLOW_DIR)/2_1_scan.odb $(FLOW_DIR)/2_1_scan.def &: $(FLOW_DIR)/2_1_scan.sum
 
 # FIRST GLOBAL PLACEMENT AND SCAN CHAINS
 $(FLOW_DIR)/2_2_stitch.sum: $(FLOW_DIR)/2_1_scan.odb $(CONSTRAINT_FILES) flow/common.tcl flow/scan_stitch.tcl FORCE
-	$(call stage_sum,$(SCAN_SETTINGS) CORE_RESET_SYNC PLACE_DENSITY)
+	$(call stage_sum,$(SCAN_SETTINGS) CORE_RESET_SYNC CORE_RESET_PLACE PLACE_DENSITY)
 
 $(FLOW_DIR)/2_2_stitch.odb $(FLOW_DIR)/2_2_stitch.def $(FLOW_DIR)/scan_chains.txt &: $(FLOW_DIR)/2_2_stitch.sum
 	$(call run_stage,2_2_stitch,flow/scan_stitch.tcl)
@@ -155,7 +192,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
 # HAND-OFF VIEWS
 # Each Liberty view and its parasitics are written in a session of their own corner, in
 # functional mode.
-VIEW_DIR = $(BUILD)/views
+VIEW_DIR = $(OUTLINE_BUILD)/views
 VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.gds .v .lef _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib \
   _slow.spef _typ.spef _fast.spef)
 views: $(VIEWS)
@@ -193,7 +230,7 @@ $(VIEW_DIR)/$(DESIGN_TOP).%: $(FINAL_DIR)/6_final.%
 # check of its own on the same layout, so that the reading can run before the whole sign-off.
 VIEW_REPORTS = $(VIEW_DIR)/reports
 VIEW_LOGS = $(VIEW_DIR)/logs
-VIEW_SLACK_DIR = $(BUILD)/signoff/views_slack
+VIEW_SLACK_DIR = $(SIGNOFF_DIR)/views_slack
 SIGNOFF_REPORT ?= $(VIEW_SLACK_DIR)/report.json
 
 .PHONY: views-read views-read-bad
@@ -201,15 +238,15 @@ SIGNOFF_REPORT ?= $(VIEW_SLACK_DIR)/report.json
 # A failing slack check is the whole sign-off's to report. Here only its figures are compared,
 # and a report without them fails the reading.
 $(VIEW_SLACK_DIR)/report.json: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(CONSTRAINT_FILES) $(SIGNOFF_CONFIG)
-	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack --out $(VIEW_SLACK_DIR) > $(BUILD)/signoff/views_slack.log 2>&1 \
-	  || tail -n 5 $(BUILD)/signoff/views_slack.log
-	@tail -n 1 $(BUILD)/signoff/views_slack.log
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only slack --out $(VIEW_SLACK_DIR) > $(SIGNOFF_DIR)/views_slack.log 2>&1 \
+	  || tail -n 5 $(SIGNOFF_DIR)/views_slack.log
+	@tail -n 1 $(SIGNOFF_DIR)/views_slack.log
 
-views-read: views $(SIGNOFF_REPORT)
+views-read: views $(SIGNOFF_REPORT) $(OUTLINE_SETTINGS)
 	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
 	@status=0; \
-	VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FINAL_DIR)/6_final.def VIEW_SETTINGS=flow/config.mk \
+	VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FINAL_DIR)/6_final.def VIEW_SETTINGS=$(OUTLINE_SETTINGS) \
 	  VIEW_REPORT=$(VIEW_REPORTS)/lef_view.txt $(OPENROAD) scripts/read_lef_view.tcl \
 	  > $(VIEW_LOGS)/read_lef_view.log 2>&1 || status=1; \
 	VIEW_DIR=$(VIEW_DIR) VIEW_LOGS=$(VIEW_LOGS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_REPORT=$(VIEW_REPORTS)/timing_views.txt \
@@ -219,9 +256,9 @@ views-read: views $(SIGNOFF_REPORT)
 	exit $$status
 
 # A LEF with out_valid on the west edge and VDD on Metal5 must fail the LEF check.
-views-read-bad:
+views-read-bad: $(OUTLINE_SETTINGS)
 	@mkdir -p $(VIEW_LOGS)
-	VIEW_LEF=tests/cases/wigeon_demod_bad.lef VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SETTINGS=flow/config.mk \
+	VIEW_LEF=tests/cases/wigeon_demod_bad.lef VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SETTINGS=$(OUTLINE_SETTINGS) \
 	  $(OPENROAD) scripts/read_lef_view.tcl > $(VIEW_LOGS)/read_lef_view_bad.log 2>&1 \
 	  && { echo "views-read-bad: the check passed a bad LEF"; exit 1; } || true
 	grep -F 'MISS: pin out_valid is on the left edge, not right' $(VIEW_LOGS)/read_lef_view_bad.log
@@ -342,30 +379,30 @@ unit-picture: $(FLOW_DIR)/6_final.def scripts/unit_picture.py
 	  || { tail -n 20 $(FLOW_DIR)/logs/unit_picture.log; exit 1; }
 	@cat $(UNIT_REPORT)
 
-check-floorplan: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt
-	CHECK_DEF=$(FLOW_DIR)/3_spares.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk \
+check-floorplan: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt $(OUTLINE_SETTINGS)
+	CHECK_DEF=$(FLOW_DIR)/3_spares.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=$(OUTLINE_SETTINGS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # A floorplan with a rotated macro and a register pin on the south edge must fail the check.
-check-floorplan-bad:
+check-floorplan-bad: $(LANDSCAPE_SETTINGS)
 	@mkdir -p $(FLOW_DIR)/logs
-	CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=/dev/null CHECK_SETTINGS=flow/config.mk \
+	CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=/dev/null CHECK_SETTINGS=$(LANDSCAPE_SETTINGS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1 \
 	  && { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; } || true
 	grep -F 'u_deint/bank1/u_macro has orientation R90, not MX' $(FLOW_DIR)/logs/check_floorplan_bad.log
 	grep -F 'port reg_ack is on the bottom edge, not top' $(FLOW_DIR)/logs/check_floorplan_bad.log
-	grep -E 'port reg_ack lies at .*, not at its 1.0 place' $(FLOW_DIR)/logs/check_floorplan_bad.log
+	grep -E 'port reg_ack lies at .*, not at its place' $(FLOW_DIR)/logs/check_floorplan_bad.log
 
 # The spares layout without one group of the deinterleaver channel, and with the D pin of a
 # Viterbi spare flop taken off its tie, must fail on that channel's count and on that flop.
 SPARE_BAD_DEF = $(FLOW_DIR)/bad/3_spares_one_group_less.def
 
 check-floorplan-spare-bad: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt scripts/drop_spare_group.py \
-  scripts/disconnect_pin.py
+  scripts/disconnect_pin.py $(OUTLINE_SETTINGS)
 	@mkdir -p $(FLOW_DIR)/logs $(dir $(SPARE_BAD_DEF))
 	python3 scripts/drop_spare_group.py --prefix spare_deinterleaver_2_ $< $(SPARE_BAD_DEF).part
 	python3 scripts/disconnect_pin.py --instance spare_viterbi_2_flop --pin D $(SPARE_BAD_DEF).part $(SPARE_BAD_DEF)
-	CHECK_DEF=$(SPARE_BAD_DEF) CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk \
+	CHECK_DEF=$(SPARE_BAD_DEF) CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=$(OUTLINE_SETTINGS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_spare_bad.log 2>&1 \
 	  && { echo "check-floorplan-spare-bad: the check passed a layout without one spare group"; exit 1; } || true
 	grep -E 'MISS: channel deinterleaver holds [0-9]+ spare groups, SPARE_GROUPS gives [0-9]+' \
@@ -430,25 +467,25 @@ clock-report-spare-bad: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) scripts/disconnec
 	grep -E 'MISS: 1 of [0-9]+ spare flops are no sink of any clock' $(FINAL_DIR)/logs/clock_report_spare_bad.log
 	grep -F 'clock report: FAIL' $(FINAL_DIR)/logs/clock_report_spare_bad.log
 
-utilization: $(FINAL_DIR)/6_final.def
+utilization: $(FINAL_DIR)/6_final.def $(OUTLINE_SETTINGS)
 	@mkdir -p $(FINAL_DIR)/logs
-	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=flow/config.mk UTILIZATION_REPORT=$(UTILIZATION_REPORT) \
+	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=$(OUTLINE_SETTINGS) UTILIZATION_REPORT=$(UTILIZATION_REPORT) \
 	  UTILIZATION_BOUNDS='$(FINAL_UTILIZATION_BOUNDS)' \
 	  $(OPENROAD) scripts/utilization.tcl > $(FINAL_DIR)/logs/utilization.log 2>&1 \
 	  || { tail -n 10 $(FINAL_DIR)/logs/utilization.log; exit 1; }
 	@cat $(UTILIZATION_REPORT)
 
-utilization-check: $(FLOW_DIR)/3_spares.def
+utilization-check: $(FLOW_DIR)/3_spares.def $(OUTLINE_SETTINGS)
 	@mkdir -p $(FLOW_DIR)/logs
-	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=flow/config.mk UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' \
+	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=$(OUTLINE_SETTINGS) UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' \
 	  $(OPENROAD) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization_check.log 2>&1 \
 	  || { tail -n 12 $(FLOW_DIR)/logs/utilization_check.log; exit 1; }
 	@grep -E '^utilization' $(FLOW_DIR)/logs/utilization_check.log
 
 # A core that is nearly empty must fail the utilization bounds.
-utilization-bad:
+utilization-bad: $(LANDSCAPE_SETTINGS)
 	@mkdir -p $(FLOW_DIR)/logs
-	UTILIZATION_DEF=tests/cases/utilization_sparse.def UTILIZATION_SETTINGS=flow/config.mk \
+	UTILIZATION_DEF=tests/cases/utilization_sparse.def UTILIZATION_SETTINGS=$(LANDSCAPE_SETTINGS) \
 	  UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' $(OPENROAD) scripts/utilization.tcl \
 	  > $(FLOW_DIR)/logs/utilization_bad.log 2>&1 \
 	  && { echo "utilization-bad: the bounds passed a nearly empty core"; exit 1; } || true
@@ -755,10 +792,10 @@ endif
 
 # SIGN-OFF CHECKS
 bench-check:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 
 early: $(FLOW_DIR)/3_spares.def
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_DIR)/early
 
 ci: bench-check filter-check filter-check-bad acs-check acs-check-bad gate-enables-bad synth-registers-bad spares \
   check-floorplan check-floorplan-bad check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
@@ -768,14 +805,14 @@ ci: bench-check filter-check filter-check-bad acs-check acs-check-bad gate-enabl
 # accesses and gate enables of the workload. POWER_RUN may name the folder of an earlier run
 # instead, with POWER_NETLIST the netlist of the layout that it read.
 POWER_RUN ?=
-POWER_DIR = $(or $(POWER_RUN),$(BUILD)/signoff/power)
+POWER_DIR = $(or $(POWER_RUN),$(SIGNOFF_DIR)/power)
 POWER_NETLIST ?= $(FINAL_DIR)/6_final.v
 POWER_INPUTS = --netlist $(POWER_NETLIST) --design $(DESIGN_JSON) --liberty $(TYP_LIB_FILES)
 ACS_UNITS := $(shell sed -n 's/^ *parameter ACS_UNITS = \([0-9]*\).*/\1/p' rtl/wigeon_demod.v)
 # The workload decodes all 16 channels at rate 7/8, whose blocks are 224 trellis steps, and a
 # step writes one whole survivor word (eight masked writes in release 1.3).
 POWER_SCHEDULE = --channels 16 --steps 224 --acs-units $(ACS_UNITS) --writes-per-step 1
-POWER_BAD = $(BUILD)/power_bad
+POWER_BAD = $(OUTLINE_BUILD)/power_bad
 
 .PHONY: power-table power-table-bad power-activity power-activity-bad
 
@@ -785,7 +822,7 @@ power-table:
 	@status=0; \
 	if [ -z "$(POWER_RUN)" ]; then \
 	  test -f $(FLOW_DIR)/6_final.def || { echo "power-table: no layout $(FLOW_DIR)/6_final.def"; exit 1; }; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only power --out $(BUILD)/signoff/power || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only power --out $(SIGNOFF_DIR)/power || status=1; \
 	fi; \
 	python3 scripts/power_table.py --run $(POWER_DIR) $(POWER_INPUTS) || status=1; \
 	exit $$status
@@ -838,15 +875,13 @@ power-activity-bad:
 # power window is the full test with all seven memories.
 memtest-ir: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only power,ir -D power_run=test=registers \
-	  --out $(BUILD)/signoff/memtest_ir
+	  --out $(SIGNOFF_DIR)/memtest_ir
 
 # BASE RECORD
 # A metal-only change must start from the base on the wafers. The release records digests of
 # the final DEF, the GDS and every instance in runs/, and base-check rebuilds the layout and
 # stops on any difference from them or from the tool versions of the tool notes.
-BASE_RECORD ?= runs/base_digests.txt
-BASE_INSTANCES ?= runs/base_instances.txt
-BASE_DIR = $(BUILD)/base
+BASE_DIR = $(OUTLINE_BUILD)/base
 BASE_LAYOUT = --def $(FLOW_DIR)/6_final.def --gds $(FLOW_DIR)/6_final.gds --layout-threads $(LAYOUT_THREADS)
 
 .PHONY: base-record base-check base-check-bad
@@ -973,7 +1008,7 @@ ECO_TAKEN = $(ECO_DIR)/spares_taken.txt
 ECO_BAD_TAKEN = $(ECO_BAD_DIR)/spares_taken.txt
 ECO_SCAN = SCAN_NETLIST=$(ECO_DIR)/6_final.v SCAN_CHAIN_LIST=$(ECO_DIR)/scan_chains.txt \
   SCAN_BASE_CHAINS=$(FLOW_DIR)/scan_chains.txt
-ECO_FLOORPLAN = CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt CHECK_SETTINGS=flow/config.mk
+ECO_FLOORPLAN = CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt CHECK_SETTINGS=$(OUTLINE_SETTINGS)
 
 .PHONY: eco-scan-check eco-scan-check-bad eco-spare-report eco-spare-report-bad eco-check-floorplan \
   eco-check-floorplan-bad eco-x-check eco-checks
@@ -1012,10 +1047,10 @@ eco-spare-report-bad: eco $(ECO_BAD_TAKEN)
 	grep -E 'MISS: group spare_[a-z_]+_[0-9]+ holds \{.*\}, not the planned' $(ECO_BAD_DIR)/spare_report.log
 	grep -F 'spare report: FAIL' $(ECO_BAD_DIR)/spare_report.log
 
-eco-check-floorplan: eco
+eco-check-floorplan: eco $(OUTLINE_SETTINGS)
 	$(ECO_FLOORPLAN) CHECK_TAKEN=$(ECO_TAKEN) $(OPENROAD) scripts/check_floorplan.tcl
 
-eco-check-floorplan-bad: eco $(ECO_BAD_TAKEN)
+eco-check-floorplan-bad: eco $(ECO_BAD_TAKEN) $(OUTLINE_SETTINGS)
 	$(ECO_FLOORPLAN) CHECK_TAKEN=$(ECO_BAD_TAKEN) $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(ECO_BAD_DIR)/check_floorplan.log 2>&1 \
 	  && { echo "eco-check-floorplan-bad: the check passed an unlisted spare"; exit 1; } || true
@@ -1108,11 +1143,11 @@ eco-utilization: eco
 # The change's layout without one unused spare group must fail the comparison.
 ECO_BAD_UTILIZATION_DEF = $(ECO_BAD_DIR)/6_final_one_group_less.def
 
-eco-utilization-bad: eco scripts/drop_spare_group.py
+eco-utilization-bad: eco scripts/drop_spare_group.py $(OUTLINE_SETTINGS)
 	@mkdir -p $(ECO_BAD_DIR)
 	$(MAKE) --no-print-directory utilization
 	python3 scripts/drop_spare_group.py --prefix spare_deinterleaver_2_ $(ECO_DIR)/6_final.def $(ECO_BAD_UTILIZATION_DEF)
-	UTILIZATION_DEF=$(ECO_BAD_UTILIZATION_DEF) UTILIZATION_SETTINGS=flow/config.mk \
+	UTILIZATION_DEF=$(ECO_BAD_UTILIZATION_DEF) UTILIZATION_SETTINGS=$(OUTLINE_SETTINGS) \
 	  UTILIZATION_REPORT=$(ECO_BAD_DIR)/utilization.txt $(OPENROAD) scripts/utilization.tcl \
 	  > $(ECO_BAD_DIR)/utilization_run.log 2>&1 || { tail -n 10 $(ECO_BAD_DIR)/utilization_run.log; exit 1; }
 	($(call same_utilization,$(UTILIZATION_REPORT),$(ECO_BAD_DIR)/utilization.txt)) > $(ECO_BAD_DIR)/utilization.log 2>&1 \
@@ -1213,11 +1248,18 @@ eco-equiv-rtl: $(ECO_NETLIST) eco-synth
 	$(ECO_EQUIV) EQUIV_NETLIST=$(ECO_NETLIST) EQUIV_DIR=$(BUILD)/eco/equiv_rtl
 
 
-.PHONY: signoff
+.PHONY: signoff outline-signoff
 
-signoff: final
+# Both outlines are built and signed off, the second even where the first fails.
+signoff:
+	@status=0; for outline in landscape portrait; do \
+	  $(MAKE) --no-print-directory outline-signoff OUTLINE=$$outline THREADS=$(THREADS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
+	    || { echo "signoff: the $$outline outline failed"; status=1; }; \
+	done; exit $$status
+
+outline-signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(OUTLINE_NAME)
 
 # A metal-only change on this base has a sign-off configuration of its own, with the
 # change's patched sources, and runs its own checks on the change's layout before it.

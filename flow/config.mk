@@ -19,20 +19,14 @@ export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1
 
 # FLOORPLAN
-# The core is 3,837 sites by 325 rows (1,841.76 x 1,228.50 um), sized for 56% from the
-# cell area of the first whole sign-off run (730,868 um2 of cells beside 534,965 um2 of
-# SRAM). Its origin sits on the Metal1 to Metal5 track grid, and on a whole row from the
-# die edge, so that cell pins fall on tracks.
-export DIE_AREA = 0 0 1901.68 1287.56
-export CORE_AREA = 29.76 30.24 1871.52 1258.74
+# Die, core, macro places, pins and spare regions belong to the outline (flow/landscape.mk,
+# flow/portrait.mk).
 export UTILIZATION_TARGET = 56
 export MACRO_HALO = 20
 
 # PINS
 export PIN_LAYER_HORIZONTAL = Metal3
 export PIN_LAYER_VERTICAL = Metal2
-# Every signal pin keeps its place of release 1.0 (flow/pins.tcl).
-export PIN_PLACES = flow/pin_places.txt
 
 # POWER GRID
 export GRID_RAIL_WIDTH = 0.44
@@ -91,23 +85,7 @@ export SPARE_FLOP_TIES = D:0 SCD:0 SCE:0 RESET_B:1
 export SPARE_TIE_FANOUT = 8
 export SPARE_GATES = sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
   sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_dlygate4sd3_1
-# The pitch and offset are set from the area that the layout leaves at 56% (runs/spares.rst).
-export SPARE_PITCH = 230
-export SPARE_OFFSET = 115 150
-# Logic regions as boxes in core coordinates (um), cut at the SRAM edges of the floorplan.
-# The boxes take in the SRAMs, which no group can use.
-export SPARE_REGIONS = \
-  front_end     {0 0 1056.96 790.02} \
-  deinterleaver {0 790.02 853.44 1228.50} \
-  register_file {853.44 790.02 1056.96 1228.50 1056.96 1005.48 1155.84 1228.50} \
-  viterbi       {1056.96 0 1841.76 642.60} \
-  output_band   {1056.96 642.60 1841.76 1005.48}
-export SPARE_CHANNELS = deinterleaver viterbi output_band
 export SPARE_DOMAIN_GROUPS = clk_sample:2 clk_out:2 clk_reg:2
-# The floorplan check holds the layout to these counts and to the farthest that a logic cell
-# may lie from its nearest group (Manhattan, um). Both follow from the pitch.
-export SPARE_GROUPS = front_end:15 deinterleaver:4 register_file:2 viterbi:9 output_band:3
-export SPARE_SPREAD = 280
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the tree too, so a leaf cluster holds 8 sinks at most.

@@ -29,19 +29,10 @@ puts [format "core: %.2f x %.2f um at (%.2f, %.2f), %d rows" \
   [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] [llength [$block getRows]]]
 
 # MACROS
-# Positions are the floorplan's, in um from the core origin, after the outline was sized
-# for 56%: the right-hand SRAMs stay on the east edge of the core and the top row on its
-# north edge, and the deinterleaver channel keeps its 200 um. Every SRAM keeps its pin
-# edge (the bottom edge at R0) toward a logic channel, so nothing is rotated.
-set macro_plan {
-  u_deint/bank2/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0  1107  R0
-  u_deint/bank3/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437  1107  R0
-  u_deint/bank0/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist     0   790  MX
-  u_deint/bank1/u_macro      RM_IHPSG13_1P_256x32_c2_bm_bist   437   790  MX
-  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1057     0  MX
-  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist 1057   643  R0
-  u_outbuf/ram/u_macro       RM_IHPSG13_2P_512x32_c2_bm_bist  1156  1005  R0
-}
+# MACRO_PLACES gives each SRAM's lower-left corner in um from the core origin, and its
+# orientation.
+set macro_plan $::env(MACRO_PLACES)
+if {[llength $macro_plan] == 0 || [llength $macro_plan] % 5} { flow_error "MACRO_PLACES is not a list of five fields a macro" }
 
 set macros {}
 foreach inst [$block getInsts] {

@@ -1,13 +1,7 @@
-# PLACES OF RELEASE 1.0
-# The chip's floorplan holds the abstract of release 1.0, so every signal pin keeps its
-# 1.0 place, read from PIN_PLACES (written by scripts/pin_places.py from the 1.0 layout).
-# Release 1.0 chose them inside these windows, in um from the core origin: clocks and
-# resets at fixed places on the south edge (clk_sample at 40 beside the sample capture,
-# clk_core at 980 near the middle of its domain, clk_out and clk_reg at the east end),
-# test pins from 120 to 800 on the south edge, samples from 40 to 240 on the west edge
-# where the front end starts, the output stream from 790 to 970 on the east edge between
-# survivor bank 0 and the output buffer, and the register port from 860 to 1151 on the
-# north edge between deinterleaver bank 3 and the output buffer.
+# PIN PLACES
+# Every signal pin is placed from PIN_PLACES, one line a pin. The landscape table keeps
+# the places of release 1.0, which the chip holds, and the portrait table is written from
+# it edge by edge (scripts/outline_pins.py), in the same order along each edge.
 set table [open $::env(PIN_PLACES)]
 set placed {}
 while {[gets $table line] >= 0} {
@@ -25,5 +19,5 @@ foreach port [get_ports *] {
   set name [get_full_name $port]
   if {$name ni $placed} { lappend unplaced $name }
 }
-if {[llength $unplaced]} { flow_error "no 1.0 place for the ports [lsort $unplaced]" }
-puts "pins: [llength $placed] signal pins at their places of release 1.0"
+if {[llength $unplaced]} { flow_error "no place in $::env(PIN_PLACES) for the ports [lsort $unplaced]" }
+puts "pins: [llength $placed] signal pins placed from $::env(PIN_PLACES)"

@@ -7,15 +7,15 @@ set scan_masters [lmap pair $::env(SCAN_FLOPS) { lindex [split $pair :] 1 }]
 
 # CORE RESET SYNCHRONIZER
 # The core reset fans out to thousands of registers around the SRAM strips. Its
-# synchronizer is fixed at the die center so that the buffered tree from it reaches every
-# register within one core cycle.
+# synchronizer is fixed at CORE_RESET_PLACE, near the middle of the core, so that the
+# buffered tree from it reaches every register within one core cycle.
 set pattern "^[string map {/ {[./]}} $::env(CORE_RESET_SYNC)]\[./\]"
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set x [expr {[$core xMin] + (([$die xMin] + [$die xMax]) / 2 - [$core xMin]) / $site_width * $site_width}]
-set y [expr {[$core yMin] + (([$die yMin] + [$die yMax]) / 2 - [$core yMin]) / $row_height * $row_height}]
+lassign $::env(CORE_RESET_PLACE) place_x place_y
+set x [expr {[$core xMin] + [dbu $place_x] / $site_width * $site_width}]
+set y [expr {[$core yMin] + [dbu $place_y] / $row_height * $row_height}]
 set found 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![regexp $pattern [$inst getName]]} continue

@@ -15,27 +15,6 @@ set chain_plan {clk_core 5 clk_sample 1 clk_out 1 clk_reg 1}
 set spare_region_least 1
 set spare_domain_plan {clk_sample 2 clk_out 2 clk_reg 2}
 
-# Macro positions in um from the core origin, with their orientations.
-set macro_plan {
-  u_deint/bank2/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist     0  1107  R0
-  u_deint/bank3/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist   437  1107  R0
-  u_deint/bank0/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist     0   790  MX
-  u_deint/bank1/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist   437   790  MX
-  u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist  1057     0  MX
-  u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist  1057   643  R0
-  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist  1156  1005  R0
-}
-
-# Port groups: edge and window in um from the core origin along that edge.
-set pin_plan {
-  {sample_i[*] sample_q[*] sample_valid}                       left      0   790
-  {out_data[*] out_sop out_channel[*] out_valid out_ready}     right   761  1005
-  {reg_addr[*] reg_wdata[*] reg_req reg_write reg_rdata[*] reg_ack} top  854  1157
-  {clk_* rst_* test_mode scan_en scan_in[*] scan_out[*]}       bottom    0  1057
-  clk_sample                                                   bottom    0   100
-  clk_core                                                     bottom  950  1050
-}
-
 set misses 0
 proc miss {message} {
   global misses
@@ -65,6 +44,13 @@ proc setting {name} {
   }
   return [dict get $settings $name]
 }
+
+# Macro places and orientations, and the edge and window of each port group, are the
+# outline's.
+set macro_plan [setting MACRO_PLACES]
+if {[llength $macro_plan] % 5} { miss "MACRO_PLACES is not a list of five fields a macro" }
+set pin_plan [setting PIN_WINDOWS]
+if {[llength $pin_plan] % 4} { miss "PIN_WINDOWS is not a list of four fields a group" }
 
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL} {
   if {[setting $name] ni $signal_layers} { miss "$name is [setting $name], outside Metal1 to Metal5" }
@@ -214,8 +200,9 @@ foreach {patterns side from to} $pin_plan {
   }
 }
 
-# PLACES OF RELEASE 1.0
-# The chip holds the 1.0 abstract, so every signal pin must sit at its place in PIN_PLACES.
+# PIN PLACES
+# Every signal pin must sit at its place in PIN_PLACES, which for the landscape outline are
+# the places of release 1.0 that the chip holds.
 set places [setting PIN_PLACES]
 if {$places ne "" && ![file readable $places]} {
   miss "PIN_PLACES $places cannot be read"
@@ -236,12 +223,12 @@ if {$places ne "" && ![file readable $places]} {
     set at_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set pin_layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
     if {abs($at_x - $x) > 0.001 || abs($at_y - $y) > 0.001 || $pin_layer ne $layer} {
-      miss [format "port %s lies at (%.3f, %.3f) on %s, not at its 1.0 place (%.3f, %.3f) on %s" \
+      miss [format "port %s lies at (%.3f, %.3f) on %s, not at its place (%.3f, %.3f) on %s" \
         $name $at_x $at_y $pin_layer $x $y $layer]
     }
   }
   close $table
-  puts "pins: $listed ports compared with their 1.0 places"
+  puts "pins: $listed ports compared with their places in $places"
 }
 
 # LAYERS

@@ -100,17 +100,14 @@ set plan_file [required_file VIEW_PIN_PLAN]
 if {$tech_lef eq "" || $block_lef eq ""} { finish }
 say "read: $block_lef over $tech_lef"
 
-# PIN PLAN
-set pin_plan {}
+# SIGNAL LAYERS
 set signal_layers {}
 if {$plan_file ne ""} {
   set file [open $plan_file]
   set text [read $file]
   close $file
-  set pin_plan [plan_value $text pin_plan]
   set signal_layers [plan_value $text signal_layers]
 }
-if {[llength $pin_plan] == 0 || [llength $pin_plan] % 4} { miss "no pin plan could be read from $plan_file" }
 if {[llength $signal_layers] == 0} { miss "no signal layers could be read from $plan_file" }
 
 # SETTINGS
@@ -125,12 +122,14 @@ if {$settings_file ne ""} {
     }
   }
 }
-foreach name {DIE_AREA CORE_AREA PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL} {
+foreach name {DIE_AREA CORE_AREA PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_WINDOWS} {
   if {![dict exists $settings $name]} {
     miss "$name is not set in $settings_file"
     dict set settings $name ""
   }
 }
+set pin_plan [dict get $settings PIN_WINDOWS]
+if {[llength $pin_plan] % 4} { miss "PIN_WINDOWS in $settings_file is not a list of four fields a group" }
 lassign [dict get $settings DIE_AREA] die_x die_y
 lassign [dict get $settings CORE_AREA] core_x core_y
 if {![string is double -strict $die_x] || ![string is double -strict $core_x]} {
