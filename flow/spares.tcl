@@ -301,12 +301,33 @@ foreach entry $::env(SPARE_DOMAIN_GROUPS) {
       }
       if {!$served} { lappend unserved [list $x $y] }
     }
-    if {![llength $unserved]} { flow_error "$clock has no flops to place a spare group by" }
-    set median_x [median [lmap point $unserved { lindex $point 0 }]]
-    set median_y [median [lmap point $unserved { lindex $point 1 }]]
-    lassign [lindex [lsort -integer -index 2 [lmap point $unserved {
-      list {*}$point [distance {*}$point $median_x $median_y]
-    }]] 0] x y
+    if {[llength $unserved]} {
+      set median_x [median [lmap point $unserved { lindex $point 0 }]]
+      set median_y [median [lmap point $unserved { lindex $point 1 }]]
+      lassign [lindex [lsort -integer -index 2 [lmap point $unserved {
+        list {*}$point [distance {*}$point $median_x $median_y]
+      }]] 0] x y
+    } else {
+      # Every flop of a small domain can lie within reach of its first group. The next one
+      # then goes to the flop farthest from the domain's groups.
+      set farthest -1
+      foreach flop $flops {
+        lassign $flop inst domain flop_x flop_y
+        if {$domain ne $clock} continue
+        set nearest {}
+        foreach group $groups {
+          if {[dict get $group domain] ne $clock} continue
+          set gap [distance $flop_x $flop_y [dict get $group x] [dict get $group y]]
+          if {$nearest eq {} || $gap < $nearest} { set nearest $gap }
+        }
+        if {$nearest ne {} && $nearest > $farthest} {
+          set farthest $nearest
+          set x $flop_x
+          set y $flop_y
+        }
+      }
+      if {$farthest < 0} { flow_error "$clock has no flops to place a spare group by" }
+    }
     set region [region_of $x $y]
     if {$region eq ""} { flow_error "the $clock flops at [place_text $x $y] lie in no region of SPARE_REGIONS" }
     lappend groups [dict create x $x y $y region $region origin domain domain $clock near [near_counts $x $y] \
