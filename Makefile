@@ -410,6 +410,21 @@ check-floorplan-spare-bad: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt 
 	grep -F 'MISS: flop spare_viterbi_2_flop is in no chain and is no spare' $(FLOW_DIR)/logs/check_floorplan_spare_bad.log
 	grep -E 'floorplan check: [0-9]+ misses' $(FLOW_DIR)/logs/check_floorplan_spare_bad.log
 
+# WORST PATHS THROUGH SOME PINS
+# PATHS_THROUGH names pins (such as an SRAM's read data), read on the database of PATHS_STAGE
+# at the slow corner with placement parasitics.
+PATHS_STAGE ?= 3_spares
+PATHS_THROUGH ?= u_outbuf.ram.u_macro/A_DOUT*
+PATHS_COUNT ?= 10
+PATHS_REPORT = $(FLOW_DIR)/reports/$(PATHS_STAGE)_paths.txt
+
+.PHONY: stage-paths
+stage-paths: $(FLOW_DIR)/$(PATHS_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/reports
+	CORNERS=slow PATHS_STAGE=$(PATHS_STAGE) PATHS_THROUGH='$(PATHS_THROUGH)' PATHS_COUNT=$(PATHS_COUNT) \
+	  $(PNR) scripts/stage_paths.tcl > $(PATHS_REPORT) 2>&1 || { tail -n 20 $(PATHS_REPORT); exit 1; }
+	@sed -n '/^paths through/,/^$$/p' $(PATHS_REPORT); grep -A12 '^Endpoint' $(PATHS_REPORT) | head -n 40
+
 # CLOCK TREES AND UTILIZATION
 CLOCK_CORNERS = slow fast
 CLOCK_REPORT = $(FINAL_DIR)/reports/6_final_clocks
