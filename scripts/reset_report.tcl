@@ -130,9 +130,17 @@ proc tree_root {sync} {
   set most 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp $pattern [$inst getName]] || ![is_register $inst] || [output_net $inst] eq ""} continue
-    foreach iterm [loads_of [output_net $inst]] {
+    # Repair may buffer the synchronizer's output ahead of its output cell (a slew buffer
+    # in the portrait layout), so buffers on the way are passed through.
+    set loads [loads_of [output_net $inst]]
+    while {[llength $loads]} {
+      set loads [lassign $loads iterm]
       set cell [$iterm getInst]
-      if {[is_register $cell] || [is_buffer $cell] || [output_net $cell] eq ""} continue
+      if {[is_buffer $cell] && [output_net $cell] ne ""} {
+        lappend loads {*}[loads_of [output_net $cell]]
+        continue
+      }
+      if {[is_register $cell] || [output_net $cell] eq ""} continue
       set count [reset_pins_behind [output_net $cell]]
       if {$count > $most} {
         set best $cell
