@@ -295,13 +295,16 @@ views-compare-bad: $(COMPARE_INPUTS)
 	grep -F 'MISS: fast out_ready clk_out hold fall: view' $(VIEW_LOGS)/compare_timing_views_bad.log
 	grep -F 'timing view comparison: FAIL' $(VIEW_LOGS)/compare_timing_views_bad.log
 
-# VIEWS AGAINST RELEASE 1.2
-# The chip holds the abstract of release 1.2, so the LEF's outline and pins must equal it. The
-# timing views change with the clock trees. Every value that differs from the 1.2 views is
-# listed, and a pin or arc in one and not the other, or a line that cannot be read, fails.
+# VIEWS AGAINST EARLIER RELEASES
+# The chip holds the landscape abstract of release 1.2, so the LEF's outline and pins must
+# equal it. The timing views change with the clock trees and the flow. Every value that
+# differs from the views of release 1.4, the last landscape base, is listed, and a pin or arc
+# in one and not the other, or a line that cannot be read, fails. The portrait outline is new
+# and has no reference.
 RELEASE_VIEWS = tests/cases/views_1_2
+LIBERTY_VIEWS = tests/cases/views_1_4
 RELEASE_BAD_VIEWS = $(VIEW_DIR)/bad/release_1_2
-release_lib_pairs = $(foreach corner,slow typ fast,--view $(corner) $(RELEASE_VIEWS)/$(DESIGN_TOP)_$(corner).lib $(1)/$(DESIGN_TOP)_$(corner).lib)
+release_lib_pairs = $(foreach corner,slow typ fast,--view $(corner) $(2)/$(DESIGN_TOP)_$(corner).lib $(1)/$(DESIGN_TOP)_$(corner).lib)
 
 .PHONY: views-lef-pins views-lef-pins-bad views-lib-compare views-lib-compare-bad
 
@@ -325,10 +328,10 @@ views-lef-pins-bad: scripts/compare_lef_pins.py
 
 views-lib-compare: $(addprefix $(VIEW_DIR)/$(DESIGN_TOP)_,slow.lib typ.lib fast.lib) scripts/compare_liberty_views.py
 	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
-	python3 scripts/compare_liberty_views.py --cell $(DESIGN_TOP) $(call release_lib_pairs,$(VIEW_DIR)) \
-	  --report $(VIEW_REPORTS)/liberty_1_2.txt > $(VIEW_LOGS)/liberty_1_2.log 2>&1 \
-	  || { cat $(VIEW_LOGS)/liberty_1_2.log; exit 1; }
-	@cat $(VIEW_LOGS)/liberty_1_2.log
+	python3 scripts/compare_liberty_views.py --cell $(DESIGN_TOP) $(call release_lib_pairs,$(VIEW_DIR),$(LIBERTY_VIEWS)) \
+	  --report $(VIEW_REPORTS)/liberty_1_4.txt > $(VIEW_LOGS)/liberty_1_4.log 2>&1 \
+	  || { cat $(VIEW_LOGS)/liberty_1_4.log; exit 1; }
+	@cat $(VIEW_LOGS)/liberty_1_4.log
 
 # Copies of the 1.2 views must fail: the slow one without out_valid, the typical one with the
 # hold arc of out_ready on the falling clock edge, and the fast one with a line of no Liberty form.
@@ -340,7 +343,7 @@ views-lib-compare-bad: scripts/compare_liberty_views.py
 	  $(RELEASE_VIEWS)/$(DESIGN_TOP)_typ.lib > $(RELEASE_BAD_VIEWS)/$(DESIGN_TOP)_typ.lib
 	awk '{print} /^    area : / {print "    area 2113118.403"}' \
 	  $(RELEASE_VIEWS)/$(DESIGN_TOP)_fast.lib > $(RELEASE_BAD_VIEWS)/$(DESIGN_TOP)_fast.lib
-	python3 scripts/compare_liberty_views.py --cell $(DESIGN_TOP) $(call release_lib_pairs,$(RELEASE_BAD_VIEWS)) \
+	python3 scripts/compare_liberty_views.py --cell $(DESIGN_TOP) $(call release_lib_pairs,$(RELEASE_BAD_VIEWS),$(RELEASE_VIEWS)) \
 	  --report $(VIEW_LOGS)/bad/liberty_1_2.txt > $(VIEW_LOGS)/bad/liberty_1_2.log 2>&1 \
 	  && { echo "views-lib-compare-bad: the comparison passed views with a pin and an arc missing"; exit 1; } || true
 	grep -F 'MISS: slow pin out_valid of the reference is missing' $(VIEW_LOGS)/bad/liberty_1_2.log
@@ -813,7 +816,13 @@ early: $(FLOW_DIR)/3_spares.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_DIR)/early
 
 ci: bench-check filter-check filter-check-bad acs-check acs-check-bad gate-enables-bad synth-registers-bad spares \
-  check-floorplan check-floorplan-bad check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early
+  check-floorplan check-floorplan-bad check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early \
+  ci-portrait
+
+# The portrait outline is placed and its floorplan checked, from the same netlist.
+.PHONY: ci-portrait
+ci-portrait:
+	$(MAKE) --no-print-directory OUTLINE=portrait spares check-floorplan utilization-check
 
 # POWER BY KIND, UNIT AND ACTIVITY
 # The instance table of sign-off's power check, summed by cell kind and by unit, and the
@@ -1178,8 +1187,11 @@ eco-memtest-ir: eco eco-sources
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command over every check of the
 # configuration. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
-OWN_CHECKS = scan-check x-check clock-report spare-report utilization views-compare views-read views-read-bad \
-  views-lef-pins views-lef-pins-bad views-lib-compare views-lib-compare-bad memtest-ir
+OWN_CHECKS = scan-check x-check check-floorplan clock-report reset-report spare-report utilization views-compare \
+  views-read views-read-bad memtest-ir base-check
+ifeq ($(OUTLINE),landscape)
+OWN_CHECKS += views-lef-pins views-lef-pins-bad views-lib-compare views-lib-compare-bad
+endif
 SIGNOFF_FLAGS ?=
 # SOURCES OF A METAL-ONLY CHANGE
 # The RTL, bench and model of the base stay as they are. A change comes as patches in eco/,
