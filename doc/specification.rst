@@ -1319,6 +1319,102 @@ taking the chip's straps to run east to west every 150 um, VDD at y = 100,
 fed only where its own straps cross.
 
 
+Portrait derivative
+-------------------
+
+``wigeon_demod_portrait`` is the same netlist hardened for a portrait slot.
+It keeps the landscape core area on its side, with the landscape margins on
+each axis, so its die stays within the specification's die goal. Everything
+else in this section holds for it, except the outline, the macro places, the
+regions and the pin places below. ``make OUTLINE=portrait`` builds it from
+``flow/portrait.mk`` into ``build/portrait``.
+
+.. list-table:: Portrait outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 1,288.72 x 1,899.92 um (2,448,465 um2)
+   * - core
+     - 1,228.80 x 1,840.86 um (2,560 sites x 487 rows), origin (29.76,
+       30.24) um as in the landscape block
+   * - long edges
+     - west and east
+
+The data runs from south to north. The front end fills the full width below
+y 539, the deinterleaver banks stand against the west edge with their channel
+between the rows, and the survivor banks stand above them with the ACS channel
+between. The output band lies east of the Viterbi stack, and the output buffer
+takes the north-east corner, against the north and east core edges with its
+pins facing south. Nothing is rotated. A strip of eleven rows (41.6 um between
+the halos) runs under the buffer's whole pin edge, joined to the output band
+on its east and to the register file on its west, because 147 of the buffer's
+pins lie above survivor bank 0.
+
+.. list-table:: Portrait macro placement (core coordinates, as built)
+   :header-rows: 1
+
+   * - Macro
+     - Position (um)
+     - Orientation
+     - Pins face
+   * - deinterleaver bank 0, bank 1
+     - (0, 559.44), (436.80, 559.44)
+     - MX
+     - north, into the deinterleaver channel
+   * - deinterleaver bank 2, bank 3
+     - (0, 876.96), (436.80, 876.96)
+     - R0
+     - south, into the deinterleaver channel
+   * - survivor 1
+     - (0, 1,039.50)
+     - MX
+     - north, into the ACS channel
+   * - survivor 0
+     - (0, 1,417.50)
+     - R0
+     - south, into the ACS channel
+   * - output buffer
+     - (542.88, 1,617.84)
+     - R0
+     - south, into the strip and the output band
+
+.. list-table:: Portrait regions (core coordinates)
+   :header-rows: 1
+
+   * - Region
+     - Extent (um)
+   * - front end
+     - y 0 to 539.44 across the full width, and x 853.44 to 1,228.80 up to
+       y 1,019.50 (frame synchronizer and quantizer)
+   * - deinterleaver channel
+     - x 0 to 853.44, y 678.22 to 876.96 (198.7 um high)
+   * - ACS channel
+     - x 0 to 784.48, y 1,158.28 to 1,417.50 (259.2 um high)
+   * - output band
+     - x 784.48 to 1,228.80, y 1,019.50 to 1,556.28, and the strip under the
+       output buffer
+   * - register file
+     - x 0 to 542.88 from y 1,556.28 up, under the north pins
+
+The core's centre falls inside deinterleaver bank 3, so the core reset
+synchronizer sits in the deinterleaver channel just below that bank's halo,
+at (614.4, 846.7) um.
+
+Every interface keeps its edge and its pin order. ``scripts/outline_pins.py``
+writes ``flow/portrait_pin_places.txt`` from the landscape table. The west
+pins keep their places. The output stream moves 525 um north, to 1,480 to
+1,496 um beside the output band, and the register port 720 um west, to 141
+to 431 um over the register file. The south edge is scaled by 0.63 about the
+core origin with the pitch kept, which puts ``clk_sample`` at 25 um near the
+south-west corner and ``clk_core`` at 617 um near the middle.
+
+The grid keeps its layers, widths and pitches. The chip's TopMetal2 straps
+are taken to run east to west every 150 um as over the landscape block, VDD
+at y = 100, 400, ... 1,600 um and VSS at y = 250, 550, ... 1,750 um.
+
+
 Budgets
 =======
 

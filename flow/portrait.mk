@@ -27,7 +27,7 @@ export MACRO_PLACES = \
   u_deint/bank3/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist   437   877  R0 \
   u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist     0  1040  MX \
   u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist     0  1419  R0 \
-  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist  542.88 1621  R0
+  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist  542.88 1617.84  R0
 
 # The core's centre falls inside deinterleaver bank 3, so the core reset synchronizer sits
 # in the channel just below its halo, about 70 um south of the centre.

@@ -13,7 +13,8 @@ parser.add_argument("--shift", nargs=2, action="append", default=[], metavar=("E
                     help="move every pin of an edge along it by UM")
 parser.add_argument("--scale", nargs=2, action="append", default=[], metavar=("EDGE", "FACTOR"),
                     help="scale the places of an edge about the core origin, keeping the pitch")
-parser.add_argument("--pitch", type=float, default=0.96, help="least distance between pins of an edge")
+parser.add_argument("--pitch", nargs=2, type=float, default=(0.96, 0.84), metavar=("X", "Y"),
+                    help="least distance between pins along the south and north edges, and along the others")
 parser.add_argument("--grid", nargs=2, type=float, default=(0.48, 0.42), metavar=("X", "Y"),
                     help="track pitch across and along the rows, from the die origin")
 args = parser.parse_args()
@@ -73,6 +74,7 @@ for edge in EDGES:
     pins = [row for row in rows if edges[row[0]] == edge]
     along = 3 if edge in ("left", "right") else 2
     pitch_grid = grid_y if along == 3 else grid_x
+    least = args.pitch[1] if along == 3 else args.pitch[0]
     origin = origin_y if along == 3 else origin_x
     limit = die_height if along == 3 else die_width
     pins.sort(key=lambda row: row[along])
@@ -84,8 +86,8 @@ for edge in EDGES:
         if edge in scales:
             value = origin + (value - origin) * scales[edge]
         value = snap(value + shifts.get(edge, 0.0), pitch_grid)
-        if value < last + args.pitch - 1e-6:
-            value = last + args.pitch
+        if value < last + least - 1e-6:
+            value = last + least
         last = value
         if not 0 < value < limit:
             sys.exit(f"outline_pins: pin {row[0]} would lie at {value:.3f}, off the {edge} edge")

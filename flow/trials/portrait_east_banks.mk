@@ -7,7 +7,7 @@ export MACRO_PLACES = \
   u_deint/bank3/u_macro       RM_IHPSG13_1P_256x32_c2_bm_bist  812.16  877  R0 \
   u_viterbi/survivor1/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist     0  1040  MX \
   u_viterbi/survivor0/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist     0  1419  R0 \
-  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist  542.88 1621  R0
+  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist  542.88 1617.84  R0
 export SPARE_REGIONS = \
   front_end     {0 0 1228.80 539.44 0 539.44 374.88 1019.50} \
   deinterleaver {374.88 539.44 1228.80 1019.50} \
