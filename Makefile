@@ -369,7 +369,7 @@ readme-image: $(FLOW_DIR)/6_final.def scripts/layout_image.tcl
 	  $(OPENROAD) scripts/layout_image.tcl > $(FLOW_DIR)/logs/readme_image.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/readme_image.log; exit 1; }
 
-# The floorplan coloured by unit, committed beside the run records. The synthesis counts by
+# The floorplan coloured by unit, committed (UNIT_IMAGE of the outline). The synthesis counts by
 # unit are added to the table when synthesis has written them.
 PYTHON_EXE ?= python3
 UNIT_REPORT = $(FLOW_DIR)/reports/6_final_units.txt
@@ -378,7 +378,7 @@ unit-picture: $(FLOW_DIR)/6_final.def scripts/unit_picture.py
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(PYTHON_EXE) scripts/unit_picture.py --def $< $(addprefix --lef ,$(PLATFORM_CELL_LEF) $(MACRO_LEFS)) \
 	  $(addprefix --synthesis-units ,$(wildcard $(SYNTH_DIR)/cells_by_unit.rpt)) \
-	  --image runs/floorplan_units.png --report $(UNIT_REPORT) > $(FLOW_DIR)/logs/unit_picture.log 2>&1 \
+	  --image $(UNIT_IMAGE) --report $(UNIT_REPORT) > $(FLOW_DIR)/logs/unit_picture.log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/unit_picture.log; exit 1; }
 	@cat $(UNIT_REPORT)
 
@@ -638,11 +638,12 @@ acs-check: $(ACS_DIR)/obj/Vacs_array_tb $(ACS_VECTORS)
 
 # A copy of the array in which slot 18 loads 130 instead of 128 into its upper metric, that
 # of state 50, must fail on that start metric. Every waiting slot loads its upper metric on
-# one source line, so the edit puts a condition on the slot number there.
+# one source line, so the edit puts a condition on the slot number there. The shadow of the
+# metric takes the same edit, or its comparison would stop the run before the model's.
 $(ACS_DIR)/bad/acs_array.v: rtl/acs_array.v
 	@mkdir -p $(@D)
-	sed "/begin : waiting/,/end/ s/upper <= 10'd128;/upper <= (n == 18) ? 10'd130 : 10'd128;/" $< > $@
-	@if [ "$$(grep -c "10'd130" $@)" != 1 ]; then \
+	sed "/begin : waiting/,/end/ s/upper\(_shadow\)\{0,1\} <= 10'd128;/upper\1 <= (n == 18) ? 10'd130 : 10'd128;/" $< > $@
+	@if [ "$$(grep -c "10'd130" $@)" != 2 ]; then \
 	  echo "acs-check-bad: the upper start metric of the waiting slots was not found in $<"; exit 1; fi
 
 $(ACS_DIR)/bad/obj/Vacs_array_tb: rtl/clock_gate.v rtl/acs_unit.v $(ACS_DIR)/bad/acs_array.v $(ACS_BENCH) rtl/wigeon_demod.v
@@ -656,24 +657,29 @@ acs-check-bad: $(ACS_DIR)/bad/obj/Vacs_array_tb $(ACS_VECTORS)
 	grep -F 'acs-check: block 0 start, state 50 holds 130, the model 128' $(ACS_DIR)/bad/check.log
 	grep -E '^acs-check: FAIL, [0-9]+ of [0-9]+ values differ from the model' $(ACS_DIR)/bad/check.log
 
-# GATE ENABLE ASSERTIONS
+# GATE ENABLE COMPARISONS
 # Each case takes one term out of a fine-grain gate's enable in a copy of the sources. The
-# short run on the copy must then fail on the assertions of that gate's registers.
+# short run on the copy must then fail on the shadow comparisons of that gate's registers:
+# path metrics, delay line and decisions against their 1.3 shadows, and the survivor word
+# against the word that 1.3's masked writes leave.
 GATE_BAD_DIR = $(BUILD)/gate_enables_bad
 GATE_BAD_TEST = registers
 GATE_BAD_CASES = acs_init acs_results held
 
 GATE_BAD_FILE_acs_init = rtl/acs_array.v
 GATE_BAD_SED_acs_init = s/group_open\[c\] = init | enable/group_open[c] = enable/
-GATE_BAD_SAYS_acs_init = 'u_acs\.slot\[[0-9]+\]\.lower_within_gate' 'u_acs\.slot\[[0-9]+\]\.upper_within_gate'
+GATE_BAD_SAYS_acs_init = 'u_acs\.slot\[[0-9]+\]\.lower is [0-9a-fxz]+, its shadow [0-9a-fxz]+, at [0-9.]+ ns' \
+  'u_acs\.slot\[[0-9]+\]\.upper is [0-9a-fxz]+, its shadow [0-9a-fxz]+, at [0-9.]+ ns'
 
 GATE_BAD_FILE_acs_results = rtl/acs_array.v
 GATE_BAD_SED_acs_results = s/results_open = enable;/results_open = enable \& ~group[0];/
-GATE_BAD_SAYS_acs_results = 'u_acs\.results_within_gate'
+GATE_BAD_SAYS_acs_results = 'u_acs\.delayed is [0-9a-fxz]+, its shadow [0-9a-fxz]+, at [0-9.]+ ns' \
+  'u_acs\.decisions is [0-9a-fxz]+, its shadow [0-9a-fxz]+, at [0-9.]+ ns'
 
 GATE_BAD_FILE_held = rtl/viterbi_decoder.v
 GATE_BAD_SED_held = s/\(held_open = group_write & survivor_group\[g\]\);/\1 \& (g != 3);/
-GATE_BAD_SAYS_held = 'u_viterbi\.hold\[3\]\.held_within_gate'
+GATE_BAD_SAYS_held = 'u_viterbi\.survivor0\[[0-9a-fxz]+\] is written as [0-9a-fxz]+, its 1\.3 word [0-9a-fxz]+ \(groups 00001000 differ\)' \
+  'u_viterbi\.survivor1\[[0-9a-fxz]+\] is written as [0-9a-fxz]+, its 1\.3 word [0-9a-fxz]+ \(groups 00001000 differ\)'
 
 .PHONY: gate-enables-bad
 

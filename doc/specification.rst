@@ -802,11 +802,17 @@ none (the tool notes in ``tools/log_excerpts.rst``, "Synthesis").
   for the delay line and decisions, and the survivor write of its group for a
   holding flop. Their own enables took 15,239 um2 of synthesized cells
   (1,132,188 against 1,116,949 um2), which the area budget of 56% in the
-  release 1.2 die could not hold. At each of these gates an RTL assertion,
-  read by the simulator and not by synthesis, checks that every load that
-  the function needs falls inside the enable, and ``make gate-enables-bad``
-  shows each assertion failing with its enable narrowed. In scan test the
-  gates are open, so these registers then load every cycle.
+  release 1.2 die could not hold. In simulation, every gated register of the
+  ACS array is compared in each cycle with a shadow register on the ungated
+  clock that loads by its release 1.3 load condition, and each survivor word
+  is compared at its write with the word that release 1.3's eight masked
+  writes would leave at that address. The comparisons stand under
+  ``ifndef SYNTHESIS``, so synthesis and the equivalence check never read
+  them, and they are off in reset and in test mode. A register gated
+  narrower than its 1.3 load condition on purpose would be compared only in
+  the cycles that use its value. ``make gate-enables-bad`` shows each kind of
+  comparison failing with its gate's enable narrowed. In scan test the gates
+  are open, so these registers then load every cycle.
 - A gate in front of registers with an asynchronous reset also opens while its
   domain is in reset. The reset value then loads even in a two-state
   simulation that starts in reset.

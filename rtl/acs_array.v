@@ -3,6 +3,7 @@ module acs_array #(
     parameter ACS_UNITS = 16
 ) (
     input  wire                    clk,
+    input  wire                    rst_n,            // shadow comparisons alone
     input  wire                    test_mode,
     input  wire                    init,             // load the block's start metrics
     input  wire                    enable,           // compute one group of states
@@ -126,11 +127,6 @@ module acs_array #(
                     lower <= new_lower[10*LANE +: 10];
             end
 
-            lower_within_gate : assert property (
-                @(posedge clk)
-                (init | enable & group[SOURCE]) |-> group_open[SOURCE]
-            );
-
             if (SOURCE == GROUPS - 1) begin : direct
                 always @(posedge group_clk[TARGET]) begin
                     if (init)
@@ -147,13 +143,51 @@ module acs_array #(
                 end
             end
 
-            upper_within_gate : assert property (
-                @(posedge clk)
-                (init | enable & group[TARGET]) |-> group_open[TARGET]
-            );
-
             assign metrics[10*n +: 10]       = lower;
             assign metrics[320 + 10*n +: 10] = upper;
+
+`ifndef SYNTHESIS
+            // SHADOWS
+            reg [9:0] lower_shadow;
+            reg [9:0] upper_shadow;
+
+            always @(posedge clk) begin
+                if (init)
+                    lower_shadow <= (n == 0) ? 10'd0 : 10'd128;
+                else if (enable & group[SOURCE] | test_mode)
+                    lower_shadow <= new_lower[10*LANE +: 10];
+                else if (!rst_n)
+                    lower_shadow <= lower;
+            end
+
+            if (SOURCE == GROUPS - 1) begin : direct_shadow
+                always @(posedge clk) begin
+                    if (init)
+                        upper_shadow <= 10'd128;
+                    else if (enable & group[TARGET] | test_mode)
+                        upper_shadow <= new_upper[10*LANE +: 10];
+                    else if (!rst_n)
+                        upper_shadow <= upper;
+                end
+            end else begin : waiting_shadow
+                always @(posedge clk) begin
+                    if (init)
+                        upper_shadow <= 10'd128;
+                    else if (enable & group[TARGET] | test_mode)
+                        upper_shadow <= delayed[STAGE*TAP + 10*LANE +: 10];
+                    else if (!rst_n)
+                        upper_shadow <= upper;
+                end
+            end
+
+            assert property (matches_shadow(1'b1, lower, lower_shadow))
+                else $error("%m.lower is %h, its shadow %h, at %0.3f ns", $sampled(lower), $sampled(lower_shadow),
+                            $realtime);
+
+            assert property (matches_shadow(1'b1, upper, upper_shadow))
+                else $error("%m.upper is %h, its shadow %h, at %0.3f ns", $sampled(upper), $sampled(upper_shadow),
+                            $realtime);
+`endif
         end
     endgenerate
 
@@ -177,9 +211,39 @@ module acs_array #(
     always @(posedge results_clk)
         decisions <= {decision_upper, decision_lower};
 
-    results_within_gate : assert property (
-        @(posedge clk)
-        enable |-> results_open
-    );
+`ifndef SYNTHESIS
+    // SHADOW COMPARISONS
+    // Each gated register is compared in every cycle with a shadow on the ungated clock that loads by
+    // the register's load condition of release 1.3. Test mode opens every gate, so the shadows load on
+    // every edge too and the comparisons are off. The registers have no reset, so in reset the shadows
+    // take their values. A register that is gated narrower than its 1.3 load condition on purpose
+    // (operand isolation, say) is compared only in the cycles that use its value, given as the first
+    // argument in place of 1'b1.
+    property matches_shadow(used, value, shadow);
+        @(posedge clk) disable iff (!rst_n || test_mode)
+        used |-> value === shadow;
+    endproperty
+
+    reg [STAGES*STAGE-1:0] delayed_shadow;
+    reg [ACS_UNITS-1:0]    decisions_shadow;
+
+    always @(posedge clk) begin
+        if (enable | test_mode) begin
+            delayed_shadow   <= {delayed[0 +: STAGE*(STAGES-1)], new_upper};
+            decisions_shadow <= {decision_upper, decision_lower};
+        end else if (!rst_n) begin
+            delayed_shadow   <= delayed;
+            decisions_shadow <= decisions;
+        end
+    end
+
+    assert property (matches_shadow(1'b1, delayed, delayed_shadow))
+        else $error("%m.delayed is %h, its shadow %h, at %0.3f ns", $sampled(delayed), $sampled(delayed_shadow),
+                    $realtime);
+
+    assert property (matches_shadow(1'b1, decisions, decisions_shadow))
+        else $error("%m.decisions is %h, its shadow %h, at %0.3f ns", $sampled(decisions), $sampled(decisions_shadow),
+                    $realtime);
+`endif
 
 endmodule

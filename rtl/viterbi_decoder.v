@@ -158,6 +158,7 @@ module viterbi_decoder #(
         .ACS_UNITS (ACS_UNITS)
     ) u_acs (
         .clk            (clk),
+        .rst_n          (rst_n),
         .test_mode      (test_mode),
         .init           (acs_init),
         .enable         (acs_enable),
@@ -190,11 +191,6 @@ module viterbi_decoder #(
 
             always @(posedge held_clk)
                 held <= decisions;
-
-            held_within_gate : assert property (
-                @(posedge clk)
-                (group_write & survivor_group[g]) |-> held_open
-            );
 
             assign word_lower[g*ACS_UNITS/2 +: ACS_UNITS/2] = held[ACS_UNITS/2-1:0];
             assign word_upper[g*ACS_UNITS/2 +: ACS_UNITS/2] = held[ACS_UNITS-1:ACS_UNITS/2];
@@ -253,6 +249,55 @@ module viterbi_decoder #(
     );
 
     assign bist_read_data = {survivor_data1, survivor_data0};
+
+`ifndef SYNTHESIS
+    // WORDS OF THE MASKED WRITES
+    // The holding flops have no counterpart in release 1.3, which wrote each group's decisions into the
+    // group's lanes with a masked write. A model of both banks takes those writes, and every whole word
+    // written must equal what they leave at its address, this cycle's group included.
+    localparam LANES = ACS_UNITS / 2;
+
+    reg  [63:0]       survivor_model0 [0:255];
+    reg  [63:0]       survivor_model1 [0:255];
+    wire [31:0]       model_lanes;
+    wire [63:0]       model_mask = {model_lanes, model_lanes};
+    wire [63:0]       model_data = {{GROUPS{decisions[ACS_UNITS-1:LANES]}}, {GROUPS{decisions[LANES-1:0]}}};
+    wire [63:0]       model_word0 = survivor_model0[survivor_address] & ~model_mask | model_data & model_mask;
+    wire [63:0]       model_word1 = survivor_model1[survivor_address] & ~model_mask | model_data & model_mask;
+    wire [63:0]       written_word = {word_upper, word_lower};
+    wire [GROUPS-1:0] groups_differing0;
+    wire [GROUPS-1:0] groups_differing1;
+
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : model_group
+            assign model_lanes[g*LANES +: LANES] = {LANES{survivor_group[g]}};
+
+            assign groups_differing0[g] = {written_word[32 + g*LANES +: LANES], written_word[g*LANES +: LANES]}
+                                          !== {model_word0[32 + g*LANES +: LANES], model_word0[g*LANES +: LANES]};
+            assign groups_differing1[g] = {written_word[32 + g*LANES +: LANES], written_word[g*LANES +: LANES]}
+                                          !== {model_word1[32 + g*LANES +: LANES], model_word1[g*LANES +: LANES]};
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (survivor_write[0])
+            survivor_model0[survivor_address] <= model_word0;
+        if (survivor_write[1])
+            survivor_model1[survivor_address] <= model_word1;
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+                     word_write[0] |-> written_word === model_word0)
+        else $error("%m.survivor0[%h] is written as %h, its 1.3 word %h (groups %b differ), at %0.3f ns",
+                    $sampled(survivor_address), $sampled(written_word), $sampled(model_word0),
+                    $sampled(groups_differing0), $realtime);
+
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+                     word_write[1] |-> written_word === model_word1)
+        else $error("%m.survivor1[%h] is written as %h, its 1.3 word %h (groups %b differ), at %0.3f ns",
+                    $sampled(survivor_address), $sampled(written_word), $sampled(model_word1),
+                    $sampled(groups_differing1), $realtime);
+`endif
 
     // TRACEBACK
     traceback u_traceback (

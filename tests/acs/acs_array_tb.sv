@@ -14,6 +14,7 @@ module acs_array_tb #(
 
   // CLOCK AND DESIGN
   logic                 clk = 1'b0;
+  logic                 rst_n = 1'b0;
   logic                 init = 1'b0;
   logic                 enable = 1'b0;
   logic [GROUPS-1:0]    group = GROUPS'(1);
@@ -26,6 +27,7 @@ module acs_array_tb #(
     .ACS_UNITS (ACS_UNITS)
   ) dut (
     .clk            (clk),
+    .rst_n          (rst_n),
     .test_mode      (1'b0),
     .init           (init),
     .enable         (enable),
@@ -144,6 +146,7 @@ module acs_array_tb #(
     block = -1;
     step = 0;
     repeat (2) @(negedge clk);
+    rst_n = 1'b1;
 
     for (int r = 0; r < count; r++) begin
       if (is_block[r]) begin

@@ -341,8 +341,8 @@ What was not checked, or was found weak, in release 1.4:
   core skew of 0.506 ns leaves little room below 0.6 ns.
 - The gated registers of the ACS array and the survivor word's holding flops
   have no enables of their own, so their function depends on their gates.
-  The gate assertions and the locked bench cover that, and in scan test
-  these registers load every cycle.
+  The shadow comparisons in simulation and the locked bench cover that, and
+  in scan test these registers load every cycle.
 - Glitch power is not in the power figures: the workload's activity comes
   from a run without cell delays.
 - The flywheel took 50 cells of 7 spare groups in release 1.3. On the 1.4
@@ -419,7 +419,7 @@ placed DEF.
 | `make signoff` | the whole flow, the own checks (scan shift, X after reset, clock report, spare report, utilization, timing views against the netlist, the views as read by integration, LEF and Liberty views against release 1.2, power and IR at the memory test's activity) and the sign-off command over every check of the configuration |
 | `make eco-signoff` | the same for a metal-only change on this base, with the change's own configuration |
 | `make power-table`, `make power-activity` | sign-off's power check alone, summed by cell kind and unit, and the SRAM accesses, gate enables and ungated flops of the workload (`POWER_RUN=DIR` reads an earlier run) |
-| `make gate-enables-bad` | the bench run `registers` on copies of the RTL with a new gate's enable narrowed, each of which must fail its assertions |
+| `make gate-enables-bad` | the bench run `registers` on copies of the RTL with a new gate's enable narrowed, each of which must fail its registers' shadow comparisons |
 | `make reset-report`, `make cell-kinds` | the reset and scan enable trees level by level, and the layout's cells by kind |
 | `make spare-report` | every spare group with its place, clock and cells, its flop's insertion at both corners, and the farthest logic cell from a group |
 | `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
