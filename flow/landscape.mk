@@ -5,6 +5,8 @@ OUTLINE_NAME = $(DESIGN_TOP)
 BASE_RECORD ?= runs/base_digests.txt
 BASE_INSTANCES ?= runs/base_instances.txt
 
+UNIT_IMAGE = runs/floorplan_units.png
+
 # FLOORPLAN
 # The core is 3,837 sites by 325 rows (1,841.76 x 1,228.50 um), sized for 56% from the
 # cell area of the first whole sign-off run (730,868 um2 of cells beside 534,965 um2 of

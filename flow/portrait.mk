@@ -6,6 +6,8 @@ OUTLINE_NAME = $(DESIGN_TOP)_portrait
 BASE_RECORD ?= runs/portrait_base_digests.txt
 BASE_INSTANCES ?= runs/portrait_base_instances.txt
 
+UNIT_IMAGE = doc/portrait_units.png
+
 # FLOORPLAN
 # The core is 2,560 sites by 487 rows (1,228.80 x 1,840.86 um), the landscape's area within
 # one row. The margins on each axis are the landscape's (59.92 um in x, 59.06 um in y), which
