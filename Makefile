@@ -511,9 +511,9 @@ utilization-bad: $(LANDSCAPE_SETTINGS)
 	grep -F 'utilization bound: FAIL' $(FLOW_DIR)/logs/utilization_bad.log
 
 # RESET TREES
-# Each stated reset tree with its driver, depth, cells and fanout by level, and the latest
-# arrival, largest slew and least recovery and removal slack at its reset pins, timed as in
-# the clock report.
+# Each stated reset tree with its driver, depth, cells and fanout by level, the latest arrival
+# and least recovery and removal slack at its reset pins, and the largest slew at any pin of
+# its nets against RESET_TREE_MAX_SLEW, timed as in the clock report.
 RESET_REPORT = $(FINAL_DIR)/reports/6_final_resets
 .PHONY: reset-report reset-report-bad
 reset-report: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS)
@@ -526,10 +526,11 @@ reset-report: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS)
 	done; exit $$status
 
 # A copy of the final DEF with one core reset pin moved behind a buffer of its own must fail
-# on that buffer and on the pin's depth, and the routed trees held to one level less than
-# built must fail as deeper than stated.
+# on that buffer and on the pin's depth, the routed trees held to one level less than built
+# must fail as deeper than stated, and a slew bound below the built slews must fail on it.
 RESET_BAD_DEF = $(FINAL_DIR)/bad/6_final_reset_rebuffered.def
 RESET_BAD_TREES = $(patsubst u_clock/u_core_reset:%,u_clock/u_core_reset:3,$(RESET_TREES))
+RESET_BAD_SLEW = 0.05
 reset-report-bad: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) scripts/rebuffer_pin.py
 	@mkdir -p $(FINAL_DIR)/logs $(dir $(RESET_BAD_DEF))
 	python3 scripts/rebuffer_pin.py --prefix reset_tree_core_reset_1_ --pin RESET_B --buffer sg13g2_buf_1 \
@@ -549,6 +550,13 @@ reset-report-bad: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) scripts/rebuffer_pin.py
 	grep -E 'MISS: core_reset: buffer reset_tree_core_reset_[0-9_]+ at level 4 is deeper than the stated 3 levels' \
 	  $(FINAL_DIR)/logs/reset_report_shallow.log
 	grep -F 'reset report: FAIL' $(FINAL_DIR)/logs/reset_report_shallow.log
+	RESET_CORNER=slow RESET_DEF=$< RESET_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_slow.spef RESET_TREE_MAX_SLEW=$(RESET_BAD_SLEW) \
+	  RESET_REPORT=$(FINAL_DIR)/reports/reset_slew_bound.txt $(OPENROAD) scripts/reset_report.tcl \
+	  > $(FINAL_DIR)/logs/reset_report_slew_bound.log 2>&1 \
+	  && { echo "reset-report-bad: the report passed slews over the bound"; exit 1; } || true
+	grep -E 'MISS: core_reset: slew [0-9.]+ ns at \S+ is over the bound of $(RESET_BAD_SLEW) ns' \
+	  $(FINAL_DIR)/logs/reset_report_slew_bound.log
+	grep -F 'reset report: FAIL' $(FINAL_DIR)/logs/reset_report_slew_bound.log
 
 # CELLS BY KIND
 # Ties, repair buffers, hold cells, clock buffers and the other kinds of a layout, with their

@@ -63,18 +63,25 @@ export MAX_ROUTING_LAYER = Metal5
 # Each synchronizer drives its reset pins through a tree of the depth given after its name,
 # with at most RESET_TREE_FANOUT loads a net and the cells of RESET_TREE_CELLS by level from
 # the leaves up (runs/reset_trees.rst). The depth is the least that the pin count allows,
-# so every pin of a tree sees the same number of buffers.
+# so every pin of a tree sees the same number of buffers. With leaves smaller than buf_8,
+# the layout tool found the nets above the leaves open to a pulse from switching neighbours.
 export RESET_TREES = u_clock/u_core_reset:4 u_clock/u_reg_reset:3 u_clock/u_out_reset:2 u_clock/u_sample_reset:2 \
   u_clock/u_sample_pin_reset:0
 export RESET_TREE_FANOUT = 8
-export RESET_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8
+export RESET_TREE_CELLS = sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8
+# The reset report fails a tree with a slew above this bound (ns) at any pin of its nets, at
+# either corner. It keeps 10% under 0.595 ns, the slow corner's tightest limit (the SRAM
+# inputs), although the cells' own limit is 2.507 ns.
+export RESET_TREE_MAX_SLEW = 0.536
 
 # SCAN ENABLE TREE
-# The scan flops' enable pins hang on an inverter tree from the port, of the depth after the
-# port's name, with the fanout of the reset trees.
+# The scan flops' enable pins hang on an inverter tree of the depth after the port's name,
+# with the fanout of the reset trees. The cells are given by level from the leaves up, and
+# the one after the last level is the port buffer at the pin, which keeps the port's load
+# that of an ordinary input.
 export SCAN_ENABLE_TREE = scan_en:6
 export SCAN_ENABLE_PINS = SCE
-export SCAN_ENABLE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8
+export SCAN_ENABLE_CELLS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_buf_2
 
 # SPARE CELLS
 # One group is 16 cells and 205.0 um2, with two tie-high and two tie-low cells for its 26

@@ -97,7 +97,7 @@ foreach bterm [$block getBTerms] {
   }
   if {[llength $loads] != 1} continue
   set inst [[lindex $loads 0] getInst]
-  if {[reset_passes $inst] eq "buffer" && ![string match input* [$inst getName]]} {
+  if {[reset_passes $inst] eq "buffer" && ![string match input* [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     incr held_port_buffers
   }

@@ -86,7 +86,7 @@ proc reset_root {sync} {
 
 # One level of the tree over items, returning the new buffers as items of the level above.
 proc reset_subtree {prefix cells fanout items level} {
-  global reset_tree_made reset_tree_objects
+  global reset_tree_made reset_tree_objects reset_tree_upper_nets
   set capacity [expr {int(pow($fanout, $level - 1))}]
   set children [expr {($level == 1) ? 1 : ([llength $items] + $capacity - 1) / $capacity}]
   set block [ord::get_db_block]
@@ -114,6 +114,7 @@ proc reset_subtree {prefix cells fanout items level} {
   lassign [centre_of $loads] x y
   place_near $inst $x $y
   lappend reset_tree_objects $inst $net
+  if {$level > 1} { lappend reset_tree_upper_nets $net }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} { set input $iterm }
   }
@@ -123,9 +124,10 @@ proc reset_subtree {prefix cells fanout items level} {
 # A tree of the given depth from root_net to the pins, in place of the buffers and inverters
 # that served them. Inverting levels must come in pairs.
 proc build_tree {prefix root_net pins old_cells depth cells fanout} {
-  global reset_tree_objects
+  global reset_tree_objects reset_tree_upper_nets
   set block [ord::get_db_block]
   set reset_tree_objects {}
+  set reset_tree_upper_nets {}
   if {[llength $pins] > pow($fanout, $depth)} {
     flow_error "[$root_net getName] drives [llength $pins] pins, more than $depth levels of $fanout can hold"
   }
@@ -166,25 +168,37 @@ proc build_tree {prefix root_net pins old_cells depth cells fanout} {
 }
 
 proc build_reset_tree {sync depth} {
-  global reset_tree_objects
+  global reset_tree_objects reset_tree_upper_nets
   set block [ord::get_db_block]
   set name [reset_tree_name $sync]
   set root [reset_root $sync]
   set root_net [reset_output $root]
   set fanout $::env(RESET_TREE_FANOUT)
   set cells $::env(RESET_TREE_CELLS)
+  set top_cell [lindex $cells [expr {min($depth, [llength $cells]) - 1}]]
   set found [reset_fanout $root_net]
   set pins [dict get $found pins]
   set removed [build_tree reset_tree_${name}_ $root_net $pins [dict get $found cells] $depth $cells $fanout]
+  set spaced [concat [list $root_net] $reset_tree_upper_nets]
 
-  # Other loads on the root net move behind a buffer of their own where they would crowd the
-  # tree's top buffer off the net.
+  # ROOT NET
+  # The synchronizer's output cell is a small multiplexer, and a pulse coupled onto its net
+  # resets the whole domain. The net therefore keeps two loads beside it, the tree's top
+  # buffer and a buffer for the logic that reads the reset, so that no long wire hangs on the
+  # weak driver. Both buffers are held as built, because the repairs shrank the logic buffer
+  # to the smallest cell on its long net.
+  lassign [$root getLocation] root_x root_y
   set others {}
   foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && ![string match reset_tree_${name}_* [[$iterm getInst] getName]]} { lappend others $iterm }
+    if {![$iterm isInputSignal] || $iterm in $pins} continue
+    if {[string match reset_tree_${name}_* [[$iterm getInst] getName]]} {
+      place_near [$iterm getInst] $root_x $root_y
+    } else {
+      lappend others $iterm
+    }
   }
-  if {[llength $others] + ($depth > 0) > $fanout} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] reset_logic_$name]
+  if {[llength $others] && $depth > 0} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $top_cell] reset_logic_$name]
     set net [odb::dbNet_create $block reset_logic_${name}_net]
     foreach iterm $others {
       $iterm disconnect
@@ -193,26 +207,61 @@ proc build_reset_tree {sync depth} {
     foreach iterm [$buffer getITerms] {
       if {[$iterm isOutputSignal]} { $iterm connect $net } elseif {[$iterm isInputSignal]} { $iterm connect $root_net }
     }
-    lassign [$root getLocation] x y
-    place_near $buffer $x $y
+    place_near $buffer $root_x $root_y
+    lappend spaced $net
+    lappend reset_tree_objects $buffer $net
   }
   foreach object [concat $reset_tree_objects [list $root_net]] { $object setDoNotTouch 1 }
-  puts [format "reset tree %-18s from %s (%s), %d pins, %d levels, %d old buffers removed" $name [$root getName] \
-    [[$root getMaster] getName] [llength $pins] $depth $removed]
+
+  # SPACING
+  # The root net, the logic net and every net above the leaves get double spacing.
+  foreach net $spaced { assign_ndr -ndr [reset_spacing_rule] -net [$net getName] }
+  puts [format "reset tree %-18s from %s (%s), %d pins, %d levels, %d old buffers removed, %d logic loads, %d nets spaced" \
+    $name [$root getName] [[$root getMaster] getName] [llength $pins] $depth $removed [llength $others] [llength $spaced]]
 }
 
-# The scan enable port drives the scan flops' enable pins through a tree of its own.
+proc reset_spacing_rule {} {
+  set name reset_spacing
+  if {[[ord::get_db_block] findNonDefaultRule $name] eq "NULL"} { create_ndr -name $name -spacing *2 }
+  return $name
+}
+
+# The scan enable port drives the scan flops' enable pins through a tree of its own. The cell
+# after the tree's levels in SCAN_ENABLE_CELLS is the port buffer, placed at the pin, and the
+# tree's top cell stands beside it and drives the long wire to the rest of the tree. The port
+# then loads one small cell, as an ordinary input does.
 proc build_scan_enable_tree {port depth} {
   global reset_tree_objects
-  set bterm [[ord::get_db_block] findBTerm $port]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { flow_error "no port $port" }
+  set cells $::env(SCAN_ENABLE_CELLS)
+  if {[llength $cells] <= $depth} { flow_error "SCAN_ENABLE_CELLS names no port buffer after the $depth levels of $port" }
   set net [$bterm getNet]
   set found [reset_fanout $net $::env(SCAN_ENABLE_PINS)]
   set removed [build_tree scan_tree_${port}_ $net [dict get $found pins] [dict get $found cells] $depth \
-    $::env(SCAN_ENABLE_CELLS) $::env(RESET_TREE_FANOUT)]
-  foreach object $reset_tree_objects { $object setDoNotTouch 1 }
-  puts [format "scan enable tree %s, %d pins, %d levels, %d old buffers removed" $port [llength [dict get $found pins]] \
-    $depth $removed]
+    [lrange $cells 0 [expr {$depth - 1}]] $::env(RESET_TREE_FANOUT)]
+
+  # PORT BUFFER
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells $depth]] scan_tree_${port}_port]
+  set buffered [odb::dbNet_create $block scan_tree_${port}_port_net]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $buffered
+    if {[string match scan_tree_${port}_${depth}_* [[$iterm getInst] getName]]} { place_near [$iterm getInst] $pin_x $pin_y }
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { $iterm connect $buffered } elseif {[$iterm isInputSignal]} { $iterm connect $net }
+  }
+  place_near $buffer $pin_x $pin_y
+
+  foreach object [concat $reset_tree_objects [list $buffer $buffered]] { $object setDoNotTouch 1 }
+  puts [format "scan enable tree %s, %d pins, %d levels, %d old buffers removed, port buffer %s" $port \
+    [llength [dict get $found pins]] $depth $removed [[$buffer getMaster] getName]]
 }
 
 # Nets of the present reset trees, which placement must not buffer before the trees are built.
@@ -239,3 +288,4 @@ proc reset_tree_nets {} {
 
 set reset_tree_made {}
 set reset_tree_objects {}
+set reset_tree_upper_nets {}

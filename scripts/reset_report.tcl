@@ -12,9 +12,14 @@ if {![info exists ::env(RESET_CORNER)] || $::env(RESET_CORNER) ni {slow fast}} {
 set corner $::env(RESET_CORNER)
 set lib_files_name [string toupper $corner]_LIB_FILES
 foreach name [list RESET_DEF RESET_SPEF RESET_REPORT SDC PLATFORM_TECH_LEF PLATFORM_CELL_LEF MACRO_LEFS $lib_files_name \
-    RESET_TREES RESET_TREE_FANOUT RESET_TREE_CELLS ANTENNA_DIODE TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT] {
+    RESET_TREES RESET_TREE_FANOUT RESET_TREE_CELLS RESET_TREE_MAX_SLEW ANTENNA_DIODE TIEHI_CELL_AND_PORT \
+    TIELO_CELL_AND_PORT] {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { give_up "$name is not set" }
 }
+if {![string is double -strict $::env(RESET_TREE_MAX_SLEW)] || $::env(RESET_TREE_MAX_SLEW) <= 0} {
+  give_up "RESET_TREE_MAX_SLEW is no slew: $::env(RESET_TREE_MAX_SLEW)"
+}
+set slew_bound $::env(RESET_TREE_MAX_SLEW)
 set lib_files $::env($lib_files_name)
 foreach file [concat $::env(RESET_DEF) $::env(RESET_SPEF) $::env(SDC) $::env(PLATFORM_TECH_LEF) \
     $::env(PLATFORM_CELL_LEF) $::env(MACRO_LEFS) $lib_files] {
@@ -164,6 +169,12 @@ proc pin_figures {iterm} {
   list [expr {max($rise, $fall)}] $slew $recovery $removal
 }
 
+proc pin_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "" || [catch {get_property $pin slew_max} slew] || ![string is double -strict $slew]} { return "" }
+  return $slew
+}
+
 # TREES
 # Level 1 is the buffer next to the synchronizer. The stated cells are listed from the leaves
 # up, so the cell at level d of a tree of depth L is the (L - d + 1)th, the last one above the
@@ -179,10 +190,12 @@ lappend lines "Reset trees at the $corner corner, func mode, propagated clocks, 
 lappend lines "Layout $::env(RESET_DEF)"
 lappend lines "Parasitics $::env(RESET_SPEF)"
 lappend lines "Stated: fanout at most $fanout_limit a net, cells by level from the leaves up: $stated_cells"
+lappend lines "Bound: slew at most $slew_bound ns at every pin of a tree's nets"
 lappend lines ""
 lappend lines [format "%-18s %-30s %6s %6s %6s %9s %9s %9s %9s  %s" tree driver pins stated levels "arrival" "slew" \
   "recovery" "removal" result]
 set level_lines {}
+set slew_lines {}
 foreach entry $::env(RESET_TREES) {
   lassign [split $entry :] sync depth
   if {![string is integer -strict $depth] || $depth < 0} { give_up "RESET_TREES entry $entry has no depth" }
@@ -195,10 +208,14 @@ foreach entry $::env(RESET_TREES) {
     continue
   }
 
-  # Walk the tree from the root net, level by level.
+  # Walk the tree from the root net, level by level. The slew is taken at every load of the
+  # tree's nets, the buffers and the root's other loads too, so that a slow net above the
+  # leaves counts as well.
   set levels {}
   set pin_levels {}
   set timing {}
+  set worst_slew ""
+  set worst_slew_pin ""
   set queue [list [list [output_net $root] 0]]
   while {[llength $queue]} {
     set queue [lassign $queue item]
@@ -209,6 +226,14 @@ foreach entry $::env(RESET_TREES) {
     }
     foreach iterm $loads {
       set inst [$iterm getInst]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set slew [pin_slew $iterm]
+      if {$slew eq ""} {
+        miss "$name: no slew at $pin_name"
+      } elseif {$worst_slew eq "" || $slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin $pin_name
+      }
       if {[is_reset_pin $iterm]} {
         dict lappend pin_levels $level [$inst getName]
         dict set pins_seen "[$inst getName]/[[$iterm getMTerm] getName]" $name
@@ -246,12 +271,15 @@ foreach entry $::env(RESET_TREES) {
     }
   }
   if {!$pin_count} { miss "$name: no reset pin behind [$root getName]" }
+  if {$worst_slew ne "" && $worst_slew > $slew_bound} {
+    miss [format "%s: slew %.3f ns at %s is over the bound of %s ns" $name $worst_slew $worst_slew_pin $slew_bound]
+  }
   set found_levels [lsort -integer [dict keys $pin_levels]]
   set level_text [expr {[llength $found_levels] == 1 ? [lindex $found_levels 0] : [join $found_levels ,]}]
   set result [expr {[llength $misses] > $before ? "FAIL" : "PASS"}]
   if {[llength $timing]} {
     set arrival [tcl::mathfunc::max {*}[lmap figures $timing { lindex $figures 0 }]]
-    set slew [tcl::mathfunc::max {*}[lmap figures $timing { lindex $figures 1 }]]
+    set slew $worst_slew
     set recovery [tcl::mathfunc::min {*}[lmap figures $timing { lindex $figures 2 }]]
     set removal [tcl::mathfunc::min {*}[lmap figures $timing { lindex $figures 3 }]]
     lappend lines [format "%-18s %-30s %6d %6d %6s %9.3f %9.3f %9.3f %9.3f  %s" $name \
@@ -262,6 +290,9 @@ foreach entry $::env(RESET_TREES) {
       $level_text - - - - $result]
   }
 
+  if {$worst_slew ne ""} {
+    lappend slew_lines [format "%-18s largest slew %.3f ns at %s" $name $worst_slew $worst_slew_pin]
+  }
   set root_loads [llength [loads_of [output_net $root]]]
   lappend level_lines [format "%-18s level 0  %-36s fanout %d" $name "[$root getName] [[$root getMaster] getName]" \
     $root_loads]
@@ -319,9 +350,10 @@ foreach inst [$block getInsts] {
 }
 if {$stray} { miss "$stray reset pins lie on no stated tree" }
 
-lappend lines "" "Arrival and slew are the latest and largest at the tree's reset pins, recovery and removal the"
-lappend lines "least slack there, all in ns. Levels are counted from the synchronizer's output cell (level 0)."
-lappend lines "" {*}$level_lines ""
+lappend lines "" "Arrival is the latest at the tree's reset pins, slew the largest at any pin of its nets, and"
+lappend lines "recovery and removal the least slack at the reset pins, all in ns. Levels are counted from the"
+lappend lines "synchronizer's output cell (level 0)."
+lappend lines "" {*}$level_lines "" {*}$slew_lines ""
 if {[llength $misses]} {
   lappend lines {*}$misses
   lappend lines "reset report: FAIL, [llength $misses] misses"

@@ -196,6 +196,43 @@ x-check-bad:
 	$(call check_fails,$(XCHECK_DIR)/bad/rtl.log,x-check: out_valid = [xX] at,--top x_check_tb \
 	    $(filter-out rtl/output_buffer.v,$(DESIGN_RTL)) $(XCHECK_DIR)/bad/output_buffer.v tests/scan/x_check_tb.sv)
 
+# CROSSTALK WARNINGS
+# The repairs of placement, of the clock tree step and of global routing warn where switching
+# neighbours could flip a net ahead of a set or reset pin (RSZ-9971), or push an SRAM input
+# over its slew limit (RSZ-9973). Every such warning of every stage log is listed with the net
+# that it names, and one that names a reset or clock net fails. CROSSTALK_DIR may name another
+# layout's folder, with CROSSTALK_REPORT outside it.
+CROSSTALK_STAGES = 1_floorplan 2_1_scan 2_2_stitch 3_place 3_spares 4_cts 5_1_grt 5_2_route 6_final
+CROSSTALK_DIR ?= $(FLOW_DIR)
+CROSSTALK_REPORT ?= $(CROSSTALK_DIR)/reports/crosstalk_warnings.txt
+CROSSTALK_BAD_DIR = $(BUILD)/crosstalk_bad
+CROSSTALK_COUNT = tclsh tools/crosstalk_warnings.tcl --reset-pins 'RESET_B SET_B' --clock-pins 'CLK A_CLK B_CLK' \
+  --buffers 'sg13g2_buf_* sg13g2_inv_*' --buffer-input A
+crosstalk_stages = $(foreach stage,$(CROSSTALK_STAGES),--stage $(stage) $(1)/logs/$(stage).log $(CROSSTALK_DIR)/$(stage).def)
+
+.PHONY: crosstalk-warnings crosstalk-warnings-bad
+
+crosstalk-warnings:
+	$(CROSSTALK_COUNT) --report $(CROSSTALK_REPORT) $(call crosstalk_stages,$(CROSSTALK_DIR))
+
+# A copy of the stage logs in which global routing warns on the register reset's top net, and
+# gives a warning in no known form, must fail on both.
+crosstalk-warnings-bad:
+	@rm -rf $(CROSSTALK_BAD_DIR)
+	mkdir -p $(CROSSTALK_BAD_DIR)/logs
+	cp $(addprefix $(CROSSTALK_DIR)/logs/,$(addsuffix .log,$(CROSSTALK_STAGES))) $(CROSSTALK_BAD_DIR)/logs/
+	echo '[WARNING RSZ-9971] Switching neighbours could flip 1 net(s) ahead of set or reset pins:' \
+	  'reset_tree_reg_reset_3_1_net may move by 0.65 of the supply. Stronger drivers, buffers or space for the wires cure it.' \
+	  >> $(CROSSTALK_BAD_DIR)/logs/5_1_grt.log
+	echo '[WARNING RSZ-9971] Switching neighbours could flip reset_tree_reg_reset_3_1_net.' >> $(CROSSTALK_BAD_DIR)/logs/5_1_grt.log
+	$(CROSSTALK_COUNT) --report $(CROSSTALK_BAD_DIR)/crosstalk_warnings.txt $(call crosstalk_stages,$(CROSSTALK_BAD_DIR)) \
+	  > $(CROSSTALK_BAD_DIR)/count.log 2>&1 && { echo "crosstalk-warnings-bad: the count passed a warning on a reset net"; exit 1; } || true
+	grep -F 'MISS: 5_1_grt: RSZ-9971 names the reset net reset_tree_reg_reset_3_1_net (0.65 of the supply, 1 in all)' \
+	  $(CROSSTALK_BAD_DIR)/count.log
+	grep -F 'MISS: 5_1_grt: cannot read the warning: [WARNING RSZ-9971] Switching neighbours could flip reset_tree_reg_reset_3_1_net.' \
+	  $(CROSSTALK_BAD_DIR)/count.log
+	grep -E '^crosstalk warnings: FAIL, [0-9]+ misses' $(CROSSTALK_BAD_DIR)/count.log
+
 # TOOL VERSIONS
 # One name=version line per tool, as its version command prints it, for comparison with the
 # Versions table of README.rst. A tool that is missing, fails or prints more than one line
