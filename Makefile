@@ -1201,8 +1201,8 @@ eco-memtest-ir: eco eco-sources
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command over every check of the
 # configuration. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
-OWN_CHECKS = scan-check x-check check-floorplan clock-report reset-report spare-report utilization views-compare \
-  views-read views-read-bad memtest-ir base-check
+OWN_CHECKS = scan-check x-check check-floorplan clock-report reset-report reset-report-bad spare-report utilization \
+  crosstalk-warnings crosstalk-warnings-bad views-compare views-read views-read-bad memtest-ir base-check
 ifeq ($(OUTLINE),landscape)
 OWN_CHECKS += views-lef-pins views-lef-pins-bad views-lib-compare views-lib-compare-bad
 endif
