@@ -926,7 +926,7 @@ BASE_LAYOUT = --def $(FLOW_DIR)/6_final.def --gds $(FLOW_DIR)/6_final.gds --layo
 
 base-record: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 	python3 scripts/base_digest.py write $(BASE_LAYOUT) --record $(BASE_RECORD) --instances $(BASE_INSTANCES) \
-	  --command 'make base-record'
+	  --command 'make base-record OUTLINE=$(OUTLINE)'
 
 base-check: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(BASE_DIR)

@@ -35,6 +35,12 @@ export MACRO_PLACES = \
 # in the channel just below its halo, about 70 um south of the centre.
 export CORE_RESET_PLACE = 614.4 848
 
+# RESET TREES
+# The core tree's top net runs about 450 um each way to its two level-3 buffers, and with
+# buf_8 there the layout tool warned that switching neighbours could flip it (0.65 of the
+# supply). With buf_16 at the two upper levels no stage warns.
+export RESET_TREE_CELLS = sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16
+
 # PINS
 # Written from the landscape table by scripts/outline_pins.py (command in the table): west
 # pins unchanged, the output stream moved 525 um north beside the output band, the register
