@@ -5,30 +5,28 @@ SHELL := /bin/bash
 
 # OUTLINE
 # The landscape block is the default build. The portrait derivative is hardened from the same
-# synthesized netlist in a folder of its own, with its own sign-off configuration.
+# synthesized netlist in a folder of its own, with its own sign-off configuration. TRIAL=NAME
+# takes the settings of flow/trials/NAME.mk over the outline's and builds in a folder of its
+# own, with a copy of that file beside the layout. Every stage also records its settings in
+# its .sum file. The folders are set ahead of the includes, whose rules name them.
+BUILD ?= build
 OUTLINE ?= landscape
 ifeq ($(filter $(OUTLINE),landscape portrait),)
 $(error OUTLINE is '$(OUTLINE)', not landscape or portrait)
 endif
+TRIAL ?=
+TRIAL_FILE = $(if $(TRIAL),flow/trials/$(TRIAL).mk)
+OUTLINE_BUILD = $(BUILD)$(if $(filter portrait,$(OUTLINE)),/portrait)$(if $(TRIAL),/trials/$(TRIAL))
+FLOW_DIR = $(OUTLINE_BUILD)/flow
 
 include tools/tools.mk
 include flow/config.mk
 include flow/$(OUTLINE).mk
-
-# TRIALS
-# TRIAL=NAME takes the settings of flow/trials/NAME.mk over the outline's and builds in a
-# folder of its own, with a copy of that file beside the layout. Every stage also records
-# its settings in its .sum file.
-TRIAL ?=
-TRIAL_FILE = $(if $(TRIAL),flow/trials/$(TRIAL).mk)
 ifneq ($(TRIAL),)
 include $(TRIAL_FILE)
-OUTLINE_BUILD := $(OUTLINE_BUILD)/trials/$(TRIAL)
 endif
-
 include flow/eco.mk
 
-FLOW_DIR = $(OUTLINE_BUILD)/flow
 # The hand-off views and the checks of a final layout read it from here. A metal-only change
 # points this at its own folder, so that the stage rules of the base never run there.
 FINAL_DIR = $(FLOW_DIR)

@@ -1,6 +1,5 @@
 # OUTLINE
 # The block as the chip of release 1.0 holds it: long edges north and south.
-OUTLINE_BUILD = $(BUILD)
 OUTLINE_NAME = $(DESIGN_TOP)
 BASE_RECORD ?= runs/base_digests.txt
 BASE_INSTANCES ?= runs/base_instances.txt

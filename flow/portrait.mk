@@ -1,7 +1,6 @@
 # OUTLINE
 # The derivative for a portrait slot: the landscape core area turned on its side, long
 # edges west and east, from the same synthesized netlist.
-OUTLINE_BUILD = $(BUILD)/portrait
 OUTLINE_NAME = $(DESIGN_TOP)_portrait
 BASE_RECORD ?= runs/portrait_base_digests.txt
 BASE_INSTANCES ?= runs/portrait_base_instances.txt
