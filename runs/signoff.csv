@@ -9,16 +9,16 @@ wigeon_demod,bench_sample_loss_seen_cycles,62.1
 wigeon_demod,bench_unconfirmed_packets,0
 wigeon_demod,bench_uw_frames_lost,0
 wigeon_demod,bench_weak_bit_errors,0
-wigeon_demod,cell_area_um2,725043
+wigeon_demod,cell_area_um2,728921
 wigeon_demod,core_area_um2,2.2626e+06
 wigeon_demod,die_area_um2,2.44853e+06
 wigeon_demod,excepted_endpoints,2036
 wigeon_demod,exceptions,22
-wigeon_demod,hold_slack_ns,0.037587
+wigeon_demod,hold_slack_ns,0.036845
 wigeon_demod,max_delays_ns,222.01
 wigeon_demod,period_ns,8.4918
-wigeon_demod,power_mw,19.3795
-wigeon_demod,setup_slack_ns,0.219734
+wigeon_demod,power_mw,19.6774
+wigeon_demod,setup_slack_ns,0.264642
 wigeon_demod,synth_cells,35730
 wigeon_demod,timed_endpoints,27939
-wigeon_demod,wire_length_um,1.92169e+06
+wigeon_demod,wire_length_um,1.9238e+06
