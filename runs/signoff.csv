@@ -22,3 +22,26 @@ wigeon_demod,setup_slack_ns,0.264642
 wigeon_demod,synth_cells,35730
 wigeon_demod,timed_endpoints,27939
 wigeon_demod,wire_length_um,1.9238e+06
+wigeon_demod_portrait,bench_cycles,137350
+wigeon_demod_portrait,bench_decode_margin_cycles,5724
+wigeon_demod_portrait,bench_decode_mbps,14
+wigeon_demod_portrait,bench_flywheel_checks,38
+wigeon_demod_portrait,bench_power_from_ns,0
+wigeon_demod_portrait,bench_power_to_ns,1.16405e+06
+wigeon_demod_portrait,bench_sample_loss_seen_cycles,62.1
+wigeon_demod_portrait,bench_unconfirmed_packets,0
+wigeon_demod_portrait,bench_uw_frames_lost,0
+wigeon_demod_portrait,bench_weak_bit_errors,0
+wigeon_demod_portrait,cell_area_um2,729501
+wigeon_demod_portrait,core_area_um2,2.26205e+06
+wigeon_demod_portrait,die_area_um2,2.44846e+06
+wigeon_demod_portrait,excepted_endpoints,2036
+wigeon_demod_portrait,exceptions,22
+wigeon_demod_portrait,hold_slack_ns,0.0178
+wigeon_demod_portrait,max_delays_ns,222.01
+wigeon_demod_portrait,period_ns,8.4918
+wigeon_demod_portrait,power_mw,19.5602
+wigeon_demod_portrait,setup_slack_ns,0.236652
+wigeon_demod_portrait,synth_cells,35730
+wigeon_demod_portrait,timed_endpoints,27939
+wigeon_demod_portrait,wire_length_um,2.07e+06
