@@ -14,7 +14,9 @@ turn, and its five findings (R16 to R20) changed its section. Revision 1.3, the
 frame synchronizer flywheel as a metal-only change, was reviewed next, and its
 five findings (R21 to R25) changed its section. Revision 1.4, the power
 recovery on a new base with the flywheel rolled in, was reviewed last, and its
-five findings (R26 to R30) changed its section.
+five findings (R26 to R30) changed its section. Revision 1.5, the portrait
+derivative and the hand-off corrections to both outlines, was reviewed last,
+and its four findings (R31 to R34) changed its section.
 
 Runs named "bench run" are runs of the top-level testbench
 (``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``). Runs named "1.3 bench
@@ -447,3 +449,55 @@ built floorplan.
        pin comparison.
      - ``make views-compare`` against the netlist and the comparison with the
        1.2 views and LEF (``runs/views_1_4.rst``)
+   * - R31
+     - The plan kept release 1.4 as the landscape build and also changed it.
+       The ``scan_en`` port buffer, the reset trees' drive and the spacing of
+       the reset roots change the landscape layout, so ``make base-check``
+       would fail against the 1.4 record and a metal-only change for a chip
+       that carries 1.4 could not be made from main.
+     - high
+     - The landscape layout of release 1.5 is a new all-layer base with its
+       own record. A metal-only change on release 1.4 is made from the 1.4
+       release commit 5c6bc32, whose ``make`` rebuilds that base and compares
+       it with its record. The corrections as a metal-only change on 1.4 were
+       not taken, because the slew margin needs resized cells.
+     - ``make base-check`` against the new landscape record in ``make
+       signoff``; ``make base-check`` on a clean checkout of 5c6bc32, which
+       passed (``runs/release.rst``)
+   * - R32
+     - In the portrait outline the output buffer does not fit beside the
+       register file, and 147 of its pins (x 545 to 804 um) lie above survivor
+       bank 0 with two halos and no rows between. The memory test's read of
+       ``A_DOUT`` has about 1.3 ns after the 6.93 ns access.
+     - medium
+     - The buffer stands against the north and east core edges, the register
+       file ends at x 543 um, and a strip of eleven rows (41.6 um) under the
+       buffer's whole pin edge joins the output band. The output pins sit
+       beside the output band. The worst paths of that corner were read at
+       placement.
+     - ``make check-floorplan OUTLINE=portrait`` (macro places and halos), the
+       placement picture and ``make stage-paths`` (``A_DOUT`` +0.067 ns at
+       placement, ``runs/portrait_floorplan.rst``), and sign-off's slack
+       check of the portrait
+   * - R33
+     - Shadow registers by the 1.3 load condition cannot check the 56 holding
+       flops, which have no 1.3 counterpart, and a register narrowed on
+       purpose would differ from a 1.3 shadow in every normal run.
+     - medium
+     - The ACS path metrics, delay line and decisions are compared with
+       shadows that load by the 1.3 conditions. The holding flops are checked
+       through each survivor word written, against the word that 1.3's eight
+       masked writes would leave at that address. A register narrowed on
+       purpose would be compared only in the cycles that use its value.
+     - ``make gate-enables-bad`` (each comparison failing with its enable
+       narrowed, in CI) and every bench run on the RTL, in sign-off's bench
+       and coverage checks
+   * - R34
+     - The planned portrait die of 1,289 x 1,900 um is 2,449,100 um2, 500 um2
+       over the locked 2,448,600 um2, and margins of 30 um all round would be
+       973 um2 over.
+     - low
+     - The portrait keeps the landscape's margins on each axis, 59.92 and
+       59.06 um, for a die of 1,288.72 x 1,899.92 um (2,448,465 um2).
+     - sign-off's goals check on ``die_area_um2`` for
+       ``wigeon_demod_portrait``

@@ -6,22 +6,31 @@ Integration notes
 Its die is 1,901.68 x 1,287.56 um and its core 1,841.76 x 1,228.50 um, with the
 core origin at (29.76, 30.24) um. Signals use Metal1 to Metal5 and the supply
 grid Metal5 and TopMetal1, so only TopMetal2 is free for the chip over the
-block. The block is signed off only where its run record in ``runs/`` says so.
+block. From release 1.5 the same netlist is also hardened in a portrait
+outline, ``wigeon_demod_portrait``, for a portrait slot, with its own views
+(see "Portrait derivative" at the end). The block is signed off only where its
+run record in ``runs/`` says so.
 Every figure below that is not a limit of the specification names the run that
 gave it.
 
 Views
 =====
 
-Release 1.4 is a new base with the flywheel of release 1.3 in its sources,
-and its hand-off views are written by ``make views`` from the base's database.
-The die and pins are those of release 1.2, and ``make views-lef-pins`` holds
-the LEF's pins equal to the 1.2 LEF's. The Liberty views differ from 1.2's
-with the new clock trees (see "Views against release 1.2" below). The register
-meanings that changed with the flywheel (``FRAME_COUNT``, ``SEQ``,
-``UW_LOST`` and ``FRAME_LOCK`` while coasting) are in the interface document.
-A later metal-only change writes its views with ``make eco-views`` from its
-own database into ``build/eco/views``.
+Release 1.5 is a new all-layer base of the landscape block: the sources are
+those of release 1.4, and the layout changes with the hand-off corrections
+(a port buffer on ``scan_en``, short and spaced reset roots, and reset trees
+of ``buf_8``). Its hand-off views are written by ``make views`` from the
+base's database. The die and pins are those of release 1.2, and ``make
+views-lef-pins`` holds the LEF's pins equal to the 1.2 LEF's. The Liberty
+views differ from release 1.4's with the new trees (see "Views against
+releases 1.2 and 1.4" below), so a chip that carries release 1.4 must time
+them again. The register meanings that changed with the flywheel
+(``FRAME_COUNT``, ``SEQ``, ``UW_LOST`` and ``FRAME_LOCK`` while coasting) are
+in the interface document. A later metal-only change writes its views with
+``make eco-views`` from its own database into ``build/eco/views``. A
+metal-only change for a chip that carries release 1.4 is made from the 1.4
+release commit 5c6bc32, whose ``make base-check`` rebuilds the 1.4 base and
+compares it with the 1.4 record.
 
 ``make views`` builds every view from a clean checkout into ``build/views``.
 None is committed. ``make views-read`` then opens them as the chip team would
@@ -122,53 +131,60 @@ copy of the fast view and must fail on it.
      - Hold
      - Clock to output
    * - slow
-     - -0.0006, ``reg_wdata[19]`` falling
-     - +0.0005, ``reg_wdata[2]`` rising
-     - +0.0034, ``scan_out[0]`` rising, max
+     - -0.0006, ``reg_write`` falling
+     - +0.0006, ``reg_req`` falling
+     - +0.0035, ``out_channel[1]`` falling, max
    * - typical
-     - -0.0004, ``reg_addr[4]`` rising
-     - +0.0005, ``out_ready`` falling
-     - +0.0031, ``scan_out[6]`` falling, max
+     - -0.0002, ``sample_i[8]`` rising
+     - +0.0002, ``sample_i[3]`` rising
+     - +0.0015, ``scan_out[1]`` rising, max
    * - fast
-     - +0.0002, ``sample_q[1]`` falling
-     - +0.0001, ``reg_write`` falling
-     - +0.0018, ``scan_out[6]`` falling, max
+     - -0.0002, ``sample_i[9]`` falling
+     - +0.0001, ``reg_wdata[22]`` rising
+     - +0.0011, ``reg_rdata[12]`` falling, max
 
-These are ``make views-compare`` on the layout of release 1.4 (``make
-signoff`` on a clean checkout of 871fbcd), with the views written as
-described here, and every arc passed. On the layouts of releases 1.1 and 1.2
-the worst difference was 3.4 and 3.2 ps. In the same run ``make views-read``
-read every slack of both modes within 1.8 ps of sign-off's slack check. At each corner 121 ports were compared (66 inputs and 55 outputs).
+These are ``make views-compare`` on the landscape layout of release 1.5
+(``make signoff`` on a clean checkout of 5495dc5), with the views written as
+described here, and every arc passed. On the layouts of releases 1.2 and 1.4
+the worst difference was 3.2 and 3.4 ps, and on the portrait layout of
+release 1.5 it was 6.0 ps. In the same run ``make views-read`` read every
+slack of both modes within 0.9 ps of sign-off's slack check (1.1 ps on the
+portrait). At each corner 121 ports were compared (66 inputs and 55 outputs).
 Besides the clocks and resets, ``test_mode``, ``scan_en`` and the eight
 ``scan_in`` are held by case analysis in ``func`` and ``reg_addr[1:0]`` load
 nothing, so neither side gives them an arc. The report is
 ``build/views/reports/timing_compare.txt``.
 
-Views against release 1.2
--------------------------
+Views against releases 1.2 and 1.4
+----------------------------------
 
 The chip holds the LEF abstract of release 1.2, and its LEF and Liberty views
-are kept in ``tests/cases/views_1_2``. ``make views-lef-pins`` holds the LEF's
-outline and every pin (direction, use and shapes by layer) equal to the 1.2
-LEF, and notes changed antenna figures. ``make views-lib-compare`` sets each
-Liberty view against the 1.2 view of its corner. It pairs every pin, bus and
+are kept in ``tests/cases/views_1_2``, with the views of release 1.4 in
+``tests/cases/views_1_4``. ``make views-lef-pins`` holds the LEF's outline
+and every pin (direction, use and shapes by layer) equal to the 1.2 LEF, and
+notes changed antenna figures. ``make views-lib-compare`` sets each Liberty
+view against the 1.4 view of its corner. It pairs every pin, bus and
 timing arc (by related pin, timing type and the early group with an
 ``sdf_cond``) and fails on one that is on one side only, on a changed
 direction or clock role, on a library unit or operating point that differs,
 and on any line that it cannot read. Every other value is compared at each
 point of the new view's tables, where the 1.2 table is read at the same
 index or, where its index differs, between its own points. Each difference is
-listed with both values in ``build/views/reports/liberty_1_2.txt``. These
-differences are expected, since the clock trees change. The bad inputs are
+listed with both values in ``build/views/reports/liberty_1_4.txt``. These
+differences are expected, since the clock and reset trees change. In release
+1.5 the largest are the clock-to-output arcs (up to +0.485 ns at the slow
+corner, ``scan_out[2]``), which follow the core tree's insertion, and the
+register port's setup (+0.392 ns) and hold (-0.347 ns) at ``reg_wdata``
+(``runs/views_1_5.rst``). The bad inputs are
 copies of the 1.2 views with ``out_valid`` removed (LEF and slow view), the
 hold arc of ``out_ready`` moved to the falling clock edge (typical view) and a
 line of no Liberty form (fast view), and ``make views-lef-pins-bad`` and
 ``make views-lib-compare-bad`` must fail on each.
 
-From release 1.4 ``scan_en`` drives the first inverter of the block's scan
-enable tree, and its pin loads 0.156 pF at the slow corner (0.028 pF in
-release 1.2). The chip's scan enable driver must be sized for it
-(``runs/views_1_4.rst``).
+From release 1.5 ``scan_en`` drives a port buffer beside the pin, which
+drives the block's scan enable tree, and the pin loads 0.0058 pF at the slow
+corner, an ordinary input's load (0.156 pF in release 1.4, 0.028 pF in
+release 1.2, ``runs/corrections_1_5.rst``).
 
 Pins
 ====
@@ -224,31 +240,31 @@ gates have always-enabled twins that clock their stop controllers.
    * - ``clk_core``
      - 8.4918 ns (117.76 MHz)
      - ``u_core_gate``, twin ``u_core_twin``
-     - 1.650 to 2.155
-     - 0.670 to 0.870
-     - 0.506 / 0.200
+     - 1.835 to 2.306
+     - 0.735 to 0.943
+     - 0.471 / 0.208
    * - ``clk_sample``
      - 69.444 ns
      - ``u_sample_gate``
-     - 1.125 to 1.173
-     - 0.456 to 0.492
-     - 0.048 / 0.036
+     - 1.304 to 1.359
+     - 0.541 to 0.573
+     - 0.055 / 0.032
    * - ``clk_out``
      - 37.037 ns
      - ``u_out_gate``, twin ``u_out_twin``
-     - 1.033 to 1.419
-     - 0.427 to 0.595
-     - 0.385 / 0.168
+     - 1.079 to 1.411
+     - 0.454 to 0.590
+     - 0.332 / 0.136
    * - ``clk_reg``
      - 20.0 ns
      - ``u_reg_gate``
-     - 1.322 to 1.419
-     - 0.536 to 0.587
-     - 0.097 / 0.051
+     - 1.371 to 1.430
+     - 0.542 to 0.579
+     - 0.059 / 0.037
 
-The insertion figures are ``make clock-report`` on the layout of release 1.4
-(``make signoff`` on a clean checkout of 871fbcd), one corner a session with
-that corner's SPEF of the views. An antenna diode on a core clock wire is no
+The insertion figures are ``make clock-report`` on the landscape layout of
+release 1.5 (final DEF ``d55ff5f8``, the layout of the base record), one
+corner a session with that corner's SPEF of the views. An antenna diode on a core clock wire is no
 sink and is counted apart. The core tree's sinks include the seven ``A_CLK`` pins, the
 memory test's seven ``A_BIST_CLK`` pins and ``B_BIST_CLK``, and the spare
 flops of their domains (27 core, 2 on each other clock). The specification bounds the ``clk_core`` insertion at 2.7 ns, for
@@ -647,15 +663,121 @@ The sign-off IR analysis feeds the grid at those crossings, taking TopMetal2
 straps every 150 um, VDD at y = 100, 400, 700 and 1,000 um and VSS at y = 250,
 550, 850 and 1,150 um (96 VDD and 100 VSS points, written into the sign-off
 configuration by ``scripts/feed_points.py``). In the whole sign-off run of
-release 1.1 (clean checkout of defd9e8, ``runs/release.rst``) the static drop
-was 0.061% on VDD and 0.071% on VSS at 26.1 mW on the workload, against the
-block's share of 2.5%.
+release 1.5 (clean checkout of 5495dc5, ``runs/release.rst``) the static drop
+was at most 0.067% at 19.7 mW on the workload, against the block's share of
+2.5%.
 
 The memory test draws more than the workload while the six 256-word macros
 run together. ``make memtest-ir`` runs sign-off's power and IR checks on bench
-run ``registers`` over 60 us of that phase: 41.8 mW, of which 26.4 mW in the
-macros, and a static drop of 0.125% on VDD (at deinterleaver bank 2) and
-0.101% on VSS (at survivor bank 1), in the same run.
+run ``registers`` over that phase: 37.1 mW, of which 26.4 mW in the macros,
+and a static drop of 0.125% on VDD (at deinterleaver bank 2) and 0.101% on
+VSS (at survivor bank 1), in the same run.
+
+Portrait derivative
+===================
+
+``wigeon_demod_portrait`` is the same synthesized netlist hardened in a
+portrait outline, for a chip that has a portrait slot. Its function, ports,
+modes, clocks, registers and port budgets are those of the landscape block,
+and everything in these notes holds for it except the outline, the pin
+places, the clock figures and the feed points below. Its cell and module name
+stay ``wigeon_demod``, since the netlist is the same, so a chip holds one
+outline or the other. ``make views OUTLINE=portrait`` writes its views into
+``build/portrait/views``, and ``make signoff`` signs off both outlines
+(``signoff/wigeon_demod_portrait.toml``).
+
+.. list-table:: Portrait outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 1,288.72 x 1,899.92 um (2,448,465 um2), long edges west and east
+   * - core
+     - 1,228.80 x 1,840.86 um, origin (29.76, 30.24) um
+   * - layers
+     - as the landscape block: signals on Metal1 to Metal5, supply pins on
+       TopMetal1, TopMetal2 free for the chip
+   * - base record
+     - ``runs/portrait_base_digests.txt``, compared by ``make base-check
+       OUTLINE=portrait``
+
+Every interface keeps its edge and its pin order. The sample pins keep their
+landscape places on the west edge, the output stream sits on the east edge
+beside the output band, the register port on the north edge over the
+register file, and the clocks, resets and test pins on the south edge, with
+``clk_sample`` near the south-west corner and ``clk_core`` near the middle
+(``flow/portrait_pin_places.txt``).
+
+.. list-table:: Portrait signal pins, as read from its LEF
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Ports
+     - Span from the core origin (um)
+   * - west
+     - 21
+     - Metal3
+     - sample bus
+     - 223 to 240
+   * - east
+     - 15
+     - Metal3
+     - output byte stream
+     - 1,480 to 1,495
+   * - north
+     - 79
+     - Metal2
+     - register port
+     - 141 to 431
+   * - south
+     - 26
+     - Metal2
+     - clocks, resets, scan, test
+     - 25 to 650
+
+.. list-table:: Portrait clocks, insertion delay with SRAM clock pins (``make clock-report OUTLINE=portrait``)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min to max (ns)
+     - Fast, min to max (ns)
+     - Skew, slow / fast (ns)
+   * - ``clk_core``
+     - 2.045 to 2.543
+     - 0.807 to 1.043
+     - 0.498 / 0.236
+   * - ``clk_sample``
+     - 1.207 to 1.257
+     - 0.503 to 0.527
+     - 0.050 / 0.025
+   * - ``clk_out``
+     - 1.276 to 1.618
+     - 0.536 to 0.687
+     - 0.341 / 0.151
+   * - ``clk_reg``
+     - 1.651 to 1.726
+     - 0.654 to 0.711
+     - 0.075 / 0.057
+
+The core insertion is 0.24 ns longer than the landscape block's, with the
+farthest core sinks about 2.45 mm from the ``clk_core`` pin. A chip that
+balances the block's core clock against its other blocks must use these
+figures, or the portrait Liberty views, which carry them.
+
+The portrait grid has the landscape's layers, widths and pitches. Its IR
+analysis takes the chip's TopMetal2 straps to run east to west every 150 um as
+over the landscape block, VDD at y = 100, 400, ... 1,600 um and VSS at
+y = 250, 550, ... 1,750 um, which gives 96 VDD and 102 VSS feed points
+(``scripts/feed_points.py`` on the portrait DEF). In the release run the
+static drop was at most 0.069% at 19.6 mW on the workload, and 0.093% at
+37.0 mW under the memory test (``make memtest-ir OUTLINE=portrait``).
+
+The portrait carries 39 spare groups on a 200 um grid, in every logic region
+and channel, with two flops on each non-core clock (``make spare-report
+OUTLINE=portrait``).
 
 Not checked
 ===========

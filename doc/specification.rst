@@ -868,7 +868,13 @@ state.
 From release 1.4 the layout builds each domain's reset tree from the test
 mode multiplexer behind its synchronizer, with the same number of buffers to
 every reset pin and at most eight loads a net, and keeps later repair off it
-(``runs/reset_trees.rst``):
+(``runs/reset_trees.rst``). From release 1.5 the multiplexer's net keeps two
+loads, the tree's top buffer and a buffer for the logic that reads the reset,
+both beside it, the upper nets have double spacing, and every level is
+``buf_8`` (``buf_16`` at the core tree's two upper levels in the portrait
+outline), so that no net of a tree is open to a pulse from its neighbours.
+The slew on every net of a tree stays under 0.536 ns, 10% inside the slow
+corner's tightest limit (``runs/corrections_1_5.rst``).
 
 .. list-table:: Reset trees
    :header-rows: 1
@@ -880,19 +886,19 @@ every reset pin and at most eight loads a net, and keeps later repair off it
    * - core
      - 644
      - 4
-     - ``buf_2``, ``buf_4``, ``buf_8``, ``buf_8``
+     - ``buf_8`` at every level
    * - register
      - 404
      - 3
-     - ``buf_2``, ``buf_4``, ``buf_8``
+     - ``buf_8`` at every level
    * - output
      - 37
      - 2
-     - ``buf_2``, ``buf_4``
+     - ``buf_8`` at every level
    * - sample
      - 18
      - 2
-     - ``buf_2``, ``buf_4``
+     - ``buf_8`` at every level
    * - sample pin
      - 1
      - 0
@@ -1116,7 +1122,8 @@ routed 730,868 um2 of cells, and the die goal of the specification's limits
        memory test in release 1.1 (``runs/memory_test.rst``), 55.99% with the
        spare cells in release 1.2 (``runs/spares.rst``), 55.69% with the
        flywheel and the power recovery in release 1.4
-       (``runs/power_recovery.rst``)
+       (``runs/power_recovery.rst``), 55.86% with the hand-off corrections
+       in release 1.5 (``runs/corrections_1_5.rst``)
 
 The macro stack still fits the outline. The survivor banks end 0.32 um inside
 the east edge of the core and banks 2 and 3 end 2.18 um below its north edge.

@@ -388,3 +388,75 @@ count. Area is the placed standard-cell area without fill.
      - not logged
      - 0
      - 725,043
+   * - portrait arrangement A, the plan's (1.4 flow)
+     - portrait_floorplan.rst
+     - global route; routed, sign-off slack and electrical
+     - +0.251 (global route)
+     - 0
+     - +0.101
+     - 2 gcells
+     - 0
+     - not logged
+   * - portrait arrangement B, deinterleaver banks east (1.4 flow)
+     - portrait_floorplan.rst
+     - global route
+     - +0.208 (global route)
+     - 0
+     - +0.100
+     - 594 gcells
+     - n/a
+     - not logged
+   * - landscape, hand-off corrections (trials in build folders of their own)
+     - corrections_1_5.rst
+     - GDS; sign-off slack, electrical and clocks
+     - +0.265 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - not logged
+     - 0
+     - 728,921
+   * - portrait with the corrections, core reset tree with buf_16 above
+     - portrait_floorplan.rst
+     - GDS; sign-off slack, electrical and clocks
+     - +0.237 (sign-off)
+     - 0
+     - +0.018 (sign-off)
+     - not logged
+     - 0
+     - not logged
+   * - whole sign-off, clean checkout of 5495dc5, landscape (release 1.5)
+     - release.rst
+     - sign-off, PASS (30 passed)
+     - +0.265 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - not logged
+     - 0
+     - 728,921
+   * - whole sign-off, clean checkout of 5495dc5, portrait (release 1.5)
+     - release.rst
+     - sign-off, PASS (30 passed)
+     - +0.237 (sign-off)
+     - 0
+     - +0.018 (sign-off)
+     - not logged
+     - 0
+     - 729,502
+   * - release run, landscape, working tree at a9e6068
+     - release.rst
+     - sign-off --release, PASS (31 passed)
+     - +0.265 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - not logged
+     - 0
+     - 728,921
+   * - release run, portrait, working tree at 56e5d0b
+     - release.rst
+     - sign-off --release, PASS (31 passed)
+     - +0.237 (sign-off)
+     - 0
+     - +0.018 (sign-off)
+     - not logged
+     - 0
+     - 729,502

@@ -1,9 +1,11 @@
 Base record for metal-only changes
 ==================================
 
-Release 1.4 is the base of later metal-only ECOs, as release 1.2 was until
-the flywheel of 1.3 was rolled into the sources, so an ECO must start from the
-layout that is on the wafers. At release we record digests of the final
+Release 1.5 is the base of later metal-only ECOs on the landscape block, as
+release 1.4 was until the hand-off corrections changed its layout, and the
+portrait derivative has a base of its own. An ECO must start from the layout
+that is on the wafers: on a chip that carries release 1.4 it starts from the
+1.4 release commit 5c6bc32, whose ``make`` rebuilds that base. At release we record digests of the final
 DEF, the GDS and every instance in ``runs/``, and an ECO first rebuilds the
 base from its commit and stops on any difference from the record or from the
 tool versions in the tool notes (``tools/README.rst``).
@@ -23,7 +25,10 @@ Record
 
 ``make base-record`` writes two generated files from
 ``build/flow/6_final.def`` and ``build/flow/6_final.gds``, and each says so
-in its first line:
+in its first line. ``make base-record OUTLINE=portrait`` writes
+``runs/portrait_base_digests.txt`` and ``runs/portrait_base_instances.txt``
+from the portrait layout in ``build/portrait/flow``, and ``make base-check
+OUTLINE=portrait`` compares against them.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +177,23 @@ clean clone of 871fbcd in which ``make signoff`` ran for the release rebuilt
 synthesis and the layout, and its final DEF and GDS are byte-identical to the
 working tree's (``cmp``), so they give the recorded digests. ``make
 base-check`` in the working tree passed against the record:
+
+::
+
+   base check: PASS (121938 instances, DEF, GDS and tool versions as recorded)
+
+Release 1.5
+-----------
+
+The landscape record was written again from the layout of the corrections
+(final DEF ``d55ff5f8``, 121,540 instances), and the portrait record from the
+portrait layout (119,247 instances), both in the working tree at 7301453.
+``make base-check`` of each outline runs among the own checks of ``make
+signoff`` (``release.rst``).
+
+The 1.4 base stays reproducible from its release commit. On a clean checkout
+of 5c6bc32 with an empty home folder, ``make base-check`` rebuilt synthesis
+and the layout and passed against the 1.4 record:
 
 ::
 

@@ -327,19 +327,12 @@ leaves 3,171 um2 of room, against 7,049 um2 in release 1.4.
 Not checked
 -----------
 
-- Only sign-off's slack, electrical and clock checks ran on the new layout.
-  The whole sign-off, power and IR, DRC and LVS were not run.
-- The hand-off views were built, and only the LEF pins were compared with
-  release 1.2. The views were not read or compared with sign-off
-  (``views-read``, ``views-compare``), nor compared with release 1.4's beyond
-  ``scan_en``.
-- The landscape layout needs a new base record. ``make base-check`` was not
-  run and will fail against the 1.4 record.
-- The portrait outline was not built with these changes.
-- The crosstalk count is not among the checks of ``make ci``.
+- At the time of this record only sign-off's slack, electrical and clock
+  checks had run on the new layout. The whole sign-off of both outlines, with
+  the views read and compared, the base checks and the crosstalk count among
+  the own checks, is in ``release.rst``.
 - The router's warnings are estimates. The extracted coupling of the tree nets
   fell less than the warnings did, and no crosstalk analysis checked the
   routed layout.
 - ``scan_in[4]`` and ``scan_in[6]`` still load 0.11 pF at the slow corner
   (0.14 and 0.13 pF in 1.4), through long wires to their chains.
-- The integration notes still give 0.156 pF for ``scan_en``.

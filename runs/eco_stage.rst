@@ -336,3 +336,27 @@ passed, each bad input failing as it should:
    x-check: PASS
 
 The equivalence checks of the trial were not run on the 1.4 base.
+
+On the 1.5 landscape base
+-------------------------
+
+Release 1.5 changes the landscape layout and records it as a new base. The
+synthesized netlist is byte-identical to release 1.4's, so the trial patch's
+names still hold. We ran ``make eco-checks
+ECO_PATCH=tests/cases/eco_trial.eco`` on the 1.5 layout of 7301453. The base
+check passed against the new record (121,540 instances), the stage took the
+same 2 spare flops and 4 gates of ``spare_deinterleaver_3`` and ``_4``,
+rerouted 19 nets in one round and needed no delay cell (least hold 0.121 ns
+at a scan input), and every check on the result passed, each bad input
+failing as it should:
+
+::
+
+   base check: PASS (121540 instances, DEF, GDS and tool versions as recorded)
+   def changes: PASS
+   scan-check: PASS, 8 chains
+   spare report: PASS
+   x-check: PASS
+
+No metal-only stage exists for the portrait outline yet. Its base record and
+spare groups are in place, and the stage would need the portrait's folders.

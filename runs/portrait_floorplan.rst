@@ -100,4 +100,59 @@ file. ``make utilization OUTLINE=portrait`` gave 55.73%, and ``make
 check-floorplan OUTLINE=portrait`` passed.
 
 These figures come from the 1.4 flow, before the hand-off corrections of
-release 1.5. The release figures are in ``release.rst``.
+release 1.5.
+
+With the corrections
+--------------------
+
+The corrections of ``corrections_1_5.rst`` apply to the portrait unchanged,
+and one more setting is its own. With ``buf_8`` at every level the layout
+tool warned in placement and in the tree step that switching neighbours
+could flip the core reset tree's top net, ``reset_tree_core_reset_4_1_net``,
+at 0.65 of the supply. That net runs from the top buffer beside the
+synchronizer (614, 847 um) to the two level-3 buffers, about 270 um to one and
+630 um to the other, since the core domain spans the full height. In the
+landscape block the same net is under 300 um. With ``buf_16`` at the two upper
+levels (trial ``portrait_reset_top``, ``flow/trials/portrait_reset_top.mk``),
+no stage warned, so ``flow/portrait.mk`` sets them.
+
+.. list-table:: Portrait layout, 1.4 flow and release 1.5 flow
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 flow
+     - Release 1.5
+   * - sign-off setup, slow corner
+     - passed (``quick1``)
+     - +0.237 ns (``quick3``)
+   * - sign-off hold, fast corner
+     - passed
+     - +0.018 ns
+   * - core insertion / skew, slow (``make clock-report``)
+     - 2.347 / 0.492 ns
+     - 2.543 / 0.498 ns
+   * - largest reset tree slew, slow (``make reset-report``)
+     - 0.420 ns
+     - 0.239 ns
+   * - crosstalk warnings on reset or clock nets
+     - not counted
+     - none in any stage
+   * - utilization
+     - 55.73%
+     - 55.90%
+
+The core insertion grew by 0.2 ns with the corrections, as the landscape
+block's did by 0.15 ns, and stays 0.157 ns inside the limit. Its latest sinks
+are the holding flops of the survivor word, in the ACS channel.
+
+The unit picture (``doc/portrait_units.png``) shows where the placer put the
+logic. The front end fills the south band and the east part of the
+deinterleaver band as planned, and the deinterleaver's logic is in its
+channel. The Viterbi decoder fills the ACS channel and spreads into the
+north-west band over survivor bank 0, which the plan had given to the register
+file. The register file sits east of the ACS channel, between the output
+band and the deinterleaver band, about 1 mm from its north pins. The register
+port's paths meet their budgets there (sign-off slack), and the memory test's
+compare logic sits in the ACS channel, nearer the survivor banks than the
+strip. We left the placement as the placer chose it, since every target is
+met.

@@ -1,3 +1,141 @@
+Release 1.5
+===========
+
+Release 1.5 adds the portrait derivative ``wigeon_demod_portrait`` and the
+hand-off corrections of ``corrections_1_5.rst`` to both outlines. The
+landscape layout is a new all-layer base.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on a clean clone of
+5495dc5, with an empty home folder and only the kit and flow paths in the
+environment. It ran once from 18:05 to 20:24 without a stop, and built and
+signed off both outlines in turn from one synthesis. The clone's final DEF
+and GDS of each outline are byte-identical to the working tree's, and each
+outline's ``make base-check`` passed against its new record inside the run.
+Every own check passed, and each bad input failed as it should.
+
+.. list-table:: Own checks of the clean run
+   :header-rows: 1
+
+   * - Check
+     - Landscape
+     - Portrait
+   * - scan shift, X after reset, floorplan check
+     - pass (8 chains)
+     - pass (8 chains)
+   * - clock report, slow corner: core insertion / skew
+     - 2.306 / 0.471 ns
+     - 2.543 / 0.498 ns
+   * - reset report: largest slew, bound 0.536 ns
+     - 0.208 ns
+     - 0.239 ns
+   * - spare report: groups, farthest logic cell
+     - 33, 266.4 um
+     - 39, 296.6 um
+   * - utilization
+     - 55.86%
+     - 55.90%
+   * - crosstalk warnings on reset or clock nets
+     - none
+     - none
+   * - views against the netlist, worst
+     - 3.5 ps
+     - 6.0 ps
+   * - views as read by integration, worst
+     - 0.9 ps
+     - 1.1 ps
+   * - power and IR under the memory test
+     - 37.1 mW, 0.125%
+     - 37.0 mW, 0.093%
+   * - base check
+     - pass (121,540 instances)
+     - pass (119,247 instances)
+   * - LEF pins against 1.2, Liberty views against 1.4
+     - 143 of 143 equal, 0 misses
+     - not applicable
+
+::
+
+   SIGNOFF PASS wigeon_demod: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS wigeon_demod_portrait: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The lock check passed in the clone as well. The worst setup path of both
+outlines is the port-B read of the output buffer under the memory test, and
+the worst hold path runs from a holding flop of the survivor word into a
+survivor bank's data pin at the fast corner.
+
+.. list-table:: Sign-off figures of the clean run
+   :header-rows: 1
+
+   * - Figure
+     - Landscape
+     - Portrait
+   * - setup, func, slow
+     - +0.265 ns
+     - +0.237 ns
+   * - hold, func, fast / slow
+     - +0.037 / +0.223 ns
+     - +0.018 / +0.044 ns
+   * - setup / hold, shift
+     - +26.739 / +0.088 ns
+     - +26.355 / +0.077 ns
+   * - recovery (slow) / removal (fast)
+     - +6.270 / +0.221 ns
+     - +6.045 / +0.219 ns
+   * - port skew, worst domain
+     - 0.054 ns
+     - 0.062 ns
+   * - power on the workload
+     - 19.677 mW
+     - 19.560 mW
+   * - IR drop, workload
+     - 0.067%
+     - 0.069%
+   * - cell area
+     - 728,921 um2
+     - 729,502 um2
+   * - die
+     - 2,448,527 um2
+     - 2,448,465 um2
+   * - coverage, lines / branches
+     - 99.34% / 99.69%
+     - 99.34% / 99.69%
+   * - mutants, all / control
+     - 27 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+   * - DRC, LVS
+     - 0 violations, clean
+     - 0 violations, clean
+
+Release runs
+------------
+
+``signoff run signoff/wigeon_demod.toml --release -j 6`` ran in the working
+tree at a9e6068, the commit that holds the landscape rows of
+``runs/signoff.csv``, beside the locked limits, and gave **SIGNOFF PASS** with
+31 checks passed, lock, goals and record among them (record: 25 of 25 items
+passed against the clean run's figures). ``signoff run
+signoff/wigeon_demod_portrait.toml --release -j 12`` ran in the working tree
+at 56e5d0b, which adds the portrait rows, and gave **SIGNOFF PASS** with 31 checks passed, lock, goals and record
+among them (record: 25 of 25 items passed).
+
+::
+
+   SIGNOFF PASS wigeon_demod: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS wigeon_demod_portrait: 31 passed; not applicable: frozen, rebuilt, levels
+
+Release 1.4 from its commit
+---------------------------
+
+The landscape layout of release 1.5 differs from release 1.4, so a chip that
+carries 1.4 takes its metal-only changes from the 1.4 release commit. On a
+clean clone of 5c6bc32 with an empty home folder, ``make base-check`` rebuilt
+synthesis and the layout and passed against the 1.4 record (121,938
+instances, DEF, GDS and tool versions as recorded).
+
+
 Release 1.4
 ===========
 

@@ -67,3 +67,15 @@ margin at the chip.
 
 ``scan_en`` now loads one ``buf_2`` at the pin, 0.0058 pF at the slow corner,
 against 0.156 pF in release 1.4 and 0.028 pF in release 1.2.
+
+Portrait
+--------
+
+The portrait outline is new, so its views have no earlier release to match.
+In the clean-checkout run of 5495dc5, ``make views-compare OUTLINE=portrait``
+found every Liberty view within 6.0 ps of the flat netlist at all three
+corners, and ``make views-read OUTLINE=portrait`` read its LEF alone over the
+technology LEF, with every pin on its planned edge and window, and every
+slack of both modes within 1.1 ps of sign-off's slack check. The portrait's
+pin table, read from its LEF, is in the integration notes. Its ``scan_en``
+loads the same port buffer as the landscape block's.

@@ -10,53 +10,60 @@ hands the decoded bytes to the transport decoder through a two-port 512x32
 buffer. It runs in four asynchronous clock domains (core, sample, output and
 register), each with its own root clock gate and reset synchronizer, has
 full scan in eight chains, and tests its seven SRAMs with a March C-
-self-test started over the register port. From release 1.2 it carries 33
-groups of spare cells for metal-only changes, each with a scan flop on its
-domain's clock tree, so that a fix after the base layers are frozen needs
-new metal masks only (`doc/integration.rst`, "Spare cells"). Release 1.3 was
-the first such fix: a two-frame flywheel in the frame synchronizer, made by
-metal and via layers alone on the rebuilt 1.2 database (`runs/eco_flywheel.rst`).
-Release 1.4 rolls the flywheel into the sources as a new base for later
-metal-only changes, in the die, pins and SRAM places of release 1.2, and
-takes the power on the workload from 26.3 to 19.4 mW (`runs/power_recovery.rst`).
+self-test started over the register port. It carries groups of spare cells
+for metal-only changes, each with a scan flop on its domain's clock tree
+(`doc/integration.rst`, "Spare cells"). Release 1.3 was the first such fix, a
+two-frame flywheel in the frame synchronizer, and release 1.4 rolled it into
+the sources and took the power on the workload from 26.3 to 19.4 mW
+(`runs/power_recovery.rst`).
+
+The block comes in two outlines from the same RTL, bench and synthesized
+netlist. The landscape block (`make`, the default) keeps the die, pins and
+SRAM places of release 1.2, which the first chip holds. The portrait
+derivative `wigeon_demod_portrait` (`make OUTLINE=portrait`) takes the same
+core area on its side for a second receiver chip, with the data flowing from
+south to north (`doc/specification.rst`, "Portrait derivative").
 
 ![Layout of wigeon_demod](doc/layout.png)
 
-The picture is rendered from the layout of release 1.4 by `make
-readme-image`, with the 33 spare groups highlighted.
+The picture is the landscape layout of release 1.5, rendered by `make
+readme-image` with the 33 spare groups highlighted. The portrait layout by
+unit group is `doc/portrait_units.png`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of release 1.4, in `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 871fbcd (`runs/release.rst`),
-unless the row names another run.
+Figures come from the whole sign-off run of release 1.5, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 5495dc5, which built and signed
+off both outlines (`runs/release.rst`), unless the row names another run.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 117.76 MHz (8.4918 ns) | met | sign-off |
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.220 ns (func, the port-B read under memory test), +26.917 ns (shift) | sign-off |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.038 ns (fast, holding flop to survivor bank data), +0.178 ns (slow) | sign-off |
-| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +5.787 ns (recovery, slow), +0.221 ns (removal, fast) | sign-off slack check |
-| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.506 (core), 0.048 (sample), 0.385 (out), 0.097 (reg) ns at the slow corner | `make clock-report` on the same layout |
-| Core insertion delay | 2.7 ns | 2.155 ns (slow), 0.870 ns (fast) | `make clock-report` |
-| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.038 ns | sign-off |
-| Utilization (cells and macros over the core) | 56% | 55.69%, with 33 spare groups | `make utilization`, sign-off placement check |
-| Outline near 1.5:1, die at most 2,448,600 um2 | | core 1,841.76 x 1,228.50 um (1.50), die 1,901.68 x 1,287.56 um (2,448,527 um2), pins and SRAM places as in release 1.0 | sign-off goals check, `make check-floorplan` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | sign-off routing check |
-| Power on the workload (goal of release 1.4) | at most 21.0 mW | 19.379 mW (26.3 mW in release 1.3) | sign-off power and goals checks |
-| Static IR drop per rail | 2.5% | at most 0.065% at 19.4 mW on the workload; at most 0.125% at 36.8 mW while six memories run the memory test; fed at assumed TopMetal2 crossings | sign-off, `make memtest-ir` |
-| DRC and LVS | clean | 0 violations; LVS clean | sign-off |
-| Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | bench run `workload` |
-| Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | bench run `workload` |
-| Stop-restart run | 20 stops per clock, nothing lost outside a gap | 22 stops per clock, 16 to 32 packets checked across each clock's stops | bench run `stop_restart` |
-| Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | bench run `sample_loss` |
-| Memory test | all seven SRAMs, port B included | all pass; done 23,580 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | bench run `registers`, sign-off faults check |
-| Size | about 32,000 cells (estimate), ceiling 64,000 | 35,730 cells in synthesis, 33,621 without buffers and ties, 6,356 registers, ACS_UNITS = 8 | sign-off size check |
-| Coverage | 90% lines and branches | 99.32% and 99.68% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off |
-| Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 to 15 a region or channel, 2 on each non-core clock, every logic cell within 265 um of a group | `make spare-report`, `make check-floorplan` |
-| Flywheel goals, from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame, the flywheel runs passing | 0 frames, 0 packets, 38 flywheel checks passed | sign-off goals and bench checks |
-| Timing views against the netlist | agree at every port | within 3.4 ps at all three corners; views read by integration within 1.8 ps of sign-off; the LEF's pins equal to 1.2's | `make views-compare`, `make views-read`, `make views-lef-pins` |
+| Target (specification) | Limit | Landscape | Portrait | Run |
+|---|---|---|---|---|
+| Core clock | 117.76 MHz (8.4918 ns) | met | met | sign-off |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.265 ns (func, the port-B read under memory test), +26.739 ns (shift) | +0.237 ns (func, the port-B read under memory test), +26.355 ns (shift) | sign-off |
+| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.037 ns (fast, holding flop to survivor bank data), +0.223 ns (slow) | +0.018 ns (fast, holding flop to survivor bank data), +0.044 ns (slow) | sign-off |
+| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +6.270 ns (recovery, slow), +0.221 ns (removal, fast) | +6.045 ns (recovery, slow), +0.219 ns (removal, fast) | sign-off slack check |
+| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.471 (core), 0.055 (sample), 0.332 (out), 0.059 (reg) ns at the slow corner | 0.498 (core), 0.050 (sample), 0.341 (out), 0.075 (reg) ns at the slow corner | `make clock-report` on the same layout |
+| Core insertion delay | 2.7 ns | 2.306 ns (slow), 0.943 ns (fast) | 2.543 ns (slow), 1.043 ns (fast) | `make clock-report` |
+| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.054 ns | met; port skew at most 0.062 ns | sign-off |
+| Utilization (cells and macros over the core) | 56% | 55.86%, with 33 spare groups | 55.90%, with 39 spare groups | `make utilization`, sign-off placement check |
+| Die at most 2,448,600 um2 | | 1,901.68 x 1,287.56 um (2,448,527 um2), core 1,841.76 x 1,228.50 um, pins and SRAM places as in release 1.0 | 1,288.72 x 1,899.92 um (2,448,465 um2), core 1,228.80 x 1,840.86 um | sign-off goals check, `make check-floorplan` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | met | sign-off routing check |
+| Power on the workload (goal of release 1.4) | at most 21.0 mW | 19.677 mW | 19.560 mW | sign-off power and goals checks |
+| Static IR drop per rail | 2.5% | at most 0.067% on the workload; 0.125% at 37.1 mW under the memory test | at most 0.069% on the workload; 0.093% at 37.0 mW under the memory test | sign-off, `make memtest-ir`, fed at assumed TopMetal2 crossings |
+| DRC and LVS | clean | 0 violations; LVS clean | 0 violations; LVS clean | sign-off |
+| Reset tree slew on every net | at most 0.536 ns (10% inside 0.595 ns) | 0.208 ns | 0.239 ns | `make reset-report` |
+| The layout tool's crosstalk warnings on reset and clock nets | none | none | none | `make crosstalk-warnings` |
+| Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | 14.0 Mbit/s | bench run `workload` |
+| Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | 5,724 core cycles | bench run `workload` |
+| Stop-restart run | 20 stops per clock, nothing lost outside a gap | 22 stops per clock, 16 to 32 packets checked across each clock's stops | the same bench runs, passed | bench run `stop_restart` |
+| Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | 62.1 cycles, the same bench run | bench run `sample_loss` |
+| Memory test | all seven SRAMs, port B included | all pass; done 23,580 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | the same bench run, passed; faults check passed | bench run `registers`, sign-off faults check |
+| Size | about 32,000 cells (estimate), ceiling 64,000 | 35,730 cells in synthesis, 33,621 without buffers and ties, 6,356 registers, ACS_UNITS = 8 | same netlist | sign-off size check |
+| Coverage | 90% lines and branches | 99.34% and 99.69% | 99.34% and 99.69% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off |
+| Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 on each non-core clock, every logic cell within 266.4 um of a group | 39 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 296.6 um of a group | `make spare-report`, `make check-floorplan` |
+| Flywheel goals, from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame | 0 frames, 0 packets, 38 flywheel checks passed | 0 frames, 0 packets, 38 flywheel checks passed | sign-off goals and bench checks |
+| Timing views | agree with the netlist at every port | within 3.5 ps of the netlist at all three corners; read by integration within 0.9 ps of sign-off; LEF pins equal to 1.2's; Liberty views compared with 1.4's | within 6.0 ps of the netlist at all three corners; read by integration within 1.1 ps of sign-off | `make views-compare`, `make views-read`, `make views-lef-pins`, `make views-lib-compare` |
 
 ## Releases
 
@@ -67,6 +74,7 @@ unless the row names another run.
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 | 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 | 1.4 | 5c6bc32 | SIGNOFF PASS: `make signoff` on a clean checkout of 871fbcd 29 passed; release run in the working tree at 989ac7f 31 passed, lock and record among them | the flywheel rolled into the sources as a new base; power on the workload from 26.3 to 19.4 mW (whole survivor words, ACS group gates); reset trees built on purpose; views compared with 1.2 |
+| 1.5 | @RELEASE@ | SIGNOFF PASS for both outlines: `make signoff` on a clean checkout of 5495dc5, landscape 30 and portrait 30 passed; release runs in the working tree, 31 passed each, lock and record among them | the portrait derivative `wigeon_demod_portrait`; hand-off corrections to both outlines (`scan_en` port buffer, reset roots against crosstalk, reset tree slew margin); shadow comparisons in place of the gate assertions; the landscape block a new all-layer base |
 
 Each release rebuilds from its commit: `git checkout 2e19aa7` (or b3948ff,
 392268b) and `make signoff` in a clean checkout rebuild the GDS and run the
@@ -76,6 +84,108 @@ releases 1.0 to 1.3 each fail sign-off's `lock` check alone, on
 `tb/tb_wigeon_demod.sv`, since each holds the bench of its own time
 (`runs/release.rst`, "Earlier releases against the 1.4 lock"). Their verdicts
 stand as recorded.
+
+A metal-only change for a chip that carries release 1.4 is made from the 1.4
+release commit 5c6bc32, not from main: the landscape layout of release 1.5 is
+a new all-layer base. On a clean checkout of 5c6bc32, `make base-check`
+rebuilt the 1.4 base and found it equal to its record (121,938 instances, DEF,
+GDS and tool versions), on the day of release 1.5 (`runs/release.rst`).
+
+## Release 1.5
+
+Release 1.5 adds the portrait derivative and corrects five hand-off
+weaknesses of release 1.4 in the flow that both outlines share. The RTL's
+function, the bench and `design.json` are those of release 1.4, and the
+synthesized netlist is byte-identical.
+
+The portrait outline is a core of 2,560 sites by 487 rows (1,228.80 x
+1,840.86 um) in a die of 1,288.72 x 1,899.92 um, the landscape's margins on
+each axis (R34). The SRAMs stand from south to north: front end, the
+deinterleaver banks with their channel, the survivor banks with the ACS
+channel between them, and the output buffer in the north-east corner with a
+strip of eleven rows under its whole pin edge (R32). We compared this with the
+deinterleaver banks against the east edge at global placement and global
+route, and routed the plan's arrangement, which left 2 gcells over capacity
+against 594 at nearly the same slack (`runs/portrait_floorplan.rst`). The
+portrait keeps every interface on its edge and in its pin order, has 39 spare
+groups on a 200 um grid and a base record of its own. Its core reset tree
+takes `buf_16` at its two upper levels, whose top net spans about 900 um.
+
+The corrections, each with its figures before and after in
+`runs/corrections_1_5.rst`:
+
+| Correction | Release 1.4 | Release 1.5 |
+|---|---|---|
+| `scan_en` pin capacitance, slow / typical / fast | 0.156 / 0.143 / 0.130 pF | 0.0058 / 0.0056 / 0.0054 pF |
+| The layout tool's warnings that switching neighbours could flip a reset or clock net, by stage (placement, tree step, global route) | 1 / 1 / 1, the register reset root at 0.72 of the supply | 0 / 0 / 0 in both outlines |
+| Largest slew on any reset tree net, slow corner (bound 0.536 ns) | 0.383 ns (register root), core tree 0.372 ns | landscape 0.208 ns, portrait 0.239 ns |
+| Recovery / removal, sign-off slack check | +5.787 / +0.221 ns | landscape +6.270 / +0.221 ns, portrait +6.045 / +0.219 ns |
+| Gate checks that can fail | assertions restating each enable | shadow registers by the 1.3 load conditions, and each survivor word against 1.3's masked writes (R33) |
+| Clock-tree trials | overwritten by later `make` calls | each in its own folder, with its settings beside it (`TRIAL=NAME`) |
+
+- `scan_en`. The port drove the top inverter of its tree, 1.3 mm from the
+  pin. A port buffer at the pin now drives that inverter, placed beside it.
+- Crosstalk. The warned net was the register domain's reset root, the bypass
+  multiplexer's output, which drove the tree's top buffer and seven register
+  file gates over 544 um, with 34.9 fF of its 78.3 fF coupled to register
+  port data. Each root net now keeps two loads at the root, the tree's top
+  buffer and a held buffer for the logic loads, and the root, logic and upper
+  tree nets have double spacing. Every reset tree level is `buf_8`, with which
+  no stage warns. `make crosstalk-warnings` counts the warnings in every
+  stage log and fails on a reset or clock net. The router has no shielding
+  command, and the clock trunks keep the tree builder's own wider spacing.
+- Reset slew. The reset report reads slew at every pin of a tree's nets and
+  fails above 0.536 ns. The 0.584 ns that the plan quotes came from an earlier
+  layout. On the 1.4 release layout the core tree read 0.372 ns, and the
+  largest slew, 0.383 ns at a logic load of the register root, was not read
+  by the old report.
+- Gate checks (R33). The path metrics, delay line and decisions of the ACS
+  array are compared every cycle with shadows on the ungated clock, and every
+  survivor word with the word of 1.3's eight masked writes. `make
+  gate-enables-bad` fails on each with its enable narrowed, in CI.
+
+The landscape layout changes with the corrections, so it is a new all-layer
+base (R31) with a new record in `runs/base_digests.txt`. Its LEF pins equal
+release 1.2's (143 of 143), and its Liberty views are compared with release
+1.4's at every pin, arc and table point, with the differences listed
+(`runs/views_1_5.rst`). The core tree's insertion rose from 2.155 to 2.306 ns,
+so the clock-to-output arcs grow by up to 0.485 ns at the slow corner, and the
+register port's setup and hold move by up to 0.39 ns. A chip that carries
+release 1.4 must time the new views again.
+
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of
+5495dc5, in one uninterrupted run of 8,290 s with an empty home folder, built
+both outlines from one synthesis and gave **SIGNOFF PASS** for `wigeon_demod`
+and for `wigeon_demod_portrait`, each with 30 checks passed, after every own
+check of both passed (`runs/release.rst`). Its figures are those of the
+tables here and of `runs/signoff.csv`. The release runs (`signoff run
+signoff/wigeon_demod.toml --release` and `signoff run
+signoff/wigeon_demod_portrait.toml --release` in the working tree, beside the
+locked limits) gave **SIGNOFF PASS** with 31 checks passed each, lock, goals
+and record among them. Both outlines are signed off at every target, the
+power goal of at most 21.0 mW included, and nothing is listed in
+`tb/pending` or `signoff/pending`.
+
+Closed in this release:
+
+- Findings R31 to R34 of the design review, each covered by the run named in
+  `doc/design_review.rst`.
+- `make` takes `OUTLINE=landscape` or `OUTLINE=portrait`, each building in
+  its own folder from the one synthesized netlist, and `make signoff` signs
+  off both. The floorplan, utilization and LEF checks read each outline's
+  settings (`flow/landscape.mk`, `flow/portrait.mk`).
+- Every own check runs for each outline: scan shift, X after reset, the
+  floorplan, clock, reset and spare reports, utilization, the crosstalk
+  count, the views against the netlist and as read by integration, power and
+  IR under the memory test, and the base check.
+- The portrait's hand-off views, built by `make views OUTLINE=portrait`,
+  agree with its netlist within 6.0 ps and were read as an integrator would
+  within 1.1 ps of sign-off. `doc/integration.rst` gives its pin table from
+  its LEF, its die, clocks and feed points.
+- The trial metal-only patch still passes `make eco-checks` on the 1.5
+  landscape base (`runs/eco_stage.rst`).
+- CI places the portrait outline and checks its floorplan and utilization
+  too.
 
 ## Release 1.4
 
@@ -328,40 +438,55 @@ name the memory test as their reason in their commits.
 
 ## Known limits
 
-What was not checked, or was found weak, in release 1.4:
+What was not checked, or was found weak, in release 1.5:
 
+- Crosstalk is judged only by the layout tool's own estimates during repair,
+  which no longer warn about a reset or clock net in either outline. The
+  extracted coupling of the reset tree nets fell less than the warnings did
+  (36% to 32% of their wire capacitance on the landscape), no crosstalk
+  analysis checked the routed layouts, and there is no shielding.
+- `scan_in[4]` and `scan_in[6]` load about 0.11 pF at the slow corner on the
+  landscape block, through long wires to their chains (0.14 and 0.13 pF in
+  release 1.4).
+- The landscape reset trees of `buf_8` took 2,340 um2, and the layout now
+  leaves 3,171 um2 of room at 56% (7,049 um2 in release 1.4). The portrait
+  uses 55.90%.
+- In the portrait layout the placer put the Viterbi decoder's control and
+  traceback logic in the north-west band over survivor bank 0 and the
+  register file east of the ACS channel, not under the north pins as the
+  plan estimated. The register port's paths then run up to about 1 mm and
+  meet their budgets (`doc/portrait_units.png`).
+- The portrait's core insertion is 2.543 ns at the slow corner, 0.157 ns
+  inside the 2.7 ns limit, and its fast-corner hold slack is the smallest of
+  either outline (+0.018 ns, holding flop to survivor bank 1).
 - Operand isolation was not tried. The matched filter's and the timing
   recovery's datapaths are gated open on 99.9% and 97.7% of core cycles, so
   their results are used nearly every cycle. The derotator's product gate
   opens on 24.4% of cycles and its other logic draws 0.35 mW, the most that
   isolation could save there (`runs/power_recovery.rst`).
-- The clock trees were not rebuilt with fewer levels. Leaf buffers drive 4.6
-  sinks on average against the kit's fanout limit of 8, mostly behind small
-  gates that the tree builder balances against the deepest branch, and the
-  core skew of 0.506 ns leaves little room below 0.6 ns.
+- The clock trees were not rebuilt with fewer levels. Leaf buffers drive
+  about 4.6 sinks on average against the kit's fanout limit of 8.
 - The gated registers of the ACS array and the survivor word's holding flops
   have no enables of their own, so their function depends on their gates.
   The shadow comparisons in simulation and the locked bench cover that, and
   in scan test these registers load every cycle.
 - Glitch power is not in the power figures: the workload's activity comes
   from a run without cell delays.
-- The flywheel took 50 cells of 7 spare groups in release 1.3. On the 1.4
-  base every group is free again, but the 33 groups are still fewer than the
-  39 that a 200 um pitch gives (`runs/spares.rst`), and every logic cell lies
-  within 265 um of a group.
-- The weak-signal losses that the flywheel does not remove stay: search
+- The landscape block keeps 33 spare groups, fewer than the 39 that a 200 um
+  pitch gives, and every logic cell lies within 265 um of a group. The
+  portrait has 39, and its farthest logic cell lies 297.5 um from a group.
+- The weak case's committed draw is a lucky one: no unique word after the
+  first lock scored below 48 in any RTL draw, so the draws exercise coasting
+  only in the tail, and the bench's flywheel run covers the rest. Search
   before the first lock (11 of 25 RTL draws at 4.5 dB), decoder error events
-  (16 bits in 170,880 at 4.5 dB) and carrier slips at 4.1 dB. No unique word
-  after the first lock scored below 48 in any draw, so the draws exercise
-  coasting only in the tail, and the bench's flywheel run covers the rest.
+  (16 bits in 170,880 at 4.5 dB) and carrier slips at 4.1 dB stay.
 - The clear of the miss count by a halt cannot be seen at the ports, because
   every halt ends in a search. Only the model's rule check covers it.
 - A `UW_THRESHOLD` below about 50 lets the search and the relock check lock
   on random data; the specification says so.
 - The hand-off SDC names one register for each port budget for all three
-  corners, so a port's slack in the views differs from sign-off's by up to
-  6.7 ps (`scan_out[6]` in `shift`, slow corner), within the 10 ps of `make
-  views-read` (`runs/views_1_4.rst`).
+  corners, so a port's slack in the views differs from sign-off's by a few
+  picoseconds, within the 10 ps of `make views-read`.
 - The memory test covers the arrays and the BIST side of each macro. The
   macros' functional inputs and port B's `B_CLK` path are exercised only by
   traffic, and the macros stay outside scan (`doc/integration.rst`).
@@ -369,15 +494,18 @@ What was not checked, or was found weak, in release 1.4:
   so the bench places its output-stop clear and output reset where both
   "before the pass" and "in the pass" give `PORT_B_SKIPPED`.
 - Mutants 3 and 11 of the draw over all modules and 92, 93 and 109 of the
-  control draw survive, within their bars (27 of 30 and 17 of 20). Mutant 15,
-  one start metric of the ACS array, survives the locked bench and is caught
-  by `make acs-check`.
-- The IR figures rest on assumed chip TopMetal2 straps every 150 um
-  (`doc/integration.rst`); a coarser chip grid needs a new run.
+  control draw survive, within their bars (27 of 30 and 17 of 20), as in
+  release 1.4. Mutant 15, one start metric of the ACS array, survives the
+  locked bench and is caught by `make acs-check`.
+- The IR figures of both outlines rest on assumed chip TopMetal2 straps every
+  150 um (`doc/integration.rst`); a coarser chip grid needs a new run.
 - The SRAMs are black boxes to DRC and LVS (the kit's macros), and the DRC
   run did not check metal density.
-- The base record compares the DEF, the GDS and the tool versions of the
-  tool notes, not the KLayout or PDK versions, and was built on one machine.
+- The base records compare the DEF, the GDS and the tool versions of the
+  tool notes, not the KLayout or PDK versions, and were built on one machine.
+- The trial metal-only patch and `make eco-checks` were last run on the 1.4
+  base. They were not run on the 1.5 landscape base, and no metal-only stage
+  exists for the portrait yet.
 - Fine-grain clock gates are instantiated in the RTL, because synthesis does
   not infer gates behind an instantiated root gate (`tools/log_excerpts.rst`).
 
@@ -398,50 +526,63 @@ The test command, which `.ci/run` runs on a clean checkout, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the matched filter and the ACS array against the model, the gate enable
-assertions with each new enable narrowed, then synthesis (which fails on a register
-joined or dropped while it has a reader) and the layout flow through
-placement and the spare cells (which stop on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-the floorplan check with the spare count and spread, the utilization and
-clock-report checks, each with its bad inputs, the equivalence check of the
-placed netlist against the RTL, and the sign-off command's early run on the
-placed DEF.
+the matched filter and the ACS array against the model, the gated registers'
+shadow comparisons with each new enable narrowed, then synthesis (which fails
+on a register joined or dropped while it has a reader) and the landscape
+layout flow through placement and the spare cells (which stop on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), the floorplan check with the spare count and spread,
+the utilization and clock-report checks, each with its bad inputs, the
+equivalence check of the placed netlist against the RTL, and the sign-off
+command's early run on the placed DEF. It then places the portrait outline
+from the same netlist and runs its floorplan and utilization checks. Routing,
+the own checks of the routed layouts and the whole sign-off of both outlines
+are left to `make signoff`. CI took 16 min 14 s on a clean clone of 56e5d0b, with the portrait placement.
+
+`OUTLINE=landscape` (the default) or `OUTLINE=portrait` selects the outline of
+every layout target below. The landscape block builds in `build/flow` and
+`build/views`, the portrait in `build/portrait/flow` and
+`build/portrait/views`, both from `build/synth`. `TRIAL=NAME` builds a variant
+with the settings of `flow/trials/NAME.mk` in a folder of its own
+(`build/.../trials/NAME`), with that file copied beside the layout.
 
 | Target | Result |
 |---|---|
-| `make` or `make place` | synthesis, floorplan, power grid, scan insertion and placement in `build/flow` |
+| `make` or `make place` | synthesis, floorplan, power grid, scan insertion and placement |
 | `make final` | clock trees, routing, extraction and the GDS |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty and SPEF (slow, typical, fast), netlist, SDC of func and shift |
+| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF (slow, typical, fast), netlist, SDC of func and shift |
 | `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report, by default that of a slack check of its own on the same layout |
-| `make views-lef-pins`, `make views-lib-compare` | the LEF's outline and pins against the 1.2 LEF, and each Liberty view against the 1.2 view of its corner at every pin, arc and table point (`tests/cases/views_1_2`), each with a bad-input target (`-bad`) that must fail |
-| `make spares` | the placement with the spare groups (`build/flow/3_spares.*`) |
-| `make signoff` | the whole flow, the own checks (scan shift, X after reset, clock report, spare report, utilization, timing views against the netlist, the views as read by integration, LEF and Liberty views against release 1.2, power and IR at the memory test's activity) and the sign-off command over every check of the configuration |
-| `make eco-signoff` | the same for a metal-only change on this base, with the change's own configuration |
+| `make views-lef-pins`, `make views-lib-compare` | landscape only: the LEF's outline and pins against the 1.2 LEF, and each Liberty view against the 1.4 view of its corner at every pin, arc and table point (`tests/cases`), each with a bad-input target (`-bad`) that must fail |
+| `make spares` | the placement with the spare groups |
+| `make signoff` | both outlines: for each, the whole flow, the own checks (scan shift, X after reset, floorplan check, clock, reset and spare reports, utilization, crosstalk warnings, timing views against the netlist, the views as read by integration, power and IR at the memory test's activity, the base check, and for the landscape block the LEF and Liberty comparisons) and the sign-off command over every check of its configuration |
+| `make outline-signoff` | the same for one outline |
+| `make eco-signoff` | the same for a metal-only change on the landscape base, with the change's own configuration |
 | `make power-table`, `make power-activity` | sign-off's power check alone, summed by cell kind and unit, and the SRAM accesses, gate enables and ungated flops of the workload (`POWER_RUN=DIR` reads an earlier run) |
 | `make gate-enables-bad` | the bench run `registers` on copies of the RTL with a new gate's enable narrowed, each of which must fail its registers' shadow comparisons |
-| `make reset-report`, `make cell-kinds` | the reset and scan enable trees level by level, and the layout's cells by kind |
+| `make reset-report`, `make cell-kinds` | the reset and scan enable trees level by level with the largest slew on their nets against 0.536 ns, and the layout's cells by kind |
+| `make crosstalk-warnings` | the layout tool's warnings about switching neighbours in every stage log, by stage and kind of net, failing on a reset or clock net |
 | `make spare-report` | every spare group with its place, clock and cells, its flop's insertion at both corners, and the farthest logic cell from a group |
+| `make stage-paths` | the worst paths through named pins (`PATHS_THROUGH`) on a stage's database, such as the memory test's reads at placement |
 | `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
-| `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/`, and a rebuild compared with them and with the tool versions |
+| `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/` (`base_digests.txt`, or `portrait_base_digests.txt`), and a rebuild compared with them and with the tool versions |
 | `make filter-check` | the RTL matched filter against the reference model, sample by sample |
 | `make acs-check` | the RTL ACS array alone against the reference model: the 64 start metrics after each block start, then every decision and path metric of 448 trellis steps with random branch metrics |
 | `make memtest-ir` | sign-off's power and IR checks at the memory test's activity (bench run `registers`) |
 | `make clock-report`, `make utilization` | insertion delay and skew per domain at the slow and fast corners (SRAM clock pins included), and utilization from the routed layout |
-| `make unit-picture` | `runs/floorplan_units.png`, the placed cells coloured by unit group |
+| `make unit-picture` | the placed cells coloured by unit group (`runs/floorplan_units.png`, or `doc/portrait_units.png`) |
 | `make scan-check`, `make x-check` | a shift through every scan chain with every SRAM enable held low, and the four-state check of the control outputs after reset |
 | `make equiv` | the equivalence of the placed netlist with the RTL |
-| `make eco ECO_PATCH=FILE` | a metal-only change on the rebuilt base, after the base check, in `build/eco/flow`: database, DEF, GDS, netlist, parasitics, chain list, the spare cells taken, and the nets and layers changed |
+| `make eco ECO_PATCH=FILE` | a metal-only change on the rebuilt landscape base, after the base check, in `build/eco/flow`: database, DEF, GDS, netlist, parasitics, chain list, the spare cells taken, and the nets and layers changed |
 | `make eco-checks` | the scan shift, spare report, floorplan and X checks on the ECO layout, and the bad inputs that the stage and its list-reading checks must fail on |
 | `make eco-sources`, `make eco-sim SIM_TEST=NAME` | the RTL, bench and model with the patches of `eco/` applied, in `build/eco/src`, and one run of the patched bench on them |
 | `make eco-equiv-netlist`, `make eco-equiv-synth` | the spare-cell patch on the routed base netlist against the patched RTL synthesized on its own, and that reference against the RTL |
 | `make eco-views`, `make eco-views-compare`, `make eco-readme-image` | the hand-off views from the ECO database, their comparison with its netlist and with the 1.2 LEF's pins, and the layout picture |
 | `make weak-model`, `make weak-draws` | the weak-signal figures of the model and of the RTL draws (`runs/weak_signal.rst`) |
 
-Each layout stage saves a database and a DEF under `build/flow`, and runs
-again only when the content of its inputs or settings changes. Every layout
-stage runs at `LAYOUT_THREADS` (4) whatever `THREADS` is, so that the layout
-repeats exactly. `build/` may be a link to a scratch folder.
+Each layout stage saves a database and a DEF, and runs again only when the
+content of its inputs or settings changes. Every layout stage runs at
+`LAYOUT_THREADS` (4) whatever `THREADS` is, so that the layout repeats
+exactly. `build/` may be a link to a scratch folder.
 
 ## What the project needs
 
@@ -460,14 +601,14 @@ repeats exactly. `build/` may be a link to a scratch folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL of release 1.4, one module per file; `design.json` lists it with the clocks and resets |
+| `rtl/` | the RTL, one module per file; `design.json` lists it with the clocks and resets |
 | `tb/` | the self-checking top-level testbench and its twelve runs |
 | `model/` | the reference model, the test stream generator and its self-check |
-| `tests/` | vectors written by the model and the 1.2 views (`tests/cases`), bad inputs of the project's checks, the filter, ACS, scan, four-state and weak-signal benches, and the planted memory faults of sign-off's faults check (`tests/faults`) |
+| `tests/` | vectors written by the model and the 1.2 and 1.4 views (`tests/cases`), bad inputs of the project's checks, the filter, ACS, scan, four-state and weak-signal benches, and the planted memory faults of sign-off's faults check (`tests/faults`) |
 | `constraints/` | the SDC for the modes func and shift |
-| `flow/` | the layout stages and their settings |
-| `scripts/` | the floorplan check, clock and utilization reports, the readers of the hand-off views, pictures, scan scripts |
-| `signoff/` | the sign-off configuration, the locked limits and the clock-domain crossings |
+| `flow/` | the layout stages, the shared settings (`config.mk`), each outline's settings (`landscape.mk`, `portrait.mk`) and the trials' settings (`trials/`) |
+| `scripts/` | the floorplan check, clock, reset and utilization reports, the readers of the hand-off views, pictures, scan scripts, the portrait's pin table |
+| `signoff/` | the sign-off configurations of both outlines, their locked limits and the clock-domain crossings |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the tools |
