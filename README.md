@@ -74,7 +74,7 @@ off both outlines (`runs/release.rst`), unless the row names another run.
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 | 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 | 1.4 | 5c6bc32 | SIGNOFF PASS: `make signoff` on a clean checkout of 871fbcd 29 passed; release run in the working tree at 989ac7f 31 passed, lock and record among them | the flywheel rolled into the sources as a new base; power on the workload from 26.3 to 19.4 mW (whole survivor words, ACS group gates); reset trees built on purpose; views compared with 1.2 |
-| 1.5 | @RELEASE@ | SIGNOFF PASS for both outlines: `make signoff` on a clean checkout of 5495dc5, landscape 30 and portrait 30 passed; release runs in the working tree, 31 passed each, lock and record among them | the portrait derivative `wigeon_demod_portrait`; hand-off corrections to both outlines (`scan_en` port buffer, reset roots against crosstalk, reset tree slew margin); shadow comparisons in place of the gate assertions; the landscape block a new all-layer base |
+| 1.5 | 4993fda | SIGNOFF PASS for both outlines: `make signoff` on a clean checkout of 5495dc5, landscape 30 and portrait 30 passed; release runs in the working tree, 31 passed each, lock and record among them | the portrait derivative `wigeon_demod_portrait`; hand-off corrections to both outlines (`scan_en` port buffer, reset roots against crosstalk, reset tree slew margin); shadow comparisons in place of the gate assertions; the landscape block a new all-layer base |
 
 Each release rebuilds from its commit: `git checkout 2e19aa7` (or b3948ff,
 392268b) and `make signoff` in a clean checkout rebuild the GDS and run the
@@ -93,10 +93,10 @@ GDS and tool versions), on the day of release 1.5 (`runs/release.rst`).
 
 ## Release 1.5
 
-Release 1.5 adds the portrait derivative and corrects five hand-off
-weaknesses of release 1.4 in the flow that both outlines share. The RTL's
-function, the bench and `design.json` are those of release 1.4, and the
-synthesized netlist is byte-identical.
+Release 1.5 is commit 4993fda. It adds the portrait derivative and corrects
+five hand-off weaknesses of release 1.4 in the flow that both outlines share.
+The RTL's function, the bench and `design.json` are those of release 1.4, and
+the synthesized netlist is byte-identical.
 
 The portrait outline is a core of 2,560 sites by 487 rows (1,228.80 x
 1,840.86 um) in a die of 1,288.72 x 1,899.92 um, the landscape's margins on
