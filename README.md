@@ -135,10 +135,10 @@ The corrections, each with its figures before and after in
   stage log and fails on a reset or clock net. The router has no shielding
   command, and the clock trunks keep the tree builder's own wider spacing.
 - Reset slew. The reset report reads slew at every pin of a tree's nets and
-  fails above 0.536 ns. The 0.584 ns that the plan quotes came from an earlier
-  layout. On the 1.4 release layout the core tree read 0.372 ns, and the
-  largest slew, 0.383 ns at a logic load of the register root, was not read
-  by the old report.
+  fails above 0.536 ns. The 0.584 ns of the reset-tree record
+  (`runs/reset_trees.rst`) came from the layout of that record. On the 1.4
+  release layout the core tree read 0.372 ns, and the largest slew, 0.383 ns
+  at a logic load of the register root, was not read by the old report.
 - Gate checks (R33). The path metrics, delay line and decisions of the ACS
   array are compared every cycle with shadows on the ungated clock, and every
   survivor word with the word of 1.3's eight masked writes. `make
