@@ -762,18 +762,19 @@ register file, and the clocks, resets and test pins on the south edge, with
      - 0.654 to 0.711
      - 0.075 / 0.057
 
-The core insertion is 0.24 ns longer than the landscape block's, with the
-farthest core sinks about 2.45 mm from the ``clk_core`` pin. A chip that
-balances the block's core clock against its other blocks must use these
-figures, or the portrait Liberty views, which carry them.
+The core insertion is 0.24 ns longer than the landscape block's, because the
+core domain spans the full height of the portrait core. A chip that balances
+the block's core clock against its other blocks must use these figures, or
+the portrait Liberty views, which carry them.
 
 The portrait grid has the landscape's layers, widths and pitches. Its IR
 analysis takes the chip's TopMetal2 straps to run east to west every 150 um as
 over the landscape block, VDD at y = 100, 400, ... 1,600 um and VSS at
 y = 250, 550, ... 1,750 um, which gives 96 VDD and 102 VSS feed points
-(``scripts/feed_points.py`` on the portrait DEF). In the release run the
-static drop was at most 0.069% at 19.6 mW on the workload, and 0.093% at
-37.0 mW under the memory test (``make memtest-ir OUTLINE=portrait``).
+(``scripts/feed_points.py`` on the portrait DEF). In the clean-checkout
+sign-off run of release 1.5 the static drop was at most 0.069% at 19.6 mW on
+the workload, and 0.093% at 37.0 mW under the memory test (``make memtest-ir
+OUTLINE=portrait``).
 
 The portrait carries 39 spare groups on a 200 um grid, in every logic region
 and channel, with two flops on each non-core clock (``make spare-report

@@ -1418,7 +1418,7 @@ at (614.4, 846.7) um.
 Every interface keeps its edge and its pin order. ``scripts/outline_pins.py``
 writes ``flow/portrait_pin_places.txt`` from the landscape table. The west
 pins keep their places. The output stream moves 525 um north, to 1,480 to
-1,496 um beside the output band, and the register port 720 um west, to 141
+1,495 um beside the output band, and the register port 720 um west, to 141
 to 431 um over the register file. The south edge is scaled by 0.63 about the
 core origin with the pitch kept, which puts ``clk_sample`` at 25 um near the
 south-west corner and ``clk_core`` at 617 um near the middle.
