@@ -156,3 +156,17 @@ port's paths meet their budgets there (sign-off slack), and the memory test's
 compare logic sits in the ACS channel, nearer the survivor banks than the
 strip. We left the placement as the placer chose it, since every target is
 met.
+
+Clock trunks and register-port hold
+-----------------------------------
+
+The plan for the portrait allowed for an own trunk to the core's centre on the
+upper layers. We built none: the tree builder's own tree, bounded in skew as
+for the landscape block, gave a core insertion of 2.543 ns and a core skew of
+0.498 ns at the slow corner, inside the limits of 2.7 and 0.6 ns, and the
+output and register trees, which enter on the south edge and clock logic in
+the north half, kept their skew at 0.341 and 0.075 ns. The register port's
+input hold, against a minimum input delay of 0 ns, needed no padding at the
+port registers either: in the clean-checkout sign-off run its least slack is
++0.099 ns at the fast corner (``reg_wdata[24]``), against +0.108 ns on the
+landscape block, both read from sign-off's timing tables.

@@ -457,8 +457,9 @@ What was not checked, or was found weak, in release 1.5:
   plan estimated. The register port's paths then run up to about 1 mm and
   meet their budgets (`doc/portrait_units.png`).
 - The portrait's core insertion is 2.543 ns at the slow corner, 0.157 ns
-  inside the 2.7 ns limit, and its fast-corner hold slack is the smallest of
-  either outline (+0.018 ns, holding flop to survivor bank 1).
+  inside the 2.7 ns limit, from the tree builder's own tree; no planned trunk
+  was built (`runs/portrait_floorplan.rst`). Its fast-corner hold slack is the
+  smallest of either outline (+0.018 ns, holding flop to survivor bank 1).
 - Operand isolation was not tried. The matched filter's and the timing
   recovery's datapaths are gated open on 99.9% and 97.7% of core cycles, so
   their results are used nearly every cycle. The derotator's product gate
