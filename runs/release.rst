@@ -61,6 +61,12 @@ Every own check passed, and each bad input failed as it should.
    SIGNOFF PASS wigeon_demod: 30 passed; not applicable: frozen, rebuilt, levels, record
    SIGNOFF PASS wigeon_demod_portrait: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+An earlier clean run, at 7301453, stopped in the landscape block's own
+checks: the scan check named its folder when the makefile was read, before
+the outline's folders were set, and wrote its chain lengths to ``/scan``. It
+was stopped by hand during the portrait's layout, and 5495dc5 sets the
+folders ahead of the includes.
+
 The lock check passed in the clone as well. The worst setup path of both
 outlines is the port-B read of the output buffer under the memory test, and
 the worst hold path runs from a holding flop of the survivor word into a
