@@ -163,6 +163,25 @@ module wigeon_demod #(
     wire         ob_empty;
     wire         out_stopped;
     wire         test_active;
+`ifdef WIGEON_COMPACT
+    localparam   BUFFER_MEMORY = 2;
+    wire [2:0]   bist_enable;
+    wire [2:0]   bist_memory_enable;
+    wire [2:0]   bist_write;
+    wire [2:0]   bist_data_even;
+    wire [2:0]   bist_data_odd;
+    wire [2:0]   bist_mask_even;
+    wire [2:0]   bist_mask_odd;
+    wire [9:0]   store_bist_address;
+    wire [8:0]   survivor_bist_address;
+    wire [8:0]   buffer_bist_address;
+    wire         store_capture;
+    wire         survivor_capture;
+    wire [31:0]  store_read_data;
+    wire [63:0]  survivor_read_data;
+    wire [31:0]  buffer_read_data;
+`else
+    localparam   BUFFER_MEMORY = 6;
     wire [6:0]   bist_enable;
     wire [6:0]   bist_memory_enable;
     wire [6:0]   bist_write;
@@ -176,6 +195,7 @@ module wigeon_demod #(
     wire [127:0] bank_read_data;
     wire [127:0] survivor_read_data;
     wire [31:0]  buffer_read_data;
+`endif
     wire         port_b_bist_enable;
     wire         port_b_bist_memory_enable;
     wire [31:0]  port_b_read_data;
@@ -307,6 +327,44 @@ module wigeon_demod #(
     );
 
     // DEINTERLEAVER
+    // The compact derivative holds the four banks in one memory and the two survivor
+    // banks in another, with the same function and register map.
+`ifdef WIGEON_COMPACT
+    deinterleaver_compact u_deint (
+        .clk                (core_clk),
+        .rst_n              (core_rst_n),
+        .test_mode          (test_mode),
+        .fs_frame_start     (fs_frame_start),
+        .fs_descriptor      (fs_descriptor),
+        .fs_sym_valid       (fs_sym_valid),
+        .fs_sym_index       (fs_sym_index),
+        .fs_sym_data        (fs_sym_data),
+        .fs_frame_end       (fs_frame_end),
+        .fs_frame_abort     (fs_frame_abort),
+        .frame_ready        (frame_ready),
+        .frame_descriptor   (frame_descriptor),
+        .frame_done         (frame_done),
+        .read_request       (read_request),
+        .read_channel       (read_channel),
+        .read_index         (read_index),
+        .read_valid         (read_valid),
+        .read_data          (read_data),
+        .margin_valid       (margin_valid),
+        .margin_cycles      (margin_cycles),
+        .ev_frame_dropped   (ev_frame_dropped),
+        .pairs_free         (pairs_free),
+        .bist_enable        (bist_enable[0]),
+        .bist_memory_enable (bist_memory_enable[0]),
+        .bist_write         (bist_write[0]),
+        .bist_address       (store_bist_address),
+        .bist_data_even     (bist_data_even[0]),
+        .bist_data_odd      (bist_data_odd[0]),
+        .bist_mask_even     (bist_mask_even[0]),
+        .bist_mask_odd      (bist_mask_odd[0]),
+        .bist_capture       (store_capture),
+        .bist_read_data     (store_read_data)
+    );
+`else
     deinterleaver u_deint (
         .clk                (core_clk),
         .rst_n              (core_rst_n),
@@ -340,8 +398,54 @@ module wigeon_demod #(
         .bist_mask_odd      (bist_mask_odd[3:0]),
         .bist_read_data     (bank_read_data)
     );
+`endif
 
     // VITERBI DECODER
+`ifdef WIGEON_COMPACT
+    viterbi_decoder_compact #(
+        .ACS_UNITS (ACS_UNITS)
+    ) u_viterbi (
+        .clk                (core_clk),
+        .rst_n              (core_rst_n),
+        .test_mode          (test_mode),
+        .frame_ready        (frame_ready),
+        .frame_descriptor   (frame_descriptor),
+        .frame_done         (frame_done),
+        .read_request       (read_request),
+        .read_channel       (read_channel),
+        .read_index         (read_index),
+        .read_valid         (read_valid),
+        .read_data          (read_data),
+        .margin_valid       (margin_valid),
+        .margin_cycles      (margin_cycles),
+        .frame_begin        (frame_begin),
+        .frame_parity       (frame_parity),
+        .block_ready        (block_ready),
+        .block_start        (block_start),
+        .block_channel      (block_channel),
+        .block_rate         (block_rate),
+        .block_seq          (block_seq),
+        .block_loss         (block_loss),
+        .block_first        (block_first),
+        .block_last         (block_last),
+        .block_parity       (block_parity),
+        .decoded_valid      (decoded_valid),
+        .decoded_bit        (decoded_bit),
+        .decoded_last       (decoded_last),
+        .st_decode_margin   (st_decode_margin),
+        .survivors_free     (survivors_free),
+        .bist_enable        (bist_enable[1]),
+        .bist_memory_enable (bist_memory_enable[1]),
+        .bist_write         (bist_write[1]),
+        .bist_address       (survivor_bist_address),
+        .bist_data_even     (bist_data_even[1]),
+        .bist_data_odd      (bist_data_odd[1]),
+        .bist_mask_even     (bist_mask_even[1]),
+        .bist_mask_odd      (bist_mask_odd[1]),
+        .bist_capture       (survivor_capture),
+        .bist_read_data     (survivor_read_data)
+    );
+`else
     viterbi_decoder #(
         .ACS_UNITS (ACS_UNITS)
     ) u_viterbi (
@@ -384,6 +488,7 @@ module wigeon_demod #(
         .bist_mask_odd      (bist_mask_odd[5:4]),
         .bist_read_data     (survivor_read_data)
     );
+`endif
 
     // PACKETIZER
     packetizer u_packetizer (
@@ -430,14 +535,14 @@ module wigeon_demod #(
         .ev_output_flushed         (ev_output_flushed),
         .test_mode                 (test_mode),
         .test_hold                 (test_active),
-        .bist_enable               (bist_enable[6]),
-        .bist_memory_enable        (bist_memory_enable[6]),
-        .bist_write                (bist_write[6]),
+        .bist_enable               (bist_enable[BUFFER_MEMORY]),
+        .bist_memory_enable        (bist_memory_enable[BUFFER_MEMORY]),
+        .bist_write                (bist_write[BUFFER_MEMORY]),
         .bist_address              (buffer_bist_address),
-        .bist_data_even            (bist_data_even[6]),
-        .bist_data_odd             (bist_data_odd[6]),
-        .bist_mask_even            (bist_mask_even[6]),
-        .bist_mask_odd             (bist_mask_odd[6]),
+        .bist_data_even            (bist_data_even[BUFFER_MEMORY]),
+        .bist_data_odd             (bist_data_odd[BUFFER_MEMORY]),
+        .bist_mask_even            (bist_mask_even[BUFFER_MEMORY]),
+        .bist_mask_odd             (bist_mask_odd[BUFFER_MEMORY]),
         .bist_read_data            (buffer_read_data),
         .port_b_bist_enable        (port_b_bist_enable),
         .port_b_bist_memory_enable (port_b_bist_memory_enable),
@@ -506,6 +611,47 @@ module wigeon_demod #(
     );
 
     // MEMORY TEST
+`ifdef WIGEON_COMPACT
+    memory_test_compact u_memtest (
+        .clk                       (core_clk),
+        .rst_n                     (core_rst_n),
+        .test_mode                 (test_mode),
+        .cfg_loaded                (cfg_loaded),
+        .cfg_rx_enable             (cfg_rx_enable),
+        .cfg_memtest_first         (cfg_memtest_first),
+        .cfg_memtest_start         (cfg_memtest_start),
+        .cfg_memtest_abort         (cfg_memtest_abort),
+        .cfg_memtest_number        (cfg_memtest_number),
+        .pairs_free                (pairs_free),
+        .survivors_free            (survivors_free),
+        .block_ready               (block_ready),
+        .ob_empty                  (ob_empty),
+        .ob_busy                   (ob_busy),
+        .stop_pending              (stop_pending),
+        .out_stopped               (out_stopped),
+        .test_active               (test_active),
+        .bist_enable               (bist_enable),
+        .bist_memory_enable        (bist_memory_enable),
+        .bist_write                (bist_write),
+        .bist_data_even            (bist_data_even),
+        .bist_data_odd             (bist_data_odd),
+        .bist_mask_even            (bist_mask_even),
+        .bist_mask_odd             (bist_mask_odd),
+        .store_bist_address        (store_bist_address),
+        .survivor_bist_address     (survivor_bist_address),
+        .buffer_bist_address       (buffer_bist_address),
+        .store_capture             (store_capture),
+        .survivor_capture          (survivor_capture),
+        .store_read_data           (store_read_data),
+        .survivor_read_data        (survivor_read_data),
+        .buffer_read_data          (buffer_read_data),
+        .port_b_bist_enable        (port_b_bist_enable),
+        .port_b_bist_memory_enable (port_b_bist_memory_enable),
+        .port_b_read_data          (port_b_read_data),
+        .st_memtest_status         (st_memtest_status),
+        .st_memtest_fail           (st_memtest_fail)
+    );
+`else
     memory_test u_memtest (
         .clk                       (core_clk),
         .rst_n                     (core_rst_n),
@@ -543,5 +689,6 @@ module wigeon_demod #(
         .st_memtest_status         (st_memtest_status),
         .st_memtest_fail           (st_memtest_fail)
     );
+`endif
 
 endmodule
