@@ -1,4 +1,4 @@
-array set option {-includes {} -threads 4 -wall 3600 -golden {}}
+array set option {-includes {} -defines {} -threads 4 -wall 3600 -golden {}}
 array set option $argv
 foreach key {-top -rtl -libs -clocks -hints -netlist -out} {
     if {![info exists option($key)]} {
@@ -40,11 +40,15 @@ set include_options {}
 foreach folder $option(-includes) {
     lappend include_options -I $folder
 }
+set define_options {}
+foreach define $option(-defines) {
+    lappend define_options -D $define
+}
 set library_options {}
 foreach liberty $option(-libs) {
     lappend library_options --lib $liberty
 }
-set status [run gatesyn ref --top $option(-top) {*}$library_options {*}$include_options \
+set status [run gatesyn ref --top $option(-top) {*}$library_options {*}$include_options {*}$define_options \
     --remove-port scan_out --findings $work/in/ref.found -o $work/in/ref.v {*}$option(-rtl)]
 if {$status != 0} {
     puts stderr "equiv.tcl: the reference was not written"

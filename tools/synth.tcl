@@ -17,7 +17,11 @@ set include_options {}
 foreach folder $::env(SYNTH_INCLUDES) {
     lappend include_options -include $folder
 }
-read_rtl -top $top {*}$include_options {*}$::env(SYNTH_FILES)
+set define_options {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend define_options -define $define
+}
+read_rtl -top $top {*}$include_options {*}$define_options {*}$::env(SYNTH_FILES)
 
 # CELLS
 # Scan flops and delay cells are left to the scan and hold steps of the layout, and the

@@ -14,6 +14,10 @@ BENCH_TOP := $(call design_field,['bench']['top'])
 BENCH_FILES := $(call design_field,['bench']['files'])
 BENCH_INCLUDES := $(call design_field,['bench']['inc'])
 BENCH_TIMESCALE := $(call design_field,['bench']['timescale'])
+# Defines are optional in a design file. The design's go to synthesis, the equivalence
+# reference and every simulation, the bench's to the simulations of the bench.
+DESIGN_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('defines', [])))")
+BENCH_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench'].get('defines', [])))")
 
 # KIT VIEWS
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -26,7 +30,9 @@ MACRO_MODELS := $(foreach macro,$(DESIGN_MACROS),$(KIT_REF)/sg13g2_sram/verilog/
                 $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # SYNTHESIS
-SYNTH_DIR := $(BUILD)/synth
+# An outline with RTL of its own is synthesized under its own DESIGN_BUILD.
+DESIGN_BUILD ?= $(BUILD)
+SYNTH_DIR := $(DESIGN_BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 SYNTH_HINTS := $(SYNTH_DIR)/hints
 SYNTH_CLOCK_GATE ?= sg13g2_lgcp_1
@@ -34,6 +40,7 @@ SYNTH_EFFORT ?= medium
 SYNTH_GOAL ?= balanced
 
 SYNTH_ENV = SYNTH_TOP='$(DESIGN_TOP)' SYNTH_FILES='$(DESIGN_RTL)' SYNTH_INCLUDES='$(DESIGN_INCLUDES)' \
+    SYNTH_DEFINES='$(DESIGN_DEFINES)' \
     SYNTH_LIBS='$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' SYNTH_LEFS='$(TECH_LEF)' \
     SYNTH_SDC='$(DESIGN_SDC)' SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT='$(SYNTH_DIR)' \
     SYNTH_THREADS=$(THREADS) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL)
@@ -74,12 +81,13 @@ export CTS_TOOL_ARGS = -max_skew 0.45
 
 # EQUIVALENCE
 EQUIV_NETLIST ?= $(FLOW_DIR)/3_spares.v
-EQUIV_DIR ?= $(BUILD)/equiv
+EQUIV_DIR ?= $(OUTLINE_BUILD)/equiv
 EQUIV_WALL_S ?= 3600
 
 # With EQUIV_GOLDEN the netlist is compared with that netlist instead of the RTL.
 EQUIV_GOLDEN ?=
 EQUIV_RUN = tclsh tools/equiv.tcl -top '$(DESIGN_TOP)' -rtl '$(DESIGN_RTL)' -includes '$(DESIGN_INCLUDES)' \
+    -defines '$(DESIGN_DEFINES)' \
     -libs '$(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)' -clocks '$(DESIGN_CLOCKS)' -hints '$(SYNTH_HINTS)' \
     $(if $(EQUIV_GOLDEN),-golden '$(EQUIV_GOLDEN)') -netlist '$(EQUIV_NETLIST)' -out '$(EQUIV_DIR)' \
     -threads $(THREADS) -wall $(EQUIV_WALL_S)
@@ -95,14 +103,16 @@ equiv-run:
 # SIMULATION
 SIM_TEST ?= workload
 SIM_SEED ?= 1
-SIM_DIR ?= $(BUILD)/sim
+SIM_DIR ?= $(DESIGN_BUILD)/sim
+SIM_DEFINES = $(addprefix -D,$(sort $(DESIGN_DEFINES) $(BENCH_DEFINES)))
 
 .PHONY: sim
 sim:
 	@mkdir -p $(SIM_DIR)
 	poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --threads $(THREADS) --seed $(SIM_SEED) \
-	    -DFUNCTIONAL $(addprefix -I,$(DESIGN_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) \
-	    $(DESIGN_RTL) $(BENCH_FILES) +test=$(SIM_TEST) > $(SIM_DIR)/$(SIM_TEST).log 2>&1 \
+	    -DFUNCTIONAL $(SIM_DEFINES) $(addprefix -I,$(DESIGN_INCLUDES) $(BENCH_INCLUDES)) \
+	    $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) $(DESIGN_RTL) $(BENCH_FILES) +test=$(SIM_TEST) \
+	    > $(SIM_DIR)/$(SIM_TEST).log 2>&1 \
 	    && status=0 || status=$$?; tail -n 20 $(SIM_DIR)/$(SIM_TEST).log; exit $$status
 
 # SCAN SHIFT AND X CHECKS
@@ -115,11 +125,12 @@ SCAN_DIR ?= $(OUTLINE_BUILD)/scan
 SCAN_TAKEN ?=
 SCAN_BASE_CHAINS ?=
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_DIR ?= $(DESIGN_BUILD)/xcheck
 CHECK_WALL_S ?= 300
 
+# The design's defines also pick the SRAM instances that the scan testbench watches.
 CHECK_SIM = timeout $(CHECK_WALL_S) poppy sim --timescale 1ns/1ps --threads $(THREADS) --seed 1 -DFUNCTIONAL -nospecify \
-    $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS))
+    $(addprefix -D,$(DESIGN_DEFINES)) $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS))
 
 # $(call check_run,LOG,PASS LINE,ARGUMENTS)
 define check_run
@@ -165,9 +176,12 @@ scan-check-bad: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt
 	    --top scan_shift_tb $(SCAN_DIR)/bad/netlist.v tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chain_lengths.txt)
 
 # A copy of the netlist with one SRAM's memory enable tied high must fail on the enables.
+# An outline with other memories names one of its own.
+SCAN_BAD_MACRO ?= u_deint.bank2.u_macro
+
 scan-check-enable-bad: $(SCAN_NETLIST) $(SCAN_DIR)/chain_lengths.txt
 	@mkdir -p $(SCAN_DIR)/bad_enable
-	python3 scripts/tie_macro_pin.py --instance 'u_deint.bank2.u_macro' --pin A_MEN --value 1 $(SCAN_NETLIST) \
+	python3 scripts/tie_macro_pin.py --instance '$(SCAN_BAD_MACRO)' --pin A_MEN --value 1 $(SCAN_NETLIST) \
 	    $(SCAN_DIR)/bad_enable/netlist.v
 	$(call check_fails,$(SCAN_DIR)/bad_enable/scan_check.log,FAILED: a memory or self-test enable was high,\
 	    --top scan_shift_tb $(SCAN_DIR)/bad_enable/netlist.v tests/scan/scan_shift_tb.sv +chains=$(SCAN_DIR)/chain_lengths.txt)
@@ -205,7 +219,7 @@ x-check-bad:
 CROSSTALK_STAGES = 1_floorplan 2_1_scan 2_2_stitch 3_place 3_spares 4_cts 5_1_grt 5_2_route 6_final
 CROSSTALK_DIR ?= $(FLOW_DIR)
 CROSSTALK_REPORT ?= $(CROSSTALK_DIR)/reports/crosstalk_warnings.txt
-CROSSTALK_BAD_DIR = $(BUILD)/crosstalk_bad
+CROSSTALK_BAD_DIR = $(OUTLINE_BUILD)/crosstalk_bad
 CROSSTALK_COUNT = tclsh tools/crosstalk_warnings.tcl --reset-pins 'RESET_B SET_B' --clock-pins 'CLK A_CLK B_CLK' \
   --buffers 'sg13g2_buf_* sg13g2_inv_*' --buffer-input A
 crosstalk_stages = $(foreach stage,$(CROSSTALK_STAGES),--stage $(stage) $(1)/logs/$(stage).log $(CROSSTALK_DIR)/$(stage).def)
@@ -253,4 +267,4 @@ tool-versions:
 # One draw a run, on one thread, so that several draws can run side by side.
 WEAK_SIM_WALL_S ?= 900
 WEAK_SIM = timeout $(WEAK_SIM_WALL_S) poppy sim --top weak_measure_tb --timescale $(BENCH_TIMESCALE) --threads 1 --seed 1 \
-    -DFUNCTIONAL $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) $(WEAK_RTL) $(WEAK_BENCH)
+    -DFUNCTIONAL $(SIM_DEFINES) $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS)) $(WEAK_RTL) $(WEAK_BENCH)
