@@ -227,7 +227,8 @@ module deinterleaver_compact (
     end
 
     // Every read, functional or self-test, is captured straight from the memory outputs,
-    // since the access takes most of the cycle.
+    // since the access takes most of the cycle. The gate alone loads the register, so that
+    // synthesis puts no hold multiplexer between A_DOUT and the flops.
     clock_gate u_gate_capture (
         .clk         (clk),
         .enable      (returning | bist_capture),
@@ -235,10 +236,8 @@ module deinterleaver_compact (
         .gated_clk   (capture_clk)
     );
 
-    always @(posedge capture_clk) begin
-        if (returning | bist_capture)
-            capture <= memory_rdata;
-    end
+    always @(posedge capture_clk)
+        capture <= memory_rdata;
 
     assign bist_read_data = capture;
 

@@ -79,8 +79,8 @@ module traceback_compact (
         end
     end
 
-    // Every read, functional or self-test, is captured straight from the memory outputs,
-    // before any logic.
+    // Every read, functional or self-test, is captured straight from the memory outputs. The
+    // gate alone loads the register, so that synthesis puts no hold multiplexer before it.
     wire capture_clk;
 
     clock_gate u_gate_capture (
@@ -90,10 +90,8 @@ module traceback_compact (
         .gated_clk   (capture_clk)
     );
 
-    always @(posedge capture_clk) begin
-        if (returning | test_capture)
-            capture <= survivor_data;
-    end
+    always @(posedge capture_clk)
+        capture <= survivor_data;
 
     // STATE RECURSION
     always @(posedge clk or negedge rst_n) begin
