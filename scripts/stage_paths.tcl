@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 load_stage $::env(PATHS_STAGE)
+
+# From the tree on the clocks are propagated, as in the stages themselves.
+if {[string index $::env(PATHS_STAGE) 0] >= 4} {
+  set ::clock_tree_built 1
+  read_constraints
+}
 estimate_parasitics -placement
 
 # WORST PATHS THROUGH THE PINS
