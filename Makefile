@@ -5,19 +5,27 @@ SHELL := /bin/bash
 
 # OUTLINE
 # The landscape block is the default build. The portrait derivative is hardened from the same
-# synthesized netlist in a folder of its own, with its own sign-off configuration. TRIAL=NAME
-# takes the settings of flow/trials/NAME.mk over the outline's and builds in a folder of its
-# own, with a copy of that file beside the layout. Every stage also records its settings in
-# its .sum file. The folders are set ahead of the includes, whose rules name them.
+# synthesized netlist in a folder of its own, with its own sign-off configuration. The compact
+# derivative has memories of its own, so its design file (design_compact.json) selects its RTL
+# by a define, and it is synthesized in its own folder too. TRIAL=NAME takes the settings of
+# flow/trials/NAME.mk over the outline's and builds in a folder of its own, with a copy of that
+# file beside the layout. Every stage also records its settings in its .sum file. The folders
+# are set ahead of the includes, whose rules name them.
 BUILD ?= build
 OUTLINE ?= landscape
-ifeq ($(filter $(OUTLINE),landscape portrait),)
-$(error OUTLINE is '$(OUTLINE)', not landscape or portrait)
+ifeq ($(filter $(OUTLINE),landscape portrait compact),)
+$(error OUTLINE is '$(OUTLINE)', not landscape, portrait or compact)
 endif
 TRIAL ?=
 TRIAL_FILE = $(if $(TRIAL),flow/trials/$(TRIAL).mk)
-OUTLINE_BUILD = $(BUILD)$(if $(filter portrait,$(OUTLINE)),/portrait)$(if $(TRIAL),/trials/$(TRIAL))
+OUTLINE_BUILD = $(BUILD)$(if $(filter-out landscape,$(OUTLINE)),/$(OUTLINE))$(if $(TRIAL),/trials/$(TRIAL))
 FLOW_DIR = $(OUTLINE_BUILD)/flow
+ifeq ($(OUTLINE),compact)
+DESIGN_JSON ?= design_compact.json
+DESIGN_BUILD = $(BUILD)/compact
+else
+DESIGN_BUILD = $(BUILD)
+endif
 
 include tools/tools.mk
 include flow/config.mk
@@ -385,9 +393,14 @@ check-floorplan: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt $(OUTLINE_
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
 # A floorplan with a rotated macro and a register pin on the south edge must fail the check.
+# The case is a landscape floorplan, so it is read with the landscape's settings and SRAM views
+# whatever the outline.
+LANDSCAPE_MACROS = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['macros']))")
+
 check-floorplan-bad: $(LANDSCAPE_SETTINGS)
 	@mkdir -p $(FLOW_DIR)/logs
 	CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=/dev/null CHECK_SETTINGS=$(LANDSCAPE_SETTINGS) \
+	  MACRO_LEFS='$(foreach macro,$(LANDSCAPE_MACROS),$(SRAM_DIR)/lef/$(macro).lef)' \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1 \
 	  && { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; } || true
 	grep -F 'u_deint/bank1/u_macro has orientation R90, not MX' $(FLOW_DIR)/logs/check_floorplan_bad.log
@@ -471,7 +484,7 @@ clock-report-tight: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 
 # A spare flop taken off its clock must fail the clock report.
 CLOCK_BAD_DEF = $(FINAL_DIR)/bad/6_final_spare_unclocked.def
-CLOCK_BAD_FLOP = spare_deinterleaver_2_flop
+CLOCK_BAD_FLOP ?= spare_deinterleaver_2_flop
 
 clock-report-spare-bad: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) scripts/disconnect_pin.py
 	@mkdir -p $(FINAL_DIR)/logs $(dir $(CLOCK_BAD_DEF))
@@ -668,7 +681,7 @@ acs-check-bad: $(ACS_DIR)/bad/obj/Vacs_array_tb $(ACS_VECTORS)
 # short run on the copy must then fail on the shadow comparisons of that gate's registers:
 # path metrics, delay line and decisions against their 1.3 shadows, and the survivor word
 # against the word that 1.3's masked writes leave.
-GATE_BAD_DIR = $(BUILD)/gate_enables_bad
+GATE_BAD_DIR = $(DESIGN_BUILD)/gate_enables_bad
 GATE_BAD_TEST = registers
 GATE_BAD_CASES = acs_init acs_results held
 
@@ -682,9 +695,9 @@ GATE_BAD_SED_acs_results = s/results_open = enable;/results_open = enable \& ~gr
 GATE_BAD_SAYS_acs_results = 'u_acs\.delayed is [0-9a-fxz]+, its shadow [0-9a-fxz]+, at [0-9.]+ ns' \
   'u_acs\.decisions is [0-9a-fxz]+, its shadow [0-9a-fxz]+, at [0-9.]+ ns'
 
-GATE_BAD_FILE_held = rtl/viterbi_decoder.v
+GATE_BAD_FILE_held ?= rtl/viterbi_decoder.v
 GATE_BAD_SED_held = s/\(held_open = group_write & survivor_group\[g\]\);/\1 \& (g != 3);/
-GATE_BAD_SAYS_held = 'u_viterbi\.survivor0\[[0-9a-fxz]+\] is written as [0-9a-fxz]+, its 1\.3 word [0-9a-fxz]+ \(groups 00001000 differ\)' \
+GATE_BAD_SAYS_held ?= 'u_viterbi\.survivor0\[[0-9a-fxz]+\] is written as [0-9a-fxz]+, its 1\.3 word [0-9a-fxz]+ \(groups 00001000 differ\)' \
   'u_viterbi\.survivor1\[[0-9a-fxz]+\] is written as [0-9a-fxz]+, its 1\.3 word [0-9a-fxz]+ \(groups 00001000 differ\)'
 
 .PHONY: gate-enables-bad
@@ -694,7 +707,8 @@ gate-enables-bad: $(addprefix gate-enable-bad-,$(GATE_BAD_CASES))
 gate-enable-bad-%: FORCE
 	rm -rf $(GATE_BAD_DIR)/$*
 	mkdir -p $(GATE_BAD_DIR)/$*/src
-	cp -r rtl tb model design.json $(GATE_BAD_DIR)/$*/src/
+	cp -r rtl tb model $(GATE_BAD_DIR)/$*/src/
+	cp $(DESIGN_JSON) $(GATE_BAD_DIR)/$*/src/design.json
 	sed -i '$(GATE_BAD_SED_$*)' $(GATE_BAD_DIR)/$*/src/$(GATE_BAD_FILE_$*)
 	@if cmp -s $(GATE_BAD_FILE_$*) $(GATE_BAD_DIR)/$*/src/$(GATE_BAD_FILE_$*); then \
 	  echo "gate-enables-bad: the enable of $* was not found in $(GATE_BAD_FILE_$*)"; exit 1; fi
@@ -742,7 +756,7 @@ spare-report-bad:
 # rule have their own folder.
 WEAK_MODEL ?= model
 WEAK_RULE := $(if $(shell grep -ls '^VERIFY_SCORE' $(WEAK_MODEL)/wigeon_model.py),1.3,1.2)
-WEAK_DIR = $(BUILD)/weak$(if $(filter 1.3,$(WEAK_RULE)),_1p3)
+WEAK_DIR = $(DESIGN_BUILD)/weak$(if $(filter 1.3,$(WEAK_RULE)),_1p3)
 WEAK_JOBS ?= 4
 WEAK_LEVELS ?= 4.1,4.5
 WEAK_MODEL_DRAWS ?= 500
@@ -829,12 +843,18 @@ early: $(FLOW_DIR)/3_spares.def
 
 ci: bench-check filter-check filter-check-bad acs-check acs-check-bad gate-enables-bad synth-registers-bad spares \
   check-floorplan check-floorplan-bad check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early \
-  ci-portrait
+  ci-portrait ci-compact
 
 # The portrait outline is placed and its floorplan checked, from the same netlist.
-.PHONY: ci-portrait
+.PHONY: ci-portrait ci-compact
 ci-portrait:
 	$(MAKE) --no-print-directory OUTLINE=portrait spares check-floorplan utilization-check
+
+# The compact derivative has RTL of its own, so its design and bench are checked too, before
+# it is synthesized and placed.
+ci-compact:
+	signoff run signoff/$(DESIGN_TOP)_compact.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/compact/signoff/bench
+	$(MAKE) --no-print-directory OUTLINE=compact spares check-floorplan utilization-check
 
 # POWER BY KIND, UNIT AND ACTIVITY
 # The instance table of sign-off's power check, summed by cell kind and by unit, and the
@@ -846,8 +866,11 @@ POWER_NETLIST ?= $(FINAL_DIR)/6_final.v
 POWER_INPUTS = --netlist $(POWER_NETLIST) --design $(DESIGN_JSON) --liberty $(TYP_LIB_FILES)
 ACS_UNITS := $(shell sed -n 's/^ *parameter ACS_UNITS = \([0-9]*\).*/\1/p' rtl/wigeon_demod.v)
 # The workload decodes all 16 channels at rate 7/8, whose blocks are 224 trellis steps, and a
-# step writes one whole survivor word (eight masked writes in release 1.3).
-POWER_SCHEDULE = --channels 16 --steps 224 --acs-units $(ACS_UNITS) --writes-per-step 1
+# step writes one whole survivor word (eight masked writes in release 1.3). The two survivor
+# banks are two SRAMs, or the halves of one.
+POWER_SURVIVOR_MACROS ?= 2
+POWER_SCHEDULE = --channels 16 --steps 224 --acs-units $(ACS_UNITS) --writes-per-step 1 \
+  --survivor-macros $(POWER_SURVIVOR_MACROS)
 POWER_BAD = $(OUTLINE_BUILD)/power_bad
 
 .PHONY: power-table power-table-bad power-activity power-activity-bad
@@ -867,19 +890,22 @@ power-activity:
 	@test -f $(POWER_NETLIST) || { echo "power-activity: no netlist $(POWER_NETLIST)"; exit 1; }
 	python3 scripts/power_activity.py --run $(POWER_DIR) $(POWER_INPUTS) $(POWER_SCHEDULE)
 
-# The instance table without the rows of survivor bank 0 and with one row cut short must fail
-# on both and on the total. With every row but a power_mw of 30 mW it must fail on the total.
+# The instance table without the rows of one SRAM and with the row of another cut short must
+# fail on both and on the total. With every row but a power_mw of 30 mW it must fail on the total.
+POWER_BAD_DROPPED ?= u_viterbi.survivor0.u_macro
+POWER_BAD_CUT ?= u_viterbi.survivor1.u_macro
+
 power-table-bad:
 	@test -f $(POWER_DIR)/power/instances.tsv || { echo "power-table-bad: no run in $(POWER_DIR)"; exit 1; }
 	@rm -rf $(POWER_BAD)/rows $(POWER_BAD)/figure
 	mkdir -p $(POWER_BAD)/rows/power $(POWER_BAD)/figure/power
 	cp $(POWER_DIR)/report.json $(POWER_BAD)/rows/
-	awk -F'\t' '$$1 !~ /^u_viterbi\.survivor0\.u_macro/ {if ($$1 == "u_viterbi.survivor1.u_macro") NF = 5; print}' OFS='\t' \
+	awk -F'\t' '$$1 !~ /^$(subst .,\.,$(POWER_BAD_DROPPED))/ {if ($$1 == "$(POWER_BAD_CUT)") NF = 5; print}' OFS='\t' \
 	  $(POWER_DIR)/power/instances.tsv > $(POWER_BAD)/rows/power/instances.tsv
 	python3 scripts/power_table.py --run $(POWER_BAD)/rows $(POWER_INPUTS) > $(POWER_BAD)/rows.log 2>&1 \
 	  && { echo "power-table-bad: the table passed rows removed"; exit 1; } || true
-	grep -F 'MISS: instance u_viterbi.survivor0.u_macro of the netlist has no row in the power table' $(POWER_BAD)/rows.log
-	grep -E 'MISS: .*instances.tsv:[0-9]+: cannot read row \(5 fields\): u_viterbi.survivor1.u_macro' $(POWER_BAD)/rows.log
+	grep -F 'MISS: instance $(POWER_BAD_DROPPED) of the netlist has no row in the power table' $(POWER_BAD)/rows.log
+	grep -E 'MISS: .*instances.tsv:[0-9]+: cannot read row \(5 fields\): $(POWER_BAD_CUT)' $(POWER_BAD)/rows.log
 	grep -E "MISS: the instances add up to [0-9.]+ mW, -[0-9.]+% from sign-off's power_mw" $(POWER_BAD)/rows.log
 	grep -F 'power table: FAIL' $(POWER_BAD)/rows.log
 	cp $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/figure/power/
@@ -891,7 +917,7 @@ power-table-bad:
 	  $(POWER_BAD)/figure.log
 	grep -F 'power table: FAIL, ' $(POWER_BAD)/figure.log
 
-# The workload's activity without the memory enable of survivor bank 0 must fail on that pin.
+# The workload's activity without the memory enable of that SRAM must fail on that pin.
 power-activity-bad:
 	@test -f $(POWER_DIR)/activity/activity.tcl || { echo "power-activity-bad: no run in $(POWER_DIR)"; exit 1; }
 	@rm -rf $(POWER_BAD)/activity
@@ -899,11 +925,11 @@ power-activity-bad:
 	cp $(POWER_DIR)/report.json $(POWER_BAD)/activity/
 	cp $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/activity/power/
 	cp $(POWER_DIR)/activity/run.log $(POWER_BAD)/activity/activity/
-	grep -v -F 'u_viterbi.survivor0.u_macro.A_MEN)' $(POWER_DIR)/activity/activity.tcl \
+	grep -v -F '$(POWER_BAD_DROPPED).A_MEN)' $(POWER_DIR)/activity/activity.tcl \
 	  > $(POWER_BAD)/activity/activity/activity.tcl
 	python3 scripts/power_activity.py --run $(POWER_BAD)/activity $(POWER_INPUTS) $(POWER_SCHEDULE) \
 	  > $(POWER_BAD)/activity.log 2>&1 && { echo "power-activity-bad: the report passed a missing enable"; exit 1; } || true
-	grep -F 'MISS: no activity for pin u_viterbi.survivor0.u_macro.A_MEN' $(POWER_BAD)/activity.log
+	grep -F 'MISS: no activity for pin $(POWER_BAD_DROPPED).A_MEN' $(POWER_BAD)/activity.log
 	grep -F 'power activity: FAIL' $(POWER_BAD)/activity.log
 
 # MEMORY TEST POWER
@@ -934,7 +960,7 @@ base-check: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 
 # A record of this build, then a copy of its DEF with one clock gate moved one site and a
 # tool version changed, must fail the base check on that gate and that version.
-BASE_BAD_INSTANCE = u_viterbi.u_traceback.u_gate_capture1.u_cell
+BASE_BAD_INSTANCE ?= u_viterbi.u_traceback.u_gate_capture1.u_cell
 base-check-bad: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(BASE_DIR)/bad
 	python3 scripts/base_digest.py write $(BASE_LAYOUT) --record $(BASE_DIR)/bad/base_digests.txt \
@@ -1289,9 +1315,9 @@ eco-equiv-rtl: $(ECO_NETLIST) eco-synth
 
 .PHONY: signoff outline-signoff
 
-# Both outlines are built and signed off, the second even where the first fails.
+# Every outline is built and signed off, each even where one before it fails.
 signoff:
-	@status=0; for outline in landscape portrait; do \
+	@status=0; for outline in landscape portrait compact; do \
 	  $(MAKE) --no-print-directory outline-signoff OUTLINE=$$outline THREADS=$(THREADS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
 	    || { echo "signoff: the $$outline outline failed"; status=1; }; \
 	done; exit $$status

@@ -3,7 +3,9 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export PLATFORM_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export PLATFORM_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-export MACRO_CELLS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+# The SRAMs are those of the outline's design file, so an outline with other memories takes
+# their views, grid straps and Liberty corners without a setting of its own.
+export MACRO_CELLS = $(DESIGN_MACROS)
 export MACRO_LEFS = $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lef/$(macro).lef)
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach macro,$(MACRO_CELLS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
@@ -20,7 +22,7 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp
 
 # FLOORPLAN
 # Die, core, macro places, pins and spare regions belong to the outline (flow/landscape.mk,
-# flow/portrait.mk).
+# flow/portrait.mk, flow/compact.mk).
 export UTILIZATION_TARGET = 56
 export MACRO_HALO = 20
 

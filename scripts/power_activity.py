@@ -25,6 +25,8 @@ def main():
     parser.add_argument("--acs-units", type=int, required=True)
     parser.add_argument("--writes-per-step", type=int, required=True,
                         help="survivor writes a trellis step: one per ACS group in release 1.3, one whole word from 1.4")
+    parser.add_argument("--survivor-macros", type=int, default=2, choices=(1, 2),
+                        help="SRAMs that hold the two survivor banks: one each, or both halves of one")
     args = parser.parse_args()
 
     faults = []
@@ -86,7 +88,7 @@ def main():
 
     # SURVIVOR SCHEDULE
     groups = args.states // args.acs_units
-    blocks = args.channels // 2
+    blocks = args.channels // args.survivor_macros
     writes = args.writes_per_step
     scheduled_writes = frames * blocks * args.steps * writes
     scheduled_enabled = frames * blocks * args.steps * (writes + 1)
@@ -95,10 +97,16 @@ def main():
     else:
         step = (f"{writes} write{'s' if writes != 1 else ''} of the whole word (the {groups} ACS groups' decisions "
                 f"held until the last)")
-    lines += [f"Schedule of a survivor bank: {args.channels} channels a frame alternate between the two banks, so "
-              f"{blocks} blocks of {args.steps} steps a bank a frame. A step is {step} and 1 traceback read, so "
-              f"{blocks * args.steps * (writes + 1):,} enabled cycles and {blocks * args.steps * writes:,} writes a "
-              f"bank a frame, {scheduled_enabled:,} and {scheduled_writes:,} over {frames} frames.", ""]
+    if args.survivor_macros == 2:
+        holder, each = "survivor bank", "a bank"
+        sharing = f"{args.channels} channels a frame alternate between the two banks, so {blocks} blocks"
+    else:
+        holder, each = "survivor SRAM", "an SRAM"
+        sharing = f"the two banks are the halves of one SRAM, so all {blocks} blocks"
+    lines += [f"Schedule of a {holder}: {sharing} of {args.steps} steps {each} a frame. A step is {step} and 1 "
+              f"traceback read, so {blocks * args.steps * (writes + 1):,} enabled cycles and "
+              f"{blocks * args.steps * writes:,} writes {each} a frame, {scheduled_enabled:,} and "
+              f"{scheduled_writes:,} over {frames} frames.", ""]
     body = [[name.removesuffix(".u_macro"), f"{enabled:,.0f}", f"{scheduled_enabled:,}",
              f"{enabled / scheduled_enabled - 1:+.2%}", f"{writes:,.0f}", f"{scheduled_writes:,}",
              f"{writes / scheduled_writes - 1:+.2%}"] for name, enabled, writes in survivor]

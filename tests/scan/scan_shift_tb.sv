@@ -65,7 +65,17 @@ module scan_shift_tb;
 
   // MEMORY ENABLES
   // Shifting must neither read nor write an SRAM, so every memory enable and every self-test
-  // enable stays low in shift mode. The names are those of the netlist's macros.
+  // enable stays low in shift mode. The names are those of the netlist's macros, which the
+  // compact derivative's design file selects by its define.
+`ifdef WIGEON_COMPACT
+  wire [11:0] memory_enables = {
+    dut.\u_deint.store.u_macro .A_MEN, dut.\u_deint.store.u_macro .A_BIST_EN, dut.\u_deint.store.u_macro .A_BIST_MEN,
+    dut.\u_viterbi.survivors.u_macro .A_MEN, dut.\u_viterbi.survivors.u_macro .A_BIST_EN,
+    dut.\u_viterbi.survivors.u_macro .A_BIST_MEN,
+    dut.\u_outbuf.ram.u_macro .A_MEN, dut.\u_outbuf.ram.u_macro .A_BIST_EN, dut.\u_outbuf.ram.u_macro .A_BIST_MEN,
+    dut.\u_outbuf.ram.u_macro .B_MEN, dut.\u_outbuf.ram.u_macro .B_BIST_EN, dut.\u_outbuf.ram.u_macro .B_BIST_MEN
+  };
+`else
   wire [23:0] memory_enables = {
     dut.\u_deint.bank0.u_macro .A_MEN, dut.\u_deint.bank0.u_macro .A_BIST_EN, dut.\u_deint.bank0.u_macro .A_BIST_MEN,
     dut.\u_deint.bank1.u_macro .A_MEN, dut.\u_deint.bank1.u_macro .A_BIST_EN, dut.\u_deint.bank1.u_macro .A_BIST_MEN,
@@ -78,6 +88,7 @@ module scan_shift_tb;
     dut.\u_outbuf.ram.u_macro .A_MEN, dut.\u_outbuf.ram.u_macro .A_BIST_EN, dut.\u_outbuf.ram.u_macro .A_BIST_MEN,
     dut.\u_outbuf.ram.u_macro .B_MEN, dut.\u_outbuf.ram.u_macro .B_BIST_EN, dut.\u_outbuf.ram.u_macro .B_BIST_MEN
   };
+`endif
   int enable_faults;
 
   // CHAIN LIST

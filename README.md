@@ -536,14 +536,18 @@ an unconnected supply), the floorplan check with the spare count and spread,
 the utilization and clock-report checks, each with its bad inputs, the
 equivalence check of the placed netlist against the RTL, and the sign-off
 command's early run on the placed DEF. It then places the portrait outline
-from the same netlist and runs its floorplan and utilization checks. Routing,
-the own checks of the routed layouts and the whole sign-off of both outlines
-are left to `make signoff`. CI took 16 min 14 s on a clean clone of 56e5d0b, with the portrait placement.
+from the same netlist and runs its floorplan and utilization checks, and last
+runs the sign-off command's lock, design and bench checks on the compact
+derivative, synthesizes it and places it with the same two checks. Routing,
+the own checks of the routed layouts and the whole sign-off of every outline
+are left to `make signoff`. CI took 16 min 14 s on a clean clone of 56e5d0b, with the portrait placement and without the compact derivative.
 
-`OUTLINE=landscape` (the default) or `OUTLINE=portrait` selects the outline of
-every layout target below. The landscape block builds in `build/flow` and
-`build/views`, the portrait in `build/portrait/flow` and
-`build/portrait/views`, both from `build/synth`. `TRIAL=NAME` builds a variant
+`OUTLINE=landscape` (the default), `OUTLINE=portrait` or `OUTLINE=compact`
+selects the outline of every layout target below. The landscape block builds
+in `build/flow` and `build/views`, the portrait in `build/portrait/flow` and
+`build/portrait/views`, both from `build/synth`. The compact derivative has
+its own design file (`design_compact.json`), whose define selects its RTL,
+and builds in `build/compact`, from its own netlist in `build/compact/synth`. `TRIAL=NAME` builds a variant
 with the settings of `flow/trials/NAME.mk` in a folder of its own
 (`build/.../trials/NAME`), with that file copied beside the layout.
 
@@ -555,7 +559,7 @@ with the settings of `flow/trials/NAME.mk` in a folder of its own
 | `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report, by default that of a slack check of its own on the same layout |
 | `make views-lef-pins`, `make views-lib-compare` | landscape only: the LEF's outline and pins against the 1.2 LEF, and each Liberty view against the 1.4 view of its corner at every pin, arc and table point (`tests/cases`), each with a bad-input target (`-bad`) that must fail |
 | `make spares` | the placement with the spare groups |
-| `make signoff` | both outlines: for each, the whole flow, the own checks (scan shift, X after reset, floorplan check, clock, reset and spare reports, utilization, crosstalk warnings, timing views against the netlist, the views as read by integration, power and IR at the memory test's activity, the base check, and for the landscape block the LEF and Liberty comparisons) and the sign-off command over every check of its configuration |
+| `make signoff` | every outline: for each, the whole flow, the own checks (scan shift, X after reset, floorplan check, clock, reset and spare reports, utilization, crosstalk warnings, timing views against the netlist, the views as read by integration, power and IR at the memory test's activity, the base check, and for the landscape block the LEF and Liberty comparisons) and the sign-off command over every check of its configuration |
 | `make outline-signoff` | the same for one outline |
 | `make eco-signoff` | the same for a metal-only change on the landscape base, with the change's own configuration |
 | `make power-table`, `make power-activity` | sign-off's power check alone, summed by cell kind and unit, and the SRAM accesses, gate enables and ungated flops of the workload (`POWER_RUN=DIR` reads an earlier run) |
@@ -565,12 +569,12 @@ with the settings of `flow/trials/NAME.mk` in a folder of its own
 | `make spare-report` | every spare group with its place, clock and cells, its flop's insertion at both corners, and the farthest logic cell from a group |
 | `make stage-paths` | the worst paths through named pins (`PATHS_THROUGH`) on a stage's database, such as the memory test's reads at placement |
 | `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
-| `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/` (`base_digests.txt`, or `portrait_base_digests.txt`), and a rebuild compared with them and with the tool versions |
+| `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/` (`base_digests.txt`, `portrait_base_digests.txt` or `compact_base_digests.txt`), and a rebuild compared with them and with the tool versions |
 | `make filter-check` | the RTL matched filter against the reference model, sample by sample |
 | `make acs-check` | the RTL ACS array alone against the reference model: the 64 start metrics after each block start, then every decision and path metric of 448 trellis steps with random branch metrics |
 | `make memtest-ir` | sign-off's power and IR checks at the memory test's activity (bench run `registers`) |
 | `make clock-report`, `make utilization` | insertion delay and skew per domain at the slow and fast corners (SRAM clock pins included), and utilization from the routed layout |
-| `make unit-picture` | the placed cells coloured by unit group (`runs/floorplan_units.png`, or `doc/portrait_units.png`) |
+| `make unit-picture` | the placed cells coloured by unit group (`runs/floorplan_units.png`, `doc/portrait_units.png` or `doc/compact_units.png`) |
 | `make scan-check`, `make x-check` | a shift through every scan chain with every SRAM enable held low, and the four-state check of the control outputs after reset |
 | `make equiv` | the equivalence of the placed netlist with the RTL |
 | `make eco ECO_PATCH=FILE` | a metal-only change on the rebuilt landscape base, after the base check, in `build/eco/flow`: database, DEF, GDS, netlist, parasitics, chain list, the spare cells taken, and the nets and layers changed |
@@ -602,14 +606,14 @@ exactly. `build/` may be a link to a scratch folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file; `design.json` lists it with the clocks and resets |
+| `rtl/` | the RTL, one module per file; `design.json` lists it with the clocks and resets, and `design_compact.json` the compact derivative's |
 | `tb/` | the self-checking top-level testbench and its twelve runs |
 | `model/` | the reference model, the test stream generator and its self-check |
 | `tests/` | vectors written by the model and the 1.2 and 1.4 views (`tests/cases`), bad inputs of the project's checks, the filter, ACS, scan, four-state and weak-signal benches, and the planted memory faults of sign-off's faults check (`tests/faults`) |
 | `constraints/` | the SDC for the modes func and shift |
-| `flow/` | the layout stages, the shared settings (`config.mk`), each outline's settings (`landscape.mk`, `portrait.mk`) and the trials' settings (`trials/`) |
-| `scripts/` | the floorplan check, clock, reset and utilization reports, the readers of the hand-off views, pictures, scan scripts, the portrait's pin table |
-| `signoff/` | the sign-off configurations of both outlines, their locked limits and the clock-domain crossings |
+| `flow/` | the layout stages, the shared settings (`config.mk`), each outline's settings (`landscape.mk`, `portrait.mk`, `compact.mk`) and the trials' settings (`trials/`) |
+| `scripts/` | the floorplan check, clock, reset and utilization reports, the readers of the hand-off views, pictures, scan scripts, the writer of the derivatives' pin tables |
+| `signoff/` | the sign-off configurations of every outline, their locked limits and the clock-domain crossings |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | everything that names the tools |
