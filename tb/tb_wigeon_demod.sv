@@ -63,9 +63,17 @@ module tb_wigeon_demod;
   localparam int MT_ABORTED = 3;
   localparam int MT_SKIPPED = 11;
 
+`ifdef WIGEON_COMPACT
+  localparam int MEMTEST_OPS    = 46592;   // March operations, port-B pass included
+  localparam int MEMTEST_PORT_B = 46080;   // operations ahead of the port-B pass
+  localparam int MEMTEST_CYCLES = 47000;   // from the copy that carries START to the end of the test
+  localparam int MEMTEST_FRAMES = 1;       // frames added to the registers case for after the full test
+`else
   localparam int MEMTEST_OPS    = 23552;   // March operations, port-B pass included
   localparam int MEMTEST_PORT_B = 23040;   // operations ahead of the port-B pass
   localparam int MEMTEST_CYCLES = 24000;   // from the copy that carries START to the end of the test
+  localparam int MEMTEST_FRAMES = 0;       // frames added to the registers case for after the full test
+`endif
   localparam real COPY_NS       = 1000.0;  // a completed write reaches the core within this
   localparam real ABORT_NS      = 2000.0;  // ABORT ends a test within this of its write
 
@@ -1438,6 +1446,8 @@ module tb_wigeon_demod;
 
     // The full test with port B, clk_out stopped at its source. RX_ENABLE = 1 written in
     // mid-test must wait for the end of the test, so the UW that falls inside it is not found.
+    if (MEMTEST_FRAMES > 0)
+      repeat_case(frames_known + MEMTEST_FRAMES);
     memtest_launch(1'b1, 1'b1, "full memory test", value);
     #(20.0 * core_period);
     reg_write32(A_CONTROL, 32'h1);
