@@ -147,8 +147,12 @@ module deinterleaver_compact (
     );
 
     always @(posedge hold_clk) begin
-        if (fs_sym_valid & ~last_lane)
-            held[8*fs_sym_index[1:0] +: 8] <= fs_sym_data;
+        if (fs_sym_valid & (fs_sym_index[1:0] == 2'd0))
+            held[7:0] <= fs_sym_data;
+        if (fs_sym_valid & (fs_sym_index[1:0] == 2'd1))
+            held[15:8] <= fs_sym_data;
+        if (fs_sym_valid & (fs_sym_index[1:0] == 2'd2))
+            held[23:16] <= fs_sym_data;
     end
 
     clock_gate u_gate_write (

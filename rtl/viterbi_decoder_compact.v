@@ -203,7 +203,7 @@ module viterbi_decoder_compact #(
     // SURVIVOR MEMORY
     // Each half of the memory holds one block, at address {bank, step}. The ACS array's
     // word write takes the port in the last group's cycle of a step, and the traceback
-    // reads the other half in every other cycle.
+    // reads the other half in each of the other cycles.
     wire       write_cycle   = |word_write;
     wire [8:0] write_address = {survivor_write[1], survivor_address};
 
