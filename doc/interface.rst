@@ -557,8 +557,32 @@ refusal waits for the output to drain and starts again.
 
 The test runs on the core clock at 117.76 MHz. The six 256-word memories are
 tested in parallel, then the output buffer through port A, then port B. The
-March operations take 23,552 core cycles (200 us), and the test ends within
-24,000 core cycles of the configuration copy that carries ``START``.
+compact derivative (``wigeon_demod_compact``) holds deinterleaver banks 0 to 3
+in one 1024 x 32 SRAM and survivor banks 0 and 1 in one 512 x 64 SRAM, and
+tests these two in parallel over their whole address range before the output
+buffer, so its test takes about twice as long.
+
+.. list-table:: Memory test duration (core cycles)
+   :header-rows: 1
+
+   * - Figure
+     - Landscape and portrait
+     - Compact
+   * - March operations
+     - 23,552 (200 us)
+     - 46,592 (396 us)
+   * - operations ahead of the port-B pass
+     - 23,040 (196 us)
+     - 46,080 (391 us)
+   * - end of the test, at most, from the configuration copy that carries
+       ``START``
+     - 24,000 (204 us)
+     - 47,000 (399 us)
+
+A failure in the compact derivative is reported against the logical bank of
+its address, with the address within that bank, so ``MEMORY``, the fail bits
+and the fields of ``MEMTEST_FAIL`` read as in the other builds. The duration
+is the only difference that software sees between the builds.
 
 Algorithm
 ---------

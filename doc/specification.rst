@@ -1588,3 +1588,193 @@ The static drop must stay within 2.5% of the supply on each rail (30 mV of
 the nominal 1.2 V), with the grid fed at the TopMetal1 straps where the chip's
 TopMetal2 straps cross them. This limit is the block's share of the chip's
 budget, since the drops of the two levels add.
+
+
+Compact derivative
+==================
+
+``wigeon_demod_compact`` is the same design with denser memories, for a later
+chip that wants the block smaller at the same function. It keeps the top
+module ``wigeon_demod``, its ports, register map, clocks, modes and every
+target of this specification, and holds the soft symbols and survivors in
+two large single-port SRAMs instead of six small ones. The define
+``WIGEON_COMPACT``, which ``design_compact.json`` sets for the RTL and for the
+bench, selects the compact units at the top (``deinterleaver_compact``,
+``viterbi_decoder_compact``, ``traceback_compact``, ``memory_test_compact``
+and the wrappers ``sram_1p_1024x32`` and ``sram_1p_512x64``). Its limits are
+in ``signoff/wigeon_demod_compact.limits.toml``. The landscape and portrait
+builds are unchanged.
+
+Memories
+--------
+
+.. list-table:: Compact SRAMs
+   :header-rows: 1
+   :widths: 20 18 26 14 22
+
+   * - Logical memories
+     - Instance
+     - Macro
+     - Size (um)
+     - Address
+   * - deinterleaver banks 0 to 3
+     - ``u_deint/store``
+     - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 416.64 x 336.46
+     - bank = ``address[9:8]``, word = ``address[7:0]``
+   * - survivor banks 0 and 1
+     - ``u_viterbi/survivors``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - survivor = ``address[8]``, step = ``address[7:0]``
+   * - output buffer
+     - ``u_outbuf/ram``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - as in the landscape block
+
+Each logical bank keeps its use, its word layout and its number in the
+register map, so software and the bench see the same memories. The three
+macros cover 440,936 um2 against 534,965 um2 for the seven.
+
+The deinterleaver holds the first three symbols of every word in 24 flops
+and writes the whole word with the fourth, so a frame takes 512 writes
+instead of 2,048. A survivor word is written whole, as in the landscape
+block since release 1.4.
+
+Port sharing
+------------
+
+One port now serves what two banks served at once. Neither memory ever
+serves two requests to the same word in one cycle, because the decoder reads
+only a full bank pair while the synchronizer writes the other, and the
+traceback reads the half of the survivor memory that the ACS array is not
+writing.
+
+- Deinterleaver. A decoder read takes the port first. A word write that meets
+  a read waits in a one-entry buffer (its address and fourth symbol) for the
+  first cycle without a read. The depuncturer issues at most four reads back
+  to back (its FIFO depth), so a write waits at most four cycles. Symbols
+  arrive at least eight core cycles apart (16.4 on average at 7.2 Msym/s), so
+  the word is written before the next symbol could overwrite its held bytes.
+  The decoder never waits, and ``read_valid`` still follows ``read_request``
+  by four cycles.
+- Survivors. The ACS array's whole-word write takes the port in one cycle of
+  each eight-cycle trellis step and never waits. The traceback reads the
+  other half of the memory one word a cycle and pauses in the write's cycle,
+  so a 224-step traceback takes at most 256 cycles plus its pipeline. It runs
+  beside the ACS array's next block of at least 1,024 cycles (8S).
+
+RTL assertions hold that a deinterleaver write never waits past the next
+symbol (``write_before_next_symbol``), that its buffer never overflows
+(``write_buffer_free``) and that a survivor read and write never share a
+cycle (``read_and_write_apart``). Bench run ``workload`` on the compact
+build measured 14.0 Mbit/s and a decode margin of 5,724 cycles, the same as
+the landscape block (run record "Bench of release 1.6").
+
+Read timing
+-----------
+
+The slow-corner access from ``A_CLK`` to ``A_DOUT`` is 7.25 ns for the
+1024x32 and 6.42 ns for the 512x64 at the Liberty table's smallest slew and
+load, and about 7.32 ns for the 1024x32 at a 0.19 ns clock slew and a 5 fF
+load. The 256-word macros take 5.13 and 5.15 ns. Every read of the two new
+macros, functional or self-test, is therefore captured in a register at
+``A_DOUT`` with no logic before it: the 32 flops of ``u_deint/capture`` and
+the 64 of ``u_viterbi/u_traceback/capture``. The memory test compares from
+these registers a cycle later. Output buffer reads are compared straight
+from the macro, as in the landscape block.
+
+With 5% OCV on 7.32 ns, 0.255 ns of uncertainty and about 0.15 ns of setup
+and wire, the 1024x32 capture keeps about 0.40 ns (8.4918 - 0.255 - 1.05 x
+7.32 - 0.15). That is less than the specification's skew limit of 0.6 ns.
+The clock tree must keep the macro's clock pin and its 32 capture registers
+on one leaf driver, or in a skew group of their own, within about 0.15 ns of
+each other, and the path is read after the tree and after routing. If it
+still fails, the capture registers take a later clock within the domain's
+skew limit, since their outputs feed only the byte select and the memory
+test's comparator.
+
+Memory test
+-----------
+
+The algorithm, data backgrounds, mask pass and register fields are those of
+the landscape block. March C- runs over each whole macro, so an address bit
+that splits two logical banks is tested across them.
+
+- The 1024x32 and the 512x64 run in parallel, one operation a cycle. The
+  512x64 takes part in addresses 0 to 511 of each element and sits out the
+  upper half.
+- The output buffer then runs through port A, and last comes the read pass
+  through port B.
+- A failure is reported against the logical bank of its address (bank =
+  ``address[9:8]``, survivor = ``address[8]``) with the address within that
+  bank, in the same fields of ``MEMTEST_STATUS`` and ``MEMTEST_FAIL``.
+
+Three passes of 10N operations over the 1,024 words, three over the output
+buffer's 512 and the port-B pass take 3 x 10 x 1024 + 3 x 10 x 512 + 512 =
+46,592 cycles, of which 46,080 come ahead of the port-B pass. The test ends
+within 47,000 core cycles of the configuration copy that carries ``START``.
+That bound is the operation count rounded up to the next thousand, as the
+landscape's 24,000 is. Bench run ``registers`` on the compact build saw
+``DONE`` 46,624 core cycles (396 us) after the ``START`` write (run record
+"Bench of release 1.6"). The three planted faults are planted again in the compact
+build (a stuck data-out bit in bank 1's words, an address decoder fault in
+survivor 1's half, a port-B stuck bit), and each fails the test on its own
+memory alone.
+
+The test takes twice as long as in the landscape block, so bench run
+``registers`` repeats its case by one frame to keep a frame after the test.
+
+Power
+-----
+
+The larger macros spend more energy an access. From the typical-corner
+Liberty we estimate a survivor step at about 149 pJ in the 512x64 against
+113 pJ in the 256x64, about +0.33 mW over the workload, and the deinterleaver
+accesses at about 1.8 times the landscape's, about +0.6 mW. From the
+landscape's 19.68 mW on the workload that gives about 20.6 mW, and the
+whole-word deinterleaver writes take about 0.3 mW of it back. These are
+estimates, and no power run of the compact has been made. The
+specification's goal of at most 21.0 mW on the workload holds for it.
+
+Floorplan
+---------
+
+This is the plan's first estimate, and no compact layout has been built.
+Standard cells are taken at the landscape's 729,000 um2: the memory test
+loses four of its seven comparators and the deinterleaver its bank
+multiplexer, and the compact gains the two port arbiters and the capture
+path. With 441,000 um2 of SRAM that is about 1,170,000 um2, which at 56%
+needs a core of at least 2,089,000 um2. A core of 3,690 sites by 313 rows
+(1,771.20 x 1,183.14 um, ratio 1.50) reads 55.8%, and with the landscape's
+margins the die is about 1,831 x 1,242 um (2,274,600 um2), 7.1% below the
+landscape die and within the specification's die goal of 2,305,000 um2.
+
+.. list-table:: Compact macro placement (plan)
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation
+     - Pins face
+   * - deinterleaver (1024x32)
+     - north-west, against the north core edge, x 0 to 417 um
+     - R0
+     - south, into the deinterleaver channel above the front end
+   * - survivors (512x64)
+     - south-east, against the south and east core edges, x 987 to 1,771 um
+     - MX
+     - north, into the Viterbi region
+   * - output buffer
+     - north-east, against the north and east core edges, x 1,086 to 1,771 um
+     - R0
+     - south, into the output band
+
+The data still flows from west to east, with the landscape's edges and pin
+orders. The east side stacks, from the south, the survivor macro, the
+Viterbi region (about 784 x 530 um), the output band (about 685 x 200 um)
+and the output buffer, with 20 um halos. The front end takes the west and
+south-west, and the register file the north pin window between the
+deinterleaver and the output buffer. At least two arrangements are compared
+at global placement and global route before one is routed.

@@ -460,3 +460,12 @@ count. Area is the placed standard-cell area without fill.
      - not logged
      - 0
      - 729,502
+   * - bench of release 1.6 on the landscape and compact RTL, planted faults
+     - bench_1_6.rst
+     - simulation only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
