@@ -75,6 +75,9 @@ synth-registers-bad: $(SYNTH_NETLIST)
 # LAYOUT
 PNR = laypnr -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 
+# The checks and reports on a layout, which change nothing in it, run at THREADS.
+REPORT_TOOL = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
 # The tree builder trades skew for slack unless it is bounded. Without the bound the core
 # skew was 0.74 to 0.78 ns and the output skew about 1.0 ns, against 0.6 ns allowed.
 export CTS_TOOL_ARGS = -max_skew 0.45
