@@ -253,7 +253,7 @@ views-read: views $(SIGNOFF_REPORT) $(OUTLINE_SETTINGS)
 	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
 	@status=0; \
 	VIEW_LEF=$(VIEW_DIR)/$(DESIGN_TOP).lef VIEW_DEF=$(FINAL_DIR)/6_final.def VIEW_SETTINGS=$(OUTLINE_SETTINGS) \
-	  VIEW_REPORT=$(VIEW_REPORTS)/lef_view.txt $(OPENROAD) scripts/read_lef_view.tcl \
+	  VIEW_REPORT=$(VIEW_REPORTS)/lef_view.txt $(REPORT_TOOL) scripts/read_lef_view.tcl \
 	  > $(VIEW_LOGS)/read_lef_view.log 2>&1 || status=1; \
 	VIEW_DIR=$(VIEW_DIR) VIEW_LOGS=$(VIEW_LOGS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_REPORT=$(VIEW_REPORTS)/timing_views.txt \
 	  $(OPENROAD) scripts/read_timing_views.tcl > $(VIEW_LOGS)/read_timing_views.log 2>&1 || status=1; \
@@ -265,7 +265,7 @@ views-read: views $(SIGNOFF_REPORT) $(OUTLINE_SETTINGS)
 views-read-bad: $(OUTLINE_SETTINGS)
 	@mkdir -p $(VIEW_LOGS)
 	VIEW_LEF=tests/cases/wigeon_demod_bad.lef VIEW_DEF=$(FLOW_DIR)/6_final.def VIEW_SETTINGS=$(OUTLINE_SETTINGS) \
-	  $(OPENROAD) scripts/read_lef_view.tcl > $(VIEW_LOGS)/read_lef_view_bad.log 2>&1 \
+	  $(REPORT_TOOL) scripts/read_lef_view.tcl > $(VIEW_LOGS)/read_lef_view_bad.log 2>&1 \
 	  && { echo "views-read-bad: the check passed a bad LEF"; exit 1; } || true
 	grep -F 'MISS: pin out_valid is on the left edge, not right' $(VIEW_LOGS)/read_lef_view_bad.log
 	grep -F 'MISS: supply VDD has shapes on {Metal5}, not on TopMetal1 alone' $(VIEW_LOGS)/read_lef_view_bad.log
@@ -282,7 +282,7 @@ views-compare: $(COMPARE_INPUTS)
 	@mkdir -p $(VIEW_REPORTS) $(VIEW_LOGS)
 	@status=0; \
 	$(COMPARE_ENV) VIEW_LOGS=$(VIEW_LOGS) VIEW_REPORT=$(VIEW_REPORTS)/timing_compare.txt \
-	  $(OPENROAD) scripts/compare_timing_views.tcl > $(VIEW_LOGS)/compare_timing_views.log 2>&1 || status=1; \
+	  $(REPORT_TOOL) scripts/compare_timing_views.tcl > $(VIEW_LOGS)/compare_timing_views.log 2>&1 || status=1; \
 	grep -E '^MISS:' $(VIEW_LOGS)/compare_timing_views.log | head -n 40 || true; \
 	sed -n '/^worst difference/,$$p' $(VIEW_LOGS)/compare_timing_views.log; \
 	grep -q -E '^timing view comparison: (PASS|FAIL)' $(VIEW_LOGS)/compare_timing_views.log \
@@ -295,7 +295,7 @@ views-compare-bad: $(COMPARE_INPUTS)
 	tclsh scripts/shift_view_arc.tcl $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib $(VIEW_DIR)/bad/$(DESIGN_TOP)_fast.lib \
 	  out_ready hold_rising 0.05
 	$(COMPARE_ENV) VIEW_LIB_DIR=$(VIEW_DIR)/bad VIEW_LOGS=$(VIEW_LOGS)/bad COMPARE_CORNERS=fast \
-	  $(OPENROAD) scripts/compare_timing_views.tcl > $(VIEW_LOGS)/compare_timing_views_bad.log 2>&1 \
+	  $(REPORT_TOOL) scripts/compare_timing_views.tcl > $(VIEW_LOGS)/compare_timing_views_bad.log 2>&1 \
 	  && { echo "views-compare-bad: the comparison passed a wrong view"; exit 1; } || true
 	grep -F 'MISS: fast out_ready clk_out hold rise: view' $(VIEW_LOGS)/compare_timing_views_bad.log
 	grep -F 'MISS: fast out_ready clk_out hold fall: view' $(VIEW_LOGS)/compare_timing_views_bad.log
@@ -390,7 +390,7 @@ unit-picture: $(FLOW_DIR)/6_final.def scripts/unit_picture.py
 
 check-floorplan: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt $(OUTLINE_SETTINGS)
 	CHECK_DEF=$(FLOW_DIR)/3_spares.def CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=$(OUTLINE_SETTINGS) \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+	  $(REPORT_TOOL) scripts/check_floorplan.tcl
 
 # A floorplan with a rotated macro and a register pin on the south edge must fail the check.
 # The case is a landscape floorplan, so it is read with the landscape's settings and SRAM views
@@ -401,7 +401,7 @@ check-floorplan-bad: $(LANDSCAPE_SETTINGS)
 	@mkdir -p $(FLOW_DIR)/logs
 	CHECK_DEF=tests/cases/floorplan_bad.def CHECK_CHAINS=/dev/null CHECK_SETTINGS=$(LANDSCAPE_SETTINGS) \
 	  MACRO_LEFS='$(foreach macro,$(LANDSCAPE_MACROS),$(SRAM_DIR)/lef/$(macro).lef)' \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1 \
+	  $(REPORT_TOOL) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1 \
 	  && { echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; } || true
 	grep -F 'u_deint/bank1/u_macro has orientation R90, not MX' $(FLOW_DIR)/logs/check_floorplan_bad.log
 	grep -F 'port reg_ack is on the bottom edge, not top' $(FLOW_DIR)/logs/check_floorplan_bad.log
@@ -417,7 +417,7 @@ check-floorplan-spare-bad: $(FLOW_DIR)/3_spares.def $(FLOW_DIR)/scan_chains.txt 
 	python3 scripts/drop_spare_group.py --prefix spare_deinterleaver_2_ $< $(SPARE_BAD_DEF).part
 	python3 scripts/disconnect_pin.py --instance spare_viterbi_2_flop --pin D $(SPARE_BAD_DEF).part $(SPARE_BAD_DEF)
 	CHECK_DEF=$(SPARE_BAD_DEF) CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt CHECK_SETTINGS=$(OUTLINE_SETTINGS) \
-	  $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_spare_bad.log 2>&1 \
+	  $(REPORT_TOOL) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_spare_bad.log 2>&1 \
 	  && { echo "check-floorplan-spare-bad: the check passed a layout without one spare group"; exit 1; } || true
 	grep -E 'MISS: channel deinterleaver holds [0-9]+ spare groups, SPARE_GROUPS gives [0-9]+' \
 	  $(FLOW_DIR)/logs/check_floorplan_spare_bad.log
@@ -457,7 +457,7 @@ clock-report: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS)
 	@mkdir -p $(FINAL_DIR)/logs
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FINAL_DIR)/6_final.def CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
-	    CLOCK_REPORT=$(CLOCK_REPORT)_$$corner.txt $(OPENROAD) scripts/clock_report.tcl \
+	    CLOCK_REPORT=$(CLOCK_REPORT)_$$corner.txt $(REPORT_TOOL) scripts/clock_report.tcl \
 	    > $(FINAL_DIR)/logs/clock_report_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^Clock insertion\|^clock report:/,$$p' $(FINAL_DIR)/logs/clock_report_$$corner.log; echo; \
 	done; exit $$status
@@ -467,7 +467,7 @@ clock-report-bad:
 	@mkdir -p $(FLOW_DIR)/logs
 	CLOCK_CORNER=slow CLOCK_DEF=tests/cases/clock_no_sinks.def CLOCK_SPEF=tests/cases/clock_no_sinks.spef \
 	  SDC=tests/cases/clock_no_sinks.sdc CLOCK_REPORT=$(FLOW_DIR)/reports/clock_no_sinks.txt \
-	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report_bad.log 2>&1 \
+	  $(REPORT_TOOL) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report_bad.log 2>&1 \
 	  && { echo "clock-report-bad: the report passed a clock without sinks"; exit 1; } || true
 	grep -F 'MISS: clk_sample reaches no sink' $(FLOW_DIR)/logs/clock_report_bad.log
 	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_bad.log
@@ -477,7 +477,7 @@ clock-report-tight: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef
 	@mkdir -p $(FLOW_DIR)/logs
 	CLOCK_CORNER=slow CLOCK_DEF=$(FLOW_DIR)/6_final.def CLOCK_SPEF=$(FLOW_DIR)/6_final.spef \
 	  CLOCK_LIMITS=tests/cases/clock_limits_tight.tcl CLOCK_REPORT=$(FLOW_DIR)/reports/clock_limits_tight.txt \
-	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report_tight.log 2>&1 \
+	  $(REPORT_TOOL) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report_tight.log 2>&1 \
 	  && { echo "clock-report-tight: the report passed limits that no tree meets"; exit 1; } || true
 	grep -F 'MISS: clk_core skew' $(FLOW_DIR)/logs/clock_report_tight.log
 	grep -F 'clock report: FAIL' $(FLOW_DIR)/logs/clock_report_tight.log
@@ -490,7 +490,7 @@ clock-report-spare-bad: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) scripts/disconnec
 	@mkdir -p $(FINAL_DIR)/logs $(dir $(CLOCK_BAD_DEF))
 	python3 scripts/disconnect_pin.py --instance $(CLOCK_BAD_FLOP) --pin CLK $< $(CLOCK_BAD_DEF)
 	CLOCK_CORNER=slow CLOCK_DEF=$(CLOCK_BAD_DEF) CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_slow.spef \
-	  CLOCK_REPORT=$(FINAL_DIR)/reports/clock_spare_unclocked.txt $(OPENROAD) scripts/clock_report.tcl \
+	  CLOCK_REPORT=$(FINAL_DIR)/reports/clock_spare_unclocked.txt $(REPORT_TOOL) scripts/clock_report.tcl \
 	  > $(FINAL_DIR)/logs/clock_report_spare_bad.log 2>&1 \
 	  && { echo "clock-report-spare-bad: the report passed an unclocked spare flop"; exit 1; } || true
 	grep -E 'MISS: 1 of [0-9]+ spare flops are no sink of any clock' $(FINAL_DIR)/logs/clock_report_spare_bad.log
@@ -500,14 +500,14 @@ utilization: $(FINAL_DIR)/6_final.def $(OUTLINE_SETTINGS)
 	@mkdir -p $(FINAL_DIR)/logs
 	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=$(OUTLINE_SETTINGS) UTILIZATION_REPORT=$(UTILIZATION_REPORT) \
 	  UTILIZATION_BOUNDS='$(FINAL_UTILIZATION_BOUNDS)' \
-	  $(OPENROAD) scripts/utilization.tcl > $(FINAL_DIR)/logs/utilization.log 2>&1 \
+	  $(REPORT_TOOL) scripts/utilization.tcl > $(FINAL_DIR)/logs/utilization.log 2>&1 \
 	  || { tail -n 10 $(FINAL_DIR)/logs/utilization.log; exit 1; }
 	@cat $(UTILIZATION_REPORT)
 
 utilization-check: $(FLOW_DIR)/3_spares.def $(OUTLINE_SETTINGS)
 	@mkdir -p $(FLOW_DIR)/logs
 	UTILIZATION_DEF=$< UTILIZATION_SETTINGS=$(OUTLINE_SETTINGS) UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' \
-	  $(OPENROAD) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization_check.log 2>&1 \
+	  $(REPORT_TOOL) scripts/utilization.tcl > $(FLOW_DIR)/logs/utilization_check.log 2>&1 \
 	  || { tail -n 12 $(FLOW_DIR)/logs/utilization_check.log; exit 1; }
 	@grep -E '^utilization' $(FLOW_DIR)/logs/utilization_check.log
 
@@ -515,7 +515,7 @@ utilization-check: $(FLOW_DIR)/3_spares.def $(OUTLINE_SETTINGS)
 utilization-bad: $(LANDSCAPE_SETTINGS)
 	@mkdir -p $(FLOW_DIR)/logs
 	UTILIZATION_DEF=tests/cases/utilization_sparse.def UTILIZATION_SETTINGS=$(LANDSCAPE_SETTINGS) \
-	  UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' $(OPENROAD) scripts/utilization.tcl \
+	  UTILIZATION_BOUNDS='$(UTILIZATION_BOUNDS)' $(REPORT_TOOL) scripts/utilization.tcl \
 	  > $(FLOW_DIR)/logs/utilization_bad.log 2>&1 \
 	  && { echo "utilization-bad: the bounds passed a nearly empty core"; exit 1; } || true
 	grep -F 'is below the bound of' $(FLOW_DIR)/logs/utilization_bad.log
@@ -732,7 +732,7 @@ spare-report: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS)
 	@mkdir -p $(FINAL_DIR)/logs
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  SPARE_CORNER=$$corner SPARE_DEF=$(FINAL_DIR)/6_final.def SPARE_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
-	    SPARE_REPORT=$(SPARE_REPORT)_$$corner.txt $(OPENROAD) scripts/spare_report.tcl \
+	    SPARE_REPORT=$(SPARE_REPORT)_$$corner.txt $(REPORT_TOOL) scripts/spare_report.tcl \
 	    > $(FINAL_DIR)/logs/spare_report_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^Spare groups and\|^spare report:/,$$p' $(FINAL_DIR)/logs/spare_report_$$corner.log; echo; \
 	done; exit $$status
@@ -742,7 +742,7 @@ spare-report-bad:
 	@mkdir -p $(FLOW_DIR)/logs
 	SPARE_CORNER=slow SPARE_DEF=tests/cases/clock_no_sinks.def SPARE_SPEF=tests/cases/clock_no_sinks.spef \
 	  SDC=tests/cases/clock_no_sinks.sdc SPARE_REPORT=$(FLOW_DIR)/reports/spares_none.txt \
-	  $(OPENROAD) scripts/spare_report.tcl > $(FLOW_DIR)/logs/spare_report_bad.log 2>&1 \
+	  $(REPORT_TOOL) scripts/spare_report.tcl > $(FLOW_DIR)/logs/spare_report_bad.log 2>&1 \
 	  && { echo "spare-report-bad: the report passed a layout without spares"; exit 1; } || true
 	grep -F 'spare report: no spare groups in tests/cases/clock_no_sinks.def' $(FLOW_DIR)/logs/spare_report_bad.log
 	grep -F 'spare report: FAIL' $(FLOW_DIR)/logs/spare_report_bad.log
@@ -1097,23 +1097,23 @@ eco-spare-report: eco
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  SPARE_CORNER=$$corner SPARE_DEF=$(ECO_DIR)/6_final.def SPARE_SPEF=$(ECO_DIR)/6_final_$$corner.spef \
 	    SPARE_TAKEN=$(ECO_TAKEN) SPARE_REPORT=$(ECO_DIR)/reports/6_eco_spares_$$corner.txt \
-	    $(OPENROAD) scripts/spare_report.tcl > $(ECO_DIR)/logs/spare_report_$$corner.log 2>&1 || status=1; \
+	    $(REPORT_TOOL) scripts/spare_report.tcl > $(ECO_DIR)/logs/spare_report_$$corner.log 2>&1 || status=1; \
 	  sed -n '/^Spare groups and\|^spare report:/,$$p' $(ECO_DIR)/logs/spare_report_$$corner.log; echo; \
 	done; exit $$status
 
 eco-spare-report-bad: eco $(ECO_BAD_TAKEN)
 	SPARE_CORNER=slow SPARE_DEF=$(ECO_DIR)/6_final.def SPARE_SPEF=$(ECO_DIR)/6_final_slow.spef SPARE_TAKEN=$(ECO_BAD_TAKEN) \
-	  SPARE_REPORT=$(ECO_BAD_DIR)/spares_slow.txt $(OPENROAD) scripts/spare_report.tcl > $(ECO_BAD_DIR)/spare_report.log 2>&1 \
+	  SPARE_REPORT=$(ECO_BAD_DIR)/spares_slow.txt $(REPORT_TOOL) scripts/spare_report.tcl > $(ECO_BAD_DIR)/spare_report.log 2>&1 \
 	  && { echo "eco-spare-report-bad: the report passed an unlisted spare"; exit 1; } || true
 	grep -E 'MISS: group spare_[a-z_]+_[0-9]+ holds 0 flops' $(ECO_BAD_DIR)/spare_report.log
 	grep -E 'MISS: group spare_[a-z_]+_[0-9]+ holds \{.*\}, not the planned' $(ECO_BAD_DIR)/spare_report.log
 	grep -F 'spare report: FAIL' $(ECO_BAD_DIR)/spare_report.log
 
 eco-check-floorplan: eco $(OUTLINE_SETTINGS)
-	$(ECO_FLOORPLAN) CHECK_TAKEN=$(ECO_TAKEN) $(OPENROAD) scripts/check_floorplan.tcl
+	$(ECO_FLOORPLAN) CHECK_TAKEN=$(ECO_TAKEN) $(REPORT_TOOL) scripts/check_floorplan.tcl
 
 eco-check-floorplan-bad: eco $(ECO_BAD_TAKEN) $(OUTLINE_SETTINGS)
-	$(ECO_FLOORPLAN) CHECK_TAKEN=$(ECO_BAD_TAKEN) $(OPENROAD) scripts/check_floorplan.tcl \
+	$(ECO_FLOORPLAN) CHECK_TAKEN=$(ECO_BAD_TAKEN) $(REPORT_TOOL) scripts/check_floorplan.tcl \
 	  > $(ECO_BAD_DIR)/check_floorplan.log 2>&1 \
 	  && { echo "eco-check-floorplan-bad: the check passed an unlisted spare"; exit 1; } || true
 	grep -E 'MISS: spare group at .* holds \{.*\}, not the planned' $(ECO_BAD_DIR)/check_floorplan.log
@@ -1210,7 +1210,7 @@ eco-utilization-bad: eco scripts/drop_spare_group.py $(OUTLINE_SETTINGS)
 	$(MAKE) --no-print-directory utilization
 	python3 scripts/drop_spare_group.py --prefix spare_deinterleaver_2_ $(ECO_DIR)/6_final.def $(ECO_BAD_UTILIZATION_DEF)
 	UTILIZATION_DEF=$(ECO_BAD_UTILIZATION_DEF) UTILIZATION_SETTINGS=$(OUTLINE_SETTINGS) \
-	  UTILIZATION_REPORT=$(ECO_BAD_DIR)/utilization.txt $(OPENROAD) scripts/utilization.tcl \
+	  UTILIZATION_REPORT=$(ECO_BAD_DIR)/utilization.txt $(REPORT_TOOL) scripts/utilization.tcl \
 	  > $(ECO_BAD_DIR)/utilization_run.log 2>&1 || { tail -n 10 $(ECO_BAD_DIR)/utilization_run.log; exit 1; }
 	($(call same_utilization,$(UTILIZATION_REPORT),$(ECO_BAD_DIR)/utilization.txt)) > $(ECO_BAD_DIR)/utilization.log 2>&1 \
 	  && { echo "eco-utilization-bad: the comparison passed a layout with cells removed"; exit 1; } || true

@@ -85,7 +85,7 @@ Timing models against the flat netlist
 --------------------------------------
 
 ``make views-compare`` sets every Liberty view against the flat netlist at the
-same corner. For each corner one openroad session reads the hand-off netlist
+same corner. For each corner one session reads the hand-off netlist
 with that corner's SPEF and the ``func`` constraints, and another reads the
 view alone, as the one cell of a small netlist, the way the chip's timer will.
 Both sides are timed at one operating point:
@@ -145,7 +145,10 @@ copy of the fast view and must fail on it.
 
 These are ``make views-compare`` on the landscape layout of release 1.5
 (``make signoff`` on a clean checkout of 5495dc5), with the views written as
-described here, and every arc passed. On the layouts of releases 1.2 and 1.4
+described here, and every arc passed. The comparison has since moved to the
+router. On the same views it gave every timing value within 1.2 ps of that run
+and a worst difference of 2.8 ps (slow, clock to output), as the tools' log
+excerpts record under "Reports on a layout". On the layouts of releases 1.2 and 1.4
 the worst difference was 3.2 and 3.4 ps, and on the portrait layout of
 release 1.5 it was 6.0 ps. In the same run ``make views-read`` read every
 slack of both modes within 0.9 ps of sign-off's slack check (1.1 ps on the

@@ -18,33 +18,32 @@ proc ns {seconds} {
 }
 
 # Clock, edge and value of each clock-to-output arrival at an output, the latest for max
-# and the earliest for min, from rising clock edges only.
+# and the earliest for min, from rising clock edges only. They are read from the arrival
+# report, whose form the timers of both layout tools share, and not from path tags, whose
+# form they do not. A transition that the port never makes is printed as ---.
 proc output_arrivals {port} {
-  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-  set found {}
-  foreach rf {rise fall} {
-    foreach side {max min} {
-      set paths [$vertex path_iterator $rf $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^]) clk_src} [$path tag] -> clock edge]} continue
-        if {$edge ne "^"} {
-          fact fault "[get_full_name $port] is launched by the falling edge of $clock"
-          continue
-        }
-        set key [list $clock $rf $side]
-        set time [$path arrival]
-        if {![dict exists $found $key]} {
-          dict set found $key $time
-        } else {
-          dict set found $key [tcl::mathfunc::$side $time [dict get $found $key]]
-        }
-      }
-      $paths finish
+  sta::redirect_string_begin
+  report_arrival -digits 9 $port
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![string match "(*" $line]} continue
+    if {![regexp {^\((\S+) ([v^])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> clock edge \
+        rise_min rise_max fall_min fall_max]} {
+      fact fault "arrival at [get_full_name $port] not understood: $line"
+      continue
     }
-  }
-  dict for {key time} $found {
-    fact output [get_full_name $port] {*}$key [ns $time]
+    if {$edge ne "^"} {
+      fact fault "[get_full_name $port] is launched by the falling edge of $clock"
+      continue
+    }
+    foreach {rf side value} [list rise max $rise_max rise min $rise_min fall max $fall_max fall min $fall_min] {
+      if {$value eq "---"} continue
+      if {![string is double -strict $value]} {
+        fact fault "arrival at [get_full_name $port] not understood: $line"
+        continue
+      }
+      fact output [get_full_name $port] $clock $rf $side [format %.4f $value]
+    }
   }
 }
 
@@ -259,9 +258,9 @@ proc finish {} {
   exit [expr {$misses ? 1 : 0}]
 }
 
-# Every session runs at once in an openroad of its own, one corner each, and prints its
-# findings as "fact" lines. A session that ends without its last fact, or a fact that is
-# not understood, fails the comparison.
+# Every session runs at once in a process of its own, in the tool that runs this script, one
+# corner each, and prints its findings as "fact" lines. A session that ends without its last
+# fact, or a fact that is not understood, fails the comparison.
 set fact_words {clock 3 port 2 load 2 derate -1 output 5 input 5 bounded 6 unexpected 5 arcs -1 fault -1 done 0}
 proc run_sessions {jobs} {
   file mkdir $::logs
@@ -270,7 +269,7 @@ proc run_sessions {jobs} {
   foreach job $jobs {
     set log [file join $::logs compare_views_[join $job _].log]
     set ::env(VIEW_JOB) $job
-    dict set channels $job [open "|openroad -threads $threads -no_splash -exit $::script >& $log" w]
+    dict set channels $job [open "|[info nameofexecutable] -no_init -threads $threads -no_splash -exit $::script >& $log" w]
     unset ::env(VIEW_JOB)
   }
   set results {}
@@ -393,6 +392,9 @@ foreach corner $corners {
   if {![dict size $flat_values] || ![dict size $view_values]} {
     miss "$corner: no arcs to compare"
     continue
+  }
+  if {![llength [lsearch -all -index 2 -glob [dict keys $flat_values] "clock-to-output *"]]} {
+    miss "$corner: no clock-to-output arrival at any output of the flat netlist"
   }
 
   foreach key [lsort -dictionary -unique [concat [dict keys $flat_values] [dict keys $view_values]]] {

@@ -3,9 +3,10 @@ set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : ""}]
 set script [file normalize [info script]]
 
 # SESSIONS
-# Every Liberty view and every corner of the netlist is read in an openroad session of its
-# own, because a second corner in one session leaks into the first one's delays. A session
-# prints its findings as "fact" lines, which the driver at the end of this file collects.
+# Every Liberty view and every corner of the netlist is read in a session of its own, in the
+# tool that runs this script, because a second corner in one session leaks into the first
+# one's delays. A session prints its findings as "fact" lines, which the driver at the end of
+# this file collects.
 proc fact {args} {
   puts "fact: $args"
 }
@@ -107,7 +108,7 @@ proc session {job} {
   file mkdir $logs
   set log [file join $logs timing_views_[join $job _].log]
   set ::env(VIEW_JOB) $job
-  set failed [catch {exec openroad -threads 4 -no_splash -exit $::script >& $log}]
+  set failed [catch {exec [info nameofexecutable] -no_init -threads 4 -no_splash -exit $::script >& $log}]
   unset ::env(VIEW_JOB)
   set facts {}
   if {[file readable $log]} {
@@ -284,12 +285,11 @@ foreach corner {slow typ fast} {
 # Sign-off reports each kind of check on its own. The worst of setup, output setup and
 # recovery stands against the netlist's worst max slack, and the worst of hold, output hold
 # and removal against its worst min slack.
-package require json
+# The layout tool's Tcl has no package path, so tclsh reads the report with tcllib's json.
 set signoff_items {}
+set read_report {package require json; puts [json::json2dict [read [open $::env(SIGNOFF_REPORT)]]]}
 if {[catch {
-  set file [open $::env(SIGNOFF_REPORT)]
-  set signoff_items [dict get [json::json2dict [read $file]] checks slack items]
-  close $file
+  set signoff_items [dict get [exec tclsh << $read_report] checks slack items]
 } message]} {
   miss "cannot read the slack check of $::env(SIGNOFF_REPORT): $message"
 }

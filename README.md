@@ -596,9 +596,9 @@ exactly. `build/` may be a link to a scratch folder.
 - The synthesis, layout, simulation and equivalence tools named in
   `tools/README.rst`, with their versions and the steps each one runs.
   Everything that names them lives in `tools/`.
-- OpenROAD (pictures, the project's layout reports and the hand-off
-  parasitics), KLayout (GDS merge and the unit picture),
-  Verilator, Python 3 with NumPy, GNU make.
+- OpenROAD (pictures, the reset report, the timing views against sign-off
+  and the hand-off parasitics), KLayout (GDS merge and the unit picture),
+  Verilator, Python 3 with NumPy, Tcl with tcllib, GNU make.
 - The IHP SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2` and the IHP platform of
   the OpenROAD flow scripts under `$FLOW_HOME/platforms/ihp-sg13g2`.
 
