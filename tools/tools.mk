@@ -128,7 +128,7 @@ SCAN_DIR ?= $(OUTLINE_BUILD)/scan
 SCAN_TAKEN ?=
 SCAN_BASE_CHAINS ?=
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
-XCHECK_DIR ?= $(DESIGN_BUILD)/xcheck
+XCHECK_DIR ?= $(OUTLINE_BUILD)/xcheck
 CHECK_WALL_S ?= 300
 
 # The design's defines also pick the SRAM instances that the scan testbench watches.
