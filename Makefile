@@ -1315,16 +1315,28 @@ eco-equiv-rtl: $(ECO_NETLIST) eco-synth
 
 .PHONY: signoff outline-signoff
 
-# Every outline is built and signed off, each even where one before it fails.
-signoff:
-	@status=0; for outline in landscape portrait compact; do \
+# Every outline is built and signed off, each even where another fails. The outlines run side
+# by side in folders of their own, once the landscape netlist that two of them share is built,
+# each with its output in its own log. The whole sign-off runs take turns, so that one whole run
+# at a time reads the layouts and writes the run record.
+SIGNOFF_OUTLINES = landscape portrait compact
+SIGNOFF_LOCK = $(BUILD)/signoff.lock
+
+signoff: $(SYNTH_NETLIST) $(LANDSCAPE_SETTINGS)
+	@status=0; pids=; for outline in $(SIGNOFF_OUTLINES); do \
+	  echo "signoff: $$outline outline started, log $(BUILD)/signoff_$$outline.log"; \
 	  $(MAKE) --no-print-directory outline-signoff OUTLINE=$$outline THREADS=$(THREADS) SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' \
-	    || { echo "signoff: the $$outline outline failed"; status=1; }; \
+	    > $(BUILD)/signoff_$$outline.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	set -- $$pids; for outline in $(SIGNOFF_OUTLINES); do \
+	  if wait $$1; then echo "signoff: $$outline outline done"; \
+	  else echo "signoff: the $$outline outline failed, see $(BUILD)/signoff_$$outline.log"; status=1; fi; \
+	  grep -E '^SIGNOFF ' $(BUILD)/signoff_$$outline.log || tail -n 5 $(BUILD)/signoff_$$outline.log; shift; \
 	done; exit $$status
 
 outline-signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(OUTLINE_NAME)
+	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(OUTLINE_NAME)
 
 # A metal-only change on this base has a sign-off configuration of its own, with the
 # change's patched sources, and runs its own checks on the change's layout before it.
