@@ -8,14 +8,14 @@ BASE_INSTANCES ?= runs/compact_base_instances.txt
 UNIT_IMAGE = doc/compact_units.png
 
 # FLOORPLAN
-# The core is 3,662 sites by 310 rows (1,757.76 x 1,171.80 um, ratio 1.50), sized for 56% from
-# the compact's own cells: 681,603 um2 at the spare stage of the first placement, and about
-# 707,000 um2 routed by the landscape's growth of 3.8% from that stage, beside 440,935 um2 of
-# SRAM (runs/compact_floorplan.rst). The margins on each axis are the landscape's (59.92 um in
-# x, 59.06 um in y), which gives a die of 2,237,300 um2, and the core origin stays on the track
-# grid.
-export DIE_AREA = 0 0 1817.68 1230.86
-export CORE_AREA = 29.76 30.24 1787.52 1202.04
+# The core is 3,650 sites by 310 rows (1,752.00 x 1,171.80 um, ratio 1.50), sized from the
+# compact's own cells. A first core of 3,662 sites, from the cells at the spare stage and the
+# landscape's growth to routing, routed at 55.57%, so it lost 12 sites for 55.71%, near the
+# middle of the 55.5% to 56% allowed (runs/compact_floorplan.rst). The margins on each axis are
+# the landscape's (59.92 um in x, 59.06 um in y), which gives a die of 2,230,200 um2, and the
+# core origin stays on the track grid.
+export DIE_AREA = 0 0 1811.92 1230.86
+export CORE_AREA = 29.76 30.24 1781.76 1202.04
 
 # MACROS
 # The data runs from west to east as in the landscape block: the front end in the west and
@@ -26,12 +26,12 @@ export CORE_AREA = 29.76 30.24 1787.52 1202.04
 # um from the core origin, on a site and a row, with each east and north edge inside the core.
 export MACRO_PLACES = \
   u_deint/store/u_macro       RM_IHPSG13_1P_1024x32_c2_bm_bist     0.00  831.60  R0 \
-  u_viterbi/survivors/u_macro RM_IHPSG13_1P_512x64_c2_bm_bist    972.96    0.00  MX \
-  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist   1071.84  948.78  R0
+  u_viterbi/survivors/u_macro RM_IHPSG13_1P_512x64_c2_bm_bist    967.20    0.00  MX \
+  u_outbuf/ram/u_macro        RM_IHPSG13_2P_512x32_c2_bm_bist   1066.08  948.78  R0
 
 # The core reset synchronizer sits at the die centre (core coordinates, snapped down to a
 # site and a row), clear of every SRAM and halo.
-export CORE_RESET_PLACE = 878.88 585.90
+export CORE_RESET_PLACE = 876.00 585.90
 
 # PINS
 # Written from the landscape table by scripts/outline_pins.py (command in the table): west
@@ -42,8 +42,8 @@ export PIN_PLACES = flow/compact_pin_places.txt
 export PIN_WINDOWS = \
   {sample_i[*] sample_q[*] sample_valid}                            left      0   611 \
   {out_data[*] out_sop out_channel[*] out_valid out_ready}          right   729   929 \
-  {reg_addr[*] reg_wdata[*] reg_req reg_write reg_rdata[*] reg_ack} top     437  1052 \
-  {clk_* rst_* test_mode scan_en scan_in[*] scan_out[*]}            bottom    0   953 \
+  {reg_addr[*] reg_wdata[*] reg_req reg_write reg_rdata[*] reg_ack} top     437  1046 \
+  {clk_* rst_* test_mode scan_en scan_in[*] scan_out[*]}            bottom    0   966 \
   clk_sample                                                        bottom    0   100 \
   clk_core                                                          bottom  850   950
 
@@ -53,11 +53,11 @@ export PIN_WINDOWS = \
 export SPARE_PITCH = 200
 export SPARE_OFFSET = 100 100
 export SPARE_REGIONS = \
-  front_end     {0 0 972.96 611.60 436.64 611.60 972.96 728.78} \
+  front_end     {0 0 967.20 611.60 436.64 611.60 967.20 728.78} \
   deinterleaver {0 611.60 436.64 831.60 0 831.60 436.64 1171.80} \
-  register_file {436.64 728.78 972.96 1171.80} \
-  viterbi       {972.96 0 1757.76 728.78} \
-  output_band   {972.96 728.78 1757.76 948.78 972.96 948.78 1757.76 1171.80}
+  register_file {436.64 728.78 967.20 1171.80} \
+  viterbi       {967.20 0 1752.00 728.78} \
+  output_band   {967.20 728.78 1752.00 948.78 967.20 948.78 1752.00 1171.80}
 export SPARE_CHANNELS = deinterleaver viterbi output_band
 export SPARE_GROUPS = front_end:18 deinterleaver:2 register_file:6 viterbi:12 output_band:4
 export SPARE_SPREAD = 260
@@ -74,3 +74,7 @@ GATE_BAD_FILE_held = rtl/viterbi_decoder_compact.v
 # The survivor comparison may name the one SRAM or either bank.
 GATE_BAD_SAYS_held = \
   'u_viterbi\.survivor[a-z0-9]*\[[0-9a-fxz]+\] is written as [0-9a-fxz]+, its 1\.3 word [0-9a-fxz]+ \(groups 00001000 differ\)'
+
+# UTILIZATION
+# The routed layout is held to the window of 55.5% to 56% that sized the core.
+FINAL_UTILIZATION_BOUNDS = --min 55.5 --max 56

@@ -1,6 +1,10 @@
 # The east stack turned over: the survivor SRAM against the north and east core edges with its
 # pins south into the Viterbi region, and the output buffer against the south and east edges
-# with its pins north into the output band, beside output pins moved 655 um south.
+# with its pins north into the output band, beside output pins moved 655 um south. It was
+# compared with the plan's arrangement on the first core of 3,662 sites, which it keeps.
+export DIE_AREA = 0 0 1817.68 1230.86
+export CORE_AREA = 29.76 30.24 1787.52 1202.04
+export CORE_RESET_PLACE = 878.88 585.90
 export MACRO_PLACES = \
   u_deint/store/u_macro       RM_IHPSG13_1P_1024x32_c2_bm_bist     0.00  831.60  R0 \
   u_viterbi/survivors/u_macro RM_IHPSG13_1P_512x64_c2_bm_bist    972.96  979.02  R0 \
