@@ -30,12 +30,13 @@ SYNTHESIS_MODULES = {
     "sample_capture": "front", "sample_fifo": "front", "sample_clock_monitor": "front", "demodulator": "front",
     "deinterleaver": "deint", "viterbi_decoder": "viterbi", "packetizer": "packet", "output_buffer": "packet",
     "memory_test": "memtest", "register_file": "regs", "clock_control": "clock",
+    "deinterleaver_compact": "deint", "viterbi_decoder_compact": "viterbi", "memory_test_compact": "memtest",
 }
 
 # Cells added by the clock tree builder, by repair and by the flow's reset, scan enable and
 # tie stages carry names of their own and no hierarchy. Synthesized logic is named _N_, and remapN after resizing, so its unit is
 # taken from the connections.
-UNITLESS = re.compile(r"^(clkbuf_|rebuffer|fanout|hold|input|output|load_slew|max_cap|ANTENNA_|reset_tree_|scan_tree_|scan_out_buffer_|tie_)")
+UNITLESS = re.compile(r"^(clkbuf_|rebuffer|fanout|hold|input|output|load_slew|max_cap|ANTENNA_|reset_tree_|reset_logic_|scan_tree_|scan_out_buffer_|tie_)")
 INFERRED = re.compile(r"^(_\d+_|remap\d+)$")
 # The spare stage names its groups' cells spare_<region>_<n>_<cell>.
 SPARE = re.compile(r"^spare_")
