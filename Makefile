@@ -1317,10 +1317,10 @@ eco-equiv-rtl: $(ECO_NETLIST) eco-synth
 
 # Every outline is built and signed off, each even where another fails. The outlines run side
 # by side in folders of their own, once the landscape netlist that two of them share is built,
-# each with its output in its own log. The whole sign-off runs take turns, so that one whole run
-# at a time reads the layouts and writes the run record.
+# each with its output in its own log and THREADS threads (5 each suits 15 cores). A whole
+# sign-off run of the compact used under 8 GB of memory, and its longest part, the deck rules,
+# runs on one core a rule, so the three runs share the cores rather than take turns.
 SIGNOFF_OUTLINES = landscape portrait compact
-SIGNOFF_LOCK = $(BUILD)/signoff.lock
 
 signoff: $(SYNTH_NETLIST) $(LANDSCAPE_SETTINGS)
 	@status=0; pids=; for outline in $(SIGNOFF_OUTLINES); do \
@@ -1336,7 +1336,7 @@ signoff: $(SYNTH_NETLIST) $(LANDSCAPE_SETTINGS)
 
 outline-signoff: final
 	$(MAKE) THREADS=$(THREADS) $(OWN_CHECKS)
-	flock $(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(OUTLINE_NAME)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(OUTLINE_NAME)
 
 # A metal-only change on this base has a sign-off configuration of its own, with the
 # change's patched sources, and runs its own checks on the change's layout before it.
