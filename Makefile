@@ -91,10 +91,12 @@ $(LANDSCAPE_SETTINGS): flow/config.mk flow/landscape.mk
 	cat $^ > $@
 endif
 
+# The new record has a name of its own, so that two make runs on one outline (a check beside
+# a sign-off run) never move each other's file.
 define stage_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach name,$(1),'$(name)=$($(name))'); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 define run_stage
