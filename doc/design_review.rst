@@ -15,8 +15,10 @@ frame synchronizer flywheel as a metal-only change, was reviewed next, and its
 five findings (R21 to R25) changed its section. Revision 1.4, the power
 recovery on a new base with the flywheel rolled in, was reviewed last, and its
 five findings (R26 to R30) changed its section. Revision 1.5, the portrait
-derivative and the hand-off corrections to both outlines, was reviewed last,
-and its four findings (R31 to R34) changed its section.
+derivative and the hand-off corrections to both outlines, was reviewed next,
+and its four findings (R31 to R34) changed its section. Revision 1.6, the
+compact derivative with one 1024x32 and one 512x64 SRAM, was reviewed last,
+and its four findings (R35 to R38) changed its section.
 
 Runs named "bench run" are runs of the top-level testbench
 (``tb/tb_wigeon_demod.sv``, selected with ``+test=NAME``). Runs named "1.3 bench
@@ -501,3 +503,56 @@ built floorplan.
        59.06 um, for a die of 1,288.72 x 1,899.92 um (2,448,465 um2).
      - sign-off's goals check on ``die_area_um2`` for
        ``wigeon_demod_portrait``
+   * - R35
+     - From the south on the east side of the compact, the survivor SRAM to
+       y 191.34 um, a 20 um halo, a 700 um Viterbi region, the output band, a
+       20 um halo and the output buffer from y 963.37 um leave the band 32 um
+       (about 22,000 um2), where the packetizer and output buffer control
+       alone need about 57,000 um2 and the port-B read is the worst path.
+     - medium
+     - The band gets 200 um under the buffer's whole width (784.8 x 200 um as
+       built) and the Viterbi region about 785 x 517 um, close to the
+       landscape's ACS channel and no longer claimed larger.
+     - ``make check-floorplan OUTLINE=compact``; the arrangement comparison
+       at placement and global route with its routing demand picture and
+       worst paths (``runs/compact_floorplan.rst``); sign-off's slack check
+       of the compact
+   * - R36
+     - The 1024x32 read has about 0.40 ns left at a 0.19 ns clock slew and a
+       5 fF load (8.4918 - 0.255 - 1.05 x 7.32 - 0.15 ns), less than the
+       0.6 ns of skew that the core tree may have, and it was to be read only
+       at placement with ideal clocks.
+     - medium
+     - Every read of the two new SRAMs is captured at ``A_DOUT`` by a register
+       with no logic before it (the clock gate alone loads it), and the
+       memory test compares from it a cycle later. The capture path is read
+       after the tree, after routing and at sign-off; the tree clocks the
+       capture registers later than the SRAM, within the domain's skew limit,
+       which is the plan's fallback.
+     - ``make stage-paths`` on the tree's database with propagated clocks,
+       the flow's reports after routing, ``make clock-report
+       OUTLINE=compact`` and sign-off's slack check
+       (``runs/compact_floorplan.rst``, "Read timing")
+   * - R37
+     - The compact's memory-test figures change the bench, so with the 1.3
+       bench locked, ``lock`` fails for every build on the first landing,
+       although the landscape's runs print the same lines.
+     - medium
+     - The bench leaves the lock for this revision and is locked again, as
+       changed, at its release. It differs from release 1.5's only in the
+       compact's figures under ``WIGEON_COMPACT``, and against the new lock
+       releases 1.4 and 1.5 fail ``lock`` alone.
+     - the bench diff and the line-by-line comparison of the landscape's 36
+       run logs (``runs/bench_1_6.rst``); sign-off's ``lock`` check at the
+       release
+   * - R38
+     - The denser SRAMs take more energy an access (149 against 113 pJ a
+       survivor step, about 1.8 times for the deinterleaver), about 1 mW more
+       on the workload with no line in the power budget.
+     - low
+     - The plan gets a power line, and the compact's deinterleaver writes one
+       whole word every fourth symbol from 24 held flops, 512 writes a frame
+       instead of 2,048.
+     - sign-off's power and goals checks on the compact, and the power table
+       by cell kind against the landscape's (``runs/compact_floorplan.rst``,
+       "Power")

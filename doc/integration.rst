@@ -8,8 +8,10 @@ core origin at (29.76, 30.24) um. Signals use Metal1 to Metal5 and the supply
 grid Metal5 and TopMetal1, so only TopMetal2 is free for the chip over the
 block. From release 1.5 the same netlist is also hardened in a portrait
 outline, ``wigeon_demod_portrait``, for a portrait slot, with its own views
-(see "Portrait derivative" at the end). The block is signed off only where its
-run record in ``runs/`` says so.
+(see "Portrait derivative" at the end), and from release 1.6 a compact
+derivative, ``wigeon_demod_compact``, with denser SRAMs in a smaller die (see
+"Compact derivative"). The block is signed off only where its run record in
+``runs/`` says so.
 Every figure below that is not a limit of the specification names the run that
 gave it.
 
@@ -782,6 +784,119 @@ OUTLINE=portrait``).
 The portrait carries 39 spare groups on a 200 um grid, in every logic region
 and channel, with two flops on each non-core clock (``make spare-report
 OUTLINE=portrait``).
+
+Compact derivative
+==================
+
+``wigeon_demod_compact`` holds the four deinterleaver banks in one
+``RM_IHPSG13_1P_1024x32_c2_bm_bist`` and the two survivor banks in one
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, beside the same output buffer, in a die
+8.9% smaller than the landscape block's. Its ports, modes, clocks, registers,
+register map and port budgets are those of the landscape block, and
+everything in these notes holds for it except the outline, the pin places,
+the clock figures, the feed points and the memory test's duration below. It
+has its own synthesized netlist (``design_compact.json``), but its module
+name stays ``wigeon_demod``, so a chip holds one build or another. ``make
+views OUTLINE=compact`` writes its views into ``build/compact/views``
+(``signoff/wigeon_demod_compact.toml``).
+
+.. list-table:: Compact outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 1,811.92 x 1,230.86 um (2,230,220 um2), long edges north and south
+   * - core
+     - 1,752.00 x 1,171.80 um, origin (29.76, 30.24) um
+   * - SRAMs
+     - deinterleaver north-west, survivors south-east, output buffer
+       north-east, none rotated (``flow/compact.mk``)
+   * - layers
+     - as the landscape block: signals on Metal1 to Metal5, supply pins on
+       TopMetal1, TopMetal2 free for the chip
+   * - base record
+     - ``runs/compact_base_digests.txt``, compared by ``make base-check
+       OUTLINE=compact``
+
+Every interface keeps its edge and its pin order. The sample pins keep their
+landscape places on the west edge, the output stream sits on the east edge
+beside the output band, the register port on the north edge between the
+deinterleaver SRAM and the output buffer, and the clocks, resets and test pins
+on the south edge, west of the survivor SRAM (``flow/compact_pin_places.txt``).
+
+.. list-table:: Compact signal pins, as read from its LEF (``scripts/lef_pin_table.py``)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Ports
+     - Span from the core origin (um)
+   * - west
+     - 21
+     - Metal3
+     - sample bus
+     - 223 to 240
+   * - east
+     - 15
+     - Metal3
+     - output byte stream
+     - 834 to 848
+   * - north
+     - 79
+     - Metal2
+     - register port
+     - 606 to 896
+   * - south
+     - 26
+     - Metal2
+     - clocks, resets, scan, test
+     - 36 to 949
+
+.. list-table:: Compact clocks, insertion delay with SRAM clock pins (``make clock-report OUTLINE=compact``)
+   :header-rows: 1
+
+   * - Clock
+     - Slow, min to max (ns)
+     - Fast, min to max (ns)
+     - Skew, slow / fast (ns)
+   * - ``clk_core``
+     - 1.589 to 2.091
+     - 0.629 to 0.832
+     - 0.502 / 0.203
+   * - ``clk_sample``
+     - 1.014 to 1.082
+     - 0.413 to 0.455
+     - 0.068 / 0.042
+   * - ``clk_out``
+     - 1.043 to 1.380
+     - 0.435 to 0.583
+     - 0.337 / 0.149
+   * - ``clk_reg``
+     - 1.353 to 1.415
+     - 0.541 to 0.573
+     - 0.062 / 0.031
+
+The core insertion is 0.22 ns shorter than the landscape block's, since the
+die is smaller. A chip that balances the block's core clock against its other
+blocks must use these figures, or the compact's Liberty views, which carry
+them.
+
+The compact grid has the landscape's layers, widths and pitches, and each
+new SRAM has Metal5 straps across its supply pins. Its IR analysis takes the
+chip's TopMetal2 straps to run east to west every 150 um, VDD at y = 100, 400,
+700 and 1,000 um and VSS at y = 250, 550, 850 and 1,150 um, which gives 92
+feed points on each net (``scripts/feed_points.py`` on the compact DEF).
+
+For software the compact differs only in the memory test's duration. Its
+March operations take 46,592 core cycles (396 us), of which 46,080 precede
+the port-B pass, and a full test ends within 47,000 core cycles of the copy
+that carries ``START`` (``doc/interface.rst``, "Memory test"). Failures are
+reported against the same logical banks and addresses as in the landscape
+block. The compact carries 42 spare groups on a 200 um grid, in every logic
+region and channel, with two flops on each non-core clock (``make
+spare-report OUTLINE=compact``).
 
 Not checked
 ===========
