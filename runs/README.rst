@@ -469,3 +469,30 @@ count. Area is the placed standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - compact, plan's arrangement, first core of 3,662 sites (d48709f RTL)
+     - compact_floorplan.rst
+     - global route, then routed
+     - +0.232 (global route), +0.218 (routed)
+     - 0
+     - +0.100 (global route), +0.063 (routed)
+     - 0
+     - 0
+     - 670,533 (placed), 703,715 routed at 55.57%
+   * - compact, east stack turned over (``TRIAL=compact_east_stack``)
+     - compact_floorplan.rst
+     - global route
+     - +0.245
+     - 0
+     - +0.100
+     - 0
+     - n/a
+     - 678,910
+   * - compact, core of 3,650 sites, final RTL, working tree, layout of 9c530ab
+     - compact_floorplan.rst
+     - sign-off, FAIL on ir (stale feed points) and record only, 29 passed; ir then passed alone
+     - +0.399 (sign-off)
+     - 0
+     - +0.023 (sign-off)
+     - 0
+     - 0
+     - 671,526 (placed), 702,276 routed at 55.69%
