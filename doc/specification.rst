@@ -1693,7 +1693,10 @@ on one leaf driver, or in a skew group of their own, within about 0.15 ns of
 each other, and the path is read after the tree and after routing. If it
 still fails, the capture registers take a later clock within the domain's
 skew limit, since their outputs feed only the byte select and the memory
-test's comparator.
+test's comparator. The built tree does the latter: behind their own clock
+gate the capture flops are clocked 0.31 to 0.45 ns after the SRAM's clock
+pin, and the read has +0.646 ns at sign-off (``runs/compact_floorplan.rst``,
+"Read timing").
 
 Memory test
 -----------
@@ -1734,15 +1737,22 @@ Liberty we estimate a survivor step at about 149 pJ in the 512x64 against
 113 pJ in the 256x64, about +0.33 mW over the workload, and the deinterleaver
 accesses at about 1.8 times the landscape's, about +0.6 mW. From the
 landscape's 19.68 mW on the workload that gives about 20.6 mW, and the
-whole-word deinterleaver writes take about 0.3 mW of it back. These are
-estimates, and no power run of the compact has been made. The
-specification's goal of at most 21.0 mW on the workload holds for it.
+whole-word deinterleaver writes take about 0.3 mW of it back. These were the
+plan's estimates. Sign-off's power check of the routed compact gave
+18.910 mW on the workload: the survivor SRAM 0.124 mW above the two 256x64,
+the deinterleaver SRAM 0.328 mW below the four 256x32, and the smaller die's
+clock tree 0.52 mW below the landscape's (``runs/compact_floorplan.rst``,
+"Power"). The specification's goal of at most 21.0 mW on the workload holds
+for it.
 
 Floorplan
 ---------
 
-This is the plan's first estimate, and no compact layout has been built.
-Standard cells are taken at the landscape's 729,000 um2: the memory test
+The plan's first estimate follows. The built layout keeps its arrangement
+on a core of 3,650 sites by 310 rows (1,752.00 x 1,171.80 um) in a die of
+1,811.92 x 1,230.86 um (2,230,220 um2), sized from the compact's own routed
+cells, at 55.69% (``runs/compact_floorplan.rst``). In the estimate standard
+cells are taken at the landscape's 729,000 um2: the memory test
 loses four of its seven comparators and the deinterleaver its bank
 multiplexer, and the compact gains the two port arbiters and the capture
 path. With 441,000 um2 of SRAM that is about 1,170,000 um2, which at 56%
@@ -1776,5 +1786,6 @@ orders. The east side stacks, from the south, the survivor macro, the
 Viterbi region (about 784 x 530 um), the output band (about 685 x 200 um)
 and the output buffer, with 20 um halos. The front end takes the west and
 south-west, and the register file the north pin window between the
-deinterleaver and the output buffer. At least two arrangements are compared
-at global placement and global route before one is routed.
+deinterleaver and the output buffer. Two arrangements were compared at
+placement and global route, this one and the east stack turned over, and this
+one was routed.

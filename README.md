@@ -17,53 +17,63 @@ two-frame flywheel in the frame synchronizer, and release 1.4 rolled it into
 the sources and took the power on the workload from 26.3 to 19.4 mW
 (`runs/power_recovery.rst`).
 
-The block comes in two outlines from the same RTL, bench and synthesized
-netlist. The landscape block (`make`, the default) keeps the die, pins and
+The block comes in three builds with the same ports, register map, clocks
+and bench. The landscape block (`make`, the default) keeps the die, pins and
 SRAM places of release 1.2, which the first chip holds. The portrait
-derivative `wigeon_demod_portrait` (`make OUTLINE=portrait`) takes the same
-core area on its side for a second receiver chip, with the data flowing from
-south to north (`doc/specification.rst`, "Portrait derivative").
+derivative `wigeon_demod_portrait` (`make OUTLINE=portrait`) hardens the same
+synthesized netlist in the same core area on its side, for a second receiver
+chip, with the data flowing from south to north (`doc/specification.rst`,
+"Portrait derivative"). The compact derivative `wigeon_demod_compact` (`make
+OUTLINE=compact`) holds the four deinterleaver banks in one 1024x32 SRAM and
+the two survivor banks in one 512x64 SRAM, selected by a define in its own
+design file (`design_compact.json`), in a die 8.9% smaller, for a later chip
+that wants the block smaller at the same function (`doc/specification.rst`,
+"Compact derivative").
 
 ![Layout of wigeon_demod](doc/layout.png)
 
-The picture is the landscape layout of release 1.5, rendered by `make
-readme-image` with the 33 spare groups highlighted. The portrait layout by
-unit group is `doc/portrait_units.png`.
+The picture is the landscape layout of releases 1.5 and 1.6, rendered by
+`make readme-image` with the 33 spare groups highlighted. The portrait and
+compact layouts by unit group are `doc/portrait_units.png` and
+`doc/compact_units.png`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of release 1.5, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 5495dc5, which built and signed
-off both outlines (`runs/release.rst`), unless the row names another run.
+Figures of the landscape and the portrait come from the whole sign-off run of
+release 1.5, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+5495dc5 (`runs/release.rst`); their netlist and layouts are unchanged in
+release 1.6, and each passes its base check. Figures of the compact come from
+its sign-off run in the working tree on the layout of 9c530ab
+(`runs/compact_floorplan.rst`), unless the row names another run.
 
-| Target (specification) | Limit | Landscape | Portrait | Run |
-|---|---|---|---|---|
-| Core clock | 117.76 MHz (8.4918 ns) | met | met | sign-off |
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.265 ns (func, the port-B read under memory test), +26.739 ns (shift) | +0.237 ns (func, the port-B read under memory test), +26.355 ns (shift) | sign-off |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.037 ns (fast, holding flop to survivor bank data), +0.223 ns (slow) | +0.018 ns (fast, holding flop to survivor bank data), +0.044 ns (slow) | sign-off |
-| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +6.270 ns (recovery, slow), +0.221 ns (removal, fast) | +6.045 ns (recovery, slow), +0.219 ns (removal, fast) | sign-off slack check |
-| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.471 (core), 0.055 (sample), 0.332 (out), 0.059 (reg) ns at the slow corner | 0.498 (core), 0.050 (sample), 0.341 (out), 0.075 (reg) ns at the slow corner | `make clock-report` on the same layout |
-| Core insertion delay | 2.7 ns | 2.306 ns (slow), 0.943 ns (fast) | 2.543 ns (slow), 1.043 ns (fast) | `make clock-report` |
-| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.054 ns | met; port skew at most 0.062 ns | sign-off |
-| Utilization (cells and macros over the core) | 56% | 55.86%, with 33 spare groups | 55.90%, with 39 spare groups | `make utilization`, sign-off placement check |
-| Die at most 2,448,600 um2 | | 1,901.68 x 1,287.56 um (2,448,527 um2), core 1,841.76 x 1,228.50 um, pins and SRAM places as in release 1.0 | 1,288.72 x 1,899.92 um (2,448,465 um2), core 1,228.80 x 1,840.86 um | sign-off goals check, `make check-floorplan` |
-| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | met | sign-off routing check |
-| Power on the workload (goal of release 1.4) | at most 21.0 mW | 19.677 mW | 19.560 mW | sign-off power and goals checks |
-| Static IR drop per rail | 2.5% | at most 0.067% on the workload; 0.125% at 37.1 mW under the memory test | at most 0.069% on the workload; 0.093% at 37.0 mW under the memory test | sign-off, `make memtest-ir`, fed at assumed TopMetal2 crossings |
-| DRC and LVS | clean | 0 violations; LVS clean | 0 violations; LVS clean | sign-off |
-| Reset tree slew on every net | at most 0.536 ns (10% inside 0.595 ns) | 0.208 ns | 0.239 ns | `make reset-report` |
-| The layout tool's crosstalk warnings on reset and clock nets | none | none | none | `make crosstalk-warnings` |
-| Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | 14.0 Mbit/s | bench run `workload` |
-| Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | 5,724 core cycles | bench run `workload` |
-| Stop-restart run | 20 stops per clock, nothing lost outside a gap | 22 stops per clock, 16 to 32 packets checked across each clock's stops | the same bench runs, passed | bench run `stop_restart` |
-| Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | 62.1 cycles, the same bench run | bench run `sample_loss` |
-| Memory test | all seven SRAMs, port B included | all pass; done 23,580 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | the same bench run, passed; faults check passed | bench run `registers`, sign-off faults check |
-| Size | about 32,000 cells (estimate), ceiling 64,000 | 35,730 cells in synthesis, 33,621 without buffers and ties, 6,356 registers, ACS_UNITS = 8 | same netlist | sign-off size check |
-| Coverage | 90% lines and branches | 99.34% and 99.69% | 99.34% and 99.69% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off |
-| Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 on each non-core clock, every logic cell within 266.4 um of a group | 39 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 296.6 um of a group | `make spare-report`, `make check-floorplan` |
-| Flywheel goals, from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame | 0 frames, 0 packets, 38 flywheel checks passed | 0 frames, 0 packets, 38 flywheel checks passed | sign-off goals and bench checks |
-| Timing views | agree with the netlist at every port | within 3.5 ps of the netlist at all three corners; read by integration within 0.9 ps of sign-off; LEF pins equal to 1.2's; Liberty views compared with 1.4's | within 6.0 ps of the netlist at all three corners; read by integration within 1.1 ps of sign-off | `make views-compare`, `make views-read`, `make views-lef-pins`, `make views-lib-compare` |
+| Target (specification) | Limit | Landscape | Portrait | Compact | Run |
+|---|---|---|---|---|---|
+| Core clock | 117.76 MHz (8.4918 ns) | met | met | met | sign-off |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.265 ns (func, the port-B read under memory test), +26.739 ns (shift) | +0.237 ns (func, the port-B read under memory test), +26.355 ns (shift) | +0.399 ns (func, the port-B read under memory test), +26.946 ns (shift); the 1024x32 read into its capture flops +0.646 ns | sign-off |
+| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.037 ns (fast, holding flop to survivor bank data), +0.223 ns (slow) | +0.018 ns (fast, holding flop to survivor bank data), +0.044 ns (slow) | +0.023 ns (fast, memory test driver to the survivor SRAM's test inputs), +0.192 ns (slow) | sign-off |
+| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +6.270 ns (recovery, slow), +0.221 ns (removal, fast) | +6.045 ns (recovery, slow), +0.219 ns (removal, fast) | +6.324 ns (recovery, slow), +0.215 ns (removal, fast) | sign-off slack check |
+| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.471 (core), 0.055 (sample), 0.332 (out), 0.059 (reg) ns at the slow corner | 0.498 (core), 0.050 (sample), 0.341 (out), 0.075 (reg) ns at the slow corner | 0.502 (core), 0.068 (sample), 0.337 (out), 0.062 (reg) ns at the slow corner | `make clock-report` on the same layout |
+| Core insertion delay | 2.7 ns | 2.306 ns (slow), 0.943 ns (fast) | 2.543 ns (slow), 1.043 ns (fast) | 2.091 ns (slow), 0.832 ns (fast) | `make clock-report` |
+| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.054 ns | met; port skew at most 0.062 ns | met; port skew at most 0.072 ns | sign-off |
+| Utilization (cells and macros over the core) | 56% | 55.86%, with 33 spare groups | 55.90%, with 39 spare groups | 55.69% (held to 55.5% to 56%), with 42 spare groups | `make utilization`, sign-off placement check |
+| Die | at most 2,448,600 um2 (landscape, portrait), 2,305,000 um2 (compact) | 1,901.68 x 1,287.56 um (2,448,527 um2), core 1,841.76 x 1,228.50 um, pins and SRAM places as in release 1.0 | 1,288.72 x 1,899.92 um (2,448,465 um2), core 1,228.80 x 1,840.86 um | 1,811.92 x 1,230.86 um (2,230,220 um2), core 1,752.00 x 1,171.80 um | sign-off goals check, `make check-floorplan` |
+| Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | met | met | sign-off routing check |
+| Power on the workload (goal of release 1.4) | at most 21.0 mW | 19.677 mW | 19.560 mW | 18.910 mW | sign-off power and goals checks |
+| Static IR drop per rail | 2.5% | at most 0.067% on the workload; 0.125% at 37.1 mW under the memory test | at most 0.069% on the workload; 0.093% at 37.0 mW under the memory test | at most 0.193% on the workload; 0.170% at 20.2 mW under the memory test | sign-off, `make memtest-ir`, fed at assumed TopMetal2 crossings |
+| DRC and LVS | clean | 0 violations; LVS clean | 0 violations; LVS clean | 0 violations; LVS clean | sign-off |
+| Reset tree slew on every net | at most 0.536 ns (10% inside 0.595 ns) | 0.208 ns | 0.239 ns | 0.212 ns | `make reset-report` |
+| The layout tool's crosstalk warnings on reset and clock nets | none | none | none | none | `make crosstalk-warnings` |
+| Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | 14.0 Mbit/s | 14.0 Mbit/s | bench run `workload` |
+| Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | 5,724 core cycles | 5,724 core cycles | bench run `workload` |
+| Stop-restart run | 20 stops per clock, nothing lost outside a gap | 22 stops per clock, 16 to 32 packets checked across each clock's stops | the same bench runs, passed | the same bench run on the compact's RTL and netlists, passed | bench run `stop_restart` |
+| Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | 62.1 cycles, the same bench run | 62.1 cycles | bench run `sample_loss` |
+| Memory test | all seven SRAMs (logical memories), port B included | all pass; done 23,580 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | the same bench run, passed; faults check passed | all pass; 46,592 operations, done 46,624 core cycles after the `START` write (bound 47,000); three planted faults in its SRAMs each named alone | bench run `registers`, sign-off faults check |
+| Size | about 32,000 cells (estimate), ceiling 64,000 | 35,730 cells in synthesis, 33,621 without buffers and ties, 6,356 registers, ACS_UNITS = 8 | same netlist | 34,514 cells in synthesis, 32,444 without buffers and ties, 6,218 registers | sign-off size check |
+| Coverage | 90% lines and branches | 99.34% and 99.69% | 99.34% and 99.69% | 99.34% and 99.59% on its own RTL | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 on its own RTL | sign-off |
+| Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 on each non-core clock, every logic cell within 266.4 um of a group | 39 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 296.6 um of a group | 42 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 199.9 um of a group | `make spare-report`, `make check-floorplan` |
+| Flywheel goals, from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame | 0 frames, 0 packets, 38 flywheel checks passed | 0 frames, 0 packets, 38 flywheel checks passed | 0 frames, 0 packets | sign-off goals and bench checks |
+| Timing views | agree with the netlist at every port | within 3.5 ps of the netlist at all three corners; read by integration within 0.9 ps of sign-off; LEF pins equal to 1.2's; Liberty views compared with 1.4's | within 6.0 ps of the netlist at all three corners; read by integration within 1.1 ps of sign-off | within 3.2 ps of the netlist at all three corners; read by integration within 4.3 ps of sign-off | `make views-compare`, `make views-read`, `make views-lef-pins`, `make views-lib-compare` |
 
 ## Releases
 
@@ -438,7 +448,30 @@ name the memory test as their reason in their commits.
 
 ## Known limits
 
-What was not checked, or was found weak, in release 1.5:
+What was not checked, or was found weak, in release 1.6:
+
+- The compact's clock tree clocks the 1024x32's capture flops 0.31 to 0.45 ns
+  after the SRAM's clock pin, behind their own clock gate, rather than within
+  the plan's 0.15 ns. The read then has +0.646 ns at sign-off, more than the
+  plan's 0.40 ns, which is the plan's fallback, but no skew group holds the
+  pair, so another tree could place them otherwise
+  (`runs/compact_floorplan.rst`, "Read timing").
+- The compact's fast-corner hold slack is +0.023 ns, from the memory test's
+  driver registers to the survivor SRAM's test inputs, and its IR drop on the
+  workload (0.193%) is about three times the landscape's, from its own feed
+  points and the denser SRAMs, far inside 2.5%.
+- The port-sharing figures (waits, traceback length) were counted with a copy
+  of the RTL that prints them, on three bench runs at one seed; the RTL
+  assertions hold the bounds in every run.
+- In the compact's mutant draw, mutants 0 (byte group 1 of the survivor
+  comparator stuck at 0) and 4 (a pair's margin count held running) survive
+  besides 15, 92 and 93, which survive in the landscape's draw too, within
+  the bars (27 of 30 and 18 of 20). The first shows only with a faulty bit
+  in the survivor SRAM, which no bench run has, and the second only in a run
+  that drops a frame for a late decoder and reads `DECODE_MARGIN`; the bench
+  may change only by the compact's figures in this release.
+- No metal-only stage exists for the portrait or the compact yet, and `make
+  eco-checks` was not run again in this release.
 
 - Crosstalk is judged only by the layout tool's own estimates during repair,
   which no longer warn about a reset or clock net in either outline. The
@@ -450,7 +483,7 @@ What was not checked, or was found weak, in release 1.5:
   release 1.4).
 - The landscape reset trees of `buf_8` took 2,340 um2, and the layout now
   leaves 3,171 um2 of room at 56% (7,049 um2 in release 1.4). The portrait
-  uses 55.90%.
+  uses 55.90%, and the compact 55.69%.
 - In the portrait layout the placer put the Viterbi decoder's control and
   traceback logic in the north-west band over survivor bank 0 and the
   register file east of the ACS channel, not under the north pins as the
@@ -498,15 +531,12 @@ What was not checked, or was found weak, in release 1.5:
   control draw survive, within their bars (27 of 30 and 17 of 20), as in
   release 1.4. Mutant 15, one start metric of the ACS array, survives the
   locked bench and is caught by `make acs-check`.
-- The IR figures of both outlines rest on assumed chip TopMetal2 straps every
+- The IR figures of every build rest on assumed chip TopMetal2 straps every
   150 um (`doc/integration.rst`); a coarser chip grid needs a new run.
 - The SRAMs are black boxes to DRC and LVS (the kit's macros), and the DRC
   run did not check metal density.
 - The base records compare the DEF, the GDS and the tool versions of the
   tool notes, not the KLayout or PDK versions, and were built on one machine.
-- The trial metal-only patch and `make eco-checks` were last run on the 1.4
-  base. They were not run on the 1.5 landscape base, and no metal-only stage
-  exists for the portrait yet.
 - Fine-grain clock gates are instantiated in the RTL, because synthesis does
   not infer gates behind an instantiated root gate (`tools/log_excerpts.rst`).
 
@@ -540,7 +570,12 @@ from the same netlist and runs its floorplan and utilization checks, and last
 runs the sign-off command's lock, design and bench checks on the compact
 derivative, synthesizes it and places it with the same two checks. Routing,
 the own checks of the routed layouts and the whole sign-off of every outline
-are left to `make signoff`. CI took 16 min 14 s on a clean clone of 56e5d0b, with the portrait placement and without the compact derivative.
+are left to `make signoff`. CI took 20 min 57 s (1,257 s) on a clean clone
+of e488fea with an empty home folder, the compact's checks and placement
+included, while a sign-off run of the compact used 8 threads beside it; it
+took 16 min 14 s on a clean clone of 56e5d0b without the compact. The
+compact's part is its design and bench checks, synthesis, placement with the
+spare cells, and its floorplan and utilization checks.
 
 `OUTLINE=landscape` (the default), `OUTLINE=portrait` or `OUTLINE=compact`
 selects the outline of every layout target below. The landscape block builds
@@ -559,7 +594,7 @@ with the settings of `flow/trials/NAME.mk` in a folder of its own
 | `make views-read` | the views opened as the chip team would: the LEF in a fresh database, and the netlist timed with each corner's SPEF and both SDCs against a sign-off report, by default that of a slack check of its own on the same layout |
 | `make views-lef-pins`, `make views-lib-compare` | landscape only: the LEF's outline and pins against the 1.2 LEF, and each Liberty view against the 1.4 view of its corner at every pin, arc and table point (`tests/cases`), each with a bad-input target (`-bad`) that must fail |
 | `make spares` | the placement with the spare groups |
-| `make signoff` | every outline: for each, the whole flow, the own checks (scan shift, X after reset, floorplan check, clock, reset and spare reports, utilization, crosstalk warnings, timing views against the netlist, the views as read by integration, power and IR at the memory test's activity, the base check, and for the landscape block the LEF and Liberty comparisons) and the sign-off command over every check of its configuration |
+| `make signoff` | every outline, the three side by side, each with its output in `build/signoff_OUTLINE.log` (`THREADS=5` each suits 15 cores): for each, the whole flow, the own checks (scan shift, X after reset, floorplan check, clock, reset and spare reports, utilization, crosstalk warnings, timing views against the netlist, the views as read by integration, power and IR at the memory test's activity, the base check, and for the landscape block the LEF and Liberty comparisons) and the sign-off command over every check of its configuration |
 | `make outline-signoff` | the same for one outline |
 | `make eco-signoff` | the same for a metal-only change on the landscape base, with the change's own configuration |
 | `make power-table`, `make power-activity` | sign-off's power check alone, summed by cell kind and unit, and the SRAM accesses, gate enables and ungated flops of the workload (`POWER_RUN=DIR` reads an earlier run) |
