@@ -22,6 +22,29 @@ wigeon_demod,setup_slack_ns,0.264642
 wigeon_demod,synth_cells,35730
 wigeon_demod,timed_endpoints,27939
 wigeon_demod,wire_length_um,1.9238e+06
+wigeon_demod_compact,bench_cycles,137350
+wigeon_demod_compact,bench_decode_margin_cycles,5724
+wigeon_demod_compact,bench_decode_mbps,14
+wigeon_demod_compact,bench_flywheel_checks,38
+wigeon_demod_compact,bench_power_from_ns,0
+wigeon_demod_compact,bench_power_to_ns,1.16405e+06
+wigeon_demod_compact,bench_sample_loss_seen_cycles,62.1
+wigeon_demod_compact,bench_unconfirmed_packets,0
+wigeon_demod_compact,bench_uw_frames_lost,0
+wigeon_demod_compact,bench_weak_bit_errors,0
+wigeon_demod_compact,cell_area_um2,702276
+wigeon_demod_compact,core_area_um2,2.05299e+06
+wigeon_demod_compact,die_area_um2,2.23022e+06
+wigeon_demod_compact,excepted_endpoints,2036
+wigeon_demod_compact,exceptions,22
+wigeon_demod_compact,hold_slack_ns,0.023046
+wigeon_demod_compact,max_delays_ns,222.01
+wigeon_demod_compact,period_ns,8.4918
+wigeon_demod_compact,power_mw,18.9096
+wigeon_demod_compact,setup_slack_ns,0.399473
+wigeon_demod_compact,synth_cells,34514
+wigeon_demod_compact,timed_endpoints,26696
+wigeon_demod_compact,wire_length_um,1.71963e+06
 wigeon_demod_portrait,bench_cycles,137350
 wigeon_demod_portrait,bench_decode_margin_cycles,5724
 wigeon_demod_portrait,bench_decode_mbps,14

@@ -89,11 +89,15 @@ its sign-off run in the working tree on the layout of 9c530ab
 Each release rebuilds from its commit: `git checkout 2e19aa7` (or b3948ff,
 392268b) and `make signoff` in a clean checkout rebuild the GDS and run the
 sign-off of that release, and at 9a5f968 `make signoff` rebuilds the 1.2 base
-and the 1.3 change together. Against today's lock, which holds the 1.3 bench,
-releases 1.0 to 1.3 each fail sign-off's `lock` check alone, on
-`tb/tb_wigeon_demod.sv`, since each holds the bench of its own time
-(`runs/release.rst`, "Earlier releases against the 1.4 lock"). Their verdicts
-stand as recorded.
+and the 1.3 change together. Against the lock of releases 1.4 and 1.5, which
+held the 1.3 bench, releases 1.0 to 1.3 each fail sign-off's `lock` check
+alone, on `tb/tb_wigeon_demod.sv`, since each holds the bench of its own time
+(`runs/release.rst`, "Earlier releases against the 1.4 lock"). For release
+1.6 the bench left the lock, since it gains the compact's memory-test
+figures, and it is locked again, as changed, after the release (R37). Against
+that lock releases 1.4 and 1.5 fail `lock` alone in the same way, because
+their bench lacks those figures (`runs/bench_1_6.rst` gives the diff). Their
+verdicts stand as recorded.
 
 A metal-only change for a chip that carries release 1.4 is made from the 1.4
 release commit 5c6bc32, not from main: the landscape layout of release 1.5 is
