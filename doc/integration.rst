@@ -854,7 +854,7 @@ on the south edge, west of the survivor SRAM (``flow/compact_pin_places.txt``).
      - clocks, resets, scan, test
      - 36 to 949
 
-.. list-table:: Compact clocks, insertion delay with SRAM clock pins (``make clock-report OUTLINE=compact``)
+.. list-table:: Compact clocks, insertion delay with SRAM clock pins (``make clock-report OUTLINE=compact`` in the clean-checkout run of release 1.6)
    :header-rows: 1
 
    * - Clock
@@ -871,12 +871,12 @@ on the south edge, west of the survivor SRAM (``flow/compact_pin_places.txt``).
      - 0.068 / 0.042
    * - ``clk_out``
      - 1.043 to 1.380
-     - 0.435 to 0.583
+     - 0.435 to 0.584
      - 0.337 / 0.149
    * - ``clk_reg``
-     - 1.353 to 1.415
-     - 0.541 to 0.573
-     - 0.062 / 0.031
+     - 1.352 to 1.415
+     - 0.541 to 0.572
+     - 0.063 / 0.031
 
 The core insertion is 0.22 ns shorter than the landscape block's, since the
 die is smaller. A chip that balances the block's core clock against its other
@@ -887,7 +887,10 @@ The compact grid has the landscape's layers, widths and pitches, and each
 new SRAM has Metal5 straps across its supply pins. Its IR analysis takes the
 chip's TopMetal2 straps to run east to west every 150 um, VDD at y = 100, 400,
 700 and 1,000 um and VSS at y = 250, 550, 850 and 1,150 um, which gives 92
-feed points on each net (``scripts/feed_points.py`` on the compact DEF).
+feed points on each net (``scripts/feed_points.py`` on the compact DEF). In
+the clean-checkout sign-off run of release 1.6 the static drop was at most
+0.193% at 18.9 mW on the workload, and 0.170% at 20.2 mW under the memory
+test (``make memtest-ir OUTLINE=compact``).
 
 For software the compact differs only in the memory test's duration. Its
 March operations take 46,592 core cycles (396 us), of which 46,080 precede

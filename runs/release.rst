@@ -1,3 +1,120 @@
+Release 1.6
+===========
+
+Release 1.6 adds the compact derivative ``wigeon_demod_compact``, with the
+deinterleaver in one 1024x32 SRAM and the survivors in one 512x64 SRAM, in a
+die of 2,230,220 um2. The landscape block and the portrait derivative are
+unchanged: their synthesized netlist is byte-identical to release 1.5's
+(sha256 e1e9e943...b05f6), and each layout equals its base record.
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=5`` ran on a clean clone of
+4184945, with an empty home folder and only the kit and flow paths in the
+environment. It ran once, without a stop, in 4,672 s (01:06 to 02:24), and
+built and signed off the three builds side by side after one landscape
+synthesis. The clone's final DEF and GDS of each build are byte-identical to
+the working tree's, and each build's ``make base-check`` passed against its
+record inside the run. Every own check passed, and each bad input failed as
+it should.
+
+.. list-table:: Verdicts of the clean run
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``wigeon_demod``
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, record
+   * - ``wigeon_demod_portrait``
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, record
+   * - ``wigeon_demod_compact``
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table:: Own checks of the clean run
+   :header-rows: 1
+
+   * - Check
+     - Landscape
+     - Portrait
+     - Compact
+   * - scan shift, X after reset, floorplan check
+     - pass (8 chains)
+     - pass (8 chains)
+     - pass (8 chains)
+   * - clock report, slow corner: core insertion / skew
+     - 2.306 / 0.471 ns
+     - 2.543 / 0.498 ns
+     - 2.091 / 0.502 ns
+   * - reset report: largest slew, bound 0.536 ns
+     - 0.208 ns
+     - 0.239 ns
+     - 0.212 ns
+   * - spare report: groups, farthest logic cell
+     - 33, 266.4 um
+     - 39, 296.6 um
+     - 42, 199.9 um
+   * - utilization
+     - 55.86%
+     - 55.90%
+     - 55.69%
+   * - crosstalk warnings on reset or clock nets
+     - none
+     - none
+     - none
+   * - views against the netlist, worst
+     - 2.8 ps
+     - 4.8 ps
+     - 2.7 ps
+   * - views as read by integration, worst
+     - 0.9 ps
+     - 1.1 ps
+     - 4.3 ps
+   * - power and IR under the memory test
+     - 37.1 mW, 0.125%
+     - 37.0 mW, 0.093%
+     - 20.2 mW, 0.170%
+   * - base check
+     - pass (121,540 instances)
+     - pass (119,247 instances)
+     - pass (117,823 instances)
+   * - LEF pins against 1.2, Liberty views against 1.4
+     - pass, 0 misses
+     - not applicable
+     - not applicable
+
+The views of the landscape and the portrait are now compared with the
+router's timer (``tools/log_excerpts.rst``, "Reports on a layout"), which
+read 2.8 and 4.8 ps where OpenROAD read 3.5 and 6.0 ps in release 1.5, on the
+same layouts.
+
+Compact figures
+---------------
+
+From the clean run's sign-off of ``wigeon_demod_compact`` and its own checks:
+
+- setup +0.399 ns (func, slow, the output buffer's port-B read into the
+  memory test), +26.946 ns (shift); the 1024x32 read into its capture flops
+  +0.646 ns
+- hold +0.023 ns (func, fast, memory test driver to the survivor SRAM's test
+  inputs), +0.192 ns (slow)
+- recovery +6.324 ns (slow), removal +0.215 ns (fast)
+- core insertion 2.091 ns (slow, limit 2.7 ns); skew core 0.502, sample
+  0.068, out 0.337, reg 0.062 ns (limit 0.6 ns)
+- utilization 55.69%, die 1,811.92 x 1,230.86 um (2,230,220 um2, goal at
+  most 2,305,000)
+- 39,753 cells after routing, 702,276 um2 of standard cells, 34,514 cells in
+  synthesis (32,444 without buffers and ties), 6,218 registers
+- power on the workload 18.910 mW (landscape 19.677 mW), IR drop 0.193% on
+  the workload and 0.170% at 20.2 mW under the memory test
+- 42 spare groups, every logic cell within 199.9 um of one
+- throughput 14.0 Mbit/s, decode margin 5,724 core cycles, memory test done
+  46,624 core cycles after the ``START`` write (46,592 operations, bound
+  47,000)
+- coverage 99.34% of lines and 99.59% of branches, mutants 27 of 30 and 18
+  of 20, on the compact's own RTL
+- DRC 0 violations, LVS clean, the three planted faults each named alone
+
 Release 1.5
 ===========
 

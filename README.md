@@ -39,12 +39,11 @@ compact layouts by unit group are `doc/portrait_units.png` and
 
 ## Targets and results
 
-Figures of the landscape and the portrait come from the whole sign-off run of
-release 1.5, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-5495dc5 (`runs/release.rst`); their netlist and layouts are unchanged in
-release 1.6, and each passes its base check. Figures of the compact come from
-its sign-off run in the working tree on the layout of 9c530ab
-(`runs/compact_floorplan.rst`), unless the row names another run.
+Figures come from the whole sign-off run of release 1.6, `make signoff
+SIGNOFF_FLAGS=--record THREADS=5` on a clean checkout of 4184945, which built
+and signed off all three builds (`runs/release.rst`), unless the row names
+another run. The landscape's and the portrait's netlist and layouts are those
+of release 1.5, byte for byte, and so are their sign-off figures.
 
 | Target (specification) | Limit | Landscape | Portrait | Compact | Run |
 |---|---|---|---|---|---|
@@ -52,8 +51,8 @@ its sign-off run in the working tree on the layout of 9c530ab
 | Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.265 ns (func, the port-B read under memory test), +26.739 ns (shift) | +0.237 ns (func, the port-B read under memory test), +26.355 ns (shift) | +0.399 ns (func, the port-B read under memory test), +26.946 ns (shift); the 1024x32 read into its capture flops +0.646 ns | sign-off |
 | Hold, slow and fast corners, 50 ps | slack >= 0 | +0.037 ns (fast, holding flop to survivor bank data), +0.223 ns (slow) | +0.018 ns (fast, holding flop to survivor bank data), +0.044 ns (slow) | +0.023 ns (fast, memory test driver to the survivor SRAM's test inputs), +0.192 ns (slow) | sign-off |
 | Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +6.270 ns (recovery, slow), +0.221 ns (removal, fast) | +6.045 ns (recovery, slow), +0.219 ns (removal, fast) | +6.324 ns (recovery, slow), +0.215 ns (removal, fast) | sign-off slack check |
-| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.471 (core), 0.055 (sample), 0.332 (out), 0.059 (reg) ns at the slow corner | 0.498 (core), 0.050 (sample), 0.341 (out), 0.075 (reg) ns at the slow corner | 0.502 (core), 0.068 (sample), 0.337 (out), 0.062 (reg) ns at the slow corner | `make clock-report` on the same layout |
-| Core insertion delay | 2.7 ns | 2.306 ns (slow), 0.943 ns (fast) | 2.543 ns (slow), 1.043 ns (fast) | 2.091 ns (slow), 0.832 ns (fast) | `make clock-report` |
+| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.471 (core), 0.055 (sample), 0.331 (out), 0.059 (reg) ns at the slow corner | 0.498 (core), 0.050 (sample), 0.341 (out), 0.075 (reg) ns at the slow corner | 0.502 (core), 0.068 (sample), 0.337 (out), 0.063 (reg) ns at the slow corner | `make clock-report` on the same layout |
+| Core insertion delay | 2.7 ns | 2.306 ns (slow), 0.943 ns (fast) | 2.543 ns (slow), 1.044 ns (fast) | 2.091 ns (slow), 0.832 ns (fast) | `make clock-report` |
 | Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.054 ns | met; port skew at most 0.062 ns | met; port skew at most 0.072 ns | sign-off |
 | Utilization (cells and macros over the core) | 56% | 55.86%, with 33 spare groups | 55.90%, with 39 spare groups | 55.69% (held to 55.5% to 56%), with 42 spare groups | `make utilization`, sign-off placement check |
 | Die | at most 2,448,600 um2 (landscape, portrait), 2,305,000 um2 (compact) | 1,901.68 x 1,287.56 um (2,448,527 um2), core 1,841.76 x 1,228.50 um, pins and SRAM places as in release 1.0 | 1,288.72 x 1,899.92 um (2,448,465 um2), core 1,228.80 x 1,840.86 um | 1,811.92 x 1,230.86 um (2,230,220 um2), core 1,752.00 x 1,171.80 um | sign-off goals check, `make check-floorplan` |
@@ -73,7 +72,7 @@ its sign-off run in the working tree on the layout of 9c530ab
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 on its own RTL | sign-off |
 | Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 on each non-core clock, every logic cell within 266.4 um of a group | 39 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 296.6 um of a group | 42 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 199.9 um of a group | `make spare-report`, `make check-floorplan` |
 | Flywheel goals, from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame | 0 frames, 0 packets, 38 flywheel checks passed | 0 frames, 0 packets, 38 flywheel checks passed | 0 frames, 0 packets | sign-off goals and bench checks |
-| Timing views | agree with the netlist at every port | within 3.5 ps of the netlist at all three corners; read by integration within 0.9 ps of sign-off; LEF pins equal to 1.2's; Liberty views compared with 1.4's | within 6.0 ps of the netlist at all three corners; read by integration within 1.1 ps of sign-off | within 3.2 ps of the netlist at all three corners; read by integration within 4.3 ps of sign-off | `make views-compare`, `make views-read`, `make views-lef-pins`, `make views-lib-compare` |
+| Timing views | agree with the netlist at every port | within 2.8 ps of the netlist at all three corners; read by integration within 0.9 ps of sign-off; LEF pins equal to 1.2's; Liberty views compared with 1.4's | within 4.8 ps of the netlist at all three corners; read by integration within 1.1 ps of sign-off | within 2.7 ps of the netlist at all three corners; read by integration within 4.3 ps of sign-off | `make views-compare`, `make views-read`, `make views-lef-pins`, `make views-lib-compare` |
 
 ## Releases
 
