@@ -496,3 +496,21 @@ count. Area is the placed standard-cell area without fill.
      - 0
      - 0
      - 671,526 (placed), 702,276 routed at 55.69%
+   * - make signoff on a clean clone of 4184945, three builds side by side
+     - release.rst
+     - sign-off, PASS (30 passed each)
+     - +0.265 / +0.237 / +0.399 (sign-off)
+     - 0
+     - +0.037 / +0.018 / +0.023 (sign-off)
+     - not logged
+     - 0
+     - 728,921 / 729,502 / 702,276
+   * - release runs, three builds, working tree at e6a09c0
+     - release.rst
+     - sign-off --release, PASS (31 passed each)
+     - +0.265 / +0.237 / +0.399 (sign-off)
+     - 0
+     - +0.037 / +0.018 / +0.023 (sign-off)
+     - not logged
+     - 0
+     - 728,921 / 729,502 / 702,276

@@ -115,6 +115,29 @@ From the clean run's sign-off of ``wigeon_demod_compact`` and its own checks:
   of 20, on the compact's own RTL
 - DRC 0 violations, LVS clean, the three planted faults each named alone
 
+Release runs
+------------
+
+In the working tree at e6a09c0, beside the locked limits, after the clean run's
+``runs/signoff.csv`` had been committed with the compact's rows, the three
+release runs ran side by side with ``-j 5`` each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``signoff run signoff/wigeon_demod.toml --release``
+     - SIGNOFF PASS, 31 passed, lock, goals and record among them
+   * - ``signoff run signoff/wigeon_demod_portrait.toml --release``
+     - SIGNOFF PASS, 31 passed, lock, goals and record among them
+   * - ``signoff run signoff/wigeon_demod_compact.toml --release``
+     - SIGNOFF PASS, 31 passed, lock, goals and record among them
+
+The lock of this release holds the limits files alone, and the bench is
+locked again, as changed, after the release (R37). Nothing is listed in
+``signoff/pending``.
+
 Release 1.5
 ===========
 

@@ -83,6 +83,7 @@ of release 1.5, byte for byte, and so are their sign-off figures.
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 | 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 | 1.4 | 5c6bc32 | SIGNOFF PASS: `make signoff` on a clean checkout of 871fbcd 29 passed; release run in the working tree at 989ac7f 31 passed, lock and record among them | the flywheel rolled into the sources as a new base; power on the workload from 26.3 to 19.4 mW (whole survivor words, ACS group gates); reset trees built on purpose; views compared with 1.2 |
+| 1.6 | see below | SIGNOFF PASS for all three builds: `make signoff` on a clean checkout of 4184945, landscape, portrait and compact 30 passed each; release runs in the working tree at e6a09c0, 31 passed each, lock and record among them | the compact derivative `wigeon_demod_compact` with one 1024x32 and one 512x64 SRAM in a die of 2,230,220 um2; the layout reports in the router; the three builds signed off side by side |
 | 1.5 | 4993fda | SIGNOFF PASS for both outlines: `make signoff` on a clean checkout of 5495dc5, landscape 30 and portrait 30 passed; release runs in the working tree, 31 passed each, lock and record among them | the portrait derivative `wigeon_demod_portrait`; hand-off corrections to both outlines (`scan_en` port buffer, reset roots against crosstalk, reset tree slew margin); shadow comparisons in place of the gate assertions; the landscape block a new all-layer base |
 
 Each release rebuilds from its commit: `git checkout 2e19aa7` (or b3948ff,
@@ -103,6 +104,75 @@ release commit 5c6bc32, not from main: the landscape layout of release 1.5 is
 a new all-layer base. On a clean checkout of 5c6bc32, `make base-check`
 rebuilt the 1.4 base and found it equal to its record (121,938 instances, DEF,
 GDS and tool versions), on the day of release 1.5 (`runs/release.rst`).
+
+## Release 1.6
+
+Release 1.6 adds the compact derivative `wigeon_demod_compact`. It keeps the
+ports, register map, clocks, modes and every target, and holds the four
+deinterleaver banks in one `RM_IHPSG13_1P_1024x32_c2_bm_bist` and the two
+survivor banks in one `RM_IHPSG13_1P_512x64_c2_bm_bist`: three SRAMs of
+440,935 um2 instead of seven of 534,965 um2. The landscape block and the
+portrait derivative are exactly as released in 1.5, with the same netlist
+(sha256 e1e9e943...b05f6) and layouts, each held to its base record.
+
+- RTL. The define `WIGEON_COMPACT`, set by `design_compact.json`, selects
+  the compact's units at the top, each new SRAM behind its own wrapper. The
+  deinterleaver writes one whole word every fourth symbol from 24 held flops,
+  and a write waits for the decoder's reads (at most four cycles). The
+  traceback pauses in the ACS array's word write, so a 224-step block takes
+  at most 256 cycles. Every read of the new SRAMs is captured at `A_DOUT`
+  with no logic before it, and the memory test compares from there a cycle
+  later, reporting a failure against the logical bank of its address.
+  Assertions hold the write wait, the write buffer and the survivor port.
+- Bench (R37). The bench differs from release 1.5's only in the compact's
+  memory-test figures under the define (46,592 operations within 47,000
+  cycles, and one frame more in the registers case), and all twelve
+  landscape runs at seeds 1 to 3 print the same lines as with the 1.5 bench
+  (`runs/bench_1_6.rst`). The three planted faults are planted again in the
+  compact's SRAMs, each named alone.
+- Floorplan (R35). The plan's arrangement, compared with the east stack
+  turned over at placement and global route (no gcell over capacity in
+  either, 0.9% less wire), on a core of 3,650 sites by 310 rows sized from
+  the compact's own routed cells: 55.69%, die 2,230,220 um2, 8.9% below the
+  landscape's (`runs/compact_floorplan.rst`, `doc/compact_units.png`).
+- Read timing (R36). The 1024x32 read has +0.637 ns after the tree and
+  after global route and +0.646 ns at sign-off. The tree clocks the capture
+  flops 0.31 to 0.45 ns after the SRAM, the plan's fallback, not within its
+  0.15 ns.
+- Power (R38). 18.910 mW on the workload against the landscape's 19.677 mW:
+  the survivor SRAM costs 0.124 mW more, the deinterleaver's whole-word
+  writes save 0.328 mW, and the smaller die's clock tree 0.52 mW.
+- Flow. The project's layout reports run in the router where its figures
+  equal OpenROAD's, and `tools/README.rst` names the steps that OpenROAD
+  still runs and why. `make signoff` builds and signs off the three builds
+  side by side (4,672 s at `THREADS=5`).
+
+`make signoff SIGNOFF_FLAGS=--record THREADS=5` on a clean checkout of
+4184945, in one uninterrupted run with an empty home folder, gave **SIGNOFF
+PASS** for `wigeon_demod`, `wigeon_demod_portrait` and `wigeon_demod_compact`,
+30 checks passed each, after every own check of the three passed
+(`runs/release.rst`). Its figures are those of the tables here and of
+`runs/signoff.csv`. The release runs (`signoff run signoff/NAME.toml
+--release` for the three configurations, in the working tree at e6a09c0,
+beside the locked limits) gave **SIGNOFF PASS** with 31 checks passed each,
+lock, goals and record among them. The three builds are signed off at every
+target, the die goal of the compact and the power goal of at most 21.0 mW
+included, and nothing is listed in `signoff/pending`.
+
+Closed in this release:
+
+- Findings R35 to R38 of the design review, each covered by the run named in
+  `doc/design_review.rst`.
+- `make OUTLINE=compact` builds the compact from its own netlist in its own
+  folders, and every own check runs for it: scan shift, X after reset, the
+  floorplan, clock, reset and spare reports, utilization, the crosstalk
+  count, the views against the netlist (2.7 ps) and as read by integration
+  (4.3 ps), power and IR under the memory test, and its base check.
+- `doc/integration.rst` gives the compact's pin table from its LEF, its die,
+  clocks and feed points, and what differs for software, the memory test's
+  duration alone.
+- CI runs the compact's design and bench checks, its synthesis and placement,
+  and its floorplan and utilization checks.
 
 ## Release 1.5
 
