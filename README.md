@@ -83,7 +83,7 @@ of release 1.5, byte for byte, and so are their sign-off figures.
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 | 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 | 1.4 | 5c6bc32 | SIGNOFF PASS: `make signoff` on a clean checkout of 871fbcd 29 passed; release run in the working tree at 989ac7f 31 passed, lock and record among them | the flywheel rolled into the sources as a new base; power on the workload from 26.3 to 19.4 mW (whole survivor words, ACS group gates); reset trees built on purpose; views compared with 1.2 |
-| 1.6 | see below | SIGNOFF PASS for all three builds: `make signoff` on a clean checkout of 4184945, landscape, portrait and compact 30 passed each; release runs in the working tree at e6a09c0, 31 passed each, lock and record among them | the compact derivative `wigeon_demod_compact` with one 1024x32 and one 512x64 SRAM in a die of 2,230,220 um2; the layout reports in the router; the three builds signed off side by side |
+| 1.6 | 385a1c6 | SIGNOFF PASS for all three builds: `make signoff` on a clean checkout of 4184945, landscape, portrait and compact 30 passed each; release runs in the working tree at e6a09c0, 31 passed each, lock and record among them | the compact derivative `wigeon_demod_compact` with one 1024x32 and one 512x64 SRAM in a die of 2,230,220 um2; the layout reports in the router; the three builds signed off side by side |
 | 1.5 | 4993fda | SIGNOFF PASS for both outlines: `make signoff` on a clean checkout of 5495dc5, landscape 30 and portrait 30 passed; release runs in the working tree, 31 passed each, lock and record among them | the portrait derivative `wigeon_demod_portrait`; hand-off corrections to both outlines (`scan_en` port buffer, reset roots against crosstalk, reset tree slew margin); shadow comparisons in place of the gate assertions; the landscape block a new all-layer base |
 
 Each release rebuilds from its commit: `git checkout 2e19aa7` (or b3948ff,
@@ -107,8 +107,9 @@ GDS and tool versions), on the day of release 1.5 (`runs/release.rst`).
 
 ## Release 1.6
 
-Release 1.6 adds the compact derivative `wigeon_demod_compact`. It keeps the
-ports, register map, clocks, modes and every target, and holds the four
+Release 1.6 is commit 385a1c6. It adds the compact derivative
+`wigeon_demod_compact`, which keeps the ports, register map, clocks, modes
+and every target, and holds the four
 deinterleaver banks in one `RM_IHPSG13_1P_1024x32_c2_bm_bist` and the two
 survivor banks in one `RM_IHPSG13_1P_512x64_c2_bm_bist`: three SRAMs of
 440,935 um2 instead of seven of 534,965 um2. The landscape block and the
