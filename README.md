@@ -644,10 +644,10 @@ from the same netlist and runs its floorplan and utilization checks, and last
 runs the sign-off command's lock, design and bench checks on the compact
 derivative, synthesizes it and places it with the same two checks. Routing,
 the own checks of the routed layouts and the whole sign-off of every outline
-are left to `make signoff`. CI took 20 min 57 s (1,257 s) on a clean clone
-of e488fea with an empty home folder, the compact's checks and placement
-included, while a sign-off run of the compact used 8 threads beside it; it
-took 16 min 14 s on a clean clone of 56e5d0b without the compact. The
+are left to `make signoff`. CI took 17 min 22 s (1,042 s) on a clean clone
+of 4fae212 with an empty home folder, the compact's checks and placement
+included, and 20 min 57 s on a clean clone of e488fea while a sign-off run
+used 8 threads beside it. The
 compact's part is its design and bench checks, synthesis, placement with the
 spare cells, and its floorplan and utilization checks.
 
