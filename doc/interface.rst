@@ -167,7 +167,10 @@ Sample input
 ============
 
 A sample is taken at a rising edge of ``clk_sample`` at which ``sample_valid``
-is 1. ``sample_i`` and ``sample_q`` are 10-bit two's complement. The tuner
+is 1. ``sample_i`` and ``sample_q`` are 10-bit two's complement. The
+``LOOP_GAINS`` presets serve symbols of amplitude 45 to 300 at the input, where
+the shaped signal stays within full scale. A larger input needs larger shifts.
+The tuner
 sends two samples per symbol (14.4 Msample/s nominal) and may hold
 ``sample_valid`` low in any cycle. There is no back-pressure. The core takes at
 most one sample every 8 core cycles, so the average rate must stay at or below
@@ -317,7 +320,9 @@ transfer is acknowledged.
      - ``CARRIER_FREQ``
      - RW
      - 0x00000000
-     - carrier NCO step per sample, 2^32 is one turn
+     - the input's carrier offset per sample, 2^32 is one turn, positive
+       when the constellation turns from I towards Q. The derotator turns by
+       its negative.
    * - 0x01C
      - ``TIMING_STEP``
      - RW
@@ -368,14 +373,16 @@ transfer is acknowledged.
      - ``DECODE_BITS``
      - RO
      - 0x00000000
-     - payload bits of that frame, 8P for each enabled block
+     - payload bits of that frame, 8P for each enabled block. A frame with
+       no channel enabled is not decoded and leaves both unchanged.
    * - 0x040
      - ``DECODE_MARGIN``
      - RO
      - 0x7FFFFFFF
-     - least margin, in signed core cycles, between the end of a frame's
-       decoding and the UW that next needs its bank pair. The reset value
-       means that nothing has been measured.
+     - least margin, in signed core cycles, from the cycle in which the
+       decoder frees a frame's bank pair, after reading its last block, to
+       the UW that next takes that pair. The reset value means that nothing
+       has been measured.
    * - 0x044
      - ``MEMTEST_CONTROL``
      - WO
@@ -451,10 +458,13 @@ apply from that frame or the next one. ``CARRIER_FREQ``, ``TIMING_STEP``,
      - the sample clock monitor sees edges
    * - 2
      - ``CORE_ACTIVE``
-     - the core is out of reset and its clock is not stopped
+     - the core is out of reset and its root gate open. It reads 0 from the
+       stop acknowledge until the restart, also while ``clk_core`` runs.
    * - 3
      - ``OUT_ACTIVE``
-     - the output domain is out of reset and its clock is not stopped
+     - the output domain is out of reset and its root gate open. It reads 0
+       from the stop acknowledge until the restart, also while ``clk_out``
+       runs.
    * - 14:8
      - ``SEQ``
      - sequence number of the last frame opened, coasted frames included
@@ -471,7 +481,10 @@ apply from that frame or the next one. ``CARRIER_FREQ``, ``TIMING_STEP``,
      - the sample FIFO dropped a sample because it was full
    * - 1
      - ``SAMPLE_CLOCK_LOSS``
-     - the monitor declared the sample clock lost
+     - the monitor declared the sample clock lost. The monitor sees no edges
+       while the sample domain is held in reset, so a sample reset longer
+       than about 40 core cycles, and at power-up a sample pin released after
+       the core's, can set it too.
    * - 2
      - ``FRAME_DROPPED``
      - no bank pair was free at a UW, and the frame was dropped whole
@@ -668,7 +681,9 @@ in the register file until a configuration copy carries it to the core, and the
 core echoes the number of the start that it took in its status.
 ``MEMTEST_STATUS`` reads ``BUSY = 1`` and 0 in every other result field while
 the echo in the last status copy differs from the number of the last start
-written. A poll therefore never shows the result of an earlier test.
+written. A poll therefore never shows the result of an earlier test. An
+outcome bit can show a few cycles before ``BUSY`` falls, so the outcome is
+read once ``BUSY = 0``.
 ``START_NUMBER`` always reads the echo.
 
 ``ABORT = 1`` ends a running test. ``ABORT`` is held and carried like
@@ -687,8 +702,9 @@ While a test runs, the front end is held as an input gap whatever
 ``RX_ENABLE`` is, and every memory serves the test alone. When a test ends,
 done or aborted, the front end, deinterleaver, decoder and output buffer start
 again as after a core reset. The frame synchronizer searches for the UW, and
-the first packet of every channel carries ``gap = 1``. The counters and
-``EVENTS`` keep their values. A refused start changes nothing.
+the first packet of every channel carries ``gap = 1``. The counters,
+``EVENTS`` and the frame sequence numbers go on across a test. A refused start
+changes nothing.
 
 A core reset ends a running test. If the register file's last status copy
 showed a test running or a start not yet echoed, ``MEMTEST_STATUS`` then
@@ -738,7 +754,8 @@ Output
    ``out_ready`` high until the acknowledge.
 2. Read ``STOP_STATUS`` until ``OUT_STOP_ACK = 1``. After the request no new
    byte is loaded. Once the byte on the port has been taken, ``out_valid``
-   falls and the gate closes.
+   falls and the gate closes. With ``out_ready`` high the acknowledge
+   follows within 1 us of the write.
 3. Stop ``clk_out`` at its source if wanted.
 4. To restart, start ``clk_out`` at its source first.
 5. Write ``OUT_STOP_REQ = 0``.
@@ -781,8 +798,12 @@ The effect of each domain's reset alone is given in the specification under
        packet of each channel carries ``gap = 1``.
    * - output
      - ``rst_out_n``: ``out_valid`` is 0, ``out_ready`` is ignored and the
-       buffer is flushed. ``rst_core_n``: the byte on the port is held until
-       it is taken, then ``out_valid`` stays 0.
+       buffer is flushed. ``rst_core_n``: the output side sees the reset on
+       the second or third rising edge of its clock after the pin falls, or
+       after the restart if the output is stopped. Until then it goes on
+       loading bytes of buffered packets, a new header too, so up to three
+       more bytes can be presented. The byte on the port is then held until
+       it is taken, and ``out_valid`` stays 0.
      - ``out_valid`` stays 0 until a new whole packet has been written.
    * - register
      - ``rst_reg_n``: no ``reg_ack`` is given and requests wait. A core or
@@ -793,7 +814,10 @@ The effect of each domain's reset alone is given in the specification under
 
 A register reset clears both stop requests. A stopped domain then shows
 ``*_STOP_ACK = 1`` again once the acknowledge has been synchronized, and it
-restarts as in step 6 above as soon as its clock runs.
+restarts as in step 6 above as soon as its clock runs. A core or output reset
+leaves the stop requests as written. The domain's acknowledge reads 0 during
+its reset, and a domain whose stop is still requested stops again once it
+leaves reset.
 
 
 Requests that meet
@@ -851,9 +875,13 @@ Requests that meet
        which ``out_valid`` is still 1. The rest of the buffer is lost, and
        ``OUTPUT_FLUSHED`` is set.
    * - ``rst_core_n`` while a byte is presented
-     - The byte stays presented until it is taken, then the buffer is
-       flushed. The packet on the port ends early, and the first packet of
-       every channel after the reset carries ``gap = 1``.
+     - The output side sees the reset on the second or third rising edge of
+       its clock after the pin falls, or after the restart if the output is
+       stopped. Until then it goes on loading bytes of buffered packets, a
+       new header too, so up to three more bytes can be presented. The byte
+       on the port is then held until it is taken, and ``out_valid`` stays
+       0. The packet on the port ends early, and the first packet of every
+       channel after the reset carries ``gap = 1``.
    * - ``rst_sample_n`` or ``rst_core_n`` while samples arrive
      - The samples are dropped as part of the gap.
    * - ``START`` while reception runs or data is held

@@ -597,8 +597,9 @@ full sample rate) prints two figures.
   reach 12.6 Mbit/s. At 7/8 this means a frame decodes in at most 32,300
   cycles. The plan expected about 27.9 Mbit/s at 16 units (ACS work plus the
   last traceback and packet) and about 14.1 Mbit/s at 8 units.
-- ``FIGURE decode_margin_cycles`` is the least margin between the end of a
-  frame's decoding and the UW that next needs its bank pair. That UW ends
+- ``FIGURE decode_margin_cycles`` is the least margin, from the cycle in which
+  the decoder frees a frame's bank pair, after reading its last block, to the
+  UW that next takes that pair. That UW ends
   2,112 symbols (about 34,540 cycles) after the frame's last data symbol. The
   plan expected about 19,900 cycles at 16 units. The run fails if any margin
   is negative.
@@ -930,9 +931,10 @@ together.
    * - ``rst_core_n``
      - all core state: front end, deinterleaver pairs, decoder, gap-pending
        bits, counters, configuration shadow
-     - sample side drops samples, output side finishes the presented byte and
-       flushes the buffer, register side abandons any open handshake and keeps
-       the last status copy
+     - sample side drops samples, output side sees it on the second or third
+       edge of its clock, finishes the bytes loaded by then and flushes the
+       buffer, register side abandons any open handshake and keeps the last
+       status copy
      - stored frames and buffered packets are lost, sequence numbers restart
        at 0, the first packet of each channel carries gap = 1, configuration
        reloaded before the front end starts
