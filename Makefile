@@ -291,9 +291,12 @@ views-compare: $(COMPARE_INPUTS)
 	  || { tail -n 20 $(VIEW_LOGS)/compare_timing_views.log; status=1; }; \
 	exit $$status
 
-# A copy of the fast view with the hold of out_ready raised by 50 ps must fail the comparison.
+# A copy of the fast view with the hold of out_ready raised by 50 ps must fail the comparison,
+# and so must constraints that leave the sample pin's path into the data path's reset
+# synchronizer unbounded.
+UNBOUNDED_RESET_SDC = $(VIEW_DIR)/bad/unbounded_sample_reset.sdc
 views-compare-bad: $(COMPARE_INPUTS)
-	@mkdir -p $(VIEW_DIR)/bad $(VIEW_LOGS)/bad
+	@mkdir -p $(VIEW_DIR)/bad $(VIEW_LOGS)/bad $(VIEW_LOGS)/bad_reset
 	tclsh scripts/shift_view_arc.tcl $(VIEW_DIR)/$(DESIGN_TOP)_fast.lib $(VIEW_DIR)/bad/$(DESIGN_TOP)_fast.lib \
 	  out_ready hold_rising 0.05
 	$(COMPARE_ENV) VIEW_LIB_DIR=$(VIEW_DIR)/bad VIEW_LOGS=$(VIEW_LOGS)/bad COMPARE_CORNERS=fast \
@@ -302,6 +305,15 @@ views-compare-bad: $(COMPARE_INPUTS)
 	grep -F 'MISS: fast out_ready clk_out hold rise: view' $(VIEW_LOGS)/compare_timing_views_bad.log
 	grep -F 'MISS: fast out_ready clk_out hold fall: view' $(VIEW_LOGS)/compare_timing_views_bad.log
 	grep -F 'timing view comparison: FAIL' $(VIEW_LOGS)/compare_timing_views_bad.log
+	sed '/^ *rst_sample_n *clk_sample *u_clock\*u_sample_reset\* *$$/d' $(SDC) > $(UNBOUNDED_RESET_SDC)
+	@if [ "$$(diff $(SDC) $(UNBOUNDED_RESET_SDC) | grep -c '^<')" != 1 ]; then \
+	  echo "views-compare-bad: the bound of rst_sample_n into u_sample_reset was not found in $(SDC)"; exit 1; fi
+	$(COMPARE_ENV) SDC=$(UNBOUNDED_RESET_SDC) VIEW_LOGS=$(VIEW_LOGS)/bad_reset COMPARE_CORNERS=slow \
+	  $(REPORT_TOOL) scripts/compare_timing_views.tcl > $(VIEW_LOGS)/compare_timing_views_bad_reset.log 2>&1 \
+	  && { echo "views-compare-bad: the comparison passed an unbounded reset path"; exit 1; } || true
+	grep -E 'MISS: slow flat: rst_sample_n reaches a recovery check clocked by clk_sample at u_clock\.u_sample_reset\.\S+/RESET_B with no bound from the pin' \
+	  $(VIEW_LOGS)/compare_timing_views_bad_reset.log
+	grep -F 'timing view comparison: FAIL' $(VIEW_LOGS)/compare_timing_views_bad_reset.log
 
 # VIEWS AGAINST EARLIER RELEASES
 # The chip holds the landscape abstract of release 1.2, so the LEF's outline and pins must
@@ -522,6 +534,38 @@ utilization-bad: $(LANDSCAPE_SETTINGS)
 	  && { echo "utilization-bad: the bounds passed a nearly empty core"; exit 1; } || true
 	grep -F 'is below the bound of' $(FLOW_DIR)/logs/utilization_bad.log
 	grep -F 'utilization bound: FAIL' $(FLOW_DIR)/logs/utilization_bad.log
+
+# PORT-B READ UNDER THE MEMORY TEST
+# The constraints bound the read without clock latency, since the SRAM's Liberty relates
+# B_DOUT to B_CLK alone. The check adds the derated clk_core latencies of B_BIST_CLK and of
+# each comparator flop to the bounded setup and hold slacks, each corner in a session of its
+# own with the hand-off parasitics, and fails on a negative slack.
+PORT_B_REPORT = $(FINAL_DIR)/reports/6_final_port_b
+.PHONY: port-b-read port-b-read-bad
+
+port-b-read: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) $(CONSTRAINT_FILES)
+	@mkdir -p $(FINAL_DIR)/logs $(FINAL_DIR)/reports
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  PORT_B_CORNER=$$corner PORT_B_DEF=$(FINAL_DIR)/6_final.def PORT_B_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_$$corner.spef \
+	    PORT_B_REPORT=$(PORT_B_REPORT)_$$corner.txt $(REPORT_TOOL) scripts/port_b_read.tcl \
+	    > $(FINAL_DIR)/logs/port_b_read_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^Port-B read at\|^port-B read check:/,$$p' $(FINAL_DIR)/logs/port_b_read_$$corner.log; echo; \
+	done; exit $$status
+
+# A copy of the final DEF with B_BIST_CLK moved behind a delay cell clocks the read about
+# 0.6 ns later at the slow corner, which must fail on the setup slack.
+PORT_B_BAD_DEF = $(FINAL_DIR)/bad/6_final_port_b_late.def
+port-b-read-bad: $(FINAL_DIR)/6_final.def $(VIEW_SPEFS) scripts/rebuffer_pin.py
+	@mkdir -p $(FINAL_DIR)/logs $(FINAL_DIR)/reports $(dir $(PORT_B_BAD_DEF))
+	python3 scripts/rebuffer_pin.py --instance u_outbuf.ram.u_macro --pin B_BIST_CLK --buffer sg13g2_dlygate4sd3_1 \
+	  $< $(PORT_B_BAD_DEF)
+	PORT_B_CORNER=slow PORT_B_DEF=$(PORT_B_BAD_DEF) PORT_B_SPEF=$(VIEW_DIR)/$(DESIGN_TOP)_slow.spef \
+	  PORT_B_REPORT=$(FINAL_DIR)/reports/port_b_late.txt $(REPORT_TOOL) scripts/port_b_read.tcl \
+	  > $(FINAL_DIR)/logs/port_b_read_late.log 2>&1 \
+	  && { echo "port-b-read-bad: the check passed a late B_BIST_CLK"; exit 1; } || true
+	grep -E 'MISS: setup slack -[0-9.]+ ns at u_memtest\.u_compare_port_b\.group_mismatch' \
+	  $(FINAL_DIR)/logs/port_b_read_late.log
+	grep -F 'port-B read check: FAIL' $(FINAL_DIR)/logs/port_b_read_late.log
 
 # RESET TREES
 # Each stated reset tree with its driver, depth, cells and fanout by level, the latest arrival
@@ -1227,10 +1271,10 @@ eco-memtest-ir: eco eco-sources
 # SIGN-OFF
 # The project's own checks run first, then the sign-off command over every check of the
 # configuration. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a commit.
-OWN_CHECKS = scan-check x-check check-floorplan clock-report reset-report reset-report-bad spare-report utilization \
-  crosstalk-warnings crosstalk-warnings-bad views-compare views-read views-read-bad memtest-ir base-check
+OWN_CHECKS = scan-check x-check check-floorplan clock-report reset-report reset-report-bad port-b-read spare-report \
+  utilization crosstalk-warnings crosstalk-warnings-bad views-compare views-read views-read-bad memtest-ir base-check
 ifeq ($(OUTLINE),landscape)
-OWN_CHECKS += views-lef-pins views-lef-pins-bad views-lib-compare views-lib-compare-bad
+OWN_CHECKS += views-lef-pins views-lef-pins-bad views-lib-compare views-lib-compare-bad port-b-read-bad
 endif
 SIGNOFF_FLAGS ?=
 # SOURCES OF A METAL-ONLY CHANGE

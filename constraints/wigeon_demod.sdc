@@ -156,11 +156,14 @@ set_input_delay {*}$outside -max $budget [get_ports scan_en]
 set_input_delay {*}$outside -min 1.0 [get_ports scan_en]
 
 # RESET PINS
-# Each reset pin is asserted asynchronously and reaches only its own reset synchronizer, whose
-# release is timed against one period of that domain.
+# Each reset pin is asserted asynchronously and reaches only its own domain's reset
+# synchronizers, whose release is timed against one period of that domain. The sample pin
+# reaches two: that of the activity toggle, and that of the capture and the FIFO's write side
+# through the gate that adds the loss reset below.
 set reset_synchronizers {
     rst_core_n   clk_core   u_clock*u_core_reset*
     rst_sample_n clk_sample u_clock*u_sample_pin_reset*
+    rst_sample_n clk_sample u_clock*u_sample_reset*
     rst_out_n    clk_out    u_clock*u_out_reset*
     rst_reg_n    clk_reg    u_clock*u_reg_reset*
 }
@@ -243,12 +246,14 @@ foreach {words destination} $qualified_words {
 # MEMORY TEST READ OF PORT B
 # In the port-B pass the output buffer's port B is clocked by clk_core through B_BIST_CLK, but
 # the SRAM's Liberty relates B_DOUT to B_CLK alone, so the read shows as a path from clk_out
-# into the port-B comparator. It is not false: it is bounded by one core period less the setup
-# uncertainty, which times the same access through the B_CLK arc without clock latency. The
-# SRAM clock pins sit early in the core tree, so the latency left out only adds margin.
+# into the port-B comparator, and no clock of the timer can reach B_CLK from clk_core. The
+# read is bounded here as a core path without clock latency, setup at one period less the
+# setup uncertainty and hold at the hold uncertainty. The port-B read check (make port-b-read)
+# then adds the late and early clk_core latencies of B_BIST_CLK and of each comparator flop,
+# with their derates, to these slacks at both corners of the routed layout.
 set flops [registers u_memtest*u_compare_port_b*group_mismatch*]
-# Port-B read under test: bounded by one core period less uncertainty.
+# Port-B read under test: bounded by one core period less uncertainty, latency added by the check.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_out] -to $flops \
     [expr {$clock_period(clk_core) - $clock_uncertainty(clk_core)}]
-# Port-B read under test: hold has no meaning against clk_out, which is stopped in this pass.
-set_false_path -hold -from [get_clocks clk_out] -to $flops
+# Port-B read under test: held to the hold uncertainty, latency added by the check.
+set_min_delay -ignore_clock_latency -from [get_clocks clk_out] -to $flops 0.05

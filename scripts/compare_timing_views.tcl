@@ -47,6 +47,24 @@ proc output_arrivals {port} {
   }
 }
 
+# A reset synchronizer is named by the hierarchy above its flops.
+proc synchronizer {pin} {
+  return [regsub {\.[^.]*$} [get_full_name [$pin instance]] {}]
+}
+
+# Every check that an asynchronous input reaches once a clock launches it. A check that the
+# constraints leave without a bound from the pin has no launch clock in the sessions above,
+# so the timer would pass over it unseen.
+proc unbounded_checks {port} {
+  foreach path_end [find_timing_paths -from $port -path_delay min_max -group_path_count 1000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[$path_end is_path_delay]} continue
+    set clock [$path_end target_clk]
+    fact unbounded [get_full_name $port] [get_full_name [$path_end pin]] [$path_end check_role] \
+      [expr {$clock eq "NULL" ? "-" : [get_name $clock]}]
+  }
+}
+
 # The worst check of each kind that an input reaches, against each capture clock, as the
 # constraint that a model arc gives: setup is the period less the setup slack at zero input
 # delay, and hold is the hold slack at zero input delay with its sign turned.
@@ -63,7 +81,7 @@ proc input_checks {port launch period_of} {
       if {[$path_end is_path_delay]} {
         if {$async} {
           set bound [expr {[$path_end data_arrival_time] + [$path_end margin]}]
-          fact bounded [get_full_name $port] $capture $role $rf [ns $bound] [ns $slack]
+          fact bounded [get_full_name $port] [synchronizer [$path_end pin]] $capture $role $rf [ns $bound] [ns $slack]
         }
         continue
       }
@@ -152,9 +170,16 @@ if {[info exists ::env(VIEW_JOB)]} {
         set_input_delay 0.0 -clock [get_clocks $clock] [get_ports $port]
       }
     }
+    set async_ports {}
     foreach port [all_inputs -no_clocks] {
       set name [get_full_name $port]
+      if {![dict exists $port_clock $name]} { lappend async_ports $port }
       input_checks $port [expr {[dict exists $port_clock $name] ? [dict get $port_clock $name] : ""}] $period_of
+    }
+    if {[llength $async_ports]} {
+      create_clock -name asynchronous_source -period 1000.0
+      set_input_delay 0.0 -clock [get_clocks asynchronous_source] $async_ports
+      foreach port $async_ports { unbounded_checks $port }
     }
     fact done
     exit
@@ -261,7 +286,8 @@ proc finish {} {
 # Every session runs at once in a process of its own, in the tool that runs this script, one
 # corner each, and prints its findings as "fact" lines. A session that ends without its last
 # fact, or a fact that is not understood, fails the comparison.
-set fact_words {clock 3 port 2 load 2 derate -1 output 5 input 5 bounded 6 unexpected 5 arcs -1 fault -1 done 0}
+set fact_words {clock 3 port 2 load 2 derate -1 output 5 input 5 bounded 7 unbounded 4 unexpected 5 arcs -1 fault -1
+  done 0}
 proc run_sessions {jobs} {
   file mkdir $::logs
   set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -373,6 +399,10 @@ foreach corner $corners {
         bounded {
           if {$side eq "flat"} { dict lappend flat_bounds [lindex $entry 1] [lrange $entry 2 end] }
         }
+        unbounded {
+          lassign $entry -> port pin role clock
+          miss "$corner $side: $port reaches a $role check clocked by $clock at $pin with no bound from the pin"
+        }
         arcs {
           dict set view_arcs [lindex $entry 1] [lrange $entry 2 end]
         }
@@ -435,11 +465,14 @@ foreach corner $corners {
     set clocked [lmap arc [expr {[dict exists $view_arcs $port] ? [dict get $view_arcs $port] : {}}] {
       expr {[lindex [split $arc @] 0] in {setup hold recovery removal} ? $arc : [continue]}
     }]
-    set roles [lsort -unique [lmap bound $bounds { lindex $bound 1 }]]
-    set longest [tcl::mathfunc::max {*}[lmap bound $bounds { lindex $bound 3 }]]
-    set least [tcl::mathfunc::min {*}[lmap bound $bounds { lindex $bound 4 }]]
-    lappend async_lines [format "%-14s %-6s %-10s %-9s %8.4f %8.4f  %s" $port $corner [lindex $bounds 0 0] \
-      [join $roles ,] $longest $least [expr {[llength $clocked] ? [join $clocked { }] : "none"}]]
+    foreach target [lsort -unique [lmap bound $bounds { lindex $bound 0 }]] {
+      set found [lmap bound $bounds { expr {[lindex $bound 0] eq $target ? $bound : [continue]} }]
+      set roles [lsort -unique [lmap bound $found { lindex $bound 2 }]]
+      set longest [tcl::mathfunc::max {*}[lmap bound $found { lindex $bound 4 }]]
+      set least [tcl::mathfunc::min {*}[lmap bound $found { lindex $bound 5 }]]
+      lappend async_lines [format "%-14s %-26s %-6s %-10s %-9s %8.4f %8.4f  %s" $port $target $corner \
+        [lindex $found 0 1] [join $roles ,] $longest $least [expr {[llength $clocked] ? [join $clocked { }] : "none"}]]
+    }
     if {[llength $clocked]} {
       miss "$corner $port: the constraints bound it from the pin alone, yet the view has the clocked arcs $clocked"
     }
@@ -452,7 +485,7 @@ foreach line $summary_lines { say $line }
 if {[llength $async_lines]} {
   say ""
   say "asynchronous inputs: paths bounded from the pin by the constraints, and the view's clocked arcs"
-  say [format "%-14s %-6s %-10s %-9s %8s %8s  %s" port corner clock check release slack "view arcs"]
+  say [format "%-14s %-26s %-6s %-10s %-9s %8s %8s  %s" port synchronizer corner clock check release slack "view arcs"]
   foreach line $async_lines { say $line }
 }
 

@@ -6,7 +6,9 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--prefix", required=True, help="first net whose name starts so")
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--prefix", help="first net whose name starts so")
+    target.add_argument("--instance", help="the net of this instance's pin")
     parser.add_argument("--pin", required=True, help="pin to move behind the new buffer")
     parser.add_argument("--buffer", required=True)
     parser.add_argument("source")
@@ -17,17 +19,24 @@ def main():
     nets = re.search(r"^NETS \d+ ;\n", text, re.M)
     if not nets:
         sys.exit(f"{args.source} has no NETS section")
-    pattern = re.compile(r"^    - (" + re.escape(args.prefix) + r"\S*) (.*?;)\n", re.M | re.S)
-    match = pattern.search(text, nets.end())
-    if not match:
-        sys.exit(f"no net starting with {args.prefix}")
+    if args.prefix:
+        pattern = re.compile(r"^    - (" + re.escape(args.prefix) + r"\S*) (.*?;)\n", re.M | re.S)
+        match = pattern.search(text, nets.end())
+        if not match:
+            sys.exit(f"no net starting with {args.prefix}")
+    else:
+        pin = r"\( " + re.escape(args.instance) + " " + re.escape(args.pin) + r" \)"
+        pattern = re.compile(r"^    - (\S+) ((?:(?!;\n).)*?" + pin + r".*?;)\n", re.M | re.S)
+        match = pattern.search(text, nets.end())
+        if not match:
+            sys.exit(f"no net reaches {args.instance} {args.pin}")
     net, body = match.group(1), match.group(2)
     connection = re.search(r"\( (\S+) " + re.escape(args.pin) + r" \)", body)
     if not connection:
         sys.exit(f"net {net} has no {args.pin} pin")
     instance = connection.group(1)
 
-    place = re.search(r"^    - " + re.escape(instance) + r" \S+ .*?\+ PLACED (\( \d+ \d+ \) \S+)", text, re.M)
+    place = re.search(r"^    - " + re.escape(instance) + r" \S+ .*?\+ (?:PLACED|FIXED) (\( \d+ \d+ \) \S+)", text, re.M)
     if not place:
         sys.exit(f"no placed component {instance}")
     body = body.replace(connection.group(0), "( rebuffer_bad A )", 1)
