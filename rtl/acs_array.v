@@ -227,9 +227,13 @@ module acs_array #(
     reg [STAGES*STAGE-1:0] delayed_shadow;
     reg [ACS_UNITS-1:0]    decisions_shadow;
 
+    // The shift is taken from the line and the new stage together, because the line without
+    // its last stage is zero wide at 32 units (one stage).
+    wire [(STAGES+1)*STAGE-1:0] delayed_shifted = {delayed, new_upper};
+
     always @(posedge clk) begin
         if (enable | test_mode) begin
-            delayed_shadow   <= {delayed[0 +: STAGE*(STAGES-1)], new_upper};
+            delayed_shadow   <= delayed_shifted[0 +: STAGES*STAGE];
             decisions_shadow <= {decision_upper, decision_lower};
         end else if (!rst_n) begin
             delayed_shadow   <= delayed;
