@@ -1726,8 +1726,11 @@ build (a stuck data-out bit in bank 1's words, an address decoder fault in
 survivor 1's half, a port-B stuck bit), and each fails the test on its own
 memory alone.
 
-The test takes twice as long as in the landscape block, so bench run
-``registers`` repeats its case by one frame to keep a frame after the test.
+The test takes twice as long as in the landscape block, so the four frames of
+the case can all have passed when bench run ``registers`` turns reception on
+again. The run then repeats its case up to the first frame still ahead. Where
+the test ends follows the decoder's speed, so the frame found is frame 4 at 8
+and 16 units and frame 3 at 32.
 
 Power
 -----

@@ -67,12 +67,10 @@ module tb_wigeon_demod;
   localparam int MEMTEST_OPS    = 46592;   // March operations, port-B pass included
   localparam int MEMTEST_PORT_B = 46080;   // operations ahead of the port-B pass
   localparam int MEMTEST_CYCLES = 47000;   // from the copy that carries START to the end of the test
-  localparam int MEMTEST_FRAMES = 1;       // frames added to the registers case for after the full test
 `else
   localparam int MEMTEST_OPS    = 23552;   // March operations, port-B pass included
   localparam int MEMTEST_PORT_B = 23040;   // operations ahead of the port-B pass
   localparam int MEMTEST_CYCLES = 24000;   // from the copy that carries START to the end of the test
-  localparam int MEMTEST_FRAMES = 0;       // frames added to the registers case for after the full test
 `endif
   localparam real COPY_NS       = 1000.0;  // a completed write reaches the core within this
   localparam real ABORT_NS      = 2000.0;  // ABORT ends a test within this of its write
@@ -1446,8 +1444,6 @@ module tb_wigeon_demod;
 
     // The full test with port B, clk_out stopped at its source. RX_ENABLE = 1 written in
     // mid-test must wait for the end of the test, so the UW that falls inside it is not found.
-    if (MEMTEST_FRAMES > 0)
-      repeat_case(frames_known + MEMTEST_FRAMES);
     memtest_launch(1'b1, 1'b1, "full memory test", value);
     #(20.0 * core_period);
     reg_write32(A_CONTROL, 32'h1);
@@ -1478,19 +1474,24 @@ module tb_wigeon_demod;
     memtest_poll(ABORT_NS + COPY_NS + 500.0, 0.0, "ABORT in mid-test", value);
     memtest_outcome(value, MT_ABORTED, 2, "ABORT in mid-test");
 
-    // Output and reception again: the next UW is found and every channel carries the gap
+    // Output and reception again: the next UW is found and every channel carries the gap. The
+    // case is repeated only up to that frame, since where the test ends follows the decoder's
+    // speed and the frame after the repeat's seam can carry a gap of its own.
+    if (sample_pos >= sample_count && !stream_repeat)
+      fail("bench: the case ended before reception restarted after the memory test");
     first_found = -1;
-    for (int f = frames_known - 1; f >= 0; f--)
+    for (int f = 0; f < MAX_FRAMES && first_found < 0; f++) begin
+      if (f == frames_known)
+        repeat_case(f + 1);
       if (frame_uw[f] > sample_pos + 400)
         first_found = f;
+    end
     if (first_found < 0)
-      fail("bench: no frame of the case is left after the memory test");
+      fail("bench: no frame is left after the memory test");
     memtest_out_restart();
     memtest_rx_on(first_found);
     note($sformatf("reception on after the memory test, frame %0d is the first to be found", first_found));
     wait_required();
-    if (frames_known > first_found + 1)
-      fail("bench: the registers run expects the case to end with the frame found after the test");
   endtask
 
   // STOP AND RESTART: a core stop and an output stop that meet a test
