@@ -631,6 +631,7 @@ filter-check-bad: $(FILTER_DIR)/bad/obj/Vrrc_filter_tb $(FILTER_VECTORS)
 # The ACS array runs alone, with the kit's gate model, through blocks of trellis steps whose
 # start metrics, decisions and metrics the reference model gives. Only a run that ends with
 # its PASS line passes.
+ACS_UNITS := $(shell sed -n 's/^ *parameter ACS_UNITS = \([0-9]*\).*/\1/p' rtl/wigeon_demod.v)
 ACS_DIR = $(BUILD)/acs
 ACS_VECTORS = $(ACS_DIR)/vectors.txt
 ACS_BENCH = tests/acs/acs_array_tb.sv
@@ -639,7 +640,7 @@ ACS_SIM = verilator --binary -j $(THREADS) --timing --timescale 1ns/1ps --x-init
 ACS_WALL_S ?= 60
 ACS_RUN = timeout $(ACS_WALL_S) $< +verilator+rand+reset+2 +vectors=$(ACS_VECTORS)
 
-.PHONY: acs-check acs-check-bad
+.PHONY: acs-check acs-check-bad acs-check-units
 
 $(ACS_VECTORS): model/acs_vectors.py model/wigeon_model.py
 	@mkdir -p $(@D)
@@ -678,6 +679,17 @@ acs-check-bad: $(ACS_DIR)/bad/obj/Vacs_array_tb $(ACS_VECTORS)
 	grep -F 'acs-check: block 0 start, state 50 holds 130, the model 128' $(ACS_DIR)/bad/check.log
 	grep -E '^acs-check: FAIL, [0-9]+ of [0-9]+ values differ from the model' $(ACS_DIR)/bad/check.log
 
+# The specification allows 8, 16 or 32 units. The check runs again at the two values that the
+# design does not take, on the same vectors, each in a folder of its own.
+OTHER_ACS_UNITS = $(filter-out $(ACS_UNITS),8 16 32)
+
+acs-check-units: $(ACS_VECTORS)
+	@for units in $(OTHER_ACS_UNITS); do \
+	  echo "acs-check-units: $$units units"; \
+	  $(MAKE) --no-print-directory acs-check ACS_UNITS=$$units ACS_DIR=$(ACS_DIR)/units_$$units ACS_VECTORS=$(ACS_VECTORS) \
+	    || exit 1; \
+	done
+
 # GATE ENABLE COMPARISONS
 # Each case takes one term out of a fine-grain gate's enable in a copy of the sources. The
 # short run on the copy must then fail on the shadow comparisons of that gate's registers:
@@ -712,6 +724,7 @@ gate-enable-bad-%: FORCE
 	cp -r rtl tb model $(GATE_BAD_DIR)/$*/src/
 	cp $(DESIGN_JSON) $(GATE_BAD_DIR)/$*/src/design.json
 	sed -i '$(GATE_BAD_SED_$*)' $(GATE_BAD_DIR)/$*/src/$(GATE_BAD_FILE_$*)
+	$(if $(GATE_BAD_UNITS),$(call set_acs_units,$(GATE_BAD_DIR)/$*/src,$(GATE_BAD_UNITS)))
 	@if cmp -s $(GATE_BAD_FILE_$*) $(GATE_BAD_DIR)/$*/src/$(GATE_BAD_FILE_$*); then \
 	  echo "gate-enables-bad: the enable of $* was not found in $(GATE_BAD_FILE_$*)"; exit 1; fi
 	python3 scripts/eco_design.py $(GATE_BAD_DIR)/$*/src
@@ -721,6 +734,49 @@ gate-enable-bad-%: FORCE
 	@for pattern in $(GATE_BAD_SAYS_$*); do \
 	  grep -m 1 -E "$$pattern" $(GATE_BAD_DIR)/$*/$(GATE_BAD_TEST).log \
 	    || { echo "gate-enables-bad: no failure of $$pattern with the enable of $* narrowed"; exit 1; }; \
+	done
+
+# BENCH AT THE OTHER ACS_UNITS
+# A copy of the sources whose top takes another ACS_UNITS, with its design file pointed at the
+# copy, gives the bench and the shadow comparisons at that value. Each design file runs
+# UNITS_TESTS at both values that the design does not take. The ACS gate cases then narrow
+# their enables in such a copy, and must still fail.
+UNITS_DIR = $(DESIGN_BUILD)/units
+UNITS_TESTS = workload registers
+UNITS_CASES = $(foreach design,design design_compact,$(addprefix $(design)_,$(OTHER_ACS_UNITS)))
+GATE_BAD_UNITS ?=
+
+# $(call set_acs_units,COPY,UNITS)
+define set_acs_units
+	sed -i 's/^\( *parameter ACS_UNITS = \)[0-9]*$$/\1$(2)/' $(1)/rtl/wigeon_demod.v
+	@grep -q '^ *parameter ACS_UNITS = $(2)$$' $(1)/rtl/wigeon_demod.v \
+	  || { echo "the parameter ACS_UNITS of the top was not found in $(1)/rtl/wigeon_demod.v"; exit 1; }
+endef
+
+.PHONY: bench-units gate-enables-units-bad
+
+bench-units: $(addprefix bench-units-,$(UNITS_CASES))
+
+bench-units-%: FORCE
+	rm -rf $(UNITS_DIR)/$*
+	mkdir -p $(UNITS_DIR)/$*/src
+	cp -r rtl tb model $(UNITS_DIR)/$*/src/
+	cp $(patsubst %_$(lastword $(subst _, ,$*)),%,$*).json $(UNITS_DIR)/$*/src/design.json
+	$(call set_acs_units,$(UNITS_DIR)/$*/src,$(lastword $(subst _, ,$*)))
+	python3 scripts/eco_design.py $(UNITS_DIR)/$*/src
+	@for test in $(UNITS_TESTS); do \
+	  status=0; $(MAKE) --no-print-directory sim DESIGN_JSON=$(UNITS_DIR)/$*/src/design.json SIM_DIR=$(UNITS_DIR)/$* \
+	    SIM_TEST=$$test > $(UNITS_DIR)/$*/make_$$test.log 2>&1 || status=$$?; \
+	  grep -E '^(FIGURE decode_mbps|BENCH )' $(UNITS_DIR)/$*/$$test.log | sed "s/^/$* $$test: /" || true; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(UNITS_DIR)/$*/$$test.log; then \
+	    tail -n 20 $(UNITS_DIR)/$*/make_$$test.log; echo "failed, see $(UNITS_DIR)/$*/make_$$test.log"; exit 1; fi; \
+	done
+
+gate-enables-units-bad:
+	@for units in $(OTHER_ACS_UNITS); do \
+	  echo "gate-enables-units-bad: $$units units"; \
+	  $(MAKE) --no-print-directory gate-enable-bad-acs_init gate-enable-bad-acs_results GATE_BAD_UNITS=$$units \
+	    GATE_BAD_DIR=$(GATE_BAD_DIR)/units_$$units || exit 1; \
 	done
 
 # SPARE CELL REPORT
@@ -843,7 +899,8 @@ bench-check:
 early: $(FLOW_DIR)/3_spares.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_DIR)/early
 
-ci: bench-check filter-check filter-check-bad acs-check acs-check-bad gate-enables-bad synth-registers-bad spares \
+ci: bench-check filter-check filter-check-bad acs-check acs-check-bad acs-check-units gate-enables-bad bench-units \
+  gate-enables-units-bad synth-registers-bad spares \
   check-floorplan check-floorplan-bad check-floorplan-spare-bad utilization-check utilization-bad clock-report-bad equiv early \
   ci-portrait ci-compact
 
@@ -866,7 +923,6 @@ POWER_RUN ?=
 POWER_DIR = $(or $(POWER_RUN),$(SIGNOFF_DIR)/power)
 POWER_NETLIST ?= $(FINAL_DIR)/6_final.v
 POWER_INPUTS = --netlist $(POWER_NETLIST) --design $(DESIGN_JSON) --liberty $(TYP_LIB_FILES)
-ACS_UNITS := $(shell sed -n 's/^ *parameter ACS_UNITS = \([0-9]*\).*/\1/p' rtl/wigeon_demod.v)
 # The workload decodes all 16 channels at rate 7/8, whose blocks are 224 trellis steps, and a
 # step writes one whole survivor word (eight masked writes in release 1.3). The two survivor
 # banks are two SRAMs, or the halves of one.

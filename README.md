@@ -632,7 +632,9 @@ The test command, which `.ci/run` runs on a clean checkout, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the matched filter and the ACS array against the model, the gated registers'
-shadow comparisons with each new enable narrowed, then synthesis (which fails
+shadow comparisons with each new enable narrowed, the ACS array check, two bench
+runs on each design file and the ACS gate cases again at the two `ACS_UNITS`
+values that the design does not take, then synthesis (which fails
 on a register joined or dropped while it has a reader) and the landscape
 layout flow through placement and the spare cells (which stop on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
@@ -681,6 +683,7 @@ with the settings of `flow/trials/NAME.mk` in a folder of its own
 | `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/` (`base_digests.txt`, `portrait_base_digests.txt` or `compact_base_digests.txt`), and a rebuild compared with them and with the tool versions |
 | `make filter-check` | the RTL matched filter against the reference model, sample by sample |
 | `make acs-check` | the RTL ACS array alone against the reference model: the 64 start metrics after each block start, then every decision and path metric of 448 trellis steps with random branch metrics |
+| `make acs-check-units`, `make bench-units`, `make gate-enables-units-bad` | at the `ACS_UNITS` values that the design does not take (16 and 32): the ACS array check, bench runs `workload` and `registers` on both design files, each on a copy of the sources whose top takes the value, and the two ACS cases of `make gate-enables-bad` (`runs/acs_units.rst`) |
 | `make memtest-ir` | sign-off's power and IR checks at the memory test's activity (bench run `registers`) |
 | `make clock-report`, `make utilization` | insertion delay and skew per domain at the slow and fast corners (SRAM clock pins included), and utilization from the routed layout |
 | `make unit-picture` | the placed cells coloured by unit group (`runs/floorplan_units.png`, `doc/portrait_units.png` or `doc/compact_units.png`) |
