@@ -514,3 +514,12 @@ count. Area is the placed standard-cell area without fill.
      - not logged
      - 0
      - 728,921 / 729,502 / 702,276
+   * - ACS_UNITS at 16 and 32, landscape and compact RTL, before and after the shadow mend
+     - acs_units.rst
+     - simulation only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
