@@ -329,11 +329,14 @@ Reset pins at the chip
 ----------------------
 
 The four reset pins are asynchronous. Each reaches only its own domain's reset
-synchronizer, which asserts the domain's reset at once and releases it on the
-domain's clock. The block's constraints bound the path from the pin to the
-synchronizer's flops at one period of the domain, clock latency left out, and
-check no removal there, because the source has no timing relation to the
-clock. The Liberty views therefore give the reset pins no setup, hold,
+synchronizers, which assert the domain's reset at once and release it on the
+domain's clock. ``rst_sample_n`` reaches two of them: that of the activity
+toggle, and that of the sample capture and the FIFO's write side, which it
+reaches through the gate by which the core also resets the sample domain while
+the sample clock is lost. The block's constraints bound the path from the pin
+to each synchronizer's flops at one period of the domain, clock latency left
+out, and check no removal there, because the source has no timing relation to
+the clock. The Liberty views therefore give the reset pins no setup, hold,
 recovery or removal arc. The chip must time them as follows:
 
 - no input delay on the reset pins, and no check against any clock of the
@@ -347,38 +350,52 @@ recovery or removal arc. The chip must time them as follows:
 
 A release that meets a clock edge leaves reset one cycle later at most. The
 block meets its own bound at every corner. ``make views-compare`` checks that no
-view has a clocked arc on a reset pin and that the flat netlist has no hold or
-removal check from one, and reports the release from pin to synchronizer with
-the flop's recovery time:
+view has a clocked arc on a reset pin, that the flat netlist has no hold or
+removal check from one, and that every check that a reset pin reaches is
+bounded from the pin. It reports the release from pin to synchronizer with the
+flop's recovery time. The table gives the landscape block, from the
+clean-checkout sign-off run of release 1.7. The portrait's and the compact's
+releases are at most 3.088 ns (portrait, ``rst_out_n``, slow).
 
 .. list-table:: Release from pin to synchronizer, recovery included (ns)
    :header-rows: 1
 
    * - Pin
+     - Synchronizer
      - Bound
      - Slow
      - Typical
      - Fast
    * - ``rst_core_n``
+     - ``u_core_reset``
      - 8.492
-     - 0.999
-     - 0.628
-     - 0.422
+     - 0.811
+     - 0.507
+     - 0.333
    * - ``rst_sample_n``
+     - ``u_sample_pin_reset`` (activity toggle)
      - 69.444
-     - 1.793
-     - 1.118
-     - 0.733
+     - 1.397
+     - 0.864
+     - 0.573
+   * - ``rst_sample_n``
+     - ``u_sample_reset`` (capture and FIFO write side)
+     - 69.444
+     - 1.972
+     - 1.221
+     - 0.798
    * - ``rst_out_n``
+     - ``u_out_reset``
      - 37.037
-     - 1.305
-     - 0.820
-     - 0.549
+     - 1.445
+     - 0.895
+     - 0.593
    * - ``rst_reg_n``
+     - ``u_reg_reset``
      - 20.0
-     - 0.723
-     - 0.459
-     - 0.313
+     - 0.880
+     - 0.552
+     - 0.368
 
 Reset and clock stop
 ====================
@@ -425,7 +442,12 @@ What the test covers:
 - The output buffer's port B read path, from the array through the port B
   sense amplifiers and output latch to ``B_DOUT``, by one read of every word
   of a checkerboard, clocked by ``clk_core`` through ``B_BIST_CLK``. Each bit
-  of ``B_DOUT`` is read as 0 and as 1.
+  of ``B_DOUT`` is read as 0 and as 1. The SRAM's Liberty times ``B_DOUT``
+  from ``B_CLK`` alone, so ``make port-b-read`` adds the derated ``clk_core``
+  latencies of ``B_BIST_CLK`` and of each comparator flop to the read's
+  bounded slack. In the clean-checkout run of release 1.7 the read had
+  +0.399, +0.338 and +0.358 ns of setup at the slow corner (landscape,
+  portrait, compact) and at least 2.178 ns of hold at the fast corner.
 
 What it does not cover: the macros' functional inputs (address, data, mask
 and enables on ``A_*`` and ``B_*``), which the macros' own multiplexers

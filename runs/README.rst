@@ -523,3 +523,12 @@ count. Area is the placed standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - port-B read with both clock latencies, and rst_sample_n into both sample reset synchronizers, on the 1.6 and 1.7 layouts
+     - timing_1_7.rst
+     - own checks on the routed layouts
+     - port-B read +0.381 / +0.312 / +0.600 (1.6), +0.399 / +0.338 / +0.358 (1.7), with latencies
+     - 0
+     - port-B read at least +2.178 (fast), with latencies
+     - n/a
+     - n/a
+     - n/a
