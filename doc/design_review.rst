@@ -258,10 +258,14 @@ built floorplan.
        to ``clk_core`` path.
      - medium
      - The path from ``B_DOUT`` to the comparator is bounded by one core
-       period less uncertainty, which times the access through the ``B_CLK``
-       arc. Only hold is false.
-     - the constraints (section "Memory test read of port B") and sign-off's
-       timing, exceptions and crossings checks
+       period less uncertainty for setup and by the hold uncertainty for
+       hold, which times the access through the ``B_CLK`` arc without clock
+       latency. An own check adds the derated ``clk_core`` latencies of
+       ``B_BIST_CLK`` and of each comparator flop to both slacks at the slow
+       and fast corners.
+     - the constraints (section "Memory test read of port B"), sign-off's
+       timing, exceptions and crossings checks, and ``make port-b-read``
+       (``runs/timing_1_7.rst``)
    * - R15
      - A core stop waited behind a running test. A stop requested just after
        ``START`` was granted after 23,040 core cycles (196 us), 39 times the
