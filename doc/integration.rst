@@ -133,32 +133,28 @@ copy of the fast view and must fail on it.
      - Hold
      - Clock to output
    * - slow
-     - -0.0006, ``reg_write`` falling
-     - +0.0006, ``reg_req`` falling
-     - +0.0035, ``out_channel[1]`` falling, max
+     - -0.0004, ``out_ready`` falling
+     - +0.0001, ``out_ready`` rising
+     - -0.0026, ``scan_out[3]`` falling, min
    * - typical
-     - -0.0002, ``sample_i[8]`` rising
-     - +0.0002, ``sample_i[3]`` rising
-     - +0.0015, ``scan_out[1]`` rising, max
+     - -0.0003, ``out_ready`` rising
+     - +0.0001, ``reg_addr[2]`` rising
+     - +0.0026, ``scan_out[2]`` falling, max
    * - fast
-     - -0.0002, ``sample_i[9]`` falling
-     - +0.0001, ``reg_wdata[22]`` rising
-     - +0.0011, ``reg_rdata[12]`` falling, max
+     - -0.0003, ``out_ready`` falling
+     - -0.0001, ``reg_addr[4]`` falling
+     - +0.0018, ``scan_out[3]`` rising, max
 
-These are ``make views-compare`` on the landscape layout of release 1.5
-(``make signoff`` on a clean checkout of 5495dc5), with the views written as
-described here, and every arc passed. The comparison has since moved to the
-router. On the same views it gave every timing value within 1.2 ps of that run
-and a worst difference of 2.8 ps (slow, clock to output), as the tools' log
-excerpts record under "Reports on a layout". On the layouts of releases 1.2 and 1.4
-the worst difference was 3.2 and 3.4 ps, and on the portrait layout of
-release 1.5 it was 6.0 ps. In the same run ``make views-read`` read every
-slack of both modes within 0.9 ps of sign-off's slack check (1.1 ps on the
-portrait). At each corner 121 ports were compared (66 inputs and 55 outputs).
-Besides the clocks and resets, ``test_mode``, ``scan_en`` and the eight
-``scan_in`` are held by case analysis in ``func`` and ``reg_addr[1:0]`` load
-nothing, so neither side gives them an arc. The report is
-``build/views/reports/timing_compare.txt``.
+These are ``make views-compare`` on the landscape layout of release 1.7, in
+the clean-checkout sign-off run of that release, with the views written as
+described here, and every arc passed. On the portrait and compact layouts of
+the same run the worst difference was 5.5 and 2.8 ps. In the same run ``make
+views-read`` read every slack of both modes within 4.2 ps of sign-off's slack
+check (1.3 ps on the portrait, 1.0 ps on the compact). At each corner 121
+ports were compared (66 inputs and 55 outputs). Besides the clocks and
+resets, ``test_mode``, ``scan_en`` and the eight ``scan_in`` are held by case
+analysis in ``func`` and ``reg_addr[1:0]`` load nothing, so neither side gives
+them an arc. The report is ``build/views/reports/timing_compare.txt``.
 
 Views against releases 1.2 and 1.4
 ----------------------------------
@@ -245,30 +241,30 @@ gates have always-enabled twins that clock their stop controllers.
    * - ``clk_core``
      - 8.4918 ns (117.76 MHz)
      - ``u_core_gate``, twin ``u_core_twin``
-     - 1.835 to 2.306
-     - 0.735 to 0.943
-     - 0.471 / 0.208
+     - 1.757 to 2.329
+     - 0.709 to 0.924
+     - 0.572 / 0.215
    * - ``clk_sample``
      - 69.444 ns
      - ``u_sample_gate``
-     - 1.304 to 1.359
-     - 0.541 to 0.573
-     - 0.055 / 0.032
+     - 1.103 to 1.159
+     - 0.449 to 0.485
+     - 0.055 / 0.037
    * - ``clk_out``
      - 37.037 ns
      - ``u_out_gate``, twin ``u_out_twin``
-     - 1.079 to 1.411
-     - 0.454 to 0.590
-     - 0.332 / 0.136
+     - 1.048 to 1.448
+     - 0.446 to 0.618
+     - 0.400 / 0.172
    * - ``clk_reg``
      - 20.0 ns
      - ``u_reg_gate``
-     - 1.371 to 1.430
-     - 0.542 to 0.579
-     - 0.059 / 0.037
+     - 1.488 to 1.550
+     - 0.593 to 0.629
+     - 0.061 / 0.035
 
 The insertion figures are ``make clock-report`` on the landscape layout of
-release 1.5 (final DEF ``d55ff5f8``, the layout of the base record), one
+release 1.7 (final DEF ``70690f60``, the layout of the base record), one
 corner a session with that corner's SPEF of the views. An antenna diode on a core clock wire is no
 sink and is counted apart. The core tree's sinks include the seven ``A_CLK`` pins, the
 memory test's seven ``A_BIST_CLK`` pins and ``B_BIST_CLK``, and the spare
@@ -690,13 +686,13 @@ The sign-off IR analysis feeds the grid at those crossings, taking TopMetal2
 straps every 150 um, VDD at y = 100, 400, 700 and 1,000 um and VSS at y = 250,
 550, 850 and 1,150 um (96 VDD and 100 VSS points, written into the sign-off
 configuration by ``scripts/feed_points.py``). In the whole sign-off run of
-release 1.5 (clean checkout of 5495dc5, ``runs/release.rst``) the static drop
-was at most 0.067% at 19.7 mW on the workload, against the block's share of
+release 1.7 (clean checkout of eb07a44, ``runs/release.rst``) the static drop
+was at most 0.057% at 19.4 mW on the workload, against the block's share of
 2.5%.
 
 The memory test draws more than the workload while the six 256-word macros
 run together. ``make memtest-ir`` runs sign-off's power and IR checks on bench
-run ``registers`` over that phase: 37.1 mW, of which 26.4 mW in the macros,
+run ``registers`` over that phase: 36.9 mW, of which 26.4 mW in the macros,
 and a static drop of 0.125% on VDD (at deinterleaver bank 2) and 0.101% on
 VSS (at survivor bank 1), in the same run.
 
@@ -765,7 +761,7 @@ register file, and the clocks, resets and test pins on the south edge, with
      - clocks, resets, scan, test
      - 25 to 650
 
-.. list-table:: Portrait clocks, insertion delay with SRAM clock pins (``make clock-report OUTLINE=portrait``)
+.. list-table:: Portrait clocks, insertion delay with SRAM clock pins (``make clock-report OUTLINE=portrait`` in the clean-checkout run of release 1.7)
    :header-rows: 1
 
    * - Clock
@@ -773,23 +769,23 @@ register file, and the clocks, resets and test pins on the south edge, with
      - Fast, min to max (ns)
      - Skew, slow / fast (ns)
    * - ``clk_core``
-     - 2.045 to 2.543
-     - 0.807 to 1.043
-     - 0.498 / 0.236
+     - 2.034 to 2.496
+     - 0.823 to 1.020
+     - 0.462 / 0.198
    * - ``clk_sample``
-     - 1.207 to 1.257
-     - 0.503 to 0.527
-     - 0.050 / 0.025
+     - 1.105 to 1.154
+     - 0.456 to 0.486
+     - 0.049 / 0.030
    * - ``clk_out``
-     - 1.276 to 1.618
-     - 0.536 to 0.687
-     - 0.341 / 0.151
+     - 1.007 to 1.319
+     - 0.425 to 0.558
+     - 0.312 / 0.133
    * - ``clk_reg``
-     - 1.651 to 1.726
-     - 0.654 to 0.711
-     - 0.075 / 0.057
+     - 1.854 to 1.966
+     - 0.758 to 0.810
+     - 0.112 / 0.052
 
-The core insertion is 0.24 ns longer than the landscape block's, because the
+The core insertion is 0.17 ns longer than the landscape block's, because the
 core domain spans the full height of the portrait core. A chip that balances
 the block's core clock against its other blocks must use these figures, or
 the portrait Liberty views, which carry them.
@@ -799,8 +795,8 @@ analysis takes the chip's TopMetal2 straps to run east to west every 150 um as
 over the landscape block, VDD at y = 100, 400, ... 1,600 um and VSS at
 y = 250, 550, ... 1,750 um, which gives 96 VDD and 102 VSS feed points
 (``scripts/feed_points.py`` on the portrait DEF). In the clean-checkout
-sign-off run of release 1.5 the static drop was at most 0.069% at 19.6 mW on
-the workload, and 0.093% at 37.0 mW under the memory test (``make memtest-ir
+sign-off run of release 1.7 the static drop was at most 0.069% at 19.7 mW on
+the workload, and 0.108% at 37.1 mW under the memory test (``make memtest-ir
 OUTLINE=portrait``).
 
 The portrait carries 39 spare groups on a 200 um grid, in every logic region
@@ -876,7 +872,7 @@ on the south edge, west of the survivor SRAM (``flow/compact_pin_places.txt``).
      - clocks, resets, scan, test
      - 36 to 949
 
-.. list-table:: Compact clocks, insertion delay with SRAM clock pins (``make clock-report OUTLINE=compact`` in the clean-checkout run of release 1.6)
+.. list-table:: Compact clocks, insertion delay with SRAM clock pins (``make clock-report OUTLINE=compact`` in the clean-checkout run of release 1.7)
    :header-rows: 1
 
    * - Clock
@@ -884,23 +880,23 @@ on the south edge, west of the survivor SRAM (``flow/compact_pin_places.txt``).
      - Fast, min to max (ns)
      - Skew, slow / fast (ns)
    * - ``clk_core``
-     - 1.589 to 2.091
-     - 0.629 to 0.832
-     - 0.502 / 0.203
+     - 1.551 to 1.993
+     - 0.621 to 0.807
+     - 0.442 / 0.186
    * - ``clk_sample``
-     - 1.014 to 1.082
-     - 0.413 to 0.455
-     - 0.068 / 0.042
+     - 1.123 to 1.158
+     - 0.449 to 0.485
+     - 0.035 / 0.036
    * - ``clk_out``
-     - 1.043 to 1.380
-     - 0.435 to 0.584
-     - 0.337 / 0.149
+     - 1.051 to 1.395
+     - 0.436 to 0.579
+     - 0.345 / 0.143
    * - ``clk_reg``
-     - 1.352 to 1.415
-     - 0.541 to 0.572
-     - 0.063 / 0.031
+     - 1.534 to 1.613
+     - 0.607 to 0.658
+     - 0.079 / 0.051
 
-The core insertion is 0.22 ns shorter than the landscape block's, since the
+The core insertion is 0.34 ns shorter than the landscape block's, since the
 die is smaller. A chip that balances the block's core clock against its other
 blocks must use these figures, or the compact's Liberty views, which carry
 them.
@@ -910,8 +906,8 @@ new SRAM has Metal5 straps across its supply pins. Its IR analysis takes the
 chip's TopMetal2 straps to run east to west every 150 um, VDD at y = 100, 400,
 700 and 1,000 um and VSS at y = 250, 550, 850 and 1,150 um, which gives 92
 feed points on each net (``scripts/feed_points.py`` on the compact DEF). In
-the clean-checkout sign-off run of release 1.6 the static drop was at most
-0.193% at 18.9 mW on the workload, and 0.170% at 20.2 mW under the memory
+the clean-checkout sign-off run of release 1.7 the static drop was at most
+0.260% at 19.1 mW on the workload, and 0.114% at 20.5 mW under the memory
 test (``make memtest-ir OUTLINE=compact``).
 
 For software the compact differs only in the memory test's duration. Its
