@@ -532,3 +532,21 @@ count. Area is the placed standard-cell area without fill.
      - n/a
      - n/a
      - n/a
+   * - make signoff on a clean clone of eb07a44, three builds side by side
+     - release.rst
+     - sign-off, PASS (29 passed each, lock not applicable)
+     - +0.255 / +0.242 / +0.215 (sign-off)
+     - 0
+     - +0.067 / +0.030 / +0.037 (sign-off)
+     - not logged
+     - 0
+     - 727,636 / 729,309 / 703,379
+   * - release runs, three builds, working tree at ffe0c0f
+     - release.rst
+     - sign-off --release, PASS (31 passed each)
+     - +0.255 / +0.242 / +0.215 (sign-off)
+     - 0
+     - +0.067 / +0.030 / +0.037 (sign-off)
+     - not logged
+     - 0
+     - 727,636 / 729,309 / 703,379

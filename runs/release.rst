@@ -1,3 +1,186 @@
+Release 1.7
+===========
+
+Release 1.7 times the output buffer's port-B read under the memory test with
+both clock latencies, bounds ``rst_sample_n`` into both of its reset
+synchronizers, and lets ``ACS_UNITS`` = 16 and 32 simulate again
+(``runs/timing_1_7.rst``, ``runs/acs_units.rst``). The RTL that synthesis
+reads is unchanged, and so is the landscape's and the portrait's netlist
+(sha256 e1e9e943...b05f6). The constraints are an input of synthesis and of
+every layout stage, so the compact's netlist and the placement of all three
+builds change, and each build has a new base record.
+
+Before the change, the release 1.6 layouts were rebuilt from 9184d50 in the
+working tree, and each final DEF equalled the DEF digest of its 1.6 base
+record (``d55ff5f8``, ``3cd9480a``, ``5b98179d``). The port-B read check ran
+on them with the new constraints (``runs/timing_1_7.rst``).
+
+Clean checkout
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=5`` ran on a clean clone of
+eb07a44, with an empty home folder and only the kit and flow paths in the
+environment. It ran once, without a stop, in 2,209 s (01:13 to 01:50). It built and signed off the three builds side by
+side. The clone's final DEF and GDS of each build are byte-identical to the
+working tree's, and each build's ``make base-check`` passed against its new
+record inside the run. Every own check passed, and each bad input failed as
+it should, the new ``port-b-read-bad`` and the unbounded reset case of
+``views-compare-bad`` among them.
+
+.. list-table:: Verdicts of the clean run
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``wigeon_demod``
+     - SIGNOFF PASS, 29 passed; not applicable: lock (the clone lies outside the project folder), frozen, rebuilt, levels, record
+   * - ``wigeon_demod_portrait``
+     - SIGNOFF PASS, 29 passed; not applicable: lock (the clone lies outside the project folder), frozen, rebuilt, levels, record
+   * - ``wigeon_demod_compact``
+     - SIGNOFF PASS, 29 passed; not applicable: lock (the clone lies outside the project folder), frozen, rebuilt, levels, record
+
+.. list-table:: Own checks of the clean run
+   :header-rows: 1
+
+   * - Check
+     - Landscape
+     - Portrait
+     - Compact
+   * - scan shift, X after reset, floorplan check
+     - pass (8 chains)
+     - pass (8 chains)
+     - pass (8 chains)
+   * - clock report, slow corner: core insertion / skew
+     - 2.329 / 0.572 ns
+     - 2.496 / 0.462 ns
+     - 1.993 / 0.442 ns
+   * - reset report: largest slew, bound 0.536 ns
+     - 0.214 ns
+     - 0.242 ns
+     - 0.245 ns
+   * - port-B read with both latencies: setup slow / hold fast
+     - +0.399 / +2.200 ns
+     - +0.338 / +2.178 ns
+     - +0.358 / +2.226 ns
+   * - spare report: groups, farthest logic cell
+     - 33, 265.1 um
+     - 39, 294.9 um
+     - 42, 201.8 um
+   * - utilization
+     - 55.80%
+     - 55.89%
+     - 55.74%
+   * - crosstalk warnings on reset or clock nets
+     - none
+     - none
+     - none
+   * - views against the netlist, worst
+     - 2.6 ps
+     - 5.5 ps
+     - 2.8 ps
+   * - views as read by integration, worst
+     - 4.2 ps
+     - 1.3 ps
+     - 1.0 ps
+   * - power and IR under the memory test
+     - 36.9 mW, 0.125%
+     - 37.1 mW, 0.108%
+     - 20.5 mW, 0.114%
+   * - base check
+     - pass (121,361 instances)
+     - pass (119,327 instances)
+     - pass (117,835 instances)
+   * - LEF pins against 1.2, Liberty views against 1.4
+     - pass, 0 misses
+     - not applicable
+     - not applicable
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Landscape
+     - Portrait
+     - Compact
+   * - setup, func slow (the port-B read, bounded without latency)
+     - +0.255 ns
+     - +0.242 ns
+     - +0.215 ns
+   * - setup, shift slow
+     - +26.892 ns
+     - +26.633 ns
+     - +26.928 ns
+   * - hold, fast / slow
+     - +0.067 / +0.208 ns
+     - +0.030 / +0.151 ns
+     - +0.037 / +0.214 ns
+   * - recovery (slow) / removal (fast)
+     - +6.299 / +0.217 ns
+     - +6.078 / +0.211 ns
+     - +6.318 / +0.217 ns
+   * - power on the workload
+     - 19.418 mW
+     - 19.727 mW
+     - 19.096 mW
+   * - IR drop on the workload
+     - 0.057%
+     - 0.069%
+     - 0.260%
+   * - cells in synthesis
+     - 35,730
+     - 35,730
+     - 34,580
+   * - standard cell area after routing
+     - 727,636 um2
+     - 729,309 um2
+     - 703,379 um2
+   * - DRC, LVS
+     - 0, clean
+     - 0, clean
+     - 0, clean
+   * - coverage, lines / branches
+     - 99.34% / 99.69%
+     - 99.34% / 99.69%
+     - 99.34% / 99.58%
+   * - mutants, all / control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 18 of 20
+
+Against release 1.6 the landscape's power fell from 19.677 to 19.418 mW and
+the compact's rose from 18.910 to 19.096 mW, with the new placements and
+trees. The landscape's core skew rose from 0.471 to 0.572 ns of 0.6 ns.
+
+Release runs
+------------
+
+In the working tree at ffe0c0f, beside the locked limits, after the clean
+run's ``runs/signoff.csv`` had been committed, the three release runs ran side
+by side with ``-j 5`` each (02:36 to 03:06):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``signoff run signoff/wigeon_demod.toml --release``
+     - SIGNOFF PASS, 31 passed, lock, goals and record among them
+   * - ``signoff run signoff/wigeon_demod_portrait.toml --release``
+     - SIGNOFF PASS, 31 passed, lock, goals and record among them
+   * - ``signoff run signoff/wigeon_demod_compact.toml --release``
+     - SIGNOFF PASS, 31 passed, lock, goals and record among them
+
+The lock holds the three limits files. Nothing is listed in
+``signoff/pending``.
+
+CI (``.ci/run`` on a clean clone of eb07a44, empty home) passed in 897 s
+beside the clean sign-off run. ``make eco-checks
+ECO_PATCH=tests/cases/eco_trial.eco`` passed on the new landscape base in the
+working tree (95 s).
+
 Release 1.6
 ===========
 

@@ -32,48 +32,51 @@ that wants the block smaller at the same function (`doc/specification.rst`,
 
 ![Layout of wigeon_demod](doc/layout.png)
 
-The picture is the landscape layout of releases 1.5 and 1.6, rendered by
-`make readme-image` with the 33 spare groups highlighted. The portrait and
+The picture is the landscape layout of release 1.7, rendered by `make
+readme-image` with the 33 spare groups highlighted. The portrait and
 compact layouts by unit group are `doc/portrait_units.png` and
 `doc/compact_units.png`.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of release 1.6, `make signoff
-SIGNOFF_FLAGS=--record THREADS=5` on a clean checkout of 4184945, which built
+Figures come from the whole sign-off run of release 1.7, `make signoff
+SIGNOFF_FLAGS=--record THREADS=5` on a clean checkout of eb07a44, which built
 and signed off all three builds (`runs/release.rst`), unless the row names
-another run. The landscape's and the portrait's netlist and layouts are those
-of release 1.5, byte for byte, and so are their sign-off figures.
+another run. The landscape's and the portrait's netlist is that of releases
+1.5 and 1.6, byte for byte. The layouts of all three builds are new, since
+the constraints changed.
 
+| Target (specification) | Limit | Landscape | Portrait | Compact | Run |
 | Target (specification) | Limit | Landscape | Portrait | Compact | Run |
 |---|---|---|---|---|---|
 | Core clock | 117.76 MHz (8.4918 ns) | met | met | met | sign-off |
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.265 ns (func, the port-B read under memory test), +26.739 ns (shift) | +0.237 ns (func, the port-B read under memory test), +26.355 ns (shift) | +0.399 ns (func, the port-B read under memory test), +26.946 ns (shift); the 1024x32 read into its capture flops +0.646 ns | sign-off |
-| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.037 ns (fast, holding flop to survivor bank data), +0.223 ns (slow) | +0.018 ns (fast, holding flop to survivor bank data), +0.044 ns (slow) | +0.023 ns (fast, memory test driver to the survivor SRAM's test inputs), +0.192 ns (slow) | sign-off |
-| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +6.270 ns (recovery, slow), +0.221 ns (removal, fast) | +6.045 ns (recovery, slow), +0.219 ns (removal, fast) | +6.324 ns (recovery, slow), +0.215 ns (removal, fast) | sign-off slack check |
-| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.471 (core), 0.055 (sample), 0.331 (out), 0.059 (reg) ns at the slow corner | 0.498 (core), 0.050 (sample), 0.341 (out), 0.075 (reg) ns at the slow corner | 0.502 (core), 0.068 (sample), 0.337 (out), 0.063 (reg) ns at the slow corner | `make clock-report` on the same layout |
-| Core insertion delay | 2.7 ns | 2.306 ns (slow), 0.943 ns (fast) | 2.543 ns (slow), 1.044 ns (fast) | 2.091 ns (slow), 0.832 ns (fast) | `make clock-report` |
-| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.054 ns | met; port skew at most 0.062 ns | met; port skew at most 0.072 ns | sign-off |
-| Utilization (cells and macros over the core) | 56% | 55.86%, with 33 spare groups | 55.90%, with 39 spare groups | 55.69% (held to 55.5% to 56%), with 42 spare groups | `make utilization`, sign-off placement check |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, 3% uncertainty | slack >= 0 | +0.255 ns (func, the port-B read under memory test, bounded without clock latency), +26.892 ns (shift) | +0.242 ns (func, the same read), +26.633 ns (shift) | +0.215 ns (func, the same read), +26.928 ns (shift); the 1024x32 read into its capture flops +0.557 ns | sign-off; the 1024x32 read from our own timing session on the hand-off parasitics |
+| Port-B read under the memory test with the clock latencies of `B_BIST_CLK` and of the comparator flops, derates included | slack >= 0 | setup +0.399 ns (slow), hold +2.200 ns (fast) | setup +0.338 ns (slow), hold +2.178 ns (fast) | setup +0.358 ns (slow), hold +2.226 ns (fast) | `make port-b-read` |
+| Hold, slow and fast corners, 50 ps | slack >= 0 | +0.067 ns (fast, memory test driver to the output buffer's port-B test address), +0.208 ns (slow) | +0.030 ns (fast, memory test driver to survivor bank 0's test mask), +0.151 ns (slow) | +0.037 ns (fast, memory test driver to the output buffer's test mask), +0.214 ns (slow) | sign-off |
+| Recovery and removal on every asynchronous reset pin | slack >= 0, no exception on release | +6.299 ns (recovery, slow), +0.217 ns (removal, fast) | +6.078 ns (recovery, slow), +0.211 ns (removal, fast) | +6.318 ns (recovery, slow), +0.217 ns (removal, fast) | sign-off slack check |
+| Release of each reset pin into each of its synchronizers | one period of the domain | at most 1.972 ns (`rst_sample_n` into `u_sample_reset`, slow) | at most 3.088 ns (`rst_out_n`, slow) | at most 1.458 ns (`rst_sample_n` into `u_sample_reset`, slow) | `make views-compare` |
+| Skew within each domain, SRAM clock pins and spare flops included | 0.6 ns | 0.572 (core), 0.055 (sample), 0.400 (out), 0.061 (reg) ns at the slow corner | 0.462 (core), 0.049 (sample), 0.312 (out), 0.112 (reg) ns at the slow corner | 0.442 (core), 0.035 (sample), 0.345 (out), 0.079 (reg) ns at the slow corner | `make clock-report` on the same layout |
+| Core insertion delay | 2.7 ns | 2.329 ns (slow), 0.924 ns (fast) | 2.496 ns (slow), 1.020 ns (fast) | 1.993 ns (slow), 0.807 ns (fast) | `make clock-report` |
+| Sample, output and register port budgets | as specified | met (sdc, clocks, slack checks); port skew at most 0.092 ns | met; port skew at most 0.085 ns | met; port skew at most 0.040 ns | sign-off |
+| Utilization (cells and macros over the core) | 56% | 55.80%, with 33 spare groups | 55.89%, with 39 spare groups | 55.74% (held to 55.5% to 56%), with 42 spare groups | `make utilization`, sign-off placement check |
 | Die | at most 2,448,600 um2 (landscape, portrait), 2,305,000 um2 (compact) | 1,901.68 x 1,287.56 um (2,448,527 um2), core 1,841.76 x 1,228.50 um, pins and SRAM places as in release 1.0 | 1,288.72 x 1,899.92 um (2,448,465 um2), core 1,228.80 x 1,840.86 um | 1,811.92 x 1,230.86 um (2,230,220 um2), core 1,752.00 x 1,171.80 um | sign-off goals check, `make check-floorplan` |
 | Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | nothing on TopMetal2 | met | met | met | sign-off routing check |
-| Power on the workload (goal of release 1.4) | at most 21.0 mW | 19.677 mW | 19.560 mW | 18.910 mW | sign-off power and goals checks |
-| Static IR drop per rail | 2.5% | at most 0.067% on the workload; 0.125% at 37.1 mW under the memory test | at most 0.069% on the workload; 0.093% at 37.0 mW under the memory test | at most 0.193% on the workload; 0.170% at 20.2 mW under the memory test | sign-off, `make memtest-ir`, fed at assumed TopMetal2 crossings |
+| Power on the workload (goal of release 1.4) | at most 21.0 mW | 19.418 mW | 19.727 mW | 19.096 mW | sign-off power and goals checks |
+| Static IR drop per rail | 2.5% | at most 0.057% on the workload; 0.125% at 36.9 mW under the memory test | at most 0.069% on the workload; 0.108% at 37.1 mW under the memory test | at most 0.260% on the workload; 0.114% at 20.5 mW under the memory test | sign-off, `make memtest-ir`, fed at assumed TopMetal2 crossings |
 | DRC and LVS | clean | 0 violations; LVS clean | 0 violations; LVS clean | 0 violations; LVS clean | sign-off |
-| Reset tree slew on every net | at most 0.536 ns (10% inside 0.595 ns) | 0.208 ns | 0.239 ns | 0.212 ns | `make reset-report` |
+| Reset tree slew on every net | at most 0.536 ns (10% inside 0.595 ns) | 0.214 ns | 0.242 ns | 0.245 ns | `make reset-report` |
 | The layout tool's crosstalk warnings on reset and clock nets | none | none | none | none | `make crosstalk-warnings` |
 | Decoded throughput, worst frame | 12.6 Mbit/s | 14.0 Mbit/s | 14.0 Mbit/s | 14.0 Mbit/s | bench run `workload` |
 | Decode margin before the next frame needs its pair | >= 0 | 5,724 core cycles | 5,724 core cycles | 5,724 core cycles | bench run `workload` |
 | Stop-restart run | 20 stops per clock, nothing lost outside a gap | 22 stops per clock, 16 to 32 packets checked across each clock's stops | the same bench runs, passed | the same bench run on the compact's RTL and netlists, passed | bench run `stop_restart` |
 | Sample clock loss declared | within 64 core cycles | declared after 40 cycles, held to 64 by an RTL assertion; seen over the register port 62.1 cycles after the last edge | 62.1 cycles, the same bench run | 62.1 cycles | bench run `sample_loss` |
 | Memory test | all seven SRAMs (logical memories), port B included | all pass; done 23,580 core cycles after the `START` write (bound 24,000 from its copy); three planted faults each named alone | the same bench run, passed; faults check passed | all pass; 46,592 operations, done 46,624 core cycles after the `START` write (bound 47,000); three planted faults in its SRAMs each named alone | bench run `registers`, sign-off faults check |
-| Size | about 32,000 cells (estimate), ceiling 64,000 | 35,730 cells in synthesis, 33,621 without buffers and ties, 6,356 registers, ACS_UNITS = 8 | same netlist | 34,514 cells in synthesis, 32,444 without buffers and ties, 6,218 registers | sign-off size check |
-| Coverage | 90% lines and branches | 99.34% and 99.69% | 99.34% and 99.69% | 99.34% and 99.59% on its own RTL | sign-off |
+| Size | about 32,000 cells (estimate), ceiling 64,000 | 35,730 cells in synthesis, 33,621 without buffers and ties, 6,356 registers, ACS_UNITS = 8 | same netlist | 34,580 cells in synthesis, 32,516 without buffers and ties, 6,218 registers | sign-off size check |
+| Coverage | 90% lines and branches | 99.34% and 99.69% | 99.34% and 99.69% | 99.34% and 99.58% on its own RTL | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 on its own RTL | sign-off |
-| Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 on each non-core clock, every logic cell within 266.4 um of a group | 39 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 296.6 um of a group | 42 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 199.9 um of a group | `make spare-report`, `make check-floorplan` |
+| Spare cells for metal-only changes | groups near a 200 um grid, every logic region and channel, two flops on each non-core clock | 33 groups on a 230 um grid, 2 on each non-core clock, every logic cell within 265.1 um of a group | 39 groups on a 200 um grid, 2 on each non-core clock, every logic cell within 294.9 um of a group | 42 groups on a 200 um grid, 2 or 3 on each non-core clock, every logic cell within 201.8 um of a group | `make spare-report`, `make check-floorplan` |
 | Flywheel goals, from the first lock of each bench run | no frame lost to a missed unique word, no packet from an unconfirmed frame | 0 frames, 0 packets, 38 flywheel checks passed | 0 frames, 0 packets, 38 flywheel checks passed | 0 frames, 0 packets | sign-off goals and bench checks |
-| Timing views | agree with the netlist at every port | within 2.8 ps of the netlist at all three corners; read by integration within 0.9 ps of sign-off; LEF pins equal to 1.2's; Liberty views compared with 1.4's | within 4.8 ps of the netlist at all three corners; read by integration within 1.1 ps of sign-off | within 2.7 ps of the netlist at all three corners; read by integration within 4.3 ps of sign-off | `make views-compare`, `make views-read`, `make views-lef-pins`, `make views-lib-compare` |
-
+| Timing views | agree with the netlist at every port | within 2.6 ps of the netlist at all three corners; read by integration within 4.2 ps of sign-off; LEF pins equal to 1.2's; Liberty views compared with 1.4's | within 5.5 ps of the netlist at all three corners; read by integration within 1.3 ps of sign-off | within 2.8 ps of the netlist at all three corners; read by integration within 1.0 ps of sign-off | `make views-compare`, `make views-read`, `make views-lef-pins`, `make views-lib-compare` |
 ## Releases
 
 | Release | Commit | Verdict | What changed |
@@ -83,6 +86,7 @@ of release 1.5, byte for byte, and so are their sign-off figures.
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 | 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 | 1.4 | 5c6bc32 | SIGNOFF PASS: `make signoff` on a clean checkout of 871fbcd 29 passed; release run in the working tree at 989ac7f 31 passed, lock and record among them | the flywheel rolled into the sources as a new base; power on the workload from 26.3 to 19.4 mW (whole survivor words, ACS group gates); reset trees built on purpose; views compared with 1.2 |
+| 1.7 | this commit range, see "Release 1.7" | SIGNOFF PASS for all three builds: `make signoff` on a clean checkout of eb07a44, landscape, portrait and compact 29 passed each (lock not applicable in the clone); release runs in the working tree at ffe0c0f, 31 passed each, lock and record among them | the port-B read under the memory test timed with both clock latencies (`make port-b-read`); `rst_sample_n` bounded into both sample reset synchronizers and every reset path checked for a bound; `ACS_UNITS` = 16 and 32 simulate again, checked in CI; new all-layer bases for the three builds |
 | 1.6 | 385a1c6 | SIGNOFF PASS for all three builds: `make signoff` on a clean checkout of 4184945, landscape, portrait and compact 30 passed each; release runs in the working tree at e6a09c0, 31 passed each, lock and record among them | the compact derivative `wigeon_demod_compact` with one 1024x32 and one 512x64 SRAM in a die of 2,230,220 um2; the layout reports in the router; the three builds signed off side by side |
 | 1.5 | 4993fda | SIGNOFF PASS for both outlines: `make signoff` on a clean checkout of 5495dc5, landscape 30 and portrait 30 passed; release runs in the working tree, 31 passed each, lock and record among them | the portrait derivative `wigeon_demod_portrait`; hand-off corrections to both outlines (`scan_en` port buffer, reset roots against crosstalk, reset tree slew margin); shadow comparisons in place of the gate assertions; the landscape block a new all-layer base |
 
@@ -99,11 +103,74 @@ that lock releases 1.4 and 1.5 fail `lock` alone in the same way, because
 their bench lacks those figures (`runs/bench_1_6.rst` gives the diff). Their
 verdicts stand as recorded.
 
-A metal-only change for a chip that carries release 1.4 is made from the 1.4
-release commit 5c6bc32, not from main: the landscape layout of release 1.5 is
-a new all-layer base. On a clean checkout of 5c6bc32, `make base-check`
+A metal-only change for a chip that carries release 1.5 or 1.6 is made from
+the 1.6 release commit 385a1c6, whose three layouts are those of its base
+records, and one for a chip that carries release 1.4 from the 1.4 release
+commit 5c6bc32: the layouts of release 1.7, like the landscape layout of
+release 1.5, are new all-layer bases. The metal-only stage (`flow/eco.mk`)
+takes the rebuilt base of the commit it runs at, and stays outside `make
+signoff` and CI. The flywheel change of release 1.3 runs at 9a5f968. On a
+clean checkout of 5c6bc32, `make base-check`
 rebuilt the 1.4 base and found it equal to its record (121,938 instances, DEF,
 GDS and tool versions), on the day of release 1.5 (`runs/release.rst`).
+
+## Release 1.7
+
+Release 1.7 is the commit that adds this section. It corrects three faults of release 1.6 and
+changes no function. The RTL that synthesis reads is unchanged, and the
+landscape's and the portrait's netlist is byte-identical to release 1.6's
+(sha256 e1e9e943...b05f6).
+
+- Port-B read (`runs/timing_1_7.rst`). The output buffer's Liberty relates
+  `B_DOUT` to `B_CLK` alone, so the read that `B_BIST_CLK` clocks under the
+  memory test is bounded in the constraints without clock latency, and a
+  generated clock on `B_CLK` gets no latency from `clk_core` in the timer.
+  `make port-b-read` adds the derated `clk_core` latencies of `B_BIST_CLK`
+  and of each comparator flop to the bounded setup and hold slacks at the
+  slow and fast corners, and fails on a negative slack. Its hold was a false
+  path and is now bounded. On the release 1.6 layouts the read had +0.381,
+  +0.312 and +0.600 ns of setup with both latencies, and on the new ones
+  +0.399, +0.338 and +0.358 ns, so no repair was needed. `make
+  port-b-read-bad` delays `B_BIST_CLK` in a copy of the landscape layout and
+  fails at -0.206 ns.
+- Sample reset. `rst_sample_n` reached `u_sample_reset`, which resets the
+  capture and the FIFO's write side, through a gate that no constraint bounded.
+  The constraints now bound the pin into both of its synchronizers, and `make
+  views-compare` fails on any check that a reset pin reaches without a bound
+  from the pin. With the release 1.6 constraints it fails on the four
+  recovery and removal checks of `u_sample_reset`. The release table of
+  `doc/integration.rst` has a row for each synchronizer.
+- `ACS_UNITS` (`runs/acs_units.rst`). At 32 units the shadow of the ACS delay
+  line took a part-select of width 0, and the array and the block did not
+  elaborate for simulation. The shadow now takes its shift from a
+  part-select that is never zero wide. The bench's `registers` run repeats
+  its case after the memory test up to the first frame still ahead, because
+  at 32 units the test starts earlier. At 8 units every bench log is the same
+  as before, byte for byte. CI runs the ACS array check, bench runs
+  `workload` and `registers` on both design files and the ACS gate cases at
+  16 and 32 units, which all failed at 32 before the mend.
+- Layouts. The constraints are an input of synthesis and of every layout
+  stage. The compact's netlist changes with the new reset bound (34,580
+  cells against 34,514), and placement changes in all three builds, so each
+  is a new all-layer base with a new record in `runs/`. Die, pins and SRAM
+  places are unchanged, and the landscape's LEF pins still equal release
+  1.2's.
+- Documents. The interface and the specification state the output after a
+  core reset as the design behaves, and ten behaviours that they left open.
+
+`make signoff SIGNOFF_FLAGS=--record THREADS=5` on a clean checkout of
+eb07a44, in one uninterrupted run of 2,209 s with an empty home folder, gave
+**SIGNOFF PASS** for `wigeon_demod`, `wigeon_demod_portrait` and
+`wigeon_demod_compact`, 29 checks passed each, after every own check of the
+three passed, the new port-B read check and the unbounded reset case among
+them (`runs/release.rst`). The clone lies outside the project folder, so its
+`lock` check was not applicable there. Its DEF and GDS of each build equal
+the working tree's, and its figures are those of the tables here and of
+`runs/signoff.csv`. The release runs (`signoff run signoff/NAME.toml --release` for the three
+configurations, in the working tree at ffe0c0f, beside the locked limits)
+gave **SIGNOFF PASS** with 31 checks passed each, lock, goals and record
+among them. The three builds are signed off at every target, the die goal of
+the compact and the power goal of at most 21.0 mW included. Nothing is listed in `signoff/pending`.
 
 ## Release 1.6
 
@@ -522,18 +589,34 @@ name the memory test as their reason in their commits.
 
 ## Known limits
 
-What was not checked, or was found weak, in release 1.6:
+What was not checked, or was found weak, in release 1.7:
 
-- The compact's clock tree clocks the 1024x32's capture flops 0.31 to 0.45 ns
-  after the SRAM's clock pin, behind their own clock gate, rather than within
-  the plan's 0.15 ns. The read then has +0.646 ns at sign-off, more than the
-  plan's 0.40 ns, which is the plan's fallback, but no skew group holds the
-  pair, so another tree could place them otherwise
-  (`runs/compact_floorplan.rst`, "Read timing").
-- The compact's fast-corner hold slack is +0.023 ns, from the memory test's
-  driver registers to the survivor SRAM's test inputs, and its IR drop on the
-  workload (0.193%) is about three times the landscape's, from its own feed
-  points and the denser SRAMs, far inside 2.5%.
+- Sign-off's timer cannot time the port-B read under the memory test with
+  its clock latencies, because the SRAM's Liberty has no arc from
+  `B_BIST_CLK` to `B_DOUT`. Our own check `make port-b-read` stands in. It
+  keeps the common clock path's early and late difference (0.109 ns on the
+  landscape at the slow corner), so its slack is low by that much, and it
+  takes `B_DOUT`'s delay from the `B_CLK` arc with `B_CLK`'s slew. Its bad
+  case runs on the landscape alone, since a delay cell there does not reach
+  the compact's margin.
+- The bench at 16 and 32 units runs in the simulator alone. Sign-off's bench,
+  coverage and mutants run at the design's 8 units, and the other counts
+  were not synthesized or laid out in this release.
+- The landscape's core skew is 0.572 ns at the slow corner, within 0.028 ns
+  of the 0.6 ns limit (0.471 ns on the release 1.6 layout). The tree builder
+  placed the new layout's trees, and no skew group holds them.
+- The compact's clock tree clocks the 1024x32's capture flops 0.37 to 0.40 ns
+  after the SRAM's clock pin (slow corner, no derate), behind their own
+  clock gate, rather than within the plan's 0.15 ns. The read then has
+  +0.557 ns in our own timing session with the hand-off parasitics, more than
+  the plan's 0.40 ns, which is the plan's fallback, but no skew group holds
+  the pair, so another tree could place them otherwise
+  (`runs/compact_floorplan.rst`, "Read timing", for release 1.6).
+- The portrait's fast-corner hold slack is +0.030 ns and the compact's
+  +0.037 ns, from the memory test's driver registers to SRAM test inputs,
+  and the compact's IR drop on the workload (0.260%) is about four times the
+  landscape's, from its own feed points and the denser SRAMs, far inside
+  2.5%.
 - The port-sharing figures (waits, traceback length) were counted with a copy
   of the RTL that prints them, on three bench runs at one seed; the RTL
   assertions hold the bounds in every run.
@@ -544,8 +627,10 @@ What was not checked, or was found weak, in release 1.6:
   in the survivor SRAM, which no bench run has, and the second only in a run
   that drops a frame for a late decoder and reads `DECODE_MARGIN`; the bench
   may change only by the compact's figures in this release.
-- No metal-only stage exists for the portrait or the compact yet, and `make
-  eco-checks` was not run again in this release.
+- No metal-only stage exists for the portrait or the compact yet. On the
+  landscape base of this release `make eco-checks
+  ECO_PATCH=tests/cases/eco_trial.eco` passed in the working tree, with every
+  bad input failing as it should, but it is not part of `make signoff` or CI.
 
 - Crosstalk is judged only by the layout tool's own estimates during repair,
   which no longer warn about a reset or clock net in either outline. The
@@ -646,10 +731,10 @@ from the same netlist and runs its floorplan and utilization checks, and last
 runs the sign-off command's lock, design and bench checks on the compact
 derivative, synthesizes it and places it with the same two checks. Routing,
 the own checks of the routed layouts and the whole sign-off of every outline
-are left to `make signoff`. CI took 17 min 22 s (1,042 s) on a clean clone
-of 4fae212 with an empty home folder, the compact's checks and placement
-included, and 20 min 57 s on a clean clone of e488fea while a sign-off run
-used 8 threads beside it. The
+are left to `make signoff`. CI took 14 min 57 s (897 s) on a clean clone
+of eb07a44 with an empty home folder, the checks at 16 and 32 ACS units
+included, while the release's clean sign-off run used 5 threads a build
+beside it. The
 compact's part is its design and bench checks, synthesis, placement with the
 spare cells, and its floorplan and utilization checks.
 
@@ -679,9 +764,10 @@ with the settings of `flow/trials/NAME.mk` in a folder of its own
 | `make crosstalk-warnings` | the layout tool's warnings about switching neighbours in every stage log, by stage and kind of net, failing on a reset or clock net |
 | `make spare-report` | every spare group with its place, clock and cells, its flop's insertion at both corners, and the farthest logic cell from a group |
 | `make stage-paths` | the worst paths through named pins (`PATHS_THROUGH`) on a stage's database, such as the memory test's reads at placement |
-| `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics |
+| `make views-compare` | each Liberty view against the flat netlist's own timing at every port, each corner with its own parasitics, and every check that a reset pin reaches for a bound from the pin, with the release into each synchronizer |
 | `make base-record`, `make base-check` | the digests of the final DEF, the GDS and every instance written to `runs/` (`base_digests.txt`, `portrait_base_digests.txt` or `compact_base_digests.txt`), and a rebuild compared with them and with the tool versions |
 | `make filter-check` | the RTL matched filter against the reference model, sample by sample |
+| `make port-b-read` | the port-B read under the memory test, its bounded setup and hold slack with the derated `clk_core` latencies of `B_BIST_CLK` and of each comparator flop added, at the slow and fast corners of the routed layout (`make port-b-read-bad` must fail on a late `B_BIST_CLK`) |
 | `make acs-check` | the RTL ACS array alone against the reference model: the 64 start metrics after each block start, then every decision and path metric of 448 trellis steps with random branch metrics |
 | `make acs-check-units`, `make bench-units`, `make gate-enables-units-bad` | at the `ACS_UNITS` values that the design does not take (16 and 32): the ACS array check, bench runs `workload` and `registers` on both design files, each on a copy of the sources whose top takes the value, and the two ACS cases of `make gate-enables-bad` (`runs/acs_units.rst`) |
 | `make memtest-ir` | sign-off's power and IR checks at the memory test's activity (bench run `registers`) |
