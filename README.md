@@ -86,7 +86,7 @@ the constraints changed.
 | 1.2 | 392268b | SIGNOFF PASS: `make signoff` on a clean checkout of b75e26d 29 passed, and on a second clean checkout (0621de0) 30 passed with the same figures; release run in the working tree at 392268b 31 passed, lock and record among them | 33 spare-cell groups for metal-only changes, the RTL without equal or constant registers, the recorded base, timing views compared with the netlist, the 31-tap filter in the specification and the model |
 | 1.3 | 9a5f968 | SIGNOFF PASS: `make signoff` on a clean checkout of 181e99b, base 29 and ECO 30 passed; release runs in the working tree at 19820b2, base 31 and ECO 32 passed, lock and record among them | the frame synchronizer's flywheel as a metal-only change on the 1.2 database: 48 spare gates and 2 spare flops, Metal1 to Metal5 and Via1 to Via4 |
 | 1.4 | 5c6bc32 | SIGNOFF PASS: `make signoff` on a clean checkout of 871fbcd 29 passed; release run in the working tree at 989ac7f 31 passed, lock and record among them | the flywheel rolled into the sources as a new base; power on the workload from 26.3 to 19.4 mW (whole survivor words, ACS group gates); reset trees built on purpose; views compared with 1.2 |
-| 1.7 | this commit range, see "Release 1.7" | SIGNOFF PASS for all three builds: `make signoff` on a clean checkout of eb07a44, landscape, portrait and compact 29 passed each (lock not applicable in the clone); release runs in the working tree at ffe0c0f, 31 passed each, lock and record among them | the port-B read under the memory test timed with both clock latencies (`make port-b-read`); `rst_sample_n` bounded into both sample reset synchronizers and every reset path checked for a bound; `ACS_UNITS` = 16 and 32 simulate again, checked in CI; new all-layer bases for the three builds |
+| 1.7 | fc3effe | SIGNOFF PASS for all three builds: `make signoff` on a clean checkout of eb07a44, landscape, portrait and compact 29 passed each (lock not applicable in the clone); release runs in the working tree at ffe0c0f, 31 passed each, lock and record among them | the port-B read under the memory test timed with both clock latencies (`make port-b-read`); `rst_sample_n` bounded into both sample reset synchronizers and every reset path checked for a bound; `ACS_UNITS` = 16 and 32 simulate again, checked in CI; new all-layer bases for the three builds |
 | 1.6 | 385a1c6 | SIGNOFF PASS for all three builds: `make signoff` on a clean checkout of 4184945, landscape, portrait and compact 30 passed each; release runs in the working tree at e6a09c0, 31 passed each, lock and record among them | the compact derivative `wigeon_demod_compact` with one 1024x32 and one 512x64 SRAM in a die of 2,230,220 um2; the layout reports in the router; the three builds signed off side by side |
 | 1.5 | 4993fda | SIGNOFF PASS for both outlines: `make signoff` on a clean checkout of 5495dc5, landscape 30 and portrait 30 passed; release runs in the working tree, 31 passed each, lock and record among them | the portrait derivative `wigeon_demod_portrait`; hand-off corrections to both outlines (`scan_en` port buffer, reset roots against crosstalk, reset tree slew margin); shadow comparisons in place of the gate assertions; the landscape block a new all-layer base |
 
@@ -116,7 +116,7 @@ GDS and tool versions), on the day of release 1.5 (`runs/release.rst`).
 
 ## Release 1.7
 
-Release 1.7 is the commit that adds this section. It corrects three faults of release 1.6 and
+Release 1.7 is commit fc3effe. It corrects three faults of release 1.6 and
 changes no function. The RTL that synthesis reads is unchanged, and the
 landscape's and the portrait's netlist is byte-identical to release 1.6's
 (sha256 e1e9e943...b05f6).
